@@ -1,0 +1,496 @@
+Ingoda-TAE specification
+========================
+
+Ingoda-TAE receives VITA 49.2 packets in the DIFI profile from the packet
+engine, writes each stream's samples into a two-port SRAM of its own at an
+address computed from the packet timestamp, and releases every stream against
+local time through one shared cubic Farrow interpolator. The output is one
+32-bit AXI4-Stream with the stream identifier in TUSER. This document is the
+specification that the RTL, the reference model (``model/``) and the testbench
+are written from. Ports, the ring protocol and the register map are in the
+interface description (``doc/interface.rst``); floorplan, clocking and the
+derived budgets are in the physical plan (``doc/physical.rst``).
+
+Sizes
+-----
+
+================================  ==========  =========================================
+item                              value       note
+================================  ==========  =========================================
+``NUM_STREAMS`` (N)               8           package ``ingoda_tae_pkg``; 6 to 10 allowed
+SRAM per stream                   512 x 32    one complex sample (I, Q) a word
+full sample index                 48 bits     signed, samples from the stream's epoch
+sample position ``p16``           64 bits     signed, 48.16 fixed point
+fractional offset ``mu``          16 bits     unsigned, units of 2^-16 sample
+read index (core side)            12 bits     modulo 4096, SRAM address is bits [8:0]
+guard G                           8 samples   each end of the write window
+write window                      496         512 - 2G samples
+rate field R                      46 bits     2^-20 Hz units, 1 <= R <= ``RATE_MAX``
+``RATE_MAX``                      4 x 10^7 x 2^20   40 MS/s a stream
+tick                              100 ns      one ``clk_ref`` cycle
+================================  ==========  =========================================
+
+Numbers are two's complement where signed. ``floor`` of a signed quotient by a
+power of two is an arithmetic right shift. ``mod`` always gives a result in
+``[0, m)``.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  ===============================================================
+clock          period    domain
+=============  ========  ===============================================================
+``clk_pkt``    10 ns     parser, rate table, mapper, sequence checker, SRAM port A
+``clk_core``   8.695 ns  scheduler, SRAM port B, interpolator, output
+``clk_ref``    100 ns    local time
+``clk_ring``   40 ns     register ring
+``scan_clk``   40 ns     every domain in scan shift
+=============  ========  ===============================================================
+
+The four functional clocks are mutually asynchronous. Every crossing uses one of
+the schemes listed under `Crossings`_.
+
+Each domain has its own active-low reset (``rst_pkt_n``, ``rst_core_n``,
+``rst_ref_n``, ``rst_ring_n``). A reset is asserted asynchronously and released
+through a two-stage reset synchronizer in its own domain. Every clock must run
+while its reset is asserted. The minimum assertion is four cycles of the
+domain's own clock (40 ns, 35 ns, 400 ns and 160 ns). That covers the two
+synchronizer stages, the one-cycle pulse of every handshake, and the two
+``clk_core`` cycles in which the core side samples the ``clk_pkt`` and
+``clk_ref`` alive flags. The resets may be applied in any order and may overlap.
+
+=================  =======================================  ==========================================
+reset              clears                                   seen by the other domains
+=================  =======================================  ==========================================
+``rst_pkt_n``      parser, rate table (rates become          the core side sees the alive flag fall and
+                   invalid), mapper, sequence and write      stops every stream that is not idle, with
+                   state, packet counters. ``s_axis_tready`` reason ``PKT_RESET``
+                   is low from assertion until the third
+                   ``clk_pkt`` edge after release
+``rst_core_n``     scheduler, history, interpolator and      every stream reads as stopped with reason
+                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready and running fall, so
+                   ``m_axis_tvalid`` is low                  the packet side drops every write
+``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
+                   aligned), PPS state                       stops every stream that is not idle, with
+                                                             reason ``REF_RESET``
+``rst_ring_n``     every configuration register, so every   the packet and core sides see the enables
+                   stream is disabled. ``ring_frame_out``    fall: streams go idle, and their state is
+                   and ``ring_data_out`` are low             cleared as on a disable
+=================  =======================================  ==========================================
+
+A stopped stream stays stopped until software clears its enable and sets it
+again. The SRAM contents survive every reset, and every enable scrubs them.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are held high. A clock mux at
+each domain's root selects ``scan_clk``, every reset synchronizer output is held
+inactive, the clock gates are open and the SRAMs' ``MEN`` inputs are held low.
+In ``func`` mode ``test_mode`` and ``scan_en`` are low.
+
+Packet formats
+--------------
+
+Ingress words are VITA 49 words in order, bit 31 first on the wire, so word
+bit ``b`` is ``s_axis_tdata[b]``. A packet ends with ``s_axis_tlast`` on its
+last word.
+
+Word 0, the header, is common to both types.
+
+=========  =====================================================================
+bits       field
+=========  =====================================================================
+[31:28]    packet type: 1 signal data with stream identifier, 4 context
+[27]       C, class identifier present: must be 1
+[26:24]    indicators: for signal data [26] (trailer) must be 0
+[23:22]    TSI: must be 01 (UTC)
+[21:20]    TSF: must be 10 (real-time picoseconds)
+[19:16]    packet count, modulo 16 per stream and type
+[15:0]     packet size in words, header included
+=========  =====================================================================
+
+Words 1 to 6 are the stream identifier, the class identifier (two words, not
+checked), the integer timestamp in UTC seconds, and the fractional timestamp in
+picoseconds (word 5 high, word 6 low). The picosecond value must be below
+10^12, so word 5 bits [31:8] must be zero.
+
+A signal data packet carries one complex sample a word from word 7: I in
+[31:16], Q in [15:0]. It must hold 16 to 65,528 samples (23 to 65,535 words).
+
+A context packet has CIF0 in word 7. Its fields follow in CIF0 bit order. The
+sample-rate field (CIF0 bit 21) is a 64-bit signed value in Hz with the radix
+point between bits 20 and 19, so its value R is in units of 2^-20 Hz. It starts
+at word ``8 + F``, where F counts the words of the fields ahead of it:
+
+``F = b30 + 2*(b29 + b28 + b27 + b26 + b25) + b24 + b23 + b22``
+
+with ``bN`` the CIF0 bit. The DIFI standard context packet (CIF0 ``0xFBB98000``)
+gives F = 11, so the rate is in words 19 (high) and 20 (low) of 27. Fields after
+the rate are not read.
+
+Example: 11.25 MS/s is R = 11.25 x 10^6 x 2^20 = 11,796,480,000,000
+(``0x00000ABA95000000``).
+
+Ingress and parsing
+-------------------
+
+``s_axis_tready`` is high in every cycle except during and just after a
+``clk_pkt`` reset, so the parser takes one word a cycle and never stalls.
+``s_axis_tvalid`` may drop between words.
+
+A packet is dropped and counted when any of these holds, and nothing of it is
+written:
+
+=======================================================  ============================
+condition                                                counter
+=======================================================  ============================
+type other than 1 or 4, C not 1, TSI or TSF not as       ``MALFORMED``
+above, trailer set, picoseconds >= 10^12, size outside
+its type's range, or ``tlast`` not on the word the size
+names
+stream identifier not that of an enabled stream          ``UNKNOWN``
+signal data before the stream has a rate                 ``NO_RATE``
+sample position outside the signed 64-bit range          ``MALFORMED``
+=======================================================  ============================
+
+A size error found at ``tlast`` (early or late) comes after some samples may
+have been written. Those samples stay, and the rest of the packet is not
+written. The parser starts a new packet on the word after ``tlast``. The
+stream identifier is matched against every enabled stream's ``STREAM_ID``.
+Two enabled streams with one identifier are a configuration error, and the
+lowest-numbered stream takes the packet.
+
+Rate
+----
+
+Each enabled stream has one rate. The first context packet with a sample-rate
+field after the enable sets it, if ``1 <= R <= RATE_MAX``. A context packet with
+a rate outside that range is counted as ``RATE_REJECT`` and changes nothing. A
+context packet whose rate differs from the one set since the enable stops the
+stream with reason ``RATE_CHANGE``. An equal rate changes nothing. A context
+packet without a rate field is counted and otherwise ignored.
+
+When the rate is set, the rate table computes
+
+``K = floor(R x 2^44 / 10^12)``
+
+serially, in at most 64 ``clk_pkt`` cycles. Signal data that arrives for the
+stream in that time is dropped as ``NO_RATE``. A further context packet with a
+different rate that arrives in that time stops the stream as above. K is below
+2^50. The rate R also goes to the core side (message ``RATE``).
+
+Example: R = 11,796,480,000,000 gives K = 207,525,870,829,232.
+
+Sample index
+------------
+
+For a signal data packet of stream s with timestamp ``(Ts, Tps)`` and the
+stream's epoch ``(Es, Eps)``:
+
+1. ``ds = Ts - Es`` (33-bit signed), ``dps = Tps - Eps``. If ``dps < 0``, add
+   10^12 to ``dps`` and subtract 1 from ``ds``.
+2. ``p16 = floor(ds x R / 2^4) + floor(dps x K / 2^48)``, exact, in units of
+   2^-16 sample. A value outside ``[-2^63, 2^63)`` drops the packet as
+   ``MALFORMED``.
+3. The first accepted signal data packet after the enable sets the stream's
+   ``mu = p16 mod 2^16`` and starts at ``n = floor(p16 / 2^16)``.
+4. Every later packet computes ``q = p16 - mu``, ``n = floor((q + 2^15) / 2^16)``
+   (round half up) and the residue ``e = q - n x 2^16``. If ``|e| > 4096``
+   (more than 1/16 sample) the packet is a timing jump: the stream's mu becomes
+   ``p16 mod 2^16``, ``n = floor(p16 / 2^16)``, and ``JUMPS`` counts it.
+
+Sample k of the packet (k from 0) has the full sample index ``n + k``, and goes
+to SRAM address ``(n + k) mod 512``. The index is kept at full width for every
+decision, and wrapped only for the address.
+
+Each mu that step 3 or 4 sets goes to the core side with its start index
+(message ``MU``), and takes effect there when the read index reaches that
+index, so samples already buffered keep the mu that they were written with.
+The packet side holds one unsent ``MU`` message a stream. A timing jump while
+one is unsent stops the stream with reason ``JUMP_OVERRUN``.
+
+Worked example, 11.25 MS/s, epoch (1000 s, 250,000 ps), 128-sample packets
+stamped to the nearest picosecond:
+
+======  ===========  =============  ===========  ====  ======
+packet  Ts           Tps            p16          mu    n
+======  ===========  =============  ===========  ====  ======
+0       1000         250,000        0            0     0
+1       1000         11,627,778     8,388,608    0     128
+2       1000         23,005,556     16,777,216   0     256
+3       1000         34,383,333     25,165,823   0     384
+======  ===========  =============  ===========  ====  ======
+
+Packet 3 maps to 383.99998 samples. Rounding, not truncation, puts it on slot
+384, and its residue of -1 unit is far inside the jump threshold.
+
+Sequence checking
+-----------------
+
+The sequence checker keeps, for each enabled stream, whether it has started,
+the newest accepted packet's full index ``nn``, count ``cn`` and length ``ln``,
+and an 8-bit window ``W`` in which bit d is set when the packet with count
+``cn - d`` (mod 16) has been accepted. A packet (n, c, L) is judged against the
+stream's state and the full read index ``rd`` (see `Write window`_), in this
+order:
+
+1. Not started: accept, start, ``nn, cn, ln = n, c, L``, ``W = 1``.
+2. ``D = n - nn > 0``: new. Let ``g = (c - cn) mod 16``. If ``1 <= g <= 7`` and
+   ``D = g x ln``, shift W left by g and set bit 0, else set ``W = 1``. If
+   ``D > ln``, add ``D - ln`` to ``GAP_SAMPLES``. Then ``nn, cn, ln = n, c, L``.
+   Accept.
+3. ``D <= 0``: let ``d = (cn - c) mod 16``. If ``d <= 7`` and ``D = -d x ln``:
+
+   a. bit d of W set: duplicate, dropped, ``DUPLICATES`` counts it;
+   b. ``n + L <= rd``: late, dropped, ``LATE`` counts it;
+   c. otherwise reordered: set bit d, accept, ``REORDERED`` counts it.
+
+   Any other packet with ``D <= 0`` is late: dropped and counted as ``LATE``.
+
+Every accepted packet counts in ``PACKETS``. Loss is only provisional here
+(a reordered packet may still fill a gap). The loss that reaches the output is
+counted by the core side as ``ZERO_FILLED``.
+
+Example: a loss burst of 20 packets of 128 samples. The newest has n = 0 and
+count 0. The next arrival has n = 2688 and count 5: D = 2688 > 0, so it is new,
+g = 5 does not agree with D, W restarts, and ``GAP_SAMPLES`` grows by 2560.
+
+Write window
+------------
+
+The core side's read index r counts released samples of the stream from 0
+(modulo 4096). It crosses to the packet side in Gray code, and the packet side
+extends it to the full index ``rd``: ``rd`` is 0 while the stream is not armed,
+and then grows by ``(gray_to_binary(r_sync) - rd) mod 4096`` every cycle.
+
+Sample index k of an accepted packet is written when
+
+``k >= 0`` and ``rd + Glow <= k < rd + 512 - G``
+
+with ``Glow = G`` once the stream runs and 0 before. Samples outside are dropped
+and counted as ``WINDOW_DROPS``. So a sample from before the epoch is never
+written, and port A never writes a slot that port B has not finished with.
+
+A sample equal to the empty marker (I = Q = -32768, ``0x80008000``) is written
+as I = Q = -32767 (``0x80018001``).
+
+A stream is armed on the packet side when its enable and the core side's ready
+flag are both seen, its rate is set and it is not stopped. Signal data for a
+stream that is enabled but not armed is dropped as ``NO_RATE``.
+
+Buffer protocol
+---------------
+
+Port A (``clk_pkt``) only writes. Port B (``clk_core``) reads a sample when it
+is released and writes the marker into the same address on the next cycle. The
+scheduler never issues one stream in two consecutive cycles, so port B never
+has a read and a marker write on one edge. On every enable port B scrubs all
+512 slots to the marker, one a cycle, before the stream becomes ready. The
+packet side writes nothing for a stream that is not ready, so the two ports
+never meet on one address.
+
+Local time
+----------
+
+Local time is UTC seconds (32 bits) and ticks of 100 ns (0 to 9,999,999) in
+``clk_ref``. Every ``clk_ref`` edge adds one tick, and tick 9,999,999 wraps to 0
+with the seconds incremented.
+
+PPS is synchronized into ``clk_ref`` by two flops and an edge detector. In the
+cycle that sees the edge, the time after the edge is expected to have tick
+value 3. The rules at that edge, in order:
+
+1. A time set is armed (``TIME_CONTROL.arm``): the time becomes
+   (``TIME_SET_SECONDS``, 3), the time is valid and aligned, and a step is
+   recorded.
+2. Not aligned: the seconds round to the nearest second (plus one when the
+   tick is 5,000,000 or more), the tick becomes 3, the time is aligned and a
+   step is recorded.
+3. Aligned, and the incremented tick is 2, 3 or 4: nothing changes. A
+   difference of one tick is synchronizer jitter.
+4. Aligned otherwise: realigned as in 2, ``CORRECTIONS`` counts it and a step is
+   recorded.
+
+A step stops every running stream with reason ``TIME_STEP``. Waiting streams
+are not stopped. They compare against the new time.
+
+Release
+-------
+
+A stream's core-side states are ``IDLE``, ``SCRUB``, ``WAIT``, ``RUN`` and
+``STOPPED``. A rising enable in ``IDLE`` starts ``SCRUB``, which clears the
+read index, the due count, the accumulator, mu, the pending mu and the history
+and writes all 512 markers. ``WAIT`` follows. A falling enable returns every
+state to ``IDLE``. The stream is ready in ``WAIT`` and ``RUN``.
+
+Local time crosses into ``clk_core`` once a tick (see `Crossings`_). At each
+tick the scheduler visits every stream in turn:
+
+* ``WAIT``, time valid and equal to the start time (``START_SECONDS``,
+  ``START_TICKS``): the stream enters ``RUN`` with accumulator 0. If the time is
+  later than the start, the stream stops with ``LATE_START``. If it starts
+  without a rate, it stops with ``NO_RATE``.
+* ``RUN``: ``a = acc + R``, ``due += floor(a / M)``, ``acc = a mod M`` with
+  ``M = 10^7 x 2^20``. A due count above 15 stops the stream with
+  ``DUE_OVERRUN``.
+
+So after k ticks in ``RUN`` exactly ``floor(k x R / M) = floor((T - start) x
+rate)`` samples have fallen due, with no drift against the write side.
+
+Each cycle the scheduler issues one sample of a stream with a nonzero due count
+that was not issued in the previous cycle, round robin from the stream after
+the last one issued. Issue is the release: the release register takes the
+stream, the address ``r mod 512`` and the mu in effect, r increments and the
+due count decrements. The pending mu (from a ``MU`` message) becomes the mu in
+effect at the release whose r satisfies ``(r - index) mod 4096 < 2048``. A
+``MU`` message for a stream in ``WAIT`` sets the mu in effect at once. A ``MU``
+message for a stream in ``RUN`` whose pending slot is full stops the stream
+with ``JUMP_OVERRUN``.
+
+The sample that release r reads is the stream's sample r. The playout delay is
+the start time minus the epoch.
+
+Stop reasons are sticky bits in ``STREAM_STATUS`` until the next enable:
+``CORE_RESET``, ``PKT_RESET``, ``REF_RESET``, ``RATE_CHANGE``, ``TIME_STEP``,
+``LATE_START``, ``NO_RATE``, ``JUMP_OVERRUN``, ``DUE_OVERRUN``.
+
+Interpolation
+-------------
+
+The interpolator keeps three history taps of I, Q and a marker bit for each
+stream, cleared to markers by the scrub. A release that reads sample x[r] of
+stream s uses the taps ``a = x[r-3]``, ``b = x[r-2]``, ``c = x[r-1]``,
+``e = x[r]`` and then shifts e into the history. A tap whose word is the marker
+enters the arithmetic as zero. I and Q are computed alike and apart. With the
+mu in effect ``m`` (0 to 65,535), all operations exact on signed integers:
+
+::
+
+    s3 = a - 3b + 3c - e
+    s1 = -a + 6b - 3c - 2e
+    c3 = floor(s3 x 43691 / 2^14)          # Q.4, 43691 / 2^18 ~ 1/6
+    c2 = 8(b + e) - 16c                    # Q.4
+    c1 = floor(s1 x 43691 / 2^14)          # Q.4
+    c0 = 16c                               # Q.4
+    h2 = floor(c3 x m / 2^16) + c2
+    h1 = floor(h2 x m / 2^16) + c1
+    h0 = floor(h1 x m / 2^16) + c0
+    y  = saturate16(floor((h0 + 8) / 2^4))
+
+This is the cubic Lagrange interpolator on taps at -2, -1, 0 and 1 (relative
+to c) evaluated at ``-m / 2^16``. Output release r is the stream's signal at
+output position ``r - 1``, that is between b and c, and equals c when m = 0. The
+output is flagged (``m_axis_tuser[32]``) when any of the four taps was a
+marker. The coefficients stay within ``2^20 + 8`` and every h below ``2^22``,
+so 24-bit signed intermediates hold them.
+
+Example, m = 32768, a = 0, b = 1000, c = 2000, e = 3000 (I, with Q alike):
+s3 = 0, s1 = -6000, c3 = 0, c2 = 0, c1 = -16001, c0 = 32000, h2 = 0,
+h1 = -16001, h0 = floor(-16001 x 32768 / 65536) + 32000 = 23999, y = 1500.
+
+Output
+------
+
+The output register takes one release's result 13 ``clk_core`` cycles after
+the release edge (see `Release pipeline`_). ``m_axis_tdata`` is {I, Q},
+``m_axis_tuser[31:0]`` the stream's ``STREAM_ID`` and ``m_axis_tuser[32]`` the
+flag. ``m_axis_tvalid`` is high for one cycle a sample. There is no TREADY.
+Outputs leave in release order. ``ZERO_FILLED`` counts, for each stream, the
+released samples that were markers.
+
+Release pipeline
+----------------
+
+Edges are ``clk_core`` rising edges, R being the one that loads the release
+register.
+
+=====  ===================================================================
+edge   stage
+=====  ===================================================================
+R      release register (stream, address, mu)
+R+1    read request register in the stream's sample buffer
+R+2    SRAM latches the address; marker write request registered
+R+3    read data register at the SRAM's data pins
+R+4    return register: one-hot AND-OR of the N buffers
+R+5    history shift and marker test
+R+6    coefficients c0 to c3
+R+7    c3 x m + c2, partial products
+R+8    c3 x m + c2, final add (h2)
+R+9    h2 x m + c1, partial products
+R+10   h1
+R+11   h1 x m + c0, partial products
+R+12   h0
+R+13   rounding and saturation into the output registers
+=====  ===================================================================
+
+The release latency is 13 cycles against the requirement of 14.
+
+The release edge is not at a port, so it is defined from port events for
+measurement. Local time crosses at each ``clk_ref`` rising edge E. Count the
+``clk_core`` rising edges after E as 1, 2, 3 and so on (an edge at the same
+instant as E is not counted). The tick is registered at edge 3. The scheduler
+visits stream s at edge ``4 + s``, and a sample that falls due there can be
+released from edge ``5 + s``. For a stream whose first sample falls due at the
+tick (no other stream due, not issued at edge ``4 + s``), the release edge is
+``5 + s`` and the sample leaves on ``m_axis`` after edge ``18 + s``. A bench
+measures the latency as the output edge minus ``5 + s``.
+
+Crossings
+---------
+
+===========================  ==============  ===================================================
+signal                       scheme          note
+===========================  ==============  ===================================================
+enables, ring to pkt, core   synchronizer    two flops per bit
+configuration registers      static          written only while the stream is disabled; the
+                                             packet side's match is gated by the enable
+ready, running, core to pkt  synchronizer    two flops per bit
+read index, core to pkt      synchronizer    12-bit Gray count, one step at a time
+alive flags, pkt and ref     synchronizer    reset to 0, set after reset; low means reset
+messages, pkt to core        qualified       toggle request and acknowledge; data held until
+                                             acknowledged
+local time, ref to core      qualified       toggle each tick, time held for 100 ns
+time set arm, ring to ref    qualified       four-phase: arm level, applied level
+snapshot, ring to domains    synchronizer    toggle request; each domain copies its counters
+                                             and returns the toggle
+snapshot registers to ring   static          read only after the snapshot has completed
+``pps``                      synchronizer    two flops in ``clk_ref``
+resets                       reset           two-stage reset synchronizer per domain
+===========================  ==============  ===================================================
+
+Messages from the packet side to the core side carry a 2-bit kind, the stream
+and 46 bits of data: ``NOP`` (0), ``RATE`` (1, R), ``MU`` (2, index [27:16],
+mu [15:0]) and ``STOP`` (3, reason). The packet side sends, for each stream,
+``STOP`` before ``RATE`` before ``MU``.
+
+Units
+-----
+
+============================  ========  ==========================================================
+unit                          clock     job
+============================  ========  ==========================================================
+``ingress_parser``            clk_pkt   header decode, stream lookup, context rate field,
+                                        payload delay line, packet counters
+``rate_table``                clk_pkt   per-stream R and K, rate messages
+``timestamp_mapper``          clk_pkt   p16, n, mu and jumps, mu messages, message arbiter
+``sequence_checker``          clk_pkt   per-stream window, accept or drop, sequence counters
+``write_controller``          clk_pkt   full read index, write window, marker substitution,
+                                        write bus
+``sample_buffer``             both      SRAM, port A registers, port B request, scrub and read
+                                        data registers
+``epoch_scheduler``           clk_core  stream states, start, accumulators, due counts, issue,
+                                        mu in effect, return mux
+``farrow_interpolator``       clk_core  history, coefficients, Horner steps, zero-fill counters
+``output_stage``              clk_core  identifier, flag, output registers
+``local_time``                clk_ref   time, PPS, time set
+``register_ring``             clk_ring  ring node, configuration and status registers
+``message_crossing``          both      toggle handshake for packet-to-core messages
+``time_crossing``             both      tick toggle and qualified time
+``snapshot_crossing``         both      snapshot request and acknowledge in one domain
+``sram_2p_512x32``            both      wrapper of the kit's two-port SRAM
+``clock_gate``, ``clock_mux``           wrappers of kit cells
+``bit_synchronizer``,                   two-flop synchronizer and reset synchronizer
+``reset_synchronizer``
+============================  ========  ==========================================================
+
+Status counters saturate at their all-ones value and clear on the stream's
+enable (global ones on their domain's reset). Software reads them through the
+snapshot described in the interface description.
