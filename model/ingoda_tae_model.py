@@ -1,0 +1,254 @@
+"""Bit-exact reference model of the Ingoda-TAE arithmetic and stream rules."""
+
+NUM_STREAMS = 8
+GUARD = 8
+SRAM_WORDS = 512
+WINDOW = SRAM_WORDS - 2 * GUARD
+READ_INDEX_MODULUS = 4096
+PICOSECONDS_PER_SECOND = 10**12
+TICKS_PER_SECOND = 10**7
+PICOSECONDS_PER_TICK = 100_000
+ACC_MODULUS = TICKS_PER_SECOND << 20
+RATE_MAX = (4 * 10**7) << 20
+JUMP_THRESHOLD = 4096
+MARKER = 0x80008000
+MARKER_SUBSTITUTE = 0x80018001
+
+STOP_REASONS = ("CORE_RESET", "PKT_RESET", "REF_RESET", "RATE_CHANGE",
+                "TIME_STEP", "LATE_START", "NO_RATE", "JUMP_OVERRUN",
+                "DUE_OVERRUN")
+
+
+def rate_field(rate_hz):
+    """Sample-rate field R in 2^-20 Hz, truncated."""
+    from fractions import Fraction
+    return int(Fraction(rate_hz) * (1 << 20))
+
+
+def rate_k(rate):
+    return (rate << 44) // PICOSECONDS_PER_SECOND
+
+
+def rate_valid(rate):
+    return 1 <= rate <= RATE_MAX
+
+
+# sample position
+
+def sample_position(seconds, picoseconds, epoch_seconds, epoch_picoseconds, rate):
+    """p16 in 2^-16 sample, or None when outside the signed 64-bit range."""
+    ds = seconds - epoch_seconds
+    dps = picoseconds - epoch_picoseconds
+    if dps < 0:
+        dps += PICOSECONDS_PER_SECOND
+        ds -= 1
+    p16 = ((ds * rate) >> 4) + ((dps * rate_k(rate)) >> 48)
+    if not -(1 << 63) <= p16 < (1 << 63):
+        return None
+    return p16
+
+
+class Mapper:
+    """Start index and mu of each packet of one stream."""
+
+    def __init__(self):
+        self.mu = None
+        self.jumps = 0
+        self.messages = []
+
+    def map(self, p16):
+        if self.mu is None:
+            self.mu = p16 & 0xFFFF
+            index = p16 >> 16
+            self.messages.append((index, self.mu))
+            return index
+        q = p16 - self.mu
+        index = (q + (1 << 15)) >> 16
+        residue = q - (index << 16)
+        if abs(residue) > JUMP_THRESHOLD:
+            self.mu = p16 & 0xFFFF
+            index = p16 >> 16
+            self.jumps += 1
+            self.messages.append((index, self.mu))
+        return index
+
+
+# sequence checker
+
+class SequenceChecker:
+    def __init__(self):
+        self.started = False
+        self.newest_index = 0
+        self.newest_count = 0
+        self.newest_length = 0
+        self.window = 0
+        self.packets = 0
+        self.gap_samples = 0
+        self.duplicates = 0
+        self.late = 0
+        self.reordered = 0
+
+    def judge(self, index, count, length, read_index):
+        """Returns 'new', 'first', 'reordered', 'duplicate' or 'late'."""
+        if not self.started:
+            self.started = True
+            self._take(index, count, length)
+            self.window = 1
+            self.packets += 1
+            return "first"
+
+        distance = index - self.newest_index
+        if distance > 0:
+            gap = (count - self.newest_count) % 16
+            if 1 <= gap <= 7 and distance == gap * self.newest_length:
+                self.window = ((self.window << gap) | 1) & 0xFF
+            else:
+                self.window = 1
+            if distance > self.newest_length:
+                self.gap_samples += distance - self.newest_length
+            self._take(index, count, length)
+            self.packets += 1
+            return "new"
+
+        behind = (self.newest_count - count) % 16
+        if behind <= 7 and distance == -behind * self.newest_length:
+            if self.window >> behind & 1:
+                self.duplicates += 1
+                return "duplicate"
+            if index + length <= read_index:
+                self.late += 1
+                return "late"
+            self.window |= 1 << behind
+            self.reordered += 1
+            self.packets += 1
+            return "reordered"
+
+        self.late += 1
+        return "late"
+
+    def _take(self, index, count, length):
+        self.newest_index = index
+        self.newest_count = count
+        self.newest_length = length
+
+
+def in_write_window(index, read_index, running):
+    low_guard = GUARD if running else 0
+    return index >= 0 and read_index + low_guard <= index < read_index + SRAM_WORDS - GUARD
+
+
+def store_word(word):
+    return MARKER_SUBSTITUTE if word == MARKER else word
+
+
+# release accumulator
+
+class ReleaseAccumulator:
+    def __init__(self, rate):
+        self.rate = rate
+        self.accumulator = 0
+        self.due = 0
+        self.released = 0
+
+    def tick(self):
+        total = self.accumulator + self.rate
+        new_due = total // ACC_MODULUS
+        self.accumulator = total % ACC_MODULUS
+        self.due += new_due
+        return new_due
+
+    def release(self):
+        assert self.due > 0
+        self.due -= 1
+        self.released += 1
+
+
+# interpolator
+
+def _floor_scale(value):
+    return (value * 43691) >> 14
+
+
+def saturate16(value):
+    return max(-32768, min(32767, value))
+
+
+def farrow_component(a, b, c, e, mu):
+    s3 = a - 3 * b + 3 * c - e
+    s1 = -a + 6 * b - 3 * c - 2 * e
+    c3 = _floor_scale(s3)
+    c2 = 8 * (b + e) - 16 * c
+    c1 = _floor_scale(s1)
+    c0 = 16 * c
+    h2 = ((c3 * mu) >> 16) + c2
+    h1 = ((h2 * mu) >> 16) + c1
+    h0 = ((h1 * mu) >> 16) + c0
+    return {"s3": s3, "s1": s1, "c3": c3, "c2": c2, "c1": c1, "c0": c0,
+            "h2": h2, "h1": h1, "h0": h0, "y": saturate16((h0 + 8) >> 4)}
+
+
+def split_word(word):
+    i = (word >> 16) & 0xFFFF
+    q = word & 0xFFFF
+    return (i - 0x10000 if i & 0x8000 else i, q - 0x10000 if q & 0x8000 else q)
+
+
+def farrow_output(taps, mu):
+    """taps: words a, b, c, e (oldest first). Returns (word, flag)."""
+    flag = any(word == MARKER for word in taps)
+    values = [(0, 0) if word == MARKER else split_word(word) for word in taps]
+    i = farrow_component(*(v[0] for v in values), mu)["y"]
+    q = farrow_component(*(v[1] for v in values), mu)["y"]
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF), flag
+
+
+class Interpolator:
+    """History and outputs of one stream from its scrub on."""
+
+    def __init__(self):
+        self.history = [MARKER, MARKER, MARKER]
+        self.zero_filled = 0
+
+    def release(self, word, mu):
+        taps = self.history + [word]
+        self.history = taps[1:]
+        if word == MARKER:
+            self.zero_filled += 1
+        return farrow_output(taps, mu)
+
+
+# local time
+
+class LocalTime:
+    def __init__(self):
+        self.seconds = 0
+        self.ticks = 0
+        self.valid = False
+        self.aligned = False
+        self.corrections = 0
+        self.armed_seconds = None
+
+    def clock(self, pps_edge=False):
+        """One clk_ref edge. Returns True when a step is recorded."""
+        ticks = self.ticks + 1
+        seconds = self.seconds
+        if ticks == TICKS_PER_SECOND:
+            ticks = 0
+            seconds += 1
+        if not pps_edge:
+            self.seconds, self.ticks = seconds, ticks
+            return False
+        if self.armed_seconds is not None:
+            self.seconds, self.ticks = self.armed_seconds, 3
+            self.valid = self.aligned = True
+            self.armed_seconds = None
+            return True
+        if self.aligned and 2 <= ticks <= 4:
+            self.seconds, self.ticks = seconds, ticks
+            return False
+        if self.aligned:
+            self.corrections += 1
+        self.seconds = seconds + (1 if ticks >= TICKS_PER_SECOND // 2 else 0)
+        self.ticks = 3
+        self.aligned = True
+        return True

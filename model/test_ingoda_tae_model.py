@@ -1,0 +1,274 @@
+from fractions import Fraction
+
+import pytest
+
+import ingoda_tae_model as model
+
+
+RATE_11M25 = 11_796_480_000_000
+EPOCH = (1000, 250_000)
+
+
+def stamp(packet, rate_hz, samples=128, epoch=EPOCH):
+    """Timestamp of a packet's first sample, rounded to the picosecond."""
+    picoseconds = epoch[1] + round(Fraction(packet * samples * 10**12) / Fraction(rate_hz))
+    return epoch[0] + picoseconds // 10**12, picoseconds % 10**12
+
+
+# rate field and K
+
+def test_rate_example():
+    assert model.rate_field(11_250_000) == RATE_11M25
+    assert RATE_11M25 == 0x00000ABA95000000
+    assert model.rate_k(RATE_11M25) == 207_525_870_829_232
+
+
+def test_rate_limits():
+    assert model.rate_valid(1)
+    assert model.rate_valid(model.RATE_MAX)
+    assert not model.rate_valid(0)
+    assert not model.rate_valid(model.RATE_MAX + 1)
+    assert model.rate_k(model.RATE_MAX) < 1 << 50
+
+
+# sample index
+
+def test_sample_index_table():
+    expected = [(11_627_778 - 11_377_778, 0, 0, 0),
+                (11_627_778, 8_388_608, 0, 128),
+                (23_005_556, 16_777_216, 0, 256),
+                (34_383_333, 25_165_823, 0, 384)]
+    mapper = model.Mapper()
+    for packet, (picoseconds, p16, mu, index) in enumerate(expected):
+        assert stamp(packet, 11_250_000) == (1000, picoseconds)
+        position = model.sample_position(1000, picoseconds, *EPOCH, RATE_11M25)
+        assert position == p16
+        assert mapper.map(position) == index
+        assert mapper.mu == mu
+    assert mapper.jumps == 0
+
+
+def test_negative_picoseconds_borrow():
+    position = model.sample_position(1001, 0, 1000, 500_000_000_000, RATE_11M25)
+    assert position == (500_000_000_000 * 207_525_870_829_232) >> 48
+    assert abs(position - ((11_250_000 // 2) << 16)) < 2
+
+
+def test_position_range():
+    assert model.sample_position(10**6, 0, 0, 0, model.RATE_MAX) is not None
+    assert model.sample_position(0, 0, 10**6, 0, model.RATE_MAX) is not None
+    assert model.sample_position(10**7, 0, 0, 0, model.RATE_MAX) is None
+    assert model.sample_position(0, 0, 10**7, 0, model.RATE_MAX) is None
+
+
+@pytest.mark.parametrize("rate_hz", [Fraction(11_250_000), Fraction(22_222_223, 2),
+                                     Fraction(7_777_777)])
+def test_rounded_stamps_fill_every_slot(rate_hz):
+    rate = model.rate_field(rate_hz)
+    mapper = model.Mapper()
+    checker = model.SequenceChecker()
+    written = set()
+    for packet in range(4000):
+        position = model.sample_position(*stamp(packet, rate_hz), *EPOCH, rate)
+        index = mapper.map(position)
+        assert index == 128 * packet
+        assert checker.judge(index, packet % 16, 128, 0) in ("first", "new")
+        written.update(range(index, index + 128))
+    assert mapper.jumps == 0
+    assert checker.gap_samples == 0
+    assert written == set(range(4000 * 128))
+
+
+def test_timing_jump():
+    mapper = model.Mapper()
+    assert mapper.map(0x0000_0000_1234) == 0
+    assert mapper.mu == 0x1234
+    assert mapper.map((128 << 16) + 0x1234 + 4096) == 128
+    assert mapper.jumps == 0
+    position = (256 << 16) + 0x1234 + 4097
+    assert mapper.map(position) == 256
+    assert mapper.jumps == 1
+    assert mapper.mu == 0x1234 + 4097
+    assert mapper.messages == [(0, 0x1234), (256, 0x1234 + 4097)]
+
+
+def test_round_half_up():
+    mapper = model.Mapper()
+    mapper.map(0x7000)
+    assert mapper.map((10 << 16) + 0x7000 - 4096) == 10
+    assert mapper.map((20 << 16) + 0x7000 + 4096) == 20
+    assert mapper.jumps == 0
+    assert mapper.map((30 << 16) + 0x7000 + 0x8000) == 30
+    assert mapper.jumps == 1
+    assert mapper.mu == 0xF000
+
+
+# sequence checker
+
+def run_packets(sequence, length=128, read_index=0):
+    checker = model.SequenceChecker()
+    verdicts = [checker.judge(n, c, length, read_index) for n, c in sequence]
+    return checker, verdicts
+
+
+def test_twenty_packet_loss():
+    checker, verdicts = run_packets([(0, 0), (2688, 5)])
+    assert verdicts == ["first", "new"]
+    assert checker.window == 1
+    assert checker.gap_samples == 2560
+
+
+@pytest.mark.parametrize("burst", [7, 8, 9, 15, 30])
+def test_loss_burst(burst):
+    sequence = [(128 * j, j % 16) for j in range(4)]
+    resume = 4 + burst
+    sequence += [(128 * j, j % 16) for j in range(resume, resume + 10)]
+    checker, verdicts = run_packets(sequence)
+    assert verdicts[4:] == ["new"] * 10
+    assert checker.gap_samples == 128 * burst
+    assert checker.packets == 14
+    assert checker.duplicates == checker.late == 0
+
+
+def test_reorder_and_duplicates():
+    checker, verdicts = run_packets([(0, 0), (256, 2), (128, 1), (128, 1), (384, 3)])
+    assert verdicts == ["first", "new", "reordered", "duplicate", "new"]
+    assert checker.window == 0b1111
+    assert checker.reordered == 1
+    assert checker.duplicates == 1
+    assert checker.gap_samples == 128
+
+
+def test_duplicate_at_window_edge():
+    sequence = [(128 * j, j % 16) for j in range(9)]
+    sequence += [(128 * 1, 1), (128 * 0, 0)]
+    checker, verdicts = run_packets(sequence)
+    assert verdicts[9] == "duplicate"
+    assert verdicts[10] == "late"
+    assert checker.duplicates == 1
+    assert checker.late == 1
+
+
+def test_late_packets():
+    sequence = [(0, 0), (256, 2), (128, 1)]
+    checker, verdicts = run_packets(sequence, read_index=256)
+    assert verdicts[2] == "late"
+    checker, verdicts = run_packets([(128 * j, j % 16) for j in range(40)] + [(128 * 5, 5)])
+    assert verdicts[-1] == "late"
+
+
+def test_far_ahead_packet():
+    sequence = [(0, 0), (128, 1), (128 * 1000, 7), (256, 2)]
+    checker, verdicts = run_packets(sequence)
+    assert verdicts == ["first", "new", "new", "late"]
+    assert checker.gap_samples == 128 * 998
+
+
+def test_first_packet_nonzero_count():
+    checker, verdicts = run_packets([(512, 8), (640, 9)])
+    assert verdicts == ["first", "new"]
+    assert checker.window == 0b11
+
+
+def test_count_wrap_with_index_disagreeing():
+    checker, verdicts = run_packets([(0, 3), (128 * 17, 4)])
+    assert verdicts == ["first", "new"]
+    assert checker.window == 1
+    assert checker.gap_samples == 128 * 16
+
+
+# write window
+
+def test_write_window():
+    assert model.in_write_window(0, 0, False)
+    assert not model.in_write_window(0, 0, True)
+    assert model.in_write_window(8, 0, True)
+    assert model.in_write_window(503, 0, True)
+    assert not model.in_write_window(504, 0, True)
+    assert not model.in_write_window(-1, 0, False)
+    assert model.store_word(model.MARKER) == model.MARKER_SUBSTITUTE
+    assert model.store_word(0x80008001) == 0x80008001
+
+
+# release accumulator
+
+@pytest.mark.parametrize("rate_hz", [Fraction(11_250_000), Fraction(22_222_223, 2)])
+def test_accumulator_long_run(rate_hz):
+    rate = model.rate_field(rate_hz)
+    accumulator = model.ReleaseAccumulator(rate)
+    released = 0
+    for k in range(1, 2_000_001):
+        released += accumulator.tick()
+        if k % 997 == 0 or k < 100:
+            assert released == k * rate // model.ACC_MODULUS
+            assert released == int(Fraction(k, model.TICKS_PER_SECOND) * Fraction(rate, 1 << 20))
+    assert released == 2_000_000 * rate // model.ACC_MODULUS
+
+
+def test_two_due_every_eighth_tick():
+    accumulator = model.ReleaseAccumulator(RATE_11M25)
+    pattern = [accumulator.tick() for _ in range(16)]
+    assert pattern == [1, 1, 1, 1, 1, 1, 1, 2] * 2
+
+
+# interpolator
+
+def test_farrow_example():
+    result = model.farrow_component(0, 1000, 2000, 3000, 32768)
+    assert (result["s3"], result["s1"]) == (0, -6000)
+    assert (result["c3"], result["c2"], result["c1"], result["c0"]) == (0, 0, -16001, 32000)
+    assert (result["h2"], result["h1"], result["h0"]) == (0, -16001, 23999)
+    assert result["y"] == 1500
+
+
+def test_farrow_zero_mu_gives_c():
+    for taps in ([1, -2, 300, 4], [-32768, 32767, -32768, 32767], [5, 5, -7, 9]):
+        assert model.farrow_component(*taps, 0)["y"] == taps[2]
+
+
+def test_farrow_saturation():
+    assert model.farrow_component(-32767, 32767, 32767, -32767, 32768)["y"] == 32767
+    assert model.farrow_component(32767, -32767, -32767, 32767, 32768)["y"] == -32768
+
+
+def test_farrow_bounds():
+    extremes = [-32768, 32767]
+    for a in extremes:
+        for b in extremes:
+            for c in extremes:
+                for e in extremes:
+                    for mu in (0, 1, 32768, 65535):
+                        result = model.farrow_component(a, b, c, e, mu)
+                        for name in ("c3", "c2", "c1", "c0"):
+                            assert abs(result[name]) <= (1 << 20) + 8
+                        for name in ("h2", "h1", "h0"):
+                            assert -(1 << 22) <= result[name] < (1 << 22)
+
+
+def test_marker_flag():
+    history = model.Interpolator()
+    outputs = [history.release(word, 0) for word in (0x00010002, 0x00030004, 0x00050006, 0x00070008)]
+    assert [flag for _, flag in outputs] == [True, True, True, False]
+    assert outputs[3][0] == 0x00050006
+    assert history.release(model.MARKER, 0) == (0x00070008, True)
+    assert history.zero_filled == 1
+
+
+# local time
+
+def test_pps_rules():
+    time = model.LocalTime()
+    time.armed_seconds = 1000
+    assert time.clock(pps_edge=True)
+    assert (time.seconds, time.ticks, time.valid, time.aligned) == (1000, 3, True, True)
+    for _ in range(model.TICKS_PER_SECOND - 2):
+        time.clock()
+    assert (time.seconds, time.ticks) == (1001, 1)
+    assert not time.clock(pps_edge=True)
+    assert (time.seconds, time.ticks) == (1001, 2)
+    time.ticks = 12
+    assert time.clock(pps_edge=True)
+    assert (time.seconds, time.ticks, time.corrections) == (1001, 3, 1)
+    time.ticks = model.TICKS_PER_SECOND - 20
+    assert time.clock(pps_edge=True)
+    assert (time.seconds, time.ticks, time.corrections) == (1002, 3, 2)
