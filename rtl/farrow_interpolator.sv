@@ -146,6 +146,8 @@ module farrow_interpolator
 
   // I in channel 0, Q in channel 1
   for (genvar ch = 0; ch < 2; ch++) begin : g_channel
+    // Widths follow the bounds for full-scale taps: c3 and c1 stay within
+    // 2^20, h2 within 2^21, and h1 and h0 within 2^22.
     logic signed [15:0] tap_a;
     logic signed [15:0] tap_b;
     logic signed [15:0] tap_c;
@@ -195,7 +197,7 @@ module farrow_interpolator
       center <= tap_c;
     end
 
-    // R+6: coefficients
+    // R+6: coefficients, c2 held as c2 / 8
     assign c3_product = 35'(s3) * 35'sd43691;
     assign c1_product = 36'(s1) * 36'sd43691;
 
@@ -205,6 +207,9 @@ module farrow_interpolator
       c2_eighth <= 18'(b_plus_e) - 18'(center) * 18'sd2;
       center_delay[6] <= center;
     end
+
+    // Each product is split at mu bit 8, so that a stage holds one narrow
+    // multiply and the next adds the halves and the coefficient.
 
     // R+7, R+8: h2 = floor(c3 x mu / 2^16) + c2
     assign h2_low_product = c3 * $signed({1'b0, stage_mu[6][7:0]});
