@@ -1,0 +1,65 @@
+# Synthesis of the block, with the flow's settings in the environment
+
+set top $::env(TOP)
+set out_dir $::env(SYNTH_DIR)
+file mkdir $out_dir
+set_thread_count $::env(SYNTH_THREADS)
+
+# kit views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# The first Liberty sets the units, so the cells come before the SRAM.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# cells left to the flow
+# Scan flops are swapped in after the floorplan, delay cells belong to hold repair, and clock
+# gates and latches come only through the wrappers that name them.
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# Registers keep their names and polarity, and equal or constant ones stay, so that the
+# sign-off's RTL check and the equivalence check pair them with the source.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.rpt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
+report_design_area > $out_dir/area.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+write_netlist $out_dir/$top.v
+
+# cells per unit
+# The netlist is flat, so a unit's cells are those under its instance name.
+set units {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set unit [lindex [split $name .] 0]
+  if {$unit eq $name} {
+    set unit (top)
+  }
+  regsub {\[[0-9]+\]$} $unit {[*]} unit
+  dict incr units $unit
+}
+set report [open $out_dir/units.rpt w]
+puts $report [format "%-32s %8s" unit cells]
+foreach unit [lsort [dict keys $units]] {
+  puts $report [format "%-32s %8d" $unit [dict get $units $unit]]
+}
+set total 0
+foreach count [dict values $units] {
+  incr total $count
+}
+puts $report [format "%-32s %8d" total $total]
+close $report

@@ -1,0 +1,48 @@
+# Tool commands and options, included by the Makefile ahead of flow/flow.mk
+
+SYNTH_THREADS ?= 8
+PLACE_THREADS ?= 8
+EQUIVALENCE_BUDGET_S ?= 1800
+
+# synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# place and route
+PLACE_ROUTE = laypnr -exit -no_splash -no_init -threads $(PLACE_THREADS)
+
+# simulation
+SIMULATE = poppy sim
+
+# equivalence of netlist $(1) with the RTL, in folder $(2)
+# The checker refuses links and inputs in its working folder, so $(2) is a real path and the
+# inputs lie one folder below it. Scan outputs are taken off both sides and scan_en is held at 0,
+# so the scan muxes drop out. With several clocks the control rule is off, which leaves glitches
+# and crossings to the sign-off's own checks.
+define prove_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	gatesyn ref --top $(TOP) --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --remove-port scan_out \
+	  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1
+	cp $(1) $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_pkt, clk_ref, clk_ring, scan_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(PLACE_THREADS)" \
+	  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	  "report_json: report.json" \
+	  > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1 || (tail -30 equivalence.log; exit 1)
+	tail -5 $(2)/equivalence.log
+endef
