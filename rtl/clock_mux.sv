@@ -1,0 +1,16 @@
+// Clock select between the functional and the test clock
+module clock_mux (
+  input  logic clk_functional,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 mux_cell (
+    .A0 (clk_functional),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
