@@ -1,0 +1,50 @@
+# Ingoda-TAE scan shift mode
+
+# clocks
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# Every clock mux selects scan_clk, the resets are held off and the flops shift.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# scan ports
+set scan_clock [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports
+set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast ring_data_in[*] ring_frame_in}]
+set data_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid ring_data_out[*] ring_frame_out}]
+set_input_delay {*}$scan_clock -max 20.0 $data_inputs
+set_input_delay {*}$scan_clock -min 0.0 $data_inputs
+set_output_delay {*}$scan_clock -max 20.0 $data_outputs
+set_output_delay {*}$scan_clock -min 0.0 $data_outputs
+
+# asynchronous inputs
+# pps passes a two-flop synchronizer, which shifts on scan_clk here, so it gets one scan period.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports pps]
+# Resets are held off by test_mode, so whatever paths remain get one scan period.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_pkt_n rst_core_n rst_ref_n rst_ring_n}]
+# Resets and pps are asynchronous, so they have no hold relation to scan_clk.
+set_false_path -hold -from [get_ports {rst_pkt_n rst_core_n rst_ref_n rst_ring_n pps}]
