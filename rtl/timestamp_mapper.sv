@@ -225,8 +225,8 @@ module timestamp_mapper
   assign digit_picoseconds = multiplier_picoseconds[DIGIT_BITS-1:0];
   assign partial_seconds = digit_seconds * $signed({1'b0, packet_rate});
   assign partial_picoseconds = digit_picoseconds * packet_k;
-  assign sum_seconds = $signed({{6{accumulator_seconds[47]}}, accumulator_seconds}) + partial_seconds;
-  assign sum_picoseconds = {6'd0, accumulator_picoseconds} + partial_picoseconds;
+  assign sum_seconds = $signed({{DIGIT_BITS{accumulator_seconds[47]}}, accumulator_seconds}) + partial_seconds;
+  assign sum_picoseconds = {{DIGIT_BITS{1'b0}}, accumulator_picoseconds} + partial_picoseconds;
   assign unused_picosecond_bits = sum_picoseconds[DIGIT_BITS-1:0];
 
   always_ff @(posedge clk) begin
@@ -239,9 +239,9 @@ module timestamp_mapper
     end else if (multiply_step) begin
       multiplier_seconds <= {{DIGIT_BITS{1'b0}}, multiplier_seconds[OPERAND_BITS-1:DIGIT_BITS]};
       multiplier_picoseconds <= {{DIGIT_BITS{1'b0}}, multiplier_picoseconds[OPERAND_BITS-1:DIGIT_BITS]};
-      accumulator_seconds <= sum_seconds[53:6];
-      low_seconds <= {sum_seconds[5:0], low_seconds[37:6]};
-      accumulator_picoseconds <= sum_picoseconds[55:6];
+      accumulator_seconds <= sum_seconds[53:DIGIT_BITS];
+      low_seconds <= {sum_seconds[DIGIT_BITS-1:0], low_seconds[37:DIGIT_BITS]};
+      accumulator_picoseconds <= sum_picoseconds[55:DIGIT_BITS];
     end
   end
 
