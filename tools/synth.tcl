@@ -28,6 +28,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Units stay modules only so that their cells can be counted. Logic is still optimized across
+# them, and the netlist is written flat with each cell named under its unit.
+set_keep_hierarchy -all -across
+
 read_rtl -top $top -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
@@ -38,14 +42,14 @@ report_results > $out_dir/results.rpt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
 report_design_area > $out_dir/area.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
-write_netlist $out_dir/$top.v
+report_cell_usage > $out_dir/module_cells.rpt
+write_netlist -flat -paths $out_dir/$top.v
 
 # cells per unit
-# The netlist is flat, so a unit's cells are those under its instance name.
 set units {}
-foreach cell [get_cells *] {
+foreach cell [get_cells -hierarchical *] {
   set name [get_full_name $cell]
-  set unit [lindex [split $name .] 0]
+  set unit [lindex [split $name /.] 0]
   if {$unit eq $name} {
     set unit (top)
   }
