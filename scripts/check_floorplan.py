@@ -231,16 +231,21 @@ def main():
         for terminal in data["terminals"]:
             net_of[terminal] = net
     is_buffer = re.compile(r"sg13g2_(buf|dlygate)")
+    is_inverter = re.compile(r"sg13g2_inv")
 
+    # Repair may hang a chain's next flop behind buffers or an inverter pair, so the walk passes
+    # both and keeps the polarity.
     def forward(net):
-        found, queue = [], [net]
+        found, queue = [], [(net, 0)]
         while queue:
-            for inst, pin in loads.get(queue.pop(), []):
-                master = "PIN" if inst == "PIN" else components[inst]["master"]
+            net, inverted = queue.pop()
+            for inst, pin in loads.get(net, []):
                 if inst == "PIN" or pin == "SCD":
-                    found.append((inst, pin))
-                elif is_buffer.match(master):
-                    queue.append(net_of.get((inst, "X")))
+                    found.append((inst, pin, inverted))
+                elif is_buffer.match(components[inst]["master"]):
+                    queue.append((net_of.get((inst, "X")), inverted))
+                elif is_inverter.match(components[inst]["master"]):
+                    queue.append((net_of.get((inst, "Y")), 1 - inverted))
         return found
 
     def clock_of(inst):
@@ -269,8 +274,10 @@ def main():
         chain, domains = [], set()
         while net is not None:
             targets = forward(net)
-            flops = [inst for inst, pin in targets if pin == "SCD"]
-            ports = [pin for inst, pin in targets if inst == "PIN" and pin.startswith("scan_out")]
+            if any(inverted for inst, pin, inverted in targets if pin == "SCD" or pin.startswith("scan_out")):
+                miss(f"chain {index} is inverted after {len(chain)} flops")
+            flops = [inst for inst, pin, inverted in targets if pin == "SCD"]
+            ports = [pin for inst, pin, inverted in targets if inst == "PIN" and pin.startswith("scan_out")]
             if ports:
                 if ports != [f"scan_out[{index}]"] or flops:
                     miss(f"chain {index} ends on {ports} with {len(flops)} more flops")
@@ -289,7 +296,8 @@ def main():
         if chain:
             last = chain[-1]
             source = drivers.get(net_of.get((last, "D")))
-            while source and source[0] != "PIN" and is_buffer.match(components[source[0]]["master"]):
+            while source and source[0] != "PIN" and (is_buffer.match(components[source[0]]["master"]) or
+                                                     is_inverter.match(components[source[0]]["master"])):
                 source = drivers.get(net_of.get((source[0], "A")))
             if source and (source[0] == "PIN" or (source[0] in scan_flops and clock_of(source[0]) != clock)):
                 miss(f"chain {index} ends on a synchronizer's first stage, {last}")
