@@ -28,6 +28,13 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
   rename plain_$query $query
 }
 
+# timing of this mode, for the record
+source $platform/setRC.tcl
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -digits 3 > $flow_dir/reports/timing_$mode.rpt
+report_worst_slack -max -digits 3 >> $flow_dir/reports/timing_$mode.rpt
+report_worst_slack -min -digits 3 >> $flow_dir/reports/timing_$mode.rpt
+
 # unconstrained endpoints
 # An endpoint that only a set_max_delay bounds has no hold check on purpose, and counts as
 # constrained as long as its setup side is timed.
