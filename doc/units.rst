@@ -38,6 +38,7 @@ at least 16 samples, so a new header comes at least 23 cycles after the last.
     output        payload_valid              // delayed 16 cycles
     output        payload_first, payload_last
     output [31:0] payload_data
+    input         position_out_of_range      // mapper's drop, counted as MALFORMED
     input         snapshot_load
     output [15:0] snapshot_malformed, snapshot_unknown, snapshot_context
 
@@ -82,6 +83,7 @@ A stream's rate clears while it is not enabled.
     output        message_valid
     output [MESSAGE_BITS-1:0] message_data   // {kind, stream, data}
     input         message_ready
+    output        position_out_of_range      // pulse
     input         snapshot_load
     output [15:0] snapshot_no_rate
     output [N-1:0][7:0] snapshot_jumps
@@ -245,7 +247,13 @@ Local time and ring
     input         time_applied               // raw, synchronized inside
     output        snapshot_request           // toggle
     input  [2:0]  snapshot_acknowledge       // raw: packet, core, local time
-    input         snapshot_* of every unit   // static once acknowledged
+    input         scan_en                    // test enable of the bank clock gates
+    input         snapshot_malformed, snapshot_unknown, snapshot_context, snapshot_no_rate,
+                  snapshot_rate_reject, snapshot_jumps, snapshot_packets, snapshot_gap_samples,
+                  snapshot_duplicates, snapshot_late, snapshot_reordered, snapshot_window_drops,
+                  snapshot_state, snapshot_rate_set, snapshot_stop_reasons, snapshot_zero_filled,
+                  snapshot_seconds, snapshot_ticks, snapshot_valid, snapshot_aligned,
+                  snapshot_corrections     // widths as their sources; static once acknowledged
 
 Wrappers
 --------

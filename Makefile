@@ -1,0 +1,27 @@
+# Ingoda-TAE build
+SHELL := /bin/bash
+TOP := ingoda_tae
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: bench mutants coverage model model-test early signoff ci-function
+
+# bench on the RTL, with the locked limits and the design description
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+model-test:
+	python3 -m pytest -q model
