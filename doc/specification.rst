@@ -115,7 +115,8 @@ picoseconds (word 5 high, word 6 low). The picosecond value must be below
 A signal data packet carries one complex sample a word from word 7: I in
 [31:16], Q in [15:0]. It must hold 16 to 65,528 samples (23 to 65,535 words).
 
-A context packet has CIF0 in word 7. Its fields follow in CIF0 bit order. The
+A context packet has CIF0 in word 7 and at least 8 words. Its fields follow
+in CIF0 bit order. The
 sample-rate field (CIF0 bit 21) is a 64-bit signed value in Hz with the radix
 point between bits 20 and 19, so its value R is in units of 2^-20 Hz. It starts
 at word ``8 + F``, where F counts the words of the fields ahead of it:
@@ -123,8 +124,9 @@ at word ``8 + F``, where F counts the words of the fields ahead of it:
 ``F = b30 + 2*(b29 + b28 + b27 + b26 + b25) + b24 + b23 + b22``
 
 with ``bN`` the CIF0 bit. The DIFI standard context packet (CIF0 ``0xFBB98000``)
-gives F = 11, so the rate is in words 19 (high) and 20 (low) of 27. Fields after
-the rate are not read.
+gives F = 11, so the rate is in words 19 (high) and 20 (low) of 27. A context packet that
+announces a rate must reach the rate's low word. Fields after the rate are not
+read.
 
 Example: 11.25 MS/s is R = 11.25 x 10^6 x 2^20 = 11,796,480,000,000
 (``0x00000ABA95000000``).
@@ -172,8 +174,9 @@ When the rate is set, the rate table computes
 
 ``K = floor(R x 2^44 / 10^12)``
 
-serially, in at most 64 ``clk_pkt`` cycles. Signal data that arrives for the
-stream in that time is dropped as ``NO_RATE``. A further context packet with a
+serially, in 51 ``clk_pkt`` cycles. One divider serves every stream, lowest
+number first, so a stream may wait for up to N-1 other divisions. Signal data
+that arrives for the stream before its K is ready is dropped as ``NO_RATE``. A further context packet with a
 different rate that arrives in that time stops the stream as above. K is below
 2^50. The rate R also goes to the core side (message ``RATE``).
 
@@ -232,12 +235,15 @@ and an 8-bit window ``W`` in which bit d is set when the packet with count
 stream's state and the full read index ``rd`` (see `Write window`_), in this
 order:
 
-1. Not started: accept, start, ``nn, cn, ln = n, c, L``, ``W = 1``.
-2. ``D = n - nn > 0``: new. Let ``g = (c - cn) mod 16``. If ``1 <= g <= 7`` and
+1. Not started: if ``n + L <= rd`` the packet is late, dropped and counted as
+   ``LATE``. Otherwise accept, start, ``nn, cn, ln = n, c, L``, ``W = 1``.
+2. ``D = n - nn > 0`` and ``n + L <= rd``: late, dropped and counted as
+   ``LATE``, with the state unchanged.
+3. ``D > 0`` otherwise: new. Let ``g = (c - cn) mod 16``. If ``1 <= g <= 7`` and
    ``D = g x ln``, shift W left by g and set bit 0, else set ``W = 1``. If
    ``D > ln``, add ``D - ln`` to ``GAP_SAMPLES``. Then ``nn, cn, ln = n, c, L``.
    Accept.
-3. ``D <= 0``: let ``d = (cn - c) mod 16``. If ``d <= 7`` and ``D = -d x ln``:
+4. ``D <= 0``: let ``d = (cn - c) mod 16``. If ``d <= 7`` and ``D = -d x ln``:
 
    a. bit d of W set: duplicate, dropped, ``DUPLICATES`` counts it;
    b. ``n + L <= rd``: late, dropped, ``LATE`` counts it;
@@ -245,7 +251,10 @@ order:
 
    Any other packet with ``D <= 0`` is late: dropped and counted as ``LATE``.
 
-Every accepted packet counts in ``PACKETS``. Loss is only provisional here
+A packet wholly behind ``rd`` is never accepted, so ``PACKETS`` and
+``GAP_SAMPLES`` count only packets that can reach the buffer (the first finding
+of the sequence model). Every accepted packet counts in ``PACKETS``. Loss is
+only provisional here
 (a reordered packet may still fill a gap). The loss that reaches the output is
 counted by the core side as ``ZERO_FILLED``.
 
@@ -265,9 +274,20 @@ Sample index k of an accepted packet is written when
 
 ``k >= 0`` and ``rd + Glow <= k < rd + 512 - G``
 
-with ``Glow = G`` once the stream runs and 0 before. Samples outside are dropped
-and counted as ``WINDOW_DROPS``. So a sample from before the epoch is never
-written, and port A never writes a slot that port B has not finished with.
+with ``Glow = G`` from the moment the stream is armed. Samples outside are
+dropped and counted as ``WINDOW_DROPS``. So a sample from before the epoch is
+never written, and port A never writes a slot that port B has not finished
+with. Samples 0 to G-1 of a stream are never written and leave zero-filled and
+flagged.
+
+The guard covers the path from a release to a port A write on the same slot:
+two or three ``clk_pkt`` cycles of synchronizer, the full read index, the write
+register, the port A register and the SRAM edge, against the release and the
+marker write that trails it by one ``clk_core`` edge. At 40 MS/s that path
+spans about four releases, so G = 8 leaves a margin of two. A guard that only
+applies once the running flag has crossed is too late: the buffer model found
+a first write to slot 0 after its release (the second finding of the buffer
+model), which is why the guard applies from arming.
 
 A sample equal to the empty marker (I = Q = -32768, ``0x80008000``) is written
 as I = Q = -32767 (``0x80018001``).
