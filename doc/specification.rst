@@ -68,7 +68,7 @@ reset              clears                                   seen by the other do
                    is low from assertion until the third
                    ``clk_pkt`` edge after release
 ``rst_core_n``     scheduler, history, interpolator and      every stream reads as stopped with reason
-                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready and running fall, so
+                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so         
                    ``m_axis_tvalid`` is low                  the packet side drops every write
 ``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
                    aligned), PPS state                       stops every stream that is not idle, with
@@ -462,7 +462,7 @@ signal                       scheme          note
 enables, ring to pkt, core   synchronizer    two flops per bit
 configuration registers      static          written only while the stream is disabled; the
                                              packet side's match is gated by the enable
-ready, running, core to pkt  synchronizer    two flops per bit
+ready, core to pkt           synchronizer    two flops per bit
 read index, core to pkt      synchronizer    12-bit Gray count, one step at a time
 alive flags, pkt and ref     synchronizer    reset to 0, set after reset; low means reset
 messages, pkt to core        qualified       toggle request and acknowledge; data held until

@@ -111,7 +111,6 @@ A stream's rate clears while it is not enabled.
     input         decision_valid, decision_accept, [3:0] decision_stream, [47:0] decision_index
     input         payload_valid, payload_first, payload_last, [31:0] payload_data
     input  [N-1:0][11:0] read_index_gray     // synchronized Gray read index
-    input  [N-1:0] core_running              // synchronized
     input  [N-1:0] stream_armed
     output [N-1:0][47:0] read_index_full
     output        write_valid                // registered
@@ -156,7 +155,7 @@ at R+1, marker write request at R+2, read data register at R+3.
     input  [N-1:0][31:0] read_data           // from the buffers, edge R+3
     output        return_valid, [3:0] return_stream, [15:0] return_mu, [31:0] return_data  // R+4
     output [N-1:0] history_clear             // high in SCRUB
-    output [N-1:0] core_ready, core_running
+    output [N-1:0] core_ready
     output [N-1:0][11:0] read_index_gray
     input         snapshot_load
     output [N-1:0][2:0] snapshot_state

@@ -228,12 +228,10 @@ module ingoda_tae
   // packet side: crossings in
   logic [N-1:0]       pkt_stream_enabled;
   logic [N-1:0]       pkt_core_ready;
-  logic [N-1:0]       pkt_core_running;
   logic [N-1:0][11:0] pkt_read_index_gray;
   logic               pkt_snapshot_load;
 
   logic [N-1:0]       core_ready;
-  logic [N-1:0]       core_running;
   logic [N-1:0][11:0] core_read_index_gray;
 
   bit_synchronizer #(.WIDTH(N)) u_pkt_enable_sync (
@@ -243,11 +241,11 @@ module ingoda_tae
     .q     (pkt_stream_enabled)
   );
 
-  bit_synchronizer #(.WIDTH(2 * N)) u_pkt_ready_sync (
+  bit_synchronizer #(.WIDTH(N)) u_pkt_ready_sync (
     .clk   (clk_pkt_root),
     .rst_n (pkt_reset_n),
-    .d     ({core_running, core_ready}),
-    .q     ({pkt_core_running, pkt_core_ready})
+    .d     (core_ready),
+    .q     (pkt_core_ready)
   );
 
   bit_synchronizer #(.WIDTH(12 * N)) u_pkt_read_index_sync (
@@ -430,7 +428,6 @@ module ingoda_tae
     .payload_last          (payload_last),
     .payload_data          (payload_data),
     .read_index_gray       (pkt_read_index_gray),
-    .core_running          (pkt_core_running),
     .stream_armed          (stream_armed),
     .read_index_full       (read_index_full),
     .write_valid           (write_valid),
@@ -570,7 +567,6 @@ module ingoda_tae
     .return_data           (return_data),
     .history_clear         (history_clear),
     .core_ready            (core_ready),
-    .core_running          (core_running),
     .read_index_gray       (core_read_index_gray),
     .snapshot_load         (core_snapshot_load),
     .snapshot_state        (snapshot_state),
