@@ -27,7 +27,7 @@ set reports $flow_dir/reports
 foreach clock {clk_core clk_pkt clk_ref clk_ring} {
   report_checks -path_delay max -path_group $clock -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/place_setup_$clock.rpt
 }
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/place_hold.rpt
 report_tns -digits 3 > $reports/place_summary.rpt
 report_wns -digits 3 >> $reports/place_summary.rpt
 report_worst_slack -max -digits 3 >> $reports/place_summary.rpt
