@@ -123,8 +123,9 @@ module sequence_checker
   logic [7:0]  late_next;
   logic [7:0]  reordered_next;
 
-  // Only g or d of 1 to 7 matter, so a 3-bit factor times the length is an
-  // add of three shifted copies.
+  // Count steps of 8 or more never agree, so the length is multiplied by a
+  // 3-bit factor as an add of three shifted copies. A forward step of 0 gives
+  // a span of 0, which the positive distance of a new packet never matches.
   function automatic logic [SPAN_BITS-1:0] length_times(input logic [2:0] factor, input logic [15:0] length);
     logic [SPAN_BITS-1:0] once;
     logic [SPAN_BITS-1:0] twice;
@@ -194,7 +195,7 @@ module sequence_checker
         read_end <= $signed({descriptor_index[INDEX_BITS-1], descriptor_index})
                     + $signed({33'd0, descriptor_length});
         read_ahead <= count_ahead[2:0];
-        read_ahead_in_range <= !count_ahead[3] && count_ahead != 4'd0;
+        read_ahead_in_range <= !count_ahead[3];
         read_behind <= count_behind[2:0];
         read_behind_in_range <= !count_behind[3];
         read_ahead_span <= ahead_span;
