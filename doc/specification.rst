@@ -511,6 +511,8 @@ unit                          clock     job
 ``reset_synchronizer``
 ============================  ========  ==========================================================
 
-Status counters saturate at their all-ones value and clear on the stream's
-enable (global ones on their domain's reset). Software reads them through the
+Status counters saturate at their all-ones value. A stream's counters hold
+while it is stopped, so that software can read why it stopped, and clear when
+it is enabled again: the packet side clears them while the enable is 0, the
+core side at the scrub. Global counters clear on their domain's reset. Software reads them through the
 snapshot described in the interface description.

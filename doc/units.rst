@@ -94,6 +94,7 @@ A stream's rate clears while it is not enabled.
 
     input         descriptor_valid, descriptor_drop, [3:0] descriptor_stream,
                   [3:0] descriptor_count, [47:0] descriptor_index, [15:0] descriptor_length
+    input  [N-1:0] stream_enabled            // counters clear while low
     input  [N-1:0] stream_armed
     input  [N-1:0][47:0] read_index_full     // from write_controller
     output        decision_valid             // by t7 + 15
@@ -111,6 +112,7 @@ A stream's rate clears while it is not enabled.
     input         decision_valid, decision_accept, [3:0] decision_stream, [47:0] decision_index
     input         payload_valid, payload_first, payload_last, [31:0] payload_data
     input  [N-1:0][11:0] read_index_gray     // synchronized Gray read index
+    input  [N-1:0] stream_enabled            // counters clear while low
     input  [N-1:0] stream_armed
     output [N-1:0][47:0] read_index_full
     output        write_valid                // registered

@@ -190,7 +190,6 @@ module ingoda_tae
   logic [31:0] ref_seconds;
   logic [23:0] ref_ticks;
   logic        ref_time_valid;
-  logic        ref_time_aligned;
   logic [1:0]  ref_step_count;
   logic        ref_alive;
   logic        ref_snapshot_load;
@@ -214,7 +213,7 @@ module ingoda_tae
     .seconds              (ref_seconds),
     .ticks                (ref_ticks),
     .time_valid           (ref_time_valid),
-    .time_aligned         (ref_time_aligned),
+    .time_aligned         (),
     .step_count           (ref_step_count),
     .ref_alive            (ref_alive),
     .snapshot_load        (ref_snapshot_load),
@@ -396,6 +395,7 @@ module ingoda_tae
     .descriptor_count     (descriptor_count),
     .descriptor_index     (descriptor_index),
     .descriptor_length    (descriptor_length),
+    .stream_enabled       (pkt_stream_enabled),
     .stream_armed         (stream_armed),
     .read_index_full      (read_index_full),
     .decision_valid       (decision_valid),
@@ -428,6 +428,7 @@ module ingoda_tae
     .payload_last          (payload_last),
     .payload_data          (payload_data),
     .read_index_gray       (pkt_read_index_gray),
+    .stream_enabled        (pkt_stream_enabled),
     .stream_armed          (stream_armed),
     .read_index_full       (read_index_full),
     .write_valid           (write_valid),
@@ -510,7 +511,6 @@ module ingoda_tae
   logic [N-1:0]       scrub_start;
   logic [N-1:0]       scrub_busy;
   logic [N-1:0][31:0] read_data;
-  logic [N-1:0]       read_valid;
 
   for (genvar stream = 0; stream < N; stream++) begin : g_buffer
     sample_buffer #(.STREAM(stream)) u_sample_buffer (
@@ -528,7 +528,7 @@ module ingoda_tae
       .scrub_start     (scrub_start[stream]),
       .scrub_busy      (scrub_busy[stream]),
       .read_data       (read_data[stream]),
-      .read_valid      (read_valid[stream]),
+      .read_valid      (),
       .scan_en         (scan_en)
     );
   end

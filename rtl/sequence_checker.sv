@@ -18,6 +18,7 @@ module sequence_checker
   input  logic [INDEX_BITS-1:0]                  descriptor_index,
   input  logic [15:0]                            descriptor_length,
 
+  input  logic [NUM_STREAMS-1:0]                 stream_enabled,
   input  logic [NUM_STREAMS-1:0]                 stream_armed,
   input  logic [NUM_STREAMS-1:0][INDEX_BITS-1:0] read_index_full,
 
@@ -364,6 +365,8 @@ module sequence_checker
   end
 
   // counter write-back
+  // Counters hold while a stream is stopped, so that software can read why,
+  // and clear only while its enable is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
@@ -373,7 +376,7 @@ module sequence_checker
       reordered <= '0;
     end else begin
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        if (!stream_armed[s]) begin
+        if (!stream_enabled[s]) begin
           packets[s] <= 16'd0;
           gap_samples[s] <= 16'd0;
           duplicates[s] <= 8'd0;

@@ -21,6 +21,7 @@ module write_controller
   input  logic [31:0]                                 payload_data,
 
   input  logic [NUM_STREAMS-1:0][READ_INDEX_BITS-1:0] read_index_gray,
+  input  logic [NUM_STREAMS-1:0]                      stream_enabled,
   input  logic [NUM_STREAMS-1:0]                      stream_armed,
   output logic [NUM_STREAMS-1:0][INDEX_BITS-1:0]      read_index_full,
 
@@ -193,7 +194,7 @@ module write_controller
       window_drops <= '0;
     end else begin
       for (int s = 0; s < NUM_STREAMS; s++) begin
-        if (!stream_armed[s]) begin
+        if (!stream_enabled[s]) begin
           window_drops[s] <= 16'd0;
         end else if (sample_wanted && !in_window && sample_stream == STREAM_BITS'(s)) begin
           window_drops[s] <= window_drops_next;
