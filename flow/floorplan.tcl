@@ -88,7 +88,7 @@ make_tracks TopMetal1
 # Streams are numbered from the instance names. The lower half sits in the north-west stack,
 # flush with the west and north edges, and the upper half in the south-east stack, flush with
 # the east and south edges. In each pair the R0 macro sits over the MX one, so both pin edges
-# face a shared channel, and every channel opens toward the notch.
+# face one channel between them, and every channel opens toward the notch.
 proc stream_number {inst} {
   regexp {\[([0-9]+)\\?\]} [$inst getName] -> number
   return $number
