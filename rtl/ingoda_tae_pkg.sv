@@ -1,7 +1,7 @@
 package ingoda_tae_pkg;
 
   // stream count, 6 to 10
-  localparam int NUM_STREAMS = 8;
+  localparam int NUM_STREAMS = 6;
   localparam int STREAM_BITS = 4;
 
   // index and fixed-point widths
