@@ -17,7 +17,7 @@ Sizes
 ================================  ==========  =========================================
 item                              value       note
 ================================  ==========  =========================================
-``NUM_STREAMS`` (N)               8           package ``ingoda_tae_pkg``; 6 to 10 allowed
+``NUM_STREAMS`` (N)               6           package ``ingoda_tae_pkg``; 6 to 10 allowed
 SRAM per stream                   512 x 32    one complex sample (I, Q) a word
 full sample index                 48 bits     signed, samples from the stream's epoch
 sample position ``p16``           64 bits     signed, 48.16 fixed point

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it, working concrete cases through it. Each fault below was shown with a
+failing case, and the plan or the specification was changed. The last column
+names the bench run (``+test=NAME``), model or flow run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One stream at 11.25 MS/s has two samples due every eighth tick. Issued
+       in consecutive cycles, port B must read one and write the other's marker
+       on one edge.
+     - high
+     - The scheduler never issues one stream in two consecutive cycles.
+     - bench ``single``; the SRAM wrapper's assertion; buffer model
+   * - DR-2
+     - SRAM input hold is 1.02 ns (A_DIN) and 0.89 ns (ADDR) at the slow
+       corner, so a 0.4 ns early SRAM clock misses hold there, not only at the
+       fast corner.
+     - high
+     - One delay cell on each driven SRAM input, sized at the slow corner, and
+       the SRAM clock at most 0.3 ns early.
+     - hold at every corner after the clock tree; hold-repair report
+   * - DR-3
+     - Timestamps rounded to the picosecond at 11.25 MS/s put packet 3 at
+       383.99998 samples. Truncation overwrites slot 383 and never writes 639.
+     - high
+     - mu is set by the first packet after the enable, later packets start at
+       ``round(p - mu)``, and a residue over 1/16 sample is a counted timing
+       jump.
+     - bench ``timing``; model tests
+   * - DR-4
+     - A read side that counts ticks with a rounded constant drifts from the
+       write side, and a core or reference reset restarts it far from the
+       write index.
+     - high
+     - An exact accumulator modulo 10^7 x 2^20; a core or reference reset or a
+       rate change stops the stream until it is enabled again.
+     - bench ``reset_core``, ``time``, ``rate``; model accumulator test
+   * - DR-5
+     - A stream disabled with samples in its buffer and enabled again releases
+       old samples as valid.
+     - high
+     - Every enable scrubs all 512 slots and clears history, read index and
+       window; the start is at least 5 us after the enable.
+     - bench ``rate``
+   * - DR-6
+     - Judged by count alone, a loss of 8 or more packets makes later packets
+       look like duplicates, and a packet 30 late looks 2 ahead.
+     - medium
+     - Each packet is judged by index and count together at full width.
+     - bench ``sequence``; sequence model
+   * - DR-7
+     - A lost sample at mu = 0 leaves one valid output flagged and a zero
+       unflagged two releases later.
+     - medium
+     - Each history tap carries a marker bit, and an output is flagged when any
+       of its four taps was a marker.
+     - bench ``timing``
+   * - DR-8
+     - In shift, scan_clk reaches the shallow clk_ref tree and the deep clk_pkt
+       tree with 2.3 ns between them, so chain ends miss the port rule and
+       chains between trees meet hold by mismatch.
+     - medium
+     - scan_clk reaches the four muxes through delay-matched branches.
+     - shift-mode timing at every corner; skew script in shift; scan flush
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - After a loss of 16 to 31 packets, a modulo-4096 index and a 4-bit count
+       make the next good packets look old, so they are dropped and the loss is
+       never counted.
+     - high
+     - The sequence checker keeps every index at full width (48 bits) and
+       wraps only the SRAM address.
+     - bench ``sequence`` (20-packet outage); sequence model
+   * - SR-2
+     - A packet stamped before the epoch aliases modulo 4096 into the write
+       window and is released as valid when the real packet is lost.
+     - high
+     - The write window tests the full, signed index, and every sample before
+       the epoch is dropped.
+     - bench ``rate``
+   * - SR-3
+     - A timing jump changes mu for samples already in the buffer.
+     - high
+     - Each mu goes to the core side with its start index and takes effect when
+       the read index reaches it.
+     - bench ``timing``
+   * - SR-4
+     - A ``clk_pkt`` reset during a port A write can corrupt a word that is
+       later released unflagged, while the stream runs on.
+     - high
+     - A ``clk_pkt`` reset stops every stream (``PKT_RESET``), and the next
+       enable scrubs the buffer.
+     - bench ``reset_pkt``
+   * - SR-5
+     - A PPS realignment moves local time while running streams keep releasing
+       against the old time.
+     - high
+     - A difference of one tick is ignored; any larger step stops every running
+       stream (``TIME_STEP``).
+     - bench ``time``
+
+Found while specifying
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - With a payload delay line of 16 words, a one-sample packet every 8
+       cycles leaves the mapper less time than one product takes.
+     - medium
+     - Signal data packets hold at least 16 samples; shorter ones are
+       malformed.
+     - bench ``sequence``
+   * - SP-2
+     - A time set armed by a toggle is applied again after a ``clk_ref`` reset
+       with stale seconds.
+     - medium
+     - The arm is a level that the block clears once the set is applied.
+     - bench ``time``
+   * - SP-3
+     - A configuration register written for a disabled stream while a packet
+       for it arrives could reach a register through the identifier match.
+     - low
+     - The match is gated by the synchronized enable before it is registered.
+     - crossings check (static, gated by the enable)
