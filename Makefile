@@ -7,7 +7,7 @@ BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: bench mutants coverage model model-test early signoff ci-function
+.PHONY: bench mutants coverage model model-test ci
 
 # bench on the RTL, with the locked limits and the design description
 bench:
@@ -21,7 +21,10 @@ coverage:
 
 # protocol models, outside CI
 model:
-	$(MAKE) -C model/murphi
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 model-test:
 	python3 -m pytest -q model
+
+# what CI runs on every landing
+ci: model-test bench ci-flow

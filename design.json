@@ -25,31 +25,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_pkt", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_ref", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_pkt",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pkt_n", "active": "low", "sync": false},
-    {"port": "rst_ref_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pkt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ref_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ingoda_tae_tb",
-    "files": ["tb/ingoda_tae_tb.sv"],
+    "files": [
+      "tb/ingoda_tae_reference_pkg.sv",
+      "tb/ingoda_tae_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ingoda_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "model": "model/ingoda_tae_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ingoda_tae_func.sdc"]},
-  "goal": {"figure": "bench_aggregate_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ingoda_tae_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_aggregate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
