@@ -1,0 +1,125 @@
+Ingoda-TAE physical plan
+========================
+
+The block is one flat level in IHP SG13G2, an L with the packet engine in the
+notch at its north-east quarter. This document derives the outline, the SRAM
+stacks, the pins, the power grid and the clocking from the data flow, and the
+budgets that the layout is held to. Figures name the run that produced them
+(see ``runs/``).
+
+Outline
+-------
+
+The outline follows from the synthesized area at 52% utilization of the L:
+
+``L core area = (cell area + SRAM area) / 0.52``
+
+With six streams (run ``2026-12-25_place_n6``) that is (946,725 + 903,901) /
+0.52 = 3.56 mm2, and the bounding box is 2218.56 x 2184.84 um with the
+north-east quarter cut out. The die is the L itself (a rectilinear outline).
+The core keeps 9.6 um (x) and 7.56 um (y) from the die edge.
+
+The flow computes the outline from the netlist, so a change of
+``NUM_STREAMS`` or of the RTL resizes it. The west arm must leave at least
+150 um of logic beside its SRAM stack, and the flow stops otherwise.
+
+SRAM stacks
+-----------
+
+Each stream has one RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um, every
+signal pin on one long edge, supply pins on Metal4). Streams 0 to 2 stand in
+the north-west stack, flush with the west and north edges; streams 3 to 5 in
+the south-east stack, flush with the east and south edges. In each stack two
+SRAMs face each other (R0 over MX) across a 70 um pin channel, so that both
+pin edges open on one channel, and the third stands back to back with the
+pair behind a 15 um strip that holds no cells.
+
+A pin channel carries both clock trees of its SRAMs, their write and read
+buses and the sample buffer's registers. 70 um holds the 2 x 9-bit address,
+2 x 32-bit data in, 32-bit data out and control of two macros on Metal2 to
+Metal4 with room for the port registers and one delay cell on each driven
+SRAM input (design review DR-2). Every channel opens toward the central column,
+where the write bus comes from the packet side.
+
+Pins
+----
+
+==================================================  ========================================
+ports                                               edge
+==================================================  ========================================
+``s_axis_*``, ``clk_pkt``, ``rst_pkt_n``            the notch's two inner edges, from the
+                                                    inner corner outward
+``m_axis_*``                                        west half of the south edge
+``clk_core``, ``clk_ref``, ``clk_ring``, ``pps``,   lower half of the west edge
+other resets, ``ring_*``, ``scan_*``,
+``test_mode``
+==================================================  ========================================
+
+Horizontal pins are on Metal3, vertical ones on Metal2, on the routing grid.
+
+Power grid
+----------
+
+Metal1 rails of 0.44 um feed the rows. TopMetal1 straps of 5 um at a pitch of
+100 um per net run upright over the full height of each arm and carry the
+block's supply pins (VDD at x = 34.6 + 100k um, VSS 50 um further on). Metal5
+straps of 2 um at a 40 um pitch cross each SRAM's Metal4 VDD!, VDDARRAY! and
+VSS! pins in a macro grid, and VDDARRAY! joins VDD. Nothing is drawn on
+TopMetal2, which belongs to the chip. The chip's TopMetal2 straps should cross
+the block's TopMetal1 pins at their 100 um pitch.
+
+Clocking
+--------
+
+========  =========  ==========================================================
+clock     period     sinks
+========  =========  ==========================================================
+clk_core  8.695 ns   scheduler, interpolator, output, port B of every SRAM
+clk_pkt   10 ns      parser to the write bus, port A of every SRAM
+clk_ref   100 ns     local time
+clk_ring  40 ns      register ring
+scan_clk  40 ns      every domain, in shift only
+========  =========  ==========================================================
+
+Each domain's tree starts at its clock mux, which selects ``scan_clk`` in
+shift. clk_core enters on the west edge and must reach both stacks within its
+insertion budget of 2.7 ns. clk_pkt enters at the notch's inner corner and
+branches up the west arm to the north-west stack and along the south arm to
+the south-east one. At each SRAM the A_CLK and B_CLK pins sit 30 um apart, so
+both trees share the channel. The trees are held to 0.6 ns of skew each, with
+fanout of at most 8.
+
+In shift, ``scan_clk`` reaches the four muxes through branches delayed to match
+the functional trees' insertion, so that every sink of every domain arrives
+within 0.6 ns (design review DR-8). The delay sits ahead of the mux and leaves
+the functional trees alone.
+
+Budgets
+-------
+
+SRAM read. The read data register sits at the SRAM's data pins. At the slow
+corner the clock-to-output is about 6.6 ns. With the 0.261 ns uncertainty,
+5% derate on the access (0.33 ns) and the register's setup (about 0.37 ns),
+8.695 - 6.6 - 0.261 - 0.33 - 0.37 = 1.13 ns are left for wire and skew. The
+SRAM's clock may therefore arrive up to 0.3 ns before its registers' clock, and
+no later.
+
+SRAM input hold. The slow Liberty asks up to 1.20 ns of hold on data in and
+1.38 ns on address at large slews (about 1.0 and 0.9 ns at the channel's
+slews), against a clock-to-output of about 0.32 ns. One delay cell
+(sg13g2_dlygate4sd3_1, 0.61 ns slow, 0.28 ns fast) on each driven SRAM input
+covers it. That is about 55 cells a macro, 330 for six, about 5,400 um2 or
+0.6% of the cell area, inside the 8% hold-repair limit. The first placement
+shows the miss as -0.666 ns.
+
+Output. The modem bank needs 4.35 ns of setup at the pin, so
+8.695 - 0.261 - 4.35 = 4.08 ns remain for insertion delay, clock-to-output and
+the output wire. With insertion held to 2.7 ns the output registers keep
+about 1 ns, and they must sit within 0.3 ns of the domain's mean arrival.
+``s_axis_tready`` is held to the same window. Ingress hold needs about 0.7 ns
+of delay on each input at the fast corner against the 0.5 ns minimum launch.
+
+Scan. Eight chains, each inside one domain: three in clk_core, three in
+clk_pkt, one in clk_ring and one in clk_ref. No lockup latch is needed, and no
+chain ends on a synchronizer's first stage. Scan ports are budgeted 10 ns each
+way against ``scan_clk``.
