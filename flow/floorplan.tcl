@@ -87,8 +87,9 @@ make_tracks TopMetal1
 # SRAM stacks
 # Streams are numbered from the instance names. The lower half sits in the north-west stack,
 # flush with the west and north edges, and the upper half in the south-east stack, flush with
-# the east and south edges. In each pair the R0 macro sits over the MX one, so both pin edges
-# face one channel between them, and every channel opens toward the notch.
+# the east and south edges. A stack holds a facing pair (R0 over MX) across a pin channel and
+# one more macro, which stands back to back with the pair on its logic side and faces the logic
+# across a channel of its own. Every channel opens toward the central column.
 proc stream_number {inst} {
   regexp {\[([0-9]+)\\?\]} [$inst getName] -> number
   return $number
@@ -98,40 +99,43 @@ set west_stack [lrange $srams 0 [expr {$stack_count - 1}]]
 set east_stack [lrange $srams $stack_count end]
 
 set west_x $core_left
-set west_bottom [expr {$core_top - $stack_height}]
 set east_x [expr {$core_right - $sram_width}]
 set east_bottom $core_bottom
 set channel_sites {}
 set back_sites {}
 
+# The north-west stack is built from the north edge down: R0 on top, its MX partner below the
+# channel, and any lone macro last, turned R0, so that its pins face south into the west arm.
 set slot 0
-set y $west_bottom
+set y [expr {$core_top - $sram_height}]
 foreach inst $west_stack {
-  set orientation [expr {$slot % 2 ? "R0" : "MX"}]
+  set orientation [expr {$slot % 2 ? "MX" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   if {$slot % 2 == 0} {
-    lappend channel_sites [list $west_x [expr {$y + $sram_height}] [expr {$west_x + $sram_width}] [expr {$y + $sram_height + $pin_channel}]]
-    set y [expr {$y + $sram_height + $pin_channel}]
+    lappend channel_sites [list $west_x [expr {$y - $pin_channel}] [expr {$west_x + $sram_width}] $y]
+    set y [expr {$y - $pin_channel - $sram_height}]
   } elseif {$slot < [llength $west_stack] - 1} {
-    lappend back_sites [list $west_x [expr {$y + $sram_height}] [expr {$west_x + $sram_width}] [expr {$y + $sram_height + $back_to_back}]]
-    set y [expr {$y + $sram_height + $back_to_back}]
+    lappend back_sites [list $west_x [expr {$y - $back_to_back}] [expr {$west_x + $sram_width}] $y]
+    set y [expr {$y - $back_to_back - $sram_height}]
   }
   incr slot
 }
 
+# The south-east stack mirrors it from the south edge up: MX at the bottom, R0 over the
+# channel, and a lone macro on top turned MX, so that its pins face north toward the notch.
 set slot 0
-set y [expr {$east_bottom + $stack_height - $sram_height}]
+set y $east_bottom
 foreach inst $east_stack {
-  set orientation [expr {$slot % 2 ? "MX" : "R0"}]
+  set orientation [expr {$slot % 2 ? "R0" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   if {$slot % 2 == 0} {
-    lappend channel_sites [list $east_x [expr {$y - $pin_channel}] [expr {$east_x + $sram_width}] $y]
-    set y [expr {$y - $pin_channel - $sram_height}]
+    lappend channel_sites [list $east_x [expr {$y + $sram_height}] [expr {$east_x + $sram_width}] [expr {$y + $sram_height + $pin_channel}]]
+    set y [expr {$y + $sram_height + $pin_channel}]
   } elseif {$slot < [llength $east_stack] - 1} {
-    lappend back_sites [list $east_x [expr {$y - $back_to_back}] [expr {$east_x + $sram_width}] $y]
-    set y [expr {$y - $back_to_back - $sram_height}]
+    lappend back_sites [list $east_x [expr {$y + $sram_height}] [expr {$east_x + $sram_width}] [expr {$y + $sram_height + $back_to_back}]]
+    set y [expr {$y + $sram_height + $back_to_back}]
   }
   incr slot
 }

@@ -135,24 +135,45 @@ def main():
     if not srams:
         miss("no SRAM macros")
     half = (len(srams) + 1) // 2
-    boxes = []
+    channel, back = float(settings["pin_channel"]), float(settings["back_to_back"])
+    boxes, fronts, boxes_of = [], [], {}
     for number, name, c in srams:
         if c["status"] not in ("FIXED", "FIRM"):
             miss(f"{name} is not fixed")
             continue
         box = (c["x"] / dbu, c["y"] / dbu, c["x"] / dbu + sram_width, c["y"] / dbu + sram_height)
         boxes.append(box)
+        boxes_of[number] = box
         west = number < half
-        slot = number if west else number - half
-        expected = ("MX", "R0")[slot % 2] if west else ("R0", "MX")[slot % 2]
         orient = {"N": "R0", "FS": "MX"}.get(c["orient"], c["orient"])
-        if orient != expected:
-            miss(f"stream {number} faces {orient}, expected {expected}")
+        if orient not in ("R0", "MX"):
+            miss(f"stream {number} faces {orient}, not R0 or MX")
+            continue
+        # The pins lie on the bottom edge at R0 and on the top edge at MX, and the strip of one
+        # channel in front of them must be open core: a facing partner's channel or the logic.
+        if orient == "R0":
+            fronts.append((number, (box[0], box[1] - channel, box[2], box[1])))
+        else:
+            fronts.append((number, (box[0], box[3], box[2], box[3] + channel)))
         if west and (abs(box[0] - margin_x) > 0.01 or box[1] < notch_y):
             miss(f"stream {number} is not flush west in the upper half of the west arm")
         if not west and (abs(box[2] - (width - margin_x)) > 0.01 or box[3] > notch_y):
             miss(f"stream {number} is not flush east in the south arm")
-    channel, back = float(settings["pin_channel"]), float(settings["back_to_back"])
+    core_top = height - margin_y
+    for number, front in fronts:
+        arm_top = core_top if number < half else notch_y - margin_y
+        if front[1] < margin_y - 0.01 or front[3] > arm_top + 0.01:
+            miss(f"stream {number} has its pins toward the die edge")
+        # A macro without a facing partner turns its pins to the logic: south in the north-west
+        # stack, north in the south-east one.
+        partnered = any(other != number and all(abs(a - b) < 0.01 for a, b in zip(front, strip))
+                        for other, strip in fronts)
+        toward_logic = front[3] <= boxes_of[number][1] + 0.01 if number < half else front[1] >= boxes_of[number][3] - 0.01
+        if not partnered and not toward_logic:
+            miss(f"stream {number} has no facing partner and its pins turn away from the logic")
+        for box in boxes:
+            if front[0] < box[2] and box[0] < front[2] and front[1] < box[3] - 0.01 and box[1] + 0.01 < front[3]:
+                miss(f"stream {number} has its pins toward another macro's back")
     for stack in (boxes[:half], boxes[half:]):
         stack = sorted(stack, key=lambda b: b[1])
         for lower, upper in zip(stack, stack[1:]):
