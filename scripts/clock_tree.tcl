@@ -57,10 +57,14 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   note "parasitics from $spef_file"
 } elseif {$routed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  set spef_file [file rootname $report_file].spef
-  write_spef $spef_file
+  # One extraction serves every mode and corner of the layout.
+  set spef_file [file join [file dirname $report_file] extracted.spef]
+  if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $layout]} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_file.partial
+    file rename -force $spef_file.partial $spef_file
+  }
   read_spef $spef_file
   note "parasitics extracted with the platform's nominal rules"
 } else {
