@@ -1,0 +1,107 @@
+# Own checks of the layout, for what the sign-off command does not measure
+# CHECK_STAGE picks the database: final by default, or placed or cts while the flow is under way.
+
+CHECK_STAGE ?= final
+CHECKS_DIR ?= build/checks
+HANDOFF_DIR ?= build/handoff
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+CHECK_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+CHECK_GDS ?= $(FLOW_DIR)/final/$(TOP).gds
+else
+CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_GDS ?=
+endif
+
+# the repair passes' own list of the cells they added
+HOLD_LOG ?= $(FLOW_DIR)/reports/hold_cells.rpt
+
+# Extracted parasitics of a routed layout, one file a corner, with % for slow, typical or fast.
+# Without them the clock check extracts the layout once with the platform's nominal rules.
+CHECK_SPEF ?=
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+OWN_CHECKS = utilization clock-tree hold-repair reset-x scan-flush layers
+
+.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
+
+# Every check runs, and the target fails if any of them failed or could not run.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed on $(CHECK_STAGE)"
+
+# a check's output: figures and verdict on the terminal, the rest in its report
+define show
+	grep -E '^(FIGURE|MISS)|: (PASS|FAIL)' $(1) || tail -20 $(1)
+endef
+
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/utilization.py $(CHECK_DEF) > $(CHECKS_DIR)/utilization.rpt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/utilization.rpt; exit $$status
+
+# one session for each mode and corner
+check-clock-tree: PLACE_THREADS = 4
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    report=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.rpt; \
+	    rm -f $$report; \
+	    spef=$(if $(CHECK_SPEF),$(subst %,$$corner,$(CHECK_SPEF))); \
+	    CHECK_DEF=$(CHECK_DEF) MODE=$$mode CORNER=$$corner REPORT=$$report SPEF=$$spef \
+	      $(PLACE_ROUTE) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; \
+	    if [ -f $$report ]; then $(call show,$$report); else tail -5 $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; fi; \
+	    if [ $$status -ne 0 ] || ! tail -1 $$report 2>/dev/null | grep -q ': PASS$$'; then failed=1; fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-hold-repair:
+	@mkdir -p $(CHECKS_DIR) $(HANDOFF_DIR)
+	@python3 scripts/hold_repair.py $(CHECK_DEF) $(HOLD_LOG) $(HANDOFF_DIR)/hold_repair.rpt \
+	  > $(CHECKS_DIR)/hold_repair.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/hold_repair.log; exit $$status
+
+# four-state simulation from X, with the kit's cell models
+check-reset-x:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(CHECK_NETLIST) || { echo "reset-x: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@$(SIMULATE) tests/reset_x_tb.sv $(CHECK_NETLIST) $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v \
+	  $(SRAM_MODELS) > $(CHECKS_DIR)/reset_x.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|unknown)|RESET_X' $(CHECKS_DIR)/reset_x.log || tail -20 $(CHECKS_DIR)/reset_x.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET_X PASS' $(CHECKS_DIR)/reset_x.log; then echo "reset-x: FAIL"; exit 1; fi; \
+	echo "reset-x: PASS"
+
+# Cells come from the Liberty functions, whose flops use nonblocking assignments. With the kit's
+# models a bit passes two flops on one edge behind the zero-delay tree, and chains read one short.
+$(CHECKS_DIR)/liberty_cells.v: $(SLOW_CELL_LIB)
+	@mkdir -p $(CHECKS_DIR)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+check-scan-flush: $(CHECKS_DIR)/liberty_cells.v
+	@test -f $(CHECK_NETLIST) || { echo "scan-flush: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@$(SIMULATE) tests/scan_flush_tb.sv tests/models/sg13g2_slgcp_1.v $(CHECKS_DIR)/liberty_cells.v \
+	  $(CHECK_NETLIST) $(SRAM_MODELS) > $(CHECKS_DIR)/scan_flush.log 2>&1; \
+	simulation=$$?; \
+	python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush.log $(CHECK_NETLIST); \
+	judged=$$?; \
+	if [ $$simulation -ne 0 ]; then echo "scan-flush: the simulation failed"; tail -5 $(CHECKS_DIR)/scan_flush.log; fi; \
+	exit $$(( simulation || judged ))
+
+# The GDS holds the macros' and the fill's shapes too; before it exists, the DEF is read.
+check-layers:
+	@$(PYTHON_EXE) scripts/layers.py $(or $(CHECK_GDS),$(CHECK_DEF))
