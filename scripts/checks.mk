@@ -30,8 +30,9 @@ OWN_CHECKS = utilization clock-tree hold-repair reset-x scan-flush layers
 
 .PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
 
-# Every check runs, and the target fails if any of them failed or could not run.
-own-checks:
+# Every check runs, and the target fails if any of them failed or could not run. Other
+# makefiles may add their own own-checks:: rules.
+own-checks::
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
