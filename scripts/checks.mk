@@ -18,8 +18,8 @@ endif
 # the repair passes' own list of the cells they added
 HOLD_LOG ?= $(FLOW_DIR)/reports/hold_cells.rpt
 
-# Extracted parasitics of a routed layout, one file a corner, with % for slow, typical or fast.
-# Without them the clock check extracts the layout once with the platform's nominal rules.
+# Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the
+# kit's corner name (slow_1p08V_125C). Without them the layout is extracted once, at nominal RC.
 CHECK_SPEF ?=
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -60,8 +60,7 @@ check-clock-tree:
 	  for corner in slow typical fast; do \
 	    report=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.rpt; \
 	    rm -f $$report; \
-	    spef=$(if $(CHECK_SPEF),$(subst %,$$corner,$(CHECK_SPEF))); \
-	    CHECK_DEF=$(CHECK_DEF) MODE=$$mode CORNER=$$corner REPORT=$$report SPEF=$$spef \
+	    CHECK_DEF=$(CHECK_DEF) MODE=$$mode CORNER=$$corner REPORT=$$report SPEF='$(CHECK_SPEF)' \
 	      $(PLACE_ROUTE) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
 	    if [ -f $$report ]; then $(call show,$$report); else tail -5 $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; fi; \
