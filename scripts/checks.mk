@@ -26,6 +26,9 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# seconds that one tool run may take before its check fails
+CHECK_TIMEOUT ?= 1800
+
 OWN_CHECKS = utilization clock-tree hold-repair reset-x scan-flush layers
 
 .PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
@@ -61,7 +64,7 @@ check-clock-tree:
 	    report=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.rpt; \
 	    rm -f $$report; \
 	    CHECK_DEF=$(CHECK_DEF) MODE=$$mode CORNER=$$corner REPORT=$$report SPEF='$(CHECK_SPEF)' \
-	      $(PLACE_ROUTE) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	      timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
 	    if [ -f $$report ]; then $(call show,$$report); else tail -5 $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; fi; \
 	    if [ $$status -ne 0 ] || ! tail -1 $$report 2>/dev/null | grep -q ': PASS$$'; then failed=1; fi; \
@@ -79,7 +82,7 @@ check-hold-repair:
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)
 	@test -f $(CHECK_NETLIST) || { echo "reset-x: no netlist $(CHECK_NETLIST)"; exit 1; }
-	@$(SIMULATE) tests/reset_x_tb.sv $(CHECK_NETLIST) $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v \
+	@timeout $(CHECK_TIMEOUT) $(SIMULATE) tests/reset_x_tb.sv $(CHECK_NETLIST) $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v \
 	  $(SRAM_MODELS) > $(CHECKS_DIR)/reset_x.log 2>&1; \
 	status=$$?; \
 	grep -E '^(FIGURE|unknown)|RESET_X' $(CHECKS_DIR)/reset_x.log || tail -20 $(CHECKS_DIR)/reset_x.log; \
@@ -94,7 +97,7 @@ $(CHECKS_DIR)/liberty_cells.v: $(SLOW_CELL_LIB)
 
 check-scan-flush: $(CHECKS_DIR)/liberty_cells.v
 	@test -f $(CHECK_NETLIST) || { echo "scan-flush: no netlist $(CHECK_NETLIST)"; exit 1; }
-	@$(SIMULATE) tests/scan_flush_tb.sv tests/models/sg13g2_slgcp_1.v $(CHECKS_DIR)/liberty_cells.v \
+	@timeout $(CHECK_TIMEOUT) $(SIMULATE) tests/scan_flush_tb.sv tests/models/sg13g2_slgcp_1.v $(CHECKS_DIR)/liberty_cells.v \
 	  $(CHECK_NETLIST) $(SRAM_MODELS) > $(CHECKS_DIR)/scan_flush.log 2>&1; \
 	simulation=$$?; \
 	python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush.log $(CHECK_NETLIST); \
