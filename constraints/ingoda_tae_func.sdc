@@ -32,8 +32,12 @@ set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Ingress, egress and the ring are budgeted at the block's pins, so their delays count from the
+# clock's edge at its own port, with the tree's latency inside the block. The scan ports below
+# count from the mean arrival at the registers.
+
 # ingress, clk_pkt
-set pkt_clock [at_mean_arrival clk_pkt]
+set pkt_clock [list -clock clk_pkt]
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$pkt_clock -max 4.0 $ingress_inputs
 set_input_delay {*}$pkt_clock -min 0.5 $ingress_inputs
@@ -41,13 +45,13 @@ set_output_delay {*}$pkt_clock -max 6.0 [get_ports s_axis_tready]
 set_output_delay {*}$pkt_clock -min -0.5 [get_ports s_axis_tready]
 
 # egress, clk_core
-set core_clock [at_mean_arrival clk_core]
+set core_clock [list -clock clk_core]
 set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid}]
 set_output_delay {*}$core_clock -max 4.35 $egress_outputs
 set_output_delay {*}$core_clock -min -0.3 $egress_outputs
 
 # configuration ring, clk_ring
-set ring_clock [at_mean_arrival clk_ring]
+set ring_clock [list -clock clk_ring]
 set ring_inputs [get_ports {ring_data_in[*] ring_frame_in}]
 set ring_outputs [get_ports {ring_data_out[*] ring_frame_out}]
 set_input_delay {*}$ring_clock -max 18.0 $ring_inputs

@@ -27,13 +27,14 @@ set_load 0.02 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # scan ports
-set scan_clock [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
+# They are budgeted at the block's pins, so their delays count from scan_clk's edge at its port.
+set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports
+set scan_clock [at_mean_arrival scan_clk]
 set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast ring_data_in[*] ring_frame_in}]
 set data_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid ring_data_out[*] ring_frame_out}]
 set_input_delay {*}$scan_clock -max 20.0 $data_inputs
