@@ -147,6 +147,21 @@ cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 foreach box $back_sites {
   create_blockage -region $box
 }
+
+# channel mouths
+# Every wire into a channel enters at its open end beside the stack, so cells there are held to
+# half density over the channel's height and a margin above and below it.
+foreach box $channel_sites {
+  lassign $box left bottom right top
+  if {$left < $notch_x} {
+    set mouth [list [expr {$right + $macro_keepout}] [expr {$bottom - $mouth_margin}] \
+      [expr {$right + $macro_keepout + $mouth_depth}] [expr {$top + $mouth_margin}]]
+  } else {
+    set mouth [list [expr {$left - $macro_keepout - $mouth_depth}] [expr {$bottom - $mouth_margin}] \
+      [expr {$left - $macro_keepout}] [expr {$top + $mouth_margin}]]
+  }
+  create_blockage -region $mouth -max_density $mouth_density
+}
 set_routing_layers -signal $signal_layers
 
 # pins

@@ -1,4 +1,4 @@
-# Layout flow through placement, included by the Makefile after tools/tools.mk
+# Layout flow from synthesis to GDS and the hand-off views, included by the Makefile after tools/tools.mk
 
 TOP ?= ingoda_tae
 FLOW_DIR ?= build/flow
@@ -23,13 +23,26 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
+CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
+REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/route.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+GDS_INPUTS = $(FINAL_DEF) flow/gds.py
+ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl
+FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
+FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
+MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture flow-check equivalence flow-early ci-flow flow-clean
+.PHONY: synth floorplan place picture cts repair route gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks hold-area clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
 place: $(FLOW_DIR)/placed.def
 picture: $(REPORTS)/placed.png
+cts: $(FLOW_DIR)/cts.def
+repair: $(FLOW_DIR)/repaired.def
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+routed-picture: $(REPORTS)/routed.png
 
 # input stamps
 # A stage's stamp holds the hashes of its inputs' content and is rewritten only when they change,
@@ -44,6 +57,11 @@ $(FLOW_DIR)/synth.inputs: $(SYNTH_INPUTS)
 $(FLOW_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(FLOW_DIR)/place.inputs: $(PLACE_INPUTS)
 $(FLOW_DIR)/picture.inputs: $(PICTURE_INPUTS)
+$(FLOW_DIR)/cts.inputs: $(CTS_INPUTS)
+$(FLOW_DIR)/repair.inputs: $(REPAIR_INPUTS)
+$(FLOW_DIR)/route.inputs: $(ROUTE_INPUTS)
+$(FLOW_DIR)/gds.inputs: $(GDS_INPUTS)
+$(FLOW_DIR)/routed_picture.inputs: $(ROUTED_PICTURE_INPUTS)
 
 FORCE:
 
@@ -65,9 +83,24 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/place.inputs
 	$(call timed,place,$(PLACE_ROUTE) flow/place.tcl)
 
-# The picture comes from OpenROAD itself, which draws what the router's own build cannot.
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.inputs
+	$(call timed,cts,$(PLACE_ROUTE) flow/cts.tcl)
+
+$(FLOW_DIR)/repaired.def: $(FLOW_DIR)/repair.inputs
+	$(call timed,repair,$(PLACE_ROUTE) flow/repair.tcl)
+
+$(FINAL_DEF): $(FLOW_DIR)/route.inputs
+	$(call timed,route,$(PLACE_ROUTE) flow/route.tcl)
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.inputs
+	$(call timed,gds,$(MERGE_GDS) flow/gds.py)
+
+# The pictures come from OpenROAD itself, which draws what the router's own build cannot.
 $(REPORTS)/placed.png: $(FLOW_DIR)/picture.inputs
-	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl)
+	$(call timed,picture,PICTURE=placed QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl)
+
+$(REPORTS)/routed.png: $(FLOW_DIR)/routed_picture.inputs
+	$(call timed,routed_picture,PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.def
 
@@ -89,6 +122,47 @@ ci-flow:
 	$(MAKE) flow-check
 	$(MAKE) equivalence
 	$(MAKE) flow-early
+
+# hand-off views
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = slow typ fast
+
+handoff: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/model_func.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF_DIR)/model_func.sdc
+	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(TOP).v $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# sign-off
+# The whole run judges the final layout, and the project's own checks follow whatever its verdict.
+# Other makefiles add their checks as further own-checks:: rules.
+SIGNOFF_JOBS ?= 8
+
+signoff: $(FINAL_GDS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:: hold-area clock-report
+
+# clock targets of the routed block, in each mode at the slow and the fast corner
+clock-report: $(FINAL_DEF)
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/clock_report.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
+	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log; \
+	done; done
+	! grep -h MISS $(REPORTS)/clocks_*.rpt
+
+# hold-repair area by pass and corner, against 8% of the standard-cell area
+hold-area: $(FINAL_DEF)
+	status=0; python3 scripts/hold_area.py $(FLOW_DIR) > $(REPORTS)/hold_area_final.rpt || status=$$?; \
+	cat $(REPORTS)/hold_area_final.rpt; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*

@@ -1,15 +1,18 @@
-# Picture of the placed block
+# Picture of the placed or the routed block
 
 source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $flow_dir/placed.def
+set picture $::env(PICTURE)
+read_def [dict get [list placed $flow_dir/placed.def routed $flow_dir/final/$top.def] $picture]
 
-# The grid is left out, so that cells, macros and pins show.
-save_image -resolution 2.0 \
-  -display_option {{Layers/Metal1} false} \
-  -display_option {{Layers/Metal5} false} \
-  -display_option {{Layers/TopMetal1} false} \
-  $flow_dir/reports/placed.png
+# The grid's layers are left out, so that cells, wires and macros show. The placed picture also
+# drops Metal1 and Metal5, which hold only rails and straps there.
+set hidden [dict get {placed {Metal1 Metal5 TopMetal1} routed {TopMetal1}} $picture]
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 2.0 {*}$options $flow_dir/reports/$picture.png

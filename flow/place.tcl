@@ -15,7 +15,12 @@ global_placement -density $place_density
 
 source flow/scan_stitch.tcl
 
-global_placement -incremental -timing_driven -density $place_density
+# The placer judges congestion with the router's own layer adjustments, and swells cells where
+# the first global routes showed a few datapath clusters one track over.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 buffer_ports
 repair_design
 detailed_placement

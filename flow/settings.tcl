@@ -12,7 +12,10 @@ set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $sram_views/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
 set func_sdc constraints/ingoda_tae_func.sdc
+set shift_sdc constraints/ingoda_tae_shift.sdc
 
 # floorplan
 set utilization 0.52
@@ -25,6 +28,9 @@ set pin_channel 70.0
 set back_to_back 15.0
 set macro_keepout 5.0
 set min_logic_width 150.0
+set mouth_depth 40.0
+set mouth_margin 20.0
+set mouth_density 50
 set signal_layers Metal1-Metal5
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
@@ -51,3 +57,34 @@ set scan_bin 60.0
 # placement
 set place_density 0.60
 set place_threads 8
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# clock tree
+set functional_clocks {clk_core clk_pkt clk_ref clk_ring}
+set clock_mux_cell sg13g2_mux2_2
+set clock_gate_cell sg13g2_slgcp_1
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_pins {A_CLK clk_pkt B_CLK clk_core}
+set sram_clock_advance_aim 0.2
+set sram_clock_advance_limit 0.3
+set clock_skew_limit 0.6
+set insertion_clocks {clk_core clk_pkt}
+set insertion_limit 2.7
+set scan_branch_steps 12
+set scan_match_tolerance 0.1
+set mux_inset 10.0
+set scan_trunk_step 300.0
+
+# timing repair
+set hold_margin 0.1
+set sram_hold_cells {0.25 sg13g2_dlygate4sd1_1 0.4 sg13g2_dlygate4sd2_1 10.0 sg13g2_dlygate4sd3_1}
+set sram_channel_depth 20.0
+set hold_area_limit 0.08
+
+# routing
+set groute_rounds 100
+set routed_hold_margin 0.05
+set route_slack_allowance 0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

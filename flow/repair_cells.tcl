@@ -1,0 +1,31 @@
+# Names of the cells that a repair pass adds
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+# A repair pass's new cells take a prefix that names their pass, and each is logged with its area.
+proc mark_new_cells {before prefix log} {
+  set known {}
+  foreach name $before {
+    dict set known $name 1
+  }
+  set area 0.0
+  set count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name]} continue
+    set master [$inst getMaster]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    $inst rename ${prefix}_$name
+    puts $log [format "%-12s %-24s %9.2f %s" $prefix [$master getName] $cell_area ${prefix}_$name]
+    set area [expr {$area + $cell_area}]
+    incr count
+  }
+  return [list $count $area]
+}

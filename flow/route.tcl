@@ -1,0 +1,116 @@
+# Routing: global route, detailed route, antennas, fill and the final views
+
+source flow/settings.tcl
+source flow/repair_cells.tcl
+
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $flow_dir/repaired.odb
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+source $platform/setRC.tcl
+
+set reports $flow_dir/reports
+set block [ord::get_db_block]
+
+# global route
+# Metal2 and Metal3 carry most pin access in IHP's rows, so they keep the most room in hand.
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The router's early end leaves a track or two over capacity beside the SRAMs, so it gets its
+# full rounds instead.
+file delete -force $reports/congestion.rpt
+global_route -congestion_iterations $groute_rounds -congestion_report_file $reports/congestion.rpt -verbose
+
+# The router writes the congestion report only for edges over their adjusted capacity, and a
+# single one of them stops the flow here.
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+  set congestion [open $reports/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+}
+puts "global route: $overflow gcell edges over capacity"
+if {$overflow > 0} {
+  error "global route: $overflow gcell edges over capacity, see $reports/congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+close [open $reports/groute_summary.rpt w]
+foreach scene {func_slow shift_slow func_fast shift_fast} {
+  report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $reports/groute_summary.rpt
+  report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $reports/groute_summary.rpt
+}
+report_tns -max -digits 3 >> $reports/groute_summary.rpt
+report_tns -min -digits 3 >> $reports/groute_summary.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/groute_setup_paths.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $reports/groute_hold_paths.rpt
+
+# Detailed routing starts only on a design that times nearly clean at global route.
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+puts "global route: worst setup $setup_worst, worst hold $hold_worst"
+if {$setup_worst < -$route_slack_allowance || $hold_worst < -$route_slack_allowance} {
+  error "global route: timing too far off for detailed routing"
+}
+write_db $flow_dir/groute.odb
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# antennas
+# Diodes go where the router's own cure left a violation, and the touched nets are routed again.
+set violations [check_antennas -report_file $reports/antenna_first.rpt]
+if {$violations > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/antenna.rpt
+
+# routed repair
+# Hold is repaired again on extracted wires at both corners, and the touched nets are routed
+# again. Every cell of this pass counts as hold repair, whatever it mends, and takes a prefix
+# of its own.
+set before [instance_names]
+repair_routed_timing -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set hold_log [open $reports/hold_cells_routed.rpt w]
+mark_new_cells $before hold_routed $hold_log
+close $hold_log
+check_antennas -report_file $reports/antenna.rpt
+
+# fill
+# Plain fill cells only, since the kit's decap cells break Metal1 spacing.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# final views
+# They are written before extraction, which drops the router's metal patches.
+file mkdir $flow_dir/final
+write_db $flow_dir/final/$top.odb
+write_def $flow_dir/final/$top.def
+write_verilog $flow_dir/final/$top.v
+
+# routed timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+close [open $reports/route_summary.rpt w]
+foreach scene {func_slow shift_slow func_fast shift_fast} {
+  report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $reports/route_summary.rpt
+  report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $reports/route_summary.rpt
+}
+report_tns -max -digits 3 >> $reports/route_summary.rpt
+report_tns -min -digits 3 >> $reports/route_summary.rpt
+report_design_area >> $reports/route_summary.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+
