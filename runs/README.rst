@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the layout flow. Slacks are at the slow corner in the
-functional mode, from the flow's own timing with ideal clocks before the
-clock tree. A record of each run that decided something is in the folder of
-its name.
+Each row is one run of the layout flow, timed by the flow itself. Setup WNS
+and TNS are at the slow corner in the functional mode, with ideal clocks
+before the clock tree. Hold WNS is the worst of both modes at the slow and the
+fast corner from the routed run on, and the cell area leaves out macros and
+fill. A record of each run that decided something is in the folder of its
+name.
 
 =====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 run                    commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflow   DRC  cell area   cells
@@ -12,4 +14,6 @@ run                    commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflo
 =====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 2026-12-25_synth_n8    a38084c  synthesis  --        --        --        --         --   1,107,802   65,808
 2026-12-25_place_n6    1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
+2026-12-25_cts_n6      63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
+2026-12-25_route_n6    1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
 =====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
