@@ -15,8 +15,8 @@ CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_GDS ?=
 endif
 
-# the repair passes' own list of the cells they added
-HOLD_LOG ?= $(FLOW_DIR)/reports/hold_cells.rpt
+# the repair passes' own lists of the cells they added
+HOLD_LOGS ?= $(FLOW_DIR)/reports/hold_cells.rpt $(FLOW_DIR)/reports/hold_cells_routed.rpt
 
 # Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the
 # kit's corner name (slow_1p08V_125C). Without them the layout is extracted once, at nominal RC.
@@ -74,7 +74,7 @@ check-clock-tree:
 
 check-hold-repair:
 	@mkdir -p $(CHECKS_DIR) $(HANDOFF_DIR)
-	@python3 scripts/hold_repair.py $(CHECK_DEF) $(HOLD_LOG) $(HANDOFF_DIR)/hold_repair.rpt \
+	@python3 scripts/hold_repair.py $(CHECK_DEF) $(HANDOFF_DIR)/hold_repair.rpt $(HOLD_LOGS) \
 	  > $(CHECKS_DIR)/hold_repair.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/hold_repair.log; exit $$status
 

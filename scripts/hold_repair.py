@@ -6,11 +6,12 @@ import re
 import sys
 
 LIMIT_PCT = 8.0
-CORNERS = ("slow", "typical", "fast")
+CORNERS = ("slow", "typical", "fast", "slow and fast")
 
 # Each repair pass of the flow names its cells with its own prefix. The SRAM input delay cells
-# are sized at the slow corner, where the SRAM's input hold binds.
-PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast"}
+# are sized at the slow corner, where the SRAM's input hold binds, and the pass on the routed
+# wires mends both corners at once.
+PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast", "hold_routed": "slow and fast"}
 
 
 def read_lef(paths):
@@ -35,10 +36,10 @@ def read_lef(paths):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: hold_repair.py LAYOUT.def HOLD_CELLS.rpt REPORT")
+    if len(sys.argv) < 4:
+        print("usage: hold_repair.py LAYOUT.def REPORT HOLD_CELLS.rpt...")
         return 2
-    layout, log, report = sys.argv[1:]
+    layout, report, logs = sys.argv[1], sys.argv[2], sys.argv[3:]
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                             "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
@@ -47,15 +48,16 @@ def main():
 
     # passes as the flow logged them
     logged = {}
-    with open(log) as text:
-        for line in text:
-            if not line.strip():
-                continue
-            match = re.match(r"^(\w+)\s+(\S+)\s+([\d.]+)\s+(\S+)\s*$", line)
-            if not match or match.group(1) not in PASS_CORNER:
-                print(f"hold repair: unparsed line in {log}: {line.rstrip()}")
-                return 2
-            logged[match.group(4)] = match.group(1)
+    for log in logs:
+        with open(log) as text:
+            for line in text:
+                if not line.strip():
+                    continue
+                match = re.match(r"^(\w+)\s+(\S+)\s+([\d.]+)\s+(\S+)\s*$", line)
+                if not match or match.group(1) not in PASS_CORNER:
+                    print(f"hold repair: unparsed line in {log}: {line.rstrip()}")
+                    return 2
+                logged[match.group(4)] = match.group(1)
 
     # cells in the layout
     with open(layout) as text:
@@ -104,11 +106,11 @@ def main():
     lines = [
         f"Hold-repair cells of {os.path.basename(layout)}",
         "",
-        f"{'corner':<8} {'repair passes':<22} {'cells':>6} {'area um2':>10} {'share':>7}",
+        f"{'corner':<14} {'repair passes':<22} {'cells':>6} {'area um2':>10} {'share':>7}",
     ]
     for corner, names, count, area in rows:
-        lines.append(f"{corner:<8} {names:<22} {count:>6} {area:>10.1f} {100.0 * area / cell_area:>6.2f}%")
-    lines.append(f"{'all':<8} {'':<22} {total_count:>6} {total_area:>10.1f} {share:>6.2f}%")
+        lines.append(f"{corner:<14} {names:<22} {count:>6} {area:>10.1f} {100.0 * area / cell_area:>6.2f}%")
+    lines.append(f"{'all':<14} {'':<22} {total_count:>6} {total_area:>10.1f} {share:>6.2f}%")
     lines.append("")
     lines.append(f"Standard-cell area {cell_area:.1f} um2, fill and SRAMs left out. Limit {LIMIT_PCT:.0f}% of it.")
     lines.append("The typical corner has no repair pass of its own.")
@@ -119,7 +121,7 @@ def main():
 
     print("\n".join(lines))
     for corner, _, _, area in rows:
-        print(f"FIGURE hold_repair_{corner}_pct {100.0 * area / cell_area:.3f}")
+        print(f"FIGURE hold_repair_{corner.replace(' and ', '_')}_pct {100.0 * area / cell_area:.3f}")
     print(f"FIGURE hold_repair_pct {share:.3f}")
     for text in misses:
         print("MISS", text)
