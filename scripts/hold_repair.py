@@ -136,5 +136,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, KeyError, ValueError, IndexError) as error:
-        print(f"hold repair: cannot read the inputs: {error!r}")
+        print(f"hold repair: cannot read the inputs: {type(error).__name__}: {error}")
         sys.exit(2)

@@ -89,5 +89,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, ImportError, RuntimeError, ValueError) as error:
-        print(f"layers: cannot read the layout: {error!r}")
+        print(f"layers: cannot read the layout: {type(error).__name__}: {error}")
         sys.exit(2)

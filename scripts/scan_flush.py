@@ -56,5 +56,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, ValueError) as error:
-        print(f"scan flush: cannot read the inputs: {error!r}")
+        print(f"scan flush: cannot read the inputs: {type(error).__name__}: {error}")
         sys.exit(2)

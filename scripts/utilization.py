@@ -109,5 +109,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, KeyError, AttributeError, ValueError, IndexError) as error:
-        print(f"utilization: cannot read the inputs: {error!r}")
+        print(f"utilization: cannot read the inputs: {type(error).__name__}: {error}")
         sys.exit(2)
