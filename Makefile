@@ -6,6 +6,7 @@ BUILD := build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: bench mutants coverage model model-test ci
 
