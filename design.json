@@ -76,10 +76,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=single_stream",
+      "+test=rounding",
+      "+test=sequence",
+      "+test=zero_fill",
+      "+test=enable",
+      "+test=time",
+      "+test=reset_alone",
+      "+test=reset_minimum",
+      "+test=reset_sweep",
+      "+test=ingress"
     ]
   },
   "spec": "doc/specification.rst",
