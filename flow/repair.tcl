@@ -3,15 +3,29 @@
 source flow/settings.tcl
 source flow/repair_cells.tcl
 
-foreach lib [concat $slow_libs $fast_libs] {
+foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $flow_dir/cts.odb
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
+set ::clock_tree_built 1
+
+# design rules
+# scan_en and test_mode are constant in each mode, so under case analysis their nets get no
+# estimate and no repair, though they cross the whole die to every SRAM wrapper and scan flop
+# and their edges still count at sign-off. The rules are repaired with the functional clocks
+# and without that case analysis, and both modes are read afresh after it.
+read_sdc $func_sdc
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
 
 # slow scenes
 # Both modes are timed at the slow corner first. The fast scenes join for the second hold pass,
@@ -25,10 +39,6 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 
 set hold_log [open $reports/hold_cells.rpt w]
-
-# design rules
-repair_design
-estimate_parasitics -placement
 
 # setup
 repair_timing -setup -setup_margin 0.0

@@ -26,22 +26,36 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The router's early end leaves a track or two over capacity beside the SRAMs, so it gets its
-# full rounds instead.
-file delete -force $reports/congestion.rpt
-global_route -congestion_iterations $groute_rounds -congestion_report_file $reports/congestion.rpt -verbose
+# full rounds. It writes the congestion report only for edges over their adjusted capacity, and
+# a single one of them stops the flow.
+proc route_globally {} {
+  upvar reports reports groute_rounds rounds
+  file delete -force $reports/congestion.rpt
+  global_route -congestion_iterations $rounds -congestion_report_file $reports/congestion.rpt -verbose
+  set overflow 0
+  if {[file exists $reports/congestion.rpt]} {
+    set congestion [open $reports/congestion.rpt]
+    set overflow [regexp -all -line {^violation type} [read $congestion]]
+    close $congestion
+  }
+  puts "global route: $overflow gcell edges over capacity"
+  if {$overflow > 0} {
+    error "global route: $overflow gcell edges over capacity, see $reports/congestion.rpt"
+  }
+}
+route_globally
 
-# The router writes the congestion report only for edges over their adjusted capacity, and a
-# single one of them stops the flow here.
-set overflow 0
-if {[file exists $reports/congestion.rpt]} {
-  set congestion [open $reports/congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $congestion]]
-  close $congestion
-}
-puts "global route: $overflow gcell edges over capacity"
-if {$overflow > 0} {
-  error "global route: $overflow gcell edges over capacity, see $reports/congestion.rpt"
-}
+# hold on global routes
+# The routes cost the scan and ingress ports about 0.2 ns of hold that the placement estimate
+# did not see. Hold is repaired on them once more, and the design is routed again.
+estimate_parasitics -global_routing
+set before [instance_names]
+repair_timing -hold -hold_margin $routed_hold_margin
+set hold_log [open $reports/hold_cells_groute.rpt w]
+mark_new_cells $before hold_groute $hold_log
+close $hold_log
+detailed_placement
+route_globally
 
 estimate_parasitics -global_routing
 close [open $reports/groute_summary.rpt w]
@@ -80,7 +94,7 @@ check_antennas -report_file $reports/antenna.rpt
 # again. Every cell of this pass counts as hold repair, whatever it mends, and takes a prefix
 # of its own.
 set before [instance_names]
-repair_routed_timing -hold_margin $routed_hold_margin \
+repair_routed_timing -hold_margin $routed_hold_margin -design_args [list -case_ports] \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set hold_log [open $reports/hold_cells_routed.rpt w]
 mark_new_cells $before hold_routed $hold_log

@@ -9,7 +9,8 @@ LIMIT = 0.08
 
 # Each pass names its cells with a prefix; the SRAM input cells are sized at the slow corner.
 PASSES = [("hold_sram", "SRAM inputs", "slow"), ("hold_slow", "hold repair", "slow"),
-          ("hold_fast", "hold repair", "fast"), ("hold_routed", "routed repair", "slow and fast")]
+          ("hold_fast", "hold repair", "fast"), ("hold_groute", "global routes", "slow and fast"),
+          ("hold_routed", "routed repair", "slow and fast")]
 
 
 def cell_sizes(paths):
