@@ -1,6 +1,6 @@
 """Bit-exact reference model of the Ingoda-TAE arithmetic and stream rules."""
 
-NUM_STREAMS = 8
+NUM_STREAMS = 6
 GUARD = 8
 SRAM_WORDS = 512
 WINDOW = SRAM_WORDS - 2 * GUARD
@@ -13,6 +13,7 @@ RATE_MAX = (4 * 10**7) << 20
 JUMP_THRESHOLD = 4096
 MARKER = 0x80008000
 MARKER_SUBSTITUTE = 0x80018001
+DIVIDER_CYCLES = 51
 
 STOP_REASONS = ("CORE_RESET", "PKT_RESET", "REF_RESET", "RATE_CHANGE",
                 "TIME_STEP", "LATE_START", "NO_RATE", "JUMP_OVERRUN",
@@ -31,6 +32,27 @@ def rate_k(rate):
 
 def rate_valid(rate):
     return 1 <= rate <= RATE_MAX
+
+
+def divider_schedule(requests):
+    """Cycle at which each stream's K is ready.
+
+    requests maps stream number to the clk_pkt cycle at which its rate was set.
+    The one divider takes the lowest-numbered waiting stream whenever it is free.
+    """
+    ready = {}
+    waiting = dict(requests)
+    free = min(waiting.values(), default=0)
+    while waiting:
+        arrived = [s for s, cycle in waiting.items() if cycle <= free]
+        if not arrived:
+            free = min(waiting.values())
+            continue
+        stream = min(arrived)
+        free += DIVIDER_CYCLES
+        ready[stream] = free
+        del waiting[stream]
+    return ready
 
 
 # sample position
@@ -90,7 +112,12 @@ class SequenceChecker:
 
     def judge(self, index, count, length, read_index):
         """Returns 'new', 'first', 'reordered', 'duplicate' or 'late'."""
+        behind_read = index + length <= read_index
+
         if not self.started:
+            if behind_read:
+                self.late += 1
+                return "late"
             self.started = True
             self._take(index, count, length)
             self.window = 1
@@ -98,6 +125,9 @@ class SequenceChecker:
             return "first"
 
         distance = index - self.newest_index
+        if distance > 0 and behind_read:
+            self.late += 1
+            return "late"
         if distance > 0:
             gap = (count - self.newest_count) % 16
             if 1 <= gap <= 7 and distance == gap * self.newest_length:
@@ -115,7 +145,7 @@ class SequenceChecker:
             if self.window >> behind & 1:
                 self.duplicates += 1
                 return "duplicate"
-            if index + length <= read_index:
+            if behind_read:
                 self.late += 1
                 return "late"
             self.window |= 1 << behind
@@ -132,13 +162,40 @@ class SequenceChecker:
         self.newest_length = length
 
 
-def in_write_window(index, read_index, running):
-    low_guard = GUARD if running else 0
-    return index >= 0 and read_index + low_guard <= index < read_index + SRAM_WORDS - GUARD
+def in_write_window(index, read_index):
+    """Window of an armed stream; nothing is written before the stream is armed."""
+    return index >= 0 and read_index + GUARD <= index < read_index + SRAM_WORDS - GUARD
 
 
 def store_word(word):
     return MARKER_SUBSTITUTE if word == MARKER else word
+
+
+# status counters
+
+class StreamCounters:
+    """Counters of one stream, saturating at their width."""
+
+    WIDTHS = {"packets": 16, "gap_samples": 16, "duplicates": 8, "late": 8,
+              "reordered": 8, "jumps": 8, "window_drops": 16, "zero_filled": 16}
+    PACKET_SIDE = ("packets", "gap_samples", "duplicates", "late", "reordered", "jumps",
+                   "window_drops")
+
+    def __init__(self):
+        self.values = dict.fromkeys(self.WIDTHS, 0)
+
+    def add(self, name, amount=1):
+        ceiling = (1 << self.WIDTHS[name]) - 1
+        self.values[name] = min(ceiling, self.values[name] + amount)
+
+    def enable_level(self, enabled):
+        """The packet side holds its counters at 0 while the enable is low."""
+        if not enabled:
+            for name in self.PACKET_SIDE:
+                self.values[name] = 0
+
+    def scrub(self):
+        self.values["zero_filled"] = 0
 
 
 # release accumulator

@@ -23,6 +23,15 @@ def test_rate_example():
     assert model.rate_k(RATE_11M25) == 207_525_870_829_232
 
 
+def test_divider_serves_lowest_first():
+    assert model.divider_schedule({2: 100}) == {2: 151}
+    ready = model.divider_schedule({4: 0, 1: 5, 0: 5})
+    assert ready == {4: 51, 0: 102, 1: 153}
+    waits = model.divider_schedule({s: 0 for s in range(model.NUM_STREAMS)})
+    assert max(waits.values()) == model.NUM_STREAMS * model.DIVIDER_CYCLES
+    assert waits[0] == model.DIVIDER_CYCLES
+
+
 def test_rate_limits():
     assert model.rate_valid(1)
     assert model.rate_valid(model.RATE_MAX)
@@ -149,6 +158,36 @@ def test_duplicate_at_window_edge():
     assert checker.late == 1
 
 
+def test_late_first_packet():
+    checker, verdicts = run_packets([(0, 0), (128, 1), (256, 2)], read_index=260)
+    assert verdicts == ["late", "late", "first"]
+    assert checker.late == 2
+    assert checker.packets == 1
+    assert checker.newest_index == 256
+    checker, verdicts = run_packets([(0, 0)], length=2, read_index=2)
+    assert verdicts == ["late"]
+    assert not checker.started
+    assert checker.packets == 0
+
+
+def test_first_packet_reaching_read_index():
+    checker, verdicts = run_packets([(0, 0)], read_index=127)
+    assert verdicts == ["first"]
+    assert checker.packets == 1
+
+
+def test_new_packet_after_long_outage():
+    checker = model.SequenceChecker()
+    assert checker.judge(0, 0, 128, 0) == "first"
+    assert checker.judge(128 * 20, 4, 128, 128 * 21) == "late"
+    assert (checker.newest_index, checker.newest_count, checker.window) == (0, 0, 1)
+    assert checker.gap_samples == 0
+    assert checker.packets == 1
+    assert checker.judge(128 * 22, 6, 128, 128 * 21) == "new"
+    assert checker.gap_samples == 128 * 21
+    assert checker.packets == 2
+
+
 def test_late_packets():
     sequence = [(0, 0), (256, 2), (128, 1)]
     checker, verdicts = run_packets(sequence, read_index=256)
@@ -180,14 +219,40 @@ def test_count_wrap_with_index_disagreeing():
 # write window
 
 def test_write_window():
-    assert model.in_write_window(0, 0, False)
-    assert not model.in_write_window(0, 0, True)
-    assert model.in_write_window(8, 0, True)
-    assert model.in_write_window(503, 0, True)
-    assert not model.in_write_window(504, 0, True)
-    assert not model.in_write_window(-1, 0, False)
+    assert not model.in_write_window(0, 0)
+    assert not model.in_write_window(7, 0)
+    assert model.in_write_window(8, 0)
+    assert model.in_write_window(503, 0)
+    assert not model.in_write_window(504, 0)
+    assert not model.in_write_window(-1, 0)
+    assert model.in_write_window(1000 + 8, 1000)
+    assert not model.in_write_window(1000 + 7, 1000)
     assert model.store_word(model.MARKER) == model.MARKER_SUBSTITUTE
     assert model.store_word(0x80008001) == 0x80008001
+
+
+# status counters
+
+def test_counters_hold_while_stopped_and_clear_when_disabled():
+    counters = model.StreamCounters()
+    counters.add("packets", 3)
+    counters.add("late")
+    counters.add("zero_filled", 40)
+    counters.enable_level(True)
+    assert counters.values["packets"] == 3
+    counters.enable_level(False)
+    assert counters.values["packets"] == counters.values["late"] == 0
+    assert counters.values["zero_filled"] == 40
+    counters.scrub()
+    assert counters.values["zero_filled"] == 0
+
+
+def test_counters_saturate():
+    counters = model.StreamCounters()
+    counters.add("duplicates", 300)
+    counters.add("gap_samples", 70_000)
+    assert counters.values["duplicates"] == 255
+    assert counters.values["gap_samples"] == 65_535
 
 
 # release accumulator
