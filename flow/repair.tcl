@@ -96,7 +96,7 @@ lassign [mark_new_cells $before hold_sram $hold_log] sram_count sram_area
 
 # hold, slow corner
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep
 lassign [mark_new_cells $before hold_slow $hold_log] slow_count slow_area
 
 # hold, fast corner
@@ -104,7 +104,7 @@ define_scene func_fast -mode func -liberty $fast_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 estimate_parasitics -placement
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep
 lassign [mark_new_cells $before hold_fast $hold_log] fast_count fast_area
 close $hold_log
 

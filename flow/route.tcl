@@ -50,7 +50,7 @@ route_globally
 # did not see. Hold is repaired on them once more, and the design is routed again.
 estimate_parasitics -global_routing
 set before [instance_names]
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_keep
 set hold_log [open $reports/hold_cells_groute.rpt w]
 mark_new_cells $before hold_groute $hold_log
 close $hold_log
@@ -94,7 +94,7 @@ check_antennas -report_file $reports/antenna.rpt
 # again. Every cell of this pass counts as hold repair, whatever it mends, and takes a prefix
 # of its own.
 set before [instance_names]
-repair_routed_timing -hold_margin $routed_hold_margin -design_args [list -case_ports] \
+repair_routed_timing -hold_margin $routed_hold_margin -setup_margin $setup_keep -design_args [list -case_ports] \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set hold_log [open $reports/hold_cells_routed.rpt w]
 mark_new_cells $before hold_routed $hold_log

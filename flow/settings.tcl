@@ -62,7 +62,6 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 # clock tree
 set functional_clocks {clk_core clk_pkt clk_ref clk_ring}
 set clock_mux_cell sg13g2_mux2_2
-set clock_gate_cell sg13g2_slgcp_1
 set cts_cluster_size 8
 set cts_max_skew 0.2
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -78,10 +77,12 @@ set mux_inset 10.0
 set scan_trunk_step 300.0
 
 # timing repair
+# Hold repair keeps this much setup slack, since the sign-off extracts 12% more capacitance at
+# the slow corner than the flow's nominal rules.
 set hold_margin 0.1
+set setup_keep 0.15
 set sram_hold_cells {0.25 sg13g2_dlygate4sd1_1 0.4 sg13g2_dlygate4sd2_1 10.0 sg13g2_dlygate4sd3_1}
 set sram_channel_depth 20.0
-set hold_area_limit 0.08
 
 # routing
 set groute_rounds 100
