@@ -69,8 +69,10 @@ node that receives hop count 0 is the target. For a read it replaces bytes 3 to
 6 with the register's value. For a write it takes bytes 3 to 6 and writes the
 register as byte 7 passes, unless the write is refused. It sets status bit 0,
 and bit 1 or bit 2 where they apply, in byte 7. A frame that ends before byte 7
-writes nothing. Bytes after the eighth pass unchanged. A frame that starts while
-the ring is in reset is lost: the outputs are low.
+writes nothing. Bytes after the eighth pass unchanged. The node is in reset
+until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its outputs
+are low meanwhile. A frame that starts while the node is in reset is lost
+whole: the outputs stay low until its strobe falls.
 
 A read returns the value before a write in the same frame, so reading is free
 of side effects except where a register says otherwise.

@@ -88,6 +88,8 @@ module register_ring
   localparam logic [31:0] BLOCK_ID = 32'h7AE0_0000 + 32'(NUM_STREAMS);
 
   // frame position, 8 once past the last byte
+  logic        frame_lost;
+  logic        frame_live;
   logic [3:0]  byte_index;
   logic        target;
   logic        read_access;
@@ -130,8 +132,21 @@ module register_ring
   assign no_such_register = !global_exists && !stream_exists;
   assign refused = !read_access && stream_protected;
 
+  // frame cut by reset
+  // A frame that was running when the node left reset is held off the ring
+  // until its strobe falls, so that its middle is never read as a header.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lost <= 1'b1;
+    end else if (!ring_frame_in) begin
+      frame_lost <= 1'b0;
+    end
+  end
+
+  assign frame_live = ring_frame_in && !frame_lost;
+
   // write commit as byte 7 passes
-  assign status_byte = ring_frame_in && (byte_index == 4'd7) && target;
+  assign status_byte = frame_live && (byte_index == 4'd7) && target;
   assign commit = status_byte && !read_access && !no_such_register && !refused;
   assign global_write = commit && global_region;
   assign bank_write = {NUM_STREAMS{commit && stream_writable}} & stream_hit;
@@ -146,13 +161,13 @@ module register_ring
       write_data <= '0;
       read_hold <= '0;
     end else begin
-      if (!ring_frame_in) begin
+      if (!frame_live) begin
         byte_index <= '0;
       end else if (byte_index != 4'd8) begin
         byte_index <= byte_index + 4'd1;
       end
 
-      if (ring_frame_in) begin
+      if (frame_live) begin
         case (byte_index)
           4'd0: begin
             target <= (ring_data_in[6:0] == 7'd0);
@@ -185,9 +200,9 @@ module register_ring
       ring_data_out <= '0;
       ring_frame_out <= 1'b0;
     end else begin
-      ring_frame_out <= ring_frame_in;
-      ring_data_out <= ring_data_in;
-      if (ring_frame_in) begin
+      ring_frame_out <= frame_live;
+      ring_data_out <= frame_lost ? 8'h00 : ring_data_in;
+      if (frame_live) begin
         if (byte_index == 4'd0) begin
           ring_data_out[6:0] <= ring_data_in[6:0] - 7'd1;
         end else if (target && read_access && byte_index == 4'd3) begin
