@@ -8,7 +8,7 @@ BUILD := build
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: bench mutants coverage model model-test ci
+.PHONY: bench function mutants coverage model model-test ci
 
 # bench on the RTL, with the locked limits and the design description
 bench:
@@ -16,6 +16,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# bench, coverage and mutants together, as CI runs them
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
@@ -28,4 +32,4 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test bench ci-flow
+ci: model-test function ci-flow

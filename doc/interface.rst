@@ -37,7 +37,9 @@ port                   dir  width  clock        function
 ``scan_out``           out  8      scan_clk     chain outputs
 =====================  ===  =====  ===========  ==============================================
 
-Every output is driven straight from a register. Inputs are budgeted at the
+Every output is driven straight from a register. ``m_axis_tdata`` and
+``m_axis_tuser`` hold the last sample while ``m_axis_tvalid`` is low, and are
+zero after a core reset. Inputs are budgeted at the
 pins: ``s_axis_*`` arrive 0.5 to 4.0 ns after ``clk_pkt`` and ``s_axis_tready``
 keeps that window; ``m_axis_*`` must meet 4.35 ns setup and 0.3 ns hold at the
 modem bank; the ring allows 18 ns each way.
