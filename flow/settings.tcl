@@ -57,7 +57,7 @@ set scan_bin 60.0
 # placement
 set place_density 0.60
 set place_threads 8
-set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set layer_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # clock tree
 set functional_clocks {clk_core clk_pkt clk_ref clk_ring}
