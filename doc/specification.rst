@@ -516,3 +516,12 @@ while it is stopped, so that software can read why it stopped, and clear when
 it is enabled again: the packet side clears them while the enable is 0, the
 core side at the scrub. Global counters clear on their domain's reset. Software reads them through the
 snapshot described in the interface description.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9dd4440, the last change that the bench, the
+protocol models and the routed layout called for. Every later change of the
+RTL needs a reason from a sign-off report, a review or a failing test, stated
+in its commit. From the freeze on, CI also holds the RTL to 90% line and branch
+coverage.
