@@ -16,4 +16,6 @@ run                    commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflo
 2026-12-25_place_n6    1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
 2026-12-25_cts_n6      63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
 2026-12-25_route_n6    1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
+2026-12-25_signoff_n6  e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
+2026-12-25_signoff_n6  6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
 =====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
