@@ -16,7 +16,7 @@ CHECK_GDS ?=
 endif
 
 # the repair passes' own lists of the cells they added
-HOLD_LOGS ?= $(FLOW_DIR)/reports/hold_cells.rpt $(FLOW_DIR)/reports/hold_cells_routed.rpt
+HOLD_LOGS ?= $(FLOW_DIR)/reports/hold_cells.rpt $(FLOW_DIR)/reports/hold_cells_groute.rpt $(FLOW_DIR)/reports/hold_cells_routed.rpt
 
 # Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the
 # kit's corner name (slow_1p08V_125C). Without them the layout is extracted once, at nominal RC.

@@ -11,7 +11,8 @@ CORNERS = ("slow", "typical", "fast", "slow and fast")
 # Each repair pass of the flow names its cells with its own prefix. The SRAM input delay cells
 # are sized at the slow corner, where the SRAM's input hold binds, and the pass on the routed
 # wires mends both corners at once.
-PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast", "hold_routed": "slow and fast"}
+PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast", "hold_groute": "slow and fast",
+               "hold_routed": "slow and fast"}
 
 
 def read_lef(paths):
@@ -81,6 +82,8 @@ def main():
             passes[prefix][0] += 1
             passes[prefix][1] += sizes[master]
             found.add(name)
+        elif name.startswith("hold_"):
+            misses.append(f"{name} has a hold-repair prefix that no pass owns")
     if cell_area == 0.0:
         print(f"hold repair: no standard cells in {layout}")
         return 2
