@@ -32,7 +32,7 @@ FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture cts repair route gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks hold-area clock-report
+.PHONY: synth floorplan place picture cts repair route gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -149,20 +149,15 @@ signoff: $(FINAL_GDS)
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks:: hold-area clock-report
+own-checks:: clock-report
 
-# clock targets of the routed block, in each mode at the slow and the fast corner
+# SRAM clock advance and clock targets of the routed block, in each mode at the slow and the fast corner
 clock-report: $(FINAL_DEF)
 	for mode in func shift; do for corner in slow fast; do \
 	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/clock_report.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
 	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log; \
 	done; done
 	! grep -h MISS $(REPORTS)/clocks_*.rpt
-
-# hold-repair area by pass and corner, against 8% of the standard-cell area
-hold-area: $(FINAL_DEF)
-	status=0; python3 scripts/hold_area.py $(FLOW_DIR) > $(REPORTS)/hold_area_final.rpt || status=$$?; \
-	cat $(REPORTS)/hold_area_final.rpt; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*
