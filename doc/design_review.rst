@@ -24,7 +24,7 @@ Plan review
        on one edge.
      - high
      - The scheduler never issues one stream in two consecutive cycles.
-     - bench ``single``; the SRAM wrapper's assertion; buffer model
+     - bench ``single_stream``; the SRAM wrapper's assertion; buffer model
    * - DR-2
      - SRAM input hold is 1.02 ns (A_DIN) and 0.89 ns (ADDR) at the slow
        corner, so a 0.4 ns early SRAM clock misses hold there, not only at the
@@ -32,7 +32,8 @@ Plan review
      - high
      - One delay cell on each driven SRAM input, sized at the slow corner, and
        the SRAM clock at most 0.3 ns early.
-     - hold at every corner after the clock tree; hold-repair report
+     - hold at every corner (sign-off, ``2026-12-25_signoff_n6``); the
+       hold-repair report (0.41% of cell area on the SRAM inputs)
    * - DR-3
      - Timestamps rounded to the picosecond at 11.25 MS/s put packet 3 at
        383.99998 samples. Truncation overwrites slot 383 and never writes 639.
@@ -40,7 +41,7 @@ Plan review
      - mu is set by the first packet after the enable, later packets start at
        ``round(p - mu)``, and a residue over 1/16 sample is a counted timing
        jump.
-     - bench ``timing``; model tests
+     - bench ``rounding``; model tests
    * - DR-4
      - A read side that counts ticks with a rounded constant drifts from the
        write side, and a core or reference reset restarts it far from the
@@ -48,14 +49,14 @@ Plan review
      - high
      - An exact accumulator modulo 10^7 x 2^20; a core or reference reset or a
        rate change stops the stream until it is enabled again.
-     - bench ``reset_core``, ``time``, ``rate``; model accumulator test
+     - bench ``reset_alone``, ``time``, ``enable``; model accumulator test
    * - DR-5
      - A stream disabled with samples in its buffer and enabled again releases
        old samples as valid.
      - high
      - Every enable scrubs all 512 slots and clears history, read index and
        window; the start is at least 5 us after the enable.
-     - bench ``rate``
+     - bench ``enable``
    * - DR-6
      - Judged by count alone, a loss of 8 or more packets makes later packets
        look like duplicates, and a packet 30 late looks 2 ahead.
@@ -68,14 +69,15 @@ Plan review
      - medium
      - Each history tap carries a marker bit, and an output is flagged when any
        of its four taps was a marker.
-     - bench ``timing``
+     - bench ``zero_fill``
    * - DR-8
      - In shift, scan_clk reaches the shallow clk_ref tree and the deep clk_pkt
        tree with 2.3 ns between them, so chain ends miss the port rule and
        chains between trees meet hold by mismatch.
      - medium
      - scan_clk reaches the four muxes through delay-matched branches.
-     - shift-mode timing at every corner; skew script in shift; scan flush
+     - shift-mode timing at every corner (sign-off, ``2026-12-25_signoff_n6``);
+       the clock check in shift (0.431 ns at the slow corner); scan flush
 
 Second review
 -------------
@@ -103,27 +105,28 @@ Second review
      - high
      - The write window tests the full, signed index, and every sample before
        the epoch is dropped.
-     - bench ``rate``
+     - bench ``enable``
    * - SR-3
      - A timing jump changes mu for samples already in the buffer.
      - high
      - Each mu goes to the core side with its start index and takes effect when
        the read index reaches it.
-     - bench ``timing``
+     - bench ``rounding``
    * - SR-4
      - A ``clk_pkt`` reset during a port A write can corrupt a word that is
        later released unflagged, while the stream runs on.
      - high
      - A ``clk_pkt`` reset stops every stream (``PKT_RESET``), and the next
        enable scrubs the buffer.
-     - bench ``reset_pkt``
+     - bench ``reset_alone``, ``reset_sweep``
    * - SR-5
      - A PPS realignment moves local time while running streams keep releasing
        against the old time.
      - high
      - A difference of one tick is ignored; any larger step stops every running
        stream (``TIME_STEP``).
-     - bench ``time``
+     - bench ``time``; the one-tick tolerance only in the model's PPS test,
+       since a second boundary is 10^7 ticks away in simulation
 
 Found while specifying
 ----------------------
@@ -143,7 +146,7 @@ Found while specifying
      - medium
      - Signal data packets hold at least 16 samples; shorter ones are
        malformed.
-     - bench ``sequence``
+     - bench ``ingress``
    * - SP-2
      - A time set armed by a toggle is applied again after a ``clk_ref`` reset
        with stale seconds.
@@ -156,3 +159,21 @@ Found while specifying
      - low
      - The match is gated by the synchronized enable before it is registered.
      - crossings check (static, gated by the enable)
+   * - SP-4
+     - The sequence model found a first or new packet wholly behind the read
+       index accepted and counted, though none of its samples can be written.
+     - low
+     - Such a packet is late.
+     - bench ``sequence`` (late first packet); sequence model
+   * - SP-5
+     - The buffer model found port A writing slot 0 after its release, because
+       the lower guard waited for the running flag to cross.
+     - high
+     - The lower guard applies from arming.
+     - bench ``zero_fill`` (start race); buffer model
+   * - SP-6
+     - A ring frame cut by a ring reset was read from its middle as a new
+       header once the node left reset.
+     - medium
+     - The node holds such a frame off the ring until its strobe falls.
+     - bench ``reset_alone``
