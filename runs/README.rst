@@ -8,14 +8,22 @@ fast corner from the routed run on, and the cell area leaves out macros and
 fill. A record of each run that decided something is in the folder of its
 name.
 
-=====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
-run                    commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflow   DRC  cell area   cells
-                                                                (ns)                     (um2)
-=====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
-2026-12-25_synth_n8    a38084c  synthesis  --        --        --        --         --   1,107,802   65,808
-2026-12-25_place_n6    1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
-2026-12-25_cts_n6      63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
-2026-12-25_route_n6    1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
-2026-12-25_signoff_n6  e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
-2026-12-25_signoff_n6  6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
-=====================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflow   DRC  cell area   cells
+                                                                   (ns)                     (um2)
+========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+2026-12-25_synth_n8       a38084c  synthesis  --        --        --        --         --   1,107,802   65,808
+2026-12-25_place_n6       1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
+2026-12-25_cts_n6         63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
+2026-12-25_route_n6       1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
+2026-12-25_signoff_n6     e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
+2026-12-25_signoff_n6     6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
+2026-12-25_signoff_final  e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
+========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+
+The last row is the whole sign-off of the frozen RTL
+(``2026-12-25_signoff_final``). Its hold figure is the worst over both modes
+at the three corners (shift, fast). A second whole run on the same layout with
+``--record`` wrote ``runs/signoff.csv`` and ended
+``SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``.
