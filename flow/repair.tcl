@@ -112,13 +112,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # reports
-close [open $reports/repair_summary.rpt w]
-foreach scene {func_slow shift_slow func_fast shift_fast} {
-  report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $reports/repair_summary.rpt
-  report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $reports/repair_summary.rpt
-}
-report_tns -max -digits 3 >> $reports/repair_summary.rpt
-report_tns -min -digits 3 >> $reports/repair_summary.rpt
+write_timing_summary $reports/repair_summary.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $reports/repair_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/repair_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical.rpt

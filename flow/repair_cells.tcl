@@ -1,4 +1,4 @@
-# Names of the cells that a repair pass adds
+# Names of the cells that a repair pass adds, and the timing summary of a stage
 
 proc instance_names {} {
   set names {}
@@ -28,4 +28,15 @@ proc mark_new_cells {before prefix log} {
     incr count
   }
   return [list $count $area]
+}
+
+# Worst setup and hold slack of each scene, and both total negative slacks, into one file.
+proc write_timing_summary {path} {
+  close [open $path w]
+  foreach scene {func_slow shift_slow func_fast shift_fast} {
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $path
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $path
+  }
+  report_tns -max -digits 3 >> $path
+  report_tns -min -digits 3 >> $path
 }

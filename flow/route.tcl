@@ -58,13 +58,7 @@ detailed_placement
 route_globally
 
 estimate_parasitics -global_routing
-close [open $reports/groute_summary.rpt w]
-foreach scene {func_slow shift_slow func_fast shift_fast} {
-  report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $reports/groute_summary.rpt
-  report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $reports/groute_summary.rpt
-}
-report_tns -max -digits 3 >> $reports/groute_summary.rpt
-report_tns -min -digits 3 >> $reports/groute_summary.rpt
+write_timing_summary $reports/groute_summary.rpt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/groute_setup_paths.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $reports/groute_hold_paths.rpt
 
@@ -116,13 +110,7 @@ write_verilog $flow_dir/final/$top.v
 
 # routed timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-close [open $reports/route_summary.rpt w]
-foreach scene {func_slow shift_slow func_fast shift_fast} {
-  report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $reports/route_summary.rpt
-  report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $reports/route_summary.rpt
-}
-report_tns -max -digits 3 >> $reports/route_summary.rpt
-report_tns -min -digits 3 >> $reports/route_summary.rpt
+write_timing_summary $reports/route_summary.rpt
 report_design_area >> $reports/route_summary.rpt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_setup_paths.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_hold_paths.rpt
