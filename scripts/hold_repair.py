@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from lef_views import read_lef
+
 LIMIT_PCT = 8.0
 CORNERS = ("slow", "typical", "fast", "slow and fast")
 
@@ -13,27 +15,6 @@ CORNERS = ("slow", "typical", "fast", "slow and fast")
 # wires mends both corners at once.
 PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast", "hold_groute": "slow and fast",
                "hold_routed": "slow and fast"}
-
-
-def read_lef(paths):
-    sizes, spacers, blocks = {}, set(), set()
-    name = None
-    for path in paths:
-        with open(path) as text:
-            for line in text:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif name and words[:1] == ["CLASS"]:
-                    if words[1:3] == ["CORE", "SPACER"]:
-                        spacers.add(name)
-                    elif words[1] == "BLOCK":
-                        blocks.add(name)
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name] = float(words[1]) * float(words[3])
-                elif words[:1] == ["END"] and words[1:2] == [name]:
-                    name = None
-    return sizes, spacers, blocks
 
 
 def main():
@@ -76,11 +57,12 @@ def main():
             return 2
         if master in spacers or master in blocks:
             continue
-        cell_area += sizes[master]
+        width, height = sizes[master]
+        cell_area += width * height
         prefix = next((p for p in PASS_CORNER if name.startswith(p + "_")), None)
         if prefix:
             passes[prefix][0] += 1
-            passes[prefix][1] += sizes[master]
+            passes[prefix][1] += width * height
             found.add(name)
         elif name.startswith("hold_"):
             misses.append(f"{name} has a hold-repair prefix that no pass owns")

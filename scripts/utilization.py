@@ -5,23 +5,7 @@ import os
 import re
 import sys
 
-
-def read_lef_sizes(paths):
-    sizes, spacers = {}, set()
-    name = None
-    for path in paths:
-        with open(path) as text:
-            for line in text:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif name and words[:1] == ["CLASS"] and words[1:3] == ["CORE", "SPACER"]:
-                    spacers.add(name)
-                elif name and words[:1] == ["SIZE"]:
-                    sizes[name] = (float(words[1]), float(words[3]))
-                elif words[:1] == ["END"] and words[1:2] == [name]:
-                    name = None
-    return sizes, spacers
+from lef_views import read_lef
 
 
 def read_settings(path):
@@ -38,7 +22,7 @@ def main():
     settings = read_settings("flow/settings.tcl")
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                             settings["sram_master"] + ".lef")
-    sizes, spacers = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
+    sizes, spacers, _ = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
     start_target = float(settings["utilization"])
 
     with open(layout) as text:
