@@ -10,18 +10,33 @@ budgets that the layout is held to. Figures name the run that produced them
 Outline
 -------
 
-The outline follows from the synthesized area at 52% utilization of the L:
+The outline was sized from the synthesized area at 52% utilization of the L:
 
 ``L core area = (cell area + SRAM area) / 0.52``
 
-With six streams (run ``2026-12-25_place_n6``) that is (946,725 + 903,901) /
-0.52 = 3.56 mm2, and the bounding box is 2218.56 x 2184.84 um with the
-north-east quarter cut out. The die is the L itself (a rectilinear outline).
-The core keeps 9.6 um (x) and 7.56 um (y) from the die edge.
+With six streams and the frozen RTL (run ``2026-12-25_signoff_final``) that is
+(946,086 + 903,901) / 0.52 = 3.56 mm2. The height is that of a square L of
+this area, in steps of two rows, and the width the least that reaches it, in
+steps of two sites. The bounding box is 2217.60 x 2184.84 um (4.845 mm2) with
+the north-east quarter cut out, so the notch's inner corner lies at
+(1108.80, 1092.42) um. The die is the L itself (a rectilinear outline). The
+core keeps 9.6 um (x) and 7.56 um (y) from the die edge.
 
-The flow computes the outline from the netlist, so a change of
-``NUM_STREAMS`` or of the RTL resizes it. The west arm must leave at least
-150 um of logic beside its SRAM stack, and the flow stops otherwise.
+The outline was frozen with the RTL. The flow settings hold the die size, and
+the SRAM locations and the pins follow from it and the margins, so a new
+netlist (an ECO, another synthesis setting) moves neither the outline nor a
+pin. The floorplan script still computes the outline that 52% would give and
+records it beside the frozen one. The floorplan check fails when the
+utilization of the L at the floorplan leaves 52% by more than one point. A
+point is about 36,000 um2 of cells (some 2,500 of them), more than any ECO
+adds, while a change of that size in synthesis would move the derived outline
+by several rows and deserves a new look at the floorplan. The check also
+compares the rebuilt floorplan (die, rows, SRAM locations and orientations, and
+every pin shape) with ``flow/frozen_floorplan.txt``, which
+``scripts/floorplan_record.py`` wrote from the frozen layout.
+
+The west arm must leave at least 150 um of logic beside its SRAM stack, and
+the floorplan stops otherwise.
 
 SRAM stacks
 -----------

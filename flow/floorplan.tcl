@@ -40,10 +40,11 @@ set pair_count [expr {($stack_count + 1) / 2}]
 set stack_height [expr {$stack_count * $sram_height + $pair_count * $pin_channel + ($pair_count - 1) * $back_to_back}]
 
 # L outline
-# The notch is the north-east quarter of the bounding box. The height is that of a square L of
-# the target area, or that of the SRAM stacks if they need more, in steps that keep the notch
-# corner on the row grid. The width is then the least that reaches the target area, in steps
-# that keep the corner on the site grid.
+# The notch is the north-east quarter of the bounding box. The outline is frozen in the settings.
+# Its derivation stays here for the record: the height is that of a square L of the target
+# area, or that of the SRAM stacks if they need more, in steps that keep the notch corner on the
+# row grid, and the width is then the least that reaches the target area, in steps that keep
+# the corner on the site grid.
 proc core_l_area {width height} {
   upvar core_margin_x margin_x core_margin_y margin_y
   set south [expr {($width - 2 * $margin_x) * ($height / 2 - 2 * $margin_y)}]
@@ -54,16 +55,18 @@ set width_step [expr {2 * $site_width}]
 set height_step [expr {2 * $row_height}]
 set stack_span [expr {2 * ($stack_height + 2 * $core_margin_y)}]
 set square_side [expr {sqrt($target_area / 0.75)}]
-set die_height [expr {ceil(max($square_side, $stack_span) / $height_step) * $height_step}]
-set die_width [expr {ceil(2 * ($sram_width + 2 * $core_margin_x) / $width_step) * $width_step}]
-while {[core_l_area $die_width $die_height] < $target_area} {
-  set die_width [expr {$die_width + $width_step}]
+set derived_height [expr {ceil(max($square_side, $stack_span) / $height_step) * $height_step}]
+set derived_width [expr {ceil(2 * ($sram_width + 2 * $core_margin_x) / $width_step) * $width_step}]
+while {[core_l_area $derived_width $derived_height] < $target_area} {
+  set derived_width [expr {$derived_width + $width_step}]
+}
+
+if {$die_height < $stack_span} {
+  error "floorplan: the SRAM stacks need a die height of $stack_span um"
 }
 if {$die_width / 2 - 2 * $core_margin_x - $sram_width < $min_logic_width} {
   error "floorplan: the west arm leaves under $min_logic_width um beside the SRAM stack"
 }
-set die_width [format %.2f $die_width]
-set die_height [format %.2f $die_height]
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 
@@ -235,6 +238,8 @@ set core_l [core_l_area $die_width $die_height]
 set record [open $flow_dir/reports/floorplan.rpt w]
 puts $record "die_width_um $die_width"
 puts $record "die_height_um $die_height"
+puts $record "derived_width_um [format %.2f $derived_width]"
+puts $record "derived_height_um [format %.2f $derived_height]"
 puts $record "cell_area_um2 [format %.1f $cell_area]"
 puts $record "macro_area_um2 [format %.1f $macro_area]"
 puts $record "core_l_area_um2 [format %.1f $core_l]"

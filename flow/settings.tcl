@@ -18,7 +18,12 @@ set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
 
 # floorplan
+# The outline was frozen with the RTL at the bounding box that 52% utilization of the L gave,
+# and the floorplan check holds the netlist to that share.
 set utilization 0.52
+set utilization_tolerance 0.01
+set die_width 2217.60
+set die_height 2184.84
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

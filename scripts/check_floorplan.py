@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from floorplan_record import record
+
 TARGET_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FORBIDDEN_LAYERS = {"TopMetal2", "TopVia2"}
 
@@ -119,9 +121,21 @@ def main():
     core_l = (width - 2 * margin_x) * (height / 2 - 2 * margin_y) + (width / 2 - 2 * margin_x) * height / 2
     synthesized = synthesized_area(os.path.join(flow_dir, "synth", "ingoda_tae.v"), macros)
     utilization = synthesized / core_l
-    target = float(settings["utilization"])
-    if not target - 0.005 <= utilization <= target + 0.001:
-        miss(f"utilization of the L at the floorplan {utilization:.4f}, target {target}")
+    target, tolerance = float(settings["utilization"]), float(settings["utilization_tolerance"])
+    if abs(utilization - target) > tolerance:
+        miss(f"utilization of the L at the floorplan {utilization:.4f}, target {target} +/- {tolerance}")
+    if (width, height) != (float(settings["die_width"]), float(settings["die_height"])):
+        miss(f"die {width:.2f} x {height:.2f} um, frozen {settings['die_width']} x {settings['die_height']}")
+
+    # frozen floorplan
+    with open("flow/frozen_floorplan.txt") as text:
+        frozen = [line.rstrip("\n") for line in text if not line.startswith("#")]
+    rebuilt = record(os.path.join(flow_dir, "floorplan.def"))
+    changed = sorted(set(frozen) ^ set(rebuilt))
+    for line in changed[:10]:
+        miss(f"floorplan differs from the frozen one: {'frozen' if line in frozen else 'rebuilt'} {line}")
+    if not changed:
+        print(f"floorplan equals the frozen one: die, {len(rebuilt)} lines of rows, macros and pins")
     placed = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
                  for c in components.values() if c["master"] in macros)
     print(f"die {width:.2f} x {height:.2f} um, utilization of the L {utilization:.4f} at the floorplan, "
