@@ -29,7 +29,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 }
 
 # timing of this mode, for the record
-source $platform/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -digits 3 > $flow_dir/reports/timing_$mode.rpt
 report_worst_slack -max -digits 3 >> $flow_dir/reports/timing_$mode.rpt

@@ -10,7 +10,7 @@ foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
 }
 read_db $flow_dir/final/$top.odb
 set ::clock_tree_built 1
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # The domains' sinks come from the functional constraints, which the shift ones then replace.
 read_sdc $func_sdc
@@ -18,7 +18,7 @@ set sinks [domain_sinks $functional_clocks]
 if {$mode eq "shift"} {
   read_sdc -mode shift $shift_sdc
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $flow_dir/spef/clocks_$mode $corner
 
 set report [open $flow_dir/reports/clocks_${mode}_$corner.rpt w]
 report_arrivals $sinks "$mode mode, $corner corner, late arrivals in ns" $report

@@ -8,7 +8,7 @@ foreach lib $slow_libs {
 }
 read_db $flow_dir/placed.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -21,18 +21,20 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
-CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
-REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/route.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
+REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl
+ROUTED_DB = $(FLOW_DIR)/routed.odb
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture cts repair route gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
+.PHONY: synth floorplan place picture cts repair route eco corner-timing gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -40,7 +42,8 @@ place: $(FLOW_DIR)/placed.def
 picture: $(REPORTS)/placed.png
 cts: $(FLOW_DIR)/cts.def
 repair: $(FLOW_DIR)/repaired.def
-route: $(FINAL_DEF)
+route: $(ROUTED_DB)
+eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 routed-picture: $(REPORTS)/routed.png
 
@@ -60,6 +63,7 @@ $(FLOW_DIR)/picture.inputs: $(PICTURE_INPUTS)
 $(FLOW_DIR)/cts.inputs: $(CTS_INPUTS)
 $(FLOW_DIR)/repair.inputs: $(REPAIR_INPUTS)
 $(FLOW_DIR)/route.inputs: $(ROUTE_INPUTS)
+$(FLOW_DIR)/eco.inputs: $(ECO_INPUTS)
 $(FLOW_DIR)/gds.inputs: $(GDS_INPUTS)
 $(FLOW_DIR)/routed_picture.inputs: $(ROUTED_PICTURE_INPUTS)
 
@@ -89,8 +93,11 @@ $(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.inputs
 $(FLOW_DIR)/repaired.def: $(FLOW_DIR)/repair.inputs
 	$(call timed,repair,$(PLACE_ROUTE) flow/repair.tcl)
 
-$(FINAL_DEF): $(FLOW_DIR)/route.inputs
+$(ROUTED_DB): $(FLOW_DIR)/route.inputs
 	$(call timed,route,$(PLACE_ROUTE) flow/route.tcl)
+
+$(FINAL_DEF): $(FLOW_DIR)/eco.inputs
+	$(call timed,eco,$(PLACE_ROUTE) flow/eco.tcl)
 
 $(FINAL_GDS): $(FLOW_DIR)/gds.inputs
 	$(call timed,gds,$(MERGE_GDS) flow/gds.py)
@@ -158,6 +165,15 @@ clock-report: $(FINAL_DEF)
 	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log; \
 	done; done
 	! grep -h MISS $(REPORTS)/clocks_*.rpt
+
+# worst slack of the final layout in each mode at each corner, on the flow's own extraction
+corner-timing: PLACE_THREADS = 2
+corner-timing: $(FINAL_DEF)
+	for mode in func shift; do for corner in slow typ fast; do \
+	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/corner_timing.tcl \
+	    > $(LOGS)/corner_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*

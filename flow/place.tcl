@@ -7,7 +7,7 @@ foreach lib $slow_libs {
 }
 read_db $flow_dir/floorplan.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layers
 
 # The first placement only gives the flops places for the stitch.

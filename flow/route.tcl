@@ -1,4 +1,4 @@
-# Routing: global route, detailed route, antennas, fill and the final views
+# Routing: global route, hold on global routes, detailed route and antennas
 
 source flow/settings.tcl
 source flow/repair_cells.tcl
@@ -14,7 +14,7 @@ define_scene func_slow -mode func -liberty $slow_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene func_fast -mode func -liberty $fast_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 set reports $flow_dir/reports
 set block [ord::get_db_block]
@@ -84,35 +84,11 @@ if {$violations > 0} {
 check_antennas -report_file $reports/antenna.rpt
 
 # routed repair
-# Hold is repaired again on extracted wires at both corners, and the touched nets are routed
-# again. Every cell of this pass counts as hold repair, whatever it mends, and takes a prefix
-# of its own.
-set before [instance_names]
-repair_routed_timing -hold_margin $routed_hold_margin -setup_margin $setup_keep -design_args [list -case_ports] \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-set hold_log [open $reports/hold_cells_routed.rpt w]
-mark_new_cells $before hold_routed $hold_log
-close $hold_log
-check_antennas -report_file $reports/antenna.rpt
+# A tool set may bring its own repair on extracted wires as a hook. The ECO stage repairs what
+# is left with plain commands.
+if {[info exists ::env(ROUTED_REPAIR)]} {
+  source $::env(ROUTED_REPAIR)
+}
 
-# fill
-# Plain fill cells only, since the kit's decap cells break Metal1 spacing.
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# final views
-# They are written before extraction, which drops the router's metal patches.
-file mkdir $flow_dir/final
-write_db $flow_dir/final/$top.odb
-write_def $flow_dir/final/$top.def
-write_verilog $flow_dir/final/$top.v
-
-# routed timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_timing_summary $reports/route_summary.rpt
-report_design_area >> $reports/route_summary.rpt
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_setup_paths.rpt
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
-
+# routed database
+write_db $flow_dir/routed.odb

@@ -14,6 +14,11 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_views/lib/${sram_master}_typ_1p20V_25C.lib]
+# The sign-off's RC corners: the nominal extraction's capacitance, scaled.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
 
@@ -94,3 +99,11 @@ set groute_rounds 100
 set routed_hold_margin 0.05
 set route_slack_allowance 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# The flow's own extraction reads up to this much more slack than the sign-off's (Budgets in the
+# physical notes), so the ECO adds it to the routed margins.
+set correlation_hold 0.04
+set correlation_setup 0.01
+set eco_hold_margin [expr {$routed_hold_margin + $correlation_hold}]
+set eco_setup_margin $correlation_setup
