@@ -10,6 +10,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # place and route
 PLACE_ROUTE = laypnr -exit -no_splash -no_init -threads $(PLACE_THREADS)
 
+# the route stage's hook: the router's own repair on extracted wires
+ROUTED_REPAIR = tools/routed_repair.tcl
+export ROUTED_REPAIR
+
 # simulation
 SIMULATE = poppy sim
 
