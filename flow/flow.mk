@@ -124,19 +124,58 @@ ci-flow:
 	$(MAKE) flow-early
 
 # hand-off views
+# Parasitics are extracted by OpenROAD from the DEF with the kit's rules, as the sign-off extracts
+# them, and each corner's Liberty model is written in a session of its own.
 HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SLACK = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_slack_$(corner).rpt)
+HANDOFF_SDC = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).v \
+  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_repair.rpt
+MODEL_SDC = $(FLOW_DIR)/handoff/model_func.sdc
+EXTRACT = openroad -exit -no_splash -no_init -threads $(PLACE_THREADS)
 
-handoff: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF_DIR) $(LOGS)
-	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_DIR)/model_func.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+$(FLOW_DIR)/handoff_parasitics.inputs: $(FINAL_DEF) flow/settings.tcl flow/handoff_parasitics.tcl
+$(FLOW_DIR)/handoff_abstract.inputs: $(FINAL_DEF) flow/settings.tcl flow/handoff_abstract.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(FINAL_DEF) \
+  $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(MODEL_SDC) flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+
+handoff: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	rm $(HANDOFF_DIR)/model_func.sdc
-	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(TOP).v $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_SPEF) &: $(FLOW_DIR)/handoff_parasitics.inputs
+	@mkdir -p $(HANDOFF_DIR)
+	$(call timed,handoff_parasitics,HANDOFF_DIR=$(HANDOFF_DIR) $(EXTRACT) flow/handoff_parasitics.tcl)
+
+# constraints of the Liberty models
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(REPORTS)/handoff_slack_%.rpt: $(FLOW_DIR)/handoff_%.inputs
+	$(call timed,handoff_$*,CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC) \
+	  SLACK_REPORT=$(REPORTS)/handoff_slack_$*.rpt $(PLACE_ROUTE) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/handoff_abstract.inputs
+	@mkdir -p $(HANDOFF_DIR)
+	$(call timed,handoff_abstract,HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff_abstract.tcl)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final/$(TOP).v $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.

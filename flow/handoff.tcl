@@ -1,10 +1,11 @@
-# Hand-off views of one corner: Liberty model and SPEF, and at the slow corner also LEF and SDC
+# Hand-off views of one corner: Liberty model and worst hold slack
 
 source flow/settings.tcl
 set corner $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 
-# corner views
+# Each corner runs in a session of its own. With several corners loaded, the fast model would
+# take the slow clock-to-output and hide hold misses at the chip.
 set libs [dict get [list \
   slow $slow_libs \
   typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_views/lib/${sram_master}_typ_1p20V_25C.lib] \
@@ -15,19 +16,25 @@ foreach lib $libs {
 read_db $flow_dir/final/$top.odb
 set ::clock_tree_built 1
 
-# The model's SDC has no driving cells, which would count the slow library's input buffer into
-# every arc of every corner's model.
-read_sdc $handoff_dir/model_func.sdc
-source $platform/setRC.tcl
+# modes
+# The model's constraints have no driving cells, which would count the slow library's input
+# buffer into every arc of every corner's model.
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+read_sdc -mode model $::env(MODEL_SDC)
+define_scene func -mode func -liberty $libs
+define_scene shift -mode shift -liberty $libs
+define_scene model -mode model -liberty $libs
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $handoff_dir/${top}_$corner.spef
-write_timing_model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
+# The SPEF comes after the constraints, since a load set after it would be timed wrongly.
+read_spef $handoff_dir/${top}_$corner.spef
 
-if {$corner eq "slow"} {
-  write_abstract_lef $handoff_dir/$top.lef
-  read_sdc -mode func $func_sdc
-  read_sdc -mode shift $shift_sdc
-  write_sdc -mode func -map_hpins $handoff_dir/${top}_func.sdc
-  write_sdc -mode shift -map_hpins $handoff_dir/${top}_shift.sdc
+# worst hold slack by mode
+set report [open $::env(SLACK_REPORT) w]
+foreach mode {func shift} {
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $mode] min]]
+  puts $report [format "%-6s %-6s hold %8.3f" $corner $mode $slack]
 }
+close $report
+
+write_timing_model -scene model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
