@@ -15,8 +15,17 @@ CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_GDS ?=
 endif
 
-# the repair passes' own lists of the cells they added
-HOLD_LOGS ?= $(FLOW_DIR)/reports/hold_cells.rpt $(FLOW_DIR)/reports/hold_cells_groute.rpt $(FLOW_DIR)/reports/hold_cells_routed.rpt
+# the repair stages' own lists of the cells they added, each with the passes that it holds
+# An ECO stage adds its list as ECO_CELLS = eco_hold,eco_fix=FILE.
+HOLD_CELLS ?= hold_sram,hold_slow,hold_fast=$(FLOW_DIR)/reports/hold_cells.rpt \
+  hold_groute=$(FLOW_DIR)/reports/hold_cells_groute.rpt hold_routed=$(FLOW_DIR)/reports/hold_cells_routed.rpt \
+  $(ECO_CELLS)
+
+# Worst hold slack after repair, from the hand-off's corner sessions on the final layout. Other
+# stages have none, and the check then fails.
+ifeq ($(CHECK_STAGE),final)
+HOLD_SLACK ?= $(HANDOFF_SLACK)
+endif
 
 # Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the
 # kit's corner name (slow_1p08V_125C). Without them the layout is extracted once, at nominal RC.
@@ -72,10 +81,10 @@ check-clock-tree:
 	done; \
 	exit $$failed
 
-check-hold-repair:
+check-hold-repair: $(HOLD_SLACK)
 	@mkdir -p $(CHECKS_DIR) $(HANDOFF_DIR)
-	@python3 scripts/hold_repair.py $(CHECK_DEF) $(HANDOFF_DIR)/hold_repair.rpt $(HOLD_LOGS) \
-	  > $(CHECKS_DIR)/hold_repair.log 2>&1; \
+	@python3 scripts/hold_repair.py --layout $(CHECK_DEF) --report $(HANDOFF_DIR)/hold_repair.rpt \
+	  $(addprefix --cells ,$(HOLD_CELLS)) $(addprefix --slack ,$(HOLD_SLACK)) > $(CHECKS_DIR)/hold_repair.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/hold_repair.log; exit $$status
 
 # four-state simulation from X, with the kit's cell models

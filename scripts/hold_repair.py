@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hold-repair cells of the layout by corner, against the standard-cell area."""
+"""Hold-repair cells of the layout by pass and corner, and the worst hold slack after repair."""
 
+import argparse
 import os
 import re
 import sys
@@ -8,118 +9,186 @@ import sys
 from lef_views import read_lef
 
 LIMIT_PCT = 8.0
-CORNERS = ("slow", "typical", "fast", "slow and fast")
 
-# Each repair pass of the flow names its cells with its own prefix. The SRAM input delay cells
-# are sized at the slow corner, where the SRAM's input hold binds, and the pass on the routed
-# wires mends both corners at once.
-PASS_CORNER = {"hold_sram": "slow", "hold_slow": "slow", "hold_fast": "fast", "hold_groute": "slow and fast",
-               "hold_routed": "slow and fast"}
+# Each repair pass names its cells with its own prefix. The SRAM input delay cells are sized at the
+# slow corner, where the SRAM's input hold binds, the passes on global routes and on routed wires
+# mend the slow and fast corners at once, and the ECO works on the sign-off's parasitics.
+PASSES = {
+    "hold_sram": ("SRAM input delay cells", "slow"),
+    "hold_slow": ("hold after the clock tree", "slow"),
+    "hold_fast": ("hold after the clock tree", "fast"),
+    "hold_groute": ("hold on global routes", "slow and fast"),
+    "hold_routed": ("repair on routed wires", "slow and fast"),
+    "eco_hold": ("ECO, hold", "sign-off corners"),
+    "eco_fix": ("ECO, other repairs", "sign-off corners"),
+}
+CORNERS = ("slow", "typical", "fast", "slow and fast", "sign-off corners")
+# ECO cells that mend other faults are listed, and only hold cells count against the limit.
+NOT_HOLD = {"eco_fix"}
+SLACK_CORNERS = {"slow": "slow", "typ": "typical", "fast": "fast"}
+MODES = ("func", "shift")
 
 
-def main():
-    if len(sys.argv) < 4:
-        print("usage: hold_repair.py LAYOUT.def REPORT HOLD_CELLS.rpt...")
-        return 2
-    layout, report, logs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
-                            "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
-    sizes, spacers, blocks = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
-    misses = []
+class InputError(Exception):
+    pass
 
-    # passes as the flow logged them
-    logged = {}
-    for log in logs:
-        with open(log) as text:
+
+def read_cell_lists(entries):
+    """Return {cell name: pass} from the passes' lists, and the passes that a list was given for."""
+    logged, covered = {}, set()
+    for entry in entries:
+        names, _, path = entry.partition("=")
+        passes = set(names.split(","))
+        unknown = passes - set(PASSES)
+        if not path or unknown:
+            raise InputError(f"cell list {entry}: give PASS[,PASS]=FILE with passes from {', '.join(PASSES)}")
+        covered |= passes
+        with open(path) as text:
             for line in text:
                 if not line.strip():
                     continue
                 match = re.match(r"^(\w+)\s+(\S+)\s+([\d.]+)\s+(\S+)\s*$", line)
-                if not match or match.group(1) not in PASS_CORNER:
-                    print(f"hold repair: unparsed line in {log}: {line.rstrip()}")
-                    return 2
+                if not match or match.group(1) not in passes:
+                    raise InputError(f"unparsed line in {path}: {line.rstrip()}")
                 logged[match.group(4)] = match.group(1)
+    return logged, covered
 
-    # cells in the layout
+
+def read_slack(paths):
+    """Return {(corner, mode): worst hold slack in ns} from the corner sessions' reports."""
+    slack = {}
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                if not line.strip():
+                    continue
+                match = re.match(r"^(\w+)\s+(\w+)\s+hold\s+(-?[\d.]+)\s*$", line)
+                if not match or match.group(1) not in SLACK_CORNERS or match.group(2) not in MODES:
+                    raise InputError(f"unparsed line in {path}: {line.rstrip()}")
+                slack[(SLACK_CORNERS[match.group(1)], match.group(2))] = float(match.group(3))
+    missing = [f"{corner} {mode}" for corner in SLACK_CORNERS.values() for mode in MODES
+               if (corner, mode) not in slack]
+    if missing:
+        raise InputError(f"no worst hold slack for {', '.join(missing)}")
+    return slack
+
+
+def read_layout(layout, sizes, spacers, blocks):
+    """Return the standard-cell area and, by cell name, the area of every cell that carries a pass's prefix."""
     with open(layout) as text:
         content = text.read()
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", content, re.S | re.M)
     if not section:
-        print(f"hold repair: no COMPONENTS in {layout}")
-        return 2
-    cell_area = 0.0
-    passes = {name: [0, 0.0] for name in PASS_CORNER}
-    found = set()
+        raise InputError(f"no COMPONENTS in {layout}")
+    cell_area, marked, strays = 0.0, {}, []
     for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
         if master not in sizes:
-            print(f"hold repair: no LEF size for {master}")
-            return 2
+            raise InputError(f"no LEF size for {master}")
         if master in spacers or master in blocks:
             continue
         width, height = sizes[master]
         cell_area += width * height
-        prefix = next((p for p in PASS_CORNER if name.startswith(p + "_")), None)
-        if prefix:
-            passes[prefix][0] += 1
-            passes[prefix][1] += width * height
-            found.add(name)
-        elif name.startswith("hold_"):
-            misses.append(f"{name} has a hold-repair prefix that no pass owns")
+        owner = next((prefix for prefix in PASSES if name.startswith(prefix + "_")), None)
+        if owner:
+            marked[name] = (owner, width * height)
+        elif name.startswith(("hold_", "eco_")):
+            strays.append(name)
     if cell_area == 0.0:
-        print(f"hold repair: no standard cells in {layout}")
-        return 2
-    removed = len(set(logged) - found)
-    unlogged = len(found - set(logged))
-    if logged and not found:
-        misses.append(f"none of the {len(logged)} logged hold cells is in the layout; their names were lost")
+        raise InputError(f"no standard cells in {layout}")
+    return cell_area, marked, strays
 
-    # table by corner
-    rows = []
-    total_count, total_area = 0, 0.0
-    for corner in CORNERS:
-        names = [name for name, owner in PASS_CORNER.items() if owner == corner]
-        count = sum(passes[name][0] for name in names)
-        area = sum(passes[name][1] for name in names)
-        total_count += count
-        total_area += area
-        rows.append((corner, ", ".join(names) or "none", count, area))
-    share = 100.0 * total_area / cell_area
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="final DEF")
+    parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--cells", action="append", default=[], metavar="PASS[,PASS]=FILE",
+                        help="a repair stage's list of the cells that it added")
+    parser.add_argument("--slack", action="append", default=[], metavar="FILE",
+                        help="worst hold slack by mode of one corner, from the final layout")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                            "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
+    sizes, spacers, blocks = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
+    logged, covered = read_cell_lists(arguments.cells)
+    slack = read_slack(arguments.slack)
+    cell_area, marked, strays = read_layout(arguments.layout, sizes, spacers, blocks)
+
+    misses = [f"{name} has a repair prefix that no pass owns" for name in strays]
+    for prefix in sorted({owner for owner, _ in marked.values()} - covered):
+        misses.append(f"the layout holds {prefix} cells, but no list of that pass was given")
+    if logged and not set(logged) & set(marked):
+        misses.append(f"none of the {len(logged)} listed repair cells is in the layout; their names were lost")
+    removed = len(set(logged) - set(marked))
+    unlisted = len(set(marked) - set(logged))
+
+    # by pass
+    passes = {prefix: [0, 0.0] for prefix in PASSES}
+    for owner, area in marked.values():
+        passes[owner][0] += 1
+        passes[owner][1] += area
+    hold_count = sum(passes[prefix][0] for prefix in PASSES if prefix not in NOT_HOLD)
+    hold_area = sum(passes[prefix][1] for prefix in PASSES if prefix not in NOT_HOLD)
+    share = 100.0 * hold_area / cell_area
     if share > LIMIT_PCT:
         misses.append(f"hold-repair cells take {share:.2f}% of the standard-cell area, over {LIMIT_PCT:.0f}%")
 
-    lines = [
-        f"Hold-repair cells of {os.path.basename(layout)}",
+    def row(label, what, corner, count, area):
+        return f"{label:<12} {what:<26} {corner:<17} {count:>6} {area:>10.1f} {100.0 * area / cell_area:>6.2f}%"
+
+    header = f"{'pass':<12} {'repairs':<26} {'corner':<17} {'cells':>6} {'area um2':>10} {'share':>7}"
+    lines = [f"Hold-repair cells of {os.path.basename(arguments.layout)}", "", header]
+    for prefix, (what, corner) in PASSES.items():
+        if prefix in covered:
+            lines.append(row(prefix, what, corner, *passes[prefix]))
+        else:
+            lines.append(f"{prefix:<12} {what:<26} {corner:<17} {'no such stage in this flow':>26}")
+    lines.append(row("hold repair", "all passes but eco_fix", "", hold_count, hold_area))
+    lines += ["", f"{'corner':<17} {'cells':>6} {'area um2':>10} {'share':>7}"]
+    corner_shares = {}
+    for corner in CORNERS:
+        names = [prefix for prefix, (_, owner) in PASSES.items() if owner == corner and prefix not in NOT_HOLD]
+        count = sum(passes[prefix][0] for prefix in names)
+        area = sum(passes[prefix][1] for prefix in names)
+        corner_shares[corner] = 100.0 * area / cell_area
+        lines.append(f"{corner:<17} {count:>6} {area:>10.1f} {corner_shares[corner]:>6.2f}%")
+    lines += [
         "",
-        f"{'corner':<14} {'repair passes':<22} {'cells':>6} {'area um2':>10} {'share':>7}",
+        f"Standard-cell area {cell_area:.1f} um2, fill and SRAMs left out. Limit {LIMIT_PCT:.0f}% of it.",
+        "The typical corner has no repair pass of its own.",
     ]
-    for corner, names, count, area in rows:
-        lines.append(f"{corner:<14} {names:<22} {count:>6} {area:>10.1f} {100.0 * area / cell_area:>6.2f}%")
-    lines.append(f"{'all':<14} {'':<22} {total_count:>6} {total_area:>10.1f} {share:>6.2f}%")
-    lines.append("")
-    lines.append(f"Standard-cell area {cell_area:.1f} um2, fill and SRAMs left out. Limit {LIMIT_PCT:.0f}% of it.")
-    lines.append("The typical corner has no repair pass of its own.")
-    if removed or unlogged:
-        lines.append(f"{removed} logged cells were removed after repair, {unlogged} in the layout are not in the log.")
-    with open(report, "w") as text:
+    if removed or unlisted:
+        lines.append(f"{removed} listed cells were removed after their pass, {unlisted} in the layout are in no list.")
+    lines += ["", "Worst hold slack of the final layout, each corner in a session of its own (ns)", "",
+              f"{'corner':<10} {'func':>8} {'shift':>8}"]
+    for corner in SLACK_CORNERS.values():
+        lines.append(f"{corner:<10} {slack[(corner, 'func')]:>+8.3f} {slack[(corner, 'shift')]:>+8.3f}")
+    with open(arguments.report, "w") as text:
         text.write("\n".join(lines) + "\n")
 
     print("\n".join(lines))
-    for corner, _, _, area in rows:
-        print(f"FIGURE hold_repair_{corner.replace(' and ', '_')}_pct {100.0 * area / cell_area:.3f}")
+    for corner, corner_share in corner_shares.items():
+        print(f"FIGURE hold_repair_{corner.replace(' and ', '_').replace('sign-off corners', 'eco')}_pct {corner_share:.3f}")
     print(f"FIGURE hold_repair_pct {share:.3f}")
+    for (corner, mode), value in slack.items():
+        print(f"FIGURE hold_slack_{mode}_{corner}_ns {value:.3f}")
     for text in misses:
         print("MISS", text)
     if misses:
         print(f"hold repair: FAIL, {len(misses)} misses")
         return 1
-    print(f"hold repair: PASS, {share:.2f}% of the standard-cell area, report in {report}")
+    print(f"hold repair: PASS, {share:.2f}% of the standard-cell area, report in {arguments.report}")
     return 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
+    except InputError as error:
+        print(f"hold repair: {error}")
+        sys.exit(2)
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"hold repair: cannot read the inputs: {type(error).__name__}: {error}")
         sys.exit(2)
