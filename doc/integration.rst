@@ -1,79 +1,398 @@
 Ingoda-TAE integration notes
 ============================
 
-The block is delivered as one hard macro with its constraints. This page is
-what the chip needs to place, connect, time and test it. Ports and registers
-are in the interface description; the physical plan gives the outline and
-grid.
+Ingoda-TAE is delivered as one flat hard macro in IHP SG13G2, an L-shaped
+block with the packet engine in its notch. It takes the packet engine's
+AXI4-Stream on ``clk_pkt`` and drives the modem bank's AXI4-Stream on
+``clk_core``, and it is configured over the register ring on ``clk_ring``.
+This page and the views below are what the chip needs to place, feed, time and
+test it. What each port and register does is in the interface description.
+
+Every figure on this page was taken from the signed-off layout of run
+``2026-12-25_signoff_final`` (commit e156d27, RTL frozen at 9dd4440, final DEF
+SHA-256 ``e1ab3d00...``), from the views that ``make handoff`` wrote from it
+or from the make target that the text names. The tables
+marked as written by ``scripts/integration_tables.py`` are generated from the
+views by ``make integration-tables`` and committed with the page, so they
+should be rewritten from the release run's views before the chip uses them.
 
 Views
 -----
 
 ``make handoff`` writes them into ``build/handoff/``:
 
-====================  ========================================================
-view                  content
-====================  ========================================================
-GDS                   the block, with pins on their drawing and pin layers
-LEF                   abstract: outline, pins, obstructions up to TopMetal1
-Liberty               slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-netlist               the final Verilog netlist
-SPEF                  parasitics of each corner
-SDC                   ``func`` and ``shift``
-hold-repair report    cells added to mend hold, by corner, against 8% of the
-                      standard-cell area
-====================  ========================================================
+========================  ====================================================
+file                      content
+========================  ====================================================
+``ingoda_tae.gds``        the block with the kit's cells and SRAMs merged in,
+                          pins on their metal's drawing and pin datatypes
+``ingoda_tae.lef``        abstract: outline, signal and supply pins,
+                          obstructions
+``ingoda_tae_slow.lib``   timing model at 1.08 V, 125 C
+``ingoda_tae_typ.lib``    timing model at 1.20 V, 25 C
+``ingoda_tae_fast.lib``   timing model at 1.32 V, -40 C (SRAMs at -55 C, the
+                          kit's only fast view of them)
+``ingoda_tae.v``          final netlist, scan chains stitched
+``ingoda_tae_slow.spef``  parasitics of the slow corner
+``ingoda_tae_typ.spef``   parasitics of the typical corner
+``ingoda_tae_fast.spef``  parasitics of the fast corner
+``ingoda_tae_func.sdc``   functional constraints, a copy of ``constraints/``
+``ingoda_tae_shift.sdc``  scan shift constraints, a copy of ``constraints/``
+``hold_repair.rpt``       hold-repair cells by pass and corner, and the worst
+                          hold slack after repair
+========================  ====================================================
 
-Placement and supply
---------------------
+The three SPEF files are the sign-off's parasitics of this layout. The layout
+is extracted once with the kit's OpenRCX rules and the technology LEF's cut
+resistances. The slow file scales every capacitance by 1.12 and the fast one
+by 0.88 (through ``*C_UNIT``), and resistance is nominal in all three, which
+is how the sign-off times its slow and fast corners. On this layout the files
+are equal to the sign-off run's own, line for line. Coupling capacitances are
+in the files. The block's own timing counts them as grounded, so crosstalk is
+not analysed.
 
-The block is an L. The packet engine goes into the notch, with its AXI4-Stream
-and ``clk_pkt`` on the notch's two inner edges. The block's outputs are on the
-west half of its south edge, and the other clocks, PPS, resets, the ring and
-test on the lower half of its west edge.
+Each Liberty model is written in a session that loads only its own corner, on
+that corner's SPEF, with the clock trees built and propagated. The models come
+from the functional constraints without their ``set_driving_cell`` lines, so
+arcs count from the block's pins with no outside driver. They carry no clock
+uncertainty, and their clock-to-output arcs carry no on-chip-variation derate
+(the SDC's 5% derate adds 0.13 ns to the slowest ``m_axis`` output at the slow
+corner). The writer leaves out exceptions with ``-through`` or ``-to``, which
+can only make a model tighter. There is no model of the shift mode.
 
-Supply pins are TopMetal1 straps, 5 um wide at a 100 um pitch per net. The
-chip's TopMetal2 straps should cross them at that pitch. The block draws
-nothing on TopMetal2 and routes signals on Metal1 to Metal5 only. Where the
-chip runs TopMetal2 lines wider than 5 um side by side for over 50 um above the
-block, they need 5 um between them (the kit's TM2.bR).
+Outline and placement
+---------------------
 
-The block's static drop is held to 3% per rail at its own pins. The chip's
-drop from its pads to those pins adds to it, so the chip's grid must keep its
-own share within what the chip's total budget leaves.
+The die is an L of 3,633,826 um2 inside a box of 2217.60 x 2184.84 um, with
+its origin at the south-west corner. The notch is the north-east quarter,
+from (1108.80, 1092.42) to (2217.60, 2184.84), so it is 1108.80 um wide and
+1092.42 um high, and the L's outline runs through (0, 0), (0, 2184.84),
+(1108.80, 2184.84), (1108.80, 1092.42), (2217.60, 1092.42) and (2217.60, 0).
+The rows keep 9.6 um (x) and 7.56 um (y) from the die edge.
 
-Clocks and resets
------------------
+The LEF gives the L as a polygon on the ``OVERLAP`` layer and leaves the notch
+free on every layer. Over the L it holds obstructions on Metal1 to TopMetal1
+and none on TopMetal2, which is left to the chip. A placer that takes a macro
+as its bounding box will see the notch as taken, so the packet engine needs
+the notch declared free in the chip's floorplan (a placement region, or a
+cut-out of the macro's halo).
 
-The four functional clocks are asynchronous to each other and need no
-relation at the chip. ``clk_core`` is 115 MHz from a pad, ``clk_pkt`` 100 MHz
-from the packet engine with its data, ``clk_ref`` 10 MHz from the disciplined
-reference and ``clk_ring`` 25 MHz.
+Pins
+----
 
-Each reset is asynchronous, active low, at least four cycles of its own clock
-long, with the clock running. They may come in any order. What each clears and
-what the others see is in the specification (Clocks, resets and modes).
+Signal pins are 0.2 x 0.8 um on Metal2 on horizontal edges and 0.8 x 0.2 um on
+Metal3 on vertical edges, on the routing tracks. Positions are pin centres
+along the edge, x on south-facing edges and y on west-facing ones. The notch's
+south side is the horizontal edge at y = 1092.42 that faces the packet engine,
+and its west side the vertical edge at x = 1108.80.
+
+.. begin generated pins
+   Written by scripts/integration_tables.py from ingoda_tae.lef.
+
+==========================  ========================  ======  ===============  ===============  ============
+ports                       edge                      layer   first (um)       last (um)        pitch (um)
+==========================  ========================  ======  ===============  ===============  ============
+**ingress**
+clk_pkt                     notch south (y 1092.42)   Metal2  1128.96
+rst_pkt_n                   notch south (y 1092.42)   Metal2  1134.72
+s_axis_tvalid               notch south (y 1092.42)   Metal2  1140.96
+s_axis_tlast                notch south (y 1092.42)   Metal2  1146.72
+s_axis_tready               notch south (y 1092.42)   Metal2  1152.96
+s_axis_tdata[0:15]          notch south (y 1092.42)   Metal2  [0] 1158.72      [15] 1248.96     5.76 to 6.24
+s_axis_tdata[16:31]         notch west (x 1108.80)    Metal3  [16] 1112.58     [31] 1202.46     5.88 to 6.30
+**egress**
+m_axis_tvalid               south (y 0)               Metal2  356.64
+m_axis_tuser[0:32]          south (y 0)               Metal2  [0] 362.40       [32] 554.40      5.76 to 6.24
+m_axis_tdata[0:31]          south (y 0)               Metal2  [0] 560.64       [31] 746.40      5.76 to 6.24
+**core clock and reset**
+clk_core                    west (x 0)                Metal3  1072.26
+rst_core_n                  west (x 0)                Metal3  1066.38
+**reference**
+clk_ref                     west (x 0)                Metal3  491.40
+rst_ref_n                   west (x 0)                Metal3  485.52
+pps                         west (x 0)                Metal3  479.64
+**register ring**
+clk_ring                    west (x 0)                Metal3  327.60
+rst_ring_n                  west (x 0)                Metal3  321.72
+ring_frame_in               west (x 0)                Metal3  315.84
+ring_data_in[0:7]           west (x 0)                Metal3  [0] 309.54       [7] 267.54       5.88 to 6.30
+ring_frame_out              west (x 0)                Metal3  261.66
+ring_data_out[0:7]          west (x 0)                Metal3  [0] 255.78       [7] 213.78       5.88 to 6.30
+**test**
+scan_clk                    west (x 0)                Metal3  807.24
+scan_en                     west (x 0)                Metal3  813.12
+test_mode                   west (x 0)                Metal3  819.42
+scan_in[0:7]                west (x 0)                Metal3  [0] 801.36       [7] 759.36       5.88 to 6.30
+scan_out[0:7]               west (x 0)                Metal3  [0] 753.48       [7] 711.48       5.88 to 6.30
+==========================  ========================  ======  ===============  ===============  ============
+
+.. end generated pins
+
+The ingress pins start at the notch's inner corner and run outward along both
+of its sides.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are TopMetal1 straps, 5 um wide, 22 of each net at a
+100 um pitch. ``VDD`` straps are centred at x = 34.6 + 100k um and ``VSS``
+straps 50 um further on. The eleven straps of each net in the west arm run the
+arm's full height (y from about 7 to 2178 um), and the eleven in the south-east
+arm end at y = 1090.78 um, below the notch.
+
+The sign-off's static drop is 0.08% (0.99 mV) on ``VDD`` at 66.5 mW, the
+power of the workload run (run ``2026-12-25_signoff_final``), with the grid
+fed at every TopMetal1 pin along its whole length. The specification allows 3%
+per rail in the block. The chip should therefore cross every one of the 44
+straps with its TopMetal2 straps, at the block's 100 um pitch or finer, with
+vias at every crossing. A chip that feeds fewer straps sees more drop in the
+block, and the drop from the chip's pads to these pins adds to it. TopMetal2
+lines over the block that are wider than 5 um and run side by side for over
+50 um need 5 um between them (the kit's rule TM2.bR).
+
+Clocks
+------
+
+========  =========  ==========================  =====================
+clock     period     source                      pin
+========  =========  ==========================  =====================
+clk_core  8.695 ns   pad, 115 MHz                west edge
+clk_pkt   10 ns      packet engine, 100 MHz      notch, south side
+clk_ref   100 ns     disciplined reference pad   west edge
+clk_ring  40 ns      chip, 25 MHz                west edge
+scan_clk  40 ns      tester, shift only          west edge
+========  =========  ==========================  =====================
+
+The four functional clocks are asynchronous to each other. Every crossing
+inside the block passes a synchronizer, a handshake or a static register, and
+needs nothing from the chip. Each clock's insertion delay from its pin to the
+registers is inside the Liberty models as the clock tree paths below, read at
+a 0.1 ns transition on the clock pin.
+
+.. begin generated clock insertion
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============  ========  ===========  ===========
+clock           corner    earliest     latest
+==============  ========  ===========  ===========
+``clk_core``    slow      1.545        1.774
+                typical   1.011        1.177
+                fast      0.694        0.818
+``clk_pkt``     slow      1.409        1.645
+                typical   0.915        1.065
+                fast      0.620        0.729
+``clk_ref``     slow      0.806        0.865
+                typical   0.528        0.573
+                fast      0.366        0.397
+``clk_ring``    slow      1.147        1.238
+                typical   0.743        0.806
+                fast      0.505        0.550
+==============  ========  ===========  ===========
+
+.. end generated clock insertion
+
+The flow's own clock report of the same layout (``make clock-report``) puts
+``clk_pkt``'s 5,291 sinks between 1.379 and 1.615 ns at the slow corner
+(mean 1.565) and between 0.598 and 0.692 ns at the fast one, with the SDC's
+sg13g2_buf_4 driving the pin. In shift, ``scan_clk`` reaches all 10,429 sinks
+between 2.438 and 2.893 ns at the slow corner.
+
+``clk_pkt`` needs the chip's care most. The packet engine launches ingress
+data 0.5 to 4.0 ns after its clock, and the block's budget counts that window
+from the edge at the block's ``clk_pkt`` pin. With the specification's
+uncertainty (0.3 ns setup, 0.05 ns hold) and the arcs in the next section, and
+with no wire delay between the two, the edge at the block's ``clk_pkt`` pin may
+come at most 0.268 ns before and at most 0.311 ns after the edge at the packet
+engine's clock pin. Both bounds come from the slow corner. The chip's tree must
+balance the two pins against each other, and not the block's registers against
+the packet engine's, because the block's insertion is already inside its arcs.
+A tree builder that adds the block's insertion to its sink would deliver the
+block's edge about 1.6 ns early and break setup. For ``clk_core``, the block's
+pin may lag the modem bank's clock by up to 1.543 ns (slow) and lead it by up
+to 0.646 ns (fast).
 
 Timing at the pins
 ------------------
 
-==================  ================================================
-interface           budget at the block pins
-==================  ================================================
-``s_axis_*`` in     0.5 to 4.0 ns after ``clk_pkt``
-``s_axis_tready``   same window as the inputs: -0.5 (hold) to 6.0 ns
-``m_axis_*``        4.35 ns setup and 0.3 ns hold at the modem bank
-``ring_*``          18 ns each way against ``clk_ring``
-``scan_*``          10 ns each way against ``scan_clk`` (shift)
-==================  ================================================
+The budgets are those of the specification, as the functional SDC applies them
+at the block's pins against the clock's edge at its own pin. An input's setup
+must be at most the period less its latest launch, and its hold at most its
+earliest launch. An output's clock-to-output must be at most the period less
+the receiver's setup, and at least the receiver's hold. The arcs are the worst
+over every bit of the ports, at a 0.1 ns transition on clock and data pins and
+20 fF on each output, and exclude the clock uncertainty, which the chip adds.
 
-Every input is timed as driven by sg13g2_buf_4 and every output with a 20 fF
-load. Crossings inside the block are bounded by maximum delays and need
-nothing from the chip.
+.. begin generated input timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    setup                 at most   hold      at most
+==============================  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     slow      5.432                 6.000     0.139     0.500
+                                typical   3.295                           0.121
+                                fast      2.120                           0.102
+ring_data_in, ring_frame_in     slow      4.004                 22.000    -0.582    0.000
+                                typical   2.431                           -0.342
+                                fast      1.553                           -0.214
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated input timing
+
+.. begin generated output timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    clock-to-output, max  at most   min       at least
+==============================  ========  ====================  ========  ========  ========
+s_axis_tready                   slow      2.792                 4.000     2.754     0.500
+                                typical   1.774                           1.752
+                                fast      1.201                           1.192
+m_axis_tdata, tuser, tvalid     slow      2.541                 4.345     2.310     0.300
+                                typical   1.599                           1.472
+                                fast      1.067                           0.996
+ring_data_out, ring_frame_out   slow      2.262                 22.000    1.926     0.000
+                                typical   1.433                           1.221
+                                fast      0.968                           0.827
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated output timing
+
+For example, ``s_axis`` setup at the slow corner leaves 6.000 - 5.432 =
+0.568 ns, and after the 0.3 ns uncertainty 0.268 ns of slack remain. The
+block's own sign-off times every input as driven by sg13g2_buf_4 and every
+output as loaded with 20 fF. In shift, the scan ports are budgeted 10 ns each
+way against ``scan_clk`` at the pin.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously
+and released through a two-stage synchronizer in its domain, and its clock must
+run while it is asserted. The resets may come in any order and may overlap.
+
+==============  ========  =============  =============================================
+reset           clock     at least       while asserted and after release
+==============  ========  =============  =============================================
+``rst_pkt_n``   clk_pkt   40 ns          ``s_axis_tready`` is low until the third
+                                         ``clk_pkt`` edge after release
+``rst_core_n``  clk_core  35 ns          ``m_axis_tvalid`` is low, and the streams stop
+``rst_ref_n``   clk_ref   400 ns         local time restarts, and the streams stop
+``rst_ring_n``  clk_ring  160 ns         ``ring_data_out`` and ``ring_frame_out`` are low
+                                         until the second ``clk_ring`` edge after release,
+                                         and every stream is disabled
+==============  ========  =============  =============================================
+
+The minimum is four cycles of the reset's own clock. It covers both
+synchronizer stages and every handshake that the reset must clear. What each
+reset clears and what the other domains see is in the specification (Clocks,
+resets and modes). The SRAM contents survive every reset.
 
 Test
 ----
 
-In shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
-25 MHz. Each of the eight chains runs from ``scan_in[i]`` to ``scan_out[i]``
-inside one clock domain. ``scan_out`` is low in the functional mode.
+Scan shift runs on ``scan_clk`` at 25 MHz with ``test_mode`` and ``scan_en``
+held high. A clock mux at each domain's root then selects ``scan_clk``, every
+synchronized reset is held inactive, the clock gates are open and the SRAMs
+are disabled, so the functional clocks and resets may stay idle. Change
+``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, half a
+period from the shift. A chain of length L shows the bit shifted in at cycle k
+on its ``scan_out`` at cycle k + L.
+
+=====  ===========  ======  ========================
+chain  domain       flops   ports
+=====  ===========  ======  ========================
+0      clk_core     1,297   scan_in[0], scan_out[0]
+1      clk_core     1,297   scan_in[1], scan_out[1]
+2      clk_core     1,295   scan_in[2], scan_out[2]
+3      clk_pkt      1,762   scan_in[3], scan_out[3]
+4      clk_pkt      1,762   scan_in[4], scan_out[4]
+5      clk_pkt      1,761   scan_in[5], scan_out[5]
+6      clk_ring     1,098   scan_in[6], scan_out[6]
+7      clk_ref      145     scan_in[7], scan_out[7]
+=====  ===========  ======  ========================
+
+The lengths are from the scan flush simulation of the final netlist
+(``make check-scan-flush``), which passed 256 bits through every chain. All
+10,417 scan flops are on a chain. A full load takes 1,762 cycles, 70.5 us at
+25 MHz. Each chain stays inside one domain and none ends on a synchronizer's
+first stage. Chains are stitched by location, so their order changes with
+every layout. ``scan_out`` follows the last flop of its chain in every mode,
+so in the functional mode it toggles and must be left unused there.
+
+Constraints
+-----------
+
+============  ==================================================================
+SDC           content
+============  ==================================================================
+``func``      the four functional clocks with the specification's uncertainty
+              (3% of the period for setup, 50 ps for hold), 5% derates early and
+              late, ``test_mode`` and ``scan_en`` held at 0, sg13g2_buf_4 on
+              every input and 20 fF on every output, the pin budgets above,
+              scan ports as paths of their chain's domain, maximum delays on
+              the resets, ``pps`` and every crossing, and no hold check across
+              crossings or from the asynchronous inputs
+``shift``     ``scan_clk`` at 40 ns, ``test_mode`` and ``scan_en`` held at 1,
+              scan ports 10 ns each way at the pin, functional data ports 20 ns
+              against the registers' mean clock arrival, maximum delays on the
+              resets and ``pps``
+============  ==================================================================
+
+Both files take ``set_propagated_clock`` only where the Tcl variable
+``clock_tree_built`` is set to 1, which a chip-level run must set. They source
+the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which sets a port's delay against the mean clock arrival
+at the registers by a ``-reference_pin``. Where that helper is missing, those
+port delays must be rewritten against the plain clock.
+
+Hold repair
+-----------
+
+Hold is repaired in five passes, each naming its cells with its own prefix.
+The report counts them against the standard-cell area (1,193,035 um2, without
+fill and SRAMs) and the specification's limit of 8%, and ``make handoff`` and
+the project's own checks fail above it or when a pass's cell list is missing.
+
+=============  ==============================  ==============  =====  ========  =====
+pass           repairs                         corner          cells  area um2  share
+=============  ==============================  ==============  =====  ========  =====
+hold_sram      delay cells at SRAM inputs      slow            305    4,928     0.41%
+hold_slow      hold after the clock tree       slow            213    2,977     0.25%
+hold_fast      hold after the clock tree       fast            193    1,907     0.16%
+hold_groute    hold on global routes           slow and fast   488    6,040     0.51%
+hold_routed    repair on routed wires          slow and fast   3      36        0.00%
+all                                                            1,202  15,889    1.33%
+=============  ==============================  ==============  =====  ========  =====
+
+The typical corner has no pass of its own. An ECO's passes (``eco_hold``, and
+``eco_fix`` for other repairs, which is listed but not counted as hold repair)
+join the report once the flow has an ECO stage. The report also gives the
+worst hold slack after repair, from the hand-off's session of each corner on
+the final layout:
+
+=======  ========  ========
+corner   func      shift
+=======  ========  ========
+slow     +0.166    +0.140
+typical  +0.104    +0.059
+fast     +0.074    +0.014
+=======  ========  ========
+
+These agree with the sign-off run within 1 ps.
+
+Known limits
+------------
+
+- The LEF's L is an ``OVERLAP`` polygon. A tool that reads only the bounding
+  box needs the notch freed by hand.
+- The parasitics scale capacitance only, and crosstalk is not analysed.
+- The Liberty models cover the functional mode only, carry no clock
+  uncertainty and no derate on clock-to-output, and leave out ``-through`` and
+  ``-to`` exceptions.
+- The SDC copies need the sign-off command's helper file.
+- The static drop figure assumes that every TopMetal1 strap is fed.
+- Capture with ``test_mode`` high and ``scan_en`` low is not constrained, and no
+  test patterns exist. The SRAMs are disabled in test and are not covered by
+  scan.
+- The router reports 37 markers on the pins of the notch's edges, which touch
+  the notch. The sign-off's routing, DRC and LVS checks pass.

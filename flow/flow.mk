@@ -177,6 +177,12 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The integration notes' tables of port timing, clock insertion and pins are rewritten from the
+# views, and committed with the page.
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst
+
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
 # Other makefiles add their checks as further own-checks:: rules.

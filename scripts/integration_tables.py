@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+"""Tables of the integration notes from the hand-off views: port timing, clock insertion and pins."""
+
+import argparse
+import os
+import re
+import sys
+
+CORNERS = ("slow", "typ", "fast")
+CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
+
+# Conditions at which the Liberty tables are read: transition on clock and data pins, and the
+# functional SDC's load on every output.
+TRANSITION_NS = 0.1
+LOAD_PF = 0.02
+
+# Port budgets as the functional SDC sets them: clock, period, and the input or output delay
+# window at the pin (-min, -max), all in ns.
+INTERFACES = (
+    ("s_axis_tdata, tvalid, tlast", ("s_axis_tdata", "s_axis_tvalid", "s_axis_tlast"), "clk_pkt", 10.0, "in", 0.5, 4.0),
+    ("s_axis_tready", ("s_axis_tready",), "clk_pkt", 10.0, "out", -0.5, 6.0),
+    ("m_axis_tdata, tuser, tvalid", ("m_axis_tdata", "m_axis_tuser", "m_axis_tvalid"), "clk_core", 8.695, "out", -0.3, 4.35),
+    ("ring_data_in, ring_frame_in", ("ring_data_in", "ring_frame_in"), "clk_ring", 40.0, "in", 0.0, 18.0),
+    ("ring_data_out, ring_frame_out", ("ring_data_out", "ring_frame_out"), "clk_ring", 40.0, "out", 0.0, 18.0),
+)
+CLOCKS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
+
+# pins by interface, in the order of the table
+PIN_GROUPS = (
+    ("ingress", ("clk_pkt", "rst_pkt_n", "s_axis_tvalid", "s_axis_tlast", "s_axis_tready", "s_axis_tdata")),
+    ("egress", ("m_axis_tvalid", "m_axis_tuser", "m_axis_tdata")),
+    ("core clock and reset", ("clk_core", "rst_core_n")),
+    ("reference", ("clk_ref", "rst_ref_n", "pps")),
+    ("register ring", ("clk_ring", "rst_ring_n", "ring_frame_in", "ring_data_in", "ring_frame_out", "ring_data_out")),
+    ("test", ("scan_clk", "scan_en", "test_mode", "scan_in", "scan_out")),
+)
+
+
+class InputError(Exception):
+    pass
+
+
+# Liberty
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"((?:[^"\\]|\\.)*)"|([A-Za-z0-9_.+\-\[\]!\']+)|([(){}:;,])', re.S)
+
+
+def tokens(text):
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise InputError(f"Liberty: cannot read at {text[position:position + 40]!r}")
+        position = match.end()
+        if match.group(1) is not None:
+            yield ("string", match.group(1))
+        elif match.group(2) is not None:
+            yield ("word", match.group(2))
+        elif match.group(3) is not None:
+            yield (match.group(3), match.group(3))
+
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind, self.arguments, self.attributes, self.groups = kind, arguments, {}, []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse_liberty(path):
+    with open(path) as text:
+        stream = list(tokens(text.read()))
+    position = 0
+
+    def statement(parent):
+        nonlocal position
+        kind, name = stream[position]
+        if kind != "word":
+            raise InputError(f"{path}: unexpected {name!r}")
+        position += 1
+        if stream[position][0] == ":":
+            value = stream[position + 1][1]
+            position += 2
+            if stream[position][0] == ";":
+                position += 1
+            parent.attributes[name] = value
+            return
+        if stream[position][0] != "(":
+            raise InputError(f"{path}: unexpected {stream[position][1]!r} after {name}")
+        position += 1
+        arguments = []
+        while stream[position][0] != ")":
+            if stream[position][0] != ",":
+                arguments.append(stream[position][1])
+            position += 1
+        position += 1
+        if stream[position][0] == "{":
+            position += 1
+            group = Group(name, arguments)
+            while stream[position][0] != "}":
+                statement(group)
+            position += 1
+            parent.groups.append(group)
+        else:
+            if stream[position][0] == ";":
+                position += 1
+            parent.attributes[name] = arguments
+
+    top = Group("file", [])
+    while position < len(stream):
+        statement(top)
+    libraries = top.children("library")
+    if len(libraries) != 1 or len(libraries[0].children("cell")) != 1:
+        raise InputError(f"{path}: expected one library with one cell")
+    return libraries[0]
+
+
+def numbers(value):
+    return [float(item) for item in ",".join(value if isinstance(value, list) else [value]).split(",") if item.strip()]
+
+
+def interpolate(axis, point):
+    """Return the two indices around point on axis and the weight of the second, clamped to the axis."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    point = min(max(point, axis[0]), axis[-1])
+    for index in range(len(axis) - 1):
+        if point <= axis[index + 1]:
+            return index, index + 1, (point - axis[index]) / (axis[index + 1] - axis[index])
+    return len(axis) - 2, len(axis) - 1, 1.0
+
+
+def lookup(table, templates, conditions):
+    """Value of a table at the conditions, a dict from Liberty variable name to value."""
+    if table.arguments == ["scalar"]:
+        return numbers(table.attributes["values"])[0]
+    template = templates[table.arguments[0]]
+    variables = [template.attributes[key] for key in ("variable_1", "variable_2") if key in template.attributes]
+    axes = [numbers(table.attributes.get(f"index_{n}", template.attributes.get(f"index_{n}"))) for n in (1, 2)[:len(variables)]]
+    if len(variables) == 1:
+        row = numbers(table.attributes["values"])
+        low, high, weight = interpolate(axes[0], conditions[variables[0]])
+        return row[low] * (1 - weight) + row[high] * weight
+    rows = [numbers(row) for row in table.attributes["values"]]
+    low1, high1, weight1 = interpolate(axes[0], conditions[variables[0]])
+    low2, high2, weight2 = interpolate(axes[1], conditions[variables[1]])
+    top = rows[low1][low2] * (1 - weight2) + rows[low1][high2] * weight2
+    bottom = rows[high1][low2] * (1 - weight2) + rows[high1][high2] * weight2
+    return top * (1 - weight1) + bottom * weight1
+
+
+CONDITIONS = {
+    "related_pin_transition": TRANSITION_NS,
+    "constrained_pin_transition": TRANSITION_NS,
+    "input_net_transition": TRANSITION_NS,
+    "total_output_net_capacitance": LOAD_PF,
+}
+
+
+def read_model(path):
+    """Return {pin: [(timing type, related pin, early, value)]} of the model at the conditions."""
+    library = parse_liberty(path)
+    units = (library.attributes.get("time_unit"), [unit.lower() for unit in library.attributes.get("capacitive_load_unit", [])])
+    if units != ("1ns", ["1", "pf"]):
+        raise InputError(f"{path}: units are not ns and pF")
+    templates = {group.arguments[0]: group for group in library.children("lu_table_template")}
+    cell = library.children("cell")[0]
+    pins = cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
+    arcs = {}
+    for pin in pins:
+        name = pin.arguments[0]
+        for timing in pin.children("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            related = timing.attributes.get("related_pin", "")
+            # The writer puts the early delays in the groups that carry an sdf_cond.
+            early = "sdf_cond" in timing.attributes
+            for table in timing.groups:
+                if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
+                    arcs.setdefault(name, []).append((kind, related, early, lookup(table, templates, CONDITIONS)))
+    return arcs
+
+
+def bus_name(pin):
+    return pin.split("[")[0]
+
+
+def port_timing(models, direction):
+    """Worst arcs of each interface at each corner, beside the budget that the functional SDC gives."""
+    if direction == "in":
+        head = ("setup", "at most", "hold", "at most")
+    else:
+        head = ("clock-to-output, max", "at most", "min", "at least")
+    rule = "  ".join(["=" * 30, "=" * 8, "=" * 20, "=" * 8, "=" * 8, "=" * 8])
+    lines = [rule, "  ".join([f"{'ports':<30}", f"{'corner':<8}"] + [f"{text:<{width}}" for text, width in zip(head, (20, 8, 8, 8))]).rstrip(), rule]
+    for label, buses, clock, period, kind, low, high in INTERFACES:
+        if kind != direction:
+            continue
+        for corner in CORNERS:
+            arcs = [arc for pin, pin_arcs in models[corner].items() if bus_name(pin) in buses for arc in pin_arcs
+                    if arc[1] == clock]
+            if direction == "in":
+                late = [value for timing, _, _, value in arcs if timing == "setup_rising"]
+                early = [value for timing, _, _, value in arcs if timing == "hold_rising"]
+                values = (max(late) if late else None, max(early) if early else None)
+                budgets = (period - high, low)
+            else:
+                late = [value for timing, _, early, value in arcs if timing == "rising_edge" and not early]
+                early = [value for timing, _, early, value in arcs if timing == "rising_edge" and early]
+                values = (max(late) if late else None, min(early) if early else None)
+                budgets = (period - high, 0.0 - low)
+            if None in values:
+                raise InputError(f"{corner} model: no {'setup or hold' if direction == 'in' else 'clock-to-output'} arc of {label} against {clock}")
+            first = corner == CORNERS[0]
+            cells = [f"{label if first else '':<30}", f"{CORNER_NAMES[corner]:<8}", f"{values[0]:<20.3f}",
+                     f"{f'{budgets[0]:.3f}' if first else '':<8}", f"{values[1]:<8.3f}", f"{budgets[1]:.3f}" if first else ""]
+            lines.append("  ".join(cells).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def clock_insertion(models):
+    lines = [
+        "==============  ========  ===========  ===========",
+        "clock           corner    earliest     latest",
+        "==============  ========  ===========  ===========",
+    ]
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            arcs = models[corner].get(clock, [])
+            earliest = [value for kind, _, _, value in arcs if kind == "min_clock_tree_path"]
+            latest = [value for kind, _, _, value in arcs if kind == "max_clock_tree_path"]
+            if not earliest or not latest:
+                raise InputError(f"{corner} model: no clock tree path of {clock}")
+            text = f"``{clock}``" if corner == CORNERS[0] else ""
+            lines.append(f"{text:<14}  {CORNER_NAMES[corner]:<8}  {min(earliest):<11.3f}  {max(latest):.3f}")
+    lines.append(lines[0])
+    return lines
+
+
+# LEF
+
+def read_pins(path):
+    with open(path) as text:
+        content = text.read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", content, re.M)
+    outline = re.search(r"LAYER OVERLAP ;\s*POLYGON([^;]*);", content)
+    if not size or not outline:
+        raise InputError(f"{path}: no SIZE or no outline on the overlap layer")
+    width, height = float(size.group(1)), float(size.group(2))
+    points = numbers(outline.group(1).split())
+    corners = list(zip(points[0::2], points[1::2]))
+    inner = [(x, y) for x, y in corners if x not in (0.0, width) and y not in (0.0, height)]
+    if len(inner) != 1:
+        raise InputError(f"{path}: the outline is no L")
+    notch_x, notch_y = inner[0]
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", content, re.S | re.M):
+        name, body = match.groups()
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", body)
+        if not shapes:
+            raise InputError(f"{path}: pin {name} has no shape")
+        layer, *box = shapes[0]
+        x1, y1, x2, y2 = map(float, box)
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        if x1 <= 0.0:
+            edge, along = "west (x 0)", y
+        elif y1 <= 0.0:
+            edge, along = "south (y 0)", x
+        elif abs(y2 - notch_y) < 0.01 and x >= notch_x:
+            edge, along = f"notch south (y {notch_y:.2f})", x
+        elif abs(x2 - notch_x) < 0.01 and y >= notch_y:
+            edge, along = f"notch west (x {notch_x:.2f})", y
+        elif x2 >= width:
+            edge, along = f"east (x {width:.2f})", y
+        elif y2 >= height:
+            edge, along = f"north (y {height:.2f})", x
+        else:
+            raise InputError(f"{path}: pin {name} is on no edge")
+        pins[name] = (edge, layer, along)
+    return (width, height, notch_x, notch_y), pins
+
+
+def bit(pin):
+    match = re.search(r"\[(\d+)\]$", pin)
+    return int(match.group(1)) if match else None
+
+
+def pin_table(pins):
+    lines = [
+        "==========================  ========================  ======  ===============  ===============  ============",
+        "ports                       edge                      layer   first (um)       last (um)        pitch (um)",
+        "==========================  ========================  ======  ===============  ===============  ============",
+    ]
+    listed = set()
+    for interface, ports in PIN_GROUPS:
+        lines.append(f"**{interface}**")
+        for port in ports:
+            members = sorted((name for name in pins if bus_name(name) == port), key=lambda name: bit(name) or 0)
+            if not members:
+                raise InputError(f"LEF: no pin {port}")
+            listed.update(members)
+            # A bus may turn a corner of the notch: one row for each edge.
+            by_edge = {}
+            for name in members:
+                by_edge.setdefault(pins[name][:2], []).append(name)
+            for (edge, layer), names in by_edge.items():
+                places = [pins[name][2] for name in names]
+                first, last = names[0], names[-1]
+                label = port if len(members) == 1 else f"{port}[{bit(first)}:{bit(last)}]"
+                first_text = f"{places[0]:.2f}" if len(names) == 1 else f"[{bit(first)}] {places[0]:.2f}"
+                last_text = "" if len(names) == 1 else f"[{bit(last)}] {places[-1]:.2f}"
+                ordered = sorted(places)
+                steps = [b - a for a, b in zip(ordered, ordered[1:])]
+                pitch = "" if not steps else (f"{sum(steps) / len(steps):.2f}" if max(steps) - min(steps) < 0.01
+                                              else f"{min(steps):.2f} to {max(steps):.2f}")
+                lines.append(f"{label:<26}  {edge:<24}  {layer:<6}  {first_text:<15}  {last_text:<15}  {pitch}".rstrip())
+    unlisted = sorted(set(pins) - listed)
+    if unlisted:
+        raise InputError(f"LEF: pins in no interface: {', '.join(unlisted)}")
+    lines.append(lines[0])
+    return lines
+
+
+# page
+
+def replace_block(page, name, lines, source):
+    begin = f".. begin generated {name}"
+    end = f".. end generated {name}"
+    pattern = re.compile(rf"^{re.escape(begin)}\n.*?^{re.escape(end)}\n", re.S | re.M)
+    if not pattern.search(page):
+        raise InputError(f"the page has no block {name}")
+    block = "\n".join([begin, f"   Written by scripts/integration_tables.py from {source}.", "", *lines, "", end]) + "\n"
+    return pattern.sub(lambda _: block, page)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", help="the hand-off folder")
+    parser.add_argument("page", help="the integration notes, rewritten in place")
+    parser.add_argument("--top", default="ingoda_tae")
+    arguments = parser.parse_args()
+
+    models = {corner: read_model(os.path.join(arguments.views, f"{arguments.top}_{corner}.lib")) for corner in CORNERS}
+    _, pins = read_pins(os.path.join(arguments.views, f"{arguments.top}.lef"))
+    with open(arguments.page) as text:
+        page = text.read()
+    liberty = f"{arguments.top}_slow.lib, _typ.lib and _fast.lib"
+    page = replace_block(page, "input timing", port_timing(models, "in"), liberty)
+    page = replace_block(page, "output timing", port_timing(models, "out"), liberty)
+    page = replace_block(page, "clock insertion", clock_insertion(models), liberty)
+    page = replace_block(page, "pins", pin_table(pins), f"{arguments.top}.lef")
+    with open(arguments.page, "w") as text:
+        text.write(page)
+    print(f"integration tables: written into {arguments.page}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except InputError as error:
+        print(f"integration tables: {error}")
+        sys.exit(1)
+    except (OSError, KeyError, ValueError, IndexError) as error:
+        print(f"integration tables: cannot read the views: {type(error).__name__}: {error}")
+        sys.exit(2)
