@@ -340,10 +340,10 @@ SDC           content
 
 Both files take ``set_propagated_clock`` only where the Tcl variable
 ``clock_tree_built`` is set to 1, which a chip-level run must set. They source
-the sign-off command's helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, which sets a port's delay against the mean clock arrival
-at the registers by a ``-reference_pin``. Where that helper is missing, those
-port delays must be rewritten against the plain clock.
+``/opt/signoff/sdc.tcl``, which comes with the sign-off command, for
+``at_mean_arrival``. That procedure sets a port's delay against the mean clock
+arrival at the registers by a ``-reference_pin``. Where the file is missing,
+those port delays must be rewritten against the plain clock.
 
 Hold repair
 -----------
@@ -389,7 +389,7 @@ Known limits
 - The Liberty models cover the functional mode only, carry no clock
   uncertainty and no derate on clock-to-output, and leave out ``-through`` and
   ``-to`` exceptions.
-- The SDC copies need the sign-off command's helper file.
+- The SDC copies source a file that comes with the sign-off command.
 - The static drop figure assumes that every TopMetal1 strap is fed.
 - Capture with ``test_mode`` high and ``scan_en`` low is not constrained, and no
   test patterns exist. The SRAMs are disabled in test and are not covered by
