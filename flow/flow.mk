@@ -31,10 +31,12 @@ GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl
 ROUTED_DB = $(FLOW_DIR)/routed.odb
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
+# the ECO stage's cells, for the hold-repair report
+ECO_CELLS = eco_hold,eco_fix=$(FLOW_DIR)/reports/hold_cells_eco.rpt
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture cts repair route eco corner-timing gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
+.PHONY: synth floorplan place picture cts repair route eco corner-timing correlation gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -219,6 +221,14 @@ corner-timing: $(FINAL_DEF)
 	    > $(LOGS)/corner_$${mode}_$$corner.log 2>&1 & \
 	done; done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+# The flow's own slack against the sign-off's, on the layout that the last whole run judged
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+own-checks:: correlation
+
+correlation: corner-timing
+	python3 scripts/correlation.py $(REPORTS) $(SIGNOFF_REPORT)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*

@@ -103,7 +103,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # The flow's own extraction reads up to this much more slack than the sign-off's (Budgets in the
 # physical notes), so the ECO adds it to the routed margins.
-set correlation_hold 0.04
-set correlation_setup 0.01
+set correlation_hold 0.01
+set correlation_setup 0.05
 set eco_hold_margin [expr {$routed_hold_margin + $correlation_hold}]
 set eco_setup_margin $correlation_setup
