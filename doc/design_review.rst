@@ -177,3 +177,53 @@ Found while specifying
      - medium
      - The node holds such a frame off the ring until its strobe falls.
      - bench ``reset_alone``
+
+Layout and hand-off review
+--------------------------
+
+The routed block was read as a chip integrator receives it, after the first
+whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The outline and the pins followed the synthesized area after the RTL
+       freeze, so an ECO or a new synthesis setting would move every pin that
+       the chip's floorplan and the packet engine in the notch depend on.
+     - medium
+     - The die is frozen at 2217.60 x 2184.84 um in the flow settings. The
+       floorplan check fails when the utilization of the L leaves 52% by more
+       than one point, and when the rebuilt floorplan differs from the frozen
+       record.
+     - floorplan check (``make flow-check``), seen to fail on 1,000 added
+       flops and on one moved pin
+   * - R-2
+     - Detailed routing ended with 37 markers at the pins on the notch's
+       inner edges.
+     - medium
+     - ROUTER_FIX
+     - ROUTER_COVER
+   * - R-3
+     - The worst hold slack at sign-off (+0.014 ns) was below the 0.04 ns by
+       which the flow's own timing read more than the sign-off's.
+     - low
+     - The flow extracts with the LEF's via resistances and the sign-off's
+       corner capacitance. The flow now reads within 0.010 ns of the
+       sign-off's hold at every corner and mode, and the ECO aims 0.01 ns
+       above the routed hold target.
+     - ``make correlation`` in the own checks (physical plan, Budgets)
+   * - R-4
+     - The last fixes on the routed database were not a stage of their own,
+       so a post-release ECO had no script to start from.
+     - low
+     - ``flow/eco.tcl`` reads the routed database, repairs what remains,
+       routes the touched nets again and writes the final views with its own
+       report.
+     - the ECO stage of every flow run, hold-repair report (ECO passes)

@@ -138,3 +138,42 @@ Scan. Eight chains, each inside one domain: three in clk_core, three in
 clk_pkt, one in clk_ring and one in clk_ref. No lockup latch is needed, and no
 chain ends on a synchronizer's first stage. Scan ports are budgeted 10 ns each
 way against ``scan_clk``.
+
+Flow against sign-off. The flow repairs on its own extraction, so its slack
+must predict the sign-off's. Two differences were found and removed at their
+cause. The platform's via resistances, which the flow's extraction took, are a
+tenth of the technology LEF's that the sign-off uses (Via3 has none in the LEF
+and takes its neighbours' 20 ohm). That hid about 0.04 ns of hold in shift
+mode at the fast corner. The kit also has only nominal extraction rules, and
+the sign-off times the slow corner with 12% more capacitance and the fast one
+with 12% less, so the flow scales its extraction the same way. What remains is
+measured on the final layout by ``make correlation``, which times each mode at
+each corner in a session of its own and compares with the last whole sign-off.
+
+=====  ======  ================  ================  ===========  ===========
+mode   corner  setup flow (ns)   setup sign-off    hold flow    hold sign-off
+=====  ======  ================  ================  ===========  ===========
+func   slow    0.093             0.101             0.333        0.323
+func   typ     1.610             1.603             0.208        0.202
+func   fast    2.428             2.432             0.126        0.123
+shift  slow    11.658            11.611            0.350        0.344
+shift  typ     14.402            14.384            0.175        0.174
+shift  fast    15.922            15.937            0.083        0.083
+=====  ======  ================  ================  ===========  ===========
+
+(run ``2026-12-25_correlation``). The flow reads at most 0.010 ns more hold
+slack than the sign-off, and at most 0.008 ns more setup slack in func mode
+(0.047 ns in shift mode at the slow corner, where 11.6 ns are left). The
+correlation margins are therefore 0.01 ns for hold and 0.05 ns for setup. The
+ECO stage adds them to the routed targets: it aims at 0.06 ns of hold in the
+flow and repairs setup wherever the flow reads less than 0.05 ns. The own
+check fails when a later layout shows a larger difference than these margins.
+
+ECO stage. The last repairs on the routed database are a stage of their own
+(``flow/eco.tcl``, ``make eco``). It reads the routed database, repairs slew,
+capacitance and setup only where they miss, then hold with the correlation
+margin, routes the touched nets again, fills and writes the final views. Its
+cells carry the prefixes ``eco_fix`` and ``eco_hold`` and are listed in the
+hold-repair report, where the hold cells count against the 8% limit. A
+post-release ECO starts from the final database (``ECO_FROM``), whose fill the
+stage removes first.

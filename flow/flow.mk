@@ -196,10 +196,12 @@ integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
 # Other makefiles add their checks as further own-checks:: rules.
 SIGNOFF_JOBS ?= 8
+# A whole run records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
