@@ -138,6 +138,13 @@ itself is always writable. Stop reasons, by bit of ``STREAM_STATUS``: 8
 ``TIME_STEP``, 13 ``LATE_START``, 14 ``NO_RATE``, 15 ``JUMP_OVERRUN``, 16
 ``DUE_OVERRUN``.
 
+``STREAM_STATUS`` bit 3 is set while the core side holds the stream's rate. The
+enable clears it, and the first rate that reaches the stream in scrub, wait or
+run sets it, so it reads 1 in run. In stopped and idle it keeps the value it
+had when the stream left run, wait or scrub, and a core reset clears it. A rate
+that reaches a stopped stream changes nothing until the next enable, which
+clears bit 3.
+
 Status snapshot
 ---------------
 
@@ -180,6 +187,8 @@ stream in the same period                      side has seen when its header is 
 ``SNAPSHOT`` while a snapshot is open          ignored
 ``arm`` written 0 before the PPS               the time set is withdrawn
 two context packets with different rates       the first sets the rate, the second stops the stream
+context packet with a rate for a stopped       counted; the core side ignores the rate and bit 3 of
+stream                                         ``STREAM_STATUS`` stays as it was
 two enabled streams with one identifier        the lower-numbered stream takes every packet
 time set and a PPS correction on one edge      the time set wins
 =============================================  ========================================================

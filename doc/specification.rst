@@ -182,6 +182,12 @@ different rate that arrives in that time stops the stream as above. K is below
 
 Example: R = 11,796,480,000,000 gives K = 207,525,870,829,232.
 
+The core side takes the ``RATE`` message only in ``SCRUB``, ``WAIT`` and
+``RUN`` (see `Release`_). A stream that has stopped, or is idle, ignores it. So
+a rate that reaches a stream after it stopped, for example the first context
+packet after a ``NO_RATE`` stop at the start time, changes nothing on the core
+side until the next enable, and ``STREAM_STATUS`` bit 3 stays 0.
+
 Sample index
 ------------
 
@@ -340,6 +346,21 @@ A stream's core-side states are ``IDLE``, ``SCRUB``, ``WAIT``, ``RUN`` and
 read index, the due count, the accumulator, mu, the pending mu and the history
 and writes all 512 markers. ``WAIT`` follows. A falling enable returns every
 state to ``IDLE``. The stream is ready in ``WAIT`` and ``RUN``.
+
+The core side keeps its own copy of the rate, and ``STREAM_STATUS`` bit 3
+(rate set) shows whether it holds one. The enable clears the bit, a ``RATE``
+message sets it in ``SCRUB``, ``WAIT`` and ``RUN``, and a core reset clears it.
+Nothing else changes it.
+
+===========  ===================================================================
+state        bit 3
+===========  ===================================================================
+``IDLE``     as it was when the stream went idle, 0 after a core reset
+``SCRUB``    0 from the enable, 1 once the rate has arrived
+``WAIT``     1 once the rate has arrived
+``RUN``      1, since a stream without a rate never starts
+``STOPPED``  as it was when the stream stopped; a later ``RATE`` is ignored
+===========  ===================================================================
 
 Local time crosses into ``clk_core`` once a tick (see `Crossings`_). At each
 tick the scheduler visits every stream in turn:

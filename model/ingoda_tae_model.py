@@ -198,6 +198,64 @@ class StreamCounters:
         self.values["zero_filled"] = 0
 
 
+# core-side stream states
+
+class CoreStream:
+    """State, stop reasons and rate of one stream on the core side."""
+
+    STATES = ("IDLE", "SCRUB", "WAIT", "RUN", "STOPPED")
+    RESET_REASONS = ("CORE_RESET", "PKT_RESET", "REF_RESET")
+
+    def __init__(self):
+        self.state = "STOPPED"
+        self.reasons = {"CORE_RESET"}
+        self.rate_set = False
+        self.rate = 0
+
+    def enable(self):
+        if self.state == "IDLE":
+            self.state = "SCRUB"
+            self.reasons = set()
+            self.rate_set = False
+
+    def disable(self):
+        self.state = "IDLE"
+
+    def scrub_done(self):
+        if self.state == "SCRUB":
+            self.state = "WAIT"
+
+    def rate_message(self, rate):
+        """A stopped or idle stream ignores the rate until the next enable."""
+        if self.state in ("SCRUB", "WAIT", "RUN"):
+            self.rate_set = True
+            self.rate = rate
+
+    def stop(self, reason):
+        if self.state in ("SCRUB", "WAIT", "RUN"):
+            self.state = "STOPPED"
+            self.reasons.add(reason)
+        elif self.state == "STOPPED" and reason in self.RESET_REASONS:
+            self.reasons.add(reason)
+
+    def start_tick(self):
+        """The tick that equals the start time, seen in WAIT."""
+        if self.state != "WAIT":
+            return
+        if self.rate_set:
+            self.state = "RUN"
+        else:
+            self.stop("NO_RATE")
+
+    def status(self):
+        """STREAM_STATUS: state, rate set and stop reasons."""
+        value = self.STATES.index(self.state) | (self.rate_set << 3)
+        for bit, name in enumerate(STOP_REASONS):
+            if name in self.reasons:
+                value |= 1 << (8 + bit)
+        return value
+
+
 # release accumulator
 
 class ReleaseAccumulator:

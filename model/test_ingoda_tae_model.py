@@ -255,6 +255,47 @@ def test_counters_saturate():
     assert counters.values["gap_samples"] == 65_535
 
 
+# core-side stream states
+
+def test_rate_set_through_the_states():
+    stream = model.CoreStream()
+    assert stream.status() == 4 | 1 << 8
+    stream.disable()
+    stream.enable()
+    assert stream.status() == 1
+    stream.rate_message(RATE_11M25)
+    stream.scrub_done()
+    assert stream.status() == 2 | 1 << 3
+    stream.start_tick()
+    assert stream.status() == 3 | 1 << 3
+    stream.stop("TIME_STEP")
+    stream.disable()
+    assert stream.status() == 0 | 1 << 3 | 1 << 12
+    stream.enable()
+    assert stream.status() == 1
+
+
+def test_rate_after_stop_is_ignored():
+    stream = model.CoreStream()
+    stream.disable()
+    stream.enable()
+    stream.scrub_done()
+    stream.start_tick()
+    assert stream.status() == 4 | 1 << 14
+    stream.rate_message(RATE_11M25)
+    stream.stop("RATE_CHANGE")
+    assert not stream.rate_set
+    assert stream.status() == 4 | 1 << 14
+    stream.stop("REF_RESET")
+    assert stream.status() == 4 | 1 << 10 | 1 << 14
+    stream.disable()
+    stream.rate_message(RATE_11M25)
+    assert stream.status() == 0 | 1 << 10 | 1 << 14
+    stream.enable()
+    stream.rate_message(RATE_11M25)
+    assert (stream.rate_set, stream.rate) == (True, RATE_11M25)
+
+
 # release accumulator
 
 @pytest.mark.parametrize("rate_hz", [Fraction(11_250_000), Fraction(22_222_223, 2)])
