@@ -86,7 +86,7 @@
       "+test=sequence",
       "+test=zero_fill",
       "+test=enable",
-      "+test=time",
+      "+test=time,pps_tolerance",
       "+test=reset_alone",
       "+test=reset_minimum",
       "+test=reset_sweep",

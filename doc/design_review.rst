@@ -125,8 +125,9 @@ Second review
      - high
      - A difference of one tick is ignored; any larger step stops every running
        stream (``TIME_STEP``).
-     - bench ``time``; the one-tick tolerance only in the model's PPS test,
-       since a second boundary is 10^7 ticks away in simulation
+     - bench ``time,pps_tolerance`` (two ticks late); the one- and two-tick
+       cases at second boundaries in the wound run (``make bench-wind``),
+       since a boundary is 10^7 ticks away; the model's PPS test
 
 Found while specifying
 ----------------------

@@ -474,6 +474,15 @@ tick (no other stream due, not issued at edge ``4 + s``), the release edge is
 ``5 + s`` and the sample leaves on ``m_axis`` after edge ``18 + s``. A bench
 measures the latency as the output edge minus ``5 + s``.
 
+The time registered at edge 3 holds until the next tick, even when a
+``clk_ref`` reset clears local time in between. The core side sees the reset
+through the two flops of the alive flag and stops its streams on the third
+``clk_core`` edge after the assertion. Every visit before that edge compares
+against the held time. For example, a reset asserted between edges 7 and 8
+stops the streams at edge 10, after all six visits (edges 4 to 9), so a stream
+that waits for that tick's time without a rate stops with ``NO_RATE`` and
+``REF_RESET``.
+
 Crossings
 ---------
 
@@ -537,6 +546,63 @@ while it is stopped, so that software can read why it stopped, and clear when
 it is enabled again: the packet side clears them while the enable is 0, the
 core side at the scrub. Global counters clear on their domain's reset. Software reads them through the
 snapshot described in the interface description.
+
+Test plan
+---------
+
+The bench (``tb/ingoda_tae_tb.sv``) drives the block at its ports only and
+checks every output sample, its timing and every counter against its own model
+of this specification. The sign-off runs at most twelve bench runs, all of them
+within 40 s together, so a run may name several tests separated by commas
+(``+test=time,pps_tolerance``), which follow one another in one simulation.
+
+==============================  ================================================================
+run                             covers
+==============================  ================================================================
+``workload``                    every stream at its share of 90 MS/s with 128-sample packets, the
+                                aggregate rate, a repeated context packet with the same rate
+``ring``                        ring protocol and register map, refused writes, frames for other
+                                nodes, short and long frames, snapshot, time set and a withdrawn
+                                arm, local time on ``scan_clk`` in test mode
+``single_stream``               one stream at 11.25 MS/s (two samples due every eighth tick), then
+                                one at 30 MS/s, release edges of a lone stream
+``rounding``                    a sample period that is no whole number of picoseconds, a timing
+                                jump, and a second jump while the first is pending
+                                (``JUMP_OVERRUN``)
+``sequence``                    reorder, loss bursts of 7 to 30 packets, duplicates, late and
+                                far-ahead packets, a late first packet
+``zero_fill``                   one lost packet at mu near 0, 0.5 and 1, and the start race of a
+                                first packet around the first release
+``enable``                      rate change, start without a rate, late start, enable and disable
+                                without traffic, a new epoch after a disable, and a rate that
+                                reaches a stream stopped with ``NO_RATE`` (bit 3 stays 0)
+``time,pps_tolerance``          time set, a PPS correction of running and waiting streams, a time
+                                set that wins over a correction, a second PPS edge two ticks after
+                                a time set (``TIME_STEP``), and a ``clk_ref`` reset during the
+                                visits of a start tick (every stream still stops with
+                                ``NO_RATE``)
+``reset_alone``                 each domain's reset alone in mid-traffic, and an access right after
+                                it
+``reset_minimum``               every reset at its minimum length, alone and all together, at a
+                                random point of traffic
+``reset_sweep``                 a reset in each cycle of a ``RATE`` message and of the snapshot
+                                handshake
+``ingress``                     malformed, unknown and rate-less packets, rate limits, marker
+                                words, ingress gaps, two streams with one identifier, a size error
+                                found at ``tlast``, a sample position out of range
+==============================  ================================================================
+
+The PPS tolerance itself needs a second boundary, and local time only reaches
+one by counting: a time set or a correction always gives tick 3, so the next
+boundary is 10^7 ``clk_ref`` edges away. The run ``+test=pps_tolerance +wind``
+(``make bench-wind``, also in CI) gets there in a burst of ``clk_ref`` edges
+10 ps apart while the other clocks rest, and then drives the PPS one tick
+early, one tick late (the running stream goes on producing, no correction),
+two ticks early and two ticks late (``TIME_STEP``, one correction each) at four
+boundaries. Local time does not depend on the ``clk_ref`` period, so the burst
+changes nothing but the count. The sign-off's bench simulator needs about
+35 s for one such burst, beyond the budget of all runs, so this run is left out
+of the twelve and runs in the simulator of the flow.
 
 RTL freeze
 ----------
