@@ -13,6 +13,10 @@ PLACE_ROUTE = laypnr -exit -no_splash -no_init -threads $(PLACE_THREADS)
 # simulation
 SIMULATE = poppy sim
 
+# bench runs outside the sign-off's list: one thread, registers from zero as in the sign-off's
+# bench, and the SRAM model's timing checks off
+BENCH_SIMULATE = poppy sim --threads 1 --seed 1 --x-initial 0 -nospecify
+
 # equivalence of netlist $(1) with the RTL, in folder $(2)
 # The checker refuses links and inputs in its working folder, so $(2) is a real path and the
 # inputs lie one folder below it. Scan outputs are taken off both sides and scan_en is held at 0,
