@@ -8,11 +8,27 @@ BUILD := build
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: bench function mutants coverage model model-test ci
+.PHONY: bench bench-wind function mutants coverage model model-test ci
 
 # bench on the RTL, with the locked limits and the design description
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# PPS tolerance at four second boundaries. The run winds local time over 10^7 clk_ref edges for
+# each, which is beyond the sign-off's time budget for the bench.
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+bench-wind:
+	@mkdir -p $(BUILD)/bench_wind
+	@$(BENCH_SIMULATE) $(KIT_MODELS)/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_udp.v $(SRAM_MODELS) \
+	  $(RTL_FILES) $(BENCH_FILES) --top ingoda_tae_tb +test=pps_tolerance +wind \
+	  > $(BUILD)/bench_wind/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(BENCH|FIGURE)|MISMATCH' $(BUILD)/bench_wind/run.log | head -20; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^$$' $(BUILD)/bench_wind/run.log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "bench-wind: FAIL"; exit 1; \
+	fi; \
+	echo "bench-wind: PASS"
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
@@ -32,4 +48,4 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test function ci-flow
+ci: model-test function bench-wind ci-flow

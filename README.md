@@ -49,8 +49,9 @@ needed that first row (`runs/2026-12-25_signoff_final`). The
 project's own checks pass on the final layout: utilization, clock skew,
 insertion and SRAM clock advance in both modes at three corners, hold-repair
 area, the four-state reset simulation, the scan flush through all eight chains
-and the chip's layers. CI runs the bench with coverage and mutants, the model
-tests and the flow through placement with equivalence and the early sign-off.
+and the chip's layers. CI runs the bench with coverage and mutants, the PPS
+tolerance run at second boundaries (`make bench-wind`), the model tests and the
+flow through placement with equivalence and the early sign-off.
 The RTL is frozen at 9dd4440.
 
 Open and known:
