@@ -19,6 +19,16 @@ source $platform/setRC.tcl
 set reports $flow_dir/reports
 set block [ord::get_db_block]
 
+# notch keep-outs
+# The L outline leaves an obstruction on every layer over the notch, with no spacing of its own,
+# so the router holds it off by the layer's spacing like another net's metal, and each port that
+# ends on a notch edge counts as a short. Spacing 0 lets metal reach the die edge but not cross it.
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved]} {
+    $obstruction setMinSpacing 0
+  }
+}
+
 # global route
 # Metal2 and Metal3 carry most pin access in IHP's rows, so they keep the most room in hand.
 set_routing_layers -signal $signal_layers
