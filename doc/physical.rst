@@ -56,6 +56,11 @@ other resets, ``ring_*``, ``scan_*``,
 ==================================================  ========================================
 
 Horizontal pins are on Metal3, vertical ones on Metal2, on the routing grid.
+Each pin lies inside the die with one end on the edge, where the chip's wire
+meets it. The floorplan covers the notch with an obstruction on every layer,
+and routing gives these obstructions a spacing of 0, so that the notch pins may
+touch them while no metal crosses into the notch (run
+``2026-12-25_route_notch``).
 
 Power grid
 ----------

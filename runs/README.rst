@@ -19,9 +19,10 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_signoff_n6     e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
 2026-12-25_signoff_n6     6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
 2026-12-25_signoff_final  e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
+2026-12-25_route_notch    5ce3c3e  routing    +0.235    0.000     +0.056    0          0    1,193,035   66,766
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
-The last row is the whole sign-off of the frozen RTL
+The row before last is the whole sign-off of the frozen RTL
 (``2026-12-25_signoff_final``). Its hold figure is the worst over both modes
 at the three corners (shift, fast). A second whole run on the same layout with
 ``--record`` wrote ``runs/signoff.csv`` and ended

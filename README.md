@@ -62,8 +62,6 @@ Open and known:
   a second boundary is too far for the bench.
 - Three mutants survive that change nothing at the ports, and one (a rate
   message taken by a stopped stream) is not defined by the specification.
-- The router reports 37 markers on the notch-edge pins, which touch the notch;
-  the sign-off routing, DRC and LVS checks pass.
 
 There is no flat-timing script: the block is one flat level.
 
