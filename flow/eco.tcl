@@ -81,6 +81,15 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt
 
+# A block for the chip leaves detailed routing with no marker.
+set drc_report [open $reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+puts "eco: $markers router markers"
+if {$markers > 0} {
+  error "eco: detailed routing left $markers markers, see $reports/eco_drc.rpt"
+}
+
 # fill
 # Plain fill cells only, since the kit's decap cells break Metal1 spacing.
 filler_placement $fill_cells
