@@ -46,3 +46,5 @@ define prove_equivalence
 	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1 || (tail -30 equivalence.log; exit 1)
 	tail -5 $(2)/equivalence.log
 endef
+
+include tools/mutant_proofs.mk
