@@ -2,7 +2,7 @@
 # make mutant-proofs runs every proof, make mutant-equivalence-NAME one mutant at the chip's ports.
 
 # The equivalence checker refuses paths through a link, and build is one.
-MUTANT_DIR = $(shell mkdir -p $(BUILD)/mutant_proofs && realpath $(BUILD)/mutant_proofs)
+MUTANT_DIR = $(shell realpath -m $(BUILD)/mutant_proofs)
 MUTANT_THREADS ?= 4
 MUTANT_BUDGET_S ?= 600
 
@@ -44,7 +44,7 @@ endef
 # the change, and against the frozen RTL, which is the claim. Both must end in exit 0.
 mutant-equivalence-%: MUTANT_PATH = $(MUTANT_DIR)/$*
 mutant-equivalence-%:
-	test -d "$(MUTANT_DIR)"
+	mkdir -p "$(MUTANT_DIR)"
 	rm -rf $(MUTANT_PATH)/rtl $(MUTANT_PATH)/synth $(MUTANT_PATH)/frozen $(MUTANT_PATH)/mutated
 	python3 scripts/write_mutant.py $* $(MUTANT_PATH)/rtl
 	TOP=$(TOP) SYNTH_DIR=$(MUTANT_PATH)/synth SYNTH_THREADS=$(MUTANT_THREADS) RTL_DIR=$(RTL_DIR) \
@@ -69,7 +69,7 @@ mutant-equivalence-%:
 # reset that comes again after the start, so it runs in SymbiYosys. The bypass task must find
 # the known difference through test_mode.
 mutant-unit-17:
-	test -d "$(MUTANT_DIR)"
+	mkdir -p "$(MUTANT_DIR)"
 	python3 scripts/write_mutant.py 17 $(MUTANT_DIR)/17/rtl
 	echo "mutant 17 in the message crossing with its reset synchronizer" > $(MUTANT_DIR)/17/result.txt
 	for task in proof bypass; do \
