@@ -209,8 +209,12 @@ whole sign-off.
      - Detailed routing ended with 37 markers at the pins on the notch's
        inner edges.
      - medium
-     - ROUTER_FIX
-     - ROUTER_COVER
+     - The L outline leaves an obstruction without spacing of its own on
+       every layer over the notch, which the router held off by the layer's
+       spacing. The route stage gives these obstructions spacing 0, so metal
+       may reach the die edge but not cross it. No pin moved.
+     - ``runs/2026-12-25_route_notch``; the ECO stage fails on any marker
+       left (seen to fail with 37 on the earlier layout)
    * - R-3
      - The worst hold slack at sign-off (+0.014 ns) was below the 0.04 ns by
        which the flow's own timing read more than the sign-off's.
@@ -228,3 +232,42 @@ whole sign-off.
        routes the touched nets again and writes the final views with its own
        report.
      - the ECO stage of every flow run, hold-repair report (ECO passes)
+   * - R-5
+     - Mutants 17, 23 and 112 survived the bench on the claim that they change
+       nothing at the ports, and mutant 22 (a RATE message taken by a stopped
+       stream) survived because the specification left that case open.
+     - medium
+     - The specification and the register description now say that only the
+       scrub, wait and run states take a RATE (STREAM_STATUS bit 3 stays as
+       it was otherwise), as the frozen RTL does. Mutant 23 is proved
+       equivalent at the ports, mutant 17 in functional mode at the message
+       crossing with its reset synchronizer. Mutant 112 changes the stop
+       reasons when a ``clk_ref`` reset falls in a start tick's visits.
+     - bench ``enable`` (22), ``time,pps_tolerance`` (112);
+       ``make mutant-proofs`` (17, 23), ``runs/2026-12-25_mutant_proofs``
+   * - R-6
+     - The PPS one-tick tolerance was checked only in the reference model and
+       the local-time unit.
+     - low
+     - A bench run reaches four second boundaries by a burst of ``clk_ref``
+       edges and drives the PPS one tick early and late (no correction) and
+       two ticks early and late (``TIME_STEP``).
+     - ``make bench-wind`` (in CI); bench ``time,pps_tolerance`` for a
+       second PPS edge two ticks after a time set
+   * - R-7
+     - The hand-off SPEF of each corner was a scaled nominal extraction of the
+       router, and the notes gave no port arcs of the Liberty models.
+     - low
+     - The hand-off extracts the final layout as the sign-off does (nominal
+       rules, capacitance times 1.12 and 0.88), and the integration notes
+       give the Liberty models' ``m_axis``, ``s_axis`` and ring arcs per
+       corner beside their budgets.
+     - ``make handoff``; integration notes, Timing at the pins
+   * - R-8
+     - The integration notes lacked the pin positions, the insertion per
+       corner, the scan chains and the feed that the static-drop figure
+       assumes.
+     - low
+     - The notes give them, with the pin and insertion tables written from
+       the views by ``scripts/integration_tables.py``.
+     - integration notes (``make integration-tables``)
