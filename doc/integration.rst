@@ -9,12 +9,11 @@ This page and the views below are what the chip needs to place, feed, time and
 test it. What each port and register does is in the interface description.
 
 Every figure on this page was taken from the signed-off layout of run
-``2026-12-25_signoff_final`` (commit e156d27, RTL frozen at 9dd4440, final DEF
-SHA-256 ``e1ab3d00...``), from the views that ``make handoff`` wrote from it
+``2026-12-25_release`` (commit 1dfa190, RTL frozen at 9dd4440, final DEF
+SHA-256 ``e0a199d7...``), from the views that ``make handoff`` wrote from it
 or from the make target that the text names. The tables
 marked as written by ``scripts/integration_tables.py`` are generated from the
-views by ``make integration-tables`` and committed with the page, so they
-should be rewritten from the release run's views before the chip uses them.
+views by ``make integration-tables`` and committed with the page.
 
 Views
 -----
@@ -140,8 +139,8 @@ straps 50 um further on. The eleven straps of each net in the west arm run the
 arm's full height (y from about 7 to 2178 um), and the eleven in the south-east
 arm end at y = 1090.78 um, below the notch.
 
-The sign-off's static drop is 0.08% (0.99 mV) on ``VDD`` at 66.5 mW, the
-power of the workload run (run ``2026-12-25_signoff_final``), with the grid
+The sign-off's static drop is 0.08% (1.00 mV) on ``VDD`` at 66.5 mW, the
+power of the workload run (run ``2026-12-25_release``), with the grid
 fed at every TopMetal1 pin along its whole length. The specification allows 3%
 per rail in the block. The chip should therefore cross every one of the 44
 straps with its TopMetal2 straps, at the block's 100 um pitch or finer, with
@@ -175,41 +174,42 @@ a 0.1 ns transition on the clock pin.
 ==============  ========  ===========  ===========
 clock           corner    earliest     latest
 ==============  ========  ===========  ===========
-``clk_core``    slow      1.545        1.774
-                typical   1.011        1.177
-                fast      0.694        0.818
-``clk_pkt``     slow      1.409        1.645
-                typical   0.915        1.065
-                fast      0.620        0.729
-``clk_ref``     slow      0.806        0.865
-                typical   0.528        0.573
-                fast      0.366        0.397
-``clk_ring``    slow      1.147        1.238
+``clk_core``    slow      1.528        1.768
+                typical   0.995        1.176
+                fast      0.686        0.818
+``clk_pkt``     slow      1.418        1.654
+                typical   0.920        1.059
+                fast      0.622        0.724
+``clk_ref``     slow      0.804        0.868
+                typical   0.525        0.575
+                fast      0.362        0.398
+``clk_ring``    slow      1.144        1.249
                 typical   0.743        0.806
-                fast      0.505        0.550
+                fast      0.503        0.549
 ==============  ========  ===========  ===========
 
 .. end generated clock insertion
 
 The flow's own clock report of the same layout (``make clock-report``) puts
-``clk_pkt``'s 5,291 sinks between 1.379 and 1.615 ns at the slow corner
-(mean 1.565) and between 0.598 and 0.692 ns at the fast one, with the SDC's
+``clk_pkt``'s 5,291 sinks between 1.477 and 1.717 ns at the slow corner
+(mean 1.652) and between 0.621 and 0.724 ns at the fast one, with the SDC's
 sg13g2_buf_4 driving the pin. In shift, ``scan_clk`` reaches all 10,429 sinks
-between 2.438 and 2.893 ns at the slow corner.
+between 2.598 and 2.979 ns at the slow corner.
 
 ``clk_pkt`` needs the chip's care most. The packet engine launches ingress
 data 0.5 to 4.0 ns after its clock, and the block's budget counts that window
 from the edge at the block's ``clk_pkt`` pin. With the specification's
 uncertainty (0.3 ns setup, 0.05 ns hold) and the arcs in the next section, and
 with no wire delay between the two, the edge at the block's ``clk_pkt`` pin may
-come at most 0.268 ns before and at most 0.311 ns after the edge at the packet
-engine's clock pin. Both bounds come from the slow corner. The chip's tree must
+come at most 0.302 ns before and at most 0.347 ns after the edge at the packet
+engine's clock pin. The first bound comes from the slow corner's setup, the
+second from the fast corner's hold. The chip's tree must
 balance the two pins against each other, and not the block's registers against
 the packet engine's, because the block's insertion is already inside its arcs.
 A tree builder that adds the block's insertion to its sink would deliver the
 block's edge about 1.6 ns early and break setup. For ``clk_core``, the block's
-pin may lag the modem bank's clock by up to 1.543 ns (slow) and lead it by up
-to 0.646 ns (fast).
+pin may lag the modem bank's clock by up to 1.472 ns (slow) and lead it by up
+to 0.645 ns (fast).
 
 Timing at the pins
 ------------------
@@ -228,12 +228,12 @@ over every bit of the ports, at a 0.1 ns transition on clock and data pins and
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    setup                 at most   hold      at most
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     slow      5.432                 6.000     0.139     0.500
-                                typical   3.295                           0.121
-                                fast      2.120                           0.102
-ring_data_in, ring_frame_in     slow      4.004                 22.000    -0.582    0.000
-                                typical   2.431                           -0.342
-                                fast      1.553                           -0.214
+s_axis_tdata, tvalid, tlast     slow      5.398                 6.000     0.027     0.500
+                                typical   3.277                           0.075
+                                fast      2.109                           0.103
+ring_data_in, ring_frame_in     slow      4.190                 22.000    -0.818    0.000
+                                typical   2.559                           -0.488
+                                fast      1.670                           -0.315
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated input timing
@@ -244,21 +244,21 @@ ring_data_in, ring_frame_in     slow      4.004                 22.000    -0.582
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tready                   slow      2.792                 4.000     2.754     0.500
-                                typical   1.774                           1.752
-                                fast      1.201                           1.192
-m_axis_tdata, tuser, tvalid     slow      2.541                 4.345     2.310     0.300
-                                typical   1.599                           1.472
-                                fast      1.067                           0.996
-ring_data_out, ring_frame_out   slow      2.262                 22.000    1.926     0.000
-                                typical   1.433                           1.221
-                                fast      0.968                           0.827
+s_axis_tready                   slow      2.771                 4.000     2.732     0.500
+                                typical   1.758                           1.736
+                                fast      1.188                           1.179
+m_axis_tdata, tuser, tvalid     slow      2.612                 4.345     2.317     0.300
+                                typical   1.639                           1.474
+                                fast      1.088                           0.995
+ring_data_out, ring_frame_out   slow      2.258                 22.000    1.922     0.000
+                                typical   1.431                           1.219
+                                fast      0.967                           0.826
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated output timing
 
-For example, ``s_axis`` setup at the slow corner leaves 6.000 - 5.432 =
-0.568 ns, and after the 0.3 ns uncertainty 0.268 ns of slack remain. The
+For example, ``s_axis`` setup at the slow corner leaves 6.000 - 5.398 =
+0.602 ns, and after the 0.3 ns uncertainty 0.302 ns of slack remain. The
 block's own sign-off times every input as driven by sg13g2_buf_4 and every
 output as loaded with 20 fF. In shift, the scan ports are budgeted 10 ns each
 way against ``scan_clk`` at the pin.
@@ -348,34 +348,34 @@ those port delays must be rewritten against the plain clock.
 Hold repair
 -----------
 
-Hold is repaired in five passes, each naming its cells with its own prefix.
-The report counts them against the standard-cell area (1,193,035 um2, without
+Hold is repaired in six passes, each naming its cells with its own prefix.
+The report counts them against the standard-cell area (1,193,567 um2, without
 fill and SRAMs) and the specification's limit of 8%, and ``make handoff`` and
 the project's own checks fail above it or when a pass's cell list is missing.
 
-=============  ==============================  ==============  =====  ========  =====
-pass           repairs                         corner          cells  area um2  share
-=============  ==============================  ==============  =====  ========  =====
-hold_sram      delay cells at SRAM inputs      slow            305    4,928     0.41%
-hold_slow      hold after the clock tree       slow            213    2,977     0.25%
-hold_fast      hold after the clock tree       fast            193    1,907     0.16%
-hold_groute    hold on global routes           slow and fast   488    6,040     0.51%
-hold_routed    repair on routed wires          slow and fast   3      36        0.00%
-all                                                            1,202  15,889    1.33%
-=============  ==============================  ==============  =====  ========  =====
+=============  ==============================  ================  =====  ========  =====
+pass           repairs                         corner            cells  area um2  share
+=============  ==============================  ================  =====  ========  =====
+hold_sram      delay cells at SRAM inputs      slow              305    4,928     0.41%
+hold_slow      hold after the clock tree       slow              213    2,996     0.25%
+hold_fast      hold after the clock tree       fast              193    1,934     0.16%
+hold_groute    hold on global routes           slow and fast     447    5,601     0.47%
+hold_routed    repair on routed wires          slow and fast     5      65        0.01%
+eco_hold       ECO stage, hold                 sign-off corners  116    869       0.07%
+all                                                              1,279  16,393    1.37%
+=============  ==============================  ================  =====  ========  =====
 
-The typical corner has no pass of its own. An ECO's passes (``eco_hold``, and
-``eco_fix`` for other repairs, which is listed but not counted as hold repair)
-join the report once the flow has an ECO stage. The report also gives the
-worst hold slack after repair, from the hand-off's session of each corner on
-the final layout:
+The typical corner has no pass of its own. The ECO stage's other repairs
+(``eco_fix``) are listed but not counted as hold repair, and there are none
+in this layout. The report also gives the worst hold slack after repair, from
+the hand-off's session of each corner on the final layout:
 
 =======  ========  ========
 corner   func      shift
 =======  ========  ========
-slow     +0.166    +0.140
-typical  +0.104    +0.059
-fast     +0.074    +0.014
+slow     +0.249    +0.344
+typical  +0.156    +0.173
+fast     +0.097    +0.082
 =======  ========  ========
 
 These agree with the sign-off run within 1 ps.
@@ -394,5 +394,3 @@ Known limits
 - Capture with ``test_mode`` high and ``scan_en`` low is not constrained, and no
   test patterns exist. The SRAMs are disabled in test and are not covered by
   scan.
-- The router reports 37 markers on the pins of the notch's edges, which touch
-  the notch. The sign-off's routing, DRC and LVS checks pass.

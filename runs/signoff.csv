@@ -1,16 +1,16 @@
 name,figure,value
 ingoda_tae,bench_aggregate_msps,90
 ingoda_tae,bench_release_latency_cycles,13
-ingoda_tae,cell_area_um2,1.19304e+06
+ingoda_tae,cell_area_um2,1.19357e+06
 ingoda_tae,core_area_um2,4.76991e+06
 ingoda_tae,die_area_um2,4.8451e+06
 ingoda_tae,excepted_endpoints,1044
 ingoda_tae,exceptions,24
-ingoda_tae,hold_slack_ns,0.013539
+ingoda_tae,hold_slack_ns,0.082637
 ingoda_tae,max_delays_ns,158.695
 ingoda_tae,period_ns,8.695
-ingoda_tae,power_mw,66.4867
-ingoda_tae,setup_slack_ns,0.218042
+ingoda_tae,power_mw,66.5392
+ingoda_tae,setup_slack_ns,0.10103
 ingoda_tae,synth_cells,57177
 ingoda_tae,timed_endpoints,49645
-ingoda_tae,wire_length_um,3.84661e+06
+ingoda_tae,wire_length_um,3.84551e+06
