@@ -20,11 +20,24 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_signoff_n6     6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
 2026-12-25_signoff_final  e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
 2026-12-25_route_notch    5ce3c3e  routing    +0.235    0.000     +0.056    0          0    1,193,035   66,766
+2026-12-25_correlation    aadd7d3  timing     +0.101    0.000     +0.083    0          37   1,193,567   66,843
+2026-12-25_signoff_trial  210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
+2026-12-25_release        1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
-The row before last is the whole sign-off of the frozen RTL
-(``2026-12-25_signoff_final``). Its hold figure is the worst over both modes
-at the three corners (shift, fast). A second whole run on the same layout with
-``--record`` wrote ``runs/signoff.csv`` and ended
-``SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record``.
+``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
+first layout. Its hold figure is the worst over both modes at the three
+corners (shift, fast). A second whole run on the same layout with
+``--record`` wrote ``runs/signoff.csv`` and ended ``SIGNOFF PASS ingoda_tae:
+29 passed``.
+
+The frozen outline, the ECO stage and the flow's extraction with the LEF's via
+resistances and the sign-off's corner capacitance came next
+(``2026-12-25_correlation``, sign-off timing only). A whole sign-off of that
+layout (``2026-12-25_signoff_trial``, no record of its own) ended
+``SIGNOFF PASS ingoda_tae: 30 passed``, with the record check within 2% of
+the previous row of ``runs/signoff.csv``; the router's 37 notch markers were
+still there and do not reach the sign-off. The last row is the release run
+from a clean checkout, with the notch fix, which ended ``SIGNOFF PASS
+ingoda_tae: 29 passed`` and wrote ``runs/signoff.csv``
+(``2026-12-25_release``).
