@@ -20,7 +20,7 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_signoff_n6     6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
 2026-12-25_signoff_final  e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
 2026-12-25_route_notch    5ce3c3e  routing    +0.235    0.000     +0.056    0          0    1,193,035   66,766
-2026-12-25_correlation    aadd7d3  timing     +0.101    0.000     +0.083    0          37   1,193,567   66,843
+2026-12-25_correlation    aadd7d3  timing     +0.101    0.000     +0.083    0          37   --          --
 2026-12-25_signoff_trial  210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
 2026-12-25_release        1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
