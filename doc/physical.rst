@@ -158,17 +158,18 @@ each corner in a session of its own and compares with the last whole sign-off.
 =====  ======  ================  ================  ===========  ===========
 mode   corner  setup flow (ns)   setup sign-off    hold flow    hold sign-off
 =====  ======  ================  ================  ===========  ===========
-func   slow    0.093             0.101             0.333        0.323
-func   typ     1.610             1.603             0.208        0.202
-func   fast    2.428             2.432             0.126        0.123
-shift  slow    11.658            11.611            0.350        0.344
-shift  typ     14.402            14.384            0.175        0.174
-shift  fast    15.922            15.937            0.083        0.083
+func   slow    0.093             0.101             0.258        0.249
+func   typ     1.610             1.603             0.161        0.156
+func   fast    2.428             2.432             0.100        0.097
+shift  slow    11.658            11.609            0.350        0.344
+shift  typ     14.403            14.384            0.175        0.174
+shift  fast    15.922            15.938            0.083        0.083
 =====  ======  ================  ================  ===========  ===========
 
-(run ``2026-12-25_correlation``). The flow reads at most 0.010 ns more hold
+(release run ``2026-12-25_release``, commit 1dfa190; the first measurement is
+in ``2026-12-25_correlation``). The flow reads at most 0.009 ns more hold
 slack than the sign-off, and at most 0.008 ns more setup slack in func mode
-(0.047 ns in shift mode at the slow corner, where 11.6 ns are left). The
+(0.049 ns in shift mode at the slow corner, where 11.6 ns are left). The
 correlation margins are therefore 0.01 ns for hold and 0.05 ns for setup. The
 ECO stage adds them to the routed targets: it aims at 0.06 ns of hold in the
 flow and repairs setup wherever the flow reads less than 0.05 ns. The own
