@@ -10,28 +10,33 @@ through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 flagged. Configuration is a daisy-chained register ring. The block has six
 streams and six SRAMs on an L-shaped outline.
 
-![routed block](runs/2026-12-25_signoff_n6/routed.png)
+![routed block](runs/2026-12-25_release/routed.png)
+
+Release 1.0 is described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Figures are from the run and commit named in each row (records in
-[runs/](runs/README.rst)). The sign-off command's verdict on the final layout
-is given under "What is closed and what is open".
+Every figure is from the release run `2026-12-25_release` on commit 1dfa190:
+a clean checkout with an empty `build/`, `make signoff` and then
+`make handoff` (record in [runs/](runs/README.rst)).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | source |
 |---|---|---|---|
-| setup, func, slow / typical / fast | >= 0 | +0.218 / +1.692 / +2.470 ns | `2026-12-25_signoff_final`, e156d27 |
-| hold, func, slow / typical / fast | >= 0 | +0.166 / +0.104 / +0.074 ns | `2026-12-25_signoff_final`, e156d27 |
-| setup, shift, slow / typical / fast | >= 0 | +11.568 / +14.359 / +15.923 ns | `2026-12-25_signoff_final`, e156d27 |
-| hold, shift, slow / typical / fast | >= 0 | +0.139 / +0.059 / +0.014 ns | `2026-12-25_signoff_final`, e156d27 |
-| hold-repair cells | at most 8% of cell area | 1.33%: slow 0.66%, fast 0.16%, both 0.51%, typical none | own check, `2026-12-25_signoff_n6`, 6003106 |
-| skew per domain, slow corner | 0.6 ns | clk_core 0.232, clk_pkt 0.233, clk_ref 0.007, clk_ring 0.071 ns; shift 0.431 ns | own check, `2026-12-25_signoff_n6`, 6003106 |
-| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.774 and 1.650 ns | own check, `2026-12-25_signoff_n6`, 6003106 |
-| release latency | at most 14 clk_core cycles | 13 in every bench run | `2026-12-25_signoff_final`, e156d27 |
-| aggregate rate | 90 MS/s | 90.0 MS/s | `2026-12-25_signoff_final`, e156d27 |
-| static IR drop | 3% per rail | 0.08% on VDD, fed at every block pin | `2026-12-25_signoff_final`, e156d27 |
-| utilization of the L | 52% at the floorplan | 51.99% at the floorplan, 58.9% routed | `2026-12-25_signoff_n6`, 6003106 |
-| size | about 31,000 cells | 57,177 after synthesis, 66,766 placed (six streams) | `2026-12-25_signoff_final`, e156d27 |
+| setup, func, slow / typical / fast | >= 0 | +0.101 / +1.603 / +2.432 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.249 / +0.156 / +0.097 ns | sign-off |
+| setup, shift, slow / typical / fast | >= 0 | +11.609 / +14.384 / +15.938 ns | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.344 / +0.174 / +0.083 ns | sign-off |
+| hold-repair cells | at most 8% of cell area | 1.37% (slow 0.66%, fast 0.16%, both 0.47%, ECO 0.07%) | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.231, clk_ref 0.012, clk_ring 0.083 ns; shift 0.425 ns | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.764 and 1.659 ns | own check |
+| release latency | at most 14 clk_core cycles | 13 in every bench run | sign-off |
+| aggregate rate | 90 MS/s | 90.0 MS/s | sign-off |
+| static IR drop | 3% per rail | 0.08% on VDD, fed at every block pin | sign-off |
+| die area (frozen outline) | at most 4,846,000 um2 | 4,845,101 um2 (2217.60 x 2184.84 um, L) | sign-off |
+| utilization of the L | 52% at the floorplan | 51.99% at the floorplan, 58.94% routed | own check |
+| router markers | none | 0 | flow, sign-off routing check |
+| flow against sign-off | within the correlation margins (0.01 ns hold, 0.05 ns setup) | hold 0.009 ns, setup 0.049 ns | own check |
+| size | about 31,000 cells | 57,177 after synthesis, 66,843 placed (six streams) | sign-off |
 
 The stream count is six. The first synthesis at the planned eight streams gave
 65,808 cells against the estimate of about 31,000, and each stream costs about
@@ -41,28 +46,41 @@ range of 6 to 10 that comes nearest the estimate. The aggregate 90 MS/s is
 
 ## What is closed and what is open
 
-**Signed off.** The whole sign-off run on the final layout of commit e156d27
-ended `SIGNOFF PASS ingoda_tae: 29 passed` (not applicable: frozen, rebuilt,
-levels, faults, and record, which that run wrote to `runs/signoff.csv`). The
-run before it, on the same layout, passed every check but `record`, which
-needed that first row (`runs/2026-12-25_signoff_final`). The
-project's own checks pass on the final layout: utilization, clock skew,
-insertion and SRAM clock advance in both modes at three corners, hold-repair
-area, the four-state reset simulation, the scan flush through all eight chains
-and the chip's layers. CI runs the bench with coverage and mutants, the PPS
-tolerance run at second boundaries (`make bench-wind`), the model tests and the
-flow through placement with equivalence and the early sign-off.
-The RTL is frozen at 9dd4440.
+**Signed off.** The release run ended
+`SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record` (record wrote `runs/signoff.csv`), with the frozen outline's
+die-area goal judged. The project's own checks pass on the same layout: flow
+against sign-off, utilization, clock skew, insertion and SRAM clock advance in
+both modes at three corners, hold-repair area, the four-state reset
+simulation, the scan flush through all eight chains and the chip's layers.
+The hand-off views are written by `make handoff`. CI runs the model tests, the
+bench with coverage and mutants, the PPS tolerance run, and the flow through
+placement with its checks, equivalence and the early sign-off. The RTL is
+frozen at 9dd4440.
+
+Closed in this release: the outline and pins are frozen and checked; the
+router ends with no marker; the flow's timing predicts the sign-off's within
+0.01 ns of hold, and the last repairs are an ECO stage of their own; mutant 22
+is settled in the specification and caught, mutant 112 is caught, mutant 23 is
+proved equivalent at the ports and mutant 17 in functional mode
+(`make mutant-proofs`); the PPS one-tick tolerance is checked in the bench.
 
 Open and known:
 
 - The block is 1.8 times the cell estimate; see above.
 - The IR figure feeds the grid at every block pin. A chip that feeds fewer
   pins will see more drop.
-- The PPS one-tick tolerance is checked only by the reference model's test;
-  a second boundary is too far for the bench.
-- Three mutants survive that change nothing at the ports, and one (a rate
-  message taken by a stopped stream) is not defined by the specification.
+- Mutant 17 (the message crossing's synchronizer without reset) is proved
+  equivalent only with `test_mode` low. With `test_mode` rising during a core
+  reset it can change `source_ready` inside the block; this was not followed
+  to the ports, and the equivalence checker gave no answer at the ports
+  within its budget.
+- The PPS tolerance run (`make bench-wind`) is outside the sign-off's bench
+  list, since it needs 10^7 `clk_ref` edges a boundary.
+- DRC density rules are not run, and the sign-off's rtl check rests on random
+  simulation for 619 of 33,199 compare points.
+- The Liberty models cover the functional mode only; capture mode is not
+  constrained and there are no test patterns.
 
 There is no flat-timing script: the block is one flat level.
 
@@ -72,17 +90,18 @@ Tools needed: `signoff` (the project's sign-off command), the synthesis,
 place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
 Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. rumur is needed
-only for `make model`.
+only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests; bench, coverage and mutants; the flow through placement with its checks, equivalence and the early sign-off |
+| `make ci` | the test command: reference model tests; bench, coverage and mutants; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off |
 | `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC into `build/handoff/` |
 | `make own-checks` | the project's own checks on the final layout |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants 23 and 17 |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [units](doc/units.rst),
 [physical plan](doc/physical.rst), [integration notes](doc/integration.rst),
-[design review](doc/design_review.rst).
+[design review](doc/design_review.rst), [release 1.0](doc/release.rst).
