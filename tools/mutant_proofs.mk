@@ -11,26 +11,7 @@ MUTANT_BUDGET_S ?= 600
 mutant-proofs: mutant-equivalence-23 mutant-unit-17
 
 # job file for golden $(1), in folder $(2), against the mutant's netlist
-define mutant_job
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/$(1).v', 'in/$(1).v.boxes']" \
-	  "  - ['in/net.v', 'in/$(1).v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: [clk_core, clk_pkt, clk_ref, clk_ring, scan_clk]" \
-	  "control_rule: off" \
-	  "hints: ['in/stages']" \
-	  "threads: $(MUTANT_THREADS)" \
-	  "budget_wall_s: $(MUTANT_BUDGET_S)" \
-	  "report_json: report.json" \
-	  "trace_vcd: difference.vcd" \
-	  > $(2)/job.yaml
-endef
+mutant_job = $(call equivalence_job,$(1),$(2),$(MUTANT_THREADS),$(MUTANT_BUDGET_S),"trace_vcd: difference.vcd")
 
 # one proof in folder $(2), named $(1) in the result file $(3)
 define mutant_prove

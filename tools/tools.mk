@@ -21,6 +21,29 @@ SIMULATE = poppy sim
 # bench, and the SRAM model's timing checks off
 BENCH_SIMULATE = poppy sim --threads 1 --seed 1 --x-initial 0 -nospecify
 
+# job file of the equivalence checker in folder $(2): the netlist in/net.v against the golden
+# in/$(1).v, on $(3) threads within $(4) s, with the further lines $(5)
+define equivalence_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/$(1).v', 'in/$(1).v.boxes']" \
+	  "  - ['in/net.v', 'in/$(1).v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_pkt, clk_ref, clk_ring, scan_clk]" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(3)" \
+	  "budget_wall_s: $(4)" \
+	  "report_json: report.json" \
+	  $(5) \
+	  > $(2)/job.yaml
+endef
+
 # equivalence of netlist $(1) with the RTL, in folder $(2)
 # The checker refuses links and inputs in its working folder, so $(2) is a real path and the
 # inputs lie one folder below it. Scan outputs are taken off both sides and scan_en is held at 0,
@@ -33,24 +56,7 @@ define prove_equivalence
 	  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1
 	cp $(1) $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: [clk_core, clk_pkt, clk_ref, clk_ring, scan_clk]" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(PLACE_THREADS)" \
-	  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
-	  "report_json: report.json" \
-	  > $(2)/job.yaml
+	$(call equivalence_job,ref,$(2),$(PLACE_THREADS),$(EQUIVALENCE_BUDGET_S),"constants: {scan_en: 0}")
 	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1 || (tail -30 equivalence.log; exit 1)
 	tail -5 $(2)/equivalence.log
 endef
