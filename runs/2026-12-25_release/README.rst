@@ -65,8 +65,23 @@ Hold-repair report (``build/handoff/hold_repair.rpt``), excerpt:
    fast         +0.097   +0.082
 
 Against the frozen RTL's first sign-off (``2026-12-25_signoff_final``, commit
-e156d27), hold repair grew from 1.33% to 1.37% of the cell area, with the ECO
-stage's 116 cells and fewer on global routes.
+e156d27), hold repair grew from 1.33% to 1.37% of the cell area:
+
+=============  ===============  ===============
+pass           before           after
+=============  ===============  ===============
+hold_sram      305, 0.41%       305, 0.41%
+hold_slow      213, 0.25%       213, 0.25%
+hold_fast      193, 0.16%       193, 0.16%
+hold_groute    488, 0.51%       447, 0.47%
+hold_routed    3, 0.00%         5, 0.01%
+eco_hold       (no stage)       116, 0.07%
+all            1,202, 1.33%     1,279, 1.37%
+worst hold     +0.014 ns        +0.082 ns
+=============  ===============  ===============
+
+By corner, slow 0.66%, fast 0.16%, slow and fast together 0.51% before and
+0.47% after, and the ECO's sign-off corners 0.07%.
 
 ==============================  =========  =========  =========
 sign-off figure                 slow       typical    fast
