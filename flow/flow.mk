@@ -21,12 +21,12 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
-CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
-REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
-ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
+REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl
 ROUTED_DB = $(FLOW_DIR)/routed.odb
@@ -146,7 +146,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LI
 MODEL_SDC = $(FLOW_DIR)/handoff/model_func.sdc
 EXTRACT = openroad -exit -no_splash -no_init -threads $(PLACE_THREADS)
 
-$(FLOW_DIR)/handoff_parasitics.inputs: $(FINAL_DEF) flow/settings.tcl flow/handoff_parasitics.tcl
+$(FLOW_DIR)/handoff_parasitics.inputs: $(FINAL_DEF) flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
 $(FLOW_DIR)/handoff_abstract.inputs: $(FINAL_DEF) flow/settings.tcl flow/handoff_abstract.tcl
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(FINAL_DEF) \
   $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(MODEL_SDC) flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)))

@@ -1,6 +1,7 @@
 # Wire and via resistance of the flow's estimates and extraction
 
 source $platform/setRC.tcl
+source flow/spef.tcl
 
 # The extraction takes the via resistances of the technology LEF, with Via3 (which the LEF leaves
 # out) as its neighbours, as the sign-off does. The platform's values, a tenth of those, stay in
@@ -9,15 +10,13 @@ foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-# The timer takes extracted parasitics through SPEF files. The kit's rules are nominal only, so
-# the slow and fast corners take the nominal capacitance scaled as the sign-off does.
+# The timer takes extracted parasitics through SPEF files, one a corner.
 proc extract_corners {folder corners} {
   file mkdir $folder
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $folder/nominal.spef
   foreach corner $corners {
-    set factor [dict get $::corner_capacitance $corner]
-    exec python3 flow/scale_spef.py $folder/nominal.spef $folder/$corner.spef $factor
+    write_corner_spef $folder/nominal.spef $folder/$corner.spef $corner
   }
 }
 
