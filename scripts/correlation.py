@@ -2,21 +2,12 @@
 """Flow-to-sign-off slack differences of the final layout, by mode and corner, against the margins."""
 
 import json
-import re
 import sys
+
+from check_floorplan import read_settings
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
-            if match:
-                settings[match.group(1)] = float(match.group(2))
-    return settings
 
 
 def read_flow(path):
@@ -34,7 +25,7 @@ def read_flow(path):
 def main():
     reports, signoff_json = sys.argv[1], sys.argv[2]
     settings = read_settings("flow/settings.tcl")
-    margins = {"setup": settings["correlation_setup"], "hold": settings["correlation_hold"]}
+    margins = {"setup": float(settings["correlation_setup"]), "hold": float(settings["correlation_hold"])}
     with open(signoff_json) as text:
         figures = json.load(text)["figures"]
 
