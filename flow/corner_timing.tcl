@@ -10,7 +10,7 @@ foreach lib [dict get [list slow $slow_libs typ $typ_libs fast $fast_libs] $corn
 }
 read_db $stage
 set ::clock_tree_built 1
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+read_sdc [dict get [list func $func_sdc shift $shift_sdc capture $capture_sdc] $mode]
 source flow/rc.tcl
 extract_for_timing $flow_dir/spef/corner_$mode $corner
 

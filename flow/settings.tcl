@@ -21,6 +21,7 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
+set capture_sdc constraints/ingoda_tae_capture.sdc
 
 # floorplan
 # The outline was frozen with the RTL at the bounding box that 52% utilization of the L gave,
