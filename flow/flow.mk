@@ -80,6 +80,9 @@ define timed
 	tail -3 $(LOGS)/$(1).log
 endef
 
+# A layout's own checks and views may run on a finished layout in another folder (FLOW_STAGES=none),
+# which then has no stage rules that could rebuild it there.
+ifneq ($(FLOW_STAGES),none)
 $(NETLIST): $(FLOW_DIR)/synth.inputs
 	$(call timed,synth,SDC_FILE=$(FUNC_SDC) $(SYNTHESIZE))
 
@@ -107,6 +110,7 @@ $(FINAL_GDS): $(FLOW_DIR)/gds.inputs
 # The pictures come from OpenROAD itself, which draws what the router's own build cannot.
 $(REPORTS)/placed.png: $(FLOW_DIR)/picture.inputs
 	$(call timed,picture,PICTURE=placed QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl)
+endif
 
 $(REPORTS)/routed.png: $(FLOW_DIR)/routed_picture.inputs
 	$(call timed,routed_picture,PICTURE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl)
