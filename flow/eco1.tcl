@@ -51,8 +51,24 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $re
 # Every cell of the released layout stays where it is while the new ones are legalized, the
 # clock tree included, and takes its own status back afterwards.
 set released {}
+set released_fill {}
 foreach inst [$block getInsts] {
-  dict set released [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+  set place [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend released_fill [list [$inst getName] [[$inst getMaster] getName] {*}$place]
+  } else {
+    dict set released [$inst getName] $place
+  }
+}
+
+# The repair needs free sites in the rows, so the fill goes for now. Each fill cell that no new
+# cell overlaps comes back afterwards under its own name and in its own place.
+remove_fillers
+
+# The repair places its cells with the released ones locked, since it would otherwise move
+# neighbours to make room.
+dict for {name place} $released {
+  [$block findInst $name] setPlacementStatus LOCKED
 }
 
 # hold repair
@@ -85,38 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# room for the new cells
-# Only the fill next to a new cell goes: within this distance along its row and one row up or down.
-set fill_window 10.0
-set dbu [$block getDbUnitsPerMicron]
-set removed_fill {}
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  set x_low [expr {$x - round($fill_window * $dbu)}]
-  set x_high [expr {$x + [$master getWidth] + round($fill_window * $dbu)}]
-  set y_low [expr {$y - round($row_height * $dbu)}]
-  set y_high [expr {$y + [$master getHeight] + round($row_height * $dbu)}]
-  foreach fill [$block getInsts] {
-    if {[[$fill getMaster] getType] ne "CORE_SPACER" || ![dict exists $released [$fill getName]]} continue
-    set box [$fill getBBox]
-    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
-    lappend removed_fill [$fill getName]
-    dict unset released [$fill getName]
-    odb::dbInst_destroy $fill
-  }
-}
-set fill_log [open $reports/fill_removed_eco1.rpt w]
-foreach name [lsort $removed_fill] {
-  puts $fill_log $name
-}
-close $fill_log
-puts "eco1: [llength $removed_fill] fill cells removed"
-
 # legalization
-dict for {name place} $released {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
 if {[llength $new_cells] > 0} {
   detailed_placement
 }
@@ -128,13 +113,51 @@ dict for {name place} $released {
 set moved 0
 dict for {name place} $released {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+  set now [expr {$inst eq "NULL" ? "removed" : [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]}]
+  if {$now ne $place} {
+    puts "eco1: $name was $place, now $now"
     incr moved
   }
 }
 if {$moved > 0} {
   error "eco1: $moved released cells moved or changed"
 }
+
+# released fill
+set taken {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set removed_fill {}
+foreach fill $released_fill {
+  lassign $fill name master status x y orient
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set overlap 0
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {$overlap} {
+    lappend removed_fill $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  $inst setSourceType DIST
+}
+set fill_log [open $reports/fill_removed_eco1.rpt w]
+foreach name [lsort $removed_fill] {
+  puts $fill_log $name
+}
+close $fill_log
+puts "eco1: [llength $removed_fill] released fill cells removed"
 
 # routing
 # The nets on a new cell lose their wires, and the router lays them again.
