@@ -18,9 +18,10 @@ sdc = ["constraints/ingoda_tae_shift.sdc"]
 name = "capture"
 sdc = ["constraints/ingoda_tae_capture.sdc"]
 
-# The released layout, rebuilt by the flow from the frozen RTL and scripts, is the start.
+# The released layout, rebuilt by the flow from the frozen RTL and scripts, is the start. Its DEF
+# stands for the database, which the router writes in a newer schema than the sign-off reads.
 [frozen]
-start = "build/flow/final/ingoda_tae.odb"
+start = "build/flow/final/ingoda_tae.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 
 [[macro]]
