@@ -11,7 +11,7 @@ ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repa
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
-.PHONY: eco1 eco1-checks
+.PHONY: eco1 eco1-checks eco1-trial
 
 eco1: $(ECO1_GDS)
 
@@ -22,10 +22,33 @@ $(ECO1_DIR)/eco1.inputs: $(ECO1_INPUTS) FORCE
 
 $(ECO1_DEF): $(ECO1_DIR)/eco1.inputs
 	@start=$$(date +%s); \
-	ECO1_DIR=$(ECO1_DIR) $(PLACE_ROUTE) flow/eco1.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 || { tail -30 $(ECO1_DIR)/logs/eco1.log; exit 1; }; \
+	ECO1_DIR=$(ECO1_DIR) $(if $(ECO1_HOLD_MARGIN),ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)) $(PLACE_ROUTE) flow/eco1.tcl > $(ECO1_DIR)/logs/eco1.log 2>&1 || { tail -30 $(ECO1_DIR)/logs/eco1.log; exit 1; }; \
 	echo "eco1 $$(( $$(date +%s) - start )) s" >> $(ECO1_DIR)/reports/times.txt; \
 	grep '^eco1:' $(ECO1_DIR)/logs/eco1.log
 
 $(ECO1_GDS): $(ECO1_DEF) flow/gds.py
 	FLOW_DIR=$(ECO1_DIR) $(MERGE_GDS) flow/gds.py > $(ECO1_DIR)/logs/gds.log 2>&1 || { tail -30 $(ECO1_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(ECO1_DIR)/logs/gds.log
+
+# trial
+# The stage with a raised hold margin adds cells where the released layout has no capture miss,
+# and the sign-off's frozen, placement and routing checks then judge what it did.
+ECO1_TRIAL_DIR = build/eco1_trial
+ECO1_TRIAL_MARGIN = 0.12
+
+eco1-trial:
+	$(MAKE) eco1 ECO1_DIR=$(ECO1_TRIAL_DIR) ECO1_HOLD_MARGIN=$(ECO1_TRIAL_MARGIN)
+	sed 's|build/eco1/|$(ECO1_TRIAL_DIR)/|' $(ECO1_CONFIG) > $(ECO1_TRIAL_DIR)/trial.toml
+	signoff run $(ECO1_TRIAL_DIR)/trial.toml --only frozen,placement,routing -j $(SIGNOFF_JOBS) --out build/signoff/eco1_trial
+
+# own checks
+# They run on the ECO's folder as on a finished layout, with the release's repair lists and the
+# ECO's own, and the hand-off views of ECO 1 go to the hand-off folder.
+ECO1_CHECKS_DIR = build/checks_eco1
+ECO1_SIGNOFF_REPORT = build/signoff/ingoda_tae_eco1/report.json
+ECO1_HOLD_CELLS = $(HOLD_CELLS) $(ECO1_CELLS)
+
+eco1-checks: eco1
+	$(MAKE) own-checks FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
+	  HOLD_CELLS="$(ECO1_HOLD_CELLS)" HOLD_MODES=func,shift,capture CORRELATION_MODES="func shift capture" \
+	  SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT)

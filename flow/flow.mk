@@ -202,11 +202,16 @@ integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef
 SIGNOFF_JOBS ?= 8
 # A whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
+# the views of the released layout that its own checks write
+RELEASE_VIEWS = build/release_views
 
-signoff: $(FINAL_GDS)
+# Release 1.0's layout stays signed off beside ECO 1's, each with its own checks.
+signoff: $(FINAL_GDS) eco1
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks HANDOFF_DIR=$(RELEASE_VIEWS) || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 own-checks:: clock-report
@@ -220,9 +225,10 @@ clock-report: $(FINAL_DEF)
 	! grep -h MISS $(REPORTS)/clocks_*.rpt
 
 # worst slack of the final layout in each mode at each corner, on the flow's own extraction
+CORRELATION_MODES ?= func shift
 corner-timing: PLACE_THREADS = 2
 corner-timing: $(FINAL_DEF)
-	for mode in func shift; do for corner in slow typ fast; do \
+	for mode in $(CORRELATION_MODES); do for corner in slow typ fast; do \
 	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/corner_timing.tcl \
 	    > $(LOGS)/corner_$${mode}_$$corner.log 2>&1 & \
 	done; done; \
@@ -234,7 +240,7 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 own-checks:: correlation
 
 correlation: corner-timing
-	python3 scripts/correlation.py $(REPORTS) $(SIGNOFF_REPORT)
+	python3 scripts/correlation.py $(REPORTS) $(SIGNOFF_REPORT) $(shell echo $(CORRELATION_MODES) | tr ' ' ,)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*

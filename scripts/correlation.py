@@ -7,7 +7,6 @@ import sys
 from check_floorplan import read_settings
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-MODES = ("func", "shift")
 
 
 def read_flow(path):
@@ -24,13 +23,14 @@ def read_flow(path):
 
 def main():
     reports, signoff_json = sys.argv[1], sys.argv[2]
+    modes = sys.argv[3].split(",") if len(sys.argv) > 3 else ["func", "shift"]
     settings = read_settings("flow/settings.tcl")
     margins = {"setup": float(settings["correlation_setup"]), "hold": float(settings["correlation_hold"])}
     with open(signoff_json) as text:
         figures = json.load(text)["figures"]
 
     rows, worst = [], {"setup": None, "hold": None}
-    for mode in MODES:
+    for mode in modes:
         for corner, name in CORNERS.items():
             flow = read_flow(f"{reports}/corner_{mode}_{corner}.rpt")
             for check in ("setup", "hold"):

@@ -21,12 +21,12 @@ PASSES = {
     "hold_routed": ("repair on routed wires", "slow and fast"),
     "eco_hold": ("ECO, hold", "sign-off corners"),
     "eco_fix": ("ECO, other repairs", "sign-off corners"),
+    "eco1_hold": ("ECO 1, capture hold", "sign-off corners"),
 }
 CORNERS = ("slow", "typical", "fast", "slow and fast", "sign-off corners")
 # ECO cells that mend other faults are listed, and only hold cells count against the limit.
 NOT_HOLD = {"eco_fix"}
 SLACK_CORNERS = {"slow": "slow", "typ": "typical", "fast": "fast"}
-MODES = ("func", "shift")
 
 
 class InputError(Exception):
@@ -54,7 +54,7 @@ def read_cell_lists(entries):
     return logged, covered
 
 
-def read_slack(paths):
+def read_slack(paths, modes):
     """Return {(corner, mode): worst hold slack in ns} from the corner sessions' reports."""
     slack = {}
     for path in paths:
@@ -63,10 +63,10 @@ def read_slack(paths):
                 if not line.strip():
                     continue
                 match = re.match(r"^(\w+)\s+(\w+)\s+hold\s+(-?[\d.]+)\s*$", line)
-                if not match or match.group(1) not in SLACK_CORNERS or match.group(2) not in MODES:
+                if not match or match.group(1) not in SLACK_CORNERS or match.group(2) not in modes:
                     raise InputError(f"unparsed line in {path}: {line.rstrip()}")
                 slack[(SLACK_CORNERS[match.group(1)], match.group(2))] = float(match.group(3))
-    missing = [f"{corner} {mode}" for corner in SLACK_CORNERS.values() for mode in MODES
+    missing = [f"{corner} {mode}" for corner in SLACK_CORNERS.values() for mode in modes
                if (corner, mode) not in slack]
     if missing:
         raise InputError(f"no worst hold slack for {', '.join(missing)}")
@@ -91,7 +91,7 @@ def read_layout(layout, sizes, spacers, blocks):
         owner = next((prefix for prefix in PASSES if name.startswith(prefix + "_")), None)
         if owner:
             marked[name] = (owner, width * height)
-        elif name.startswith(("hold_", "eco_")):
+        elif name.startswith(("hold_", "eco_", "eco1_")):
             strays.append(name)
     if cell_area == 0.0:
         raise InputError(f"no standard cells in {layout}")
@@ -106,6 +106,7 @@ def main():
                         help="a repair stage's list of the cells that it added")
     parser.add_argument("--slack", action="append", default=[], metavar="FILE",
                         help="worst hold slack by mode of one corner, from the final layout")
+    parser.add_argument("--modes", default="func,shift", help="modes whose worst hold slack is reported")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -113,7 +114,8 @@ def main():
                             "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
     sizes, spacers, blocks = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
     logged, covered = read_cell_lists(arguments.cells)
-    slack = read_slack(arguments.slack)
+    modes = arguments.modes.split(",")
+    slack = read_slack(arguments.slack, modes)
     cell_area, marked, strays = read_layout(arguments.layout, sizes, spacers, blocks)
 
     misses = [f"{name} has a repair prefix that no pass owns" for name in strays]
@@ -162,9 +164,9 @@ def main():
     if removed or unlisted:
         lines.append(f"{removed} listed cells were removed after their pass, {unlisted} in the layout are in no list.")
     lines += ["", "Worst hold slack of the final layout, each corner in a session of its own (ns)", "",
-              f"{'corner':<10} {'func':>8} {'shift':>8}"]
+              f"{'corner':<10}" + "".join(f" {mode:>8}" for mode in modes)]
     for corner in SLACK_CORNERS.values():
-        lines.append(f"{corner:<10} {slack[(corner, 'func')]:>+8.3f} {slack[(corner, 'shift')]:>+8.3f}")
+        lines.append(f"{corner:<10}" + "".join(f" {slack[(corner, mode)]:>+8.3f}" for mode in modes))
     with open(arguments.report, "w") as text:
         text.write("\n".join(lines) + "\n")
 
