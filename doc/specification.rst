@@ -44,7 +44,7 @@ clock          period    domain
 ``clk_core``   8.695 ns  scheduler, SRAM port B, interpolator, output
 ``clk_ref``    100 ns    local time
 ``clk_ring``   40 ns     register ring
-``scan_clk``   40 ns     every domain in scan shift
+``scan_clk``   40 ns     every domain in scan shift and capture
 =============  ========  ===============================================================
 
 The four functional clocks are mutually asynchronous. Every crossing uses one of
@@ -85,6 +85,20 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are held high. A clock mux at
 each domain's root selects ``scan_clk``, every reset synchronizer output is held
 inactive, the clock gates are open and the SRAMs' ``MEN`` inputs are held low.
 In ``func`` mode ``test_mode`` and ``scan_en`` are low.
+
+In ``capture`` mode ``test_mode`` is high and ``scan_en`` is low. The clock
+muxes still pass ``scan_clk`` to all four domains and the reset synchronizer
+outputs stay inactive, but every flop takes its functional input, the clock
+gates follow their functional enables, and the SRAM enables follow the
+streams' write and read requests, since only ``scan_en`` gates them. A capture
+edge can therefore write or read an SRAM, and a write on port A and a read on
+port B of one address can meet on one ``scan_clk`` edge. A test pattern must
+hold every stream's write and read requests low in the capture cycle, or mask
+the read-data registers when the chains are unloaded. The SRAM wrapper's check
+that port B never reads and writes on one edge is disabled by ``scan_en``
+alone, so it can fire in a capture cycle that a pattern leaves unconstrained.
+In capture the crossings between the domains are paths on one clock, and they
+are timed for setup and hold like every other ``scan_clk`` path.
 
 Packet formats
 --------------

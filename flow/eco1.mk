@@ -11,7 +11,7 @@ ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repa
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
-.PHONY: eco1 eco1-checks eco1-trial
+.PHONY: eco1 eco1-checks eco1-trial capture-classes
 
 eco1: $(ECO1_GDS)
 
@@ -52,3 +52,14 @@ eco1-checks: eco1
 	$(MAKE) own-checks FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
 	  HOLD_CELLS="$(ECO1_HOLD_CELLS)" HOLD_MODES=func,shift,capture CORRELATION_MODES="func shift capture" \
 	  SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT)
+
+# capture hold by class of launch and capture clock branch, on the layout in FLOW_DIR
+capture-classes: PLACE_THREADS = 4
+capture-classes:
+	for corner in slow typ fast; do \
+	  CORNER=$$corner CLASS_REPORT=$(REPORTS)/capture_classes_$$corner.rpt SPEF_DIR=$(FLOW_DIR)/spef/classes_$$corner \
+	    $(PLACE_ROUTE) flow/capture_classes.tcl > $(LOGS)/capture_classes_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in slow typ fast; do sed -n '1,/^worst hold/p' $(REPORTS)/capture_classes_$$corner.rpt; done; \
+	exit $$status
