@@ -133,23 +133,37 @@ ci-flow:
 	$(MAKE) flow-early
 
 # hand-off views
+# The views come from the layout in HANDOFF_FROM, the ECO stage's final folder unless given.
 # Parasitics are extracted by OpenROAD from the DEF with the kit's rules, as the sign-off extracts
-# them, and each corner's Liberty model is written in a session of its own.
+# them, and each Liberty model is written in a session of its own.
+ECO1_DIR ?= build/eco1
+HANDOFF_FROM ?= $(ECO1_DIR)/final
 HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture
+TEST_MODES = shift capture
+TEST_CORNERS = slow fast
+CAPTURE_SDC = constraints/ingoda_tae_capture.sdc
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+FUNC_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+TEST_LIBERTY = $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_LIBERTY = $(FUNC_LIBERTY) $(TEST_LIBERTY)
 HANDOFF_SLACK = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_slack_$(corner).rpt)
-HANDOFF_SDC = $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_repair.rpt
-MODEL_SDC = $(FLOW_DIR)/handoff/model_func.sdc
 EXTRACT = openroad -exit -no_splash -no_init -threads $(PLACE_THREADS)
+handoff_sdc_of = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
 
-$(FLOW_DIR)/handoff_parasitics.inputs: $(FINAL_DEF) flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
-$(FLOW_DIR)/handoff_abstract.inputs: $(FINAL_DEF) flow/settings.tcl flow/handoff_abstract.tcl
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(FINAL_DEF) \
-  $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(MODEL_SDC) flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(FLOW_DIR)/handoff_parasitics.inputs: $(HANDOFF_FROM)/$(TOP).def flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
+$(FLOW_DIR)/handoff_abstract.inputs: $(HANDOFF_FROM)/$(TOP).odb flow/settings.tcl flow/handoff_abstract.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(HANDOFF_FROM)/$(TOP).odb \
+  $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_func.sdc flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs: \
+  $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_$(mode).sdc flow/settings.tcl flow/handoff.tcl)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_arrivals_$(mode)_$(corner).inputs: \
+  $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/settings.tcl flow/handoff_arrivals.tcl $(call handoff_sdc_of,$(mode)))))
 
 handoff: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
 	@for view in $(HANDOFF_VIEWS); do \
@@ -159,38 +173,63 @@ handoff: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
 
 $(HANDOFF_SPEF) &: $(FLOW_DIR)/handoff_parasitics.inputs
 	@mkdir -p $(HANDOFF_DIR)
-	$(call timed,handoff_parasitics,HANDOFF_DIR=$(HANDOFF_DIR) $(EXTRACT) flow/handoff_parasitics.tcl)
+	$(call timed,handoff_parasitics,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) $(EXTRACT) flow/handoff_parasitics.tcl)
 
-# constraints of the Liberty models
-$(MODEL_SDC): $(FUNC_SDC)
+# constraints
+# The signed-off constraints take the reference pins of their mean-arrival budgets from the
+# sign-off's own helper. The hand-off's copies name the pins, which are measured here on the
+# layout's extracted wires, one session for each mode and corner.
+$(HANDOFF_WORK)/arrivals_%.tsv: $(FLOW_DIR)/handoff_arrivals_%.inputs
+	@mkdir -p $(@D)
+	$(call timed,handoff_arrivals_$*,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  HANDOFF_FROM=$(HANDOFF_FROM) SPEF=$(HANDOFF_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef ARRIVALS=$@ \
+	  $(PLACE_ROUTE) flow/handoff_arrivals.tcl)
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(corner).tsv)))
+
+$(HANDOFF_SDC):
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(HANDOFF_MODE)) $@ --mode $(HANDOFF_MODE) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals_$(HANDOFF_MODE)_$(corner).tsv) \
+	  --layout $(HANDOFF_FROM)/$(TOP).odb --derivation $(HANDOFF_WORK)/reference_pins_$(HANDOFF_MODE).tsv
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: HANDOFF_MODE = $(mode)))
+
+# The models' constraints have no driving cells, which would count the slow library's input
+# buffer into every arc of every corner's model.
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# Liberty models: the functional one of each corner, with the worst hold slack of the sign-off's
+# constraints beside it, and the test modes' at slow and fast
 $(HANDOFF_DIR)/$(TOP)_%.lib $(REPORTS)/handoff_slack_%.rpt: $(FLOW_DIR)/handoff_%.inputs
-	$(call timed,handoff_$*,CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_SDC=$(MODEL_SDC) \
-	  SLACK_REPORT=$(REPORTS)/handoff_slack_$*.rpt $(PLACE_ROUTE) flow/handoff.tcl)
+	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
+	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc SLACK_REPORT=$(REPORTS)/handoff_slack_$*.rpt $(PLACE_ROUTE) flow/handoff.tcl)
+
+$(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval \
+$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib: $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs ; \
+	$$(call timed,handoff_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
+	  MODEL_SDC=$(HANDOFF_WORK)/model_$(mode).sdc $(PLACE_ROUTE) flow/handoff.tcl))))
 
 $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/handoff_abstract.inputs
 	@mkdir -p $(HANDOFF_DIR)
-	$(call timed,handoff_abstract,HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff_abstract.tcl)
+	$(call timed,handoff_abstract,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) $(PLACE_ROUTE) flow/handoff_abstract.tcl)
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FROM)/$(TOP).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL_DEF)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final/$(TOP).v $@
-
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM)/$(TOP).v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The integration notes' tables of port timing, clock insertion and pins are rewritten from the
-# views, and committed with the page.
+# The integration notes' tables of port timing, clock insertion, reference pins and pins are
+# rewritten from the views, and committed with the page.
 .PHONY: integration-tables
-integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef
-	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst
+integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC)
+	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
+	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv)
 
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.

@@ -1,7 +1,7 @@
 # Abstract LEF of the final layout
 
 source flow/settings.tcl
-read_db $flow_dir/final/$top.odb
+read_db $::env(HANDOFF_FROM)/$top.odb
 set lef $::env(HANDOFF_DIR)/$top.lef
 write_abstract_lef $lef.partial
 

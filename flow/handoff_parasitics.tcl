@@ -8,7 +8,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_def $flow_dir/final/$top.def
+read_def $::env(HANDOFF_FROM)/$top.def
 
 # one nominal extraction
 define_process_corner -ext_model_index 0 nominal
