@@ -231,6 +231,26 @@ integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC)
 	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
 	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv)
 
+# Worst setup and hold of every mode and corner in a session that reads the hand-off views alone,
+# against the sign-off's figures of the same layout
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/ingoda_tae_eco1/report.json
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_timing_$(mode)_$(corner).rpt))
+
+own-checks:: handoff-timing
+
+.PHONY: handoff-timing
+handoff-timing: PLACE_THREADS = 4
+handoff-timing: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(TOP).v
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(HANDOFF_TIMING)
+	@for mode in $(HANDOFF_CHECK_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$(REPORTS)/handoff_timing_$${mode}_$$corner.rpt \
+	    $(PLACE_ROUTE) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$${mode}_$$corner.log 2>&1 \
+	    || echo "handoff timing: the $$mode $$corner session failed, log in $(LOGS)/handoff_timing_$${mode}_$$corner.log"; \
+	done; done
+	python3 scripts/handoff_timing.py $(REPORTS) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES)
+
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
 # Other makefiles add their checks as further own-checks:: rules.
