@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tables of the integration notes from the hand-off views: port timing, clock insertion and pins."""
+"""Tables of the integration notes from the hand-off views: port timing, clock insertion, reference pins and pins."""
 
 import argparse
 import os
@@ -24,6 +24,22 @@ INTERFACES = (
     ("ring_data_out, ring_frame_out", ("ring_data_out", "ring_frame_out"), "clk_ring", 40.0, "out", 0.0, 18.0),
 )
 CLOCKS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
+
+# Test modes: the models of each at slow and fast, and the port budgets on scan_clk (40 ns) as the
+# shift and capture SDCs set them. Scan ports count from the edge at the scan_clk pin, functional
+# ports from the registers' mean arrival, so their budget at the pin moves with the corner.
+TEST_MODES = ("shift", "capture")
+TEST_CORNERS = ("slow", "fast")
+SCAN_PERIOD = 40.0
+TEST_INTERFACES = (
+    ("s_axis_tdata, tvalid, tlast", ("s_axis_tdata", "s_axis_tvalid", "s_axis_tlast"), "in", "mean", 0.0, 20.0),
+    ("ring_data_in, ring_frame_in", ("ring_data_in", "ring_frame_in"), "in", "mean", 0.0, 20.0),
+    ("scan_in", ("scan_in",), "in", "pin", 0.0, 10.0),
+    ("s_axis_tready", ("s_axis_tready",), "out", "mean", 0.0, 20.0),
+    ("m_axis_tdata, tuser, tvalid", ("m_axis_tdata", "m_axis_tuser", "m_axis_tvalid"), "out", "mean", 0.0, 20.0),
+    ("ring_data_out, ring_frame_out", ("ring_data_out", "ring_frame_out"), "out", "mean", 0.0, 20.0),
+    ("scan_out", ("scan_out",), "out", "pin", 0.0, 10.0),
+)
 
 # pins by interface, in the order of the table
 PIN_GROUPS = (
@@ -238,6 +254,85 @@ def clock_insertion(models):
     return lines
 
 
+def read_reference_pins(paths):
+    """Return {(mode, clock): {corner: (registers, mean, pin, offset)}} from the hand-off SDC writer's tables."""
+    table = {}
+    for path in paths:
+        with open(path) as text:
+            head = text.readline().rstrip("\n").split("\t")
+            if head != ["mode", "clock", "corner", "sinks", "mean_ns", "pin", "offset_ns"]:
+                raise InputError(f"{path}: not a table of reference pins")
+            for line in text:
+                mode, clock, corner, sinks, mean, pin, offset = line.rstrip("\n").split("\t")
+                if corner == "all":
+                    continue
+                table.setdefault((mode, clock), {})[corner] = (int(sinks), float(mean), pin, float(offset))
+    return table
+
+
+def reference_pin_table(references):
+    lines = [
+        "=======  ==========  ========  =========  ==========  ====================================================================",
+        "mode     clock       corner    registers  mean (ns)   reference pin, offset from the mean (ps)",
+        "=======  ==========  ========  =========  ==========  ====================================================================",
+    ]
+    for (mode, clock), corners in references.items():
+        for corner in CORNERS:
+            if corner not in corners:
+                raise InputError(f"no reference pin of {clock} in {mode} at the {corner} corner")
+            sinks, mean, pin, offset = corners[corner]
+            first = corner == CORNERS[0]
+            cells = [f"{mode if first else '':<7}", f"{clock if first else '':<10}", f"{CORNER_NAMES[corner]:<8}",
+                     f"{f'{sinks:,}' if first else '':<9}", f"{mean:<10.3f}", f"``{pin}``, {offset * 1000:+.2f}"]
+            lines.append("  ".join(cells))
+    lines.append(lines[0])
+    return lines
+
+
+def test_timing(models, references, direction):
+    """Worst arcs of each test-mode interface against scan_clk, beside the budget at the pin."""
+    if direction == "in":
+        head = ("setup", "at most", "hold", "at most")
+    else:
+        head = ("clock-to-output, max", "at most", "min", "at least")
+    rule = "  ".join(["=" * 30, "=" * 8, "=" * 8, "=" * 20, "=" * 8, "=" * 8, "=" * 8])
+    lines = [rule, "  ".join([f"{'ports':<30}", f"{'mode':<8}", f"{'corner':<8}"]
+                             + [f"{text:<{width}}" for text, width in zip(head, (20, 8, 8, 8))]).rstrip(), rule]
+    for label, buses, kind, against, low, high in TEST_INTERFACES:
+        if kind != direction:
+            continue
+        for mode in TEST_MODES:
+            for corner in TEST_CORNERS:
+                arcs = [arc for pin, pin_arcs in models[(mode, corner)].items() if bus_name(pin) in buses
+                        for arc in pin_arcs if arc[1] == "scan_clk"]
+                if against == "mean":
+                    if (mode, "scan_clk") not in references:
+                        raise InputError(f"no reference pins of scan_clk in {mode}")
+                    shift = references[(mode, "scan_clk")][corner][1]
+                else:
+                    shift = 0.0
+                if direction == "in":
+                    late = [value for timing, _, _, value in arcs if timing == "setup_rising"]
+                    early = [value for timing, _, _, value in arcs if timing == "hold_rising"]
+                    values = (max(late) if late else None, max(early) if early else None)
+                    budgets = (SCAN_PERIOD - high - shift, low + shift)
+                else:
+                    late = [value for timing, _, early, value in arcs if timing == "rising_edge" and not early]
+                    early = [value for timing, _, early, value in arcs if timing == "rising_edge" and early]
+                    values = (max(late) if late else None, min(early) if early else None)
+                    budgets = (SCAN_PERIOD - high + shift, low + shift)
+                if None in values:
+                    raise InputError(f"{mode} {corner} model: no {'setup or hold' if direction == 'in' else 'clock-to-output'} "
+                                     f"arc of {label} against scan_clk")
+                first = mode == TEST_MODES[0] and corner == TEST_CORNERS[0]
+                cells = [f"{label if first else '':<30}", f"{mode if corner == TEST_CORNERS[0] else '':<8}",
+                         f"{CORNER_NAMES[corner]:<8}", f"{values[0]:<20.3f}", f"{budgets[0]:<8.3f}", f"{values[1]:<8.3f}",
+                         f"{budgets[1]:.3f}"]
+                lines.append("  ".join(cells).rstrip())
+    lines.append(lines[0])
+    return lines
+
+
 # LEF
 
 def read_pins(path):
@@ -341,9 +436,14 @@ def main():
     parser.add_argument("views", help="the hand-off folder")
     parser.add_argument("page", help="the integration notes, rewritten in place")
     parser.add_argument("--top", default="ingoda_tae")
+    parser.add_argument("--reference-pins", action="append", default=[], metavar="FILE",
+                        help="table of one mode's reference pins, from scripts/handoff_sdc.py")
     arguments = parser.parse_args()
 
     models = {corner: read_model(os.path.join(arguments.views, f"{arguments.top}_{corner}.lib")) for corner in CORNERS}
+    test_models = {(mode, corner): read_model(os.path.join(arguments.views, f"{arguments.top}_{mode}_{corner}.lib"))
+                   for mode in TEST_MODES for corner in TEST_CORNERS}
+    references = read_reference_pins(arguments.reference_pins)
     _, pins = read_pins(os.path.join(arguments.views, f"{arguments.top}.lef"))
     with open(arguments.page) as text:
         page = text.read()
@@ -352,6 +452,10 @@ def main():
     page = replace_block(page, "output timing", port_timing(models, "out"), liberty)
     page = replace_block(page, "clock insertion", clock_insertion(models), liberty)
     page = replace_block(page, "pins", pin_table(pins), f"{arguments.top}.lef")
+    test_liberty = f"{arguments.top}_shift_slow.lib, _shift_fast.lib, _capture_slow.lib and _capture_fast.lib"
+    page = replace_block(page, "test input timing", test_timing(test_models, references, "in"), test_liberty)
+    page = replace_block(page, "test output timing", test_timing(test_models, references, "out"), test_liberty)
+    page = replace_block(page, "reference pins", reference_pin_table(references), "the hand-off SDC writer's tables")
     with open(arguments.page, "w") as text:
         text.write(page)
     print(f"integration tables: written into {arguments.page}")
