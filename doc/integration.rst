@@ -11,35 +11,44 @@ test it. What each port and register does is in the interface description.
 Every figure on this page was taken from the signed-off layout of run
 ``2026-12-25_release`` (commit 1dfa190, RTL frozen at 9dd4440, final DEF
 SHA-256 ``e0a199d7...``), from the views that ``make handoff`` wrote from it
-or from the make target that the text names. The tables
-marked as written by ``scripts/integration_tables.py`` are generated from the
-views by ``make integration-tables`` and committed with the page.
+or from the make target that the text names. The test-mode models, the
+reference pins and the hand-off timing were added later on the same layout,
+by the hand-off of commit 888f502, and each of those figures says so. The
+tables marked as written by ``scripts/integration_tables.py`` are generated
+from the views by ``make integration-tables`` and committed with the page.
 
 Views
 -----
 
-``make handoff`` writes them into ``build/handoff/``:
+``make handoff`` writes them into ``build/handoff/`` from the layout in the
+folder ``HANDOFF_FROM``, which is the ECO 1 stage's ``build/eco1/final``
+unless it is given on the command line:
 
-========================  ====================================================
-file                      content
-========================  ====================================================
-``ingoda_tae.gds``        the block with the kit's cells and SRAMs merged in,
-                          pins on their metal's drawing and pin datatypes
-``ingoda_tae.lef``        abstract: outline, signal and supply pins,
-                          obstructions
-``ingoda_tae_slow.lib``   timing model at 1.08 V, 125 C
-``ingoda_tae_typ.lib``    timing model at 1.20 V, 25 C
-``ingoda_tae_fast.lib``   timing model at 1.32 V, -40 C (SRAMs at -55 C, the
-                          kit's only fast view of them)
-``ingoda_tae.v``          final netlist, scan chains stitched
-``ingoda_tae_slow.spef``  parasitics of the slow corner
-``ingoda_tae_typ.spef``   parasitics of the typical corner
-``ingoda_tae_fast.spef``  parasitics of the fast corner
-``ingoda_tae_func.sdc``   functional constraints, a copy of ``constraints/``
-``ingoda_tae_shift.sdc``  scan shift constraints, a copy of ``constraints/``
-``hold_repair.rpt``       hold-repair cells by pass and corner, and the worst
-                          hold slack after repair
-========================  ====================================================
+===============================  ====================================================
+file                             content
+===============================  ====================================================
+``ingoda_tae.gds``               the block with the kit's cells and SRAMs merged in,
+                                 pins on their metal's drawing and pin datatypes
+``ingoda_tae.lef``               abstract: outline, signal and supply pins,
+                                 obstructions
+``ingoda_tae_slow.lib``          timing model at 1.08 V, 125 C
+``ingoda_tae_typ.lib``           timing model at 1.20 V, 25 C
+``ingoda_tae_fast.lib``          timing model at 1.32 V, -40 C (SRAMs at -55 C, the
+                                 kit's only fast view of them)
+``ingoda_tae_shift_slow.lib``    scan shift timing model at 1.08 V, 125 C
+``ingoda_tae_shift_fast.lib``    scan shift timing model at 1.32 V, -40 C
+``ingoda_tae_capture_slow.lib``  scan capture timing model at 1.08 V, 125 C
+``ingoda_tae_capture_fast.lib``  scan capture timing model at 1.32 V, -40 C
+``ingoda_tae.v``                 final netlist, scan chains stitched
+``ingoda_tae_slow.spef``         parasitics of the slow corner
+``ingoda_tae_typ.spef``          parasitics of the typical corner
+``ingoda_tae_fast.spef``         parasitics of the fast corner
+``ingoda_tae_func.sdc``          functional constraints
+``ingoda_tae_shift.sdc``         scan shift constraints
+``ingoda_tae_capture.sdc``       scan capture constraints
+``hold_repair.rpt``              hold-repair cells by pass and corner, and the worst
+                                 hold slack after repair
+===============================  ====================================================
 
 The three SPEF files are the sign-off's parasitics of this layout. The layout
 is extracted once with the kit's OpenRCX rules and the technology LEF's cut
@@ -50,14 +59,17 @@ are equal to the sign-off run's own, line for line. Coupling capacitances are
 in the files. The block's own timing counts them as grounded, so crosstalk is
 not analysed.
 
-Each Liberty model is written in a session that loads only its own corner, on
-that corner's SPEF, with the clock trees built and propagated. The models come
-from the functional constraints without their ``set_driving_cell`` lines, so
-arcs count from the block's pins with no outside driver. They carry no clock
-uncertainty, and their clock-to-output arcs carry no on-chip-variation derate
-(the SDC's 5% derate adds 0.13 ns to the slowest ``m_axis`` output at the slow
-corner). The writer leaves out exceptions with ``-through`` or ``-to``, which
-can only make a model tighter. There is no model of the shift mode.
+Each Liberty model is written in a session that loads only its own mode and
+corner, on that corner's SPEF, with the clock trees built and propagated. With
+several corners in one session the fast model would take the slow delays. The
+models come from the hand-off constraints of their mode without the
+``set_driving_cell`` lines, so arcs count from the block's pins with no
+outside driver. They carry no clock uncertainty, and their clock-to-output
+arcs carry no on-chip-variation derate (the SDC's 5% derate adds 0.13 ns to
+the slowest ``m_axis`` output at the slow corner). The writer leaves out
+exceptions with ``-through`` or ``-to``, which can only make a model tighter.
+The functional mode has a model at each of the three corners, and shift and
+capture have one each at slow and fast (see Test below).
 
 Outline and placement
 ---------------------
@@ -159,7 +171,7 @@ clk_core  8.695 ns   pad, 115 MHz                west edge
 clk_pkt   10 ns      packet engine, 100 MHz      notch, south side
 clk_ref   100 ns     disciplined reference pad   west edge
 clk_ring  40 ns      chip, 25 MHz                west edge
-scan_clk  40 ns      tester, shift only          west edge
+scan_clk  40 ns      tester, shift and capture   west edge
 ========  =========  ==========================  =====================
 
 The four functional clocks are asynchronous to each other. Every crossing
@@ -290,12 +302,19 @@ resets and modes). The SRAM contents survive every reset.
 Test
 ----
 
-Scan shift runs on ``scan_clk`` at 25 MHz with ``test_mode`` and ``scan_en``
-held high. A clock mux at each domain's root then selects ``scan_clk``, every
-synchronized reset is held inactive, the clock gates are open and the SRAMs
-are disabled, so the functional clocks and resets may stay idle. Change
-``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, half a
-period from the shift. A chain of length L shows the bit shifted in at cycle k
+Scan test runs on ``scan_clk`` at 25 MHz with ``test_mode`` held high. A
+clock mux at each domain's root then selects ``scan_clk``, so all four domains
+run on it, and every synchronized reset is held inactive. The functional
+clocks and resets may stay idle.
+
+Scan shift
+~~~~~~~~~~
+
+In shift ``scan_en`` is high as well. Every flop takes its scan input, the
+clock gates are open, and the SRAMs' enables are held off by ``scan_en``, so
+no shift cycle writes or reads an SRAM. Change ``scan_in`` and sample
+``scan_out`` at the falling edge of ``scan_clk``, half a period from the
+shift. A chain of length L shows the bit shifted in at cycle k
 on its ``scan_out`` at cycle k + L.
 
 =====  ===========  ======  ========================
@@ -319,6 +338,104 @@ first stage. Chains are stitched by location, so their order changes with
 every layout. ``scan_out`` follows the last flop of its chain in every mode,
 so in the functional mode it toggles and must be left unused there.
 
+Scan capture
+~~~~~~~~~~~~
+
+In capture ``test_mode`` stays high and ``scan_en`` is low. Every clock mux
+still passes ``scan_clk`` (40 ns) to all four domains and the resets stay held
+off, but every flop takes its functional input, and the clock gates follow
+their functional enables. The SRAMs' enables are gated by ``scan_en`` alone,
+so they also follow their functional requests: a capture cycle can write or
+read an SRAM. Patterns must therefore do one of two things:
+
+- load every stream's write and read requests low (``port_a_write``,
+  ``port_b_read`` and ``port_b_write`` of each ``sample_buffer``), so that no
+  SRAM is enabled, or
+- mask the read-data registers (``captured_data`` of each ``sample_buffer``)
+  wherever a loaded state can read an SRAM.
+
+A loaded state that writes and reads one address on one ``scan_clk`` edge
+leaves the read register at X, and the SRAM wrapper's single-access assertion
+can fire in a capture simulation. This is expected in capture and is no fault
+of the functional design.
+
+Every functional path, the crossings between the domains included, is a
+single-clock path on ``scan_clk`` in capture. A launch in the shallow
+``clk_ref`` or ``clk_ring`` branch that is captured in the deep ``clk_core``
+branch turns the branches' difference in insertion into hold, so capture is
+timed at all three corners like the other modes.
+
+Test-mode timing
+~~~~~~~~~~~~~~~~
+
+The scan ports are budgeted 10 ns each way against the edge at the
+``scan_clk`` pin, in shift and in capture. The functional data ports are
+budgeted 20 ns each way against the registers' mean arrival of ``scan_clk``
+in both modes. At the pin their budget therefore moves with the corner: with
+a mean arrival of M, an input's setup may be at most 40 - 20 - M ns and its
+hold at most M, and an output's clock-to-output may be at most 40 - 20 + M and
+must be at least M. The means are in the reference-pin table under
+Constraints (M = 2.672 ns at slow and 1.107 ns at fast in both modes).
+
+The tables below are the worst arcs of the test-mode models against
+``scan_clk`` over every bit, under the same conditions as the functional
+tables, from the hand-off of commit 888f502. The models also carry
+``set_max_delay`` arcs from the resets and ``pps``, which have no budget at
+the chip.
+
+.. begin generated test input timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_fast.lib, _capture_slow.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    setup                 at most   hold      at most
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     shift     slow      4.389                 17.328    1.143     2.672
+                                          fast      1.718                 18.893    0.535     1.107
+                                capture   slow      4.389                 17.328    1.143     2.672
+                                          fast      1.718                 18.893    0.535     1.107
+ring_data_in, ring_frame_in     shift     slow      2.659                 17.328    0.873     2.672
+                                          fast      1.029                 18.893    0.392     1.107
+                                capture   slow      2.659                 17.328    0.873     2.672
+                                          fast      1.029                 18.893    0.392     1.107
+scan_in                         shift     slow      2.838                 30.000    -0.341    0.000
+                                          fast      1.109                 30.000    -0.100    0.000
+                                capture   slow      2.838                 30.000    -0.341    0.000
+                                          fast      1.109                 30.000    -0.100    0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated test input timing
+
+.. begin generated test output timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_fast.lib, _capture_slow.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    clock-to-output, max  at most   min       at least
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tready                   shift     slow      3.833                 22.672    3.793     2.672
+                                          fast      1.600                 21.107    1.590     1.107
+                                capture   slow      3.833                 22.672    3.793     2.672
+                                          fast      1.600                 21.107    1.590     1.107
+m_axis_tdata, tuser, tvalid     shift     slow      3.674                 22.672    3.379     2.672
+                                          fast      1.528                 21.107    1.434     1.107
+                                capture   slow      3.674                 22.672    3.379     2.672
+                                          fast      1.528                 21.107    1.434     1.107
+ring_data_out, ring_frame_out   shift     slow      3.869                 22.672    3.532     2.672
+                                          fast      1.642                 21.107    1.500     1.107
+                                capture   slow      3.869                 22.672    3.532     2.672
+                                          fast      1.642                 21.107    1.500     1.107
+scan_out                        shift     slow      4.308                 30.000    3.286     0.000
+                                          fast      1.778                 30.000    1.356     0.000
+                                capture   slow      4.308                 30.000    3.286     0.000
+                                          fast      1.778                 30.000    1.356     0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated test output timing
+
+For example, ``s_axis_tdata`` in shift at the fast corner needs 1.718 ns of
+setup before the edge at the pin, and its budget leaves 40 - 20 - 1.107 =
+18.893 ns. The shift and capture models agree at every port to the
+picosecond.
+
 Constraints
 -----------
 
@@ -329,21 +446,112 @@ SDC           content
               (3% of the period for setup, 50 ps for hold), 5% derates early and
               late, ``test_mode`` and ``scan_en`` held at 0, sg13g2_buf_4 on
               every input and 20 fF on every output, the pin budgets above,
-              scan ports as paths of their chain's domain, maximum delays on
-              the resets, ``pps`` and every crossing, and no hold check across
-              crossings or from the asynchronous inputs
+              scan ports as paths of their chain's domain against the mean
+              arrival, maximum delays on the resets, ``pps`` and every
+              crossing, and no hold check across crossings or from the
+              asynchronous inputs
 ``shift``     ``scan_clk`` at 40 ns, ``test_mode`` and ``scan_en`` held at 1,
               scan ports 10 ns each way at the pin, functional data ports 20 ns
               against the registers' mean clock arrival, maximum delays on the
               resets and ``pps``
+``capture``   ``scan_clk`` at 40 ns, ``test_mode`` held at 1 and ``scan_en``
+              at 0, the same port budgets as shift, maximum delays on the
+              resets and ``pps``, and every crossing timed, setup and hold, as
+              an ordinary ``scan_clk`` path
 ============  ==================================================================
 
-Both files take ``set_propagated_clock`` only where the Tcl variable
-``clock_tree_built`` is set to 1, which a chip-level run must set. They source
-``/opt/signoff/sdc.tcl``, which comes with the sign-off command, for
-``at_mean_arrival``. That procedure sets a port's delay against the mean clock
-arrival at the registers by a ``-reference_pin``. Where the file is missing,
-those port delays must be rewritten against the plain clock.
+The hand-off SDCs are written by ``scripts/handoff_sdc.py`` from the
+constraints that the sign-off reads, and say so in their first lines. They
+read no other file. Two Tcl variables must be set before a file is read:
+
+- ``clock_tree_built`` set to 1 propagates the clocks, as a chip-level run
+  needs.
+- ``ingoda_tae_corner`` set to ``slow``, ``typ`` or ``fast`` picks the
+  reference pins of that corner. A file read without it stops with an error.
+
+Budgets against the mean clock arrival are the functional mode's scan ports
+and the test modes' functional data ports. The sign-off counts them from the
+clock pin of the register that lies nearest the mean arrival of the clock's
+registers at the corner being timed (``-reference_pin``). The hand-off files
+name that pin for each corner. The mean moves a lot between corners: for
+``clk_pkt`` it is 1.567 ns at slow and 0.656 ns at fast. A budget typed as one
+number from the slow corner would therefore make fast-corner hold optimistic
+by 0.91 ns.
+
+We measure the pins on the layout's extracted wires, in one session for each
+mode and corner with the signed-off constraints. Every rising-edge register
+that the clock reaches uninverted counts, and the SRAMs do not. Each arrival
+is taken midway between its early and late edge, as the sign-off takes it,
+and the mean is over all of them. The pin nearest the mean then goes into the
+file for that corner. The table below comes from the hand-off of commit
+888f502.
+
+.. begin generated reference pins
+   Written by scripts/integration_tables.py from the hand-off SDC writer's tables.
+
+=======  ==========  ========  =========  ==========  ====================================================================
+mode     clock       corner    registers  mean (ns)   reference pin, offset from the mean (ps)
+=======  ==========  ========  =========  ==========  ====================================================================
+func     clk_core    slow      3,889      1.651       ``u_epoch_scheduler.rate[122]$_DFFE_PP0P_/CLK``, -0.01
+                     typical              1.052       ``u_epoch_scheduler.visit_next[0]$_DFF_PP0_/CLK``, -0.00
+                     fast                 0.717       ``u_epoch_scheduler.stop_reasons[11]$_DFFE_PP0P_/CLK``, +0.01
+func     clk_pkt     slow      5,285      1.567       ``u_ingress_parser.header_picoseconds[19]$_DFFE_PP0P_/CLK``, -0.00
+                     typical              0.982       ``u_write_controller.read_index_full[7]$_DFF_PP0_/CLK``, -0.00
+                     fast                 0.656       ``u_sequence_checker.read_end[24]$_DFFE_PP0P_/CLK``, +0.00
+func     clk_ref     slow      145        0.784       ``u_local_time.snapshot_ticks[1]$_DFFE_PP0P_/CLK``, +0.00
+                     typical              0.497       ``u_local_time.snapshot_corrections[0]$_DFFE_PP0P_/CLK``, -0.02
+                     fast                 0.337       ``u_local_time.time_applied$_DFFE_PP0P_/CLK``, +0.01
+func     clk_ring    slow      1,098      1.154       ``u_register_ring.address[13]$_DFFE_PP0P_/CLK``, +0.01
+                     typical              0.727       ``u_register_ring.gen_bank[2].bank_stream_id[29]$_DFF_PP0_/CLK``, +0.01
+                     fast                 0.486       ``u_register_ring.gen_bank[5].bank_start_seconds[24]$_DFF_PP0_/CLK``, -0.00
+shift    scan_clk    slow      10,417     2.672       ``u_farrow_interpolator.g_channel[1].h1[20]$_DFF_P_/CLK``, -0.04
+                     typical              1.663       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.23
+                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.66
+capture  scan_clk    slow      10,417     2.672       ``u_farrow_interpolator.g_channel[1].h1[20]$_DFF_P_/CLK``, -0.04
+                     typical              1.663       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.23
+                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.66
+=======  ==========  ========  =========  ==========  ====================================================================
+
+.. end generated reference pins
+
+The pin moves with the corner because the trees scale differently. In the
+test modes ``scan_clk`` reaches the shallow ``clk_ref`` and ``clk_ring``
+branches and the deep ``clk_core`` and ``clk_pkt`` trees, and no register
+lies within 10 ps of its mean at the fast corner. The register nearest the
+mean at every corner at once (``g_buffer[4].u_sample_buffer.port_a_address[1]``)
+is 6.2 ps from the typical mean and moves the worst shift setup at typical by
+14.7 ps against the sign-off, which is why the files name a pin per corner.
+The functional clocks would do with one pin (within 1.1 ps of the mean at
+every corner), but they are given per corner as well so that every file works
+in the same way.
+
+``make handoff-timing`` shows that the views are complete. For each mode and
+corner it runs a session that reads only the hand-off's netlist, that
+corner's SPEF and the mode's SDC, with the kit's and the SRAM's Liberty, and
+compares the worst setup and hold with the sign-off's figures of the same
+layout (``HANDOFF_SIGNOFF_REPORT``, by default the ECO 1 sign-off's report).
+It fails on a difference over 5 ps or a missing figure, and it is one of the
+project's own checks. On the release layout, from the hand-off of commit
+888f502 against the release run's sign-off:
+
+========  ========  =========  =========  =========  =========  =========  =========
+mode      corner    setup      sign-off   diff (ps)  hold       sign-off   diff (ps)
+========  ========  =========  =========  =========  =========  =========  =========
+func      slow      0.1011     0.1010     +0.08      0.2492     0.2491     +0.17
+          typical   1.6039     1.6026     +1.31      0.1562     0.1562     +0.06
+          fast      2.4322     2.4316     +0.56      0.0973     0.0973     +0.07
+shift     slow      11.6117    11.6086    +3.05      0.3445     0.3439     +0.55
+          typical   14.3866    14.3840    +2.66      0.1732     0.1735     -0.34
+          fast      15.9393    15.9381    +1.19      0.0825     0.0826     -0.16
+capture   slow      11.6117                          0.2492
+          typical   14.3866                          0.1562
+          fast      15.9393                          0.0825
+========  ========  =========  =========  =========  =========  =========  =========
+
+Slacks are in ns, and the differences are the hand-off's less the sign-off's.
+The release run did not time capture, so its capture rows have no sign-off
+figure yet, and the check fails on them until the ECO 1 sign-off report is
+given.
 
 Hold repair
 -----------
@@ -386,11 +594,13 @@ Known limits
 - The LEF's L is an ``OVERLAP`` polygon. A tool that reads only the bounding
   box needs the notch freed by hand.
 - The parasitics scale capacitance only, and crosstalk is not analysed.
-- The Liberty models cover the functional mode only, carry no clock
-  uncertainty and no derate on clock-to-output, and leave out ``-through`` and
-  ``-to`` exceptions.
-- The SDC copies source a file that comes with the sign-off command.
+- The Liberty models carry no clock uncertainty and no derate on
+  clock-to-output, and leave out ``-through`` and ``-to`` exceptions. The test
+  modes have no typical model.
+- The hand-off SDCs name registers of this layout. They are written anew with
+  every layout, and are not valid for another.
 - The static drop figure assumes that every TopMetal1 strap is fed.
-- Capture with ``test_mode`` high and ``scan_en`` low is not constrained, and no
-  test patterns exist. The SRAMs are disabled in test and are not covered by
-  scan.
+- No test patterns exist. The SRAM arrays are not covered by scan, and a
+  capture can clock them (see Scan capture).
+- Capture has no sign-off figures until the ECO 1 sign-off, so its hand-off
+  timing is not yet compared.
