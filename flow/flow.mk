@@ -163,7 +163,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs:
 $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs: \
   $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_$(mode).sdc flow/settings.tcl flow/handoff.tcl)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_arrivals_$(mode)_$(corner).inputs: \
-  $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/settings.tcl flow/handoff_arrivals.tcl $(call handoff_sdc_of,$(mode)))))
+  $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/settings.tcl flow/handoff_arrivals.tcl $(call handoff_sdc_of,$(mode)))))
 
 handoff: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
 	@for view in $(HANDOFF_VIEWS); do \
@@ -178,12 +178,12 @@ $(HANDOFF_SPEF) &: $(FLOW_DIR)/handoff_parasitics.inputs
 # constraints
 # The signed-off constraints take the reference pins of their mean-arrival budgets from the
 # sign-off's own helper. The hand-off's copies name the pins, which are measured here on the
-# layout's extracted wires, one session for each mode and corner.
+# layout's extracted wires, one OpenROAD session for each mode and corner.
 $(HANDOFF_WORK)/arrivals_%.tsv: $(FLOW_DIR)/handoff_arrivals_%.inputs
 	@mkdir -p $(@D)
 	$(call timed,handoff_arrivals_$*,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  HANDOFF_FROM=$(HANDOFF_FROM) SPEF=$(HANDOFF_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef ARRIVALS=$@ \
-	  $(PLACE_ROUTE) flow/handoff_arrivals.tcl)
+	  $(EXTRACT) flow/handoff_arrivals.tcl)
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(corner).tsv)))
@@ -192,7 +192,7 @@ $(HANDOFF_SDC):
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(HANDOFF_MODE)) $@ --mode $(HANDOFF_MODE) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals_$(HANDOFF_MODE)_$(corner).tsv) \
-	  --layout $(HANDOFF_FROM)/$(TOP).odb --derivation $(HANDOFF_WORK)/reference_pins_$(HANDOFF_MODE).tsv
+	  --layout $(HANDOFF_FROM)/$(TOP).def --derivation $(HANDOFF_WORK)/reference_pins_$(HANDOFF_MODE).tsv
 $(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: HANDOFF_MODE = $(mode)))
 
 # The models' constraints have no driving cells, which would count the slow library's input

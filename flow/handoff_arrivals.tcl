@@ -8,7 +8,13 @@ set handoff_from $::env(HANDOFF_FROM)
 foreach lib [dict get [list slow $slow_libs typ $typ_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
-read_db $handoff_from/$top.odb
+# The session runs in OpenROAD, whose timer the sign-off uses, so that the pins are the ones that
+# the sign-off picks. The router's timer reads arrivals about a picosecond apart, which chose
+# another scan_clk pin and moved the worst shift setup by 3 ps. OpenROAD takes the layout as DEF.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $handoff_from/$top.def
 
 # The SPEF comes ahead of the constraints, as in the sign-off's own sessions, so that the
 # reference pins that the constraints pick are measured on the extracted wires.
@@ -21,7 +27,7 @@ read_sdc [dict get [list func $func_sdc shift $shift_sdc capture $capture_sdc] $
 # it. The SRAMs are no sinks of a tree, and a pin that the clock reaches inverted can't be a
 # reference.
 set report [open $::env(ARRIVALS) w]
-puts $report "# mode $mode corner $corner layout $handoff_from/$top.odb"
+puts $report "# mode $mode corner $corner layout $handoff_from/$top.def"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
