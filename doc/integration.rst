@@ -13,7 +13,7 @@ Every figure on this page was taken from the signed-off layout of run
 SHA-256 ``e0a199d7...``), from the views that ``make handoff`` wrote from it
 or from the make target that the text names. The test-mode models, the
 reference pins and the hand-off timing were added later on the same layout,
-by the hand-off of commit 888f502, and each of those figures says so. The
+by the hand-off of commit 84793b4, and each of those figures says so. The
 tables marked as written by ``scripts/integration_tables.py`` are generated
 from the views by ``make integration-tables`` and committed with the page.
 
@@ -375,11 +375,11 @@ in both modes. At the pin their budget therefore moves with the corner: with
 a mean arrival of M, an input's setup may be at most 40 - 20 - M ns and its
 hold at most M, and an output's clock-to-output may be at most 40 - 20 + M and
 must be at least M. The means are in the reference-pin table under
-Constraints (M = 2.672 ns at slow and 1.107 ns at fast in both modes).
+Constraints (M = 2.673 ns at slow and 1.107 ns at fast in both modes).
 
 The tables below are the worst arcs of the test-mode models against
 ``scan_clk`` over every bit, under the same conditions as the functional
-tables, from the hand-off of commit 888f502. The models also carry
+tables, from the hand-off of commit 84793b4. The models also carry
 ``set_max_delay`` arcs from the resets and ``pps``, which have no budget at
 the chip.
 
@@ -389,13 +389,13 @@ the chip.
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    setup                 at most   hold      at most
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     shift     slow      4.389                 17.328    1.143     2.672
+s_axis_tdata, tvalid, tlast     shift     slow      4.389                 17.327    1.143     2.673
                                           fast      1.718                 18.893    0.535     1.107
-                                capture   slow      4.389                 17.328    1.143     2.672
+                                capture   slow      4.389                 17.327    1.143     2.673
                                           fast      1.718                 18.893    0.535     1.107
-ring_data_in, ring_frame_in     shift     slow      2.659                 17.328    0.873     2.672
+ring_data_in, ring_frame_in     shift     slow      2.659                 17.327    0.873     2.673
                                           fast      1.029                 18.893    0.392     1.107
-                                capture   slow      2.659                 17.328    0.873     2.672
+                                capture   slow      2.659                 17.327    0.873     2.673
                                           fast      1.029                 18.893    0.392     1.107
 scan_in                         shift     slow      2.838                 30.000    -0.341    0.000
                                           fast      1.109                 30.000    -0.100    0.000
@@ -411,17 +411,17 @@ scan_in                         shift     slow      2.838                 30.000
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tready                   shift     slow      3.833                 22.672    3.793     2.672
+s_axis_tready                   shift     slow      3.833                 22.673    3.793     2.673
                                           fast      1.600                 21.107    1.590     1.107
-                                capture   slow      3.833                 22.672    3.793     2.672
+                                capture   slow      3.833                 22.673    3.793     2.673
                                           fast      1.600                 21.107    1.590     1.107
-m_axis_tdata, tuser, tvalid     shift     slow      3.674                 22.672    3.379     2.672
+m_axis_tdata, tuser, tvalid     shift     slow      3.674                 22.673    3.379     2.673
                                           fast      1.528                 21.107    1.434     1.107
-                                capture   slow      3.674                 22.672    3.379     2.672
+                                capture   slow      3.674                 22.673    3.379     2.673
                                           fast      1.528                 21.107    1.434     1.107
-ring_data_out, ring_frame_out   shift     slow      3.869                 22.672    3.532     2.672
+ring_data_out, ring_frame_out   shift     slow      3.869                 22.673    3.532     2.673
                                           fast      1.642                 21.107    1.500     1.107
-                                capture   slow      3.869                 22.672    3.532     2.672
+                                capture   slow      3.869                 22.673    3.532     2.673
                                           fast      1.642                 21.107    1.500     1.107
 scan_out                        shift     slow      4.308                 30.000    3.286     0.000
                                           fast      1.778                 30.000    1.356     0.000
@@ -474,17 +474,18 @@ and the test modes' functional data ports. The sign-off counts them from the
 clock pin of the register that lies nearest the mean arrival of the clock's
 registers at the corner being timed (``-reference_pin``). The hand-off files
 name that pin for each corner. The mean moves a lot between corners: for
-``clk_pkt`` it is 1.567 ns at slow and 0.656 ns at fast. A budget typed as one
+``clk_pkt`` it is 1.569 ns at slow and 0.656 ns at fast. A budget typed as one
 number from the slow corner would therefore make fast-corner hold optimistic
 by 0.91 ns.
 
-We measure the pins on the layout's extracted wires, in one session for each
-mode and corner with the signed-off constraints. Every rising-edge register
-that the clock reaches uninverted counts, and the SRAMs do not. Each arrival
-is taken midway between its early and late edge, as the sign-off takes it,
-and the mean is over all of them. The pin nearest the mean then goes into the
-file for that corner. The table below comes from the hand-off of commit
-888f502.
+We measure the pins on the layout's extracted wires, in one OpenROAD session
+for each mode and corner with the signed-off constraints. Every rising-edge
+register that the clock reaches uninverted counts, and the SRAMs do not. Each
+arrival is taken midway between its early and late edge, as the sign-off
+takes it, and the mean is over all of them. The pin nearest the mean then goes
+into the file for that corner. On the release layout all 15 pins are the ones
+that the sign-off's own sessions picked. The table below comes from the
+hand-off of commit 84793b4.
 
 .. begin generated reference pins
    Written by scripts/integration_tables.py from the hand-off SDC writer's tables.
@@ -492,24 +493,24 @@ file for that corner. The table below comes from the hand-off of commit
 =======  ==========  ========  =========  ==========  ====================================================================
 mode     clock       corner    registers  mean (ns)   reference pin, offset from the mean (ps)
 =======  ==========  ========  =========  ==========  ====================================================================
-func     clk_core    slow      3,889      1.651       ``u_epoch_scheduler.rate[122]$_DFFE_PP0P_/CLK``, -0.01
-                     typical              1.052       ``u_epoch_scheduler.visit_next[0]$_DFF_PP0_/CLK``, -0.00
-                     fast                 0.717       ``u_epoch_scheduler.stop_reasons[11]$_DFFE_PP0P_/CLK``, +0.01
-func     clk_pkt     slow      5,285      1.567       ``u_ingress_parser.header_picoseconds[19]$_DFFE_PP0P_/CLK``, -0.00
-                     typical              0.982       ``u_write_controller.read_index_full[7]$_DFF_PP0_/CLK``, -0.00
-                     fast                 0.656       ``u_sequence_checker.read_end[24]$_DFFE_PP0P_/CLK``, +0.00
-func     clk_ref     slow      145        0.784       ``u_local_time.snapshot_ticks[1]$_DFFE_PP0P_/CLK``, +0.00
-                     typical              0.497       ``u_local_time.snapshot_corrections[0]$_DFFE_PP0P_/CLK``, -0.02
+func     clk_core    slow      3,889      1.651       ``u_output_stage.m_axis_tuser[5]$_DFFE_PP0P_/CLK``, +0.04
+                     typical              1.053       ``u_epoch_scheduler.stage_stream[3][0]$_DFF_PP0_/CLK``, -0.01
+                     fast                 0.716       ``u_epoch_scheduler.due[11]$_DFFE_PP0P_/CLK``, -0.02
+func     clk_pkt     slow      5,285      1.569       ``u_sequence_checker.newest_index[58]$_DFFE_PP0P_/CLK``, +0.00
+                     typical              0.983       ``u_sequence_checker.newest_index[205]$_DFFE_PP0P_/CLK``, +0.00
+                     fast                 0.656       ``u_sequence_checker.newest_index[258]$_DFFE_PP0P_/CLK``, -0.00
+func     clk_ref     slow      145        0.784       ``u_local_time.snapshot_ticks[9]$_DFFE_PP0P_/CLK``, -0.02
+                     typical              0.498       ``u_local_time.snapshot_corrections[0]$_DFFE_PP0P_/CLK``, -0.02
                      fast                 0.337       ``u_local_time.time_applied$_DFFE_PP0P_/CLK``, +0.01
-func     clk_ring    slow      1,098      1.154       ``u_register_ring.address[13]$_DFFE_PP0P_/CLK``, +0.01
-                     typical              0.727       ``u_register_ring.gen_bank[2].bank_stream_id[29]$_DFF_PP0_/CLK``, +0.01
-                     fast                 0.486       ``u_register_ring.gen_bank[5].bank_start_seconds[24]$_DFF_PP0_/CLK``, -0.00
-shift    scan_clk    slow      10,417     2.672       ``u_farrow_interpolator.g_channel[1].h1[20]$_DFF_P_/CLK``, -0.04
-                     typical              1.663       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.23
-                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.66
-capture  scan_clk    slow      10,417     2.672       ``u_farrow_interpolator.g_channel[1].h1[20]$_DFF_P_/CLK``, -0.04
-                     typical              1.663       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.23
-                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.66
+func     clk_ring    slow      1,098      1.154       ``u_register_ring.gen_bank[4].bank_epoch_seconds[16]$_DFF_PP0_/CLK``, -0.02
+                     typical              0.727       ``u_register_ring.gen_bank[2].bank_stream_id[29]$_DFF_PP0_/CLK``, +0.00
+                     fast                 0.485       ``u_register_ring.gen_bank[4].bank_start_ticks[18]$_DFF_PP0_/CLK``, -0.01
+shift    scan_clk    slow      10,417     2.673       ``g_buffer[3].u_sample_buffer.port_a_address[2]$_DFFE_PP0P_/CLK``, +0.03
+                     typical              1.662       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.40
+                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.73
+capture  scan_clk    slow      10,417     2.673       ``g_buffer[3].u_sample_buffer.port_a_address[2]$_DFFE_PP0P_/CLK``, +0.03
+                     typical              1.662       ``u_farrow_interpolator.snapshot_zero_filled[62]$_DFFE_PP0P_/CLK``, +5.40
+                     fast                 1.107       ``g_buffer[4].u_sample_buffer.port_a_address[1]$_DFFE_PP0P_/CLK``, -10.73
 =======  ==========  ========  =========  ==========  ====================================================================
 
 .. end generated reference pins
@@ -519,8 +520,9 @@ test modes ``scan_clk`` reaches the shallow ``clk_ref`` and ``clk_ring``
 branches and the deep ``clk_core`` and ``clk_pkt`` trees, and no register
 lies within 10 ps of its mean at the fast corner. The register nearest the
 mean at every corner at once (``g_buffer[4].u_sample_buffer.port_a_address[1]``)
-is 6.2 ps from the typical mean and moves the worst shift setup at typical by
-14.7 ps against the sign-off, which is why the files name a pin per corner.
+is 6.5 ps from the typical mean, and put in at typical it moves the worst
+shift setup there by 14.7 ps against the sign-off, which is why the files
+name a pin per corner.
 The functional clocks would do with one pin (within 1.1 ps of the mean at
 every corner), but they are given per corner as well so that every file works
 in the same way.
@@ -532,26 +534,30 @@ compares the worst setup and hold with the sign-off's figures of the same
 layout (``HANDOFF_SIGNOFF_REPORT``, by default the ECO 1 sign-off's report).
 It fails on a difference over 5 ps or a missing figure, and it is one of the
 project's own checks. On the release layout, from the hand-off of commit
-888f502 against the release run's sign-off:
+84793b4 against the release run's sign-off:
 
 ========  ========  =========  =========  =========  =========  =========  =========
 mode      corner    setup      sign-off   diff (ps)  hold       sign-off   diff (ps)
 ========  ========  =========  =========  =========  =========  =========  =========
-func      slow      0.1011     0.1010     +0.08      0.2492     0.2491     +0.17
-          typical   1.6039     1.6026     +1.31      0.1562     0.1562     +0.06
-          fast      2.4322     2.4316     +0.56      0.0973     0.0973     +0.07
-shift     slow      11.6117    11.6086    +3.05      0.3445     0.3439     +0.55
+func      slow      0.1011     0.1010     +0.05      0.2492     0.2491     +0.17
+          typical   1.6036     1.6026     +1.04      0.1562     0.1562     +0.06
+          fast      2.4322     2.4316     +0.55      0.0973     0.0973     +0.07
+shift     slow      11.6122    11.6086    +3.54      0.3445     0.3439     +0.55
           typical   14.3866    14.3840    +2.66      0.1732     0.1735     -0.34
           fast      15.9393    15.9381    +1.19      0.0825     0.0826     -0.16
-capture   slow      11.6117                          0.2492
+capture   slow      11.6122                          0.2492
           typical   14.3866                          0.1562
           fast      15.9393                          0.0825
 ========  ========  =========  =========  =========  =========  =========  =========
 
 Slacks are in ns, and the differences are the hand-off's less the sign-off's.
-The release run did not time capture, so its capture rows have no sign-off
-figure yet, and the check fails on them until the ECO 1 sign-off report is
-given.
+The session runs in the router, whose timer differs from OpenROAD's by a few
+picoseconds. OpenSTA alone (``sta``), given the same views and commands,
+gives every func and shift figure of the sign-off to the femtosecond, and
+11.6086, 14.3840 and 15.9381 ns setup and 0.2491, 0.1562 and 0.0826 ns hold
+in capture at slow, typical and fast. The release run did not time capture,
+so its capture rows have no sign-off figure yet, and the check fails on them
+until the ECO 1 sign-off report is given.
 
 Hold repair
 -----------
