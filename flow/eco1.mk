@@ -4,17 +4,18 @@ ECO1_DIR ?= build/eco1
 ECO1_DEF = $(ECO1_DIR)/final/$(TOP).def
 ECO1_GDS = $(ECO1_DIR)/final/$(TOP).gds
 ECO1_CONFIG = signoff/ingoda_tae_eco1.toml
-CAPTURE_SDC = constraints/ingoda_tae_capture.sdc
 # The released database is read, and its DEF stands for it in the stamp, since the database file
 # also holds the time it was written.
 ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair_cells.tcl flow/eco1.tcl \
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
-.PHONY: eco1 eco1-checks eco1-trial capture-classes
+.PHONY: eco1 eco1-checks eco1-trial capture-classes handoff handoff-tables
 
 eco1: $(ECO1_GDS)
 
+# The stage rules are left out where a finished layout is checked in its own folder.
+ifneq ($(FLOW_STAGES),none)
 $(ECO1_DIR)/eco1.inputs: $(ECO1_INPUTS) FORCE
 	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
 	@sha256sum $(ECO1_INPUTS) > $@.new
@@ -29,6 +30,7 @@ $(ECO1_DEF): $(ECO1_DIR)/eco1.inputs
 $(ECO1_GDS): $(ECO1_DEF) flow/gds.py
 	FLOW_DIR=$(ECO1_DIR) $(MERGE_GDS) flow/gds.py > $(ECO1_DIR)/logs/gds.log 2>&1 || { tail -30 $(ECO1_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(ECO1_DIR)/logs/gds.log
+endif
 
 # trial
 # The stage with a raised hold margin adds cells where the released layout has no capture miss,
@@ -43,15 +45,23 @@ eco1-trial:
 
 # own checks
 # They run on the ECO's folder as on a finished layout, with the release's repair lists and the
-# ECO's own, and the hand-off views of ECO 1 go to the hand-off folder.
+# ECO's own, and write ECO 1's views into the hand-off folder.
 ECO1_CHECKS_DIR = build/checks_eco1
 ECO1_SIGNOFF_REPORT = build/signoff/ingoda_tae_eco1/report.json
 ECO1_HOLD_CELLS = $(HOLD_CELLS) $(ECO1_CELLS)
 
+ECO1_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
+  HOLD_CELLS="$(ECO1_HOLD_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT)
+
 eco1-checks: eco1
-	$(MAKE) own-checks FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
-	  HOLD_CELLS="$(ECO1_HOLD_CELLS)" HOLD_MODES=func,shift,capture CORRELATION_MODES="func shift capture" \
-	  SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT)
+	$(MAKE) own-checks $(ECO1_CONTEXT)
+
+# The chip's views and the integration notes' tables come from ECO 1's layout.
+handoff: eco1
+	$(MAKE) views $(ECO1_CONTEXT)
+
+handoff-tables: eco1
+	$(MAKE) integration-tables $(ECO1_CONTEXT)
 
 # capture hold by class of launch and capture clock branch, on the layout in FLOW_DIR
 capture-classes: PLACE_THREADS = 4

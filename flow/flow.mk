@@ -36,7 +36,7 @@ ECO_CELLS = eco_hold,eco_fix=$(FLOW_DIR)/reports/hold_cells_eco.rpt
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture cts repair route eco corner-timing correlation gds routed-picture flow-check equivalence flow-early ci-flow flow-clean handoff signoff own-checks clock-report
+.PHONY: synth floorplan place picture cts repair route eco corner-timing correlation gds routed-picture flow-check equivalence flow-early ci-flow flow-clean views signoff own-checks clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -137,11 +137,10 @@ ci-flow:
 	$(MAKE) flow-early
 
 # hand-off views
-# The views come from the layout in HANDOFF_FROM, the ECO stage's final folder unless given.
-# Parasitics are extracted by OpenROAD from the DEF with the kit's rules, as the sign-off extracts
-# them, and each Liberty model is written in a session of its own.
-ECO1_DIR ?= build/eco1
-HANDOFF_FROM ?= $(ECO1_DIR)/final
+# The views come from the finished layout in FLOW_DIR (the chip's come from ECO 1's, see
+# flow/eco1.mk). Parasitics are extracted by OpenROAD from the DEF with the kit's rules, as the
+# sign-off extracts them, and each Liberty model is written in a session of its own.
+HANDOFF_FROM ?= $(FLOW_DIR)/final
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
@@ -153,7 +152,6 @@ HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corne
 FUNC_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 TEST_LIBERTY = $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_LIBERTY = $(FUNC_LIBERTY) $(TEST_LIBERTY)
-HANDOFF_SLACK = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_slack_$(corner).rpt)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_repair.rpt
@@ -163,13 +161,13 @@ handoff_sdc_of = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),
 $(FLOW_DIR)/handoff_parasitics.inputs: $(HANDOFF_FROM)/$(TOP).def flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
 $(FLOW_DIR)/handoff_abstract.inputs: $(HANDOFF_FROM)/$(TOP).odb flow/settings.tcl flow/handoff_abstract.tcl
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(HANDOFF_FROM)/$(TOP).odb \
-  $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_func.sdc flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+  $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_func.sdc flow/settings.tcl flow/handoff.tcl))
 $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs: \
   $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_$(mode).sdc flow/settings.tcl flow/handoff.tcl)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_arrivals_$(mode)_$(corner).inputs: \
   $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/settings.tcl flow/handoff_arrivals.tcl $(call handoff_sdc_of,$(mode)))))
 
-handoff: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
+views: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
@@ -205,11 +203,10 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# Liberty models: the functional one of each corner, with the worst hold slack of the sign-off's
-# constraints beside it, and the test modes' at slow and fast
-$(HANDOFF_DIR)/$(TOP)_%.lib $(REPORTS)/handoff_slack_%.rpt: $(FLOW_DIR)/handoff_%.inputs
+# Liberty models: the functional one of each corner, and the test modes' at slow and fast
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff_%.inputs
 	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
-	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc SLACK_REPORT=$(REPORTS)/handoff_slack_$*.rpt $(PLACE_ROUTE) flow/handoff.tcl)
+	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc $(PLACE_ROUTE) flow/handoff.tcl)
 
 $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval \
 $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib: $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs ; \
@@ -237,22 +234,23 @@ integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC)
 
 # Worst setup and hold of every mode and corner in a session that reads the hand-off views alone,
 # against the sign-off's figures of the same layout
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/ingoda_tae_eco1/report.json
-HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
-HANDOFF_TIMING = $(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_timing_$(mode)_$(corner).rpt))
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_REPORT)
+HANDOFF_CHECK_MODES ?= $(CORRELATION_MODES)
+# Its hold figures also stand in the hold-repair report.
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_timing_$(mode)_$(corner).rpt))
 
 own-checks:: handoff-timing
 
-.PHONY: handoff-timing
-handoff-timing: PLACE_THREADS = 4
-handoff-timing: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(TOP).v
+$(HANDOFF_TIMING): PLACE_THREADS = 4
+$(HANDOFF_TIMING): $(REPORTS)/handoff_timing_%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(TOP).v flow/handoff_timing.tcl
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(HANDOFF_TIMING)
-	@for mode in $(HANDOFF_CHECK_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$(REPORTS)/handoff_timing_$${mode}_$$corner.rpt \
-	    $(PLACE_ROUTE) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$${mode}_$$corner.log 2>&1 \
-	    || echo "handoff timing: the $$mode $$corner session failed, log in $(LOGS)/handoff_timing_$${mode}_$$corner.log"; \
-	done; done
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
+	  $(PLACE_ROUTE) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$*.log 2>&1 \
+	  || { echo "handoff timing: the $* session failed, log in $(LOGS)/handoff_timing_$*.log"; exit 1; }
+
+.PHONY: handoff-timing
+handoff-timing: $(HANDOFF_TIMING)
 	python3 scripts/handoff_timing.py $(REPORTS) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES)
 
 # sign-off

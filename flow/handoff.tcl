@@ -1,4 +1,4 @@
-# Hand-off views of one mode and corner: Liberty model, and in the functional mode the worst hold slack
+# Liberty model of the hand-off for one mode and corner
 
 source flow/settings.tcl
 set mode $::env(MODE)
@@ -18,29 +18,12 @@ set ::ingoda_tae_corner $corner
 # modes
 # The model's constraints are the hand-off's without driving cells, which would count the slow
 # library's input buffer into every arc of every corner's model.
-if {$mode eq "func"} {
-  read_sdc -mode func $func_sdc
-  read_sdc -mode shift $shift_sdc
-  define_scene func -mode func -liberty $libs
-  define_scene shift -mode shift -liberty $libs
-}
 read_sdc -mode model $::env(MODEL_SDC)
 define_scene model -mode model -liberty $libs
 
 # The SPEF comes after the constraints, since a load set after it would be timed wrongly.
 read_spef $handoff_dir/${top}_$corner.spef
 
-# worst hold slack by mode
-if {$mode eq "func"} {
-  set report [open $::env(SLACK_REPORT) w]
-  foreach slack_mode {func shift} {
-    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slack_mode] min]]
-    puts $report [format "%-6s %-6s hold %8.3f" $corner $slack_mode $slack]
-  }
-  close $report
-  set library ${top}_$corner
-} else {
-  set library ${top}_${mode}_$corner
-}
+set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
 
 write_timing_model -scene model -library_name $library $handoff_dir/$library.lib

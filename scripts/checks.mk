@@ -21,11 +21,12 @@ HOLD_CELLS ?= hold_sram,hold_slow,hold_fast=$(FLOW_DIR)/reports/hold_cells.rpt \
   hold_groute=$(FLOW_DIR)/reports/hold_cells_groute.rpt hold_routed=$(FLOW_DIR)/reports/hold_cells_routed.rpt \
   $(ECO_CELLS)
 
-# Worst hold slack after repair in each of these modes, from the hand-off's corner sessions on the
-# final layout. Other stages have none, and the check then fails.
-HOLD_MODES ?= func,shift
+# Worst hold slack after repair in each of these modes, from the sessions on the hand-off views
+# of the final layout, one for each mode and corner. Other stages have none, and the check then
+# fails.
+HOLD_MODES ?= func,shift,capture
 ifeq ($(CHECK_STAGE),final)
-HOLD_SLACK ?= $(HANDOFF_SLACK)
+HOLD_SLACK ?= $(HANDOFF_TIMING)
 endif
 
 # Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the

@@ -55,17 +55,23 @@ def read_cell_lists(entries):
 
 
 def read_slack(paths, modes):
-    """Return {(corner, mode): worst hold slack in ns} from the corner sessions' reports."""
+    """Return {(corner, mode): worst hold slack in ns} from the sessions' reports, one mode and corner each."""
     slack = {}
     for path in paths:
         with open(path) as text:
-            for line in text:
-                if not line.strip():
-                    continue
-                match = re.match(r"^(\w+)\s+(\w+)\s+hold\s+(-?[\d.]+)\s*$", line)
-                if not match or match.group(1) not in SLACK_CORNERS or match.group(2) not in modes:
-                    raise InputError(f"unparsed line in {path}: {line.rstrip()}")
-                slack[(SLACK_CORNERS[match.group(1)], match.group(2))] = float(match.group(3))
+            lines = [line.split() for line in text if line.strip()]
+        if not lines or len(lines[0]) < 4 or lines[0][0] != "mode" or lines[0][2] != "corner":
+            raise InputError(f"no mode and corner line in {path}")
+        mode, corner = lines[0][1], lines[0][3]
+        if corner not in SLACK_CORNERS:
+            raise InputError(f"unknown corner {corner} in {path}")
+        for words in lines[1:]:
+            if len(words) != 2 or words[0] not in ("setup", "hold"):
+                raise InputError(f"unparsed line in {path}: {' '.join(words)}")
+            if words[0] == "hold":
+                slack[(SLACK_CORNERS[corner], mode)] = float(words[1])
+        if (SLACK_CORNERS[corner], mode) not in slack:
+            raise InputError(f"no hold line in {path}")
     missing = [f"{corner} {mode}" for corner in SLACK_CORNERS.values() for mode in modes
                if (corner, mode) not in slack]
     if missing:
@@ -105,8 +111,8 @@ def main():
     parser.add_argument("--cells", action="append", default=[], metavar="PASS[,PASS]=FILE",
                         help="a repair stage's list of the cells that it added")
     parser.add_argument("--slack", action="append", default=[], metavar="FILE",
-                        help="worst hold slack by mode of one corner, from the final layout")
-    parser.add_argument("--modes", default="func,shift", help="modes whose worst hold slack is reported")
+                        help="worst setup and hold of one mode and corner, from the final layout's views")
+    parser.add_argument("--modes", default="func,shift,capture", help="modes whose worst hold slack is reported")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -163,7 +169,7 @@ def main():
     ]
     if removed or unlisted:
         lines.append(f"{removed} listed cells were removed after their pass, {unlisted} in the layout are in no list.")
-    lines += ["", "Worst hold slack of the final layout, each corner in a session of its own (ns)", "",
+    lines += ["", "Worst hold slack of the final layout, each mode and corner in a session of its own (ns)", "",
               f"{'corner':<10}" + "".join(f" {mode:>8}" for mode in modes)]
     for corner in SLACK_CORNERS.values():
         lines.append(f"{corner:<10}" + "".join(f" {slack[(corner, mode)]:>+8.3f}" for mode in modes))
