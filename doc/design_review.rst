@@ -271,3 +271,105 @@ whole sign-off.
      - The notes give them, with the pin and insertion tables written from
        the views by ``scripts/integration_tables.py``.
      - integration notes (``make integration-tables``)
+
+Release 1.1 review
+------------------
+
+The signed-off release was read again as a chip integrator and a test engineer
+receive it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-9
+     - The delivered SDCs source a Tcl file of the sign-off installation by an
+       absolute path, so an integrator cannot read the port delays that count
+       from the mean clock arrival.
+     - medium
+     - The hand-off SDCs are written from the signed-off ones with each such
+       delay given by ``-reference_pin`` on the register nearest the mean
+       arrival at each corner, and source no file.
+     - ``make handoff-timing`` (a session on the hand-off views alone gives
+       the sign-off's worst slacks within 5 ps in every mode and corner;
+       seen to fail on a single reference pin)
+   * - R-10
+     - Scan capture was not constrained, so hold between the functional
+       domains, which all run on ``scan_clk`` in capture, was never checked on
+       a tree whose branches differ by up to 0.4 ns.
+     - medium
+     - A capture SDC times every crossing as an ordinary ``scan_clk`` path.
+       The released layout shows no capture hold miss at any corner (worst
+       crossing +0.181 ns at fast), so ECO 1 adds no cell.
+     - ``runs/2026-12-25_capture``; capture timing in the ECO 1 sign-off
+   * - R-11
+     - The Liberty models covered the functional mode only.
+     - low
+     - Shift and capture models at the slow and fast corners, each written in
+       a session of its own, with their scan arcs listed against the scan
+       budgets in the integration notes.
+     - ``make handoff``; integration notes, Test modes
+   * - R-12
+     - Decap cells were left out of the fill on a claim that no run showed.
+     - low
+     - DECAP_PLACEHOLDER
+     - ``runs/2026-12-25_decap_trial``
+
+ECO 1 plan review
+-----------------
+
+The plan for ECO 1 was read against the requirements before the stage was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - The SRAMs are enabled in capture, and a write on port A and a read on
+       port B of one address can meet on one ``scan_clk`` edge.
+     - high
+     - Capture times the SRAM pins. The specification and the integration
+       notes say that a pattern must hold the streams' requests low or mask
+       the read-data registers, and that the wrapper's single-access
+       assertion can fire in capture.
+     - capture timing in the ECO 1 sign-off; specification, Clocks, resets
+       and modes
+   * - E-2
+     - The ECO's legalization on the filled database with nothing locked
+       moves neighbours and clock buffers, which fails the [frozen] placement
+       and clock-tree keeps.
+     - high
+     - Every released cell is locked before the repair places its cells and
+       until they are legal; the stage fails when a released cell moved. The
+       fill goes for the repair, and each released fill cell that no new cell
+       overlaps comes back under its name.
+     - ``make eco1-trial`` (927 cells added, ``cells_moved`` 0, frozen and
+       routing pass, ``runs/2026-12-25_eco1_trial``)
+   * - E-3
+     - One number per hand-off port delay is right at one corner only.
+     - high
+     - See R-9.
+     - ``make handoff-timing`` at every corner
+   * - E-4
+     - The limits' cell count reads as the planned size, with 1.5 times
+       allowed.
+     - low
+     - Kept unchanged from release 1.0; the netlist (57,177 cells) is within
+       either reading of 62,000.
+     - the sign-off's size check
+   * - E-5
+     - The reset-bypass crossing entry bound to shift only fails in capture.
+     - low
+     - ECO 1's configuration binds it to shift and capture.
+     - crossings check of the ECO 1 sign-off

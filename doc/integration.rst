@@ -15,14 +15,13 @@ or from the make target that the text names. The test-mode models, the
 reference pins and the hand-off timing were added later on the same layout,
 by the hand-off of commit 84793b4, and each of those figures says so. The
 tables marked as written by ``scripts/integration_tables.py`` are generated
-from the views by ``make integration-tables`` and committed with the page.
+from the views by ``make handoff-tables`` and committed with the page.
 
 Views
 -----
 
-``make handoff`` writes them into ``build/handoff/`` from the layout in the
-folder ``HANDOFF_FROM``, which is the ECO 1 stage's ``build/eco1/final``
-unless it is given on the command line:
+``make handoff`` writes them into ``build/handoff/`` from the layout of ECO 1
+(``build/eco1/final``):
 
 ===============================  ====================================================
 file                             content

@@ -98,11 +98,11 @@ clk_core  8.695 ns   scheduler, interpolator, output, port B of every SRAM
 clk_pkt   10 ns      parser to the write bus, port A of every SRAM
 clk_ref   100 ns     local time
 clk_ring  40 ns      register ring
-scan_clk  40 ns      every domain, in shift only
+scan_clk  40 ns      every domain, in shift and capture
 ========  =========  ==========================================================
 
 Each domain's tree starts at its clock mux, which selects ``scan_clk`` in
-shift. clk_core enters on the west edge and must reach both stacks within its
+shift and capture (``test_mode`` high). clk_core enters on the west edge and must reach both stacks within its
 insertion budget of 2.7 ns. clk_pkt enters at the notch's inner corner and
 branches up the west arm to the north-west stack and along the south arm to
 the south-east one. At each SRAM the A_CLK and B_CLK pins sit 30 um apart, so
@@ -181,5 +181,5 @@ capacitance and setup only where they miss, then hold with the correlation
 margin, routes the touched nets again, fills and writes the final views. Its
 cells carry the prefixes ``eco_fix`` and ``eco_hold`` and are listed in the
 hold-repair report, where the hold cells count against the 8% limit. A
-post-release ECO starts from the final database (``ECO_FROM``), whose fill the
-stage removes first.
+change after release is a stage of its own on the final database (ECO 1
+below).

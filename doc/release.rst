@@ -113,7 +113,7 @@ command                      result
                              whole sign-off with ``--record``, and the own
                              checks
 ``make handoff``             every hand-off view in ``build/handoff/``
-``make integration-tables``  the generated tables of the integration notes,
+``make handoff-tables``      the generated tables of the integration notes,
                              from the views
 ``make mutant-proofs``       the proofs of mutants 23 and 17
 ===========================  =================================================
