@@ -23,6 +23,7 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_correlation    aadd7d3  timing     +0.101    0.000     +0.083    0          37   --          --
 2026-12-25_signoff_trial  210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
 2026-12-25_release        1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
+2026-12-25_decap_trial    32ca875  fill       --        --        --        --         0    1,193,567   66,843
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -41,3 +42,8 @@ still there and do not reach the sign-off. The last row is the release run
 from a clean checkout, with the notch fix, which ended ``SIGNOFF PASS
 ingoda_tae: 29 passed`` and wrote ``runs/signoff.csv``
 (``2026-12-25_release``).
+
+``2026-12-25_decap_trial`` fills the release layout again with the kit's decap
+cells after routing. Its DRC figure is the router's marker count, and the kit's
+deck found no marker on the Metal1, Activ, GatPoly, Cont, well and implant
+tables either.
