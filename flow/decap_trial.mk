@@ -13,7 +13,7 @@ DRC_TABLES = metal1 activ gatpoly cont
 DRC_SWITCHES = -rd run_mode=deep -rd threads=$(DECAP_THREADS) -rd no_feol=true -rd no_beol=true \
   -rd no_offgrid=true -rd no_angle=true -rd no_pin=true -rd no_forbidden=true
 
-.PHONY: decap-trial decap-drc
+.PHONY: decap-trial decap-drc decap-blind
 
 decap-trial: $(foreach variant,$(DECAP_VARIANTS),$(DECAP_DIR)/$(variant)/final/$(TOP).gds)
 
@@ -25,7 +25,14 @@ $(DECAP_DIR)/%/final/$(TOP).def: $(FLOW_DIR)/decap_%.inputs
 	$(call timed,decap_$*,FLOW_DIR=$(DECAP_DIR)/$* DECAP_FROM=$(DECAP_FROM) DECAP_VARIANT=$* \
 	  $(PLACE_ROUTE) flow/decap_trial.tcl)
 
-.SECONDARY: $(foreach variant,$(DECAP_VARIANTS),$(DECAP_DIR)/$(variant)/final/$(TOP).def)
+# The same fill by OpenROAD itself, whose filler_placement does not keep off routed wires. It reads
+# the DEF, since the router's database has a newer schema.
+$(DECAP_DIR)/blind/final/$(TOP).def: $(FLOW_DIR)/final/$(TOP).def flow/settings.tcl flow/decap_blind.tcl
+	@mkdir -p $(DECAP_DIR)/blind
+	$(call timed,decap_blind,FLOW_DIR=$(DECAP_DIR)/blind DECAP_FROM_DEF=$(FLOW_DIR)/final/$(TOP).def \
+	  openroad -exit -no_splash -no_init -threads $(DECAP_THREADS) flow/decap_blind.tcl)
+
+.SECONDARY: $(foreach variant,$(DECAP_VARIANTS) blind,$(DECAP_DIR)/$(variant)/final/$(TOP).def)
 
 $(DECAP_DIR)/%/final/$(TOP).gds: $(DECAP_DIR)/%/final/$(TOP).def flow/gds.py
 	$(call timed,decap_gds_$*,FLOW_DIR=$(DECAP_DIR)/$* $(MERGE_GDS) flow/gds.py)
@@ -46,6 +53,10 @@ $(DECAP_DIR)/drc/$(1).clean: $(2) scripts/drc_markers.py
 endef
 
 $(eval $(call decap_drc,release,$(FLOW_DIR)/final/$(TOP).gds))
-$(foreach variant,$(DECAP_VARIANTS),$(eval $(call decap_drc,$(variant),$(DECAP_DIR)/$(variant)/final/$(TOP).gds)))
+$(foreach variant,$(DECAP_VARIANTS) blind,$(eval $(call decap_drc,$(variant),$(DECAP_DIR)/$(variant)/final/$(TOP).gds)))
+
+# The fill that ignores the wires is expected to fail.
+decap-blind: $(DECAP_DIR)/blind/final/$(TOP).gds
+	$(MAKE) $(DECAP_DIR)/drc/blind.clean DRC_TABLES=metal1 || echo "decap-blind: DRC markers, as expected"
 
 decap-drc: $(DECAP_DIR)/drc/release.clean $(foreach variant,$(DECAP_VARIANTS),$(DECAP_DIR)/drc/$(variant).clean)

@@ -51,18 +51,13 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $re
 # Every cell of the released layout stays where it is while the new ones are legalized, the
 # clock tree included, and takes its own status back afterwards.
 set released {}
-set released_fill {}
 foreach inst [$block getInsts] {
-  set place [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend released_fill [list [$inst getName] [[$inst getMaster] getName] {*}$place]
-  } else {
-    dict set released [$inst getName] $place
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set released [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 
-# The repair needs free sites in the rows, so the fill goes for now. Each fill cell that no new
-# cell overlaps comes back afterwards under its own name and in its own place.
+# The fill goes, since the repair needs free sites and the block is filled again with decap cells.
 remove_fillers
 
 # The repair places its cells with the released ones locked, since it would otherwise move
@@ -83,7 +78,7 @@ set capture_hold {}
 foreach corner {slow fast} {
   lappend capture_hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene capture_$corner] min]]
 }
-puts "eco1: worst capture hold [join $capture_hold { and }] ns at slow and fast, margin $hold_margin ns"
+puts "eco1: worst capture hold [format "%.3f and %.3f" {*}$capture_hold] ns at slow and fast, margin [format %.3f $hold_margin] ns"
 
 # The repair also pads endpoints that already meet the margin, in any mode, so it runs only
 # when capture misses it.
@@ -123,42 +118,6 @@ if {$moved > 0} {
   error "eco1: $moved released cells moved or changed"
 }
 
-# released fill
-set taken {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set removed_fill {}
-foreach fill $released_fill {
-  lassign $fill name master status x y orient
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set overlap 0
-  if {[dict exists $taken $y]} {
-    foreach span [dict get $taken $y] {
-      if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-        set overlap 1
-        break
-      }
-    }
-  }
-  if {$overlap} {
-    lappend removed_fill $name
-    continue
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  $inst setSourceType DIST
-}
-set fill_log [open $reports/fill_removed_eco1.rpt w]
-foreach name [lsort $removed_fill] {
-  puts $fill_log $name
-}
-close $fill_log
-puts "eco1: [llength $removed_fill] released fill cells removed"
-
 # routing
 # The nets on a new cell lose their wires, and the router lays them again.
 set touched {}
@@ -191,8 +150,20 @@ if {$markers > 0} {
 }
 
 # fill
-# The gaps take fill again under names of their own, so that the released fill keeps its names.
-filler_placement -prefix ECO1_FILL_ $fill_cells
+# Decap cells go wherever they fit and plain fill closes the rest. The fill keeps off sites under
+# routed Metal1, so it comes after detailed routing without a marker. fill_8 and fill_4 stay out,
+# since one call closes every gap with the widest master first and fill_8 would take decap_8's
+# places.
+set eco1_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $eco1_fill_cells
+set fill_counts {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $eco1_fill_cells} {
+    dict incr fill_counts $master
+  }
+}
+puts "eco1: fill $fill_counts"
 global_connect
 check_placement
 
