@@ -183,3 +183,54 @@ cells carry the prefixes ``eco_fix`` and ``eco_hold`` and are listed in the
 hold-repair report, where the hold cells count against the 8% limit. A
 change after release is a stage of its own on the final database (ECO 1
 below).
+
+ECO 1
+-----
+
+ECO 1 is the first change to the released layout, made as a stage on its
+final database (``flow/eco1.tcl``, ``make eco1``, folder ``build/eco1``). The
+flow rebuilds the release from the frozen RTL and scripts, and the stage
+starts from its ``final`` database. It has two jobs: repair hold in scan
+capture, the third mode, and fill the block with decap cells.
+
+Capture. In capture every clock mux passes ``scan_clk`` to all four domains,
+so each crossing between functional domains becomes a path between two
+branches of one tree. The delay-matched ``scan_clk`` branches keep those
+branches close: at the fast corner a ``clk_core`` register's clock arrives at
+1.105 ns and a ``clk_pkt`` synchronizer's at 1.128 ns, and the flops' hold
+time is negative (about -0.10 ns), so even a flop feeding a flop directly
+meets hold. On the released layout no endpoint misses capture hold at any
+corner. The worst crossing is the Gray read index into its ``clk_pkt``
+synchronizer (+0.181 ns at fast), and the worst capture path overall is a scan
+input (+0.083 ns at fast). ``make capture-classes`` lists the hold by launch
+and capture branch at each corner (``runs/2026-12-25_capture``).
+
+The stage repairs capture hold only when a capture path misses the ECO's
+margin of 0.06 ns, since the router's repair also pads endpoints of other
+modes that already meet it. On the released layout it therefore adds no cell.
+Every released cell is locked before the repair places anything, the fill is
+taken out so that the repair finds free sites, and the stage fails if a
+released cell moved. Nets on new cells are routed again incrementally, and
+detailed routing must end with no marker. A trial with the margin raised to
+0.12 ns (``make eco1-trial``) added 927 cells, moved none, and passed the
+sign-off's frozen, placement and routing checks (``runs/2026-12-25_eco1_trial``).
+
+Fill. The release filled with plain fill cells on a claim that the kit's
+decap cells break Metal1 spacing. The trial in ``runs/2026-12-25_decap_trial``
+shows that this holds only for a fill step that ignores the routed wires. The
+flow's ``filler_placement`` keeps a decap cell off any site where its Metal1
+would come too close to a wire, and its decap fill is clean in the kit's deck.
+ECO 1 therefore fills after detailed routing with ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` wherever they fit, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` close the rest. The wider plain fill cells stay out, because
+one call fills every gap with the widest master first. The layout gets 82,766
+``sg13g2_decap_8`` and 10,667 ``sg13g2_decap_4``, 1,128,611 um2 of decap, or
+81% of the area that the release filled.
+
+What changed. The ECO 1 layout differs from the release only in its fill. No
+logic cell, clock buffer, pin or signal wire changed, so timing in func and
+shift is the release's, and hold repair stays at 1.37% of the cell area. The
+sign-off configuration ``ingoda_tae_eco1`` has the release's limits with
+capture added, and its ``[frozen]`` table keeps ports, pins, pin order,
+outline, logic, clock tree and placement against the released DEF. Fill is
+not a kept cell, so the table lists no exception.
