@@ -317,8 +317,13 @@ receive it.
    * - R-12
      - Decap cells were left out of the fill on a claim that no run showed.
      - low
-     - DECAP_PLACEHOLDER
-     - ``runs/2026-12-25_decap_trial``
+     - A trial filled the released layout with decap cells. The flow's fill
+       keeps them off sites under routed Metal1 and the kit's deck finds
+       nothing, while a fill that ignores the wires gives 15,605 Metal1
+       markers (15,423 of M1.b). ECO 1 fills with decap cells wherever they
+       fit, 81% of the fill area.
+     - ``runs/2026-12-25_decap_trial`` (``make decap-drc``,
+       ``make decap-blind``); DRC, LVS and static drop of the ECO 1 sign-off
 
 ECO 1 plan review
 -----------------
