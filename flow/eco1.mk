@@ -10,7 +10,7 @@ ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repa
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
-.PHONY: eco1 eco1-checks eco1-trial capture-classes handoff handoff-tables
+.PHONY: eco1 eco1-checks eco1-trial eco1-picture capture-classes handoff handoff-tables
 
 eco1: $(ECO1_GDS)
 
@@ -62,6 +62,9 @@ handoff: eco1
 
 handoff-tables: eco1
 	$(MAKE) integration-tables $(ECO1_CONTEXT)
+
+eco1-picture: eco1
+	$(MAKE) routed-picture $(ECO1_CONTEXT)
 
 # capture hold by class of launch and capture clock branch, on the layout in FLOW_DIR
 capture-classes: PLACE_THREADS = 4
