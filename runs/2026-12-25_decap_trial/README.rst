@@ -4,9 +4,9 @@ Decap cells in the final fill
 The ECO stage fills the routed block with plain fill cells only, since the
 kit's decap cells were said to break Metal1 spacing. No run had shown it, so
 this trial fills the release 1.0 final database again with decap cells and
-runs the kit's DRC deck on the result. The scripts are at commit 32ca875
-(``flow/decap_trial.tcl``, ``flow/decap_trial.mk``,
-``scripts/drc_markers.py``).
+runs the kit's DRC deck on the result. The scripts are ``flow/decap_trial.tcl``,
+``flow/decap_blind.tcl``, ``flow/decap_trial.mk`` and ``scripts/drc_markers.py``
+(commit 32ca875, with the wire-blind variant added at commit 41d24f6).
 
 Trial
 -----
@@ -32,16 +32,17 @@ were:
 
 .. code-block:: text
 
-   make -k -j3 -f Makefile -f flow/decap_trial.mk -o build/flow/final/ingoda_tae.gds decap-drc
+   make -k -j3 decap-drc
+   make decap-blind
    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc \
      -rd input=.../placed/final/ingoda_tae.gds -rd topcell=ingoda_tae -rd run_mode=deep \
      -rd threads=4 -rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true \
      -rd no_pin=true -rd no_forbidden=true \
      -rd 'tables=nwell nbulay psd pwellblock latchup contbar thickgateox' ...
 
-The make target runs the tables ``metal1 activ gatpoly cont`` on the release
-GDS and on both variants, and ``-o`` keeps it from rebuilding the release
-layout, which was copied into the build folder. Each variant took 3 s to fill
+``make decap-drc`` runs the tables ``metal1 activ gatpoly cont`` on the release
+GDS and on both variants. The first runs were made in a folder of their own
+on a copy of the release layout. Each variant took 3 s to fill
 and 16 s to stream, and the three deck runs side by side took 541 to 665 s. The second command ran the well, implant and
 latch-up tables on ``placed`` alone. ``scripts/drc_markers.py`` counts the
 markers by rule and fails on any marker, and on a deck log without the deck's
@@ -82,16 +83,17 @@ and 12,669 ``sg13g2_decap_4``. With the wires in place it places 12,762 and
 ``sg13g2_fill_1``.
 
 A fill that does not look at the wires does break the rule. OpenROAD's own
-``filler_placement``, given the same masters on the release DEF, placed the
-wire-free counts, and the deck reported the following on that layout (Metal1
-table only, 392 s):
+``filler_placement``, given the same masters on the release DEF
+(``make decap-blind``), placed the wire-free counts, and the deck reported the
+following on that layout (Metal1 table only, 381 s). The run was repeated from
+the committed scripts with the same counts:
 
 .. code-block:: text
 
    tables: metal1
    markers: 15605
    M1.a             181  (1548.870, 1048.590)  (1422.150, 1063.709)  (1653.510, 1071.315)
-   M1.b           15423  (1108.155, 644.793)  (161.445, 985.740)  (153.765, 985.740)
+   M1.b           15423  (1108.155, 644.793)  (161.445, 985.740)  (143.685, 985.320)
    M1.e               1  (1410.410, 614.683)
 
 At (1108.155, 644.793) a 15.5 um Metal1 wire runs along the row through a
@@ -132,7 +134,7 @@ Fill for ECO 1
 --------------
 
 The fill step can take decap cells after ``detailed_route`` and its marker
-check, with no routing after it:
+check, with no routing after it, and ECO 1 does so (``flow/eco1.tcl``):
 
 .. code-block:: tcl
 
@@ -145,10 +147,13 @@ that moves the fill to a tool that does not must place the decap cells before
 detailed routing, or run this trial again.
 
 The sign-off's routing and LVS checks were run on ``placed`` with a trial
-configuration in the build folder (the release configuration with its
-``[files]`` on the trial DEF and GDS, ``signoff run ... --only routing,lvs -j
-4``, 1,050 s). The routing check counts 0 violations and 0 shorts with its own
-checker, and LVS passes with the decap cells in the netlist:
+configuration written by hand in the build folder (the release configuration
+with its ``[files]`` on the trial DEF and GDS, ``signoff run ... --only
+routing,lvs -j 4``, 1,050 s), which is not committed. The routing check counts
+0 violations and 0 shorts with its own checker, and LVS passes with the decap
+cells in the netlist. ECO 1's layout has the same fill (82,766 and 10,667
+decap cells), and its whole sign-off covers these checks from committed files
+(``runs/2026-12-25_release_1.1``):
 
 .. code-block:: text
 
@@ -161,5 +166,5 @@ Not checked
 
 The deck's other tables were not run on the trial layouts. The decap cells
 hold no shape above Metal1 and the routing above it is unchanged. The density
-rules were not run either. Timing, IR drop and the ECO configuration's frozen
-check were not run on a decap fill.
+rules were not run either. Timing, static drop, the whole deck and the
+frozen check of a decap fill come from ECO 1's sign-off, not from this trial.
