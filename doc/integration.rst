@@ -8,14 +8,13 @@ AXI4-Stream on ``clk_pkt`` and drives the modem bank's AXI4-Stream on
 This page and the views below are what the chip needs to place, feed, time and
 test it. What each port and register does is in the interface description.
 
-Every figure on this page was taken from the signed-off layout of run
-``2026-12-25_release`` (commit 1dfa190, RTL frozen at 9dd4440, final DEF
-SHA-256 ``e0a199d7...``), from the views that ``make handoff`` wrote from it
-or from the make target that the text names. The test-mode models, the
-reference pins and the hand-off timing were added later on the same layout,
-by the hand-off of commit 84793b4, and each of those figures says so. The
-tables marked as written by ``scripts/integration_tables.py`` are generated
-from the views by ``make handoff-tables`` and committed with the page.
+Every figure on this page was taken from the signed-off layout of ECO 1 in
+the release run ``2026-12-25_release_1.1`` (commit 0dc820b, RTL frozen at
+9dd4440), from the views that ``make handoff`` wrote from it or from the make
+target that the text names. ECO 1 changed only the fill of release 1.0's
+layout, so every cell, pin and wire is the release's. The tables marked as
+written by ``scripts/integration_tables.py`` are generated from the views by
+``make handoff-tables`` and committed with the page.
 
 Views
 -----
@@ -150,9 +149,12 @@ straps 50 um further on. The eleven straps of each net in the west arm run the
 arm's full height (y from about 7 to 2178 um), and the eleven in the south-east
 arm end at y = 1090.78 um, below the notch.
 
-The sign-off's static drop is 0.08% (1.00 mV) on ``VDD`` at 66.5 mW, the
-power of the workload run (run ``2026-12-25_release``), with the grid
-fed at every TopMetal1 pin along its whole length. The specification allows 3%
+The sign-off's static drop is 0.15% (1.81 mV) on ``VDD`` at 66.6 mW, the
+power of the workload run, with the grid fed at every TopMetal1 pin along its
+whole length. Release 1.0, without decap cells, showed 0.08% (1.00 mV) at
+66.5 mW. The fill holds 82,766 ``sg13g2_decap_8`` and 10,667
+``sg13g2_decap_4`` (1,128,611 um2, about 250,000 um2 of thin-oxide gate), which
+leak about 70 uW at the typical corner. The specification allows 3%
 per rail in the block. The chip should therefore cross every one of the 44
 straps with its TopMetal2 straps, at the block's 100 um pitch or finer, with
 vias at every crossing. A chip that feeds fewer straps sees more drop in the
@@ -378,7 +380,7 @@ Constraints (M = 2.673 ns at slow and 1.107 ns at fast in both modes).
 
 The tables below are the worst arcs of the test-mode models against
 ``scan_clk`` over every bit, under the same conditions as the functional
-tables, from the hand-off of commit 84793b4. The models also carry
+tables, from the release run. The models also carry
 ``set_max_delay`` arcs from the resets and ``pps``, which have no budget at
 the chip.
 
@@ -484,7 +486,7 @@ arrival is taken midway between its early and late edge, as the sign-off
 takes it, and the mean is over all of them. The pin nearest the mean then goes
 into the file for that corner. On the release layout all 15 pins are the ones
 that the sign-off's own sessions picked. The table below comes from the
-hand-off of commit 84793b4.
+release run.
 
 .. begin generated reference pins
    Written by scripts/integration_tables.py from the hand-off SDC writer's tables.
@@ -530,10 +532,9 @@ in the same way.
 corner it runs a session that reads only the hand-off's netlist, that
 corner's SPEF and the mode's SDC, with the kit's and the SRAM's Liberty, and
 compares the worst setup and hold with the sign-off's figures of the same
-layout (``HANDOFF_SIGNOFF_REPORT``, by default the ECO 1 sign-off's report).
-It fails on a difference over 5 ps or a missing figure, and it is one of the
-project's own checks. On the release layout, from the hand-off of commit
-84793b4 against the release run's sign-off:
+layout (the ECO 1 sign-off's report for the delivered views). It fails on a
+difference over 5 ps or a missing figure, and it is one of the project's own
+checks on each signed-off layout. In the release run:
 
 ========  ========  =========  =========  =========  =========  =========  =========
 mode      corner    setup      sign-off   diff (ps)  hold       sign-off   diff (ps)
@@ -544,9 +545,9 @@ func      slow      0.1011     0.1010     +0.05      0.2492     0.2491     +0.17
 shift     slow      11.6122    11.6086    +3.54      0.3445     0.3439     +0.55
           typical   14.3866    14.3840    +2.66      0.1732     0.1735     -0.34
           fast      15.9393    15.9381    +1.19      0.0825     0.0826     -0.16
-capture   slow      11.6122                          0.2492
-          typical   14.3866                          0.1562
-          fast      15.9393                          0.0825
+capture   slow      11.6122    11.6086    +3.54      0.2492     0.2491     +0.17
+          typical   14.3866    14.3840    +2.66      0.1562     0.1562     +0.06
+          fast      15.9393    15.9381    +1.19      0.0825     0.0826     -0.16
 ========  ========  =========  =========  =========  =========  =========  =========
 
 Slacks are in ns, and the differences are the hand-off's less the sign-off's.
@@ -554,14 +555,13 @@ The session runs in the router, whose timer differs from OpenROAD's by a few
 picoseconds. OpenSTA alone (``sta``), given the same views and commands,
 gives every func and shift figure of the sign-off to the femtosecond, and
 11.6086, 14.3840 and 15.9381 ns setup and 0.2491, 0.1562 and 0.0826 ns hold
-in capture at slow, typical and fast. The release run did not time capture,
-so its capture rows have no sign-off figure yet, and the check fails on them
-until the ECO 1 sign-off report is given.
+in capture at slow, typical and fast, which are also the ECO 1 sign-off's
+capture figures.
 
 Hold repair
 -----------
 
-Hold is repaired in six passes, each naming its cells with its own prefix.
+Hold is repaired in seven passes, each naming its cells with its own prefix.
 The report counts them against the standard-cell area (1,193,567 um2, without
 fill and SRAMs) and the specification's limit of 8%, and ``make handoff`` and
 the project's own checks fail above it or when a pass's cell list is missing.
@@ -575,21 +575,23 @@ hold_fast      hold after the clock tree       fast              193    1,934   
 hold_groute    hold on global routes           slow and fast     447    5,601     0.47%
 hold_routed    repair on routed wires          slow and fast     5      65        0.01%
 eco_hold       ECO stage, hold                 sign-off corners  116    869       0.07%
+eco1_hold      ECO 1, capture hold             sign-off corners  0      0         0.00%
 all                                                              1,279  16,393    1.37%
 =============  ==============================  ================  =====  ========  =====
 
 The typical corner has no pass of its own. The ECO stage's other repairs
 (``eco_fix``) are listed but not counted as hold repair, and there are none
-in this layout. The report also gives the worst hold slack after repair, from
-the hand-off's session of each corner on the final layout:
+in this layout. ECO 1 found no capture path below its margin and added no
+cell. The report also gives the worst hold slack after repair, from the
+sessions on the hand-off views, one for each mode and corner:
 
-=======  ========  ========
-corner   func      shift
-=======  ========  ========
-slow     +0.249    +0.344
-typical  +0.156    +0.173
-fast     +0.097    +0.082
-=======  ========  ========
+=======  ========  ========  ========
+corner   func      shift     capture
+=======  ========  ========  ========
+slow     +0.249    +0.344    +0.249
+typical  +0.156    +0.173    +0.156
+fast     +0.097    +0.082    +0.082
+=======  ========  ========  ========
 
 These agree with the sign-off run within 1 ps.
 
@@ -607,5 +609,5 @@ Known limits
 - The static drop figure assumes that every TopMetal1 strap is fed.
 - No test patterns exist. The SRAM arrays are not covered by scan, and a
   capture can clock them (see Scan capture).
-- Capture has no sign-off figures until the ECO 1 sign-off, so its hand-off
-  timing is not yet compared.
+- The hand-off SDCs need the Tcl variable ``ingoda_tae_corner`` set before
+  they are read, since their reference pins change with the corner.
