@@ -24,6 +24,9 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_signoff_trial  210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
 2026-12-25_release        1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
 2026-12-25_decap_trial    32ca875  fill       --        --        --        --         0    1,193,567   66,843
+2026-12-25_capture        1a811b7  timing     --        --        +0.083    --         --   --          --
+2026-12-25_eco1_trial     41d24f6  eco        +0.081    0.000     +0.082    0          0    1,200,333   67,770
+2026-12-25_release_1.1    0dc820b  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -47,3 +50,12 @@ ingoda_tae: 29 passed`` and wrote ``runs/signoff.csv``
 cells after routing. Its DRC figure is the router's marker count, and the kit's
 deck found no marker on the Metal1, Activ, GatPoly, Cont, well and implant
 tables either.
+
+``2026-12-25_capture`` times scan capture on the released layout, with no
+hold miss in any class of launch and capture branch. ``2026-12-25_eco1_trial``
+runs the ECO 1 stage with a raised hold margin so that it adds cells (its
+figures are the flow's, and the layout is not delivered). The last row is
+the release 1.1 run from a clean checkout, which signed off release 1.0's
+layout again and ECO 1's, and wrote both rows of ``runs/signoff.csv``
+(``2026-12-25_release_1.1``). Its figures are ECO 1's, and equal to 1.0's,
+since ECO 1 changed only the fill.

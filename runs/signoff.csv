@@ -14,3 +14,18 @@ ingoda_tae,setup_slack_ns,0.10103
 ingoda_tae,synth_cells,57177
 ingoda_tae,timed_endpoints,49645
 ingoda_tae,wire_length_um,3.84551e+06
+ingoda_tae_eco1,bench_aggregate_msps,90
+ingoda_tae_eco1,bench_release_latency_cycles,13
+ingoda_tae_eco1,cell_area_um2,1.19357e+06
+ingoda_tae_eco1,core_area_um2,4.76991e+06
+ingoda_tae_eco1,die_area_um2,4.8451e+06
+ingoda_tae_eco1,excepted_endpoints,1062
+ingoda_tae_eco1,exceptions,29
+ingoda_tae_eco1,hold_slack_ns,0.082637
+ingoda_tae_eco1,max_delays_ns,158.695
+ingoda_tae_eco1,period_ns,8.695
+ingoda_tae_eco1,power_mw,66.6089
+ingoda_tae_eco1,setup_slack_ns,0.10103
+ingoda_tae_eco1,synth_cells,57177
+ingoda_tae_eco1,timed_endpoints,70936
+ingoda_tae_eco1,wire_length_um,3.84551e+06
