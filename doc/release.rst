@@ -1,5 +1,103 @@
-Ingoda-TAE release 1.0
-======================
+Ingoda-TAE releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 block after ECO 1, a stage on its final
+database. The RTL (frozen at 9dd4440), netlist, placement, clock trees and
+signal routing are release 1.0's. Scan capture is now timed and signed off as
+a third mode, the fill carries decap cells, and the hand-off constraints and
+models stand alone. It was built and signed off in the release run
+``2026-12-25_release_1.1``: a clean checkout of commit 0dc820b with an empty
+``build/``, ``make signoff`` (release 1.0 and then ECO 1, each with
+``--record`` and the project's own checks on its layout) and then
+``make handoff``. Every 1.1 figure below comes from that run.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change
+==============================  ===============================================
+capture constraints             ``constraints/ingoda_tae_capture.sdc``: every
+                                domain on ``scan_clk``, the crossings timed as
+                                ordinary paths, the SRAM pins timed
+ECO 1 stage                     ``flow/eco1.tcl`` (``make eco1``) on the
+                                released database: capture hold repair below
+                                0.06 ns with every released cell locked, then
+                                incremental routing and fill. It found no
+                                capture miss and added no cell
+fill                            82,766 ``sg13g2_decap_8`` and 10,667
+                                ``sg13g2_decap_4`` where they fit, plain fill
+                                for the rest
+sign-off configuration          ``signoff/ingoda_tae_eco1.toml`` with the
+                                locked ECO 1 limits, three modes, a
+                                ``[frozen]`` table on the released DEF, and the
+                                reset bypass bound to shift and capture
+hand-off SDCs                   written from the signed-off ones with a
+                                reference pin per corner, reading no other file
+test-mode models                shift and capture Liberty at slow and fast
+own checks                      hand-off timing against the sign-off (5 ps),
+                                capture in the correlation and the hold-repair
+                                report
+documents                       specification (capture mode), physical plan
+                                (ECO 1), integration notes, design review
+                                (R-9 to R-12, E-1 to E-5)
+==============================  ===============================================
+
+Sign-off
+~~~~~~~~
+
+The release run ended with these verdicts::
+
+   SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ingoda_tae_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check wrote each configuration's figures to ``runs/signoff.csv``.
+The project's own checks passed on both layouts. The record, with the
+``[frozen]`` figures and the capture and hold-repair tables, is in
+``runs/2026-12-25_release_1.1``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ========================  ================================  ==============
+target                          specification             1.1 (ECO 1)                       1.0
+==============================  ========================  ================================  ==============
+setup, func, slow/typ/fast      >= 0                      +0.101 / +1.603 / +2.432 ns       same
+hold, func, slow/typ/fast       >= 0                      +0.249 / +0.156 / +0.097 ns       same
+setup, shift, slow/typ/fast     >= 0                      +11.609 / +14.384 / +15.938 ns    same
+hold, shift, slow/typ/fast      >= 0                      +0.344 / +0.174 / +0.083 ns       same
+setup, capture, slow/typ/fast   >= 0                      +11.609 / +14.384 / +15.938 ns    not timed
+hold, capture, slow/typ/fast    >= 0                      +0.249 / +0.156 / +0.083 ns       not timed
+hold-repair cells               at most 8% of cell area   1.37%, none added by ECO 1        1.37%
+clock skew, slow corner         0.6 ns a domain           0.231 ns (clk_core, clk_pkt)      same
+insertion, slow corner          2.7 ns                    1.764 ns clk_core, 1.659 clk_pkt  same
+static drop                     3% a rail                 0.15%, with every pin fed         0.08%
+die area                        at most 4,846,000 um2     4,845,101 um2                     same
+frozen against 1.0              unchanged                 0 cells added, moved or resized   --
+hand-off views vs sign-off      within 5 ps               3.54 ps                           --
+==============================  ========================  ================================  ==============
+
+Power on the workload run is 66.6 mW (66.5 mW in 1.0; the decap cells add
+leakage). Coverage, mutants, release latency and rate are unchanged, since
+the RTL and bench are.
+
+What is open
+~~~~~~~~~~~~
+
+- Every item that release 1.0 lists as open stays open, except the Liberty
+  models' functional-only coverage and the unconstrained capture mode.
+- The test-mode models exist at slow and fast only.
+- The hand-off SDCs need ``ingoda_tae_corner`` set before they are read.
+- The decap fill relies on the router's fill keeping off routed Metal1
+  (``runs/2026-12-25_decap_trial``).
+- There are still no test patterns. A capture can write or read an SRAM
+  unless the pattern holds the requests low.
+
+Release 1.0
+-----------
 
 Release 1.0 is the six-stream Ingoda-TAE block as one flat hard macro in IHP
 SG13G2: the RTL frozen at commit 9dd4440, the outline frozen at
@@ -10,7 +108,7 @@ with an empty ``build/``, ``make signoff`` and then ``make handoff``. Every
 figure below comes from that run. The tool versions are in ``tools/README.rst``.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 ===========================  =================================================
 item                         where
@@ -35,7 +133,7 @@ run records                  ``runs/``, with ``runs/signoff.csv``
 ===========================  =================================================
 
 Sign-off
---------
+~~~~~~~~
 
 The release run ended with this verdict::
 
@@ -50,7 +148,7 @@ four-state reset simulation, the scan flush through all eight chains and the
 chip's layers. The record is in ``runs/2026-12-25_release``.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ==============================  ========================  ================================
 target                          specification             measured
@@ -77,7 +175,7 @@ equivalent at the ports and mutant 17 in functional mode
 (``runs/2026-12-25_mutant_proofs``).
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - The block is 1.8 times the planned cell estimate. Six streams is the count
   within 6 to 10 that comes nearest it.
@@ -109,15 +207,18 @@ command                      result
                              PPS tolerance run, the flow through placement
                              with its checks, equivalence and the early
                              sign-off
-``make signoff``             the flow from RTL to GDS in ``build/flow/``, the
-                             whole sign-off with ``--record``, and the own
-                             checks
-``make handoff``             every hand-off view in ``build/handoff/``
+``make signoff``             the flow from RTL to GDS in ``build/flow/`` and
+                             ECO 1 in ``build/eco1/``, the whole sign-off of
+                             both with ``--record``, and the own checks on
+                             each layout
+``make handoff``             every hand-off view of ECO 1 in
+                             ``build/handoff/``
 ``make handoff-tables``      the generated tables of the integration notes,
                              from the views
 ``make mutant-proofs``       the proofs of mutants 23 and 17
 ===========================  =================================================
 
 The flow repeats exactly at a fixed thread count (``PLACE_THREADS``, 8 by
-default). It takes about two minutes and the whole sign-off about 38 minutes
-on 8 threads.
+default). It takes about two minutes, and ``make signoff`` about 100 minutes
+on 8 threads: 39 for release 1.0's sign-off, 44 for ECO 1's, whose DRC reads
+the decap fill, and the own checks.

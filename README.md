@@ -10,33 +10,42 @@ through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 flagged. Configuration is a daisy-chained register ring. The block has six
 streams and six SRAMs on an L-shaped outline.
 
-![routed block](runs/2026-12-25_release/routed.png)
+![routed block](runs/2026-12-25_release_1.1/routed.png)
 
-Release 1.0 is described in [doc/release.rst](doc/release.rst).
+Release 1.1 is release 1.0's layout after ECO 1: scan capture is timed as a
+third mode, the fill carries decap cells, and the hand-off constraints and
+models stand alone. Both releases are described in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-Every figure is from the release run `2026-12-25_release` on commit 1dfa190:
-a clean checkout with an empty `build/`, `make signoff` and then
-`make handoff` (record in [runs/](runs/README.rst)).
+The 1.1 figures are from the release run `2026-12-25_release_1.1` on commit
+0dc820b: a clean checkout with an empty `build/`, `make signoff` (release 1.0
+and ECO 1, each with `--record` and its own checks) and then `make handoff`
+(record in [runs/](runs/README.rst)). They are the ECO 1 layout's. The 1.0
+column is the release run `2026-12-25_release` on commit 1dfa190.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup, func, slow / typical / fast | >= 0 | +0.101 / +1.603 / +2.432 ns | sign-off |
-| hold, func, slow / typical / fast | >= 0 | +0.249 / +0.156 / +0.097 ns | sign-off |
-| setup, shift, slow / typical / fast | >= 0 | +11.609 / +14.384 / +15.938 ns | sign-off |
-| hold, shift, slow / typical / fast | >= 0 | +0.344 / +0.174 / +0.083 ns | sign-off |
-| hold-repair cells | at most 8% of cell area | 1.37% (slow 0.66%, fast 0.16%, both 0.47%, ECO 0.07%) | own check |
-| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.231, clk_ref 0.012, clk_ring 0.083 ns; shift 0.425 ns | own check |
-| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.764 and 1.659 ns | own check |
-| release latency | at most 14 clk_core cycles | 13 in every bench run | sign-off |
-| aggregate rate | 90 MS/s | 90.0 MS/s | sign-off |
-| static IR drop | 3% per rail | 0.08% on VDD, fed at every block pin | sign-off |
-| die area (frozen outline) | at most 4,846,000 um2 | 4,845,101 um2 (2217.60 x 2184.84 um, L) | sign-off |
-| utilization of the L | 52% at the floorplan | 51.99% at the floorplan, 58.94% routed | own check |
-| router markers | none | 0 | flow, sign-off routing check |
-| flow against sign-off | within the correlation margins (0.01 ns hold, 0.05 ns setup) | hold 0.009 ns, setup 0.049 ns | own check |
-| size | about 31,000 cells | 57,177 after synthesis, 66,843 placed (six streams) | sign-off |
+| target | specification | 1.1 (ECO 1) | 1.0 | source |
+|---|---|---|---|---|
+| setup, func, slow / typical / fast | >= 0 | +0.101 / +1.603 / +2.432 ns | same | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.249 / +0.156 / +0.097 ns | same | sign-off |
+| setup, shift, slow / typical / fast | >= 0 | +11.609 / +14.384 / +15.938 ns | same | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.344 / +0.174 / +0.083 ns | same | sign-off |
+| setup, capture, slow / typical / fast | >= 0 | +11.609 / +14.384 / +15.938 ns | not timed | sign-off |
+| hold, capture, slow / typical / fast | >= 0 | +0.249 / +0.156 / +0.083 ns | not timed | sign-off |
+| hold-repair cells | at most 8% of cell area | 1.37% (ECO 1 added none) | 1.37% | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.231, clk_ref 0.012, clk_ring 0.083 ns; shift 0.425 ns | same | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.764 and 1.659 ns | same | own check |
+| release latency | at most 14 clk_core cycles | 13 in every bench run | 13 | sign-off |
+| aggregate rate | 90 MS/s | 90.0 MS/s | 90.0 MS/s | sign-off |
+| static IR drop | 3% per rail | 0.15% on VDD with decap fill, fed at every block pin | 0.08% | sign-off |
+| die area (frozen outline) | at most 4,846,000 um2 | 4,845,101 um2 (2217.60 x 2184.84 um, L) | same | sign-off |
+| frozen against 1.0 | ports, pins, outline, logic, clock tree, placement | unchanged, 0 cells added or moved | -- | sign-off |
+| utilization of the L | 52% at the floorplan | 51.99% at the floorplan, 58.94% routed | same | own check |
+| router markers | none | 0 | 0 | flow, sign-off routing check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.010 ns, setup 0.040 ns, capture included | 0.009, 0.049 ns | own check |
+| hand-off views against sign-off | within 5 ps | 3.54 ps, every mode and corner | -- | own check |
+| size | about 31,000 cells | 57,177 after synthesis, 66,843 placed (six streams) | same | sign-off |
 
 The stream count is six. The first synthesis at the planned eight streams gave
 65,808 cells against the estimate of about 31,000, and each stream costs about
@@ -46,24 +55,26 @@ range of 6 to 10 that comes nearest the estimate. The aggregate 90 MS/s is
 
 ## What is closed and what is open
 
-**Signed off.** The release run ended
-`SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record` (record wrote `runs/signoff.csv`), with the frozen outline's
-die-area goal judged. The project's own checks pass on the same layout: flow
-against sign-off, utilization, clock skew, insertion and SRAM clock advance in
-both modes at three corners, hold-repair area, the four-state reset
+**Signed off.** The release 1.1 run ended `SIGNOFF PASS ingoda_tae_eco1: 30
+passed; not applicable: rebuilt, levels, faults, record` for ECO 1's layout
+and `SIGNOFF PASS ingoda_tae: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` for the 1.0 layout, which stays buildable and signed
+off (record wrote both rows of `runs/signoff.csv`). The project's own checks
+pass on both layouts: flow
+against sign-off, hand-off views against sign-off, utilization, clock skew,
+insertion and SRAM clock advance, hold-repair area, the four-state reset
 simulation, the scan flush through all eight chains and the chip's layers.
-The hand-off views are written by `make handoff`. CI runs the model tests, the
-bench with coverage and mutants, the PPS tolerance run, and the flow through
-placement with its checks, equivalence and the early sign-off. The RTL is
-frozen at 9dd4440.
+CI runs the model tests, the bench with coverage and mutants, the PPS
+tolerance run, and the flow through placement with its checks, equivalence
+and the early sign-off. The RTL is frozen at 9dd4440.
 
-Closed in this release: the outline and pins are frozen and checked; the
-router ends with no marker; the flow's timing predicts the sign-off's within
-0.01 ns of hold, and the last repairs are an ECO stage of their own; mutant 22
-is settled in the specification and caught, mutant 112 is caught, mutant 23 is
-proved equivalent at the ports and mutant 17 in functional mode
-(`make mutant-proofs`); the PPS one-tick tolerance is checked in the bench.
+Closed in release 1.1: scan capture is constrained and signed off at three
+corners, and shows no hold miss, so ECO 1 adds no cell; ECO 1 is a stage on
+the released database that locks every released cell and passes the
+sign-off's frozen check; the fill uses decap cells, which the kit's deck
+passes; the hand-off SDCs read no outside file and reproduce the sign-off's
+worst slacks within 5 ps at every mode and corner; Liberty models cover shift
+and capture at slow and fast.
 
 Open and known:
 
@@ -79,8 +90,14 @@ Open and known:
   list, since it needs 10^7 `clk_ref` edges a boundary.
 - DRC density rules are not run, and the sign-off's rtl check rests on random
   simulation for 619 of 33,199 compare points.
-- The Liberty models cover the functional mode only; capture mode is not
-  constrained and there are no test patterns.
+- There are no test patterns, and the SRAM arrays are not covered by scan.
+  A capture can write or read an SRAM unless the pattern holds the requests
+  low (specification, Clocks, resets and modes).
+- The test-mode Liberty models exist at slow and fast only, and the hand-off
+  SDCs need the corner named (`ingoda_tae_corner`) before they are read.
+- The decap fill is clean because the router's fill keeps off routed Metal1;
+  a fill step that ignores the wires breaks the Metal1 rules
+  (`runs/2026-12-25_decap_trial`).
 
 There is no flat-timing script: the block is one flat level.
 
@@ -95,13 +112,14 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests; bench, coverage and mutants; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off |
-| `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC into `build/handoff/` |
-| `make own-checks` | the project's own checks on the final layout |
+| `make signoff` | rebuilds the block from the RTL to GDS and ECO 1, runs the whole sign-off of both layouts and the project's own checks on each |
+| `make handoff` | ECO 1's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist and the SDC of each mode into `build/handoff/` |
+| `make eco1` | the ECO 1 stage on the released database, into `build/eco1/` |
+| `make own-checks` | the project's own checks on the 1.0 layout (`make eco1-checks` on ECO 1's) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants 23 and 17 |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [units](doc/units.rst),
 [physical plan](doc/physical.rst), [integration notes](doc/integration.rst),
-[design review](doc/design_review.rst), [release 1.0](doc/release.rst).
+[design review](doc/design_review.rst), [releases](doc/release.rst).
