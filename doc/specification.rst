@@ -14,23 +14,23 @@ derived budgets are in the physical plan (``doc/physical.rst``).
 Sizes
 -----
 
-================================  ==========  =========================================
-item                              value       note
-================================  ==========  =========================================
-``NUM_STREAMS`` (N)               6           package ``ingoda_tae_pkg``; 6 to 10 allowed
-SRAM per stream                   512 x 32    one complex sample (I, Q) a word
-full sample index                 48 bits     signed, samples from the stream's epoch
-sample position ``p16``           64 bits     signed, 48.16 fixed point
-fractional offset ``mu``          16 bits     unsigned, units of 2^-16 sample
-read index (core side)            12 bits     modulo 4096, SRAM address is bits [8:0]
-guard G                           8 samples   each end of the write window
-write window                      496         512 - 2G samples
-rate field R                      46 bits     2^-20 Hz units, 1 <= R <= ``RATE_MAX``
+================================  ================  =========================================
+item                              value             note
+================================  ================  =========================================
+``NUM_STREAMS`` (N)               6                 package ``ingoda_tae_pkg``; 6 to 10 allowed
+SRAM per stream                   512 x 32          one complex sample (I, Q) a word
+full sample index                 48 bits           signed, samples from the stream's epoch
+sample position ``p16``           64 bits           signed, 48.16 fixed point
+fractional offset ``mu``          16 bits           unsigned, units of 2^-16 sample
+read index (core side)            12 bits           modulo 4096, SRAM address is bits [8:0]
+guard G                           8 samples         each end of the write window
+write window                      496               512 - 2G samples
+rate field R                      46 bits           2^-20 Hz units, 1 <= R <= ``RATE_MAX``
 ``RATE_MAX``                      4 x 10^7 x 2^20   40 MS/s a stream
-tick                              100 ns      one ``clk_ref`` cycle
-================================  ==========  =========================================
+tick                              100 ns            one ``clk_ref`` cycle
+================================  ================  =========================================
 
-Numbers are two's complement where signed. ``floor`` of a signed quotient by a
+Numbers are two's complement wheresigned. `         `floor`` of a signed quotient by a
 power of two is an arithmetic right shift. ``mod`` always gives a result in
 ``[0, m)``.
 
@@ -64,9 +64,10 @@ reset              clears                                   seen by the other do
 =================  =======================================  ==========================================
 ``rst_pkt_n``      parser, rate table (rates become          the core side sees the alive flag fall and
                    invalid), mapper, sequence and write      stops every stream that is not idle, with
-                   state, packet counters. ``s_axis_tready`` reason ``PKT_RESET``
-                   is low from assertion until the third
-                   ``clk_pkt`` edge after release
+                   state, packet counters.                   reason ``PKT_RESET``
+                   ``s_axis_tready`` is low from assertion
+                   until the third ``clk_pkt`` edge after
+                   release
 ``rst_core_n``     scheduler, history, interpolator and      every stream reads as stopped with reason
                    output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so         
                    ``m_axis_tvalid`` is low                  the packet side drops every write
@@ -528,32 +529,32 @@ mu [15:0]) and ``STOP`` (3, reason). The packet side sends, for each stream,
 Units
 -----
 
-============================  ========  ==========================================================
-unit                          clock     job
-============================  ========  ==========================================================
-``ingress_parser``            clk_pkt   header decode, stream lookup, context rate field,
-                                        payload delay line, packet counters
-``rate_table``                clk_pkt   per-stream R and K, rate messages
-``timestamp_mapper``          clk_pkt   p16, n, mu and jumps, mu messages, message arbiter
-``sequence_checker``          clk_pkt   per-stream window, accept or drop, sequence counters
-``write_controller``          clk_pkt   full read index, write window, marker substitution,
-                                        write bus
-``sample_buffer``             both      SRAM, port A registers, port B request, scrub and read
-                                        data registers
-``epoch_scheduler``           clk_core  stream states, start, accumulators, due counts, issue,
-                                        mu in effect, return mux
-``farrow_interpolator``       clk_core  history, coefficients, Horner steps, zero-fill counters
-``output_stage``              clk_core  identifier, flag, output registers
-``local_time``                clk_ref   time, PPS, time set
-``register_ring``             clk_ring  ring node, configuration and status registers
-``message_crossing``          both      toggle handshake for packet-to-core messages
-``time_crossing``             both      tick toggle and qualified time
-``snapshot_crossing``         both      snapshot request and acknowledge in one domain
-``sram_2p_512x32``            both      wrapper of the kit's two-port SRAM
-``clock_gate``, ``clock_mux``           wrappers of kit cells
-``bit_synchronizer``,                   two-flop synchronizer and reset synchronizer
+==============================  ========  ==========================================================
+unit                            clock     job
+==============================  ========  ==========================================================
+``ingress_parser``              clk_pkt   header decode, stream lookup, context rate field,
+                                          payload delay line, packet counters
+``rate_table``                  clk_pkt   per-stream R and K, rate messages
+``timestamp_mapper``            clk_pkt   p16, n, mu and jumps, mu messages, message arbiter
+``sequence_checker``            clk_pkt   per-stream window, accept or drop, sequence counters
+``write_controller``            clk_pkt   full read index, write window, marker substitution,
+                                          write bus
+``sample_buffer``               both      SRAM, port A registers, port B request, scrub and read
+                                          data registers
+``epoch_scheduler``             clk_core  stream states, start, accumulators, due counts, issue,
+                                          mu in effect, return mux
+``farrow_interpolator``         clk_core  history, coefficients, Horner steps, zero-fill counters
+``output_stage``                clk_core  identifier, flag, output registers
+``local_time``                  clk_ref   time, PPS, time set
+``register_ring``               clk_ring  ring node, configuration and status registers
+``message_crossing``            both      toggle handshake for packet-to-core messages
+``time_crossing``               both      tick toggle and qualified time
+``snapshot_crossing``           both      snapshot request and acknowledge in one domain
+``sram_2p_512x32``              both      wrapper of the kit's two-port SRAM
+``clock_gate``, ``clock_mux``             wrappers of kit cells
+``bit_synchronizer``,                     two-flop synchronizer and reset synchronizer
 ``reset_synchronizer``
-============================  ========  ==========================================================
+==============================  ========  ==========================================================
 
 Status counters saturate at their all-ones value. A stream's counters hold
 while it is stopped, so that software can read why it stopped, and clear when

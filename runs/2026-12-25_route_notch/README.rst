@@ -63,16 +63,16 @@ notch lies off the track grid, gave 2 markers before and 0 after.
 Results
 -------
 
-=========================================  ============  ============
-figure                                     before        after
-=========================================  ============  ============
-markers after detailed routing             37            0
-router's checker on the final database     37            0
-global route wire length (um)              5,212,303     5,212,303
-worst setup, func slow (ns)                +0.235        +0.235
-worst hold, both modes, slow and fast (ns) +0.056        +0.056
-final DEF                                  --            identical
-=========================================  ============  ============
+===========================================  ============  ============
+figure                                       before        after
+===========================================  ============  ============
+markers after detailed routing               37            0
+router's checker on the final database       37            0
+global route wire length (um)                5,212,303     5,212,303
+worst setup, func slow (ns)                  +0.235        +0.235
+worst hold, both modes, slow and fast (ns)   +0.056        +0.056
+final DEF                                    --            identical
+===========================================  ============  ============
 
 The router lays the same wires as before, so the layout and its GDS are
 unchanged. A sign-off run of the routing, DRC and LVS checks on it

@@ -19,9 +19,9 @@ gave 57,408. Six is the stream count within the accepted range of 6 to 10
 that comes nearest the estimate, and the block is built with it. The
 aggregate rate of 90 MS/s is then 15 MS/s a stream.
 
-=====================  ========  ========
-run                    streams   cells
-=====================  ========  ========
-synthesis, a38084c     8         65,808
-synthesis, six streams 6         57,408
-=====================  ========  ========
+========================  ========  ========
+run                       streams   cells
+========================  ========  ========
+synthesis, a38084c        8         65,808
+synthesis, six streams    6         57,408
+========================  ========  ========
