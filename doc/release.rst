@@ -72,8 +72,8 @@ hold, shift, slow/typ/fast      >= 0                      +0.344 / +0.174 / +0.0
 setup, capture, slow/typ/fast   >= 0                      +11.609 / +14.384 / +15.938 ns    not timed
 hold, capture, slow/typ/fast    >= 0                      +0.249 / +0.156 / +0.083 ns       not timed
 hold-repair cells               at most 8% of cell area   1.37%, none added by ECO 1        1.37%
-clock skew, slow corner         0.6 ns a domain           0.231 ns (clk_core, clk_pkt)      same
-insertion, slow corner          2.7 ns                    1.764 ns clk_core, 1.659 clk_pkt  same
+clock skew, slow corner         0.6 ns a domain           0.231 / 0.232 ns (core, pkt)      0.231 / 0.231
+insertion, slow corner          2.7 ns                    1.766 ns clk_core, 1.661 clk_pkt  1.764 / 1.659
 static drop                     3% a rail                 0.15%, with every pin fed         0.08%
 die area                        at most 4,846,000 um2     4,845,101 um2                     same
 frozen against 1.0              unchanged                 0 cells added, moved or resized   --
@@ -81,7 +81,8 @@ hand-off views vs sign-off      within 5 ps               3.54 ps               
 ==============================  ========================  ================================  ==============
 
 Power on the workload run is 66.6 mW (66.5 mW in 1.0; the decap cells add
-leakage). Coverage, mutants, release latency and rate are unchanged, since
+leakage). The clock figures are the project's own check on the flow's
+extraction, in which the decap fill moves a few arrivals by up to 2 ps. Coverage, mutants, release latency and rate are unchanged, since
 the RTL and bench are.
 
 What is open

@@ -34,8 +34,8 @@ column is the release run `2026-12-25_release` on commit 1dfa190.
 | setup, capture, slow / typical / fast | >= 0 | +11.609 / +14.384 / +15.938 ns | not timed | sign-off |
 | hold, capture, slow / typical / fast | >= 0 | +0.249 / +0.156 / +0.083 ns | not timed | sign-off |
 | hold-repair cells | at most 8% of cell area | 1.37% (ECO 1 added none) | 1.37% | own check |
-| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.231, clk_ref 0.012, clk_ring 0.083 ns; shift 0.425 ns | same | own check |
-| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.764 and 1.659 ns | same | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.232, clk_ref 0.012, clk_ring 0.083 ns; shift 0.426 ns | 0.231, 0.231, 0.012, 0.083; 0.425 ns | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.766 and 1.661 ns | 1.764 and 1.659 ns | own check |
 | release latency | at most 14 clk_core cycles | 13 in every bench run | 13 | sign-off |
 | aggregate rate | 90 MS/s | 90.0 MS/s | 90.0 MS/s | sign-off |
 | static IR drop | 3% per rail | 0.15% on VDD with decap fill, fed at every block pin | 0.08% | sign-off |
