@@ -12,18 +12,24 @@ TOLERANCE_NS = 0.005
 
 
 def read_session(path):
-    slack = {}
+    """Return the mode, the corner and the worst setup and hold slack of one session's report."""
+    slack, header = {}, None
     with open(path) as text:
         for line in text:
             words = line.split()
-            if not words or words[0] == "mode":
+            if not words:
+                continue
+            if words[0] == "mode" and len(words) >= 4 and words[2] == "corner":
+                header = words[1], words[3]
                 continue
             if len(words) != 2 or words[0] not in CHECKS:
                 raise ValueError(f"unparsed line in {path}: {line.rstrip()}")
             slack[words[0]] = float(words[1])
+    if header is None:
+        raise ValueError(f"{path} lacks its mode and corner line")
     if set(slack) != set(CHECKS):
         raise ValueError(f"{path} lacks a setup or hold line")
-    return slack
+    return header[0], header[1], slack
 
 
 def main():
@@ -45,7 +51,7 @@ def main():
         for corner, name in CORNERS.items():
             path = f"{reports}/handoff_timing_{mode}_{corner}.rpt"
             try:
-                session = read_session(path)
+                _, _, session = read_session(path)
             except (OSError, ValueError) as error:
                 problems.append(f"no hand-off figure for {mode} {corner}: {error}")
                 session = {}

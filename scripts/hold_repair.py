@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+from handoff_timing import read_session
 from lef_views import read_lef
 
 LIMIT_PCT = 8.0
@@ -58,20 +59,10 @@ def read_slack(paths, modes):
     """Return {(corner, mode): worst hold slack in ns} from the sessions' reports, one mode and corner each."""
     slack = {}
     for path in paths:
-        with open(path) as text:
-            lines = [line.split() for line in text if line.strip()]
-        if not lines or len(lines[0]) < 4 or lines[0][0] != "mode" or lines[0][2] != "corner":
-            raise InputError(f"no mode and corner line in {path}")
-        mode, corner = lines[0][1], lines[0][3]
+        mode, corner, session = read_session(path)
         if corner not in SLACK_CORNERS:
             raise InputError(f"unknown corner {corner} in {path}")
-        for words in lines[1:]:
-            if len(words) != 2 or words[0] not in ("setup", "hold"):
-                raise InputError(f"unparsed line in {path}: {' '.join(words)}")
-            if words[0] == "hold":
-                slack[(SLACK_CORNERS[corner], mode)] = float(words[1])
-        if (SLACK_CORNERS[corner], mode) not in slack:
-            raise InputError(f"no hold line in {path}")
+        slack[(SLACK_CORNERS[corner], mode)] = session["hold"]
     missing = [f"{corner} {mode}" for corner in SLACK_CORNERS.values() for mode in modes
                if (corner, mode) not in slack]
     if missing:
