@@ -21,10 +21,9 @@ HOLD_CELLS ?= hold_sram,hold_slow,hold_fast=$(FLOW_DIR)/reports/hold_cells.rpt \
   hold_groute=$(FLOW_DIR)/reports/hold_cells_groute.rpt hold_routed=$(FLOW_DIR)/reports/hold_cells_routed.rpt \
   $(ECO_CELLS)
 
-# Worst hold slack after repair in each of these modes, from the sessions on the hand-off views
+# Worst hold slack after repair in every mode, from the sessions on the hand-off views
 # of the final layout, one for each mode and corner. Other stages have none, and the check then
 # fails.
-HOLD_MODES ?= func,shift,capture
 ifeq ($(CHECK_STAGE),final)
 HOLD_SLACK ?= $(HANDOFF_TIMING)
 endif
@@ -86,7 +85,7 @@ check-clock-tree:
 check-hold-repair: $(HOLD_SLACK)
 	@mkdir -p $(CHECKS_DIR) $(HANDOFF_DIR)
 	@python3 scripts/hold_repair.py --layout $(CHECK_DEF) --report $(HANDOFF_DIR)/hold_repair.rpt \
-	  $(addprefix --cells ,$(HOLD_CELLS)) $(addprefix --slack ,$(HOLD_SLACK)) --modes $(HOLD_MODES) \
+	  $(addprefix --cells ,$(HOLD_CELLS)) $(addprefix --slack ,$(HOLD_SLACK)) \
 	  > $(CHECKS_DIR)/hold_repair.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/hold_repair.log; exit $$status
 
