@@ -8,6 +8,7 @@ BUILD := build
 -include flow/flow.mk
 -include flow/eco1.mk
 -include flow/decap_trial.mk
+-include flow/records.mk
 -include scripts/checks.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
