@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Hold the placed block and the flow settings to the floorplan and scan targets."""
 
+import argparse
+import csv
 import os
 import re
 import sys
@@ -9,6 +11,7 @@ from floorplan_record import record
 
 TARGET_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FORBIDDEN_LAYERS = {"TopMetal2", "TopVia2"}
+SPARE_FLOP_NAME = re.compile(r"spare_\d{3}_dff\d+")
 
 
 def read_settings(path):
@@ -19,6 +22,21 @@ def read_settings(path):
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+# The spare list's scan flops, by instance, with the cell that the list gives
+def read_spare_flops(path):
+    flops = {}
+    with open(path, newline="") as text:
+        rows = csv.DictReader(text)
+        if not rows.fieldnames or not {"instance", "cell"} <= set(rows.fieldnames):
+            raise ValueError(f"{path} has no instance and cell columns")
+        for row in rows:
+            if row["cell"].startswith("sg13g2_sdf"):
+                if row["instance"] in flops:
+                    raise ValueError(f"{path} lists {row['instance']} twice")
+                flops[row["instance"]] = row["cell"]
+    return flops
 
 
 def read_lef_macros(paths):
@@ -89,7 +107,13 @@ def synthesized_area(netlist, macros):
 
 
 def main():
-    flow_dir = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flow_dir", nargs="?", default="build/flow")
+    parser.add_argument("--layout", help="a later layout's DEF, such as an ECO's final one, to check in place of "
+                        "placed.def; the frozen floorplan and the synthesized area still come from flow_dir")
+    parser.add_argument("--spare-list", help="spare list (CSV), whose scan flops stay off the chains")
+    args = parser.parse_args()
+    flow_dir = args.flow_dir
     misses = []
 
     def miss(text):
@@ -100,7 +124,7 @@ def main():
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                             settings["sram_master"] + ".lef")
     macros = read_lef_macros([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
-    design = read_def(os.path.join(flow_dir, "placed.def"))
+    design = read_def(args.layout or os.path.join(flow_dir, "placed.def"))
     dbu = design["dbu"]
     components = design["components"]
 
@@ -337,8 +361,26 @@ def main():
             if source and (source[0] == "PIN" or (source[0] in scan_flops and clock_of(source[0]) != clock)):
                 miss(f"chain {index} ends on a synchronizer's first stage, {last}")
         print(f"chain {index}: {clock}, {len(chain)} flops")
-    if on_chains != scan_flops:
-        miss(f"{len(scan_flops - on_chains)} scan flops are on no chain")
+
+    # spare flops
+    # A spare flop is exempt only where the list names it, the layout holds it as the listed
+    # cell and it is on no chain.
+    spares = read_spare_flops(args.spare_list) if args.spare_list else {}
+    for name, cell in sorted(spares.items()):
+        if not SPARE_FLOP_NAME.fullmatch(name):
+            miss(f"spare list names {name}, which is no spare flop name")
+        elif name not in components:
+            miss(f"spare flop {name} is not in the layout")
+        elif components[name]["master"] != cell:
+            miss(f"spare flop {name} is a {components[name]['master']}, listed as {cell}")
+        elif name in on_chains:
+            miss(f"spare flop {name} is on a chain")
+    exempt = {name for name in spares if SPARE_FLOP_NAME.fullmatch(name)} & (scan_flops - on_chains)
+    if spares:
+        print(f"spare flops: {len(exempt)} of {len(spares)} listed are off the chains")
+    off_chains = sorted(scan_flops - on_chains - exempt)
+    if off_chains:
+        miss(f"{len(off_chains)} scan flops are on no chain, such as {off_chains[0]}")
 
     for text in misses[:40]:
         print("MISS", text)
