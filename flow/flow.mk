@@ -121,7 +121,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.def
 flow-check: $(FLOW_DIR)/placed.def
 	MODE=func $(PLACE_ROUTE) flow/check.tcl > $(LOGS)/check_func.log 2>&1 || { tail -25 $(LOGS)/check_func.log; exit 1; }
 	MODE=shift $(PLACE_ROUTE) flow/check.tcl > $(LOGS)/check_shift.log 2>&1 || { tail -25 $(LOGS)/check_shift.log; exit 1; }
-	python3 scripts/check_floorplan.py $(FLOW_DIR)
+	python3 scripts/check_floorplan.py $(FLOW_DIR) $(if $(SPARE_LIST),--spare-list $(SPARE_LIST))
 
 equivalence: $(FLOW_DIR)/placed.def
 	$(call prove_equivalence,$(FLOW_DIR)/placed_func.v,$(realpath $(FLOW_DIR))/equivalence)

@@ -36,6 +36,10 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# The layout's spare list (CSV), whose scan flops the scan checks exempt. Releases 1.0 and 1.1
+# have no spares and leave it empty.
+SPARE_LIST ?=
+
 # seconds that one tool run may take before its check fails
 CHECK_TIMEOUT ?= 1800
 
@@ -111,7 +115,7 @@ check-scan-flush: $(CHECKS_DIR)/liberty_cells.v
 	@timeout $(CHECK_TIMEOUT) $(SIMULATE) tests/scan_flush_tb.sv tests/models/sg13g2_slgcp_1.v $(CHECKS_DIR)/liberty_cells.v \
 	  $(CHECK_NETLIST) $(SRAM_MODELS) > $(CHECKS_DIR)/scan_flush.log 2>&1; \
 	simulation=$$?; \
-	python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush.log $(CHECK_NETLIST); \
+	python3 scripts/scan_flush.py $(CHECKS_DIR)/scan_flush.log $(CHECK_NETLIST) $(if $(SPARE_LIST),--spare-list $(SPARE_LIST)); \
 	judged=$$?; \
 	if [ $$simulation -ne 0 ]; then echo "scan-flush: the simulation failed"; tail -5 $(CHECKS_DIR)/scan_flush.log; fi; \
 	exit $$(( simulation || judged ))
