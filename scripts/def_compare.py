@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare an ECO's final DEF with its start: cells kept in place, and every new or changed net a spare tie or a repair net."""
+"""An ECO's final DEF against its start: kept cells in place, every new or changed net a spare tie or repair net."""
 
 import argparse
 import hashlib
