@@ -11,6 +11,7 @@ BUILD := build
 -include flow/decap_trial.mk
 -include flow/records.mk
 -include scripts/checks.mk
+-include flow/compare.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
 
