@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+"""Distance from every logic cell, SRAM pin edge and clock domain's registers to its nearest spare cluster."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+from lef_views import read_lef
+
+RADIUS = 100.0
+EDGE_STEP = 5.0
+CLOCK_PORTS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
+TEST_MODE_PORT = "test_mode"
+
+KINDS = ("inv", "nand", "nor", "and", "or", "aoi", "oai", "xor", "mux", "buf", "dff", "tielo", "tiehi")
+SPARE = re.compile(r"spare_(\d{3})_(" + "|".join(KINDS) + r")(\d+)$")
+
+# registers, and the cells that a clock passes through
+REGISTER = re.compile(r"sg13g2_s?df")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+CLOCK_MUX = re.compile(r"sg13g2_mux2_")
+
+
+def lef_paths():
+    stdcell = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                        "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
+    return [stdcell, sram]
+
+
+def read_pins(paths):
+    """Return {macro: {pin: direction}}, {macro: [signal pin boxes]} in um, and the cells without logic."""
+    directions, boxes, physical = {}, {}, set()
+    macro = pin = use = None
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    directions[macro], boxes[macro] = {}, []
+                elif macro and not pin and words[:1] == ["CLASS"]:
+                    if words[1] == "ENDCAP" or words[2:3] in (["SPACER"], ["ANTENNACELL"], ["WELLTAP"]):
+                        physical.add(macro)
+                elif macro and words[:1] == ["PIN"]:
+                    pin, use = words[1], "SIGNAL"
+                elif macro and words[:1] == ["OBS"]:
+                    pin = None
+                elif pin and words[:1] == ["DIRECTION"]:
+                    directions[macro][pin] = words[1]
+                elif pin and words[:1] == ["USE"]:
+                    use = words[1]
+                elif pin and words[:1] == ["RECT"] and use == "SIGNAL":
+                    boxes[macro].append(tuple(float(value) for value in words[1:5]))
+                elif words[:1] == ["END"] and words[1:2] == [pin]:
+                    pin = None
+                elif words[:1] == ["END"] and words[1:2] == [macro]:
+                    macro = pin = None
+    return directions, boxes, physical
+
+
+def read_layout(path):
+    """Placed components and net terminals of a DEF, coordinates in um."""
+    components, nets = {}, {}
+    dbu = None
+    section = None
+    statement = ""
+    with open(path) as text:
+        for line in text:
+            if section is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    dbu = int(match.group(1))
+                elif line.startswith("COMPONENTS "):
+                    section = "COMPONENTS"
+                elif line.startswith("NETS "):
+                    section = "NETS"
+                    statement = None
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+
+            if section == "COMPONENTS":
+                statement += line
+                if not statement.rstrip().endswith(";"):
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                                 statement, re.S)
+                if not match:
+                    raise ValueError(f"component not placed or not read: {statement.strip()[:80]}")
+                name, master, x, y, orient = match.groups()
+                components[name] = (master, int(x) / dbu, int(y) / dbu, orient)
+                statement = ""
+
+            # Terminals come before the first option; the wiring after it is skipped.
+            elif section == "NETS":
+                if line.lstrip().startswith("- "):
+                    statement = line
+                    name = line.split()[1]
+                elif statement is None:
+                    continue
+                else:
+                    statement += line
+                head = re.split(r"\s\+\s|;", statement, maxsplit=1)
+                if len(head) == 2 or statement.rstrip().endswith(";"):
+                    nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+                    statement = None
+    if dbu is None or not components or not nets:
+        raise ValueError(f"no units, components or nets in {path}")
+    return components, nets
+
+
+def centre(component, sizes):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def place_point(component, sizes, px, py):
+    """A point of a macro's own frame, placed with the component's orientation."""
+    master, x, y, orient = component
+    width, height = sizes[master]
+    # The floorplan only flips the SRAMs, so a rotated one stops the measurement.
+    flips = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py)}
+    if orient not in flips:
+        raise ValueError(f"macro orientation {orient} is not handled")
+    return x + flips[orient][0], y + flips[orient][1]
+
+
+class Connectivity:
+    """Drivers and sinks of each net, and the clock port behind a net in functional mode."""
+
+    def __init__(self, components, nets, directions):
+        self.components = components
+        self.nets = nets
+        self.net_of = {}
+        self.driver = {}
+        for net, terminals in nets.items():
+            for instance, pin in terminals:
+                self.net_of[(instance, pin)] = net
+                if instance == "PIN":
+                    if pin in CLOCK_PORTS or pin == TEST_MODE_PORT:
+                        self.driver[net] = (instance, pin)
+                    continue
+                master = components.get(instance, (None,))[0]
+                if directions.get(master, {}).get(pin) == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+        self.sources = {}
+
+    def loads(self, net):
+        return len(self.nets[net]) - (1 if net in self.driver else 0)
+
+    def static_level(self, net):
+        """Value of a select net in functional mode, with test_mode low, or None."""
+        inverted = False
+        for _ in range(64):
+            instance, pin = self.driver.get(net, (None, None))
+            if instance == "PIN":
+                return int(inverted) if pin == TEST_MODE_PORT else None
+            master = self.components.get(instance, ("",))[0]
+            if not CLOCK_BUFFER.match(master):
+                return None
+            inverted ^= master.startswith("sg13g2_inv")
+            net = self.net_of.get((instance, "A"))
+        return None
+
+    def source(self, net):
+        """(clock port, gated) of a clock net in functional mode, or None where it ends elsewhere."""
+        if net in self.sources:
+            return self.sources[net]
+        self.sources[net] = None
+        result = None
+        instance, pin = self.driver.get(net, (None, None))
+        master = self.components.get(instance, ("",))[0]
+        if instance == "PIN":
+            result = (pin, False) if pin in CLOCK_PORTS else None
+        elif CLOCK_BUFFER.match(master):
+            result = self.source(self.net_of.get((instance, "A")))
+        elif CLOCK_GATE.match(master):
+            upstream = self.source(self.net_of.get((instance, "CLK")))
+            result = (upstream[0], True) if upstream else None
+        elif CLOCK_MUX.match(master):
+            level = self.static_level(self.net_of.get((instance, "S")))
+            if level is not None:
+                result = self.source(self.net_of.get((instance, "A1" if level else "A0")))
+        self.sources[net] = result
+        return result
+
+
+def read_design(layout):
+    paths = lef_paths()
+    sizes, _, blocks = read_lef(paths)
+    directions, pin_boxes, physical = read_pins(paths)
+    components, nets = read_layout(layout)
+    unknown = sorted({master for master, _, _, _ in components.values() if master not in sizes})
+    if unknown:
+        raise ValueError(f"no LEF size for {', '.join(unknown[:5])}")
+    return {"sizes": sizes, "physical": physical, "blocks": blocks, "directions": directions,
+            "pin_boxes": pin_boxes, "components": components, "nets": nets,
+            "connectivity": Connectivity(components, nets, directions)}
+
+
+def clusters_of(design):
+    """{cluster: [spare instance names]}; a spare_ name outside the naming rule is an error."""
+    clusters = {}
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            raise ValueError(f"spare instance {name} does not follow spare_<cluster>_<kind><n>")
+        clusters.setdefault(match.group(1), []).append(name)
+    return clusters
+
+
+def register_domains(design):
+    """{register: clock port} of every placed non-spare register, and the registers left untraced."""
+    domains, untraced = {}, []
+    connectivity = design["connectivity"]
+    for name, component in design["components"].items():
+        if not REGISTER.match(component[0]) or name.startswith("spare_"):
+            continue
+        source = connectivity.source(connectivity.net_of.get((name, "CLK")))
+        if source:
+            domains[name] = source[0]
+        else:
+            untraced.append(name)
+    return domains, untraced
+
+
+def pin_edge_points(design, name):
+    """Points every EDGE_STEP um along the macro's side that holds its signal pins."""
+    component = design["components"][name]
+    master = component[0]
+    width, height = design["sizes"][master]
+    boxes = design["pin_boxes"][master]
+    if not boxes:
+        raise ValueError(f"no signal pins in the LEF of {master}")
+    sides = {
+        "south": [box for box in boxes if box[1] <= 0.0],
+        "north": [box for box in boxes if box[3] >= height],
+        "west": [box for box in boxes if box[0] <= 0.0],
+        "east": [box for box in boxes if box[2] >= width],
+    }
+    side = max(sides, key=lambda key: len(sides[key]))
+    along = [value for box in sides[side] for value in ((box[0], box[2]) if side in ("south", "north") else (box[1], box[3]))]
+    start, end = min(along), max(along)
+    steps = max(1, math.ceil((end - start) / EDGE_STEP))
+    points = []
+    for step in range(steps + 1):
+        position = start + (end - start) * step / steps
+        local = {"south": (position, 0.0), "north": (position, height),
+                 "west": (0.0, position), "east": (width, position)}[side]
+        points.append(place_point(component, design["sizes"], *local))
+    return points
+
+
+def nearest(point, centres):
+    best, best_cluster = math.inf, None
+    x, y = point
+    for cluster, (cx, cy) in centres.items():
+        distance = (x - cx) ** 2 + (y - cy) ** 2
+        if distance < best:
+            best, best_cluster = distance, cluster
+    return math.sqrt(best), best_cluster
+
+
+def lattice_count(points, radius, offsets=8):
+    """Fewest cells of a hexagonal lattice of circumradius radius that hold all points, over shifts."""
+    pitch_x, pitch_y = math.sqrt(3) * radius, 3.0 * radius
+    best = None
+    for step_x in range(offsets):
+        for step_y in range(offsets):
+            shift_x, shift_y = pitch_x * step_x / offsets, pitch_y * step_y / offsets
+            cells = set()
+            for x, y in points:
+                # axial coordinates of pointy-top hexagons, rounded in cube coordinates
+                x, y = x + shift_x, y + shift_y
+                q = (math.sqrt(3) / 3 * x - y / 3) / radius
+                r = 2 / 3 * y / radius
+                cube = [q, r, -q - r]
+                rounded = [round(value) for value in cube]
+                errors = [abs(rounded[index] - cube[index]) for index in range(3)]
+                if errors[0] > errors[1] and errors[0] > errors[2]:
+                    rounded[0] = -rounded[1] - rounded[2]
+                elif errors[1] > errors[2]:
+                    rounded[1] = -rounded[0] - rounded[2]
+                cells.add((rounded[0], rounded[1]))
+            best = len(cells) if best is None else min(best, len(cells))
+    return best, offsets * offsets
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="final DEF")
+    parser.add_argument("--radius", type=float, default=RADIUS, help="largest distance in um")
+    parser.add_argument("--lattice", type=float, metavar="RADIUS",
+                        help="count the cells of a hexagonal lattice that hold the targets, clusters unused")
+    args = parser.parse_args()
+
+    design = read_design(args.layout)
+    components = design["components"]
+    sizes = design["sizes"]
+
+    # targets: logic cells, SRAM pin edges, registers by domain
+    targets = []
+    logic = 0
+    for name, component in components.items():
+        master = component[0]
+        if master in design["physical"] or master in design["blocks"] or name.startswith("spare_"):
+            continue
+        logic += 1
+        targets.append(("logic cells", name, centre(component, sizes)))
+    srams = sorted(name for name, component in components.items() if component[0] in design["blocks"])
+    for name in srams:
+        for x, y in pin_edge_points(design, name):
+            targets.append((f"pin edge {name}", f"({x:.1f}, {y:.1f})", (x, y)))
+    domains, untraced = register_domains(design)
+    if untraced:
+        print(f"spare coverage: FAIL, {len(untraced)} registers not traced to a clock port, "
+              f"first {plain(untraced[0])}")
+        return 1
+    counts = {}
+    for name, port in domains.items():
+        counts[port] = counts.get(port, 0) + 1
+        targets.append((f"domain {port}", name, centre(components[name], sizes)))
+    missing = [port for port in CLOCK_PORTS if port not in counts]
+    if missing:
+        print(f"spare coverage: FAIL, no register of {', '.join(missing)} found")
+        return 1
+    print(f"{logic} logic cells, {len(srams)} SRAMs every {EDGE_STEP:g} um of pin edge, "
+          f"{len(domains)} registers in {len(counts)} domains")
+
+    if args.lattice:
+        points = [point for key, _, point in targets if not key.startswith("domain")]
+        count, shifts = lattice_count(points, args.lattice)
+        print(f"FIGURE spare_lattice_clusters {count}")
+        print(f"spare coverage: a hexagonal lattice of {args.lattice:g} um needs {count} clusters "
+              f"to hold every target (fewest of {shifts} shifts)")
+        return 0
+
+    # clusters
+    clusters = clusters_of(design)
+    if not clusters:
+        print(f"spare coverage: FAIL, no spare cluster in {os.path.basename(args.layout)}")
+        return 1
+    centres = {}
+    for cluster, names in clusters.items():
+        points = [centre(components[name], sizes) for name in names]
+        centres[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    spare_cells = sum(len(names) for names in clusters.values())
+    print(f"{len(clusters)} clusters, {spare_cells} spare cells")
+
+    # distances
+    worst = {}
+    misses = []
+    for key, target, point in targets:
+        distance, cluster = nearest(point, centres)
+        for group in (key, "all targets"):
+            if distance > worst.get(group, (-1.0,))[0]:
+                worst[group] = (distance, target, cluster)
+        if distance > args.radius:
+            misses.append((distance, key, target, cluster))
+
+    print(f"{'target':<52} {'worst (um)':>10}  cluster  at")
+    keys = (["all targets", "logic cells"] + [f"pin edge {name}" for name in srams]
+            + [f"domain {port}" for port in CLOCK_PORTS])
+    for key in keys:
+        distance, target, cluster = worst[key]
+        print(f"{plain(key):<52} {distance:>10.1f}  {cluster:<7}  {plain(target)}")
+    print(f"FIGURE spare_clusters {len(clusters)}")
+    print(f"FIGURE spare_cells {spare_cells}")
+    print(f"FIGURE spare_coverage_worst_um {worst['all targets'][0]:.1f}")
+    for distance, key, target, cluster in sorted(misses, reverse=True)[:20]:
+        print(f"MISS {plain(key)}: {plain(target)} {distance:.1f} um from cluster {cluster}")
+    if misses:
+        print(f"spare coverage: FAIL, {len(misses)} targets beyond {args.radius:g} um of a cluster")
+        return 1
+    print(f"spare coverage: PASS, every target within {args.radius:g} um of a cluster")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        print(f"spare coverage: cannot read the inputs: {type(error).__name__}: {error}")
+        sys.exit(2)
