@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Write the spare list, a hand-off view of every spare cell, from a final DEF."""
+
+# The CSV is generated from the layout and is never edited by hand.
+
+import argparse
+import csv
+import math
+import os
+import sys
+
+from spare_coverage import CLOCK_BUFFER, CLOCK_PORTS, KINDS, REGISTER, SPARE, centre, clusters_of, read_design
+
+# The tree's leaves hold at most eight loads, the kit's fanout limit, so a spare flop may only
+# join a leaf that has fewer.
+MAX_LOADS = 8
+
+
+def leaf_drivers(design):
+    """{clock port: [(driver, loads, x, y)]} of the leaf buffers and inverters with room for a load, no gate above."""
+    components = design["components"]
+    connectivity = design["connectivity"]
+    leaves = {port: [] for port in CLOCK_PORTS}
+    for net, terminals in design["nets"].items():
+        driver = connectivity.driver.get(net)
+        if not driver or driver[0] == "PIN":
+            continue
+        instance = driver[0]
+        if not CLOCK_BUFFER.match(components[instance][0]):
+            continue
+        if not any(pin == "CLK" and name in components and REGISTER.match(components[name][0])
+                   and not name.startswith("spare_") for name, pin in terminals):
+            continue
+        source = connectivity.source(connectivity.net_of.get((instance, "A")))
+        if not source or source[1]:
+            continue
+        loads = connectivity.loads(net)
+        if loads < MAX_LOADS:
+            x, y = centre(components[instance], design["sizes"])
+            leaves[source[0]].append((instance, loads, x, y))
+    return leaves
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="final DEF")
+    parser.add_argument("output", help="spare list, CSV")
+    args = parser.parse_args()
+
+    design = read_design(args.layout)
+    components = design["components"]
+    sizes = design["sizes"]
+    directions = design["directions"]
+    connectivity = design["connectivity"]
+    clusters = clusters_of(design)
+    if not clusters:
+        print(f"spare list: no spare cell in {os.path.basename(args.layout)}")
+        return 1
+    leaves = leaf_drivers(design)
+    for port in CLOCK_PORTS:
+        if not leaves[port]:
+            print(f"spare list: no ungated leaf driver with fewer than {MAX_LOADS} loads in {port}")
+            return 1
+
+    columns = ["instance", "cell", "cluster", "kind", "x_um", "y_um", "orient", "inputs", "outputs"]
+    for port in CLOCK_PORTS:
+        columns += [f"{port}_driver", f"{port}_loads", f"{port}_distance_um"]
+    rows = []
+    floating = []
+    area = 0.0
+    access = {port: [] for port in CLOCK_PORTS}
+    for cluster in sorted(clusters):
+        order = {name: (KINDS.index(SPARE.match(name).group(2)), int(SPARE.match(name).group(3)))
+                 for name in clusters[cluster]}
+        for name in sorted(order, key=order.get):
+            master, x, y, orient = components[name]
+            width, height = sizes[master]
+            area += width * height
+            pins = directions[master]
+            inputs, outputs = [], []
+            for pin in sorted(pins):
+                net = connectivity.net_of.get((name, pin))
+                if pins[pin] == "INPUT":
+                    inputs.append(f"{pin}={net or ''}")
+                    if not net:
+                        floating.append(f"{name}/{pin}")
+                elif pins[pin] == "OUTPUT" and net:
+                    outputs.append(f"{pin}={net}")
+            row = {"instance": name, "cell": master, "cluster": cluster, "kind": SPARE.match(name).group(2),
+                   "x_um": f"{x:.2f}", "y_um": f"{y:.2f}", "orient": orient,
+                   "inputs": " ".join(inputs), "outputs": " ".join(outputs)}
+
+            # clock access of the spare flops
+            if master.startswith("sg13g2_sdf"):
+                cx, cy = centre(components[name], sizes)
+                for port in CLOCK_PORTS:
+                    driver, loads, dx, dy = min(leaves[port], key=lambda leaf: math.hypot(leaf[2] - cx, leaf[3] - cy))
+                    distance = math.hypot(dx - cx, dy - cy)
+                    access[port].append(distance)
+                    row.update({f"{port}_driver": driver, f"{port}_loads": str(loads),
+                                f"{port}_distance_um": f"{distance:.1f}"})
+            rows.append(row)
+
+    if floating:
+        print(f"spare list: {len(floating)} spare inputs on no net, first {', '.join(floating[:5])}")
+        return 1
+    with open(args.output, "w", newline="") as output:
+        writer = csv.DictWriter(output, fieldnames=columns, restval="")
+        writer.writeheader()
+        writer.writerows(rows)
+
+    flops = sum(1 for row in rows if row["cell"].startswith("sg13g2_sdf"))
+    print(f"spare list: {len(rows)} spare cells in {len(clusters)} clusters, {area:.1f} um2, "
+          f"{flops} flops, written to {args.output}")
+    for port in CLOCK_PORTS:
+        distances = access[port]
+        if distances:
+            print(f"  {port}: {len(leaves[port])} ungated leaves with fewer than {MAX_LOADS} loads, "
+                  f"nearest at most {max(distances):.1f} um from a spare flop")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        print(f"spare list: cannot read the inputs: {type(error).__name__}: {error}")
+        sys.exit(2)
