@@ -9,6 +9,7 @@ BUILD := build
 -include flow/eco1.mk
 -include flow/decap_trial.mk
 -include scripts/checks.mk
+-include flow/spares.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
 

@@ -1,0 +1,22 @@
+# Spare cells: the mix against the netlist, their coverage and the spare list, on the layout in FLOW_DIR
+
+HANDOFF_DIR ?= build/handoff
+SPARE_DEF = $(FLOW_DIR)/final/$(TOP).def
+SPARE_NETLIST = $(FLOW_DIR)/final/$(TOP).v
+SPARE_CSV = $(HANDOFF_DIR)/$(TOP).spares.csv
+
+.PHONY: spare-mix spare-coverage spare-list
+
+# The targets read a finished layout and never start the flow that makes it.
+spare-mix:
+	@test -f $(SPARE_NETLIST) || { echo "spare-mix: no netlist $(SPARE_NETLIST)"; exit 1; }
+	@python3 scripts/spare_mix.py $(SPARE_NETLIST)
+
+spare-coverage:
+	@test -f $(SPARE_DEF) || { echo "spare-coverage: no layout $(SPARE_DEF)"; exit 1; }
+	@python3 scripts/spare_coverage.py $(SPARE_DEF)
+
+spare-list:
+	@test -f $(SPARE_DEF) || { echo "spare-list: no layout $(SPARE_DEF)"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)
+	@python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_CSV)
