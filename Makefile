@@ -12,6 +12,7 @@ BUILD := build
 -include flow/records.mk
 -include scripts/checks.mk
 -include flow/compare.mk
+-include flow/spares.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
 
