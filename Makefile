@@ -7,6 +7,7 @@ BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco1.mk
+-include flow/crosstalk.mk
 -include flow/decap_trial.mk
 -include scripts/checks.mk
 
