@@ -104,7 +104,7 @@ close $windows
 # probe
 # The data net of the worst setup path with the most coupling shows its wire capacitance on each
 # side, which must be the grounded capacitance plus twice the coupling (late) and without it
-# (early).
+# (early). The path itself is reported under the bound and then at factor 1.
 set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 set probe ""
 set probe_coupling 0.0
@@ -125,7 +125,11 @@ if {$probe eq ""} {
 # The timer gives capacitance in farads, and the report in pF.
 set early [$probe wire_capacitance [sta::cmd_scene] min]
 set late [$probe wire_capacitance [sta::cmd_scene] max]
+set probe_paths $crosstalk_dir/reports/crosstalk_${name}_probe.rpt
+set worst_endpoint [get_property $worst endpoint]
+report_checks -path_delay max -to $worst_endpoint -fields {capacitance slew} -digits 4 > $probe_paths
 read_spef $spef
+report_checks -path_delay max -to $worst_endpoint -fields {capacitance slew} -digits 4 >> $probe_paths
 set grounded_min [$probe wire_capacitance [sta::cmd_scene] min]
 set grounded_max [$probe wire_capacitance [sta::cmd_scene] max]
 puts $report [format "probe %s factor1 %.5f %.5f early %.5f late %.5f" [get_full_name $probe] \
