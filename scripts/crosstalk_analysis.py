@@ -307,12 +307,16 @@ def main():
                 margins.append(f"{corner} {max(short):.4f}" if short else f"{corner} -")
             room = min(figures.get("bound_setup", math.inf) for _, _, _, figures in candidates)
             print(f"REPAIR hold {endpoint} margin ns: {', '.join(margins)}; setup slack under the bound "
-                  f"{room:.4f} ns")
+                  f"{room:.4f} ns; in {', '.join(result[0].name for result in candidates)}")
         else:
             counts["setup kept"] += 1
             worst = min(candidates, key=lambda result: result[2])
             print(f"KEEP setup {endpoint} {worst[2]:.4f} ns under the bound in {worst[0].name}, "
                   f"{worst[3].get('factor1_setup', math.nan):.4f} ns at factor 1")
+    for corner in corners:
+        short = [-result[2] for (check, _), results in outcomes.items() if check == "hold"
+                 for result in results if result[1] == "candidate" and result[0].corner == corner]
+        print(f"FIGURE crosstalk_hold_margin_{corner}_ns {max(short, default=0.0):.4f}")
     for key in ("hold repair", "setup kept", "hold excluded", "setup excluded"):
         print(f"FIGURE crosstalk_{key.replace(' ', '_')} {counts[key]}")
     print(f"crosstalk analysis: {counts['hold repair']} hold endpoints to repair, {counts['setup kept']} setup "
