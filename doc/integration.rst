@@ -595,6 +595,181 @@ fast     +0.097    +0.082    +0.082
 
 These agree with the sign-off run within 1 ps.
 
+Crosstalk bound
+---------------
+
+The block's timing reads the coupling capacitances of the SPEF as
+capacitance to ground, each at its full value. That is exact only while the
+neighbouring net, the aggressor, holds still. ``make crosstalk`` bounds what a
+switching aggressor can do to the timing of the final layout. In every mode
+and at every corner it times the layout once as before and once with the
+coupling of late paths doubled and that of early paths removed.
+
+Consider a victim net with capacitance Cg to ground and Cc to one aggressor.
+While the victim moves by dV, its driver must deliver the charge
+Q = Cg dV + Cc (dV - dVa), where dVa is how far the aggressor moves in the
+same time. The coupling therefore loads the driver as k Cc with
+k = 1 - dVa / dV, the Miller factor. A quiet aggressor gives k = 1, which is
+what the timing so far assumes. An aggressor that makes the same swing at the
+same time in the same direction gives k = 0, and one that swings the other way
+gives k = 2. Neither can swing by more than the supply, so k stays between 0
+and 2 as long as the aggressor's transition spans the victim's. Every late
+delay is then at most the delay with 2 Cc, and every early delay at least the
+delay with no Cc.
+
+Each check takes the factor that hurts it on each of its sides:
+
+=======  ============  ==========  ==============
+check    launch clock  data        capture clock
+=======  ============  ==========  ==============
+setup    late, 2       late, 2     early, 0
+hold     early, 0      early, 0    late, 2
+=======  ============  ==========  ==============
+
+Each session (``flow/crosstalk.tcl``) extracts the layout as the flow does,
+with the corner's capacitance scaling, and reads that corner's SPEF three
+times: at factor 1 for the reference figures, then for late delays with a
+coupling factor of 2 and for early delays with a factor of 0. The timer runs
+on-chip-variation analysis, in which each side of a check takes its own
+parasitics, as the table asks. Clock reconvergence pessimism removal stays on,
+because the clock path that launch and capture share is one net, which cannot
+be slowed for one and sped up for the other on the same edge. For hold, which
+launches and captures on one edge, that is exact. For setup the two edges are
+a period apart, and an aggressor could act differently on each, so the credit
+for the shared path is optimistic by that path's coupling. On the worst
+``clk_core`` setup path under the bound the credit is 0.432 ns.
+
+Each session also shows that the factors were taken as meant. It picks the
+net with the most coupling on its worst setup path and reports its wire
+capacitance on both sides and at factor 1, and
+``scripts/crosstalk_summary.py`` fails unless the late value is the grounded
+one plus twice the coupling and the early value the grounded one alone. In
+the functional mode at the slow corner of release 1.1 that net is the
+output of the delay cell ``input8536`` on the ``s_axis_tdata[3]`` ingress
+path. It reads 0.09708 pF at factor 1, 0.13377 pF late and 0.06038 pF early,
+so its coupling is 0.03670 pF, and on the worst setup path the cell's delay
+grows from 1.082 ns at factor 1 to 1.221 ns.
+
+The bound leaves out the following:
+
+- Glitches. A switching aggressor can put a pulse on a quiet victim, which is
+  a functional hazard on a clock, reset or asynchronous net rather than a
+  delay, and is not analysed.
+- Aggressor slew. The factor stays within 0 and 2 only while the aggressor
+  switches no faster than the victim. A strong, fast aggressor that lands
+  inside a slow victim's transition can move the victim's threshold crossing
+  by more than 2 Cc accounts for.
+- Timing windows. The bound lets every aggressor of every net switch at the
+  worst moment and in the worst direction at once, which is pessimistic. This
+  is why misses are analysed before they are repaired.
+- Limits and models. Slew and capacitance limits are not checked under the
+  bound, and the hand-off Liberty models carry the factor-1 timing.
+- Wires outside the block. The chip's own wires over the block are not in
+  the SPEF.
+
+The slacks at factor 1 are equal to the flow's own corner timing of the same
+layout at every mode and corner. On the release 1.1 layout (run
+``2026-12-25_crosstalk``), worst slack in ns and the number of endpoints that
+miss under the bound:
+
+========  ========  =========  =========  ======  =========  =========  ======
+mode      corner    setup      bound      misses  hold       bound      misses
+========  ========  =========  =========  ======  =========  =========  ======
+func      slow      +0.0917    -0.5889    20      +0.2590    -0.1457    13
+          typical   +1.6097    +1.4382    0       +0.1617    -0.0428    1
+          fast      +2.4283    +2.3327    0       +0.1005    -0.0252    2
+shift     slow      +11.6485   +10.5693   0       +0.3489    +0.0135    0
+          typical   +14.3974   +13.7909   0       +0.1742    +0.0340    0
+          fast      +15.9194   +15.5589   0       +0.0824    -0.0001    1
+capture   slow      +11.6485   +10.5693   0       +0.2590    -0.0580    1
+          typical   +14.3974   +13.7909   0       +0.1617    -0.0428    1
+          fast      +15.9194   +15.5589   0       +0.0824    -0.0252    3
+========  ========  =========  =========  ======  =========  =========  ======
+
+The misses fall on 20 setup endpoints, all in func at the slow corner, and on
+15 hold endpoints, some of which miss in several modes and corners. The worst
+setup path runs from ``s_axis_tdata[3]`` into ``u_ingress_parser.last_index[15]``
+and drops from +0.234 to -0.589 ns, because its data arrives 0.707 ns later
+and its capture clock 0.112 ns earlier.
+
+Analysis
+~~~~~~~~
+
+``make crosstalk-analysis`` takes the worst path to every endpoint that
+misses, leaves out the clock nets that launch and capture share, and ranks the
+other nets of the path by their coupling. For the four largest victims it
+lists the four largest aggressors from the SPEF and asks whether each can
+switch while the victim does, from the session's arrival windows under the
+bound:
+
+- An aggressor that the mode holds constant (``test_mode``, ``scan_en`` and
+  what they fix), that a static configuration register of the ring drives
+  through buffers, or that a reset synchronizer or reset pin drives, is quiet.
+- An aggressor of another clock can switch at any time, because the
+  functional clocks are asynchronous. So can an untimed one, such as the
+  ``scan_clk`` tree in func.
+- An aggressor of the victim's own clock switches only in its own window, its
+  earliest to latest arrival widened by its slew, and counts where that window
+  meets the victim's, modulo the clock period.
+
+An endpoint is excluded only if none of the listed aggressors can switch. On
+release 1.1 none is. The largest victims are the long ``clk_pkt`` and
+``clk_core`` data nets and clock branches, and their largest aggressors are
+nets of the same clock with wide, overlapping windows or nets of the other
+clock. For example, six of the ``clk_core`` setup misses share the output of
+``u_epoch_scheduler.return_data[18]``, which carries 0.151 pF of coupling
+on 0.225 pF of wire at the slow corner. Its largest aggressors are a
+``clk_core`` net whose window (0.44 to 4.81 ns) covers the victim's (0.71
+to 4.45 ns) and two ``clk_pkt`` nets.
+
+The setup misses cannot be repaired without touching released cells, so
+they stay listed with their figures in the run record. Ten are
+register-to-register paths in ``clk_core``, four are ingress paths from
+``s_axis`` into the parser, and six run from a ``scan_in`` port to a scan
+flop's ``SCD`` pin. Func holds ``scan_en`` low, so those six do not affect
+what the flops capture. The hold misses have at least 1.99 ns of setup slack
+under the bound, so ECO 2 repairs them with delay cells at the capture side.
+The worst margin is 0.146 ns at slow, 0.043 ns at typical and 0.025 ns at
+fast. Twelve of the 15 endpoints are ingress registers fed by
+``s_axis_tdata[5]`` and ``s_axis_tdata[15]`` (slow only), one is the
+``A_DIN[4]`` pin of stream 4's SRAM (all three corners), one is
+``A_DIN[31]`` of stream 2's SRAM (fast only), and one is the path from
+``scan_in[2]`` to a Farrow history flop's ``SCD`` pin in shift and capture at
+fast (0.1 ps).
+
+On the layout of ECO 2, with its repair:
+
+========  ========  ==============  ==============  ==============  ==============
+mode      corner    setup           misses          hold            misses
+========  ========  ==============  ==============  ==============  ==============
+func      slow      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          typical   |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          fast      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+shift     slow      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          typical   |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          fast      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+capture   slow      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          typical   |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+          fast      |eco2-figure|   |eco2-figure|   |eco2-figure|   |eco2-figure|
+========  ========  ==============  ==============  ==============  ==============
+
+.. |eco2-figure| replace:: (ECO 2)
+
+For the chip
+~~~~~~~~~~~~
+
+- The block's signed-off timing is at factor 1. The setup endpoints above are
+  where it is exposed to crosstalk, all at the slow corner. A chip-level
+  analysis of signal integrity can replace the bound with real windows, since
+  the delivered SPEF files keep every coupling capacitance.
+- The ingress hold repair holds against the specification's 0.5 ns minimum
+  clock-to-output of the packet engine. A packet engine that launches earlier
+  takes that margin away.
+- Keep ``scan_clk`` and the scan ports still in the functional mode. The
+  analysis counts the ``scan_clk`` tree as an aggressor that may switch there.
+- Keep fast chip wires on TopMetal2 off the block where they can be placed
+  elsewhere, because their coupling to the block is in no view.
+
 Known limits
 ------------
 
