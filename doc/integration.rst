@@ -669,8 +669,8 @@ The bound leaves out the following:
 
 The slacks at factor 1 are equal to the flow's own corner timing of the same
 layout at every mode and corner. On the release 1.1 layout (run
-``2026-12-25_crosstalk``), worst slack in ns and the number of endpoints that
-miss under the bound:
+``2026-12-25_crosstalk``, commit 2dad1b8), worst slack in ns and the number of
+endpoints that miss under the bound:
 
 ========  ========  =========  =========  ======  =========  =========  ======
 mode      corner    setup      bound      misses  hold       bound      misses
