@@ -79,9 +79,10 @@ set drivers [get_pins -hierarchical * -filter "direction==output"]
 foreach port [get_ports -filter "direction==input"] {
   lappend drivers [sta::get_port_pin $port]
 }
+# An open output, such as a spare cell's, has the net NULL.
 foreach driver $drivers {
   set net [get_nets -quiet -of_objects $driver]
-  if {$net eq ""} {
+  if {$net in {"" NULL}} {
     continue
   }
   set data_clocks {}
@@ -110,7 +111,7 @@ set probe ""
 set probe_coupling 0.0
 foreach pin [[$worst path] pins] {
   set net [get_nets -quiet -of_objects $pin]
-  if {![$pin is_driver] || $net eq ""} {
+  if {![$pin is_driver] || $net in {"" NULL}} {
     continue
   }
   set coupling [expr {[$net wire_capacitance [sta::cmd_scene] max] - [$net wire_capacitance [sta::cmd_scene] min]}]
