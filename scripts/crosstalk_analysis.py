@@ -10,8 +10,9 @@ import math
 import re
 import sys
 
-# cells that pass their one input through, so that an aggressor is traced back to its source
-PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)")
+# Registers, latches, clock gates and keepers start a fan-in cone, and so do macros and tie cells.
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp|sighold|tie)")
+CONE_LIMIT = 20000
 # The ring's configuration is written only while its stream is disabled, and the time-set value only
 # before it is armed.
 STATIC = re.compile(r"u_register_ring\.(gen_bank\[\d+\]\.bank_(?!enable)|time_set_seconds\[)")
@@ -87,18 +88,26 @@ class Parasitics:
         key = node.rsplit(":", 1)[0]
         return self.unescape(names.get(key, key))
 
-    def origin(self, net):
-        """Follow the net back through buffers and inverters to the instance or port that sources it."""
-        for _ in range(64):
-            if net not in self.driver:
-                return ""
-            instance, pin = self.driver[net]
-            if not instance:
-                return pin
-            if not PASS_CELLS.match(self.cell.get(instance, "")) or len(self.inputs[instance]) != 1:
-                return instance
-            net = self.inputs[instance][0]
-        return ""
+    def sources(self, net):
+        """Registers, macros, tie cells and ports whose values reach the net through logic, each with the
+        net it drives, or None where the cone is larger than the limit or has an undriven net."""
+        found, seen, queue = [], {net}, [net]
+        while queue:
+            current = queue.pop()
+            if current not in self.driver:
+                return None
+            instance, pin = self.driver[current]
+            cell = self.cell.get(instance, "")
+            if not instance or SEQUENTIAL.match(cell) or not cell.startswith("sg13g2_"):
+                found.append((instance or pin, current))
+                continue
+            for source_net in self.inputs[instance]:
+                if source_net not in seen:
+                    seen.add(source_net)
+                    queue.append(source_net)
+            if len(seen) > CONE_LIMIT:
+                return None
+        return found
 
 
 def number(text):
@@ -171,6 +180,7 @@ class Session:
             with open(f"{reports}_{check}.json") as text:
                 self.paths[check] = json.load(text)["checks"]
         self.spef = f"{folder}/spef/{name}/{self.corner}.spef"
+        self.cones = {}
 
     def victims(self, path, check):
         """Nets of the path with the side and clock they are timed on; the common clock path is left out."""
@@ -188,6 +198,33 @@ class Session:
             nets.setdefault(point_net, ("capture clock", capture_side, path.get("target_clock")))
         return {net: role for net, role in nets.items() if net not in common}, len(common)
 
+    def switching_clocks(self, net, parasitics):
+        """Clocks of the sources in the net's fan-in that can switch, and a note of the quiet ones.
+        A static configuration register, a reset, a tie cell or a constant of the mode is quiet, and an
+        untimed source counts as the clock ''."""
+        if net in self.cones:
+            return self.cones[net]
+        sources = parasitics.sources(net)
+        if sources is None:
+            self.cones[net] = None, ""
+            return self.cones[net]
+        clocks, quiet = set(), collections.Counter()
+        for source, driven in sources:
+            row = self.windows.get(driven)
+            if STATIC.match(source):
+                quiet["static configuration"] += 1
+            elif RESET.match(source):
+                quiet["reset"] += 1
+            elif row is not None and row["value"] in ("0", "1"):
+                quiet["constants"] += 1
+            elif row is None or not (row["data_clocks"] or row["tree_clocks"]):
+                clocks.add("")
+            else:
+                clocks.update((row["data_clocks"] or row["tree_clocks"]).split(","))
+        note = ", ".join(f"{kind} ({count})" for kind, count in sorted(quiet.items()))
+        self.cones[net] = clocks, note
+        return self.cones[net]
+
     def judge(self, aggressor, victim_spans, clock, parasitics):
         """Whether the aggressor can switch while the victim does, and why."""
         row = self.windows.get(aggressor)
@@ -195,14 +232,16 @@ class Session:
             return True, "no timed driver"
         if row["value"] in ("0", "1"):
             return False, f"held at {row['value']} in {self.mode}"
-        origin = parasitics.origin(aggressor)
-        if STATIC.match(origin):
-            return False, f"static configuration from {origin}"
-        if RESET.match(origin):
-            return False, f"reset from {origin}"
-        clocks = set(filter(None, (row["tree_clocks"] or row["data_clocks"]).split(",")))
+        if row["tree_clocks"]:
+            clocks = set(row["tree_clocks"].split(","))
+        else:
+            clocks, quiet = self.switching_clocks(aggressor, parasitics)
+            if clocks is None:
+                return True, "fan-in too large to trace"
+            if not clocks:
+                return False, f"fed only by {quiet}"
         spans = intervals(row)
-        if not clocks or not spans:
+        if "" in clocks or not spans:
             return True, "untimed, may switch at any time"
         if clock is None or not victim_spans:
             return True, f"victim window unknown, aggressor in {', '.join(sorted(clocks))}"
