@@ -669,7 +669,7 @@ The bound leaves out the following:
 
 The slacks at factor 1 are equal to the flow's own corner timing of the same
 layout at every mode and corner. On the release 1.1 layout (run
-``2026-12-25_crosstalk``, commit 2dad1b8), worst slack in ns and the number of
+``2026-12-25_crosstalk``, commit f77925f), worst slack in ns and the number of
 endpoints that miss under the bound:
 
 ========  ========  =========  =========  ======  =========  =========  ======
@@ -702,21 +702,24 @@ lists the four largest aggressors from the SPEF and asks whether each can
 switch while the victim does, from the session's arrival windows under the
 bound:
 
-- An aggressor that the mode holds constant (``test_mode``, ``scan_en`` and
-  what they fix), that a static configuration register of the ring drives
-  through buffers, or that a reset synchronizer or reset pin drives, is quiet.
-- An aggressor of another clock can switch at any time, because the
-  functional clocks are asynchronous. So can an untimed one, such as the
+- An aggressor is quiet where the mode holds it constant (``test_mode``,
+  ``scan_en`` and what they fix). It is also quiet where every register and
+  pin in its fan-in is a static configuration register of the ring, a reset
+  synchronizer or reset pin, a tie cell or a constant of the mode.
+- Otherwise it switches with the clocks of the other registers and pins in
+  its fan-in. One of another clock can switch at any time, because the
+  functional clocks are asynchronous, and so can an untimed one, such as the
   ``scan_clk`` tree in func.
 - An aggressor of the victim's own clock switches only in its own window, its
   earliest to latest arrival widened by its slew, and counts where that window
-  meets the victim's, modulo the clock period.
+  meets the victim's, modulo the clock period. Where several clocks reach a
+  net, the timer gives the union of their windows, which can only widen it.
 
 An endpoint is excluded only if none of the listed aggressors can switch. On
 release 1.1 none is. The largest victims are the long ``clk_pkt`` and
 ``clk_core`` data nets and clock branches, and their largest aggressors are
 nets of the same clock with wide, overlapping windows or nets of the other
-clock. For example, six of the ``clk_core`` setup misses share the output of
+clock. Of 212 pairs of victim and aggressor, 46 are quiet. For example, six of the ``clk_core`` setup misses share the output of
 ``u_epoch_scheduler.return_data[18]``, which carries 0.151 pF of coupling
 on 0.225 pF of wire at the slow corner. Its largest aggressors are a
 ``clk_core`` net whose window (0.44 to 4.81 ns) covers the victim's (0.71

@@ -2,7 +2,7 @@ Crosstalk bound on release 1.1
 ==============================
 
 Release 1.1's timing reads every coupling capacitance as grounded at its full
-value, so crosstalk was not bounded. At commit 2dad1b8 ``make crosstalk`` and
+value, so crosstalk was not bounded. At commit f77925f ``make crosstalk`` and
 ``make crosstalk-analysis`` ran on the final database of a clean rebuild of
 release 1.1 (``make eco1`` from a clean clone, final DEF SHA-256
 ``21846ad8...``), with that folder read only and every output in a folder of
@@ -14,7 +14,7 @@ its own:
    make crosstalk-analysis FLOW_STAGES=none FLOW_DIR=<release 1.1 build>/eco1 CROSSTALK_DIR=build/crosstalk/release11
 
 The nine sessions (func, shift and capture at slow, typical and fast) ran side
-by side at two threads each and took 15 s together, and the analysis 6 s.
+by side at two threads each and took 17 s together, and the analysis 7 s.
 Each session extracts the layout with the flow's rules, times it with the
 coupling grounded at factor 1, and again with factor 2 on late and 0 on early
 delays. The derivation is in the integration notes (Crosstalk bound).
@@ -74,12 +74,12 @@ Analysis
 the four victims with the most coupling and their four largest aggressors,
 and judges whether each aggressor can switch in the victim's window. None of
 the 35 endpoints is excluded. The report has 672 aggressor lines, 212
-distinct pairs of victim and aggressor. Of these, 116 are aggressors of the
-victim's clock whose window meets the victim's, 48 are of another clock and 2
-are untimed, all of which can switch. The quiet ones are 36 of the victim's
-clock with a window apart from it, 7 held constant by the mode and 3 static
-configuration registers of the ring, but every endpoint has at least one
-aggressor that can switch. The largest single victim is the output of
+distinct pairs of victim and aggressor. Of these, 121 are aggressors of the
+victim's clock whose window meets the victim's, 43 are of another clock and 2
+are untimed, all of which can switch. The 46 quiet ones are 33 of the
+victim's clock with a window apart from it, 7 held constant by the mode, 3 fed
+only by static configuration registers of the ring and 3 only by constants and
+a reset, but every endpoint has at least one aggressor that can switch. The largest single victim is the output of
 ``u_epoch_scheduler.return_data[18]``:
 
 .. code-block:: text
@@ -169,6 +169,39 @@ from stream 0's read-valid flop crosses the block on weak rebuffered wires
 whose coupling is up to half their capacitance, and under the bound their
 slews reach 1.8 ns and feed each other.
 
+ECO 2's first layout
+--------------------
+
+ECO 2's stage then wrote its first final database, with 2,624 spare cells
+and 328 tie nets but no crosstalk repair yet (final DEF SHA-256
+``e57c5726...``). The same two targets ran on it, with ``FLOW_DIR`` at that
+build's ``eco2`` folder and ``CROSSTALK_DIR=build/crosstalk/eco2``. The first
+attempt stopped in every session, since the timer names the net of a spare
+cell's open output ``NULL``, and the summary failed with a ``FAULT`` line for
+each session (``lacks its factor 1, bound or probe line``). Commit d712f99
+passes over such outputs, and the run at commit f77925f gave:
+
+========  ========  ========  ========  ======  =======  =======  ======
+mode      corner    setup     bound     misses  hold     bound    misses
+========  ========  ========  ========  ======  =======  =======  ======
+func      slow      +0.0915   -0.5973   21      +0.2595  -0.1457  13
+          typical   +1.6100   +1.4380   0       +0.1619  -0.0436  1
+          fast      +2.4284   +2.3326   0       +0.1022  -0.0256  2
+shift     slow      +11.6413  +10.5532  0       +0.3487  +0.0134  0
+          typical   +14.3935  +13.7817  0       +0.1741  +0.0339  0
+          fast      +15.9172  +15.5538  0       +0.0823  -0.0001  1
+capture   slow      +11.6413  +10.5532  0       +0.2595  -0.0597  1
+          typical   +14.3935  +13.7817  0       +0.1619  -0.0436  1
+          fast      +15.9172  +15.5538  0       +0.0823  -0.0256  3
+========  ========  ========  ========  ======  =======  =======  ======
+
+The hold misses are the same 15 endpoints, and the margins move by at most
+1.7 ps (``A_DIN[4]`` at slow, 0.0597 ns). The worst margin is 0.1457 ns at
+slow, 0.0436 ns at typical and 0.0256 ns at fast. One setup endpoint is new,
+``u_epoch_scheduler.stop_reasons[10]`` at -0.0468 ns, and
+``stop_reasons[11]`` drops from -0.0087 to -0.0576 ns. No endpoint is
+excluded.
+
 Checks seen to fail
 -------------------
 
@@ -196,5 +229,5 @@ OpenROAD's, and the factor-1 figures are the flow's, not the sign-off's.
 Glitches, aggressor slews faster than the victim's, and slew and capacitance
 limits under the bound are not analysed. The analysis judges the listed
 aggressors only, and a window that meets the victim's anywhere counts, which
-errs towards keeping a path. ECO 2's layout was not yet built, so its figures
-are still to come.
+errs towards keeping a path. ECO 2's layout with its crosstalk repair was not
+yet built, so the integration notes' ECO 2 table is still empty.
