@@ -627,9 +627,9 @@ hold     early, 0      early, 0    late, 2
 =======  ============  ==========  ==============
 
 Each session (``flow/crosstalk.tcl``) extracts the layout as the flow does,
-with the corner's capacitance scaling, and reads that corner's SPEF three
-times: at factor 1 for the reference figures, then for late delays with a
-coupling factor of 2 and for early delays with a factor of 0. The timer runs
+with the corner's capacitance scaling, and reads that corner's SPEF at
+factor 1 for the reference figures, then once for late delays with a coupling
+factor of 2 and once for early delays with a factor of 0. The timer runs
 on-chip-variation analysis, in which each side of a check takes its own
 parasitics, as the table asks. Clock reconvergence pessimism removal stays on,
 because the clock path that launch and capture share is one net, which cannot
@@ -719,9 +719,10 @@ An endpoint is excluded only if none of the listed aggressors can switch. On
 release 1.1 none is. The largest victims are the long ``clk_pkt`` and
 ``clk_core`` data nets and clock branches, and their largest aggressors are
 nets of the same clock with wide, overlapping windows or nets of the other
-clock. Of 212 pairs of victim and aggressor, 46 are quiet. For example, six of the ``clk_core`` setup misses share the output of
-``u_epoch_scheduler.return_data[18]``, which carries 0.151 pF of coupling
-on 0.225 pF of wire at the slow corner. Its largest aggressors are a
+clock. Of 212 pairs of victim and aggressor, 46 are quiet. For example, six
+of the ``clk_core`` setup misses share the output of
+``u_epoch_scheduler.return_data[18]``, which carries 0.151 pF of coupling on
+0.225 pF of wire at the slow corner. Its largest aggressors are a
 ``clk_core`` net whose window (0.44 to 4.81 ns) covers the victim's (0.71
 to 4.45 ns) and two ``clk_pkt`` nets.
 
