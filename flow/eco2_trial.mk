@@ -9,10 +9,11 @@ ECO2_TRIAL_NETLIST = $(ECO2_TRIAL_DIR)/intended/$(TOP).v
 ECO2_TRIAL_THREADS = 4
 ECO2_TRIAL_SIGNOFF = build/signoff/eco2_trial
 
-# The sign-off's frozen check keeps the base layers and allows changes on Metal1 to Metal5 and
-# their vias. The clock tree is judged in a run of its own, because the spare flop is a new sink.
+# The sign-off's frozen check keeps the base layers, and its layers key names the layers that must
+# not change, so it holds everything above Metal5 and leaves Metal1 to Metal5 and their vias free.
+# The clock tree is judged in a run of its own, because the spare flop is a new sink.
 ECO2_TRIAL_KEEP = "base_layers", "ports", "pins", "pin_order", "outline", "placement"
-ECO2_TRIAL_LAYERS = "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"
+ECO2_TRIAL_LAYERS = "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"
 
 .PHONY: eco2-trial eco2-trial-frozen eco2-trial-clock-tree eco2-trial-equiv eco2-trial-timing
 
@@ -54,7 +55,7 @@ $(ECO2_TRIAL_DIR)/trial.toml: $(ECO1_CONFIG) flow/eco2_trial.mk
 	  -e 's|^def = .*|def = "$(ECO2_TRIAL_DEF)"|' \
 	  -e 's|^gds = .*|gds = "$(ECO2_TRIAL_GDS)"|' \
 	  -e 's|^start = .*|start = "$(ECO2_DEF)"|' \
-	  -e 's|^keep = .*|keep = [$(ECO2_TRIAL_KEEP)]\nlayers = [$(ECO2_TRIAL_LAYERS)]\nreason = "trial change on release 1.2 in metal and via layers only"|' \
+	  -e 's|^keep = .*|keep = [$(ECO2_TRIAL_KEEP)]\nlayers = [$(ECO2_TRIAL_LAYERS)]\nreason = "trial change on release 1.2 on Metal1 to Metal5 and their vias only"|' \
 	  $(ECO1_CONFIG) > $@.new
 	@for key in 'include = "signoff/ingoda_tae_eco2' 'synth = "$(ECO2_TRIAL_NETLIST)"' 'def = "$(ECO2_TRIAL_DEF)"' \
 	  'gds = "$(ECO2_TRIAL_GDS)"' 'start = "$(ECO2_DEF)"' 'keep = [$(ECO2_TRIAL_KEEP)]' 'layers = ['; do \
