@@ -89,7 +89,7 @@ Judgement
      - FAIL, as it must
    * - slack and electrical
      - ``make eco2-trial-timing``
-     - see below
+     - PASS, 57 and 28 items
 
 Frozen layers. We first read the ``layers`` key as the layers where a change may happen and listed Metal1 to Metal5 with Via1 to Via4. The check holds the listed layers, so it failed on exactly the changed wires. Metal5 and Via4 passed, which shows that the change stayed on Metal1 to Metal4.
 
@@ -144,13 +144,23 @@ Timing in the flow. The flow's own extraction (``reports/eco2_trial_after.rpt``)
      - 6.745
      - 0.211
 
-Timing in the sign-off. The run ``make eco2-trial-timing`` (``--only slack,electrical -j 4 --out build/signoff/eco2_trial_timing``) was still running when this record was written, so the sign-off has not judged the trial's timing or electrical limits yet.
+Timing in the sign-off. ``make eco2-trial-timing`` (``--only slack,electrical -j 4 --out build/signoff/eco2_trial_timing``) passed in func, shift and capture at the three corners. Its timing tables name the new paths, for example in shift at the fast corner:
+
+::
+
+   PASS  electrical   28 of 28 items passed, 189 s
+   PASS  slack        57 of 57 items passed, 189 s
+   figures: period_ns=8.695 setup_slack_ns=0.10086 hold_slack_ns=0.082576
+   slack  max  setup  38.382939  spare_029_dff1/D  u_sequence_checker.judge_late$_DFF_PP0_/Q
+   slack  min  hold   0.210220   u_sequence_checker.judge_accept$_DFF_PP0_/D  spare_029_dff1/Q_N
+
+The electrical check passes with the leaf at 8 loads.
 
 Open
 ----
 
 * The sign-off's routing check, in the first frozen run, had not finished when this record was written.
-* The sign-off's slack and electrical run had not finished either. Its three modes at three corners, the new paths and the leaf's load of 8 are still to be read from it. The flow's ``report_check_types`` found no slew, capacitance or fanout violator at slow and fast.
+* The sign-off's figures were not compared with release 1.2's, because 1.2 has no sign-off configuration or run in this build.
 * The stage checks for a cell that is added, moved or removed and for router markers, but neither check was seen to fail, because this change gave it no such case. The clock-load check was seen to fail on a leaf with 8 loads (``clknet_leaf_0_u_register_ring__0006_``). The netlist script was seen to fail on a missing cell and on a short line. The configuration step was seen to fail on a configuration without its ``gds`` line.
 * DRC and LVS of the trial's GDS were not run.
 * The bench was not run on the trial's netlist. The argument that the packet flow does not change rests on the descriptor spacing and was not simulated.
