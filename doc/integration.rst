@@ -153,12 +153,29 @@ The sign-off's static drop is 0.15% (1.81 mV) on ``VDD`` at 66.6 mW, the
 power of the workload run, with the grid fed at every TopMetal1 pin along its
 whole length. Release 1.0, without decap cells, showed 0.08% (1.00 mV) at
 66.5 mW. The fill holds 82,766 ``sg13g2_decap_8`` and 10,667
-``sg13g2_decap_4`` (1,128,611 um2, about 250,000 um2 of thin-oxide gate), which
-leak about 70 uW at the typical corner. The specification allows 3%
-per rail in the block. The chip should therefore cross every one of the 44
-straps with its TopMetal2 straps, at the block's 100 um pitch or finer, with
-vias at every crossing. A chip that feeds fewer straps sees more drop in the
-block, and the drop from the chip's pads to these pins adds to it. TopMetal2
+``sg13g2_decap_4`` (1,128,611 um2, about 250,000 um2 of thin-oxide gate),
+which leak about 70 uW at the typical corner. The specification allows 3% per rail in the block.
+
+The rise is an artefact of the drop analysis, not a change of the grid
+(run record ``2026-12-25_static_drop``). ECO 1 left every supply wire and via
+in place, and the analysis gives both layouts the same cell currents and the
+decap cells none. It merges the rail with the cells' ``VDD`` pin shapes and
+slices Metal1 into strips across the rail. Where the first finger of a
+decap_8 overlaps the last finger of an ``sg13g2_sdfrbpq_1`` across the shared
+rail by 5 nm, the strip between them is counted as a 5 nm wide wire, 1.42 um
+long, of 38 ohm. Two such strips on the rail at y = 449.82 um, at x = 946.75
+and 1021.63 um, carry the 75 uA of the clock buffers between them, so the drop
+there steps up by about 1.4 mV and reaches 1.81 mV at x = 1003 um, where
+release 1.0 had 0.42 mV. In metal the fingers only widen the rail. Of the
+66,849 cells that draw current, 65,494 moved by 0.1 mV or less, and the worst
+of them shows 1.04 mV at release 1.0's worst spot (x = 1509, y = 617 um),
+which is the better estimate of the real drop. ``VSS`` shows 0.06% in both
+releases.
+
+The chip should cross every one of the 44 straps with its TopMetal2 straps, at
+the block's 100 um pitch or finer, with vias at every crossing. A chip that
+feeds fewer straps sees more drop in the block, and the drop from the chip's
+pads to these pins adds to it. TopMetal2
 lines over the block that are wider than 5 um and run side by side for over
 50 um need 5 um between them (the kit's rule TM2.bR).
 
