@@ -43,3 +43,14 @@ release-compare-figures:
 	grep -E '^(FIGURE|MISS)|^release compare' $(COMPARE_DIR)/release_compare.rpt || tail -20 $(COMPARE_DIR)/release_compare.rpt; \
 	echo "rules and every figure in $(COMPARE_DIR)/release_compare.rpt"; \
 	exit $$status
+
+# Release 1.1's sign-off figures, kept from its release run's report, since a release run of 1.2
+# signs off 1.2 alone: make recorded-figures RECORDED_REPORT=<that run's report.json>
+RECORDED_REPORT ?= build/signoff/ingoda_tae_eco1/report.json
+
+.PHONY: recorded-figures
+
+recorded-figures:
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  json.dump({"name": report["name"], "verdict": report["verdict"], "figures": report["figures"]}, \
+	    open(sys.argv[2], "w"), indent=1, sort_keys=True)' $(RECORDED_REPORT) $(ECO1_RECORDED_FIGURES)
