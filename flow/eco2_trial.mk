@@ -45,19 +45,20 @@ $(ECO2_TRIAL_NETLIST): $(ECO2_DIR)/final/$(TOP).v $(ECO2_TRIAL_CHANGE) scripts/e
 	python3 scripts/eco2_trial_netlist.py $(ECO2_DIR)/final/$(TOP).v $(ECO2_TRIAL_CHANGE) $@
 
 # configuration
-# ECO 1's configuration with ECO 2's limits, the trial's layout and intended netlist, and a
-# frozen table on release 1.2's DEF. A sed that misses its line would leave ECO 1's layout in
-# place, so each edited key is checked afterwards.
-$(ECO2_TRIAL_DIR)/trial.toml: $(ECO1_CONFIG) flow/eco2_trial.mk
+# Release 1.2's configuration with the trial's layout and intended netlist, and a frozen table on
+# release 1.2's DEF that keeps the base layers. A sed that misses its line would leave 1.2's
+# layout in place, so each edited key is checked afterwards.
+$(ECO2_TRIAL_DIR)/trial.toml: $(ECO2_CONFIG) flow/eco2_trial.mk
 	@mkdir -p $(dir $@)
-	sed -e 's|^include = .*|include = "signoff/ingoda_tae_eco2.limits.toml"|' \
-	  -e 's|^synth = .*|synth = "$(ECO2_TRIAL_NETLIST)"|' \
+	sed -e 's|^synth = .*|synth = "$(ECO2_TRIAL_NETLIST)"|' \
 	  -e 's|^def = .*|def = "$(ECO2_TRIAL_DEF)"|' \
 	  -e 's|^gds = .*|gds = "$(ECO2_TRIAL_GDS)"|' \
 	  -e 's|^start = .*|start = "$(ECO2_DEF)"|' \
-	  -e 's|^keep = .*|keep = [$(ECO2_TRIAL_KEEP)]\nlayers = [$(ECO2_TRIAL_LAYERS)]\nreason = "trial change on release 1.2 on Metal1 to Metal5 and their vias only"|' \
-	  $(ECO1_CONFIG) > $@.new
-	@for key in 'include = "signoff/ingoda_tae_eco2' 'synth = "$(ECO2_TRIAL_NETLIST)"' 'def = "$(ECO2_TRIAL_DEF)"' \
+	  -e 's|^keep = .*|keep = [$(ECO2_TRIAL_KEEP)]\nlayers = [$(ECO2_TRIAL_LAYERS)]|' \
+	  -e '/^except = \["spare_\*"\]/d' \
+	  -e 's|^reason = "spare cells for later metal-only changes.*|reason = "trial change on release 1.2 on Metal1 to Metal5 and their vias only"|' \
+	  $(ECO2_CONFIG) > $@.new
+	@for key in 'reason = "trial change' 'synth = "$(ECO2_TRIAL_NETLIST)"' 'def = "$(ECO2_TRIAL_DEF)"' \
 	  'gds = "$(ECO2_TRIAL_GDS)"' 'start = "$(ECO2_DEF)"' 'keep = [$(ECO2_TRIAL_KEEP)]' 'layers = ['; do \
 	  grep -qF "$$key" $@.new || { echo "eco2-trial: no line $$key in $@"; rm $@.new; exit 1; }; \
 	done
