@@ -74,8 +74,9 @@ ECO2_CHECKS_DIR = build/checks_eco2
 ECO2_SIGNOFF_REPORT = build/signoff/ingoda_tae_eco2/report.json
 ECO2_SPARE_LIST = build/handoff/$(TOP).spares.csv
 
+ECO2_CELLS = eco2_hold=$(ECO2_DIR)/reports/hold_cells_eco2.rpt
 ECO2_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) HANDOFF_DIR=build/handoff \
-  HOLD_CELLS="$(ECO1_HOLD_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) \
+  HOLD_CELLS="$(ECO1_HOLD_CELLS) $(ECO2_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) \
   SPARE_LIST=$(ECO2_SPARE_LIST)
 
 # Release 1.1's clock and hold-repair figures, for the comparison with 1.2's
