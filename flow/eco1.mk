@@ -10,7 +10,7 @@ ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repa
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
-.PHONY: eco1 eco1-checks eco1-trial eco1-picture capture-classes handoff handoff-tables
+.PHONY: eco1 eco1-checks eco1-trial eco1-picture capture-classes handoff-1.1
 
 eco1: $(ECO1_GDS)
 
@@ -50,18 +50,15 @@ ECO1_CHECKS_DIR = build/checks_eco1
 ECO1_SIGNOFF_REPORT = build/signoff/ingoda_tae_eco1/report.json
 ECO1_HOLD_CELLS = $(HOLD_CELLS) $(ECO1_CELLS)
 
-ECO1_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
+ECO1_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(ECO1_CHECKS_DIR) HANDOFF_DIR=build/handoff_1.1 \
   HOLD_CELLS="$(ECO1_HOLD_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT)
 
 eco1-checks: eco1
 	$(MAKE) own-checks $(ECO1_CONTEXT)
 
-# The chip's views and the integration notes' tables come from ECO 1's layout.
-handoff: eco1
+# release 1.1's views, which release 1.2's replace
+handoff-1.1: eco1
 	$(MAKE) views $(ECO1_CONTEXT)
-
-handoff-tables: eco1
-	$(MAKE) integration-tables $(ECO1_CONTEXT)
 
 eco1-picture: eco1
 	$(MAKE) routed-picture $(ECO1_CONTEXT)

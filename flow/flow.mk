@@ -262,11 +262,23 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# Release 1.0's layout stays signed off beside ECO 1's, each with its own checks.
-signoff: $(FINAL_GDS) eco1
+# The newest release is signed off whole, after the earlier two are rebuilt and compared with what
+# their releases recorded. Each earlier release keeps its own whole run as a target.
+signoff: $(FINAL_GDS) eco1 eco2
+	status=0; \
+	$(MAKE) release-compare || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
+
+signoff-1.0: $(FINAL_GDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks HANDOFF_DIR=$(RELEASE_VIEWS) || status=1; \
+	exit $$status
+
+signoff-1.1: eco1
+	status=0; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
