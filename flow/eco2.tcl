@@ -77,6 +77,7 @@ if {$markers > 0} {
 # below 0.15 ns, which the smallest delay cell covers at every corner. An endpoint whose repair
 # made the router change a released net in an earlier round stays unrepaired and is listed.
 set repair_cell sg13g2_dlygate4sd1_1
+set repair_setup_keep 0.5
 set dropped {}
 if {[file exists $::env(ECO2_DROPPED)]} {
   set dropped_file [open $::env(ECO2_DROPPED)]
@@ -98,6 +99,13 @@ foreach line [split [read $repairs] \n] {
   set pins [get_pins [string map {[ \\[ ] \\]} $instance]/$pin]
   if {[llength $pins] != 1} {
     error "eco2: no single pin $endpoint for the crosstalk repair"
+  }
+  # The analysis weighs setup in the modes where hold misses; a pin that another mode times
+  # tighter keeps its setup slack instead.
+  set setup_slack [get_property $pins slack_max]
+  if {$setup_slack < $repair_setup_keep} {
+    puts "eco2: $endpoint left unrepaired, setup slack [format %.3f $setup_slack] ns"
+    continue
   }
   set before [instance_names]
   insert_buffer -buffer_cell $repair_cell -load_pins $pins -buffer_name xtalk -net_name xtalk_net
