@@ -82,7 +82,14 @@ ECO2_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DI
 # Release 1.1's clock and hold-repair figures, for the comparison with 1.2's
 ECO1_FIGURES_CONTEXT = $(ECO1_CONTEXT) HANDOFF_DIR=build/handoff_1.1
 
-.PHONY: eco2-checks eco2-spare-checks eco1-figures handoff handoff-tables eco2-picture
+.PHONY: eco2-checks eco2-spare-checks eco1-figures lef-compare handoff handoff-tables eco2-picture
+
+# The abstract of release 1.2 against release 1.1's: the spares leave size, pins and obstructions
+# as they were.
+lef-compare: eco1 eco2
+	$(MAKE) build/handoff_1.1/$(TOP).lef $(ECO1_CONTEXT)
+	$(MAKE) build/handoff/$(TOP).lef $(ECO2_CONTEXT)
+	python3 scripts/lef_compare.py build/handoff_1.1/$(TOP).lef build/handoff/$(TOP).lef
 
 eco2-spare-checks: eco2
 	@failed=""; \
@@ -101,6 +108,7 @@ eco2-checks: eco2
 	$(MAKE) eco2-spare-checks || failed="$$failed spares"; \
 	$(MAKE) own-checks $(ECO2_CONTEXT) || failed="$$failed own-checks"; \
 	$(MAKE) eco1-figures || failed="$$failed eco1-figures"; \
+	$(MAKE) lef-compare || failed="$$failed lef-compare"; \
 	$(MAKE) release-compare-figures COMPARE_BEFORE_SIGNOFF=$(ECO1_RECORDED_FIGURES) || failed="$$failed release-compare-figures"; \
 	$(MAKE) crosstalk crosstalk-analysis $(ECO2_CONTEXT) || failed="$$failed crosstalk"; \
 	if [ -n "$$failed" ]; then echo "ECO 2 checks failed:$$failed"; exit 1; fi; \

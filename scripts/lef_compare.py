@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Compare the pins, size and obstructions of two releases' LEF abstracts."""
+
+import sys
+
+
+def read_abstract(path):
+    """Return the macro's size and, by pin name, its statements, and the obstruction statements."""
+    size, pins, obstructions = None, {}, []
+    pin, in_obstruction = None, False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif words[0] == "END" and len(words) > 1 and pin and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) == 1 and in_obstruction:
+                in_obstruction = False
+            elif pin:
+                pins[pin].append(" ".join(words))
+            elif in_obstruction:
+                obstructions.append(" ".join(words))
+    if size is None or not pins:
+        raise ValueError(f"{path} holds no macro with pins")
+    return size, pins, obstructions
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: lef_compare.py BEFORE.lef AFTER.lef")
+    try:
+        before, after = (read_abstract(path) for path in sys.argv[1:])
+    except (OSError, ValueError) as error:
+        print(f"lef compare: {error}")
+        sys.exit(2)
+    misses = []
+    if before[0] != after[0]:
+        misses.append(f"size {before[0]} became {after[0]}")
+    for name in sorted(set(before[1]) | set(after[1])):
+        if name not in after[1]:
+            misses.append(f"pin {name} is gone")
+        elif name not in before[1]:
+            misses.append(f"pin {name} is new")
+        elif before[1][name] != after[1][name]:
+            misses.append(f"pin {name} changed")
+    if before[2] != after[2]:
+        misses.append(f"obstructions changed ({len(before[2])} statements, now {len(after[2])})")
+    shapes = sum(1 for statements in after[1].values() for statement in statements if statement.startswith(("RECT", "POLYGON")))
+    print(f"FIGURE lef_pins {len(after[1])}")
+    print(f"FIGURE lef_pin_shapes {shapes}")
+    for miss in misses[:20]:
+        print(f"MISS {miss}")
+    if misses:
+        print(f"lef compare: FAIL, {len(misses)} differences")
+        sys.exit(1)
+    print(f"lef compare: PASS, size, {len(after[1])} pins with {shapes} shapes and the obstructions are equal")
+
+
+if __name__ == "__main__":
+    main()
