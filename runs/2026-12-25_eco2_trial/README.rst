@@ -98,7 +98,7 @@ Every run used ``-j 4`` and its own folder under ``build/signoff``.
      - FAIL, 56 of 57 items, the same item
    * - routing and drc
      - ``signoff run build/eco2_trial/trial.toml --only routing,drc -j 4 --out build/signoff/eco2_trial_routing_drc``
-     - see below
+     - PASS, drc 3 of 3 and routing 6 of 6 items
 
 Frozen layers. The trial configuration is generated from 1.2's sign-off configuration with the frozen table moved to 1.2's DEF. It keeps base_layers, ports, pins, pin_order, outline and placement, and holds TopVia1, TopMetal1, TopVia2 and TopMetal2, which leaves Metal1 to Metal5 and their vias free. Every item passed, with cells_moved, cells_added and cells_removed at 0, nets_rerouted at 10 and 0 router violations. The routing check took 861 s.
 
@@ -158,12 +158,17 @@ Apart from the scan and capture setup figures, which differ by less than 0.00001
 
 The two setup figures of the second path are from the flow's extraction (``reports/eco2_trial_paths.rpt``), because the sign-off lists only the worst setup path to ``judge_accept/D``, which starts at ``read_stream[0]`` (2.244 ns slow). The electrical check passes with the leaf at 8 loads.
 
-Routing and DRC. The routing check passed in the frozen run. The combined routing and drc run was still going when this record was written.
+Routing and DRC. Both passed on the trial's DEF and GDS, in about 36 minutes. The drc check treats the SRAM macros as black boxes and did not check density:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2142 s
+   PASS  routing      6 of 6 items passed, 2170 s
 
 Open
 ----
 
 * The setup miss of release 1.2 on ``scan_in[2]`` in func mode must be mended in 1.2 itself. The trial cannot pass the slack check before that.
-* DRC and LVS of the trial's GDS have no result in this record.
+* LVS and the density rules were not run on the trial's GDS.
 * The stage checks for a cell that is added, moved or removed and for router markers were not seen to fail, because this change gave them no such case. The clock-load check was seen to fail on this layout, with a second spare flop (``spare_031_dff0``) on ``clknet_leaf_349__3810_`` after the change. The netlist script was seen to fail on a missing cell (``spare_999_and0``), and the configuration step on a configuration without its ``gds`` line.
 * The bench was not run on the trial's netlist. The argument that the packet flow does not change rests on the descriptor spacing and was not simulated.
