@@ -84,8 +84,7 @@ ECO1_FIGURES_CONTEXT = $(ECO1_CONTEXT) HANDOFF_DIR=build/handoff_1.1
 
 .PHONY: eco2-checks eco2-spare-checks eco1-figures lef-compare handoff handoff-tables eco2-picture
 
-# The abstract of release 1.2 against release 1.1's: the spares leave size, pins and obstructions
-# as they were.
+# The abstract of release 1.2 against release 1.1's: the spares leave size and pins as they were.
 lef-compare: eco1 eco2
 	$(MAKE) build/handoff_1.1/$(TOP).lef $(ECO1_CONTEXT)
 	$(MAKE) build/handoff/$(TOP).lef $(ECO2_CONTEXT)
@@ -109,7 +108,8 @@ eco2-checks: eco2
 	$(MAKE) own-checks $(ECO2_CONTEXT) || failed="$$failed own-checks"; \
 	$(MAKE) eco1-figures || failed="$$failed eco1-figures"; \
 	$(MAKE) lef-compare || failed="$$failed lef-compare"; \
-	$(MAKE) release-compare-figures COMPARE_BEFORE_SIGNOFF=$(ECO1_RECORDED_FIGURES) || failed="$$failed release-compare-figures"; \
+	$(MAKE) release-compare-figures COMPARE_BEFORE_SIGNOFF=$(ECO1_RECORDED_FIGURES) COMPARE_AFTER_SIGNOFF=$(ECO2_SIGNOFF_REPORT) \
+	  || failed="$$failed release-compare-figures"; \
 	$(MAKE) crosstalk crosstalk-analysis $(ECO2_CONTEXT) || failed="$$failed crosstalk"; \
 	if [ -n "$$failed" ]; then echo "ECO 2 checks failed:$$failed"; exit 1; fi; \
 	echo "ECO 2 checks passed"

@@ -23,7 +23,7 @@ PASSES = {
     "eco_hold": ("ECO, hold", "sign-off corners"),
     "eco_fix": ("ECO, other repairs", "sign-off corners"),
     "eco1_hold": ("ECO 1, capture hold", "sign-off corners"),
-    "eco2_hold": ("ECO 2, hold under the crosstalk bound", "slow and fast"),
+    "eco2_hold": ("ECO 2, crosstalk hold", "slow and fast"),
 }
 CORNERS = ("slow", "typical", "fast", "slow and fast", "sign-off corners")
 # ECO cells that mend other faults are listed, and only hold cells count against the limit.

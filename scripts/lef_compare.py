@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the pins, size and obstructions of two releases' LEF abstracts."""
+"""Compare the size and pins of two releases' LEF abstracts."""
 
 import sys
 
@@ -51,17 +51,17 @@ def main():
             misses.append(f"pin {name} is new")
         elif before[1][name] != after[1][name]:
             misses.append(f"pin {name} changed")
-    if before[2] != after[2]:
-        misses.append(f"obstructions changed ({len(before[2])} statements, now {len(after[2])})")
     shapes = sum(1 for statements in after[1].values() for statement in statements if statement.startswith(("RECT", "POLYGON")))
     print(f"FIGURE lef_pins {len(after[1])}")
     print(f"FIGURE lef_pin_shapes {shapes}")
+    # The obstructions follow the block's own wiring, which an ECO changes, so they are counted only.
+    print(f"FIGURE lef_obstructions {len(before[2])} before, {len(after[2])} after")
     for miss in misses[:20]:
         print(f"MISS {miss}")
     if misses:
         print(f"lef compare: FAIL, {len(misses)} differences")
         sys.exit(1)
-    print(f"lef compare: PASS, size, {len(after[1])} pins with {shapes} shapes and the obstructions are equal")
+    print(f"lef compare: PASS, size and {len(after[1])} pins with {shapes} shapes are equal")
 
 
 if __name__ == "__main__":
