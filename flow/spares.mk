@@ -20,3 +20,12 @@ spare-list:
 	@test -f $(SPARE_DEF) || { echo "spare-list: no layout $(SPARE_DEF)"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)
 	@python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_CSV)
+
+# a map of the outline, the SRAMs and the clusters with their 100 um reach
+SPARE_MAP ?= $(HANDOFF_DIR)/$(TOP).spares.svg
+
+.PHONY: spare-map
+
+spare-map:
+	@python3 scripts/spare_map.py $(SPARE_DEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  $(SPARE_CSV) $(SPARE_MAP)
