@@ -92,7 +92,7 @@ Every run used ``-j 4`` and its own folder under ``build/signoff``.
      - PASS, 57 of 57 and 28 of 28 items
    * - drc
      - ``signoff run build/eco2_trial/trial.toml --only drc -j 4 --out build/signoff/eco2_trial_drc``
-     - PASS, 3 of 3 items (s s); density not checked
+     - PASS, 3 of 3 items (2,206 s); density not checked
 
 Frozen layers. The trial configuration is generated from 1.2's sign-off configuration with the frozen table moved to 1.2's DEF. It keeps base_layers, ports, pins, pin_order, outline and placement, and holds TopVia1, TopMetal1, TopVia2 and TopMetal2, which leaves Metal1 to Metal5 and their vias free (the table's ``layers`` key names the layers that must not change). Every item passed, with cells_moved, cells_added, cells_removed and cells_resized at 0, nets_rerouted at 10 and 0 router violations.
 
