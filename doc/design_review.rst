@@ -378,3 +378,75 @@ written.
      - low
      - ECO 1's configuration binds it to shift and capture.
      - crossings check of the ECO 1 sign-off
+
+ECO 2 plan review
+-----------------
+
+The plan for release 1.2, spare cells and a crosstalk bound in ECO 2, was read
+against the requirements before the stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Spares legalized into freed fill sites land on routed Metal1 or block
+       a pin's access, as one decap site in eight would in a fill that
+       ignores the wires, and no released net may be routed again to clear
+       them. The tie nets alone also make ``nets_rerouted`` nonzero.
+     - high
+     - The sites are chosen with the wiring in view: clear of routed Metal1
+       with its spacing, and with a free Metal2 landing for each input. The
+       router's pin access and DRC check run on the placed spares before any
+       tie is routed. A round whose tie routing changes a released net
+       chooses the sites again around it. ``nets_rerouted`` equals the new
+       nets, and the DEF comparison shows that every changed net is a tie or
+       repair net.
+     - ECO 2's router markers (0 placed, 0 routed), the DEF comparison
+       (``make def-compare``), the sign-off's routing, DRC and frozen checks
+       in |s-run|
+   * - S-2
+     - The scan flush and floorplan checks count every scan flop against the
+       chains, so off-chain spare flops fail every build of 1.2.
+     - high
+     - Both checks take the spare list and exempt exactly its flops; any
+       other flop off a chain still fails.
+     - scan flush and floorplan checks on ECO 2 in |s-run|; seen to fail on
+       a netlist with one functional flop taken off its chain
+   * - S-3
+     - A spare flop hung on the nearest clock leaf adds a ninth load to a
+       leaf built at the kit's fanout limit, or sits behind a clock gate that
+       opens on one register's write.
+     - high
+     - The spare list names, per flop and domain, the nearest ungated leaf
+       driver with fewer than eight loads and its distance.
+     - the trial change (``runs/2026-12-25_eco2_trial``): its flop on the
+       listed ``clk_pkt`` leaf, timing and electrical checks and the
+       equivalence proof
+   * - S-4
+     - About 670 spares in clusters of twelve make about 56 clusters, which
+       leave cells up to about 150 um from the nearest one; 100 um needs at
+       least about 100 clusters. The record check compares 1.2 only with its
+       own first row.
+     - medium
+     - The count follows from the coverage rule, derived in the physical
+       plan and measured on the DEF; an own check compares 1.2's figures with
+       1.1's.
+     - ``make spare-coverage`` on ECO 2's DEF (seen to fail with one cluster
+       removed), ``make release-compare-figures`` in |s-run|
+   * - S-5
+     - The GDS writer stamps the build time, so a rebuilt GDS never has the
+       recorded checksum, and release 1.1 recorded no DEF or GDS figure.
+     - medium
+     - Rebuilt DEFs compare by SHA-256 and GDS files by a digest with the
+       time stamps zeroed. Release 1.1's figures were recorded from a clean
+       rebuild before ECO 2 started (``flow/release_records.txt``).
+     - ``make release-compare`` in |s-run|; seen to fail on a GDS with one
+       shape moved and on a DEF with one byte changed
+
+.. |s-run| replace:: the release 1.2 run ``2026-12-25_release_1.2``

@@ -352,9 +352,9 @@ standard-cell area of the L is its core less the six SRAMs, 3,558,637 -
 903,901 = 2,654,736 um2 or about 2.66 mm2 (release 1.1). At r = 100 um a
 cluster serves at most 26,000 um2, so at least 103 clusters are needed. A
 cluster's 76 um of cells can't sit exactly on its lattice point, since the
-stage only takes sites that are clear of the routed Metal1, so the stage aims
-at r = 90 um and keeps 10 um for the spread of the centroid. That gives
-21,000 um2 a cluster and 127 clusters. The L's outer edges, its notch and the
+stage only takes sites that are clear of the routed Metal1. An aim of
+r = 90 um, with 10 um kept for the spread of the centroid, gives 21,000 um2 a
+cluster and 127 clusters. The L's outer edges, its notch and the
 SRAMs cut many hexagons short, so a real lattice needs more. On release 1.1's
 layout the 90 um lattice that holds every logic cell and pin-edge point in the
 fewest hexagons has 150 of them, and at 100 um it has 120 (``python3
@@ -368,27 +368,29 @@ release 1.1, no spares        0              0              0              0%   
 area bound at 100 um          103            1,648          29,714         2.5%           44.60%         59.78%
 area bound at 90 um           127            2,032          36,638         3.1%           44.74%         59.97%
 90 um lattice on release 1.1  150            2,400          43,273         3.6%           44.88%         60.16%
-ECO 2 layout                  |eco2-figure|  |eco2-figure|  |eco2-figure|  |eco2-figure|  |eco2-figure|  |eco2-figure|
+ECO 2 layout                  165            2,640          47,601         4.0%           44.97%         60.28%
 ============================  =============  =============  =============  =============  =============  =============
 
-The cell area column is the spares' share of release 1.1's 1,193,567 um2 of
-cells. Utilization is the sign-off's measure (cells and SRAMs over the core's
+The ECO 2 layout needs more clusters than the lattice, because the stage
+chooses centres greedily on 10 um bins and can only use centres with enough
+clear row within reach, which the channels between the SRAMs and the dense
+logic beside the SRAM pins lack. The cell area column is the spares' share of
+release 1.1's 1,193,567 um2 of cells. Utilization is the sign-off's measure (cells and SRAMs over the core's
 bounding box, 4,769,912 um2), and the last column the own utilization check's
 (over the core of the L). The figures of release 1.1 come from its sign-off
 and own checks in ``2026-12-25_release_1.1``. The spares cost between 3% and
 4% of the cell area and about one point of the L's utilization.
 
-============================  =============
+============================  ==========
 coverage on the ECO 2 layout  worst (um)
-============================  =============
-all targets                   |eco2-figure|
-logic cells                   |eco2-figure|
-worst SRAM pin edge           |eco2-figure|
-registers of ``clk_core``     |eco2-figure|
-registers of ``clk_pkt``      |eco2-figure|
-registers of ``clk_ref``      |eco2-figure|
-registers of ``clk_ring``     |eco2-figure|
-============================  =============
+============================  ==========
+all targets                   97.6
+worst SRAM pin edge           94.5
+registers of ``clk_core``     96.8
+registers of ``clk_pkt``      97.3
+registers of ``clk_ref``      87.1
+registers of ``clk_ring``     90.4
+============================  ==========
 
 Spare list. ``make spare-list`` writes ``build/handoff/ingoda_tae.spares.csv``
 from the final DEF with ``scripts/spare_list.py``. It is a hand-off view,
@@ -423,4 +425,74 @@ outputs                    connected outputs as ``PIN=net`` (the tie cells)
 ``clk_ring``. A check that needs the spare flops takes the rows whose cell
 starts with ``sg13g2_sdf``.
 
-.. |eco2-figure| replace:: to be measured
+ECO 2
+-----
+
+ECO 2 is a stage on release 1.1's final database, rebuilt by make
+(``flow/eco2.tcl``, ``make eco2``, folder ``build/eco2``). It places the spare
+clusters, repairs the hold endpoints that miss under the crosstalk bound
+(integration notes, Crosstalk bound), routes the new nets and fills again.
+Every released cell stays locked, and no released net may be routed again.
+
+Sites. ``flow/eco2_sites.tcl`` writes the rows, the cells, the hard placement
+blockages, the SRAM pins and every routed shape on Metal1 and Metal2 of the
+database, and ``scripts/spare_sites.py`` chooses the clusters from them. A
+site is clear when no released cell covers it and no signal wire on Metal1
+comes within 0.22 um of it between the rails, which is the wide-wire spacing.
+A cell may go on a clear run only where each of its inputs has a Via1 landing
+on Metal2 with 0.21 um of spacing to every routed Metal2 shape, in the row's
+orientation or its mirror image. The centres are chosen greedily on 10 um bins
+with a coverage radius of 88 um, first among centres with 1.5 times a
+cluster's row within 20 um, then for what is left among any centre, where a
+cluster may spread to 40 um and its flops, which need 18.24 um of clear run,
+to 100 um. The cells go widest first on the clear site nearest the centre. A
+cluster whose targets all lie within 98 um of the others is then dropped.
+
+Router check. The spares are placed and locked, and the router's pin access
+and DRC check run on them before any tie is routed. Both must be clean.
+
+Crosstalk repair. Each endpoint that the bound's analysis of release 1.1
+could not exclude gets an ``sg13g2_dlygate4sd1_1`` in front of its capturing
+pin. The margins are below 0.15 ns, which that cell covers at every corner.
+An endpoint keeps its repair only where its pin has at least 0.5 ns of setup
+slack in every mode, since the cell adds up to 0.25 ns at the slow corner. The
+scan input path into ``u_farrow_interpolator.g_history[4].taps[50]``, which
+misses hold by 0.1 ps in shift and is the tightest func setup path
+(+0.080 ns), therefore stays unrepaired. The delay cells are legalized with
+everything else locked, and both of their nets are routed again.
+
+Rounds. The router clears its first-round markers by routing neighbour nets
+again, and nothing stops it from doing so on a released net. The stage
+therefore compares the shapes of every released net before and after the
+routing. Where the routing of a delay cell's nets changed a released net, the
+next round leaves that endpoint unrepaired. Where ties changed one, the next
+round keeps spares 5 um away from each changed shape, and away from the whole
+cluster beside a net that changes a second time. The database is read afresh
+for each round, and the stage fails after ten. In the release run the first
+five rounds changed 49, 18, 6, 4 and 1 released nets beside ties and dropped
+the repairs of ``u_ingress_parser.stream_word[5]`` and ``stream_word[15]``,
+and the sixth round changed none. The three unrepaired endpoints stay listed
+with their figures in the integration notes (Crosstalk bound).
+
+Fill. After routing, decap and plain fill go in again as in ECO 1.
+
+========================================  ================
+ECO 2 on release 1.1                      figure
+========================================  ================
+spare clusters                            165
+spare cells                               2,640
+spare cell area                           47,601 um2
+tie nets                                  330
+crosstalk delay cells                     12 (174.2 um2)
+endpoints left unrepaired                 3
+rounds                                    6
+router markers, placed and routed         0 and 0
+released nets changed                     0
+changed nets (ties and repair nets)       354 (330 and 24)
+========================================  ================
+
+The DEF comparison (``make def-compare``, ``scripts/def_compare.py``) reads
+release 1.1's and ECO 2's final DEFs and passes only when no kept cell moved,
+every added cell is a spare or a listed delay cell, and every changed net is
+a tie net or a net of a delay cell. The sign-off's ``nets_rerouted`` equals
+its count of changed nets.

@@ -1,6 +1,118 @@
 Ingoda-TAE releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block after ECO 2, a stage on its final
+database. It gives the base layers spare cells, so that a later functional fix
+needs new metal and via masks only, and it bounds crosstalk on the timing.
+The RTL (frozen at 9dd4440), the released cells, their places, the clock
+trees, the pins and every released wire are release 1.1's. It was built and
+signed off in the release run ``2026-12-25_release_1.2``: a clean checkout of
+commit 0fc8e55 with an empty ``build/``, ``make signoff`` (releases 1.0, 1.1
+and 1.2 rebuilt, 1.0's and 1.1's DEF and GDS compared with their records, the
+whole sign-off of 1.2 with ``--record`` and the project's own checks on its
+layout) and then ``make handoff``. Every 1.2 figure below comes from that run.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change
+==============================  ===============================================
+spare cells                     165 clusters of 16, 2,640 cells and
+                                47,601 um2, every logic cell, SRAM pin edge
+                                and domain's registers within 100 um of a
+                                cluster (97.6 um at worst), inputs tied
+                                inactive, outputs open, flops off the chains
+ECO 2 stage                     ``flow/eco2.tcl`` (``make eco2``) on release
+                                1.1's database: sites clear of routed Metal1
+                                with a free Metal2 landing for each input,
+                                the router's check before the ties, rounds
+                                until no released net changes (6 rounds)
+crosstalk bound                 ``make crosstalk``: coupling doubled on late
+                                paths and removed on early ones, every mode
+                                and corner, with ``make crosstalk-analysis``
+crosstalk repair                12 delay cells at the capture side; 3
+                                endpoints left, with their figures
+sign-off configuration          ``signoff/ingoda_tae_eco2.toml``: the locked
+                                ECO 2 limits, three modes, a ``[frozen]``
+                                table on release 1.1's DEF with the spares
+                                excepted by prefix
+rebuild records                 ``flow/release_records.txt``: DEF SHA-256 and
+                                GDS content digest of 1.0 and 1.1, compared
+                                by ``make release-compare``
+own checks                      spare list, coverage, DEF comparison, LEF
+                                comparison, release comparison of 1.2's
+                                figures with 1.1's; scan flush and floorplan
+                                checks exempt the spare flops
+hand-off                        the spare list (``ingoda_tae.spares.csv``)
+                                joins the views
+documents                       physical plan (spare cells, ECO 2),
+                                integration notes (spare cells, crosstalk
+                                bound, static drop), design review (S-1 to
+                                S-5), this page
+==============================  ===============================================
+
+Sign-off
+~~~~~~~~
+
+The release run ended with these lines::
+
+   release compare: PASS, 4 views of build
+   SIGNOFF PASS ingoda_tae_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   ECO 2 checks passed
+
+The rebuilt DEF of releases 1.0 and 1.1 had their recorded SHA-256, and their
+GDS files their recorded content digests. The record check wrote the
+``ingoda_tae_eco2`` row of ``runs/signoff.csv``. The ``[frozen]`` check passed
+every keep against release 1.1's DEF with 2,652 cells added, none moved,
+removed or resized, and 354 nets rerouted, which the DEF comparison names as
+330 tie nets and 24 nets of the delay cells. The record, with the rounds of
+ECO 2 and the own checks, is in ``runs/2026-12-25_release_1.2``. The whole
+sign-offs of 1.0 and 1.1 were not run again.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ========================  ==================================  ================================
+target                          specification             1.2 (ECO 2)                         1.1 (ECO 1)
+==============================  ========================  ==================================  ================================
+setup, func, slow/typ/fast      >= 0                      +0.101 / +1.603 / +2.432 ns         +0.101 / +1.603 / +2.432 ns
+hold, func, slow/typ/fast       >= 0                      +0.250 / +0.157 / +0.099 ns         +0.249 / +0.156 / +0.097 ns
+setup, shift, slow/typ/fast     >= 0                      +11.607 / +14.383 / +15.938 ns      +11.609 / +14.384 / +15.938 ns
+hold, shift, slow/typ/fast      >= 0                      +0.344 / +0.173 / +0.083 ns         +0.344 / +0.174 / +0.083 ns
+setup, capture, slow/typ/fast   >= 0                      +11.607 / +14.383 / +15.938 ns      +11.609 / +14.384 / +15.938 ns
+hold, capture, slow/typ/fast    >= 0                      +0.250 / +0.157 / +0.083 ns         +0.249 / +0.156 / +0.083 ns
+spare coverage                  100 um                    97.6 um, 165 clusters               --
+hold-repair cells               at most 8% of cell area   1.33%, 12 added by ECO 2            1.37%
+clock skew, slow corner         0.6 ns a domain           0.231 / 0.232 ns (core, pkt)        0.231 / 0.232 ns
+insertion, slow corner          2.7 ns                    1.767 ns clk_core, 1.661 clk_pkt    1.766 / 1.661 ns
+static drop                     3% a rail                 0.15%, with every pin fed           0.15%
+die area                        at most 4,846,000 um2     4,845,101 um2                       same
+frozen against the start        unchanged                 spares and repair only, 0 moved     0 cells added or moved
+hand-off views vs sign-off      within 5 ps               2.57 ps                             3.54 ps
+==============================  ========================  ==================================  ================================
+
+Power on the workload run is 66.62 mW (66.61 mW in 1.1); the spares add
+leakage only, since their inputs never switch. The comparison of 1.2's
+figures with 1.1's (``make release-compare-figures``) explains each of 314
+differences by a rule with its reason, for example the cell area growing by
+exactly the spare list's and the delay cells' area.
+
+What is open
+~~~~~~~~~~~~
+
+- Every item that release 1.1 lists as open stays open.
+- Under the crosstalk bound, 21 setup endpoints miss in func at the slow
+  corner (worst -0.593 ns), and three hold endpoints miss that ECO 2 left
+  unrepaired (worst -0.145 ns). The analysis excludes none of them.
+- The spare count is above the plan's estimate, and spare flops far from the
+  few free ``clk_ref`` and ``clk_ring`` leaves need long clock wires.
+- The trial change that shows the spares at work is not released.
+
+
 Release 1.1
 -----------
 

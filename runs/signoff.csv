@@ -29,3 +29,18 @@ ingoda_tae_eco1,setup_slack_ns,0.10103
 ingoda_tae_eco1,synth_cells,57177
 ingoda_tae_eco1,timed_endpoints,70936
 ingoda_tae_eco1,wire_length_um,3.84551e+06
+ingoda_tae_eco2,bench_aggregate_msps,90
+ingoda_tae_eco2,bench_release_latency_cycles,13
+ingoda_tae_eco2,cell_area_um2,1.24134e+06
+ingoda_tae_eco2,core_area_um2,4.76991e+06
+ingoda_tae_eco2,die_area_um2,4.8451e+06
+ingoda_tae_eco2,excepted_endpoints,1062
+ingoda_tae_eco2,exceptions,29
+ingoda_tae_eco2,hold_slack_ns,0.08258
+ingoda_tae_eco2,max_delays_ns,158.695
+ingoda_tae_eco2,period_ns,8.695
+ingoda_tae_eco2,power_mw,66.619
+ingoda_tae_eco2,setup_slack_ns,0.10096
+ingoda_tae_eco2,synth_cells,57177
+ingoda_tae_eco2,timed_endpoints,70936
+ingoda_tae_eco2,wire_length_um,3.86969e+06
