@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/repair_cells.tcl
-source flow/eco_timing.tcl
+source flow/eco_common.tcl
 set eco2_dir $::env(ECO2_DIR)
 set reports $eco2_dir/reports
 file mkdir $reports $eco2_dir/final
@@ -63,9 +63,7 @@ check_placement
 # input must have an access point, and the spares' own metal must not touch a released wire.
 pin_access
 drt::check_drc -output_file $reports/eco2_placed_drc.rpt
-set drc_report [open $reports/eco2_placed_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
+set markers [router_markers $reports/eco2_placed_drc.rpt]
 puts "eco2: $markers router markers with the spares placed"
 if {$markers > 0} {
   error "eco2: the placed spares give $markers markers, see $reports/eco2_placed_drc.rpt"
@@ -141,26 +139,6 @@ dict for {name endpoint} $repair_endpoint {
 
 # released wiring
 # The shapes of every routed net, to find the nets that the routing of the ties changes.
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set found {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set layer via
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    lappend found [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-  }
-  return [lsort $found]
-}
-
 set released_wiring {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -206,9 +184,7 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $tie_route_rounds
 check_antennas -report_file $reports/eco2_antenna.rpt
 
-set drc_report [open $reports/eco2_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
+set markers [router_markers $reports/eco2_drc.rpt]
 puts "eco2: $markers router markers"
 if {$markers > 0} {
   error "eco2: detailed routing left $markers markers, see $reports/eco2_drc.rpt"

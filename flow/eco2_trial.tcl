@@ -1,7 +1,7 @@
 # Trial metal-only change on release 1.2's database, from the change description
 
 source flow/settings.tcl
-source flow/eco_timing.tcl
+source flow/eco_common.tcl
 set trial_dir $::env(TRIAL_DIR)
 set reports $trial_dir/reports
 file mkdir $reports $trial_dir/final
@@ -20,26 +20,6 @@ set block [ord::get_db_block]
 set modes {func shift capture}
 
 # cells and wiring before the change
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set found {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set layer via
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    lappend found [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-  }
-  return [lsort $found]
-}
-
 proc cell_places {block} {
   set places {}
   foreach inst [$block getInsts] {
@@ -146,9 +126,7 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco2_trial_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco2_trial_antenna.rpt
 
-set drc_report [open $reports/eco2_trial_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
+set markers [router_markers $reports/eco2_trial_drc.rpt]
 puts "eco2_trial: $markers router markers"
 if {$markers > 0} {
   error "eco2_trial: detailed routing left $markers markers, see $reports/eco2_trial_drc.rpt"
