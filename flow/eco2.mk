@@ -9,7 +9,7 @@ CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # Release 1.1's DEF stands for its database in the stamp, as ECO 1's does for 1.0's.
 ECO2_REPAIRS = $(ECO2_DIR)/crosstalk_repairs.txt
 ECO2_INPUTS = $(ECO1_DEF) $(ECO2_REPAIRS) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair_cells.tcl flow/eco_common.tcl \
-  flow/eco2_sites.tcl scripts/spare_sites.py flow/eco2.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+  flow/eco2_sites.tcl scripts/spare_cells.py scripts/spare_sites.py flow/eco2.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
 .PHONY: eco2
 
@@ -79,9 +79,6 @@ ECO2_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DI
   HOLD_CELLS="$(ECO1_HOLD_CELLS) $(ECO2_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) \
   SPARE_LIST=$(ECO2_SPARE_LIST)
 
-# Release 1.1's clock and hold-repair figures, for the comparison with 1.2's
-ECO1_FIGURES_CONTEXT = $(ECO1_CONTEXT) HANDOFF_DIR=build/handoff_1.1
-
 .PHONY: eco2-checks eco2-spare-checks eco1-figures lef-compare handoff handoff-tables eco2-picture
 
 # The abstract of release 1.2 against release 1.1's: the spares leave size and pins as they were.
@@ -99,8 +96,9 @@ eco2-spare-checks: eco2
 	$(MAKE) def-compare || failed="$$failed def-compare"; \
 	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi
 
+# Release 1.1's clock and hold-repair figures, for the comparison with 1.2's
 eco1-figures: eco1
-	$(MAKE) check-clock-tree clock-report check-hold-repair $(ECO1_FIGURES_CONTEXT)
+	$(MAKE) check-clock-tree clock-report check-hold-repair $(ECO1_CONTEXT)
 
 eco2-checks: eco2
 	@failed=""; \

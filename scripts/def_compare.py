@@ -8,15 +8,9 @@ import os
 import re
 import sys
 
+from spare_cells import CELL_OF_KIND, SPARE_NAME, TIE_NET
+
 NOT_KEPT = ("sg13g2_fill_", "sg13g2_decap_")
-SPARE_CELLS = {
-    "inv": "sg13g2_inv_2", "nand": "sg13g2_nand2_2", "nor": "sg13g2_nor2_2", "and": "sg13g2_and2_2",
-    "or": "sg13g2_or2_2", "aoi": "sg13g2_a21oi_2", "oai": "sg13g2_o21ai_1", "xor": "sg13g2_xor2_1",
-    "mux": "sg13g2_mux2_2", "buf": "sg13g2_buf_2", "dff": "sg13g2_sdfrbp_1", "tielo": "sg13g2_tielo",
-    "tiehi": "sg13g2_tiehi",
-}
-SPARE_NAME = re.compile(r"spare_(\d{3})_([a-z]+?)(\d+)$")
-TIE_NET = re.compile(r"spare_(\d{3})_(lo|hi)$")
 SECTIONS = {"COMPONENTS", "SPECIALNETS", "NETS"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
 # net options that may follow the wiring and are no part of it
@@ -153,10 +147,8 @@ def spare_fault(name, master):
     if not match:
         return f"{name} ({master}) is neither a spare nor a listed repair cell"
     kind = match.group(2)
-    if kind not in SPARE_CELLS:
-        return f"{name}: no spare kind {kind}"
-    if master != SPARE_CELLS[kind]:
-        return f"{name} is {master}, where the {kind} spare cell is {SPARE_CELLS[kind]}"
+    if master != CELL_OF_KIND[kind]:
+        return f"{name} is {master}, where the {kind} spare cell is {CELL_OF_KIND[kind]}"
     return None
 
 

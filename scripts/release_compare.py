@@ -10,7 +10,7 @@ import re
 import sys
 from collections import Counter, namedtuple
 
-from def_compare import SPARE_NAME, TIE_NET
+from spare_cells import SPARE_NAME, TIE_NET
 from lef_views import read_lef
 
 # Tie wires run beside released wires and add coupling that the sign-off's extraction counts as

@@ -8,14 +8,13 @@ import re
 import sys
 
 from lef_views import read_lef
+from spare_cells import SPARE_NAME
 
 RADIUS = 100.0
 EDGE_STEP = 5.0
 CLOCK_PORTS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
 TEST_MODE_PORT = "test_mode"
 
-KINDS = ("inv", "nand", "nor", "and", "or", "aoi", "oai", "xor", "mux", "buf", "dff", "tielo", "tiehi")
-SPARE = re.compile(r"spare_(\d{3})_(" + "|".join(KINDS) + r")(\d+)$")
 
 # registers, and the cells that a clock passes through
 REGISTER = re.compile(r"sg13g2_s?df")
@@ -212,7 +211,7 @@ def clusters_of(design):
     for name in design["components"]:
         if not name.startswith("spare_"):
             continue
-        match = SPARE.match(name)
+        match = SPARE_NAME.match(name)
         if not match:
             raise ValueError(f"spare instance {name} does not follow spare_<cluster>_<kind><n>")
         clusters.setdefault(match.group(1), []).append(name)

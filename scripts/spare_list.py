@@ -9,7 +9,8 @@ import math
 import os
 import sys
 
-from spare_coverage import CLOCK_BUFFER, CLOCK_PORTS, KINDS, REGISTER, SPARE, centre, clusters_of, read_design
+from spare_cells import KINDS, SPARE_NAME
+from spare_coverage import CLOCK_BUFFER, CLOCK_PORTS, REGISTER, centre, clusters_of, read_design
 
 # The tree's leaves hold at most eight loads, the kit's fanout limit, so a spare flop may only
 # join a leaf that has fewer.
@@ -70,7 +71,7 @@ def main():
     area = 0.0
     access = {port: [] for port in CLOCK_PORTS}
     for cluster in sorted(clusters):
-        order = {name: (KINDS.index(SPARE.match(name).group(2)), int(SPARE.match(name).group(3)))
+        order = {name: (KINDS.index(SPARE_NAME.match(name).group(2)), int(SPARE_NAME.match(name).group(3)))
                  for name in clusters[cluster]}
         for name in sorted(order, key=order.get):
             master, x, y, orient = components[name]
@@ -86,7 +87,7 @@ def main():
                         floating.append(f"{name}/{pin}")
                 elif pins[pin] == "OUTPUT" and net:
                     outputs.append(f"{pin}={net}")
-            row = {"instance": name, "cell": master, "cluster": cluster, "kind": SPARE.match(name).group(2),
+            row = {"instance": name, "cell": master, "cluster": cluster, "kind": SPARE_NAME.match(name).group(2),
                    "x_um": f"{x:.2f}", "y_um": f"{y:.2f}", "orient": orient,
                    "inputs": " ".join(inputs), "outputs": " ".join(outputs)}
 

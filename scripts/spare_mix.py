@@ -5,22 +5,8 @@ import os
 import re
 import sys
 
-# one spare cluster: kind, cell, cells
-CLUSTER = [
-    ("inv", "sg13g2_inv_2", 2),
-    ("nand", "sg13g2_nand2_2", 2),
-    ("nor", "sg13g2_nor2_2", 1),
-    ("and", "sg13g2_and2_2", 1),
-    ("or", "sg13g2_or2_2", 1),
-    ("aoi", "sg13g2_a21oi_2", 1),
-    ("oai", "sg13g2_o21ai_1", 1),
-    ("xor", "sg13g2_xor2_1", 1),
-    ("mux", "sg13g2_mux2_2", 1),
-    ("buf", "sg13g2_buf_2", 1),
-    ("dff", "sg13g2_sdfrbp_1", 2),
-    ("tielo", "sg13g2_tielo", 1),
-    ("tiehi", "sg13g2_tiehi", 1),
-]
+from spare_cells import MIX
+
 
 # cells without logic
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
@@ -57,7 +43,7 @@ def main():
             continue
         counts[function(cell)] = counts.get(function(cell), 0) + 1
     mixed = {}
-    for _, cell, number in CLUSTER:
+    for _, cell, number in MIX:
         mixed[function(cell)] = mixed.get(function(cell), 0) + number
     total = sum(counts.values())
 

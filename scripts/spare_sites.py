@@ -8,23 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-# cluster contents
-# kind, cell and count; the order is the order of placement, widest first
-CLUSTER = [
-    ("dff", "sg13g2_sdfrbp_1", 2),
-    ("mux", "sg13g2_mux2_2", 1),
-    ("aoi", "sg13g2_a21oi_2", 1),
-    ("xor", "sg13g2_xor2_1", 1),
-    ("nand", "sg13g2_nand2_2", 2),
-    ("nor", "sg13g2_nor2_2", 1),
-    ("and", "sg13g2_and2_2", 1),
-    ("or", "sg13g2_or2_2", 1),
-    ("oai", "sg13g2_o21ai_1", 1),
-    ("buf", "sg13g2_buf_2", 1),
-    ("inv", "sg13g2_inv_2", 2),
-    ("tielo", "sg13g2_tielo", 1),
-    ("tiehi", "sg13g2_tiehi", 1),
-]
+from spare_cells import MIX
 
 # pins tied high; every other input is tied low
 TIED_HIGH = {"RESET_B"}
@@ -193,7 +177,10 @@ def main():
         sys.exit("usage: spare_sites.py SITES_DIR CELL_LEF OUT_TCL [AVOID]")
     sites_dir, cell_lef, out_path = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
     avoid = read_table(sys.argv[4]) if len(sys.argv) == 5 else []
-    cells = read_lef_cells(cell_lef, {cell for kind, cell, count in CLUSTER})
+    cells = read_lef_cells(cell_lef, {cell for kind, cell, count in MIX})
+
+    # The cells of a cluster are placed widest first.
+    cluster = sorted(MIX, key=lambda entry: -cells[entry[1]]["size"][0])
 
     rows = [Row(fields) for fields in read_table(sites_dir / "rows.txt")]
     rows.sort(key=lambda row: (row.y, row.x))
@@ -280,7 +267,7 @@ def main():
 
     # candidate centres: enough clear row within reach for a whole cluster
     reach = int(CLUSTER_REACH_UM // bin_um) + 1
-    needed = sum(cells[cell]["size"][0] * count for kind, cell, count in CLUSTER) / 1000.0
+    needed = sum(cells[cell]["size"][0] * count for kind, cell, count in cluster) / 1000.0
     square = [(dx, dy) for dx in range(-reach + 1, reach) for dy in range(-reach + 1, reach)]
     local = window_sum(capacity, square, reach)
     local_wide = window_sum(wide, square, reach)
@@ -300,7 +287,7 @@ def main():
     def place_cluster(number, cx, cy, reach):
         """The cluster's cells, widest first, each on the clear site nearest the centre."""
         placed = []
-        for kind, cell_name, count in CLUSTER:
+        for kind, cell_name, count in cluster:
             cell = cells[cell_name]
             width = cell["size"][0]
             limit = reach * FLOP_REACH if kind == "dff" and reach > CLUSTER_REACH_UM else reach
