@@ -26,8 +26,9 @@ The 1.2 figures are from the release run `2026-12-25_release_1.2` on commit
 1.0, 1.1 and 1.2 rebuilt, 1.0's and 1.1's DEF and GDS compared with their
 records, the whole sign-off of 1.2 with `--record` and its own checks) and
 then `make handoff` (record in [runs/](runs/README.rst)). Later commits
-change documents and move two procedures of the ECO scripts into a shared
-file, after which ECO 2 and the trial change rebuilt byte for byte. The 1.1
+change documents and gather repeated procedures of the ECO scripts and the
+spare scripts' cell table into shared files, after which ECO 2 and the trial
+change rebuilt byte for byte. The 1.1
 column is the release run `2026-12-25_release_1.1` on commit 0dc820b.
 
 | target | specification | 1.2 (ECO 2) | 1.1 (ECO 1) | source |
