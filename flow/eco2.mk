@@ -7,7 +7,7 @@ ECO2_GDS = $(ECO2_DIR)/final/$(TOP).gds
 ECO2_CONFIG = signoff/ingoda_tae_eco2.toml
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # Release 1.1's DEF stands for its database in the stamp, as ECO 1's does for 1.0's.
-ECO2_REPAIRS = $(ECO2_DIR)/crosstalk_repairs.txt
+ECO2_REPAIRS = flow/eco2_crosstalk_repairs.txt
 ECO2_INPUTS = $(ECO1_DEF) $(ECO2_REPAIRS) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair_cells.tcl flow/eco_common.tcl \
   flow/eco2_sites.tcl scripts/spare_cells.py scripts/spare_sites.py flow/eco2.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
@@ -16,13 +16,6 @@ ECO2_INPUTS = $(ECO1_DEF) $(ECO2_REPAIRS) flow/settings.tcl flow/rc.tcl flow/spe
 eco2: $(ECO2_GDS)
 
 ifneq ($(FLOW_STAGES),none)
-# The crosstalk bound on release 1.1 names the hold endpoints that ECO 2 repairs.
-$(ECO2_REPAIRS): $(ECO1_DEF) flow/crosstalk.tcl scripts/crosstalk_summary.py scripts/crosstalk_analysis.py
-	@mkdir -p $(ECO2_DIR)
-	$(MAKE) crosstalk-eco1
-	grep '^REPAIR hold' $(ECO1_DIR)/crosstalk/crosstalk_analysis.rpt > $@.new || true
-	mv $@.new $@
-
 $(ECO2_DIR)/eco2.inputs: $(ECO2_INPUTS) FORCE
 	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
 	@sha256sum $(ECO2_INPUTS) > $@.new
