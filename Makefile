@@ -9,6 +9,7 @@ BUILD := build
 -include flow/eco1.mk
 -include flow/eco2.mk
 -include flow/eco2_trial.mk
+-include flow/eco3.mk
 -include flow/crosstalk.mk
 -include flow/decap_trial.mk
 -include flow/records.mk

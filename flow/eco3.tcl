@@ -1,0 +1,147 @@
+# ECO 3 on release 1.2's database: nets routed again in metal and via layers only
+
+source flow/settings.tcl
+source flow/eco_common.tcl
+set eco3_dir $::env(ECO3_DIR)
+set reports $eco3_dir/reports
+file mkdir $reports $eco3_dir/final
+
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $::env(ECO3_START)
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+read_sdc -mode capture $capture_sdc
+source flow/rc.tcl
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+set modes {func shift capture}
+
+time_extracted $eco3_dir/spef/start $modes
+write_mode_summary $reports/eco3_before.rpt $modes
+
+# released cells
+# Every cell stays, fill and spares included, so all of them are locked for the whole stage.
+set released {}
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+  $inst setPlacementStatus LOCKED
+}
+
+# routing rules
+# Wider spacing cuts the coupling of a net to its neighbours. On the 0.42 and 0.48 um tracks,
+# twice the minimum spacing keeps the next track on each side free.
+set spacing_rule double_spacing
+create_ndr -name $spacing_rule \
+  -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
+  -width {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20}
+
+# changes
+# One line a net: its name, its class (clock, victim, hold, split) and the routing rule, or
+# "default" where only its wire is laid again.
+set changes {}
+set changes_file [open $::env(ECO3_CHANGES)]
+foreach line [split [read $changes_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name class rule
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco3: no net $name in the layout"
+  }
+  if {$class ni {clock victim hold split}} {
+    error "eco3: net $name has an unknown class '$class'"
+  }
+  if {$rule ni [list $spacing_rule default]} {
+    error "eco3: net $name has an unknown rule '$rule'"
+  }
+  dict set changes $name [list $class $rule]
+}
+close $changes_file
+puts "eco3: [dict size $changes] nets to route again"
+
+# released wiring
+set released_wiring {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set released_wiring [$net getName] [wire_shapes $net]
+  }
+}
+
+# A changed net keeps the global routing guides of its released route, so that it keeps its path
+# and layers. Laid out afresh by global routing, tree branches took detours of up to 400 um and
+# moved the clock arrivals by up to 43 ps.
+dict for {name change} $changes {
+  lassign $change class rule
+  set net [$block findNet $name]
+  if {$rule ne "default"} {
+    assign_ndr -ndr $rule -net $name
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
+# A diode would be a new cell, so an antenna left after routing fails the stage.
+set antenna_nets [check_antennas -report_file $reports/eco3_antenna.rpt]
+if {$antenna_nets > 0} {
+  error "eco3: $antenna_nets nets break the antenna rule, see $reports/eco3_antenna.rpt"
+}
+
+set markers [router_markers $reports/eco3_drc.rpt]
+puts "eco3: $markers router markers"
+if {$markers > 0} {
+  error "eco3: detailed routing left $markers markers, see $reports/eco3_drc.rpt"
+}
+
+# nets that changed
+# The router lays the changed nets' neighbours again where it needs their tracks. Each such net is
+# listed with its class and timed with the rest.
+set changed_file [open $eco3_dir/changed_nets.txt w]
+set moved_beside 0
+dict for {name shapes} $released_wiring {
+  set now [wire_shapes [$block findNet $name]]
+  if {[dict exists $changes $name]} {
+    puts $changed_file "$name [lindex [dict get $changes $name] 0]"
+  } elseif {$now ne $shapes} {
+    puts $changed_file "$name beside"
+    incr moved_beside
+  }
+}
+close $changed_file
+puts "eco3: $moved_beside nets moved beside the changed ones"
+
+# cells
+set moved 0
+dict for {name place} $released {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco3: $name was removed"
+    incr moved
+    continue
+  }
+  $inst setPlacementStatus [lindex $place 1]
+  set now [list [$inst getMaster] [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+  if {$now ne $place} {
+    puts "eco3: $name was $place, now $now"
+    incr moved
+  }
+}
+if {$moved > 0 || [llength [$block getInsts]] != [dict size $released]} {
+  error "eco3: cells changed ($moved moved or removed, [llength [$block getInsts]] cells for [dict size $released])"
+}
+
+# final views
+write_db $eco3_dir/final/$top.odb
+write_def $eco3_dir/final/$top.def
+write_verilog $eco3_dir/final/$top.v
+
+time_extracted $eco3_dir/spef/final $modes
+write_mode_summary $reports/eco3_after.rpt $modes
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco3_hold_paths.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/eco3_setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco3_electrical.rpt
