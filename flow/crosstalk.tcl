@@ -4,25 +4,26 @@ source flow/settings.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set crosstalk_dir $::env(CROSSTALK_DIR)
+set spef $::env(CROSSTALK_SPEF)
 set stage $flow_dir/final/$top.odb
 set name ${mode}_$corner
+set reports $crosstalk_dir/reports/crosstalk_$name
 
 foreach lib [dict get [list slow $slow_libs typ $typ_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
 read_db $stage
+
+# The parasitics come before the constraints, so that the scan ports' reference pins are chosen on
+# the extracted wires, as the sign-off chooses them.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc [dict get [list func $func_sdc shift $shift_sdc capture $capture_sdc] $mode]
 set_operating_conditions -analysis_type on_chip_variation
 
-source flow/rc.tcl
-set spef_dir $crosstalk_dir/spef/$name
-extract_corners $spef_dir [list $corner]
-set spef $spef_dir/$corner.spef
-
 file mkdir $crosstalk_dir/reports
-set report [open $crosstalk_dir/reports/crosstalk_$name.rpt w]
-puts $report "mode $mode corner $corner database $stage"
+set report [open $reports.rpt w]
+puts $report "mode $mode corner $corner database $stage parasitics $spef"
 foreach clock [all_clocks] {
   puts $report "clock [get_name $clock] period [get_property $clock period]"
 }
@@ -39,42 +40,243 @@ proc report_figures {report label} {
   puts $report [join $figures " "]
 }
 
-# coupling to ground at factor 1
-read_spef $spef
+# Late minus early clock arrival at every register's clock pin, for each edge
+proc clock_spreads {} {
+  set spreads [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set edges {}
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      # An edge that never reaches the pin reads as infinite.
+      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
+        lappend edges [expr {$late - $early}]
+      } else {
+        lappend edges 0.0
+      }
+    }
+    dict set spreads [get_full_name $pin] $edges
+  }
+  return $spreads
+}
+
+proc read_bound {spef} {
+  read_spef -max -coupling_reduction_factor 2 $spef
+  read_spef -min -coupling_reduction_factor 0 $spef
+}
+
+# factor 1
 report_figures $report factor1
+set factor1_spreads [clock_spreads]
 
 # bound
 # Late delays see every coupling capacitance doubled and early delays see none. Under on-chip
 # variation each side of a check takes its own parasitics, so setup times the launch clock and data
-# late and the capture clock early, and hold the other way round. Clock reconvergence pessimism
-# removal stays on, since a shared clock net cannot be early and late on one edge.
-read_spef -max -coupling_reduction_factor 2 $spef
-read_spef -min -coupling_reduction_factor 0 $spef
+# late and the capture clock early, and hold the other way round.
+read_bound $spef
 report_figures $report bound
 
-set paths $crosstalk_dir/reports/crosstalk_${name}_paths.rpt
+# reconvergence credit
+# The timer removes the pessimism of the clock path shared by launch and capture, which under the
+# bound includes the coupling of that path. For hold that is right, since both checks see one edge.
+# For setup the edges are a period apart, so each setup path loses what its credit gained from the
+# bound: its slack is reduced by its credit under the bound less its credit at factor 1. The gain
+# grows along the tree, so no path gains more than the largest gain at a register's clock pin.
+set credit_limit 0.0
+set credit_pin ""
+dict for {pin edges} [clock_spreads] {
+  foreach bound_spread $edges factor1_spread [dict get $factor1_spreads $pin] {
+    if {$bound_spread - $factor1_spread > $credit_limit} {
+      set credit_limit [expr {$bound_spread - $factor1_spread}]
+      set credit_pin $pin
+    }
+  }
+}
+puts $report "credit_limit [format %.4f $credit_limit] pin $credit_pin"
+
+# Every endpoint below the limit can miss once corrected, so each is examined, and so are the
+# worst 20 endpoints and every hold miss. The worst path to an endpoint can come from another
+# startpoint once corrected, so each startpoint in its fan-in is timed on its own.
+set examined [dict create]
+set floor_slack ""
+foreach path_end [find_timing_paths -path_delay max -slack_max $credit_limit -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  dict set examined [get_full_name $endpoint] $endpoint
+}
+set ranked [lsort -real -index 0 [lmap path_end [find_timing_paths -path_delay max -group_path_count 21 -endpoint_path_count 1] {
+  list [get_property $path_end slack] [get_property $path_end endpoint]
+}]]
+foreach entry [lrange $ranked 0 19] {
+  dict set examined [get_full_name [lindex $entry 1]] [lindex $entry 1]
+}
+foreach entry $ranked {
+  if {![dict exists $examined [get_full_name [lindex $entry 1]]]} {
+    set floor_slack [lindex $entry 0]
+    break
+  }
+}
+if {$floor_slack eq ""} {
+  set floor_slack [expr {max($credit_limit, [lindex $ranked end 0])}]
+}
+set hold_missed [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  dict set hold_missed [get_full_name $endpoint] $endpoint
+  dict set examined [get_full_name $endpoint] $endpoint
+}
+
+set endpoint_bound [dict create]
+dict for {endpoint_name endpoint} $examined {
+  dict set endpoint_bound $endpoint_name [list [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+}
+
+# The sessions' fan-in pairs, timed under the bound: startpoint, endpoint, slack and credit in ns
+proc time_pairs {endpoints side limit} {
+  set pairs {}
+  dict for {endpoint_name endpoint} $endpoints {
+    foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+      set path_end [lindex [find_timing_paths -path_delay $side -from $start -to $endpoint] 0]
+      if {$path_end eq "" || [$path_end slack] * 1e9 >= $limit} {
+        continue
+      }
+      lappend pairs [list $start $endpoint [expr {[$path_end slack] * 1e9}] [expr {[$path_end crpr] * 1e9}]]
+    }
+  }
+  return $pairs
+}
+set setup_pairs [time_pairs $examined max 1e30]
+set hold_margin 0.01
+set hold_near [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  dict set hold_near [get_full_name $endpoint] $endpoint
+}
+set hold_pairs [time_pairs $hold_near min $hold_margin]
+
+# the same pairs' credit at factor 1
+read_spef $spef
+set corrected_pairs {}
+set unmatched 0
+foreach pair $setup_pairs {
+  lassign $pair start endpoint bound_slack bound_credit
+  set path_end [lindex [find_timing_paths -path_delay max -from $start -to $endpoint] 0]
+  if {$path_end eq ""} {
+    incr unmatched
+    continue
+  }
+  set factor1_credit [expr {[$path_end crpr] * 1e9}]
+  lappend corrected_pairs [list $start $endpoint $bound_slack $bound_credit $factor1_credit \
+    [expr {[$path_end slack] * 1e9}] [expr {$bound_slack - $bound_credit + $factor1_credit}]]
+}
+
+# corrected slack of each examined endpoint, and the worst pair that loses credit
+set corrected [dict create]
+set worst_pair {}
+foreach pair $corrected_pairs {
+  set endpoint_name [get_full_name [lindex $pair 1]]
+  set value [lindex $pair 6]
+  if {![dict exists $corrected $endpoint_name] || $value < [lindex [dict get $corrected $endpoint_name] 0]} {
+    dict set corrected $endpoint_name [list $value $pair]
+  }
+  if {[lindex $pair 3] > [lindex $pair 4] && ($worst_pair eq "" || $value < [lindex $worst_pair 6])} {
+    set worst_pair $pair
+  }
+}
+# The worst of an endpoint's pairs under the bound must be the endpoint's own slack, or a
+# startpoint was missed.
+set bound_worst [dict create]
+foreach pair $setup_pairs {
+  set endpoint_name [get_full_name [lindex $pair 1]]
+  if {![dict exists $bound_worst $endpoint_name] || [lindex $pair 2] < [dict get $bound_worst $endpoint_name]} {
+    dict set bound_worst $endpoint_name [lindex $pair 2]
+  }
+}
+set uncovered 0
+dict for {endpoint_name endpoint} $examined {
+  set own [lindex [dict get $endpoint_bound $endpoint_name] 0]
+  if {![string is double -strict $own] || abs($own) > 1e6} {
+    continue
+  }
+  if {![dict exists $bound_worst $endpoint_name] || abs([dict get $bound_worst $endpoint_name] - $own) > 0.0005} {
+    incr uncovered
+  }
+}
+
+set corrected_tns 0.0
+set corrected_misses 0
+set corrected_worst [expr {$floor_slack - $credit_limit}]
+dict for {endpoint_name entry} $corrected {
+  set value [lindex $entry 0]
+  set corrected_worst [expr {min($corrected_worst, $value)}]
+  if {$value < 0} {
+    set corrected_tns [expr {$corrected_tns + $value}]
+    incr corrected_misses
+  }
+}
+puts $report [format "corrected setup %.4f setup_tns %.4f setup_misses %d examined %d pairs %d unmatched %d uncovered %d floor %.4f" \
+  $corrected_worst $corrected_tns $corrected_misses [dict size $examined] [llength $corrected_pairs] $unmatched $uncovered \
+  [expr {$floor_slack - $credit_limit}]]
+
+# the worst corrected path that loses credit, at factor 1 and under the bound, for the check by hand
+set credit_paths ${reports}_crpr.rpt
+if {$worst_pair ne ""} {
+  lassign $worst_pair start endpoint bound_slack bound_credit factor1_credit factor1_slack value
+  puts $report [format "crpr_path %s %s bound_slack %.4f bound_crpr %.4f factor1_crpr %.4f factor1_slack %.4f corrected %.4f" \
+    [get_full_name $start] [get_full_name $endpoint] $bound_slack $bound_credit $factor1_credit $factor1_slack $value]
+  report_checks -path_delay max -from $start -to $endpoint -format full_clock_expanded -digits 4 > $credit_paths
+}
+
+# endpoint figures at factor 1
+set endpoint_factor1 [dict create]
+dict for {endpoint_name endpoint} $examined {
+  dict set endpoint_factor1 $endpoint_name [list [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+}
+
+# the rest under the bound
+read_bound $spef
+if {$worst_pair ne ""} {
+  lassign $worst_pair start endpoint
+  report_checks -path_delay max -from $start -to $endpoint -format full_clock_expanded -digits 4 >> $credit_paths
+}
+
+set pairs_file [open ${reports}_crpr.tsv w]
+puts $pairs_file [join {endpoint startpoint bound_slack bound_crpr factor1_crpr factor1_slack corrected} \t]
+foreach pair $corrected_pairs {
+  lassign $pair start endpoint
+  puts $pairs_file [join [list [get_full_name $endpoint] [get_full_name $start] {*}[lmap value [lrange $pair 2 end] {
+    format %.4f $value
+  }]] \t]
+}
+close $pairs_file
+
+set paths ${reports}_paths.rpt
 report_checks -path_delay max -group_path_count 2 -sort_by_slack -fields {capacitance slew} -digits 4 > $paths
 report_checks -path_delay min -group_path_count 2 -sort_by_slack -fields {capacitance slew} -digits 4 >> $paths
 
-# worst path to every endpoint that misses, for the analysis
-set miss_limit 5000
-report_checks -path_delay max -slack_max 0 -group_path_count $miss_limit -endpoint_path_count 1 \
-  -format json > $crosstalk_dir/reports/crosstalk_${name}_setup.json
-report_checks -path_delay min -slack_max 0 -group_path_count $miss_limit -endpoint_path_count 1 \
-  -format json > $crosstalk_dir/reports/crosstalk_${name}_hold.json
-set missed [dict create]
-foreach side {max min} {
-  foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $miss_limit -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
-    dict set missed [get_full_name $endpoint] [list $endpoint [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+# paths within the margin of a miss
+# Setup pairs whose corrected slack is below 0.05 ns and hold pairs below 0.01 ns, one JSON
+# document per path, for the slew report and the analysis.
+set setup_margin 0.05
+set json ${reports}_setup.json
+close [open $json w]
+foreach pair $corrected_pairs {
+  lassign $pair start endpoint
+  if {[lindex $pair 6] < $setup_margin} {
+    report_checks -path_delay max -from $start -to $endpoint -fields {capacitance slew} -format json >> $json
   }
+}
+set json ${reports}_hold.json
+close [open $json w]
+foreach pair $hold_pairs {
+  lassign $pair start endpoint
+  report_checks -path_delay min -from $start -to $endpoint -fields {capacitance slew} -format json >> $json
 }
 
 # switching windows
 # Every driver's earliest and latest arrival under the bound, its clocks and its value where the
 # mode holds it constant. A pin reached by several clocks gets the union of their windows.
-set windows [open $crosstalk_dir/reports/crosstalk_${name}_windows.tsv w]
-puts $windows [join {net driver value data_clocks tree_clocks min_rise max_rise min_fall max_fall slew} \t]
+set windows [open ${reports}_windows.tsv w]
+puts $windows [join {net driver value data_clocks tree_clocks min_rise max_rise min_fall max_fall slew slew_min} \t]
 set drivers [get_pins -hierarchical * -filter "direction==output"]
 foreach port [get_ports -filter "direction==input"] {
   lappend drivers [sta::get_port_pin $port]
@@ -95,7 +297,7 @@ foreach driver $drivers {
   }
   set row [list [get_full_name $net] [get_full_name $driver] [sta::pin_sim_logic_value $driver] \
     [join $data_clocks ,] [join $tree_clocks ,]]
-  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall slew_max} {
+  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall slew_max slew_min} {
     lappend row [get_property $driver $property]
   }
   puts $windows [join $row \t]
@@ -126,7 +328,7 @@ if {$probe eq ""} {
 # The timer gives capacitance in farads, and the report in pF.
 set early [$probe wire_capacitance [sta::cmd_scene] min]
 set late [$probe wire_capacitance [sta::cmd_scene] max]
-set probe_paths $crosstalk_dir/reports/crosstalk_${name}_probe.rpt
+set probe_paths ${reports}_probe.rpt
 set worst_endpoint [get_property $worst endpoint]
 report_checks -path_delay max -to $worst_endpoint -fields {capacitance slew} -digits 4 > $probe_paths
 read_spef $spef
@@ -137,11 +339,12 @@ puts $report [format "probe %s factor1 %.5f %.5f early %.5f late %.5f" [get_full
   [expr {$grounded_min * 1e12}] [expr {$grounded_max * 1e12}] [expr {$early * 1e12}] [expr {$late * 1e12}]]
 close $report
 
-# the missed endpoints' setup and hold slack under the bound and at factor 1
-set endpoints [open $crosstalk_dir/reports/crosstalk_${name}_endpoints.tsv w]
-puts $endpoints [join {endpoint bound_setup bound_hold factor1_setup factor1_hold} \t]
-dict for {endpoint figures} $missed {
-  lassign $figures pin bound_setup bound_hold
-  puts $endpoints [join [list $endpoint $bound_setup $bound_hold [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+# examined endpoints and hold misses: slack under the bound, at factor 1 and corrected
+set endpoints [open ${reports}_endpoints.tsv w]
+puts $endpoints [join {endpoint bound_setup bound_hold factor1_setup factor1_hold corrected_setup} \t]
+dict for {endpoint_name endpoint} $examined {
+  set value [expr {[dict exists $corrected $endpoint_name] ? [format %.4f [lindex [dict get $corrected $endpoint_name] 0]] : "none"}]
+  puts $endpoints [join [list $endpoint_name {*}[dict get $endpoint_bound $endpoint_name] \
+    {*}[dict get $endpoint_factor1 $endpoint_name] $value] \t]
 }
 close $endpoints
