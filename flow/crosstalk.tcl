@@ -130,8 +130,10 @@ dict for {endpoint_name endpoint} $examined {
   dict set endpoint_bound $endpoint_name [list [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
 }
 
-# The sessions' fan-in pairs, timed under the bound: startpoint, endpoint, slack and credit in ns
-proc time_pairs {endpoints side limit} {
+# The sessions' fan-in pairs, timed under the bound: startpoint, endpoint, slack and credit in ns, and
+# the pins after the startpoint where the slack is below route_limit, so that the same route can be
+# timed at factor 1.
+proc time_pairs {endpoints side limit route_limit} {
   set pairs {}
   dict for {endpoint_name endpoint} $endpoints {
     foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
@@ -139,19 +141,36 @@ proc time_pairs {endpoints side limit} {
       if {$path_end eq "" || [$path_end slack] * 1e9 >= $limit} {
         continue
       }
-      lappend pairs [list $start $endpoint [expr {[$path_end slack] * 1e9}] [expr {[$path_end crpr] * 1e9}]]
+      set route {}
+      if {[$path_end slack] * 1e9 < $route_limit} {
+        set pins [lreverse [[$path_end path] pins]]
+        set first [lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name $start]]
+        if {$first < 0} {
+          error "the path from [get_full_name $start] to $endpoint_name does not pass its startpoint"
+        }
+        set route [lrange $pins $first+1 end-1]
+      }
+      lappend pairs [list $start $endpoint [expr {[$path_end slack] * 1e9}] [expr {[$path_end crpr] * 1e9}] $route]
     }
   }
   return $pairs
 }
-set setup_pairs [time_pairs $examined max 1e30]
+
+proc through {route} {
+  set options {}
+  foreach pin $route {
+    lappend options -through $pin
+  }
+  return $options
+}
+set setup_pairs [time_pairs $examined max 1e30 $credit_limit]
 set hold_margin 0.01
 set hold_near [dict create]
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
   set endpoint [get_property $path_end endpoint]
   dict set hold_near [get_full_name $endpoint] $endpoint
 }
-set hold_pairs [time_pairs $hold_near min $hold_margin]
+set hold_pairs [time_pairs $hold_near min $hold_margin 0.0]
 
 # the same pairs' credit at factor 1
 read_spef $spef
@@ -166,7 +185,7 @@ foreach pair $setup_pairs {
   }
   set factor1_credit [expr {[$path_end crpr] * 1e9}]
   lappend corrected_pairs [list $start $endpoint $bound_slack $bound_credit $factor1_credit \
-    [expr {[$path_end slack] * 1e9}] [expr {$bound_slack - $bound_credit + $factor1_credit}]]
+    [expr {[$path_end slack] * 1e9}] [expr {$bound_slack - $bound_credit + $factor1_credit}] [lindex $pair 4]]
 }
 
 # corrected slack of each examined endpoint, and the worst pair that loses credit
@@ -226,6 +245,26 @@ if {$worst_pair ne ""} {
   report_checks -path_delay max -from $start -to $endpoint -format full_clock_expanded -digits 4 > $credit_paths
 }
 
+# the paths that miss, at factor 1, to weigh clock against data in each loss
+set json ${reports}_setup_factor1.json
+close [open $json w]
+foreach pair $corrected_pairs {
+  lassign $pair start endpoint
+  if {[lindex $pair 6] < 0} {
+    report_checks -path_delay max -from $start {*}[through [lindex $pair 7]] -to $endpoint -fields {capacitance slew} \
+      -format json >> $json
+  }
+}
+set json ${reports}_hold_factor1.json
+close [open $json w]
+foreach pair $hold_pairs {
+  lassign $pair start endpoint slack credit route
+  if {$slack < 0} {
+    report_checks -path_delay min -from $start {*}[through $route] -to $endpoint -fields {capacitance slew} \
+      -format json >> $json
+  }
+}
+
 # endpoint figures at factor 1
 set endpoint_factor1 [dict create]
 dict for {endpoint_name endpoint} $examined {
@@ -243,7 +282,7 @@ set pairs_file [open ${reports}_crpr.tsv w]
 puts $pairs_file [join {endpoint startpoint bound_slack bound_crpr factor1_crpr factor1_slack corrected} \t]
 foreach pair $corrected_pairs {
   lassign $pair start endpoint
-  puts $pairs_file [join [list [get_full_name $endpoint] [get_full_name $start] {*}[lmap value [lrange $pair 2 end] {
+  puts $pairs_file [join [list [get_full_name $endpoint] [get_full_name $start] {*}[lmap value [lrange $pair 2 6] {
     format %.4f $value
   }]] \t]
 }
