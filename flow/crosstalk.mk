@@ -60,7 +60,7 @@ crosstalk-analysis:
 # Every miss under the corrected bound, setup or hold, must be a named exception.
 crosstalk-check:
 	@python3 scripts/crosstalk_check.py $(CROSSTALK_DIR)/reports $(CROSSTALK_EXCEPTIONS) --sessions $(CROSSTALK_SESSIONS) \
-	  --signoff $(SIGNOFF_REPORT) > $(CROSSTALK_CHECK); \
+	  --signoff $(SIGNOFF_REPORT) --database $(FLOW_DIR)/final/$(TOP).odb > $(CROSSTALK_CHECK); \
 	status=$$?; cat $(CROSSTALK_CHECK); exit $$status
 
 crosstalk-eco1: eco1

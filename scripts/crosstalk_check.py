@@ -2,6 +2,7 @@
 """Misses under the corrected crosstalk bound against the named exceptions."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -36,10 +37,18 @@ def main():
     parser.add_argument("exceptions", help="endpoint, check and session patterns, each with its reason")
     parser.add_argument("--sessions", nargs="+", required=True, help="mode_corner of every session that must have run")
     parser.add_argument("--signoff", required=True, help="the sign-off's report.json of the same layout")
+    parser.add_argument("--database", required=True, help="the layout's database, which every session must have read")
     arguments = parser.parse_args()
 
     exceptions = read_exceptions(arguments.exceptions)
     results, problems = load(arguments.reports, arguments.sessions, arguments.signoff)
+    # A report of another layout, or one older than the layout, is a session that did not run.
+    changed = os.path.getmtime(arguments.database)
+    for session, result in list(results.items()):
+        if os.path.realpath(result["database"]) != os.path.realpath(arguments.database) or result["written"] < changed:
+            problems.append(f"{session}: the report is of {result['database']} and not of {arguments.database} "
+                            "as it is now")
+            del results[session]
 
     misses, excepted = [], []
     for session, result in results.items():

@@ -84,7 +84,7 @@ def check_credit_path(words, report, path):
 
 def read_session(folder, session):
     path = f"{folder}/crosstalk_{session}.rpt"
-    header, runs, probe, credit_path, limit = None, {}, None, None, None
+    header, runs, probe, credit_path, limit, database = None, {}, None, None, None, None
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -93,6 +93,7 @@ def read_session(folder, session):
             if (words[0] == "mode" and len(words) == 8 and words[2] == "corner" and words[4] == "database"
                     and words[6] == "parasitics"):
                 header = f"{words[1]}_{words[3]}"
+                database = words[5]
             elif words[0] == "clock" and len(words) == 4 and words[2] == "period":
                 float(words[3])
             elif words[0] in ("factor1", "bound"):
@@ -127,10 +128,31 @@ def read_session(folder, session):
         paths = read_json_documents(f"{folder}/crosstalk_{session}_{check}.json")
         if counted[check] and not paths:
             raise ValueError(f"{session}: no {check} path for its misses")
+    check_gains(f"{folder}/crosstalk_{session}_crpr.tsv", limit)
     for suffix in ("paths.rpt", "windows.tsv", "crpr.tsv"):
         if os.path.getsize(f"{folder}/crosstalk_{session}_{suffix}") == 0:
             raise ValueError(f"{folder}/crosstalk_{session}_{suffix} is empty")
-    return {"runs": runs, "probe": probe, "credit_path": credit_path, "limit": limit, "endpoints": endpoints}
+    return {"runs": runs, "probe": probe, "credit_path": credit_path, "limit": limit, "endpoints": endpoints,
+            "database": database, "written": os.path.getmtime(path)}
+
+
+def check_gains(path, limit):
+    """Every pair's credit gain under the bound must lie between none and the session's largest gain at a
+    clock pin, which decides the endpoints examined, and its corrected slack must follow from it."""
+    with open(path) as text:
+        header = text.readline().split()
+        if header != ["endpoint", "startpoint", "bound_slack", "bound_crpr", "factor1_crpr", "factor1_slack", "corrected"]:
+            raise ValueError(f"unparsed header in {path}")
+        for line in text:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"unparsed line in {path}: {line.rstrip()}")
+            bound_slack, bound_credit, factor1_credit, _, corrected = (float(value) for value in fields[2:])
+            gain = bound_credit - factor1_credit
+            if gain < -REPORT_ROUNDING or gain > limit + REPORT_ROUNDING:
+                raise ValueError(f"{path}: {fields[1]} to {fields[0]} gains {gain:.4f} ns of credit, outside 0 to {limit:.4f}")
+            if abs(bound_slack - gain - corrected) > 3 * REPORT_ROUNDING:
+                raise ValueError(f"{path}: {fields[1]} to {fields[0]} corrected {corrected} is not {bound_slack - gain:.4f}")
 
 
 def read_endpoints(path):
