@@ -521,6 +521,6 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
-        print(f"crosstalk analysis: cannot read the inputs: {error!r}")
+        print(f"crosstalk analysis: cannot read the inputs: {type(error).__name__}: {error}")
         print("crosstalk analysis: FAIL")
         sys.exit(2)

@@ -132,6 +132,6 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
-        print(f"crosstalk slews: cannot read the inputs: {error!r}")
+        print(f"crosstalk slews: cannot read the inputs: {type(error).__name__}: {error}")
         print("crosstalk slews: FAIL")
         sys.exit(2)
