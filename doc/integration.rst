@@ -669,18 +669,18 @@ The block's timing reads the coupling capacitances of the SPEF as
 capacitance to ground, each at its full value. That is exact only while the
 neighbouring net, the aggressor, holds still. ``make crosstalk`` bounds what a
 switching aggressor can do to the timing of the final layout. In every mode
-and at every corner it times the layout once as before and once with the
-coupling of late paths doubled and that of early paths removed.
+and at every corner it times the layout once as the sign-off does and once
+with the coupling of late paths doubled and that of early paths removed.
 
 Consider a victim net with capacitance Cg to ground and Cc to one aggressor.
 While the victim moves by dV, its driver must deliver the charge
 Q = Cg dV + Cc (dV - dVa), where dVa is how far the aggressor moves in the
 same time. The coupling therefore loads the driver as k Cc with
 k = 1 - dVa / dV, the Miller factor. A quiet aggressor gives k = 1, which is
-what the timing so far assumes. An aggressor that makes the same swing at the
-same time in the same direction gives k = 0, and one that swings the other way
-gives k = 2. Neither can swing by more than the supply, so k stays between 0
-and 2 as long as the aggressor's transition spans the victim's. Every late
+what the signed-off timing assumes. An aggressor that makes the same swing at
+the same time in the same direction gives k = 0, and one that swings the other
+way gives k = 2. Neither can swing by more than the supply, so k stays between
+0 and 2 as long as the aggressor's transition spans the victim's. Every late
 delay is then at most the delay with 2 Cc, and every early delay at least the
 delay with no Cc.
 
@@ -693,81 +693,152 @@ setup    late, 2       late, 2     early, 0
 hold     early, 0      early, 0    late, 2
 =======  ============  ==========  ==============
 
-Each session (``flow/crosstalk.tcl``) extracts the layout as the flow does,
-with the corner's capacitance scaling, and reads that corner's SPEF at
-factor 1 for the reference figures, then once for late delays with a coupling
-factor of 2 and once for early delays with a factor of 0. The timer runs
+Parasitics
+~~~~~~~~~~
+
+The bound is only as good as the split of each wire's capacitance into ground
+and coupling, so it is judged on parasitics whose factor-1 timing is the
+sign-off's. ``make crosstalk`` extracts the final DEF with the kit's LEF
+exactly as the hand-off SPEF is written (``flow/handoff_parasitics.tcl``),
+once for the three corners, and ``CROSSTALK_SPEF_DIR`` can point the sessions
+at the hand-off folder instead, which holds the same files. Each session
+(``flow/crosstalk.tcl``) reads its corner's SPEF at factor 1 before the
+constraints, so that the scan ports' reference pins are chosen on these
+wires, then reads it again once for late delays with a coupling factor of 2
+and once for early delays with a factor of 0. The timer runs
 on-chip-variation analysis, in which each side of a check takes its own
-parasitics, as the table asks. Clock reconvergence pessimism removal stays on,
-because the clock path that launch and capture share is one net, which cannot
-be slowed for one and sped up for the other on the same edge. For hold, which
-launches and captures on one edge, that is exact. For setup the two edges are
-a period apart, and an aggressor could act differently on each, so the credit
-for the shared path is optimistic by that path's coupling. On the worst
-``clk_core`` setup path under the bound the credit is 0.432 ns.
+parasitics, as the table asks.
+
+``scripts/crosstalk_summary.py`` compares each session's worst setup and hold
+slack at factor 1 with the sign-off's figures of the same layout
+(``SIGNOFF_REPORT``, the sign-off's ``report.json``). The run fails when any of
+the 18 figures differs by more than 5 ps, or when the report or a figure is
+missing. The pass line for the bound is then 0 ns, with no further margin.
+
+The router's own extraction, which the bound used up to release 1.2, puts far
+more of the same capacitance into coupling. Summed over every net, coupling
+is 49% of the wire capacitance there and 29% in the sign-off's extraction. Its factor-1 timing is up to 83 ps from the
+sign-off's (shift setup at slow), so its bound is not used.
 
 Each session also shows that the factors were taken as meant. It picks the
 net with the most coupling on its worst setup path and reports its wire
-capacitance on both sides and at factor 1, and
-``scripts/crosstalk_summary.py`` fails unless the late value is the grounded
-one plus twice the coupling and the early value the grounded one alone. In
-the functional mode at the slow corner of release 1.1 that net is the
-output of the delay cell ``input8536`` on the ``s_axis_tdata[3]`` ingress
-path. It reads 0.09708 pF at factor 1, 0.13377 pF late and 0.06038 pF early,
-so its coupling is 0.03670 pF, and on the worst setup path the cell's delay
-grows from 1.082 ns at factor 1 to 1.221 ns.
+capacitance on both sides and at factor 1, and the summary fails unless the
+late value is the grounded one plus twice the coupling and the early value
+the grounded one alone. At func slow that net is the output of the delay cell
+``input8536`` on the ``s_axis_tdata[3]`` ingress path: 0.09508 pF at factor 1,
+0.10214 pF late and 0.08801 pF early.
 
-The bound leaves out the following:
+Reconvergence credit
+~~~~~~~~~~~~~~~~~~~~
 
-- Glitches. A switching aggressor can put a pulse on a quiet victim, which is
-  a functional hazard on a clock, reset or asynchronous net rather than a
-  delay, and is not analysed.
-- Aggressor slew. The factor stays within 0 and 2 only while the aggressor
-  switches no faster than the victim. A strong, fast aggressor that lands
-  inside a slow victim's transition can move the victim's threshold crossing
-  by more than 2 Cc accounts for.
-- Timing windows. The bound lets every aggressor of every net switch at the
-  worst moment and in the worst direction at once, which is pessimistic. This
-  is why misses are analysed before they are repaired.
-- Limits and models. Slew and capacitance limits are not checked under the
-  bound, and the hand-off Liberty models carry the factor-1 timing.
-- Wires outside the block. The chip's own wires over the block are not in
-  the SPEF.
+Where launch and capture clocks share a path up to a pin p, the timer removes
+the pessimism of timing that one path both late and early. It credits the
+check with c = L(p) - E(p), the late less the early arrival at p. At factor 1
+this credit c1 comes from the derates alone. Under the bound the late arrival
+has the shared path's coupling doubled and the early one has none, so the
+credit cb grows by exactly the coupling's effect on the shared path.
 
-The slacks at factor 1 are equal to the flow's own corner timing of the same
-layout at every mode and corner. On the release 1.1 layout (run
-``2026-12-25_crosstalk``, commit f77925f), worst slack in ns and the number of
-endpoints that miss under the bound:
+For hold that is right, because launch and capture are one clock edge, and
+the shared wires and their neighbours are in one state for both. For setup
+the two edges are a period apart, and an aggressor can hold still at one edge
+and switch against the victim at the other, so the shared path can be late
+at launch and early at capture. We therefore keep only the factor-1 credit on
+setup paths, and the corrected slack of a path is
 
-========  ========  =========  =========  ======  =========  =========  ======
-mode      corner    setup      bound      misses  hold       bound      misses
-========  ========  =========  =========  ======  =========  =========  ======
-func      slow      +0.0917    -0.5889    20      +0.2590    -0.1457    13
-          typical   +1.6097    +1.4382    0       +0.1617    -0.0428    1
-          fast      +2.4283    +2.3327    0       +0.1005    -0.0252    2
-shift     slow      +11.6485   +10.5693   0       +0.3489    +0.0135    0
-          typical   +14.3974   +13.7909   0       +0.1742    +0.0340    0
-          fast      +15.9194   +15.5589   0       +0.0824    -0.0001    1
-capture   slow      +11.6485   +10.5693   0       +0.2590    -0.0580    1
-          typical   +14.3974   +13.7909   0       +0.1617    -0.0428    1
-          fast      +15.9194   +15.5589   0       +0.0824    -0.0252    3
-========  ========  =========  =========  ======  =========  =========  ======
+  s = sb - (cb - c1),
 
-The misses fall on 20 setup endpoints, all in func at the slow corner, and on
-15 hold endpoints, some of which miss in several modes and corners. The worst
-setup path runs from ``s_axis_tdata[3]`` into ``u_ingress_parser.last_index[15]``
-and drops from +0.234 to -0.589 ns, because its data arrives 0.707 ns later
-and its capture clock 0.112 ns earlier.
+where sb is its slack under the bound and cb and c1 its credit under the
+bound and at factor 1. Hold keeps its credit.
+
+The worst path that loses credit in func at the slow corner of release 1.2
+runs from ``u_epoch_scheduler.return_data[18]`` to
+``u_farrow_interpolator.g_channel[1].s3[18]``. Its launch and capture clocks
+part at ``clkbuf_6_9__f__3809_/X``, and ``crosstalk_func_slow_crpr.rpt``
+gives the path at factor 1 and under the bound:
+
+===================================  ===========  ===============
+figure (ns)                          factor 1     bound
+===================================  ===========  ===============
+late arrival at the shared pin       1.4076       1.4447
+early arrival at the shared pin      1.2735       1.2379
+reconvergence credit                 0.1341       0.2069
+slack                                +1.5439      +0.3427
+===================================  ===========  ===============
+
+The early arrivals are the capture edge's, less the 8.695 ns period. The
+corrected slack is 0.3427 - (0.2069 - 0.1341) = +0.2699 ns, and the session
+reads +0.2698 ns before rounding. On the router's extraction the same path
+had 0.4320 ns of credit under the bound and 0.1342 ns at factor 1, and its
+slack fell from -0.5124 to -0.8102 ns.
+
+The credit depends only on the clock pins of launch and capture, so the
+session finds it per pair of startpoint and endpoint. The gain cb - c1 grows
+along the tree, so no path gains more than the largest gain at a register's
+clock pin, G (0.130 ns at func slow). Every endpoint whose slack under the
+bound is below G can miss once corrected, so each of them is examined, as are
+the 20 worst endpoints and every hold miss. The worst path to an endpoint can
+come from another startpoint once corrected, so every startpoint in its
+fan-in is timed to it on its own, under the bound and at factor 1, and the
+endpoint takes the worst corrected pair. The summary fails if the worst pair
+under the bound is not the endpoint's own slack, or if a pair gains less than
+nothing or more than G. An endpoint that is not examined has at least its
+slack less G, which the summary prints as a floor.
+
+Aggressor slews
+~~~~~~~~~~~~~~~
+
+The factors of 0 and 2 hold only while an aggressor switches no faster than
+its victim. A fast aggressor that lands inside a slow victim's transition
+moves the victim's threshold crossing by more than 2 Cc accounts for.
+``make crosstalk-analysis`` therefore reports, for every path within the
+margin of a miss (corrected setup slack below 0.05 ns, hold slack below
+0.01 ns), each victim net's slew under the bound beside the fastest slew of
+each aggressor from the SPEF couplings. An aggressor that the mode holds
+constant by case analysis cannot switch. A victim slower than an aggressor
+that can switch is flagged, in ``crosstalk_<mode>_<corner>_slews.rpt`` for
+each session and in ``crosstalk_slews.rpt``, which also counts the flagged
+victims whose faster aggressors carry a tenth of their load.
+
+Release 1.2
+~~~~~~~~~~~
+
+Run ``2026-12-25_crosstalk_1.2``, worst slack in ns, the number of endpoints
+that miss, and the factor-1 figures less the sign-off's in ps. The corrected
+setup is the bound without the credit gain, and hold is the bound itself:
+
+========  ========  =========  =========  =========  ======  =======  =======  ======  =======  =======
+mode      corner    setup      bound      corrected  misses  hold     bound    misses  setup    hold
+                                                                                       (ps)     (ps)
+========  ========  =========  =========  =========  ======  =======  =======  ======  =======  =======
+func      slow      +0.1012    -0.0244    -0.0244    1       +0.2502  +0.1734  0       +0.24    +0.21
+          typical   +1.6042    +1.5762    +1.5762    0       +0.1568  +0.1035  0       +1.42    +0.10
+          fast      +2.4324    +2.4175    +2.4175    0       +0.0991  +0.0524  0       +0.66    +0.05
+shift     slow      +11.6102   +11.2649   +11.2649   0       +0.3443  +0.3138  0       +3.19    +0.53
+          typical   +14.3858   +14.1982   +14.1982   0       +0.1731  +0.1644  0       +2.55    -0.40
+          fast      +15.9326   +15.8117   +15.8117   0       +0.0824  +0.0778  0       -4.95    -0.18
+capture   slow      +11.6102   +11.2649   +11.2649   0       +0.2502  +0.1734  0       +3.19    +0.21
+          typical   +14.3858   +14.1982   +14.1982   0       +0.1568  +0.1035  0       +2.55    +0.10
+          fast      +15.9326   +15.8117   +15.8117   0       +0.0824  +0.0524  0       -4.95    -0.18
+========  ========  =========  =========  =========  ======  =======  =======  ======  =======  =======
+
+One endpoint misses: the ingress path from ``s_axis_tdata[3]`` into
+``u_ingress_parser.last_index[15]``, at -0.0244 ns in func at the slow
+corner. It starts at a port, so it has no credit to lose. No hold endpoint
+misses, and the tightest hold is +0.0524 ns at the fast corner. The largest
+difference from the sign-off, -4.95 ps on shift and capture setup at fast, is
+on the same ingress path, whose input delay counts from the mean
+``scan_clk`` arrival in those modes.
 
 Analysis
 ~~~~~~~~
 
-``make crosstalk-analysis`` takes the worst path to every endpoint that
-misses, leaves out the clock nets that launch and capture share, and ranks the
-other nets of the path by their coupling. For the four largest victims it
-lists the four largest aggressors from the SPEF and asks whether each can
-switch while the victim does, from the session's arrival windows under the
-bound:
+``make crosstalk-analysis`` takes the worst corrected path to every endpoint
+that misses, times it again at factor 1 along the same pins, and ranks the
+nets of the path by their coupling. For hold the clock nets that launch and
+capture share are left out, and for setup they count, since their credit is
+gone. For the four largest victims it lists the four largest aggressors and
+asks whether each can switch while the victim does, from the session's
+arrival windows under the bound:
 
 - An aggressor is quiet where the mode holds it constant (``test_mode``,
   ``scan_en`` and what they fix). It is also quiet where every register and
@@ -779,78 +850,74 @@ bound:
   ``scan_clk`` tree in func.
 - An aggressor of the victim's own clock switches only in its own window, its
   earliest to latest arrival widened by its slew, and counts where that window
-  meets the victim's, modulo the clock period. Where several clocks reach a
-  net, the timer gives the union of their windows, which can only widen it.
+  meets the victim's, modulo the clock period.
 
-An endpoint is excluded only if none of the listed aggressors can switch. On
-release 1.1 none is. The largest victims are the long ``clk_pkt`` and
-``clk_core`` data nets and clock branches, and their largest aggressors are
-nets of the same clock with wide, overlapping windows or nets of the other
-clock. Of 212 pairs of victim and aggressor, 46 are quiet. For example, six
-of the ``clk_core`` setup misses share the output of
-``u_epoch_scheduler.return_data[18]``, which carries 0.151 pF of coupling on
-0.225 pF of wire at the slow corner. Its largest aggressors are a
-``clk_core`` net whose window (0.44 to 4.81 ns) covers the victim's (0.71
-to 4.45 ns) and two ``clk_pkt`` nets.
+The windows are a diagnosis only. A miss is closed when it meets the pass
+line under the bound, not when its aggressors are judged quiet.
 
-The setup misses cannot be repaired without touching released cells, so
-they stay listed with their figures in the run record. Ten are
-register-to-register paths in ``clk_core``, four are ingress paths from
-``s_axis`` into the parser, and six run from a ``scan_in`` port to a scan
-flop's ``SCD`` pin. Func holds ``scan_en`` low, so those six do not affect
-what the flops capture. The hold misses have at least 1.99 ns of setup slack
-under the bound in the modes where they miss, so ECO 2 repairs them with delay
-cells at the capture side.
-The worst margin is 0.146 ns at slow, 0.043 ns at typical and 0.025 ns at
-fast. Twelve of the 15 endpoints are ingress registers fed by
-``s_axis_tdata[5]`` and ``s_axis_tdata[15]`` (slow only), one is the
-``A_DIN[4]`` pin of stream 4's SRAM (all three corners), one is
-``A_DIN[31]`` of stream 2's SRAM (fast only), and one is the path from
-``scan_in[2]`` to a Farrow history flop's ``SCD`` pin in shift and capture at
-fast (0.1 ps).
+The analysis also names the cause of each miss. It splits what the bound took
+from the path against factor 1 into the clock's part (the launch clock later
+less the capture clock earlier, for hold the other way round less the credit
+gain) and the data's part:
 
-On the layout of ECO 2, with its repair (``make crosstalk`` in ECO 2's own
-checks, run ``2026-12-25_release_1.2``), worst slack in ns under the bound and
-the number of endpoints that miss:
+- Clock coupling, where the clock's part is the larger.
+- A weak driver on a long wire, where one stage driven by a delay cell or a
+  size-1 cell into at least 50 fF takes a quarter of the data's part.
+- Coupling spread along the data path, for any other setup miss.
+- Early data beside its own bus, for a hold miss whose data victims couple to
+  nets fed from the same bus or register group as the path's startpoint.
 
-========  ========  =========  ======  =========  ======
-mode      corner    setup      misses  hold       misses
-========  ========  =========  ======  =========  ======
-func      slow      -0.5928    21      -0.1453    2
-          typical   +1.4381    0       +0.0069    0
-          fast      +2.3326    0       +0.0091    0
-shift     slow      +10.5640   0       +0.0135    0
-          typical   +13.7880   0       +0.0340    0
-          fast      +15.5572   0       -0.0001    1
-capture   slow      +10.5640   0       +0.0134    0
-          typical   +13.7880   0       +0.0069    0
-          fast      +15.5572   0       -0.0001    1
-========  ========  =========  ======  =========  ======
+The one miss of release 1.2 is coupling spread along the data path. The data
+arrives 0.322 ns later and the capture clock 0.018 ns earlier, 87% of the
+data's part falls at weak drivers, and no stage takes more than 0.028 ns. The
+path runs through four delay cells and a ripple chain of 15 size-1 gates in
+the parser, each 10 to 23 ps slower. Its victims are
+flagged in the slew report: 23 of its 32 coupled nets are slower than an
+aggressor that can switch, among them ``net8536`` at 0.595 ns, whose fastest
+aggressor switches in 0.039 ns. That aggressor couples less than 0.05 fF,
+and the victim's whole coupling is 7.1 fF of 113 fF.
 
-ECO 2 repaired 12 of the 15 hold endpoints with one ``sg13g2_dlygate4sd1_1``
-each. Three stay as they are. The delay cells in front of
-``u_ingress_parser.stream_word[5]`` and ``stream_word[15]`` could not be
-routed without moving a released wire, so the stage dropped them, and those
-two still miss by 0.145 and 0.060 ns at the slow corner. The scan input path
-into the ``SCD`` pin of ``u_farrow_interpolator.g_history[4].taps[50]`` misses
-by 0.1 ps in shift and capture at the fast corner. A delay cell there would
-have taken the same pin's func setup, the block's tightest (+0.080 ns), to
--0.165 ns, so it stays too. The 21st setup miss, ``stop_reasons[10]`` in the
-epoch scheduler at -0.003 ns under the bound (+1.064 ns at factor 1), is new on
-ECO 2's layout, and which new wire couples to its path was not traced. None of the
-three hold paths can be excluded by the analysis: the two ingress registers
-take ``s_axis_tdata`` bits whose aggressors are ``clk_pkt`` nets with
-overlapping windows, and the scan path matters only in shift and capture. The
-integrator should treat the slow-corner setup misses and the two ingress hold
-misses as open, since the bound assumes every aggressor at its worst.
+Earlier runs of the bound on release 1.1 and on ECO 2's layout used the
+router's extraction and kept the full credit (runs ``2026-12-25_crosstalk``
+and ``2026-12-25_release_1.2``). Their misses, 20 and 21 setup endpoints and
+up to 15 hold endpoints, came from that extraction's larger coupling, and the
+record of this run compares the two.
+
+Check
+~~~~~
+
+``make crosstalk-check`` reads the nine sessions' reports of the layout in
+``FLOW_DIR`` from ``CROSSTALK_DIR``. It fails on every miss under the
+corrected bound, setup or hold, in any session, that is not in
+``flow/crosstalk_exceptions.txt``. It also fails on a session that did not
+run or ran on another layout or an older database, on a line that does not
+parse, and on a factor-1 figure more than 5 ps from the sign-off's. Each line
+of the exceptions file names an endpoint pattern, the check (``setup``,
+``hold`` or ``*``), a session pattern such as ``func_*`` and the reason, and
+only ``*`` and ``?`` are wildcards. The file holds no exception, so the check
+fails on release 1.2's one setup miss.
+
+The bound leaves out the following:
+
+- Glitches. A switching aggressor can put a pulse on a quiet victim, which is
+  a functional hazard on a clock, reset or asynchronous net rather than a
+  delay, and is not analysed.
+- Timing windows in the figures. The bound lets every aggressor of every net
+  switch at the worst moment and in the worst direction at once, which is
+  pessimistic.
+- Limits and models. Slew and capacitance limits are not checked under the
+  bound, and the hand-off Liberty models carry the factor-1 timing.
+- Wires outside the block. The chip's own wires over the block are not in
+  the SPEF.
 
 For the chip
 ~~~~~~~~~~~~
 
-- The block's signed-off timing is at factor 1. The setup endpoints above are
-  where it is exposed to crosstalk, all at the slow corner. A chip-level
-  analysis of signal integrity can replace the bound with real windows, since
-  the delivered SPEF files keep every coupling capacitance.
+- The block's signed-off timing is at factor 1. Under the bound on the
+  sign-off's parasitics only the ``s_axis_tdata[3]`` ingress path misses, by
+  0.024 ns at the slow corner. A chip-level analysis of signal integrity can
+  replace the bound with real windows, since the delivered SPEF files keep
+  every coupling capacitance.
 - The ingress hold repair holds against the specification's 0.5 ns minimum
   clock-to-output of the packet engine. A packet engine that launches earlier
   takes that margin away.
