@@ -98,30 +98,38 @@ puts $report "credit_limit [format %.4f $credit_limit] pin $credit_pin"
 # worst 20 endpoints and every hold miss. The worst path to an endpoint can come from another
 # startpoint once corrected, so each startpoint in its fan-in is timed on its own.
 set examined [dict create]
-set floor_slack ""
 foreach path_end [find_timing_paths -path_delay max -slack_max $credit_limit -group_path_count 100000 -endpoint_path_count 1] {
   set endpoint [get_property $path_end endpoint]
   dict set examined [get_full_name $endpoint] $endpoint
 }
-set ranked [lsort -real -index 0 [lmap path_end [find_timing_paths -path_delay max -group_path_count 21 -endpoint_path_count 1] {
-  list [get_property $path_end slack] [get_property $path_end endpoint]
-}]]
+set ranked {}
+set group_slacks [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 21 -endpoint_path_count 1] {
+  lappend ranked [list [get_property $path_end slack] [get_property $path_end endpoint]]
+  dict lappend group_slacks [$path_end path_group_name] [get_property $path_end slack]
+}
+set ranked [lsort -real -index 0 $ranked]
 foreach entry [lrange $ranked 0 19] {
   dict set examined [get_full_name [lindex $entry 1]] [lindex $entry 1]
 }
+
+# An endpoint left out has at least the limit, at least the slack of the first ranked endpoint left
+# out, and in a group cut at 21 endpoints at least that group's 21st.
+set floor_slack 1e30
 foreach entry $ranked {
   if {![dict exists $examined [get_full_name [lindex $entry 1]]]} {
     set floor_slack [lindex $entry 0]
     break
   }
 }
-if {$floor_slack eq ""} {
-  set floor_slack [expr {max($credit_limit, [lindex $ranked end 0])}]
+dict for {group slacks} $group_slacks {
+  if {[llength $slacks] == 21} {
+    set floor_slack [expr {min($floor_slack, max($credit_limit, [tcl::mathfunc::max {*}$slacks]))}]
+  }
 }
-set hold_missed [dict create]
+
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   set endpoint [get_property $path_end endpoint]
-  dict set hold_missed [get_full_name $endpoint] $endpoint
   dict set examined [get_full_name $endpoint] $endpoint
 }
 
@@ -130,7 +138,7 @@ dict for {endpoint_name endpoint} $examined {
   dict set endpoint_bound $endpoint_name [list [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
 }
 
-# The sessions' fan-in pairs, timed under the bound: startpoint, endpoint, slack and credit in ns, and
+# Fan-in pairs of each endpoint, timed under the bound: startpoint, endpoint, slack and credit in ns, and
 # the pins after the startpoint where the slack is below route_limit, so that the same route can be
 # timed at factor 1.
 proc time_pairs {endpoints side limit route_limit} {
@@ -232,9 +240,11 @@ dict for {endpoint_name entry} $corrected {
     incr corrected_misses
   }
 }
-puts $report [format "corrected setup %.4f setup_tns %.4f setup_misses %d examined %d pairs %d unmatched %d uncovered %d floor %.4f" \
+# Where every endpoint was examined, nothing is left out and the floor is infinite.
+set floor [expr {$floor_slack < 1e29 ? [format %.4f [expr {$floor_slack - $credit_limit}]] : "inf"}]
+puts $report [format "corrected setup %.4f setup_tns %.4f setup_misses %d examined %d pairs %d unmatched %d uncovered %d floor %s" \
   $corrected_worst $corrected_tns $corrected_misses [dict size $examined] [llength $corrected_pairs] $unmatched $uncovered \
-  [expr {$floor_slack - $credit_limit}]]
+  $floor]
 
 # the worst corrected path that loses credit, at factor 1 and under the bound, for the check by hand
 set credit_paths ${reports}_crpr.rpt
