@@ -4,7 +4,7 @@ Crosstalk bound on release 1.2, on the sign-off's parasitics
 The bound of release 1.2's own checks ran on the router's extraction, whose
 factor-1 timing is not the sign-off's, and it gave setup paths the full
 reconvergence credit of their shared clock path, which under the bound
-includes that path's coupling. At commit e776fbb the bound takes its
+includes that path's coupling. At commit b23cc2e the bound takes its
 parasitics from the final DEF with the kit's LEF, as the hand-off does, fails
 beyond 5 ps of the sign-off's factor-1 figures, and removes the credit gain
 from setup (integration notes, Crosstalk bound). It ran on release 1.2's
@@ -20,8 +20,8 @@ final layout, whose DEF has the SHA-256 of the release record
 
 The extraction took 20 s on one thread, and its three SPEF files equal the
 hand-off's but for the date line. The nine sessions ran five at a time on one
-thread each, at most 0.8 GB each, and took 26 s. The analysis and the slew
-report took 6 s.
+thread each, at most 1.04 GB each, and took 28 s. The analysis and the slew
+report took 7 s.
 
 Results
 -------
