@@ -7,11 +7,14 @@ import os
 import re
 import sys
 
+import numpy as np
+
 from lef_views import read_lef
-from spare_cells import SPARE_NAME
+from spare_cells import CELL_OF_KIND, KINDS, SPARE_NAME
 
 RADIUS = 100.0
 EDGE_STEP = 5.0
+BIN_UM = 10.0
 CLOCK_PORTS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
 TEST_MODE_PORT = "test_mode"
 
@@ -299,19 +302,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("layout", help="final DEF")
-    parser.add_argument("--radius", type=float, default=RADIUS, help="largest distance in um")
-    parser.add_argument("--lattice", type=float, metavar="RADIUS",
-                        help="count the cells of a hexagonal lattice that hold the targets, clusters unused")
-    args = parser.parse_args()
-
-    design = read_design(args.layout)
+def coverage_targets(design):
+    """Targets as (group, name, point): logic cells, SRAM pin edges and the registers by domain."""
     components = design["components"]
     sizes = design["sizes"]
-
-    # targets: logic cells, SRAM pin edges, registers by domain
     targets = []
     logic = 0
     for name, component in components.items():
@@ -325,14 +319,249 @@ def main():
         for x, y in pin_edge_points(design, name):
             targets.append((f"pin edge {name}", f"({x:.1f}, {y:.1f})", (x, y)))
     domains, untraced = register_domains(design)
+    for name, port in domains.items():
+        targets.append((f"domain {port}", name, centre(components[name], sizes)))
+    return targets, logic, srams, domains, untraced
+
+
+# spare use
+# A spare is unused while every input sits on its own cluster's tie nets and no output drives
+# anything. A tie cell is unused while its output drives its own cluster's tie net alone.
+def spare_use(design):
+    """{spare: reason} of every spare that the layout uses; the others are free."""
+    connectivity = design["connectivity"]
+    nets = design["nets"]
+    used = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, kind = match.group(1), match.group(2)
+        ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+        own_tie = {"tielo": f"spare_{cluster}_lo", "tiehi": f"spare_{cluster}_hi"}.get(kind)
+        for pin, direction in sorted(design["directions"][component[0]].items()):
+            net = connectivity.net_of.get((name, pin))
+            if direction == "INPUT" and net not in ties:
+                used[name] = f"{pin} on {plain(net) if net else 'no net'}"
+            elif direction == "OUTPUT" and own_tie:
+                strangers = [instance for instance, _ in nets.get(net, [])
+                             if not instance.startswith(f"spare_{cluster}_")]
+                if net != own_tie or strangers:
+                    used[name] = f"{pin} drives {plain(net) if net else 'no net'}"
+            elif direction == "OUTPUT" and net and len(nets[net]) > 1:
+                used[name] = f"{pin} drives {plain(net)}"
+            if name in used:
+                break
+    return used
+
+
+def free_spares(design, kind, used):
+    """{spare: centre} of the unused spares of one kind."""
+    found = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) == kind and name not in used:
+            found[name] = centre(component, design["sizes"])
+    return found
+
+
+def nearest_two(points, sources, chunk=8192):
+    """Per point, the distance to the nearest source, its index, and the distance to the second."""
+    count = len(points)
+    first = np.full(count, np.inf)
+    second = np.full(count, np.inf)
+    owner = np.full(count, -1)
+    if not len(sources):
+        return first, owner, second
+    for low in range(0, count, chunk):
+        block = points[low:low + chunk]
+        distance = np.sqrt(((block[:, None, :] - sources[None, :, :]) ** 2).sum(axis=2))
+        if distance.shape[1] > 1:
+            order = np.argpartition(distance, 1, axis=1)[:, :2]
+            rows = np.arange(len(block))
+            pair = distance[rows[:, None], order]
+            swap = pair[:, 1] < pair[:, 0]
+            order[swap] = order[swap][:, ::-1]
+            first[low:low + chunk] = distance[rows, order[:, 0]]
+            second[low:low + chunk] = distance[rows, order[:, 1]]
+            owner[low:low + chunk] = order[:, 0]
+        else:
+            first[low:low + chunk] = distance[:, 0]
+            owner[low:low + chunk] = 0
+    return first, owner, second
+
+
+def bins_of(points):
+    return {(int(x // BIN_UM), int(y // BIN_UM)) for x, y in points}
+
+
+def regions_of(bins):
+    """Bins merged into groups that touch at a side or corner, each as (x1, y1, x2, y2) in um and its bin count."""
+    left = set(bins)
+    regions = []
+    while left:
+        stack = [left.pop()]
+        members = []
+        while stack:
+            bx, by = stack.pop()
+            members.append((bx, by))
+            for step in ((1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (1, -1), (-1, 1), (-1, -1)):
+                neighbour = (bx + step[0], by + step[1])
+                if neighbour in left:
+                    left.remove(neighbour)
+                    stack.append(neighbour)
+        xs = [bx for bx, _ in members]
+        ys = [by for _, by in members]
+        regions.append((min(xs) * BIN_UM, min(ys) * BIN_UM, (max(xs) + 1) * BIN_UM, (max(ys) + 1) * BIN_UM,
+                        len(members)))
+    return sorted(regions)
+
+
+def read_allowances(path):
+    """[(kind, x1, y1, x2, y2, reason)] of the regions that a kind may lose; every line gives a reason."""
+    allowances = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 6 or (words[0] not in KINDS and words[0] != "*"):
+                raise ValueError(f"{path} line {number}: want KIND X1 Y1 X2 Y2 REASON, got: {line.strip()}")
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            allowances.append((words[0], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), " ".join(words[5:])))
+    return allowances
+
+
+def allowed(kind, bin_xy, allowances):
+    x, y = (bin_xy[0] + 0.5) * BIN_UM, (bin_xy[1] + 0.5) * BIN_UM
+    for index, (who, x1, y1, x2, y2, _) in enumerate(allowances):
+        if who in (kind, "*") and x1 <= x <= x2 and y1 <= y <= y2:
+            return index
+    return None
+
+
+def measure_by_kind(layout, radius):
+    """Per kind: spares, used, worst distance and where, and the bins holding a target beyond radius."""
+    design = read_design(layout)
+    targets, _, _, _, untraced = coverage_targets(design)
+    if untraced:
+        raise ValueError(f"{len(untraced)} registers of {layout} not traced to a clock port")
+    points = np.array([point for _, _, point in targets])
+    used = spare_use(design)
+    results = {}
+    for kind in KINDS:
+        sources = free_spares(design, kind, used)
+        total = sum(1 for name in design["components"]
+                    if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == kind)
+        if not total:
+            raise ValueError(f"no {kind} spare in {layout}")
+        first, _, _ = nearest_two(points, np.array(list(sources.values())).reshape(-1, 2))
+        index = int(np.argmax(first))
+        beyond = bins_of(points[first > radius])
+        results[kind] = {"spares": total, "used": total - len(sources), "worst": float(first[index]),
+                         "at": tuple(points[index]), "beyond": beyond}
+    return results, len(targets), used
+
+
+def by_kind(arguments):
+    radius = arguments.radius
+    allowances = read_allowances(arguments.allowances) if arguments.allowances else []
+    layouts = [("before", arguments.layout)] + ([("after", arguments.after)] if arguments.after else [])
+    measured = {}
+    for label, layout in layouts:
+        results, count, used = measure_by_kind(layout, radius)
+        measured[label] = results
+        print(f"{label}: {layout}, {count} targets, {len(used)} spares used")
+        for name in sorted(used):
+            print(f"  used {name}: {used[name]}")
+
+    heading = f"{'kind':<6} {'cell':<16}"
+    for label, _ in layouts:
+        heading += f" {label + ' free':>12} {'worst um':>9} {'bins out':>9}"
+    print()
+    print(heading)
+    for kind in KINDS:
+        row = f"{kind:<6} {CELL_OF_KIND[kind]:<16}"
+        for label, _ in layouts:
+            result = measured[label][kind]
+            row += f" {result['spares'] - result['used']:>7}/{result['spares']:<4} {result['worst']:>9.1f} {len(result['beyond']):>9}"
+        print(row)
+    for label, _ in layouts:
+        prefix = "" if label == "before" else "after_"
+        for kind in KINDS:
+            print(f"FIGURE spare_{prefix}worst_um_{kind} {measured[label][kind]['worst']:.1f}")
+
+    # regions beyond the radius, and those lost between the layouts
+    misses, used_allowances = [], set()
+    for label, _ in layouts:
+        for kind in KINDS:
+            for x1, y1, x2, y2, count in regions_of(measured[label][kind]["beyond"]):
+                print(f"BEYOND {label} {kind}: ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um, {count} bins")
+    # A single layout is measured only; the check is the comparison of two.
+    if not arguments.after:
+        print(f"spare coverage by kind: measured, {sum(len(result['beyond']) for result in measured['before'].values())} "
+              f"bins of a kind beyond {radius:g} um, judged only against a later layout (--after)")
+        return 0
+    lost_total = 0
+    for kind in KINDS:
+        lost = measured["after"][kind]["beyond"] - measured["before"][kind]["beyond"]
+        lost_total += len(lost)
+        for x1, y1, x2, y2, count in regions_of(lost):
+            print(f"LOST {kind}: ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um, {count} bins")
+        for bin_xy in sorted(lost):
+            index = allowed(kind, bin_xy, allowances)
+            if index is None:
+                misses.append((kind, bin_xy))
+            else:
+                used_allowances.add(index)
+    print(f"FIGURE spare_kind_lost_bins {lost_total}")
+    for index, (kind, x1, y1, x2, y2, reason) in enumerate(allowances):
+        state = "applies" if index in used_allowances else "not needed"
+        print(f"ALLOWED {kind} ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um, {state}: {reason}")
+
+    for kind in KINDS:
+        bins = [bin_xy for who, bin_xy in misses if who == kind]
+        if bins:
+            shown = ", ".join(f"({bx * BIN_UM:.0f}, {by * BIN_UM:.0f})" for bx, by in bins[:5])
+            print(f"MISS {kind}: {len(bins)} bins no longer reached within {radius:g} um and not allowed, "
+                  f"first at {shown}")
+    if misses:
+        print(f"spare coverage by kind: FAIL, {len(misses)} bins lost beyond {radius:g} um without an allowance")
+        return 1
+    print(f"spare coverage by kind: PASS, no bin lost beyond {radius:g} um without an allowance")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="final DEF")
+    parser.add_argument("--radius", type=float, default=RADIUS, help="largest distance in um")
+    parser.add_argument("--lattice", type=float, metavar="RADIUS",
+                        help="count the cells of a hexagonal lattice that hold the targets, clusters unused")
+    parser.add_argument("--by-kind", action="store_true",
+                        help="distance from every target to the nearest unused spare of each kind")
+    parser.add_argument("--after", metavar="DEF", help="with --by-kind, the layout after an ECO, judged against the first")
+    parser.add_argument("--allowances", metavar="FILE",
+                        help="with --by-kind, regions that a kind may lose: KIND X1 Y1 X2 Y2 REASON a line, in um")
+    args = parser.parse_args()
+    if (args.after or args.allowances) and not args.by_kind:
+        parser.error("--after and --allowances go with --by-kind")
+    if args.by_kind:
+        return by_kind(args)
+
+    design = read_design(args.layout)
+    components = design["components"]
+    sizes = design["sizes"]
+
+    # targets: logic cells, SRAM pin edges, registers by domain
+    targets, logic, srams, domains, untraced = coverage_targets(design)
     if untraced:
         print(f"spare coverage: FAIL, {len(untraced)} registers not traced to a clock port, "
               f"first {plain(untraced[0])}")
         return 1
     counts = {}
-    for name, port in domains.items():
+    for port in domains.values():
         counts[port] = counts.get(port, 0) + 1
-        targets.append((f"domain {port}", name, centre(components[name], sizes)))
     missing = [port for port in CLOCK_PORTS if port not in counts]
     if missing:
         print(f"spare coverage: FAIL, no register of {', '.join(missing)} found")
