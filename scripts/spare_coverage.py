@@ -489,7 +489,7 @@ def by_kind(arguments):
     for label, _ in layouts:
         prefix = "" if label == "before" else "after_"
         for kind in KINDS:
-            print(f"FIGURE spare_{prefix}worst_um_{kind} {measured[label][kind]['worst']:.1f}")
+            print(f"FIGURE spare_kind_{prefix}worst_um_{kind} {measured[label][kind]['worst']:.1f}")
 
     # regions beyond the radius, and those lost between the layouts
     misses, used_allowances = [], set()

@@ -10,7 +10,7 @@ import os
 import sys
 
 from spare_cells import KINDS, SPARE_NAME
-from spare_coverage import CLOCK_BUFFER, CLOCK_PORTS, REGISTER, centre, clusters_of, read_design
+from spare_coverage import CLOCK_BUFFER, CLOCK_PORTS, REGISTER, centre, clusters_of, read_design, spare_use
 
 # The tree's leaves hold at most eight loads, the kit's fanout limit, so a spare flop may only
 # join a leaf that has fewer.
@@ -58,6 +58,7 @@ def main():
         print(f"spare list: no spare cell in {os.path.basename(args.layout)}")
         return 1
     leaves = leaf_drivers(design)
+    used = spare_use(design)
     for port in CLOCK_PORTS:
         if not leaves[port]:
             print(f"spare list: no ungated leaf driver with fewer than {MAX_LOADS} loads in {port}")
@@ -75,8 +76,6 @@ def main():
                  for name in clusters[cluster]}
         for name in sorted(order, key=order.get):
             master, x, y, orient = components[name]
-            width, height = sizes[master]
-            area += width * height
             pins = directions[master]
             inputs, outputs = [], []
             for pin in sorted(pins):
@@ -87,6 +86,10 @@ def main():
                         floating.append(f"{name}/{pin}")
                 elif pins[pin] == "OUTPUT" and net:
                     outputs.append(f"{pin}={net}")
+            if name in used:
+                continue
+            width, height = sizes[master]
+            area += width * height
             row = {"instance": name, "cell": master, "cluster": cluster, "kind": SPARE_NAME.match(name).group(2),
                    "x_um": f"{x:.2f}", "y_um": f"{y:.2f}", "orient": orient,
                    "inputs": " ".join(inputs), "outputs": " ".join(outputs)}
@@ -113,6 +116,10 @@ def main():
     flops = sum(1 for row in rows if row["cell"].startswith("sg13g2_sdf"))
     print(f"spare list: {len(rows)} spare cells in {len(clusters)} clusters, {area:.1f} um2, "
           f"{flops} flops, written to {args.output}")
+    if used:
+        print(f"spare list: {len(used)} used spares left out")
+        for name in sorted(used):
+            print(f"  used {name}: {used[name]}")
     for port in CLOCK_PORTS:
         distances = access[port]
         if distances:
