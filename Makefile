@@ -15,6 +15,7 @@ BUILD := build
 -include scripts/checks.mk
 -include flow/compare.mk
 -include flow/spares.mk
+-include flow/eco3_checks.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
 

@@ -12,13 +12,26 @@ foreach lib [dict get [list slow $slow_libs typ $typ_libs fast $fast_libs] $corn
 read_verilog $handoff_dir/$top.v
 link_design $top
 
-set ::clock_tree_built 1
-set ::ingoda_tae_corner $corner
-read_sdc $handoff_dir/${top}_$mode.sdc
+# A scenario's own SDC is read with nothing set before it, as an integrator's timer reads it.
+if {[info exists ::env(SCENARIO_SDC)]} {
+  set sdc $handoff_dir/${top}_${mode}_$corner.sdc
+  set read_as " sdc [file tail $sdc]"
+  foreach variable {::clock_tree_built ::ingoda_tae_corner} {
+    if {[info exists $variable]} {
+      error "$variable is set before the scenario's SDC is read"
+    }
+  }
+} else {
+  set sdc $handoff_dir/${top}_$mode.sdc
+  set read_as ""
+  set ::clock_tree_built 1
+  set ::ingoda_tae_corner $corner
+}
+read_sdc $sdc
 read_spef $handoff_dir/${top}_$corner.spef
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report "mode $mode corner $corner views $handoff_dir"
+puts $report "mode $mode corner $corner views $handoff_dir$read_as"
 puts $report "setup [format %.6f [sta::worst_slack -max]]"
 puts $report "hold [format %.6f [sta::worst_slack -min]]"
 close $report

@@ -32,11 +32,20 @@ def read_session(path):
     return header[0], header[1], slack
 
 
+def sdc_read(path):
+    """The SDC named on a session's first line, or None where it read its mode's."""
+    with open(path) as text:
+        words = text.readline().split()
+    return dict(zip(words[4::2], words[5::2])).get("sdc")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", help="folder of the hand-off sessions' reports")
     parser.add_argument("signoff", help="the sign-off's report.json of the same layout")
     parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes to compare, all three unless given")
+    parser.add_argument("--scenario-sdc", metavar="TOP",
+                        help="each session must have read the SDC of its own mode and corner, TOP_MODE_CORNER.sdc")
     arguments = parser.parse_args()
     reports, signoff_json = arguments.reports, arguments.signoff
     modes = arguments.modes
@@ -51,10 +60,17 @@ def main():
         for corner, name in CORNERS.items():
             path = f"{reports}/handoff_timing_{mode}_{corner}.rpt"
             try:
-                _, _, session = read_session(path)
+                read_mode, read_corner, session = read_session(path)
+                sdc = sdc_read(path)
             except (OSError, ValueError) as error:
                 problems.append(f"no hand-off figure for {mode} {corner}: {error}")
                 session = {}
+            if session and arguments.scenario_sdc:
+                wanted = f"{arguments.scenario_sdc}_{mode}_{corner}.sdc"
+                if (read_mode, read_corner, sdc) != (mode, corner, wanted):
+                    problems.append(f"{path} read {sdc or 'the SDC of its mode'} as {read_mode} {read_corner}, "
+                                    f"not {wanted}")
+                    session = {}
             for check in CHECKS:
                 key = f"{check}_slack_{mode}_{name}_ns"
                 signed = figures.get(key)

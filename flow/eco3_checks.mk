@@ -1,0 +1,116 @@
+# ECO 3 against release 1.2: spare coverage by kind, the DEF comparison, the hand-off with an SDC
+# for every mode and corner, and the abstract's pins
+# The targets read finished layouts and never start the flow that makes them.
+
+ECO3_DIR ?= build/eco3
+ECO3_HANDOFF_DIR ?= build/handoff
+ECO3_CHECKS_DIR ?= build/checks_eco3
+ECO3_DEF = $(ECO3_DIR)/final/$(TOP).def
+RELEASE12_DIR ?= build/eco2
+RELEASE12_DEF = $(RELEASE12_DIR)/final/$(TOP).def
+# Release 1.2's abstract is written again from its own database, since ECO 3's views replace its
+# hand-off folder.
+RELEASE12_HANDOFF_DIR ?= build/handoff_1.2
+
+ECO3_SIGNOFF_REPORT ?= build/signoff/ingoda_tae_eco3/report.json
+# lists of the spare cells that ECO 3 uses as hold delay, as NAME=FILE for the hold-repair report
+ECO3_HOLD_CELLS ?=
+ECO3_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO3_DIR) CHECKS_DIR=$(ECO3_CHECKS_DIR) HANDOFF_DIR=$(ECO3_HANDOFF_DIR) \
+  HOLD_CELLS="$(ECO1_HOLD_CELLS) $(ECO2_CELLS) $(ECO3_HOLD_CELLS)" CORRELATION_MODES="func shift capture" \
+  SIGNOFF_REPORT=$(ECO3_SIGNOFF_REPORT) SPARE_LIST=$(ECO3_HANDOFF_DIR)/$(TOP).spares.csv
+
+.PHONY: eco3-spare-coverage eco3-def-compare eco3-lef-compare handoff-1.3 handoff-scenario-sdc handoff-scenario-timing \
+  eco3-handoff-checks
+
+define require_layout
+	@test -f $(1) || { echo "$(2): no layout $(1)"; exit 1; }
+endef
+
+# spare coverage by kind
+# The allowance file names the regions that a kind may lose, each with its reason.
+ECO3_SPARE_ALLOWANCES ?=
+
+eco3-spare-coverage:
+	$(call require_layout,$(RELEASE12_DEF),eco3-spare-coverage)
+	$(call require_layout,$(ECO3_DEF),eco3-spare-coverage)
+	@mkdir -p $(ECO3_CHECKS_DIR)
+	@python3 scripts/spare_coverage.py $(RELEASE12_DEF) --by-kind --after $(ECO3_DEF) \
+	  $(if $(ECO3_SPARE_ALLOWANCES),--allowances $(ECO3_SPARE_ALLOWANCES)) > $(ECO3_CHECKS_DIR)/spare_coverage_kind.rpt 2>&1; \
+	status=$$?; \
+	grep -vE '^(BEYOND|  used)' $(ECO3_CHECKS_DIR)/spare_coverage_kind.rpt; \
+	echo "regions beyond the rule before and after in $(ECO3_CHECKS_DIR)/spare_coverage_kind.rpt"; \
+	exit $$status
+
+# DEF comparison
+# Each line of the class file names a changed net, its class and the spare cells it uses.
+ECO3_NET_CLASSES ?= $(ECO3_DIR)/net_classes.txt
+
+eco3-def-compare:
+	$(call require_layout,$(RELEASE12_DEF),eco3-def-compare)
+	$(call require_layout,$(ECO3_DEF),eco3-def-compare)
+	@mkdir -p $(ECO3_CHECKS_DIR)
+	@python3 scripts/def_compare.py $(RELEASE12_DEF) $(ECO3_DEF) --metal-only --net-classes $(ECO3_NET_CLASSES) \
+	  $(if $(wildcard $(ECO3_SIGNOFF_REPORT)),--signoff-report $(ECO3_SIGNOFF_REPORT)) \
+	  > $(ECO3_CHECKS_DIR)/def_compare.rpt 2>&1; \
+	status=$$?; \
+	grep -vE '^(NET|SHIELD) ' $(ECO3_CHECKS_DIR)/def_compare.rpt; \
+	echo "every changed net in $(ECO3_CHECKS_DIR)/def_compare.rpt"; \
+	exit $$status
+
+# hand-off
+# ECO 3's views replace release 1.2's. Beside each mode's SDC, one for each mode and corner holds
+# that corner's reference pins and is read with nothing set before it.
+SCENARIOS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+SCENARIO_SDC = $(foreach scenario,$(SCENARIOS),$(HANDOFF_DIR)/$(TOP)_$(scenario).sdc)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
+  $(foreach other,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) ; \
+	@mkdir -p $(HANDOFF_DIR) ; \
+	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(mode)) $$@ --mode $(mode) --corner $(corner) \
+	  $(foreach other,$(HANDOFF_CORNERS),--arrivals $(other)=$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) \
+	  --layout $(HANDOFF_FROM)/$(TOP).def)))
+
+handoff-scenario-sdc: $(SCENARIO_SDC)
+	@for sdc in $(SCENARIO_SDC); do test -s $$sdc || { echo "handoff: $$sdc is missing or empty"; exit 1; }; done
+	ls -l $(SCENARIO_SDC)
+
+handoff-1.3:
+	$(call require_layout,$(ECO3_DEF),handoff-1.3)
+	$(MAKE) views spare-list handoff-scenario-sdc $(ECO3_CONTEXT)
+
+# Worst setup and hold from each scenario's SDC in a session of its own, against the sign-off's
+# figures like the mode SDCs' sessions. Each session takes one thread.
+SCENARIO_TIMING_DIR ?= $(CHECKS_DIR)/handoff_scenarios
+SCENARIO_TIMING = $(foreach scenario,$(SCENARIOS),$(SCENARIO_TIMING_DIR)/handoff_timing_$(scenario).rpt)
+
+$(SCENARIO_TIMING): PLACE_THREADS = 1
+$(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_SPEF) \
+  $(HANDOFF_DIR)/$(TOP).v flow/handoff_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
+	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
+	  || { echo "handoff timing: the $* session failed, log in $(@D)/handoff_timing_$*.log"; exit 1; }
+
+handoff-scenario-timing: $(SCENARIO_TIMING)
+	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
+	  --scenario-sdc $(TOP)
+
+# The abstract of ECO 3 against release 1.2's: metal changes leave size and pins as they were.
+eco3-lef-compare:
+	$(call require_layout,$(ECO3_DEF),eco3-lef-compare)
+	$(MAKE) $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO2_CONTEXT) HANDOFF_DIR=$(RELEASE12_HANDOFF_DIR)
+	$(MAKE) $(ECO3_HANDOFF_DIR)/$(TOP).lef $(ECO3_CONTEXT)
+	python3 scripts/lef_compare.py $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO3_HANDOFF_DIR)/$(TOP).lef
+
+# all of the above on ECO 3, the hand-off written first
+eco3-handoff-checks:
+	@failed=""; \
+	$(MAKE) eco3-spare-coverage || failed="$$failed spare-coverage"; \
+	$(MAKE) eco3-def-compare || failed="$$failed def-compare"; \
+	$(MAKE) handoff-1.3 || failed="$$failed handoff"; \
+	$(MAKE) -j 3 handoff-scenario-timing $(ECO3_CONTEXT) || failed="$$failed scenario-timing"; \
+	$(MAKE) eco3-lef-compare || failed="$$failed lef-compare"; \
+	if [ -n "$$failed" ]; then echo "ECO 3 hand-off checks failed:$$failed"; exit 1; fi; \
+	echo "ECO 3 hand-off checks passed"
