@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""An ECO's final DEF against its start: kept cells in place, every new or changed net a spare tie or repair net."""
+"""An ECO's final DEF against its start: kept cells in place, every new or changed net a spare tie or repair net,
+or with --metal-only every component and power wire kept but for shields, and every changed net classed."""
 
 import argparse
 import hashlib
@@ -82,6 +83,13 @@ def read_net(tokens):
 
     # The writer may list a net's segments in any order, so each segment is hashed alone, with its
     # wiring type, and the hashes are summed: two wirings match when they hold the same segments.
+    segments = wiring_segments(tokens, index)
+    wiring = sum(digest(" ".join(segment)) for segment in segments) % (1 << 128)
+    return name, connections, (wiring, len(segments))
+
+
+def wiring_segments(tokens, index):
+    """The wiring from tokens[index] on, one list of tokens a segment, each led by its wiring type."""
     segments, kind = [], None
     for position in range(index, len(tokens) - 1):
         token = tokens[position]
@@ -97,8 +105,14 @@ def read_net(tokens):
             segments.append([kind])
         elif kind:
             segments[-1].append("+ " + token if plus else token)
-    wiring = sum(digest(" ".join(segment)) for segment in segments) % (1 << 128)
-    return name, connections, (wiring, len(segments))
+    return segments
+
+
+def connections_end(tokens):
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        index = tokens.index(")", index) + 1
+    return index
 
 
 def connection_digest(connections):
@@ -152,13 +166,335 @@ def spare_fault(name, master):
     return None
 
 
+# metal-only change
+# Classes of a changed net in the class file: a clock net under a wider rule or shielded, a data
+# victim routed again, a hold repair and a split wire. Only the last two may change connections.
+CLASSES = {"clock_rule": "clock rule", "victim": "victim", "hold": "hold", "split": "split"}
+RECONNECTED = {"hold", "split"}
+CHANGES = {"added": "net added", "removed": "net removed", "connections": "connections changed"}
+BESIDE = "moved beside another"
+TIE = "spare tie"
+GROUND = "VSS"
+POWER_NETS = ("VDD", "VSS")
+SHIELD_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+
+
+def read_classes(path):
+    """{net: (class, [spare cells])} from the class file; a missing file lists no net."""
+    if not path or not os.path.exists(path):
+        where = f"at {path}" if path else "given"
+        return {}, f"no net class file {where}, so a changed net is classed only as a spare tie or moved beside another"
+    classes = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 2 or words[1] not in CLASSES:
+                raise InputError(f"{path} line {number}: want NET CLASS [SPARE ...] with a class of "
+                                 f"{', '.join(CLASSES)}, got: {line.strip()}")
+            if words[0] in classes:
+                raise InputError(f"{path} line {number}: {words[0]} is listed twice")
+            classes[words[0]] = (words[1], words[2:])
+    return classes, f"{len(classes)} nets classed in {path}"
+
+
+def read_whole(path):
+    """Components {name: (master, place)} and nets {(section, name): (connections, wiring, segments)}."""
+    components, nets = {}, {}
+    for section, tokens in statements(path):
+        if section == "COMPONENTS":
+            name, master, place = read_component(tokens)
+            if name in components:
+                raise InputError(f"{path}: component {name} twice")
+            components[name] = (master, place)
+            continue
+        name, connections, wiring = read_net(tokens)
+        if (section, name) in nets:
+            raise InputError(f"{path}: {section} {name} twice")
+        segments = wiring_segments(tokens, connections_end(tokens)) if section == "SPECIALNETS" else None
+        nets[(section, name)] = (frozenset(connections), wiring, segments)
+    return components, nets
+
+
+def special_shape(segment):
+    """(layer, shape, [(x, y)], via) of a special wiring segment, or None where it holds more than a path."""
+    tokens = segment[1:]
+    if len(tokens) < 2:
+        return None
+    layer, shape, points, via = tokens[0], None, [], None
+    index = 2
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+ SHAPE":
+            shape = tokens[index + 1]
+            index += 2
+        elif token == "(":
+            close = tokens.index(")", index)
+            coordinates = tokens[index + 1:close]
+            if len(coordinates) != 2:
+                return None
+            last = points[-1] if points else (None, None)
+            x = last[0] if coordinates[0] == "*" else int(coordinates[0])
+            y = last[1] if coordinates[1] == "*" else int(coordinates[1])
+            if x is None or y is None:
+                return None
+            points.append((x, y))
+            index = close + 1
+        elif index == len(tokens) - 1 and points:
+            via = token
+            index += 1
+        else:
+            return None
+    return layer, shape, points, via, int(tokens[1]) if tokens[1].isdigit() else None
+
+
+def wire_boxes(layer, points, width):
+    """The rectangles of a path's pieces, each widened by half the wire's width."""
+    half = width / 2
+    boxes = []
+    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+        boxes.append((layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+    return boxes
+
+
+def inside(box, boxes):
+    layer, x1, y1, x2, y2 = box
+    return any(other[0] == layer and other[1] <= x1 and other[2] <= y1 and x2 <= other[3] and y2 <= other[4]
+               for other in boxes)
+
+
+def touches(point, boxes):
+    x, y = point
+    return any(box[1] <= x <= box[3] and box[2] <= y <= box[4] for box in boxes)
+
+
+def special_changes(start_nets, final_nets, units):
+    """Shield wires and vias added to VSS, and every other change of a special net."""
+    grid = []
+    for (section, name), (_, _, segments) in start_nets.items():
+        if section != "SPECIALNETS" or name not in POWER_NETS:
+            continue
+        for segment in segments:
+            shape = special_shape(segment)
+            if shape and len(shape[2]) > 1 and shape[4] is not None:
+                grid += wire_boxes(shape[0], shape[2], shape[4])
+
+    shields, vias, faults = [], [], []
+    names = {name for section, name in list(start_nets) + list(final_nets) if section == "SPECIALNETS"}
+    for name in sorted(names):
+        start = start_nets.get(("SPECIALNETS", name))
+        final = final_nets.get(("SPECIALNETS", name))
+        if start is None or final is None:
+            faults.append(f"special net {name} {'added' if start is None else 'removed'}")
+            continue
+        if start[0] != final[0]:
+            faults.append(f"special net {name}: connections changed")
+        before = {}
+        for segment in start[2]:
+            key = " ".join(segment)
+            before[key] = before.get(key, 0) + 1
+        added = []
+        for segment in final[2]:
+            key = " ".join(segment)
+            if before.get(key):
+                before[key] -= 1
+            else:
+                added.append(segment)
+        removed = sum(before.values())
+        if removed:
+            faults.append(f"special net {name}: {removed} segments removed")
+        pending = []
+        for segment in added:
+            shape = special_shape(segment)
+            if name != GROUND or shape is None:
+                faults.append(f"special net {name}: segment added: {' '.join(segment)[:100]}")
+            elif len(shape[2]) > 1 and shape[3] is None and shape[0] in SHIELD_LAYERS and shape[4]:
+                boxes = wire_boxes(shape[0], shape[2], shape[4])
+                if all(inside(box, grid) for box in boxes):
+                    faults.append(f"special net {name}: wire added on the grid's own shapes: {' '.join(segment)[:100]}")
+                else:
+                    shields.append((shape, boxes))
+            elif len(shape[2]) == 1 and shape[3]:
+                pending.append((shape, segment))
+            else:
+                faults.append(f"special net {name}: segment added that is no shield wire: {' '.join(segment)[:100]}")
+        # A shield's vias land on a shield wire.
+        shield_boxes = [box for _, boxes in shields for box in boxes]
+        for shape, segment in pending:
+            if touches(shape[2][0], shield_boxes):
+                vias.append(shape)
+            else:
+                faults.append(f"special net {name}: via added off every shield wire: {' '.join(segment)[:100]}")
+    return shields, vias, faults
+
+
+def metal_only(arguments):
+    classes, class_note = read_classes(arguments.net_classes)
+    start_components, start_nets = read_whole(arguments.start)
+    final_components, final_nets = read_whole(arguments.final)
+    with open(arguments.start) as text:
+        units = next((int(line.split()[3]) for line in text if line.startswith("UNITS DISTANCE MICRONS")), None)
+    if not units:
+        raise InputError(f"{arguments.start}: no UNITS DISTANCE MICRONS")
+
+    # components
+    misses = []
+    component_faults = []
+    for name in sorted(set(start_components) | set(final_components)):
+        before, after = start_components.get(name), final_components.get(name)
+        if before is None:
+            component_faults.append(f"{name} ({after[0]}) added")
+        elif after is None:
+            component_faults.append(f"{name} ({before[0]}) removed")
+        elif before != after:
+            component_faults.append(f"{name}: {before[0]} {before[1]} became {after[0]} {after[1]}")
+
+    # special nets
+    shields, vias, special_faults = special_changes(start_nets, final_nets, units)
+
+    # nets
+    rows = []
+    net_faults = []
+    spares_on_nets = {}
+    new_spare_pins = set()
+    names = {name for section, name in list(start_nets) + list(final_nets) if section == "NETS"}
+    for name in sorted(names):
+        start = start_nets.get(("NETS", name))
+        final = final_nets.get(("NETS", name))
+        if start and final and start[:2] == final[:2]:
+            continue
+        if start is None:
+            change = "added"
+        elif final is None:
+            change = "removed"
+        elif start[0] != final[0]:
+            change = "connections"
+        else:
+            change = "wiring"
+        gained = (final[0] if final else frozenset()) - (start[0] if start else frozenset())
+        lost = (start[0] if start else frozenset()) - (final[0] if final else frozenset())
+        for instance, pin in gained:
+            if SPARE_NAME.match(instance):
+                new_spare_pins.add(instance)
+        for instance, _ in final[0] if final else ():
+            if SPARE_NAME.match(instance):
+                spares_on_nets.setdefault(name, set()).add(instance)
+
+        tie = TIE_NET.match(name)
+        listed = classes.get(name)
+        if listed:
+            kind = listed[0]
+            label = CLASSES[kind]
+            if change != "wiring" and kind not in RECONNECTED:
+                net_faults.append(f"{name}: {CHANGES[change]}, but classed {label}, not hold or split")
+        elif tie and lost and not gained and all(instance.startswith(f"spare_{tie.group(1)}_") for instance, _ in lost):
+            # A spare taken into use leaves its cluster's tie net.
+            label = TIE
+        elif change == "wiring":
+            label = BESIDE
+        else:
+            label = "unclassed"
+            net_faults.append(f"{name}: {CHANGES[change]} and no hold or split class in the class file")
+        rows.append((name, label, change, listed[1] if listed else []))
+
+    changed = {name for name, *_ in rows}
+    unchanged = sorted(set(classes) - changed)
+    for name in sorted(classes):
+        for spare in classes[name][1]:
+            if not SPARE_NAME.match(spare):
+                net_faults.append(f"{name}: {spare} is listed as a spare cell but is none")
+            elif spare not in spares_on_nets.get(name, set()):
+                net_faults.append(f"{name}: spare {spare} is listed but not on the net")
+    listed_spares = {spare for _, spares in classes.values() for spare in spares}
+    for spare in sorted(new_spare_pins - listed_spares):
+        net_faults.append(f"spare {spare} joins a net, but the class file names it on none")
+
+    # report
+    print(f"Final {arguments.final} against start {arguments.start}, metal and via layers only")
+    print(class_note)
+    print()
+    print(f"{'components':<34} {'count':>8}")
+    print(f"{'in the start':<34} {len(start_components):>8}")
+    print(f"{'in the final':<34} {len(final_components):>8}")
+    print(f"{'added, removed or changed':<34} {len(component_faults):>8}")
+    print()
+    # A shield is a new VSS wire on Metal1 to Metal5 that is not wholly inside a shape of the start's
+    # power grid, and a new VSS via is a shield's when it lands on such a wire.
+    length = {}
+    for shape, boxes in shields:
+        points = shape[2]
+        length[shape[0]] = length.get(shape[0], 0) + sum(abs(x2 - x1) + abs(y2 - y1)
+                                                         for (x1, y1), (x2, y2) in zip(points, points[1:]))
+    print(f"{'special nets':<34} {'count':>8}")
+    print(f"{'VSS shield wires added':<34} {len(shields):>8}")
+    for layer in sorted(length):
+        print(f"{'  ' + layer + ' um':<34} {length[layer] / units:>8.1f}")
+    print(f"{'VSS shield vias added':<34} {len(vias):>8}")
+    print(f"{'other changes':<34} {len(special_faults):>8}")
+    print()
+    counts = {}
+    for _, label, _, _ in rows:
+        counts[label] = counts.get(label, 0) + 1
+    print(f"{'changed nets by class':<34} {'count':>8}")
+    for label in list(CLASSES.values()) + [TIE, BESIDE, "unclassed"]:
+        print(f"{label:<34} {counts.get(label, 0):>8}")
+    print(f"{'classed but unchanged':<34} {len(unchanged):>8}")
+    print()
+    for name, label, change, spares in rows:
+        print(f"NET {name} {label.replace(' ', '_')} {change}" + (f" {' '.join(spares)}" if spares else ""))
+    for shape, _ in shields:
+        print(f"SHIELD VSS {shape[0]} " + " ".join(f"({x / units:g} {y / units:g})" for x, y in shape[2]))
+    for name in unchanged:
+        print(f"UNCHANGED {name}: classed {CLASSES[classes[name][0]]} but routed and connected as in the start")
+    print(f"FIGURE def_changed_nets {len(rows)}")
+    for label in list(CLASSES.values()) + [TIE, BESIDE]:
+        print(f"FIGURE def_changed_nets_{label.replace(' ', '_')} {counts.get(label, 0)}")
+    print(f"FIGURE def_shield_wires {len(shields)}")
+
+    titles = [(component_faults, "components added, removed or changed"),
+              (special_faults, "special net changes that are no shield"), (net_faults, "net faults")]
+    count = sum(len(faults) for faults, _ in titles)
+    for faults, title in titles:
+        if faults:
+            shown = "; ".join(faults[:SHOWN]) + (f"; and {len(faults) - SHOWN} more" if len(faults) > SHOWN else "")
+            misses.append(f"{len(faults)} {title}: {shown}")
+    if arguments.signoff_report:
+        with open(arguments.signoff_report) as text:
+            rerouted = json.load(text)["figures"]["nets_rerouted"]
+        print(f"sign-off nets_rerouted {rerouted} in {arguments.signoff_report}")
+        if rerouted != len(rows):
+            misses.append(f"the sign-off counts {rerouted} rerouted nets, this comparison {len(rows)}")
+            count += 1
+    else:
+        print("sign-off nets_rerouted not compared: no report given")
+    for text in misses:
+        print("MISS", text)
+    if misses:
+        print(f"def compare: FAIL, {count} faults")
+        return 1
+    print(f"def compare: PASS, components and special nets kept but for {len(shields)} shield wires, "
+          f"{len(rows)} changed nets classed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="the released layout's final DEF")
     parser.add_argument("final", help="the ECO's final DEF")
     parser.add_argument("--repair-list", help="the ECO's repair cells, one instance a line")
     parser.add_argument("--signoff-report", help="the ECO's sign-off report.json, whose nets_rerouted must match")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="a change in metal and via layers only: every component kept, shields the only new power wires")
+    parser.add_argument("--net-classes", metavar="FILE",
+                        help="with --metal-only, the changed nets: NET CLASS [SPARE ...] a line")
     arguments = parser.parse_args()
+    if arguments.metal_only:
+        if arguments.repair_list:
+            parser.error("--metal-only adds no cell, so it takes no repair list")
+        return metal_only(arguments)
+    if arguments.net_classes:
+        parser.error("--net-classes goes with --metal-only")
 
     repairs, repair_note = read_repair_list(arguments.repair_list)
     kept, start_fill, start_nets = read_start(arguments.start)
