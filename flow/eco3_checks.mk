@@ -102,7 +102,7 @@ eco3-lef-compare:
 	$(call require_layout,$(ECO3_DEF),eco3-lef-compare)
 	$(MAKE) $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO2_CONTEXT) HANDOFF_DIR=$(RELEASE12_HANDOFF_DIR)
 	$(MAKE) $(ECO3_HANDOFF_DIR)/$(TOP).lef $(ECO3_CONTEXT)
-	python3 scripts/lef_compare.py $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO3_HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/lef_compare.py $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO3_HANDOFF_DIR)/$(TOP).lef --antenna-listed
 
 # all of the above on ECO 3, the hand-off written first
 eco3-handoff-checks:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the size and pins of two releases' LEF abstracts."""
 
+import argparse
 import sys
 
 
@@ -33,15 +34,24 @@ def read_abstract(path):
     return size, pins, obstructions
 
 
+def antenna_apart(statements):
+    shape = [statement for statement in statements if not statement.startswith("ANTENNA")]
+    return shape, [statement for statement in statements if statement.startswith("ANTENNA")]
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: lef_compare.py BEFORE.lef AFTER.lef")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before", help="the earlier release's LEF abstract")
+    parser.add_argument("after", help="the later release's LEF abstract")
+    parser.add_argument("--antenna-listed", action="store_true",
+                        help="list the pins whose antenna areas changed, and compare the rest of each pin")
+    arguments = parser.parse_args()
     try:
-        before, after = (read_abstract(path) for path in sys.argv[1:])
+        before, after = (read_abstract(path) for path in (arguments.before, arguments.after))
     except (OSError, ValueError) as error:
         print(f"lef compare: {error}")
         sys.exit(2)
-    misses = []
+    misses, antenna = [], []
     if before[0] != after[0]:
         misses.append(f"size {before[0]} became {after[0]}")
     for name in sorted(set(before[1]) | set(after[1])):
@@ -49,6 +59,14 @@ def main():
             misses.append(f"pin {name} is gone")
         elif name not in before[1]:
             misses.append(f"pin {name} is new")
+        elif arguments.antenna_listed:
+            # A net routed again behind a pin changes the pin's antenna areas and nothing of its shape.
+            (shape_before, antenna_before), (shape_after, antenna_after) = (antenna_apart(before[1][name]),
+                                                                           antenna_apart(after[1][name]))
+            if shape_before != shape_after:
+                misses.append(f"pin {name} changed")
+            elif antenna_before != antenna_after:
+                antenna.append(name)
         elif before[1][name] != after[1][name]:
             misses.append(f"pin {name} changed")
     shapes = sum(1 for statements in after[1].values() for statement in statements if statement.startswith(("RECT", "POLYGON")))
@@ -56,6 +74,10 @@ def main():
     print(f"FIGURE lef_pin_shapes {shapes}")
     # The obstructions follow the block's own wiring, which an ECO changes, so they are counted only.
     print(f"FIGURE lef_obstructions {len(before[2])} before, {len(after[2])} after")
+    if arguments.antenna_listed:
+        print(f"FIGURE lef_pins_antenna_changed {len(antenna)}")
+        for name in antenna:
+            print(f"ANTENNA pin {name}: antenna areas changed")
     for miss in misses[:20]:
         print(f"MISS {miss}")
     if misses:
