@@ -492,6 +492,15 @@ read no other file. Two Tcl variables must be set before a file is read:
 - ``ingoda_tae_corner`` set to ``slow``, ``typ`` or ``fast`` picks the
   reference pins of that corner. A file read without it stops with an error.
 
+A timer that reads one file per scenario can take the scenario's own file
+instead, which needs neither variable. ``make handoff-1.3`` writes the views
+of the layout in ``ECO3_DIR`` (ECO 3's by default) into ``ECO3_HANDOFF_DIR``
+as ``make handoff`` does, and beside the three mode files one file for each
+mode and corner, ``ingoda_tae_<mode>_<corner>.sdc`` (``ingoda_tae_func_slow.sdc``
+and so on, nine in all). Each has its corner's reference pins written in and
+propagates the clocks, since the block is routed. Otherwise it is the mode
+file line for line.
+
 Budgets against the mean clock arrival are the functional mode's scan ports
 and the test modes' functional data ports. The sign-off counts them from the
 clock pin of the register that lies nearest the mean arrival of the clock's
@@ -573,6 +582,13 @@ capture   slow      11.6091    11.6070    +2.13      0.2502     0.2500     +0.18
 ========  ========  =========  =========  =========  =========  =========  =========
 
 Slacks are in ns, and the differences are the hand-off's less the sign-off's.
+``make handoff-scenario-timing`` does the same with the nine scenario files,
+each read in a fresh one-thread session in which nothing is set before it
+(the session stops if either variable exists). It takes the views from
+``HANDOFF_DIR`` and fails like ``make handoff-timing``, and also when a session
+has read any other SDC than its scenario's. On release 1.2's views, with the
+nine files written beside a copy of them, every figure is the one in the
+table above, so the largest difference from the sign-off is again 2.57 ps.
 The session runs in the router, whose timer differs from OpenROAD's by a few
 picoseconds. On release 1.1's layout OpenSTA alone (``sta``), given the same
 views and commands, gave every figure of that sign-off to the femtosecond
@@ -622,7 +638,7 @@ Spare cells
 -----------
 
 The block carries spare cells, so that a functional fix after the base layers
-are made needs only new metal and via masks. They stand in 167 clusters of
+are made needs only new metal and via masks. They stand in 165 clusters of
 16 cells, and every logic cell, every point of an SRAM's pin edge and every
 register of each domain lies within 100 um of a cluster's centre. A cluster
 holds two inverters, two NAND2, one each of NOR2, AND2, OR2, A21OI, O21AI,
@@ -661,6 +677,72 @@ distance. A change uses the spares as follows:
 A trial change of this kind, not released, shows that the spares serve: one
 register's next state through a spare AND2 and one register added on a spare
 flop, judged by the sign-off with the base layers kept (``runs/2026-12-25_eco2_trial``).
+
+Used spares
+~~~~~~~~~~~
+
+A spare counts as used once one of its inputs leaves its cluster's tie nets
+or its output drives a net, and a tie cell once its net reaches a cell outside
+its cluster. The scripts find this from the DEF's connections alone, so they
+work on any later layout. The spare list leaves used spares out and names
+them.
+
+Each cluster has one buffer and two inverters, and the clusters were placed
+with none to spare, so a change that takes a spare should take it where its
+kind is left best covered. ``scripts/spare_pick.py`` lists the unused spares
+of one kind within a reach of a point, each with its distance and the worst
+coverage distance of its kind if it were taken, best first. For a buffer
+within 150 um of (800, 900) um on release 1.2::
+
+    python3 scripts/spare_pick.py build/eco2/final/ingoda_tae.def buf 800 900 150
+
+    buf spares: 165 unused of 165; worst coverage now 103.5 um at (1420.1, 92.6), 14 targets beyond 100 um
+    5 within 150 um of (800, 900), best first
+    spare                     x_um      y_um  distance_um  worst_if_taken_um  targets_beyond
+    spare_123_buf0          811.92    996.03         96.8              108.5              42
+    spare_015_buf0          656.88    931.77        146.6              118.3             184
+    spare_151_buf0          864.24    912.87         65.5              119.9             125
+    spare_092_buf0          722.64    844.83         95.0              123.1             189
+    spare_086_buf0          842.64    769.23        137.5              136.9             263
+
+Coverage by kind measures, for each kind, the distance from every target of
+the coverage rule (logic cells, points of the SRAMs' pin edges, registers) to
+the nearest unused spare of that kind, taken at the cell rather than at its
+cluster's centre. Targets beyond 100 um are gathered in 10 um bins. On release
+1.2 no kind reaches every target within 100 um, because a cluster's cells lie
+up to about 35 um from its centre, and its flops up to about 90 um where
+little row was clear:
+
+=====  ====================  ======  ==========  ===================
+kind   cell                  spares  worst (um)  bins beyond 100 um
+=====  ====================  ======  ==========  ===================
+inv    ``sg13g2_inv_2``      330     101.6       1
+nand   ``sg13g2_nand2_2``    330     102.6       1
+nor    ``sg13g2_nor2_2``     165     110.0       53
+and    ``sg13g2_and2_2``     165     107.6       17
+or     ``sg13g2_or2_2``      165     107.1       38
+aoi    ``sg13g2_a21oi_2``    165     102.6       8
+oai    ``sg13g2_o21ai_1``    165     110.5       27
+xor    ``sg13g2_xor2_1``     165     101.6       4
+mux    ``sg13g2_mux2_2``     165     106.6       4
+buf    ``sg13g2_buf_2``      165     103.5       10
+dff    ``sg13g2_sdfrbp_1``   330     130.4       65
+tielo  ``sg13g2_tielo``      165     105.3       13
+tiehi  ``sg13g2_tiehi``      165     108.7       33
+=====  ====================  ======  ==========  ===================
+
+The check is therefore on what a change loses. ``make eco3-spare-coverage``
+measures release 1.2 (``RELEASE12_DIR``) and ECO 3 (``ECO3_DIR``), lists for
+each kind the regions that it no longer reaches within 100 um, and fails on
+every bin so lost that the file given as ``ECO3_SPARE_ALLOWANCES`` does not
+name. Each line of that file gives a kind (or ``*`` for all), a rectangle in
+um and the reason, for example::
+
+    and 720 1140 850 1280 spare_030_and0 taken for the enable fix
+
+Run against the trial, which takes ``spare_030_and0``, the check lists three
+regions of AND2 between (730, 1150) and (840, 1270) um, 11 bins, and fails
+without such a line.
 
 Crosstalk bound
 ---------------
