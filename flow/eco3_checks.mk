@@ -100,7 +100,7 @@ handoff-scenario-timing: $(SCENARIO_TIMING)
 # The abstract of ECO 3 against release 1.2's: metal changes leave size and pins as they were.
 eco3-lef-compare:
 	$(call require_layout,$(ECO3_DEF),eco3-lef-compare)
-	$(MAKE) $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO2_CONTEXT) HANDOFF_DIR=$(RELEASE12_HANDOFF_DIR)
+	$(MAKE) $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO2_CONTEXT) FLOW_DIR=$(RELEASE12_DIR) HANDOFF_DIR=$(RELEASE12_HANDOFF_DIR)
 	$(MAKE) $(ECO3_HANDOFF_DIR)/$(TOP).lef $(ECO3_CONTEXT)
 	python3 scripts/lef_compare.py $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO3_HANDOFF_DIR)/$(TOP).lef --antenna-listed
 

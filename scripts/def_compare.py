@@ -485,7 +485,8 @@ def main():
     parser.add_argument("--repair-list", help="the ECO's repair cells, one instance a line")
     parser.add_argument("--signoff-report", help="the ECO's sign-off report.json, whose nets_rerouted must match")
     parser.add_argument("--metal-only", action="store_true",
-                        help="a change in metal and via layers only: every component kept, shields the only new power wires")
+                        help="a change in metal and via layers only: every component kept, "
+                             "shields the only new power wires")
     parser.add_argument("--net-classes", metavar="FILE",
                         help="with --metal-only, the changed nets: NET CLASS [SPARE ...] a line")
     arguments = parser.parse_args()

@@ -69,7 +69,8 @@ def main():
                 antenna.append(name)
         elif before[1][name] != after[1][name]:
             misses.append(f"pin {name} changed")
-    shapes = sum(1 for statements in after[1].values() for statement in statements if statement.startswith(("RECT", "POLYGON")))
+    shapes = sum(1 for statements in after[1].values() for statement in statements
+                 if statement.startswith(("RECT", "POLYGON")))
     print(f"FIGURE lef_pins {len(after[1])}")
     print(f"FIGURE lef_pin_shapes {shapes}")
     # The obstructions follow the block's own wiring, which an ECO changes, so they are counted only.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Distance from every logic cell, SRAM pin edge and clock domain's registers to its nearest spare cluster."""
+"""Distance from every logic cell, SRAM pin edge and clock domain's registers to its nearest spare cluster,
+or with --by-kind to the nearest unused spare of each kind."""
 
 import argparse
 import math
@@ -484,7 +485,8 @@ def by_kind(arguments):
         row = f"{kind:<6} {CELL_OF_KIND[kind]:<16}"
         for label, _ in layouts:
             result = measured[label][kind]
-            row += f" {result['spares'] - result['used']:>7}/{result['spares']:<4} {result['worst']:>9.1f} {len(result['beyond']):>9}"
+            free = result["spares"] - result["used"]
+            row += f" {free:>7}/{result['spares']:<4} {result['worst']:>9.1f} {len(result['beyond']):>9}"
         print(row)
     for label, _ in layouts:
         prefix = "" if label == "before" else "after_"
@@ -499,8 +501,9 @@ def by_kind(arguments):
                 print(f"BEYOND {label} {kind}: ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um, {count} bins")
     # A single layout is measured only; the check is the comparison of two.
     if not arguments.after:
-        print(f"spare coverage by kind: measured, {sum(len(result['beyond']) for result in measured['before'].values())} "
-              f"bins of a kind beyond {radius:g} um, judged only against a later layout (--after)")
+        bins = sum(len(result["beyond"]) for result in measured["before"].values())
+        print(f"spare coverage by kind: measured, {bins} bins of a kind beyond {radius:g} um, "
+              f"judged only against a later layout (--after)")
         return 0
     lost_total = 0
     for kind in KINDS:
@@ -540,7 +543,8 @@ def main():
                         help="count the cells of a hexagonal lattice that hold the targets, clusters unused")
     parser.add_argument("--by-kind", action="store_true",
                         help="distance from every target to the nearest unused spare of each kind")
-    parser.add_argument("--after", metavar="DEF", help="with --by-kind, the layout after an ECO, judged against the first")
+    parser.add_argument("--after", metavar="DEF",
+                        help="with --by-kind, the layout after an ECO, judged against the first")
     parser.add_argument("--allowances", metavar="FILE",
                         help="with --by-kind, regions that a kind may lose: KIND X1 Y1 X2 Y2 REASON a line, in um")
     args = parser.parse_args()

@@ -57,8 +57,9 @@ def main():
 
     kind_count = sum(1 for name in design["components"]
                      if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == arguments.kind)
+    beyond = int((first > arguments.radius).sum())
     print(f"{arguments.kind} spares: {len(spares)} unused of {kind_count}; worst coverage now {worst_now:.1f} um "
-          f"at ({at[0]:.1f}, {at[1]:.1f}), {int((first > arguments.radius).sum())} targets beyond {arguments.radius:g} um")
+          f"at ({at[0]:.1f}, {at[1]:.1f}), {beyond} targets beyond {arguments.radius:g} um")
     print(f"{len(rows)} within {arguments.reach:g} um of ({arguments.x:g}, {arguments.y:g}), best first")
     print(f"{'spare':<20} {'x_um':>9} {'y_um':>9} {'distance_um':>12} {'worst_if_taken_um':>18} {'targets_beyond':>15}")
     for worst, distance, name, x, y, beyond in rows:
