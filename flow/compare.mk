@@ -44,13 +44,15 @@ release-compare-figures:
 	echo "rules and every figure in $(COMPARE_DIR)/release_compare.rpt"; \
 	exit $$status
 
-# Release 1.1's sign-off figures, kept from its release run's report, since a release run of 1.2
-# signs off 1.2 alone: make recorded-figures RECORDED_REPORT=<that run's report.json>
+# An earlier release's sign-off figures, kept from its release run's report, since a release run
+# signs off the newest release alone:
+# make recorded-figures RECORDED_REPORT=<that run's report.json> RECORDED_FIGURES=<file in its run record>
 RECORDED_REPORT ?= build/signoff/ingoda_tae_eco1/report.json
+RECORDED_FIGURES ?= $(ECO1_RECORDED_FIGURES)
 
 .PHONY: recorded-figures
 
 recorded-figures:
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  json.dump({"name": report["name"], "verdict": report["verdict"], "figures": report["figures"]}, \
-	    open(sys.argv[2], "w"), indent=1, sort_keys=True)' $(RECORDED_REPORT) $(ECO1_RECORDED_FIGURES)
+	    open(sys.argv[2], "w"), indent=1, sort_keys=True)' $(RECORDED_REPORT) $(RECORDED_FIGURES)
