@@ -61,24 +61,26 @@ $(ECO2_GDS): $(ECO2_DEF) flow/gds.py
 endif
 
 # own checks
-# As for ECO 1, on ECO 2's folder with the release's repair lists, ECO 2's views in the hand-off
-# folder and the spare list, whose scan flops the scan checks exempt.
+# As for ECO 1, on ECO 2's folder with the release's repair lists, ECO 2's views in a hand-off
+# folder of their own (ECO 3's views are the hand-off) and the spare list, whose scan flops the
+# scan checks exempt.
 ECO2_CHECKS_DIR = build/checks_eco2
 ECO2_SIGNOFF_REPORT = build/signoff/ingoda_tae_eco2/report.json
-ECO2_SPARE_LIST = build/handoff/$(TOP).spares.csv
+ECO2_HANDOFF_DIR = build/handoff_1.2
+ECO2_SPARE_LIST = $(ECO2_HANDOFF_DIR)/$(TOP).spares.csv
 
 ECO2_CELLS = eco2_hold=$(ECO2_DIR)/reports/hold_cells_eco2.rpt
-ECO2_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) HANDOFF_DIR=build/handoff \
+ECO2_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) HANDOFF_DIR=$(ECO2_HANDOFF_DIR) \
   HOLD_CELLS="$(ECO1_HOLD_CELLS) $(ECO2_CELLS)" CORRELATION_MODES="func shift capture" SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) \
   SPARE_LIST=$(ECO2_SPARE_LIST)
 
-.PHONY: eco2-checks eco2-spare-checks eco1-figures lef-compare handoff handoff-tables eco2-picture
+.PHONY: eco2-checks eco2-spare-checks eco1-figures eco2-figures lef-compare handoff-1.2 eco2-picture
 
 # The abstract of release 1.2 against release 1.1's: the spares leave size and pins as they were.
 lef-compare: eco1 eco2
 	$(MAKE) build/handoff_1.1/$(TOP).lef $(ECO1_CONTEXT)
-	$(MAKE) build/handoff/$(TOP).lef $(ECO2_CONTEXT)
-	python3 scripts/lef_compare.py build/handoff_1.1/$(TOP).lef build/handoff/$(TOP).lef
+	$(MAKE) $(ECO2_HANDOFF_DIR)/$(TOP).lef $(ECO2_CONTEXT)
+	python3 scripts/lef_compare.py build/handoff_1.1/$(TOP).lef $(ECO2_HANDOFF_DIR)/$(TOP).lef
 
 eco2-spare-checks: eco2
 	@failed=""; \
@@ -89,9 +91,12 @@ eco2-spare-checks: eco2
 	$(MAKE) def-compare || failed="$$failed def-compare"; \
 	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi
 
-# Release 1.1's clock and hold-repair figures, for the comparison with 1.2's
+# Release 1.1's clock and hold-repair figures, for the comparison with 1.2's, and 1.2's for 1.3's
 eco1-figures: eco1
 	$(MAKE) check-clock-tree clock-report check-hold-repair $(ECO1_CONTEXT)
+
+eco2-figures: eco2
+	$(MAKE) check-clock-tree clock-report check-hold-repair $(ECO2_CONTEXT)
 
 eco2-checks: eco2
 	@failed=""; \
@@ -108,12 +113,9 @@ eco2-checks: eco2
 # Release 1.1's sign-off figures, as its release run recorded them
 ECO1_RECORDED_FIGURES = runs/2026-12-25_release_1.1/signoff_figures.json
 
-# The chip's views and the integration notes' tables come from ECO 2's layout.
-handoff: eco2
+# Release 1.2's views, kept apart from the hand-off, which is ECO 3's
+handoff-1.2: eco2
 	$(MAKE) views spare-list $(ECO2_CONTEXT)
-
-handoff-tables: eco2
-	$(MAKE) integration-tables $(ECO2_CONTEXT)
 
 eco2-picture: eco2
 	$(MAKE) routed-picture $(ECO2_CONTEXT)

@@ -99,20 +99,21 @@ if {$markers > 0} {
 }
 
 # nets that changed
-# The router lays the changed nets' neighbours again where it needs their tracks. Each such net is
-# listed with its class and timed with the rest.
-set changed_file [open $eco3_dir/changed_nets.txt w]
+# The router lays the changed nets' neighbours again where it needs their tracks. The class file
+# names the nets that the stage changed; the DEF comparison names every other changed net as moved
+# beside them, and all are timed with the rest.
+set class_names {clock clock_rule victim victim hold hold split split}
+set classes_file [open $eco3_dir/net_classes.txt w]
+dict for {name change} $changes {
+  puts $classes_file "$name [dict get $class_names [lindex $change 0]]"
+}
+close $classes_file
 set moved_beside 0
 dict for {name shapes} $released_wiring {
-  set now [wire_shapes [$block findNet $name]]
-  if {[dict exists $changes $name]} {
-    puts $changed_file "$name [lindex [dict get $changes $name] 0]"
-  } elseif {$now ne $shapes} {
-    puts $changed_file "$name beside"
+  if {![dict exists $changes $name] && [wire_shapes [$block findNet $name]] ne $shapes} {
     incr moved_beside
   }
 }
-close $changed_file
 puts "eco3: $moved_beside nets moved beside the changed ones"
 
 # cells

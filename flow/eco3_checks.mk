@@ -2,10 +2,8 @@
 # for every mode and corner, and the abstract's pins
 # The targets read finished layouts and never start the flow that makes them.
 
-ECO3_DIR ?= build/eco3
 ECO3_HANDOFF_DIR ?= build/handoff
 ECO3_CHECKS_DIR ?= build/checks_eco3
-ECO3_DEF = $(ECO3_DIR)/final/$(TOP).def
 RELEASE12_DIR ?= build/eco2
 RELEASE12_DEF = $(RELEASE12_DIR)/final/$(TOP).def
 # Release 1.2's abstract is written again from its own database, since ECO 3's views replace its
@@ -114,3 +112,40 @@ eco3-handoff-checks:
 	$(MAKE) eco3-lef-compare || failed="$$failed lef-compare"; \
 	if [ -n "$$failed" ]; then echo "ECO 3 hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "ECO 3 hand-off checks passed"
+
+# the chip's views, the integration notes' tables and the picture come from ECO 3's layout
+.PHONY: handoff handoff-tables eco3-picture eco3-spare-checks eco3-checks
+
+handoff: eco3
+	$(MAKE) handoff-1.3
+
+handoff-tables: eco3
+	$(MAKE) integration-tables $(ECO3_CONTEXT)
+
+eco3-picture: eco3
+	$(MAKE) routed-picture $(ECO3_CONTEXT)
+
+# The spare list leaves out the spares that ECO 3 uses, and the scan checks exempt the flops on it.
+eco3-spare-checks: eco3
+	@failed=""; \
+	$(MAKE) spare-list $(ECO3_CONTEXT) || failed="$$failed spare-list"; \
+	$(MAKE) spare-coverage $(ECO3_CONTEXT) || failed="$$failed spare-coverage"; \
+	python3 scripts/check_floorplan.py $(FLOW_DIR) --layout $(ECO3_DEF) --spare-list $(ECO3_HANDOFF_DIR)/$(TOP).spares.csv \
+	  || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi
+
+# Every own check of release 1.2 on ECO 3's layout, with the hand-off first, then the crosstalk and
+# noise bounds and the explanation of every figure that differs from 1.2's.
+eco3-checks: eco3
+	@failed=""; \
+	$(MAKE) eco3-handoff-checks || failed="$$failed handoff"; \
+	$(MAKE) eco3-spare-checks || failed="$$failed spares"; \
+	$(MAKE) own-checks $(ECO3_CONTEXT) || failed="$$failed own-checks"; \
+	$(MAKE) eco2-figures || failed="$$failed eco2-figures"; \
+	$(MAKE) release-compare-1.3 || failed="$$failed release-compare-figures"; \
+	$(MAKE) crosstalk $(ECO3_CONTEXT) || failed="$$failed crosstalk"; \
+	$(MAKE) crosstalk-analysis $(ECO3_CONTEXT) || failed="$$failed crosstalk-analysis"; \
+	$(MAKE) crosstalk-check $(ECO3_CONTEXT) || failed="$$failed crosstalk-check"; \
+	$(MAKE) noise $(ECO3_CONTEXT) || failed="$$failed noise"; \
+	if [ -n "$$failed" ]; then echo "ECO 3 checks failed:$$failed"; exit 1; fi; \
+	echo "ECO 3 checks passed"

@@ -262,13 +262,13 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# The newest release is signed off whole, after the earlier two are rebuilt and compared with what
+# The newest release is signed off whole, after the earlier three are rebuilt and compared with what
 # their releases recorded. Each earlier release keeps its own whole run as a target.
-signoff: $(FINAL_GDS) eco1 eco2
+signoff: $(FINAL_GDS) eco1 eco2 eco3
 	status=0; \
 	$(MAKE) release-compare || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) eco2-checks || status=1; \
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco3-checks || status=1; \
 	exit $$status
 
 signoff-1.0: $(FINAL_GDS)
@@ -281,6 +281,12 @@ signoff-1.1: eco1
 	status=0; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+signoff-1.2: eco2
+	status=0; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 own-checks:: clock-report
