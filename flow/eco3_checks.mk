@@ -1,6 +1,7 @@
 # ECO 3 against release 1.2: spare coverage by kind, the DEF comparison, the hand-off with an SDC
-# for every mode and corner, and the abstract's pins
-# The targets read finished layouts and never start the flow that makes them.
+# for every mode and corner, the abstract's pins, and every own check of the release
+# The check targets read finished layouts; only handoff, handoff-tables, eco3-picture and the
+# eco3-checks group make ECO 3 first.
 
 ECO3_HANDOFF_DIR ?= build/handoff
 ECO3_CHECKS_DIR ?= build/checks_eco3
