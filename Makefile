@@ -10,6 +10,7 @@ BUILD := build
 -include flow/eco2.mk
 -include flow/eco2_trial.mk
 -include flow/crosstalk.mk
+-include flow/noise.mk
 -include flow/decap_trial.mk
 -include flow/records.mk
 -include scripts/checks.mk
