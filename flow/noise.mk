@@ -5,6 +5,7 @@ NOISE_MODES = func shift capture
 NOISE_CORNERS = slow typ fast
 NOISE_REPORT = $(NOISE_DIR)/noise_bound.rpt
 NOISE_JOBS = 4
+NOISE_SIMULATED = 2
 
 # The parasitics are extracted from FLOW_DIR's DEF as for the hand-off. NOISE_SPEF may name other
 # files instead, one a corner, with {corner} standing for the corner's name.
@@ -18,11 +19,12 @@ noise_sram_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter 
 .PHONY: noise
 
 # One session a mode and corner, one after another on one thread, then the bound itself, whose
-# transfer sweeps take up to NOISE_JOBS threads.
+# transfer sweeps take up to NOISE_JOBS threads. The NOISE_SIMULATED nets of each class nearest
+# their thresholds are also simulated from their parasitics, and must stay below their bound.
 noise: PLACE_THREADS = 1
 noise: $(FINAL_DEF)
 	@mkdir -p $(NOISE_DIR)/logs
-	@rm -rf $(NOISE_DIR)/sessions $(NOISE_DIR)/thresholds $(NOISE_REPORT)
+	@rm -rf $(NOISE_DIR)/sessions $(NOISE_DIR)/thresholds $(NOISE_DIR)/glitches $(NOISE_REPORT)
 	@if [ -z "$(NOISE_SPEF)" ]; then \
 	  mkdir -p $(NOISE_DIR)/spef; \
 	  HANDOFF_DIR=$(NOISE_DIR)/spef HANDOFF_FROM=$(FLOW_DIR)/final $(EXTRACT) flow/handoff_parasitics.tcl \
@@ -36,6 +38,7 @@ noise: $(FINAL_DEF)
 	done; done; \
 	python3 scripts/noise_bound.py $(NOISE_DIR) --modes $(NOISE_MODES) --corners $(NOISE_CORNERS) \
 	  --spef '$(noise_spef)' --liberty $(NOISE_LIBERTY) --deck flow/noise/transfer.sp --jobs $(NOISE_JOBS) \
+	  --glitch-deck flow/noise/glitch.sp --verify $(NOISE_SIMULATED) \
 	  > $(NOISE_REPORT) || status=1; \
-	grep -E '^(COUNT|SUMMARY|FAIL|noise bound)' $(NOISE_REPORT); \
+	grep -E '^(COUNT|SIMULATED|SUMMARY|FAIL|noise bound)' $(NOISE_REPORT); \
 	exit $$status

@@ -604,8 +604,7 @@ def measure_threshold(job):
     return min(unity_gain(rising, supply, True), unity_gain(falling, supply, False))
 
 
-def thresholds_for(kinds, cells_by_corner, corners, args):
-    """Unity-gain margin of every receiving pin kind at every corner, in volts."""
+def kit_paths():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
     paths = {
         "models": os.path.join(kit, "libs.tech/ngspice/models/cornerMOSlv.lib"),
@@ -615,6 +614,12 @@ def thresholds_for(kinds, cells_by_corner, corners, args):
     for path in paths.values():
         if not os.path.exists(path):
             raise ParseError(f"kit file {path} missing")
+    return paths
+
+
+def thresholds_for(kinds, cells_by_corner, corners, args):
+    """Unity-gain margin of every receiving pin kind at every corner, in volts."""
+    paths = kit_paths()
     circuits = read_subcircuits(paths["cells"])
     with open(args.deck) as source:
         template = source.read()
@@ -631,6 +636,107 @@ def thresholds_for(kinds, cells_by_corner, corners, args):
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         values = dict(zip(jobs, pool.map(measure_threshold, jobs.values())))
     return values
+
+
+# check by simulation
+
+def held_values(driver):
+    """The values at which the driver can hold its net: a tie cell has one."""
+    if driver["cell"].startswith("sg13g2_tielo"):
+        return ["0"]
+    if driver["cell"].startswith("sg13g2_tiehi"):
+        return ["1"]
+    return ["0", "1"]
+
+
+def write_glitch_deck(template, net, nets, parasitics, root, cells, circuits, corner, held, folder):
+    """The victim's network with its holding driver, and a ramp on every switching aggressor."""
+    supply = CORNERS[corner]["supply"]
+    driver = nets[net]["driver"]
+    names = {}
+
+    def node(name):
+        if name not in names:
+            names[name] = f"n{len(names) + 1}"
+        return names[name]
+
+    lines = []
+    cell = "sg13g2_buf_4" if driver["cell"] == "port" else driver["cell"]
+    kind = cell_kind(cells, cell)
+    low, high = ("VSS", "VDD") if held == "0" else ("VDD", "VSS")
+    if driver["cell"].startswith(("sg13g2_tielo", "sg13g2_tiehi")) or (kind and cell in circuits):
+        # The kit's cell holds the net, its input at the level that gives the held value.
+        ports = {name: data for name, data in cells[cell]["pins"].items()}
+        connection = {"VDD": "VDD", "VSS": "VSS"}
+        for name, data in ports.items():
+            if data["direction"] == "output":
+                connection[name] = node(root)
+            elif data["direction"] == "input":
+                connection[name] = low if kind == "buffer" else high
+        lines.append(f"xdriver {' '.join(connection[port] for port in circuits[cell]['ports'])} {cell}")
+        how = cell
+    else:
+        resistance = cells[cell]["pins"][split_pin(driver["pin"])[1]]["resistance"]
+        lines.append(f"rdriver {node(root)} {'0' if held == '0' else 'VDD'} {resistance * 1000.0:.3f}")
+        how = f"{resistance:.3f} kohm"
+    for index, (first, second, value) in enumerate(parasitics["resistors"]):
+        lines.append(f"r{index} {node(first)} {node(second)} {max(value, 1e-3):.4f}")
+    for index, (name, value) in enumerate(sorted(parasitics["ground"].items())):
+        lines.append(f"cg{index} {node(name)} 0 {value:.6g}p")
+    probes = []
+    for pin_node, pin in parasitics["pins"].items():
+        load = next((load for load in nets[net]["loads"] if load["pin"] == pin), None)
+        if load is not None and load["cell"] != "port":
+            lines.append(f"cl{len(probes)} {node(pin_node)} 0 {cells[load['cell']]['pins'][split_pin(pin)[1]]['capacitance']:.6g}p")
+            probes.append(node(pin_node))
+    sources = {}
+    start = 0.05
+    longest = 0.0
+    for index, (victim, aggressor, value) in enumerate(parasitics["couplings"]):
+        source = nets[aggressor]["driver"]
+        if source["value"] in ("0", "1"):
+            lines.append(f"cq{index} {node(victim)} 0 {value:.6g}p")
+            continue
+        if aggressor not in sources:
+            # a linear ramp with the aggressor's 20-80% slew
+            ramp = source["slew"] / 0.6
+            longest = max(longest, ramp)
+            sources[aggressor] = f"a{len(sources) + 1}"
+            before, after = (0.0, supply) if held == "0" else (supply, 0.0)
+            lines.append(f"v{sources[aggressor]} {sources[aggressor]} 0 pwl(0 {before} {start}n {before} "
+                         f"{start + ramp:.5f}n {after})")
+        lines.append(f"cc{index} {node(victim)} {sources[aggressor]} {value:.6g}p")
+    if not probes:
+        raise ParseError(f"{net} has no receiver to probe")
+    output = os.path.join(folder, f"{re.sub(r'[^A-Za-z0-9_]', '_', net)}_{corner}_{held}.txt")
+    step = max(min(0.002, longest / 50 if longest else 0.002), 0.0002)
+    fields = dict(kit_paths(), section=CORNERS[corner]["section"], temperature=CORNERS[corner]["temperature"],
+                  supply=supply, network="\n".join([f"* {net} held {held} by {how}"] + lines),
+                  step=f"{step}n", stop=f"{start + longest + 10.0:.3f}n",
+                  measures=f"wrdata {output} " + " ".join(f"v({probe})" for probe in probes))
+    deck = output[:-4] + ".sp"
+    with open(deck, "w") as target:
+        target.write(template.format(**fields))
+    return deck, output, supply, held
+
+
+def simulate_glitch(job):
+    deck, output, supply, held = job
+    if os.path.exists(output):
+        os.remove(output)
+    result = subprocess.run(["ngspice", "-b", deck], capture_output=True, text=True, timeout=900)
+    if result.returncode != 0 or not os.path.exists(output):
+        raise ParseError(f"ngspice failed on {deck}: {result.stdout[-400:]} {result.stderr[-400:]}")
+    peak = 0.0
+    with open(output) as data:
+        for line in data:
+            values = [float(value) for value in line.split()]
+            if not values:
+                continue
+            # wrdata writes time and value in pairs
+            voltages = values[1::2]
+            peak = max(peak, max(voltages) if held == "0" else supply - min(voltages))
+    return peak
 
 
 # bound
@@ -718,6 +824,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="corner=file, the cells' and the SRAM's")
     parser.add_argument("--deck", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--glitch-deck", help="template of the glitch simulation")
+    parser.add_argument("--verify", type=int, default=0, help="nets of each class to simulate")
     args = parser.parse_args()
 
     failures = []
@@ -780,6 +888,7 @@ def main():
     print()
 
     results = []
+    kept = {}
     for corner in args.corners:
         spef = args.spef.format(corner=corner)
         if not os.path.exists(spef):
@@ -797,6 +906,7 @@ def main():
                 failures.append(f"driver of {net} not found in {spef}")
                 continue
             distances = path_resistance(parasitics[net], root)
+            kept[(net, corner)] = (parasitics[net], root, distances)
             for mode in args.modes:
                 nets = sessions[(mode, corner)]
                 figures = bound(net, nets[net], parasitics[net], nets, liberty[corner], thresholds, corner, distances)
@@ -842,6 +952,40 @@ def main():
     for net in sorted(also):
         print(f"ALSO {net} {listed[net]} is also {' '.join(sorted(also[net]))}")
     print()
+
+    # the bound against a simulation of the worst nets of each class
+    if args.verify:
+        circuits = read_subcircuits(kit_paths()["cells"])
+        with open(args.glitch_deck) as source:
+            template = source.read()
+        folder = os.path.join(args.noise_dir, "glitches")
+        os.makedirs(folder, exist_ok=True)
+        jobs = []
+        for net_class in CLASSES:
+            ranked = sorted(((figures["ratio"], net, corner, mode) for (net, corner), (other_class, mode, figures)
+                             in worst_mode.items() if other_class == net_class), reverse=True)
+            chosen = []
+            for ratio, net, corner, mode in ranked:
+                if net not in [item[1] for item in chosen]:
+                    chosen.append((ratio, net, corner, mode))
+                if len(chosen) == args.verify:
+                    break
+            for ratio, net, corner, mode in chosen:
+                parasitics, root, distances = kept[(net, corner)]
+                nets = sessions[(mode, corner)]
+                for held in held_values(nets[net]["driver"]):
+                    jobs.append((net_class, net, corner, mode, held, write_glitch_deck(
+                        template, net, nets, parasitics, root, liberty[corner], circuits, corner, held, folder)))
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            peaks = list(pool.map(simulate_glitch, [job[5] for job in jobs]))
+        for (net_class, net, corner, mode, held, _), simulated in zip(jobs, peaks):
+            figures = worst_mode[(net, corner)][2]
+            verdict = "below" if simulated <= figures["peak"] else "ABOVE"
+            print(f"SIMULATED {net_class} {net} {mode} {corner} held {held}: {simulated:.4f} V, bound {figures['peak']:.4f} V "
+                  f"{verdict}, threshold {figures['threshold']:.3f} V")
+            if verdict == "ABOVE":
+                failures.append(f"{net} simulated glitch {simulated:.4f} V above its bound {figures['peak']:.4f} V at {corner}")
+        print()
 
     for net_class in CLASSES:
         count = sum(1 for value in listed.values() if value == net_class)
