@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import heapq
 import itertools
 import math
 import os
@@ -466,7 +467,6 @@ def path_resistance(parasitics, root):
         neighbours[second].append((first, value))
     distance = {root: 0.0}
     pending = [(0.0, root)]
-    import heapq
     while pending:
         here, node = heapq.heappop(pending)
         if here > distance.get(node, math.inf):
@@ -755,12 +755,9 @@ def bound(net, record, parasitics, nets, cells, thresholds, corner, distances):
     holding = cells[holding_cell]["pins"][holding_pin]["resistance"]
 
     pin_capacitance = 0.0
-    node_pin = {name: node for node, name in parasitics["pins"].items()}
     for load in record["loads"]:
-        instance, name = split_pin(load["pin"])
-        if load["cell"] == "port":
-            continue
-        pin_capacitance += cells[load["cell"]]["pins"][name]["capacitance"]
+        if load["cell"] != "port":
+            pin_capacitance += cells[load["cell"]]["pins"][split_pin(load["pin"])[1]]["capacitance"]
     ground = sum(parasitics["ground"].values())
     coupling = sum(value for _, _, value in parasitics["couplings"])
     total = ground + coupling + pin_capacitance
@@ -800,10 +797,12 @@ def bound(net, record, parasitics, nets, cells, thresholds, corner, distances):
     receivers = collections.Counter()
     limit = math.inf
     for load in record["loads"]:
-        instance, name = split_pin(load["pin"])
+        name = split_pin(load["pin"])[1]
         kind = (load["cell"], name)
         receivers[f"{load['cell'].replace('sg13g2_', '')}/{name}"] += 1
-        limit = min(limit, thresholds[kind][corner])
+        # An output port's receiver is the chip's, so the block holds none of its own to it.
+        if load["cell"] != "port":
+            limit = min(limit, thresholds[kind][corner])
     return {
         "driver": holding_cell if driver["cell"] == "port" else driver["cell"],
         "receivers": ",".join(f"{kind}:{count}" for kind, count in sorted(receivers.items())),
