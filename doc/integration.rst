@@ -859,6 +859,127 @@ For the chip
 - Keep fast chip wires on TopMetal2 off the block where they can be placed
   elsewhere, because their coupling to the block is in no view.
 
+Noise bound
+-----------
+
+A switching aggressor also pushes charge into a neighbour that its driver is
+holding still. On a data net the pulse settles before the next clock edge
+samples it, but on the nets below a pulse that passes the first stage of a receiver changes
+state: it clocks a register, clears it, turns it to its scan input, or hands a
+synchronizer a false edge. ``make noise`` bounds that pulse on every such net
+of the final layout and holds it to the smallest pulse that the receiving
+cells amplify.
+
+======================  ==========================================================  ==============================
+class                   nets                                                        receivers
+======================  ==========================================================  ==============================
+clock                   ``clk_core``, ``clk_pkt``, ``clk_ref``, ``clk_ring`` and    register, clock gate and SRAM
+                        ``scan_clk`` through buffers, delay cells, the clock        clock pins
+                        muxes and the clock gates
+reset pin               ``rst_core_n``, ``rst_pkt_n``, ``rst_ref_n``,               both clears of the domain's
+                        ``rst_ring_n`` and their input buffers                      reset synchronizer
+synchronized reset      each reset synchronizer's second stage, its ``test_mode``   every other register clear
+                        gate and buffer tree
+tied clear              tie cells and inverters that hold the clears of registers   those clears
+                        without reset
+scan enable, test mode  ``scan_en``, ``test_mode`` and their buffer trees           scan enables, clock mux
+                                                                                    selects, ``test_mode`` gates
+synchronizer input      the ``D`` net of every synchronizer's first stage, bit      the first stage and whatever
+                        and reset synchronizers and the ``pps`` synchronizer        else the net drives
+======================  ==========================================================  ==============================
+
+The list is taken from the netlist and checked against it. Every register and
+SRAM clock pin and every clock gate must be reached by a clock net, every clear
+by a reset net, every scan enable by the ``scan_en`` tree, and each reset pin
+must reach both stages of its synchronizer. The spare flops' clock and clear
+inputs on their cluster's tie nets and the SRAMs' BIST clock pins, which are
+tied, are counted and left out.
+
+Peak
+~~~~
+
+Take a victim of total capacitance C (wire, coupling and receiving pins) held
+by a driver of resistance R, and an aggressor coupled to it through Cc that
+swings by Vdd in a time t. With no driver the victim would follow the
+aggressor by Vdd Cc / C, the charge shared between the two capacitances. With
+the driver and a slow aggressor it settles at R Cc Vdd / t, the current through
+Cc times R. The response of the one-pole circuit lies under both for any t, so
+each aggressor adds the smaller of the two, and the contributions add up as if
+every aggressor switched at once in the same direction. R is the holding
+driver's resistance plus the wire resistance from the driver to the node where
+Cc sits, which keeps the second term an upper bound on a resistive tree.
+
+- t is the aggressor's fastest slew at its driver pin (20% to 80%), as the
+  timer gives it in the mode and corner. Taking the whole swing in that time
+  makes the edge steeper than it is.
+- R is the steepest step of the driver's delay table along the load, at the
+  fastest input transition, divided by ln 2. A holding transistor works in its
+  linear region with less resistance than that. At the slow corner this gives
+  0.44 kohm for ``sg13g2_buf_16``, 1.83 kohm for ``sg13g2_buf_4``, and about
+  6.5 kohm for ``sg13g2_buf_1`` and ``sg13g2_inv_1``. A pin is held by the
+  constraints' ``sg13g2_buf_4``. Tie cells have no table, so their nets take
+  the charge-sharing term alone.
+- Aggressors that the mode holds constant (``test_mode``, ``scan_en`` and what
+  they fix) and tie nets are quiet and count as capacitance only.
+
+Threshold
+~~~~~~~~~
+
+The threshold is the lowest unity-gain point of the receiving pin, measured on
+the kit's transistor netlist of the cell in the simulator, with the corner's
+models, supply and temperature. The pin is swept from each rail with the
+cell's other inputs in every state, and a register or clock gate in both of
+its stored states, and the point is where any stage that the pin drives first
+reaches a gain of 1. Below it the first stage attenuates a pulse, however long
+it lasts, so a state change needs a higher peak. A net takes the lowest point
+of its receivers and of both rails. At the slow corner the points lie between
+0.452 V (``sg13g2_buf_4``) and 0.480 V, with 0.456 V on ``RESET_B`` and 0.468 V
+on a register's ``CLK``, 42 to 44% of the supply. The kit has no netlist of
+the SRAM's clock input that the simulator can use, so the SRAM clock pins take
+the lowest clock pin of the cells at the same corner.
+
+Every net is bounded in the three modes at the three corners. The mode decides
+which aggressors are quiet and how fast the others switch, and the report
+gives each net's worst mode. The slow corner has the weakest drivers and the
+lowest thresholds, the fast corner the fastest aggressors.
+
+The two nets of each class nearest their threshold are also simulated from
+their parasitics: the whole resistor and capacitor network of the SPEF, the
+receiving pins' capacitance, the kit's cell holding the net (a resistance
+where the driver is neither a buffer, an inverter nor a tie cell), and a ramp
+on every switching aggressor, all starting together. The simulated pulse must
+stay under the bound. The check fails when a net of the list is missing, a
+count does not match the netlist, a peak is over its threshold, a simulated
+pulse is over its bound, or a session or a line of its output fails.
+
+On release 1.2 (run ``2026-12-25_noise_1.2``) no net is over its threshold.
+Worst ratio of peak to threshold:
+
+======================  ======  ======  ======  ======  ================================
+class                   nets    slow    typ.    fast    nearest net
+======================  ======  ======  ======  ======  ================================
+clock                   1,912   0.333   0.306   0.381   ``clknet_6_18__f__3810_``
+reset pin               9       0.189   0.187   0.183   ``rst_core_n``
+synchronized reset      1,308   0.663   0.614   0.574   ``net6263``
+tied clear              540     0.795   0.797   0.789   ``net677``
+scan enable, test mode  1,722   0.959   0.945   0.941   ``net2507``
+synchronizer input      99      0.799   0.824   0.786   ``_3205_``
+======================  ======  ======  ======  ======  ================================
+
+The nearest net, ``net2507`` in the ``scan_en`` tree, is held by an
+``sg13g2_inv_1`` and has 0.053 pF of coupling in 0.127 pF at the slow corner,
+0.024 pF of it to one ``sg13g2_buf_4`` net. Its bound is 0.449 V against 0.468 V,
+and its simulated pulse 0.243 V. The simulated pulses of the twelve nets are
+between 20% and 54% of their bounds. The two synchronizer inputs
+nearest their threshold are bits of the Gray read index
+(``read_index_gray[31]`` and ``[47]``) on their way into ``clk_pkt``, held by
+the register itself.
+
+The bound leaves out the chip's wires over the block and the wires outside it
+on the reset and clock pins, the width of the pulse (a narrow pulse needs more
+than the DC threshold to pass), supply noise, and the timing windows of the
+aggressors.
+
 Known limits
 ------------
 
