@@ -911,6 +911,12 @@ def main():
                 figures = bound(net, nets[net], parasitics[net], nets, liberty[corner], thresholds, corner, distances)
                 results.append((listed[net], net, mode, corner, figures))
 
+    reported = {(net, corner) for _, net, _, corner, _ in results}
+    for net in sorted(listed):
+        for corner in args.corners:
+            if (net, corner) not in reported:
+                failures.append(f"listed net {net} is missing from the report at {corner}")
+
     # one line a net and corner, at the mode with the highest ratio
     worst_mode = {}
     for net_class, net, mode, corner, figures in results:
