@@ -864,9 +864,9 @@ Noise bound
 
 A switching aggressor also pushes charge into a neighbour that its driver is
 holding still. On a data net the pulse settles before the next clock edge
-samples it, but on the nets below a pulse that passes the first stage of a receiver changes
-state: it clocks a register, clears it, turns it to its scan input, or hands a
-synchronizer a false edge. ``make noise`` bounds that pulse on every such net
+samples it, but on the nets below a pulse that passes the first stage of a
+receiver changes state: it clocks a register, clears it, turns it to its scan
+input, or hands a synchronizer a false edge. ``make noise`` bounds that pulse on every such net
 of the final layout and holds it to the smallest pulse that the receiving
 cells amplify.
 
@@ -904,10 +904,12 @@ swings by Vdd in a time t. With no driver the victim would follow the
 aggressor by Vdd Cc / C, the charge shared between the two capacitances. With
 the driver and a slow aggressor it settles at R Cc Vdd / t, the current through
 Cc times R. The response of the one-pole circuit lies under both for any t, so
-each aggressor adds the smaller of the two, and the contributions add up as if
-every aggressor switched at once in the same direction. R is the holding
+we let each aggressor add the smaller of the two, and add the contributions up
+as if every aggressor switched at once in the same direction. R is the holding
 driver's resistance plus the wire resistance from the driver to the node where
-Cc sits, which keeps the second term an upper bound on a resistive tree.
+Cc sits, which keeps the second term an upper bound on a resistive tree. The
+first term treats the net as one node, and the simulations below check it on
+the nets nearest their thresholds.
 
 - t is the aggressor's fastest slew at its driver pin (20% to 80%), as the
   timer gives it in the mode and corner. Taking the whole swing in that time
@@ -968,9 +970,9 @@ synchronizer input      99      0.799   0.824   0.786   ``_3205_``
 
 The nearest net, ``net2507`` in the ``scan_en`` tree, is held by an
 ``sg13g2_inv_1`` and has 0.053 pF of coupling in 0.127 pF at the slow corner,
-0.024 pF of it to one ``sg13g2_buf_4`` net. Its bound is 0.449 V against 0.468 V,
-and its simulated pulse 0.243 V. The simulated pulses of the twelve nets are
-between 20% and 54% of their bounds. The two synchronizer inputs
+0.024 pF of it to one ``sg13g2_buf_4`` net. Its bound is 0.449 V against
+0.468 V, and its simulated pulse 0.243 V. The simulated pulses of the twelve
+nets are between 20% and 54% of their bounds. The two synchronizer inputs
 nearest their threshold are bits of the Gray read index
 (``read_index_gray[31]`` and ``[47]``) on their way into ``clk_pkt``, held by
 the register itself.

@@ -32,7 +32,7 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_eco2           b2237b8  eco        +0.080    0.000     +0.082    0          0    1,241,342   69,495
 2026-12-25_eco2_trial     0fc8e55  eco        +0.101    0.000     +0.083    0          0    1,241,342   69,495
 2026-12-25_release_1.2    0fc8e55  sign-off   +0.101    0.000     +0.083    0          0    1,241,342   69,495
-2026-12-25_noise_1.2      991df32  analysis   --        --        --        --         --   --          --
+2026-12-25_noise_1.2      627e619  analysis   --        --        --        --         --   --          --
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the

@@ -3,7 +3,7 @@ Noise bound on release 1.2
 
 Release 1.2 was signed off without any look at glitches, although a pulse on a
 clock, a clear, ``scan_en``, ``test_mode`` or a synchronizer's input changes
-state at once. At commit 991df32 ``make noise`` ran on the released layout
+state at once. At commit 627e619 ``make noise`` ran on the released layout
 (final DEF SHA-256 ``3487a6934b8dc077...``, as in the release records), with
 that folder read only and every output in a folder of its own:
 
@@ -14,7 +14,7 @@ that folder read only and every output in a folder of its own:
 The parasitics were extracted from the DEF as for the hand-off, and the three
 SPEF files match the hand-off's but for their date line. The nine sessions
 (func, shift and capture at slow, typical and fast) took about 5 s each on one
-thread, and the whole target 4 min 25 s, most of it in the DC sweeps of the
+thread, and the whole target 4 min 39 s, most of it in the DC sweeps of the
 receiving pins (132 decks, four at a time). The derivation is in the integration
 notes (Noise bound).
 
@@ -73,7 +73,7 @@ about 6.5 kohm at slow) see close to the whole charge-sharing peak, since
 their time constant (0.8 ns for ``net2507`` at slow) is several times the
 aggressors' edges. ``net2507``, a
 ``scan_en`` net with 0.053 pF of coupling in 0.127 pF, comes within 4% of its
-threshold and is the first candidate for a wider space or a shield in ECO 3.
+threshold and is the first candidate for wider spacing or a shield.
 
 The two nets of each class nearest their threshold were simulated from the
 SPEF with the kit's cells, holding low and high:
