@@ -92,15 +92,20 @@ The check seen to fail
 
 The bound was run once on bad parasitics: the three SPEF files with the
 ``rst_core_n`` buffer's output net (``net7735``) left out and the coupling of
-``net2507`` tripled, given as ``NOISE_SPEF=build/noise_fail/bad_{corner}.spef``.
-The target failed with:
+``net2507`` tripled, given as ``NOISE_SPEF=build/noise_fail/bad_{corner}.spef``
+at commit 627e619. The target failed with:
 
 .. code-block:: text
 
+   SIMULATED test net2507 func slow held 1: 0.5229 V, bound 0.7338 V below, threshold 0.468 V
    SUMMARY test nets 1722 worst ratio slow 1.568 typ 1.556 fast 1.561 (worst net2507 func slow) over 1
    FAIL listed net net7735 has no parasitics in build/noise_fail/bad_slow.spef
+   FAIL listed net net7735 is missing from the report at slow
    FAIL net2507 (test) peak over threshold: func slow 1.568, func typ 1.556, func fast 1.561
    noise bound: FAIL
+
+The simulated pulse on the tripled net is itself over the threshold, so the
+bound caught a real failure there.
 
 During development a quoting slip put ``{corner.spef}`` into the parasitics'
 name, and the script stopped with a traceback, no summary and exit status 1.
