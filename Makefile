@@ -11,6 +11,7 @@ BUILD := build
 -include flow/eco2_trial.mk
 -include flow/eco3.mk
 -include flow/crosstalk.mk
+-include flow/noise.mk
 -include flow/decap_trial.mk
 -include flow/records.mk
 -include scripts/checks.mk
