@@ -37,9 +37,10 @@ endif
 # choice of the nets
 # The clock nets come from release 1.2's couplings. The data victims come from the paths near a miss
 # on a layout with the clock nets alone routed again, since the new clock wiring moves the data
-# nets beside it. The parasitics are the hand-off's extraction, whose timing at factor 1 is the
-# sign-off's. The result is written to $(ECO3_SELECT)/eco3_changes.txt and compared with the
-# committed list; ECO3_UPDATE=1 copies it over.
+# nets beside it, and the noise victims from the noise bound on a layout with both. The parasitics
+# are the hand-off's extraction, whose timing at factor 1 is the sign-off's. The result is written
+# to $(ECO3_SELECT)/eco3_changes.txt and compared with the committed list; ECO3_UPDATE=1 copies it
+# over.
 ECO3_SELECT = build/eco3_select
 ECO3_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 ECO3_PATH_JOBS = 5
@@ -73,10 +74,21 @@ eco3-changes: eco2
 	python3 scripts/eco3_select.py victims $(ECO3_SELECT)/clock/final/$(TOP).def $(ECO3_SELECT)/clock/paths \
 	  $(ECO3_SELECT)/clock/paths/$(TOP)_slow.spef --sessions $(ECO3_SESSIONS) \
 	  > $(ECO3_SELECT)/victim_changes.txt 2> $(ECO3_SELECT)/victims.rpt || { cat $(ECO3_SELECT)/victims.rpt; exit 1; }
+	cat $(ECO3_SELECT)/clock_changes.txt $(ECO3_SELECT)/victim_changes.txt > $(ECO3_SELECT)/timing_changes.txt
+	ECO3_DIR=$(ECO3_SELECT)/timing ECO3_START=$(ECO3_START) ECO3_CHANGES=$(ECO3_SELECT)/timing_changes.txt \
+	  FLOW_DIR=$(ECO3_SELECT)/timing $(PLACE_ROUTE) flow/eco3.tcl > $(ECO3_SELECT)/timing.log 2>&1 \
+	  || { tail -30 $(ECO3_SELECT)/timing.log; exit 1; }
+	$(MAKE) noise FLOW_STAGES=none FLOW_DIR=$(ECO3_SELECT)/timing > $(ECO3_SELECT)/noise.log 2>&1 \
+	  || grep -q '^noise bound: FAIL' $(ECO3_SELECT)/timing/noise/noise_bound.rpt || { tail -20 $(ECO3_SELECT)/noise.log; exit 1; }
+	python3 scripts/eco3_select.py noise $(ECO3_SELECT)/timing/final/$(TOP).def $(ECO3_SELECT)/timing/noise/noise_bound.rpt \
+	  --listed $(ECO3_SELECT)/timing_changes.txt > $(ECO3_SELECT)/noise_changes.txt 2> $(ECO3_SELECT)/noise_victims.rpt \
+	  || { cat $(ECO3_SELECT)/noise_victims.rpt; exit 1; }
 	@{ echo "# Nets that ECO 3 routes again: name, class and routing rule. Written by make eco3-changes"; \
 	  echo "# (scripts/eco3_select.py): the clock nets from release 1.2's couplings, the victims from the"; \
-	  echo "# paths near a miss once the clock nets alone are routed again."; \
-	  cat $(ECO3_SELECT)/clock_changes.txt $(ECO3_SELECT)/victim_changes.txt; } > $(ECO3_SELECT)/eco3_changes.txt
+	  echo "# paths near a miss once the clock nets alone are routed again, and the nets near their noise"; \
+	  echo "# threshold once those are too."; \
+	  cat $(ECO3_SELECT)/timing_changes.txt $(ECO3_SELECT)/noise_changes.txt; } > $(ECO3_SELECT)/eco3_changes.txt
+	@tail -1 $(ECO3_SELECT)/noise_victims.rpt
 	@tail -1 $(ECO3_SELECT)/victims.rpt
 	@if [ "$(ECO3_UPDATE)" = 1 ]; then cp $(ECO3_SELECT)/eco3_changes.txt $(ECO3_CHANGES); echo "eco3-changes: $(ECO3_CHANGES) written"; \
 	elif cmp -s $(ECO3_SELECT)/eco3_changes.txt $(ECO3_CHANGES); then echo "eco3-changes: the committed list is this choice"; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Nets that ECO 3 routes again: clock nets by their coupling, and data victims on paths near a miss
-under the crosstalk bound."""
+"""Nets that ECO 3 routes again: clock nets by their coupling, data victims on paths near a miss
+under the crosstalk bound, and nets near their noise threshold."""
 
 import argparse
 import collections
@@ -138,6 +138,40 @@ def victim_changes(arguments):
           f"{len(chosen)} victims", file=sys.stderr)
 
 
+NOISE_COLUMNS = ("class", "net", "corner", "worst_mode", "driver", "receivers", "coupling_pF", "switching_pF",
+                 "total_pF", "fastest_slew_ns", "share_V", "rate_V", "peak_V", "threshold_V", "ratio", "status")
+
+
+def noise_changes(arguments):
+    _, ports = read_def_nets(arguments.layout)
+    listed = set()
+    for path in arguments.listed:
+        with open(path) as text:
+            listed.update(line.split()[0] for line in text if line.strip() and not line.startswith("#"))
+    chosen, table = {}, False
+    with open(arguments.report) as text:
+        for line in text:
+            words = line.rstrip("\n").split("\t")
+            if tuple(words) == NOISE_COLUMNS:
+                table = True
+                continue
+            if not table:
+                continue
+            if not line.strip():
+                break
+            if len(words) != len(NOISE_COLUMNS):
+                raise ValueError(f"{arguments.report}: unparsed line {line.strip()}")
+            ratio, net = float(words[14]), words[1]
+            if ratio >= arguments.min_ratio and net not in ports and net not in listed:
+                chosen[net] = max(ratio, chosen.get(net, 0.0))
+    if not table:
+        raise ValueError(f"{arguments.report} has no table of nets")
+    for net, ratio in sorted(chosen.items()):
+        print(f"{net} victim double_spacing")
+        print(f"# {net}: noise peak {ratio:.3f} of its threshold", file=sys.stderr)
+    print(f"eco3-select: {len(chosen)} nets at {arguments.min_ratio} of their noise threshold or more", file=sys.stderr)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -154,12 +188,19 @@ def main():
     victims.add_argument("--hold-margin", type=float, default=0.03, help="ns")
     victims.add_argument("--min-share", type=float, default=0.25)
     victims.add_argument("--min-coupling", type=float, default=0.5, help="fF")
+    noise = commands.add_parser("noise", help="nets near their noise threshold")
+    noise.add_argument("layout", help="DEF of the layout")
+    noise.add_argument("report", help="the noise bound's report on it")
+    noise.add_argument("--listed", nargs="*", default=[], help="change lists whose nets are taken already")
+    noise.add_argument("--min-ratio", type=float, default=0.8, help="share of the threshold")
     arguments = parser.parse_args()
     try:
         if arguments.command == "clocks":
             clock_changes(arguments)
-        else:
+        elif arguments.command == "victims":
             victim_changes(arguments)
+        else:
+            noise_changes(arguments)
     except (OSError, ValueError, KeyError, StopIteration) as error:
         print(f"eco3-select: {error}", file=sys.stderr)
         return 1
