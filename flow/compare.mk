@@ -56,3 +56,83 @@ recorded-figures:
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  json.dump({"name": report["name"], "verdict": report["verdict"], "figures": report["figures"]}, \
 	    open(sys.argv[2], "w"), indent=1, sort_keys=True)' $(RECORDED_REPORT) $(RECORDED_FIGURES)
+
+# release-compare-1.3
+# ECO 3 against release 1.2: a change in metal and via layers only, so every figure that moves is
+# held to what the two layouts give. Both DEFs are extracted as for the hand-off, and timer sessions
+# on each layout list the clock arrival and slew at every clock pin and the slack at every endpoint
+# on three kinds of parasitics: the hand-off's (as the sign-off), the clock tree check's own
+# extraction, and the flow's (as the clock report extracts).
+COMPARE13_DIR ?= build/compare_1.3
+COMPARE13_BEFORE_SIGNOFF ?= runs/2026-12-25_release_1.2/signoff_figures.json
+COMPARE13_AFTER_SIGNOFF ?= build/signoff/ingoda_tae_eco3/report.json
+COMPARE13_BEFORE_CHECKS ?= build/checks_eco2
+COMPARE13_AFTER_CHECKS ?= build/checks_eco3
+COMPARE13_BEFORE_FLOW ?= $(ECO2_DIR)
+COMPARE13_AFTER_FLOW ?= $(ECO3_DIR)
+COMPARE13_BEFORE_REPORTS ?= $(COMPARE13_BEFORE_FLOW)/reports
+COMPARE13_AFTER_REPORTS ?= $(COMPARE13_AFTER_FLOW)/reports
+COMPARE13_NET_CLASSES ?= $(COMPARE13_AFTER_FLOW)/net_classes.txt
+COMPARE13_JOBS ?= 4
+
+COMPARE13_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,slow typ fast,handoff_$(mode)_$(corner))) \
+  $(foreach mode,func shift,$(foreach corner,slow typ fast,check_$(mode)_$(corner))) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,flow_$(mode)_$(corner)))
+COMPARE13_TABLES = $(foreach side,before after,$(addprefix $(COMPARE13_DIR)/$(side)/,$(addsuffix .tsv,$(COMPARE13_SESSIONS))))
+COMPARE13_INPUTS = flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/handoff_parasitics.tcl flow/release_timing.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+
+# Each side's stamp holds the hashes of its layout and of the scripts, and changes only with them.
+# The layouts are no prerequisites, so that a layout stage is never started from here.
+define compare13_side
+$(COMPARE13_DIR)/$(1).inputs: FORCE
+	@mkdir -p $(COMPARE13_DIR)/$(1)
+	@sha256sum $(2)/final/$(TOP).def $(2)/final/$(TOP).odb $(COMPARE13_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(foreach corner,slow typ fast,$(COMPARE13_DIR)/$(1)/$(TOP)_$(corner).spef) &: PLACE_THREADS = 2
+$(foreach corner,slow typ fast,$(COMPARE13_DIR)/$(1)/$(TOP)_$(corner).spef) &: $(COMPARE13_DIR)/$(1).inputs
+	FLOW_DIR=$(2) HANDOFF_DIR=$(COMPARE13_DIR)/$(1) HANDOFF_FROM=$(2)/final $$(EXTRACT) flow/handoff_parasitics.tcl \
+	  > $(COMPARE13_DIR)/$(1)/parasitics.log 2>&1 || { tail -20 $(COMPARE13_DIR)/$(1)/parasitics.log; exit 1; }
+
+$(COMPARE13_DIR)/$(1)/%.tsv: PLACE_THREADS = 1
+$(COMPARE13_DIR)/$(1)/%.tsv: $(COMPARE13_DIR)/$(1).inputs $(COMPARE13_DIR)/$(1)/$(TOP)_typ.spef $(3)/extracted.spef
+	@rm -f $$@
+	@kind=$$(word 1,$$(subst _, ,$$*)); corner=$$(word 3,$$(subst _, ,$$*)); \
+	spef=$$$$( [ $$$$kind = handoff ] && echo $(COMPARE13_DIR)/$(1)/$(TOP)_$$$$corner.spef; \
+	  [ $$$$kind = check ] && echo $(3)/extracted.spef ); \
+	FLOW_DIR=$(2) MODE=$$(word 2,$$(subst _, ,$$*)) CORNER=$$$$corner TIMING_SPEF=$$$$spef \
+	  TIMING_WORK=$(COMPARE13_DIR)/$(1)/spef_$$* TIMING_TABLE=$$@ CLOCK_NETS=$(COMPARE13_NET_CLASSES) \
+	  ALL_SLEWS=$$(if $$(filter handoff_func_typ,$$*),1,0) \
+	  timeout $(CHECK_TIMEOUT) $$(PLACE_ROUTE) flow/release_timing.tcl > $(COMPARE13_DIR)/$(1)/$$*.log 2>&1 \
+	  || { echo "release compare: the $(1) $$* session failed, log in $(COMPARE13_DIR)/$(1)/$$*.log"; exit 1; }
+endef
+
+$(eval $(call compare13_side,before,$(COMPARE13_BEFORE_FLOW),$(COMPARE13_BEFORE_CHECKS)))
+$(eval $(call compare13_side,after,$(COMPARE13_AFTER_FLOW),$(COMPARE13_AFTER_CHECKS)))
+
+.PHONY: release-compare-1.3 release-compare-1.3-tables
+
+release-compare-1.3-tables: $(COMPARE13_TABLES)
+
+release-compare-1.3:
+	$(call require_layout,$(COMPARE13_BEFORE_FLOW)/final/$(TOP).def,release-compare-1.3)
+	$(call require_layout,$(COMPARE13_AFTER_FLOW)/final/$(TOP).def,release-compare-1.3)
+	@mkdir -p $(COMPARE13_DIR)
+	@python3 scripts/def_compare.py $(COMPARE13_BEFORE_FLOW)/final/$(TOP).def $(COMPARE13_AFTER_FLOW)/final/$(TOP).def \
+	  --metal-only --net-classes $(COMPARE13_NET_CLASSES) > $(COMPARE13_DIR)/def_compare.rpt 2>&1; \
+	tail -1 $(COMPARE13_DIR)/def_compare.rpt
+	@$(MAKE) --no-print-directory -j $(COMPARE13_JOBS) release-compare-1.3-tables
+	@python3 scripts/release_compare_metal.py \
+	  --before-signoff $(COMPARE13_BEFORE_SIGNOFF) --after-signoff $(COMPARE13_AFTER_SIGNOFF) \
+	  --before-checks $(COMPARE13_BEFORE_CHECKS) --after-checks $(COMPARE13_AFTER_CHECKS) \
+	  --before-reports $(COMPARE13_BEFORE_REPORTS) --after-reports $(COMPARE13_AFTER_REPORTS) \
+	  --before-layout $(COMPARE13_BEFORE_FLOW)/final/$(TOP).def --after-layout $(COMPARE13_AFTER_FLOW)/final/$(TOP).def \
+	  --before-timing $(COMPARE13_DIR)/before --after-timing $(COMPARE13_DIR)/after \
+	  --before-parasitics $(COMPARE13_DIR)/before/$(TOP)_%.spef --after-parasitics $(COMPARE13_DIR)/after/$(TOP)_%.spef \
+	  --def-compare $(COMPARE13_DIR)/def_compare.rpt --liberty $(COMPARE_POWER_LIB) \
+	  > $(COMPARE13_DIR)/release_compare.rpt 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|MISS)|^release compare' $(COMPARE13_DIR)/release_compare.rpt || tail -20 $(COMPARE13_DIR)/release_compare.rpt; \
+	echo "rules and every figure in $(COMPARE13_DIR)/release_compare.rpt"; \
+	exit $$status
