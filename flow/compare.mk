@@ -74,6 +74,7 @@ COMPARE13_BEFORE_REPORTS ?= $(COMPARE13_BEFORE_FLOW)/reports
 COMPARE13_AFTER_REPORTS ?= $(COMPARE13_AFTER_FLOW)/reports
 COMPARE13_NET_CLASSES ?= $(COMPARE13_AFTER_FLOW)/net_classes.txt
 COMPARE13_JOBS ?= 4
+COMPARE13_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
 COMPARE13_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,slow typ fast,handoff_$(mode)_$(corner))) \
   $(foreach mode,func shift,$(foreach corner,slow typ fast,check_$(mode)_$(corner))) \
@@ -130,7 +131,7 @@ release-compare-1.3:
 	  --before-layout $(COMPARE13_BEFORE_FLOW)/final/$(TOP).def --after-layout $(COMPARE13_AFTER_FLOW)/final/$(TOP).def \
 	  --before-timing $(COMPARE13_DIR)/before --after-timing $(COMPARE13_DIR)/after \
 	  --before-parasitics $(COMPARE13_DIR)/before/$(TOP)_%.spef --after-parasitics $(COMPARE13_DIR)/after/$(TOP)_%.spef \
-	  --def-compare $(COMPARE13_DIR)/def_compare.rpt --liberty $(COMPARE_POWER_LIB) \
+	  --def-compare $(COMPARE13_DIR)/def_compare.rpt --liberty $(COMPARE_POWER_LIB) --liberty $(COMPARE13_SRAM_LIB) \
 	  > $(COMPARE13_DIR)/release_compare.rpt 2>&1; \
 	status=$$?; \
 	grep -E '^(FIGURE|MISS)|^release compare' $(COMPARE13_DIR)/release_compare.rpt || tail -20 $(COMPARE13_DIR)/release_compare.rpt; \

@@ -39,13 +39,8 @@ set table [open $::env(TIMING_TABLE) w]
 puts $table "# $mode $corner [file normalize $flow_dir/final/$top.odb] $parasitics"
 
 # clock sinks
-set sinks [all_registers -clock_pins]
-foreach sram [get_cells -filter "ref_name == $sram_master"] {
-  foreach {pin_name clock} $sram_clock_pins {
-    lappend sinks [get_pins [get_full_name $sram]/$pin_name]
-  }
-}
-foreach pin $sinks {
+# The registers' clock pins include the SRAMs'.
+foreach pin [all_registers -clock_pins] {
   set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
   if {$clocks eq ""} {
     set clocks -

@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 from release_compare import (InputError, Rule, SAME, energy, number, power_sum, read_clock_report, read_clock_tree,
-                             read_hold_repair, read_signoff, same, any_value)
+                             read_hold_repair, read_masters, read_signoff, same, any_value)
 
 # The hand-off timing check holds a session on the hand-off parasitics within 5 ps of the sign-off
 # on each layout, so a change read on them may stray by twice that from the sign-off's change.
@@ -174,44 +174,47 @@ def capacitance_changes(before, after):
 
 
 def read_power_slopes(path):
-    """Largest change of a rise or fall's internal energy (pJ) a pF of load and a ns of input slew in a Liberty file."""
+    """{cell: {(edge, axis): largest change of a rise's or fall's internal energy}} of a Liberty file, in pJ a pF
+    of load and a ns of input slew. A cell whose energies are scalar has slopes of 0."""
     with open(path) as text:
         content = text.read()
     templates = {}
     for match in re.finditer(r"power_lut_template\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", content, re.S):
         templates[match.group(1)] = re.findall(r"variable_\d\s*:\s*(\w+)", match.group(2))
-    slopes = {("rise", "load"): 0.0, ("fall", "load"): 0.0, ("rise", "slew"): 0.0, ("fall", "slew"): 0.0}
-    tables = 0
-    for match in re.finditer(r"(rise|fall)_power\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", content, re.S):
-        edge, template, body = match.groups()
-        if template == "scalar":
-            continue
-        if template not in templates:
-            raise InputError(f"{path}: power table template {template} unknown")
-        indices = [[float(value) for value in index.split(",")]
-                   for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)]
-        rows = [[float(value) for value in row.split(",")] for row in re.findall(r"\"([^\"]*)\"",
-                                                                                 body.split("values", 1)[1])]
-        if len(indices) == 1:
-            rows = [[value] for value in rows[0]]
-            indices.append([0.0])
-        for axis, variable in enumerate(templates[template]):
-            kind = {"total_output_net_capacitance": "load", "input_transition_time": "slew",
-                    "input_net_transition": "slew"}.get(variable)
-            if kind is None:
-                raise InputError(f"{path}: power table variable {variable} unknown")
-            for first in range(len(indices[0])):
-                for second in range(len(indices[1])):
-                    step = (first + 1, second) if axis == 0 else (first, second + 1)
-                    if step[0] >= len(indices[0]) or step[1] >= len(indices[1]):
-                        continue
-                    rise = rows[step[0]][step[1]] - rows[first][second]
-                    run = indices[axis][step[axis]] - indices[axis][(first, second)[axis]]
-                    slopes[(edge, kind)] = max(slopes[(edge, kind)], abs(rise / run))
-        tables += 1
-    if not tables:
-        raise InputError(f"{path} has no internal power tables")
-    return slopes
+    cells = {}
+    cell_start = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
+    starts = [(match.start(), match.group(1)) for match in cell_start.finditer(content)]
+    for (start, cell), (end, _) in zip(starts, starts[1:] + [(len(content), None)]):
+        slopes = {("rise", "load"): 0.0, ("fall", "load"): 0.0, ("rise", "slew"): 0.0, ("fall", "slew"): 0.0}
+        block = content[start:end]
+        for match in re.finditer(r"(rise|fall)_power\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\}", block, re.S):
+            edge, template, body = match.groups()
+            if template == "scalar":
+                continue
+            if template not in templates:
+                raise InputError(f"{path}: power table template {template} unknown")
+            indices = [[float(value) for value in index.split(",")]
+                       for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)]
+            rows = [[float(value) for value in row.split(",")]
+                    for row in re.findall(r"\"([^\"]*)\"", body.split("values", 1)[1])]
+            if len(indices) == 1:
+                rows = [[value] for value in rows[0]]
+                indices.append([0.0])
+            for axis, variable in enumerate(templates[template]):
+                kind = {"total_output_net_capacitance": "load", "input_transition_time": "slew",
+                        "input_net_transition": "slew"}.get(variable)
+                if kind is None:
+                    raise InputError(f"{path}: power table variable {variable} unknown")
+                for first in range(len(indices[0]) - (axis == 0)):
+                    for second in range(len(indices[1]) - (axis == 1)):
+                        step = (first + 1, second) if axis == 0 else (first, second + 1)
+                        run = indices[axis][step[axis]] - indices[axis][(first, second)[axis]]
+                        rise = rows[step[0]][step[1]] - rows[first][second]
+                        slopes[(edge, kind)] = max(slopes[(edge, kind)], abs(rise / run))
+        cells[cell] = slopes
+    if not cells:
+        raise InputError(f"{path} has no cells")
+    return cells
 
 
 def read_voltage(path):
@@ -313,7 +316,9 @@ class Sessions:
                 old_sinks, old_tree, old_ends, old_worst, old_inputs = read_timing(os.path.join(before_dir, name))
                 new_sinks, new_tree, new_ends, new_worst, new_inputs = read_timing(os.path.join(after_dir, name))
                 if old_inputs or new_inputs:
-                    self.input_slew = sum(abs(change) for change in pairs(old_inputs, new_inputs, "cell input"))
+                    if set(old_inputs) != set(new_inputs):
+                        raise InputError(f"{name}: the cell inputs differ between the layouts")
+                    self.input_slew = {pin: new_inputs[pin] - old_inputs[pin] for pin in old_inputs}
                 for pin, row in old_sinks.items():
                     if pin not in new_sinks or new_sinks[pin][0] != row[0]:
                         raise InputError(f"clock sink {pin} in {name} changed its clock or is missing")
@@ -530,7 +535,7 @@ RULES = [
          switching, False),
     Rule("internal", "sign-off", r"internal_power_mw",
          "+ fastest clock frequency x (the Liberty's largest energy a pF x the rises and falls of capacitance, "
-         "+/- its largest energy a ns x the change of every cell input's slew)",
+         "+/- each cell's largest energy a ns x the change of its inputs' slews)",
          "a cell's internal energy moves with its load and its input slew, one rise and one fall a period at most "
          "(the SRAM's energies are constant)", internal, False),
     Rule("power-total", "sign-off", r"power_mw",
@@ -626,7 +631,8 @@ def main():
         parser.add_argument(f"--{side}-parasitics", required=True,
                             help=f"release {release}'s hand-off extraction, with %% for the corner")
     parser.add_argument("--def-compare", required=True, help="report of the DEF comparison with --metal-only")
-    parser.add_argument("--liberty", required=True, help="Liberty of the power check's corner, for its voltage")
+    parser.add_argument("--liberty", required=True, action="append",
+                        help="Liberty of the power check's corner, the cells' first (its voltage is taken), then the SRAM's")
     parser.add_argument("--labels", default="1.2,1.3", help="names of the two releases")
     arguments = parser.parse_args()
     labels = arguments.labels.split(",")
@@ -660,7 +666,7 @@ def main():
         if signoff_key not in before_signoff:
             raise InputError(f"{labels[0]}'s sign-off figures lack {signoff_key}")
         context["capacitance"][corner] = (rise, fall, before_signoff[signoff_key] / before_total)
-    voltage = read_voltage(arguments.liberty)
+    voltage = read_voltage(arguments.liberty[0])
     frequency_ghz = 1.0 / before_signoff["period_ns"]
     rise, fall, scale = context["capacitance"]["typ"]
     # pF x V^2 x GHz gives mW
@@ -676,12 +682,22 @@ def main():
 
     # Internal energy moves with a cell's load and with its input slew, one rise and one fall a period
     # at most on every net, like the switching.
-    slopes = read_power_slopes(arguments.liberty)
+    slopes = {}
+    for path in arguments.liberty:
+        slopes.update(read_power_slopes(path))
     input_slew = context["signoff_sessions"].input_slew
     if input_slew is None:
         raise InputError("no session lists the slew at every cell input")
-    load = (slopes[("rise", "load")] + slopes[("fall", "load")]) * scale * frequency_ghz
-    slew = (slopes[("rise", "slew")] + slopes[("fall", "slew")]) * input_slew * frequency_ghz
+    masters = {name.replace("\\", ""): master for name, master in read_masters(arguments.after_layout).items()}
+    slew_energy = 0.0
+    for pin, change in input_slew.items():
+        master = masters.get(pin.rpartition("/")[0])
+        if master not in slopes:
+            raise InputError(f"no internal power of {master} for {pin} in the Liberty files")
+        slew_energy += abs(change) * (slopes[master][("rise", "slew")] + slopes[master][("fall", "slew")])
+    load_energy = max(slope[("rise", "load")] + slope[("fall", "load")] for slope in slopes.values())
+    load = load_energy * scale * frequency_ghz
+    slew = slew_energy * frequency_ghz
     context["internal_rise"] = load * rise + slew
     context["internal_fall"] = load * fall - slew
 
@@ -706,9 +722,9 @@ def main():
     print(f"  vias                  rises {via_rise:12d}  falls {via_fall:12d}")
     for corner, (rise, fall, scale) in context["capacitance"].items():
         print(f"  capacitance {corner:<4} pF      rises {rise:12.4f}  falls {fall:12.4f}  sign-off / hand-off {scale:.4f}")
-    print(f"  internal energy a transition: {slopes[('rise', 'load')]:.4f} and {slopes[('fall', 'load')]:.4f} pJ a pF "
-          f"of load, {slopes[('rise', 'slew')]:.4f} and {slopes[('fall', 'slew')]:.4f} pJ a ns of input slew at most"
-          f" (rise, fall); cell input slews moved by {input_slew:.4f} ns in all at typical")
+    print(f"  internal energy of a rise and a fall: at most {load_energy:.4f} pJ a pF of load; "
+          f"{slew_energy:.4f} pJ from the slews of {sum(1 for change in input_slew.values() if change)} cell inputs "
+          f"that moved at typical, by {sum(abs(change) for change in input_slew.values()):.4f} ns in all")
     print(f"  internal power mW     rises {context['internal_rise']:12.4f}  falls {context['internal_fall']:12.4f}")
     print(f"  switching power mW    rises {context['switching_rise']:12.4f}  falls {context['switching_fall']:12.4f}"
           f"  at {voltage:g} V and {1000 * frequency_ghz:.1f} MHz")
