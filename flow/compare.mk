@@ -79,7 +79,8 @@ COMPARE13_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13
 COMPARE13_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,slow typ fast,handoff_$(mode)_$(corner))) \
   $(foreach mode,func shift,$(foreach corner,slow typ fast,check_$(mode)_$(corner))) \
   $(foreach mode,func shift,$(foreach corner,slow fast,flow_$(mode)_$(corner)))
-COMPARE13_TABLES = $(foreach side,before after,$(addprefix $(COMPARE13_DIR)/$(side)/,$(addsuffix .tsv,$(COMPARE13_SESSIONS))))
+COMPARE13_TABLES = $(foreach side,before after,\
+  $(addprefix $(COMPARE13_DIR)/$(side)/,$(addsuffix .tsv,$(COMPARE13_SESSIONS))))
 COMPARE13_INPUTS = flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/handoff_parasitics.tcl flow/release_timing.tcl \
   $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 

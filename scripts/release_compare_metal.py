@@ -2,7 +2,6 @@
 """A metal-only ECO's figures against its release's, each difference held to a rule derived from the two layouts."""
 
 import argparse
-import math
 import os
 import re
 import sys
@@ -416,7 +415,8 @@ def power_group(name, before, after, context):
 
 
 def ir_drop(name, before, after, context):
-    moved = max(context["switching_rise"] + context["internal_rise"], -context["switching_fall"] - context["internal_fall"])
+    moved = max(context["switching_rise"] + context["internal_rise"],
+                -context["switching_fall"] - context["internal_fall"])
     share = moved / context["before"]["power_mw"]
     margin = before * share + (IR_PRINTED_MV if name == "ir_drop_mv" else IR_PRINTED_MV / 12.0)
     return before - margin, before + margin
@@ -524,7 +524,8 @@ RULES = [
     Rule("wire-layer", "sign-off", r"wire_length_\w+_um",
          "+ the changed nets' own change of wire on the layer", "as the total, layer by layer", wire, False),
     Rule("vias", "sign-off", r"vias",
-         "+ the changed nets' own change of vias", "every other net keeps its vias; counts from both DEFs", vias, False),
+         "+ the changed nets' own change of vias", "every other net keeps its vias; counts from both DEFs",
+         vias, False),
     Rule("capacitance", "sign-off", r"wire_capacitance_\w+_pf",
          "+ every net's change of capacitance x 1.2's sign-off / hand-off ratio, +/- that ratio's distance from 1",
          "both DEFs extracted as for the hand-off; a spaced net also takes coupling off its neighbours",
@@ -632,7 +633,7 @@ def main():
                             help=f"release {release}'s hand-off extraction, with %% for the corner")
     parser.add_argument("--def-compare", required=True, help="report of the DEF comparison with --metal-only")
     parser.add_argument("--liberty", required=True, action="append",
-                        help="Liberty of the power check's corner, the cells' first (its voltage is taken), then the SRAM's")
+                        help="Liberty of the power check's corner, the cells' first (for the voltage), then the SRAM's")
     parser.add_argument("--labels", default="1.2,1.3", help="names of the two releases")
     arguments = parser.parse_args()
     labels = arguments.labels.split(",")
@@ -721,7 +722,8 @@ def main():
         print(f"  wire {layer:<12} um rises {rises.get(layer, 0.0):12.2f}  falls {falls.get(layer, 0.0):12.2f}")
     print(f"  vias                  rises {via_rise:12d}  falls {via_fall:12d}")
     for corner, (rise, fall, scale) in context["capacitance"].items():
-        print(f"  capacitance {corner:<4} pF      rises {rise:12.4f}  falls {fall:12.4f}  sign-off / hand-off {scale:.4f}")
+        print(f"  capacitance {corner:<4} pF      rises {rise:12.4f}  falls {fall:12.4f}"
+              f"  sign-off / hand-off {scale:.4f}")
     print(f"  internal energy of a rise and a fall: at most {load_energy:.4f} pJ a pF of load; "
           f"{slew_energy:.4f} pJ from the slews of {sum(1 for change in input_slew.values() if change)} cell inputs "
           f"that moved at typical, by {sum(abs(change) for change in input_slew.values()):.4f} ns in all")
