@@ -82,7 +82,7 @@ COMPARE13_SESSIONS = $(foreach mode,func shift capture,$(foreach corner,slow typ
 COMPARE13_TABLES = $(foreach side,before after,\
   $(addprefix $(COMPARE13_DIR)/$(side)/,$(addsuffix .tsv,$(COMPARE13_SESSIONS))))
 COMPARE13_INPUTS = flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/handoff_parasitics.tcl flow/release_timing.tcl \
-  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(COMPARE13_NET_CLASSES)
 
 # Each side's stamp holds the hashes of its layout and of the scripts, and changes only with them.
 # The layouts are no prerequisites, so that a layout stage is never started from here.
