@@ -2,6 +2,9 @@
 """A metal-only ECO's figures against its release's, each difference held to a rule derived from the two layouts."""
 
 import argparse
+import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -606,6 +609,33 @@ def rule_for(source, name):
     return None
 
 
+def check_layout(report_path, layout, required):
+    """The sign-off report must name the layout's DEF among its inputs, by content."""
+    with open(report_path) as text:
+        inputs = json.load(text).get("inputs")
+    if not inputs:
+        if required:
+            raise InputError(f"{report_path} names no inputs, so its figures cannot be tied to {layout}")
+        return "not named"
+    digest = hashlib.sha256()
+    with open(layout, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() not in inputs.values():
+        raise InputError(f"{report_path} signs off another layout than {layout}")
+    return "the same DEF"
+
+
+def check_age(layout, folders):
+    """Own reports older than the layout were made on an earlier one."""
+    built = os.path.getmtime(layout)
+    for pattern in ("clock_tree_*.rpt", "hold_repair.log", "clocks_*.rpt"):
+        for folder in folders:
+            for path in glob.glob(os.path.join(folder, pattern)):
+                if os.path.getmtime(path) < built:
+                    raise InputError(f"{path} is older than {layout}, so it reports an earlier layout")
+
+
 def read_def_compare(path):
     with open(path) as text:
         content = text.read()
@@ -639,6 +669,11 @@ def main():
     labels = arguments.labels.split(",")
 
     # figures
+    # The earlier release's figures may be its run record, which names no layout. Its own reports may
+    # be older than a layout that was written again unchanged, so only the new release's are dated.
+    before_tie = check_layout(arguments.before_signoff, arguments.before_layout, False)
+    after_tie = check_layout(arguments.after_signoff, arguments.after_layout, True)
+    check_age(arguments.after_layout, (arguments.after_checks, arguments.after_reports))
     sources = {}
     before_signoff, before_verdict = read_signoff(arguments.before_signoff)
     after_signoff, after_verdict = read_signoff(arguments.after_signoff)
@@ -740,7 +775,8 @@ def main():
             print(f"    {' '.join(key):<14} arrival {ranges[0][0]:+.4f} to {ranges[0][1]:+.4f}"
                   f"  setup {ranges[1][0]:+.4f} to {ranges[1][1]:+.4f}  hold {ranges[2][0]:+.4f} to {ranges[2][1]:+.4f}"
                   f"  slew {ranges[3][0]:+.4f} to {ranges[3][1]:+.4f}  worst {worst[0]:+.4f} {worst[1]:+.4f}")
-    print(f"sign-off verdicts: {labels[0]} {before_verdict}, {labels[1]} {after_verdict}")
+    print(f"sign-off verdicts: {labels[0]} {before_verdict}, {labels[1]} {after_verdict}; layouts named by the "
+          f"reports: {labels[0]} {before_tie}, {labels[1]} {after_tie}")
 
     misses = []
     compared = 0
