@@ -35,7 +35,8 @@ proc value {object property} {
   return [format %.6f $value]
 }
 
-set table [open $::env(TIMING_TABLE) w]
+# The table is written under another name and renamed when complete.
+set table [open $::env(TIMING_TABLE).partial w]
 puts $table "# $mode $corner [file normalize $flow_dir/final/$top.odb] $parasitics"
 
 # clock sinks
@@ -96,4 +97,5 @@ if {[info exists ::env(ALL_SLEWS)] && $::env(ALL_SLEWS) eq "1"} {
 
 puts $table "worst [format %.6f [sta::worst_slack -max]] [format %.6f [sta::worst_slack -min]]"
 close $table
+file rename -force $::env(TIMING_TABLE).partial $::env(TIMING_TABLE)
 puts "release timing: $mode $corner written to $::env(TIMING_TABLE)"

@@ -282,7 +282,7 @@ def pairs(before, after, what):
 
 def clock_statistics(sinks, domains=None):
     """For each clock, or each domain of the functional mode: first, mean, last and spread of the late
-    arrivals, the mean of the underated arrivals (the mean of late and early) and the largest slew.
+    arrivals, the mean of the arrivals without derates (halfway between late and early) and the largest slew.
     Spare flops, whose clock pins are tied, reach no clock and are left out."""
     groups = defaultdict(list)
     for pin, (clock, late, early, slew) in sinks.items():
