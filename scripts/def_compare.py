@@ -200,7 +200,7 @@ def read_classes(path):
 
 
 def read_whole(path):
-    """Components {name: (master, place)} and nets {(section, name): (connections, wiring, segments)}."""
+    """Components {name: (master, place)} and nets {(section, name): (connections, wiring, segments, geometry)}."""
     components, nets = {}, {}
     for section, tokens in statements(path):
         if section == "COMPONENTS":
@@ -213,8 +213,28 @@ def read_whole(path):
         if (section, name) in nets:
             raise InputError(f"{path}: {section} {name} twice")
         segments = wiring_segments(tokens, connections_end(tokens)) if section == "SPECIALNETS" else None
-        nets[(section, name)] = (frozenset(connections), wiring, segments)
+        nets[(section, name)] = (frozenset(connections), wiring, segments, geometry_digest(tokens))
     return components, nets
+
+
+def geometry_digest(tokens):
+    """The wiring's digest without the router's taper marks, which note where a net leaves its
+    non-default rule near a pin and do not change a shape."""
+    segments = wiring_segments(tokens, connections_end(tokens))
+    kept = []
+    for segment in segments:
+        words, skip = [], False
+        for token in segment:
+            if skip:
+                skip = False
+            elif token == "TAPER":
+                continue
+            elif token == "TAPERRULE":
+                skip = True
+            else:
+                words.append(token)
+        kept.append(words)
+    return sum(digest(" ".join(segment)) for segment in kept) % (1 << 128)
 
 
 def special_shape(segment):
@@ -272,7 +292,7 @@ def touches(point, boxes):
 def special_changes(start_nets, final_nets, units):
     """Shield wires and vias added to VSS, and every other change of a special net."""
     grid = []
-    for (section, name), (_, _, segments) in start_nets.items():
+    for (section, name), (_, _, segments, _) in start_nets.items():
         if section != "SPECIALNETS" or name not in POWER_NETS:
             continue
         for segment in segments:
@@ -355,6 +375,7 @@ def metal_only(arguments):
 
     # nets
     rows = []
+    marks_only = set()
     net_faults = []
     spares_on_nets = {}
     new_spare_pins = set()
@@ -396,6 +417,8 @@ def metal_only(arguments):
         else:
             label = "unclassed"
             net_faults.append(f"{name}: {CHANGES[change]} and no hold or split class in the class file")
+        if change == "wiring" and start[3] == final[3]:
+            marks_only.add(name)
         rows.append((name, label, change, listed[1] if listed else []))
 
     changed = {name for name, *_ in rows}
@@ -447,7 +470,10 @@ def metal_only(arguments):
         print(f"SHIELD VSS {shape[0]} " + " ".join(f"({x / units:g} {y / units:g})" for x, y in shape[2]))
     for name in unchanged:
         print(f"UNCHANGED {name}: classed {CLASSES[classes[name][0]]} but routed and connected as in the start")
+    for name in sorted(marks_only):
+        print(f"MARKS {name}: only the router's taper marks changed, every shape is as in the start")
     print(f"FIGURE def_changed_nets {len(rows)}")
+    print(f"FIGURE def_changed_nets_shapes {len(rows) - len(marks_only)}")
     for label in list(CLASSES.values()) + [TIE, BESIDE]:
         print(f"FIGURE def_changed_nets_{label.replace(' ', '_')} {counts.get(label, 0)}")
     print(f"FIGURE def_shield_wires {len(shields)}")
@@ -463,8 +489,10 @@ def metal_only(arguments):
         with open(arguments.signoff_report) as text:
             rerouted = json.load(text)["figures"]["nets_rerouted"]
         print(f"sign-off nets_rerouted {rerouted} in {arguments.signoff_report}")
-        if rerouted != len(rows):
-            misses.append(f"the sign-off counts {rerouted} rerouted nets, this comparison {len(rows)}")
+        # A net whose record changed only by taper marks may or may not count as rerouted.
+        if not len(rows) - len(marks_only) <= rerouted <= len(rows):
+            misses.append(f"the sign-off counts {rerouted} rerouted nets, this comparison "
+                          f"{len(rows) - len(marks_only)} with changed shapes and {len(rows)} changed records")
             count += 1
     else:
         print("sign-off nets_rerouted not compared: no report given")

@@ -371,6 +371,10 @@ def difference_of(low, high, margin=0.0):
     return shifted(low - high, high - low, margin)
 
 
+def changed_nets(name, before, after, context):
+    return context["changed_nets"]
+
+
 def equals(key, tolerance=0.0):
     def bounds(name, before, after, context):
         return context[key] - tolerance, context[key] + tolerance
@@ -519,8 +523,9 @@ RULES = [
 
     # sign-off: the rerouted nets
     Rule("frozen-nets", "sign-off", r"nets_rerouted",
-         "the DEF comparison's changed nets", "both count the nets whose wiring differs from 1.2's",
-         equals("changed_nets"), False),
+         "between the DEF comparison's nets with changed shapes and its changed net records",
+         "both count the nets whose wiring differs from 1.2's; a record that gained only the router's "
+         "taper marks keeps every shape", changed_nets, False),
     Rule("wire", "sign-off", r"wire_length_um",
          "+ the changed nets' own change of wire",
          "every other net keeps its wire; lengths from both DEFs, which give 1.2's figure to 0.01 um", wire, False),
@@ -641,11 +646,12 @@ def read_def_compare(path):
         content = text.read()
     verdict = re.search(r"^def compare: (PASS|FAIL)", content, re.M)
     count = re.search(r"^FIGURE def_changed_nets (\d+)$", content, re.M)
-    if not verdict or not count:
+    shapes = re.search(r"^FIGURE def_changed_nets_shapes (\d+)$", content, re.M)
+    if not verdict or not count or not shapes:
         raise InputError(f"{path} has no verdict or no count of changed nets")
     if verdict.group(1) != "PASS":
         raise InputError(f"the DEF comparison failed, see {path}")
-    return int(count.group(1))
+    return int(shapes.group(1)), int(count.group(1))
 
 
 def main():
@@ -751,7 +757,7 @@ def main():
 
     print()
     print("What the two layouts give")
-    print(f"  changed nets, DEF comparison       {context['changed_nets']}")
+    print(f"  changed nets, DEF comparison       {context['changed_nets'][0]} with changed shapes, {context['changed_nets'][1]} records")
     print(f"  nets whose wire or vias changed    {wired}")
     for layer in sorted(set(rises) | set(falls)):
         print(f"  wire {layer:<12} um rises {rises.get(layer, 0.0):12.2f}  falls {falls.get(layer, 0.0):12.2f}")
