@@ -496,3 +496,171 @@ release 1.1's and ECO 2's final DEFs and passes only when no kept cell moved,
 every added cell is a spare or a listed delay cell, and every changed net is
 a tie net or a net of a delay cell. The sign-off's ``nets_rerouted`` equals
 its count of changed nets.
+
+Clock routing rule
+------------------
+
+The flow builds the clock trees with no non-default rule, so up to release
+1.2 every clock net has the minimum width and spacing and couples to its
+neighbours like a data wire. On release 1.2's hand-off parasitics the clock
+nets carry 2.51 pF of coupling, 7.5% of their 33.4 pF, and the most coupled
+one, ``clknet_6_18__f__3810_``, carries 0.051 of its 0.214 pF. Under the
+crosstalk bound a clock net's coupling acts on both sides of a check, and a
+pulse on it clocks registers (integration notes, Crosstalk bound and Noise
+bound).
+
+The flow itself stays as released, so that releases 1.0 to 1.2 still rebuild
+to their records. ECO 3 routes the clock nets again on release 1.2's database
+under a rule of its own, ``double_spacing``, with the minimum width and twice
+the minimum spacing:
+
+=======  ==========  ==========  ====================  ====================
+layer    pitch (um)  width (um)  minimum spacing (um)  rule's spacing (um)
+=======  ==========  ==========  ====================  ====================
+Metal1   0.42        0.16        0.18                  0.36
+Metal2   0.48        0.20        0.21                  0.42
+Metal3   0.42        0.20        0.21                  0.42
+Metal4   0.48        0.20        0.21                  0.42
+Metal5   0.42        0.20        0.21                  0.42
+=======  ==========  ==========  ====================  ====================
+
+On Metal3, for example, a wire on the next track lies 0.42 - 0.20 = 0.22 um
+from a clock wire. With 0.42 um of spacing the next track on each side stays
+empty, and the nearest wire on the same layer is two tracks away, at
+0.84 - 0.20 = 0.64 um (0.76 um on Metal2 and Metal4). Side-wall coupling falls
+roughly with the inverse of the distance, so it drops to about a third, while
+the coupling to the layers above and below stays. TopMetal1 and TopMetal2 are
+not used, because they carry the power grid and belong to the chip.
+
+The rule goes on every clock net above the leaves and on every leaf net with a
+tenth or more of its capacitance in coupling, measured on release 1.2's
+slow-corner hand-off parasitics. That is 396 nets above the leaves and 490 of
+the 1,499 leaves, 886 nets in all. The tree's cells, their places and their
+sinks stay. No net is shielded, and the power nets stay as release 1.2 has
+them.
+
+Each net keeps the global-routing guides of its released route, and only
+detailed routing lays it again, on its old path and layers. When global
+routing laid the nets out afresh, some branches took new paths with detours
+of up to 400 um. At the worst hold pair the capture clock then arrived 82 ps
+later, and hold at factor 1 fell from 0.082 to 0.052 ns at the fast corner
+(run ``2026-12-25_eco3``). Within the guides the rule still costs vias where a
+branch runs through a crowded place: ``clknet_6_18__f__3810_`` went from 27 to
+100 vias of 20 ohm each, up to 56 ps more wire delay. Twice the width on the
+branches as well, to offset the vias with a lower wire resistance, gave the
+same hold at the fast corner and less setup room, so the width stays at the
+minimum.
+
+Note that the sign-off's routing check holds nets with a non-default rule to
+the LEF's spacing, not to the rule's. The wider spacing is kept by the router
+and shows in the extracted coupling, and no rule check of the sign-off sees
+it.
+
+ECO 3
+-----
+
+ECO 3 is a stage on release 1.2's final database, rebuilt by make
+(``flow/eco3.tcl``, ``make eco3``, folder ``build/eco3``). It changes metal
+and via layers up to Metal5 only. Every cell, fill, decap and spare cells
+included, stays where release 1.2 has it, and the stage locks all of them for
+its whole run. It reads the list of nets in ``flow/eco3_changes.txt``, one a
+line with its class and routing rule, gives each net its rule, removes its
+wire, and routes the nets again in detailed routing within their released
+guides.
+
+The router also lays the neighbours of a changed net again where it needs
+their tracks. This is allowed, since only the base layers are frozen, but
+every such net is named: the stage writes the class of each net that it
+changes (``build/eco3/net_classes.txt``), and the DEF comparison names every
+other changed net as moved beside another. The sign-off and the crosstalk
+and noise bounds time them with the rest of the block.
+
+The stage fails on any router marker, on any antenna violation and on any
+cell that moved, changed or went missing. An antenna on a rerouted net must be
+cured by routing (a jump to a higher layer), because a diode is a new cell.
+
+Choice of nets. ``make eco3-changes`` chooses the nets in three steps, each on
+the hand-off's extraction, whose timing at factor 1 is the sign-off's, and
+``scripts/eco3_select.py`` writes each step's list:
+
+1. Clock nets, from release 1.2's couplings as above: 886 nets.
+2. Timing victims, on a layout with the clock nets alone routed again, since
+   the new clock wiring moves the data nets beside it. The nine crosstalk
+   sessions take every path within 0.15 ns of a setup miss or 0.03 ns of a
+   hold miss under the corrected bound, and from those paths every net with
+   at least 0.5 fF of coupling that is a quarter or more of its capacitance.
+   Five setup paths and no hold path came that close, and they gave 21 nets.
+   Twelve lie on the ingress path from ``s_axis_tdata[3]`` into
+   ``u_ingress_parser.last_index[15]``, a ripple chain of size-1 gates, and
+   nine on scan input paths into ``SCD`` pins, three of them on the
+   ``scan_in[2]`` path into ``u_farrow_interpolator.g_history[4].taps[50]``.
+3. Noise victims, on a layout with both routed again. The noise bound takes
+   every net at 0.8 of its threshold or more: seven nets, five of them in the
+   ``scan_en`` and ``test_mode`` trees, one tied clear and one synchronizer
+   input. On that layout the ``scan_en`` net ``net12763`` reached 1.061 of its
+   threshold at func slow, while on release 1.2 no net of its class came above
+   0.959.
+
+The victims take the clock nets' rule. The target writes its choice into
+``build/eco3_select`` and fails when it differs from the committed list, and
+``ECO3_UPDATE=1`` writes the list.
+
+Hold. Under the corrected bound on the sign-off's parasitics no hold endpoint
+misses on release 1.2 (the tightest is +0.052 ns at the fast corner). The
+three endpoints that the bound on the router's extraction showed there,
+``u_ingress_parser.stream_word[5]``, ``stream_word[15]`` and the ``scan_in[2]``
+path into ``taps[50]``, do not miss on these parasitics, so ECO 3 adds no hold
+delay. A later metal-only hold repair keeps two rules. The capture clock's
+coupling is cut first, and delay on the data side goes only on an endpoint
+with 0.5 ns of setup room in every mode, at factor 1 and under the corrected
+bound. The
+``scan_in[2]`` path into ``taps[50]`` fails that rule, since its func setup at
+the slow corner is the block's tightest, so it can only be closed from the
+clock side.
+
+Spares. ECO 3 uses no spare cell, neither as delay nor to split a wire, since
+routing under the rule was enough for every victim. The spare list and its
+coverage by kind are release 1.2's (integration notes, Used spares).
+
+========================================  ==============================================
+ECO 3 on release 1.2                      figure
+========================================  ==============================================
+clock nets under the rule                 886 (396 above the leaves, 490 leaves)
+timing victims under the rule             21
+noise victims under the rule              7
+nets moved beside a changed net           [FIGURE: DEF comparison's count of nets moved
+                                          beside another, release run]
+nets rerouted (sign-off)                  3,985
+cells added, moved, removed or resized    0
+spare cells used                          0
+shield wires                              0
+router markers, antenna violations        0 and 0
+========================================  ==============================================
+
+The stage takes about 20 s on 8 threads.
+
+Timing at factor 1. The sign-off of release 1.3 (run ``2026-12-25_release_1.3``)
+gives the worst func setup at the slow corner as +0.081 ns (+0.101 ns in
+1.2), on the ``scan_in[2]`` path into ``taps[50]``. The worst hold is
++0.050 ns in func and capture at the fast corner, at the write enable of
+``g_buffer[5]``'s SRAM, against +0.082 ns in shift and capture in 1.2. The
+rerouted clock branches changed the arrivals: the rule adds vias on branches
+that run through crowded places, and in development the victims' routing
+moved the neighbours of two leaf nets and took another 13 ps of hold (run
+``2026-12-25_eco3``). Every target of release 1.2 at factor 1 still holds
+(release notes, Release 1.3).
+
+Under the corrected bound, on the sign-off's parasitics, the worst setup is
+[FIGURE: worst corrected setup slack under the bound, mode and corner, release
+run] and the worst hold [FIGURE: worst hold slack under the bound, mode and
+corner, release run], and no endpoint misses in any mode at any corner
+(integration notes, Crosstalk bound). On the router's own extraction, which
+counts far more coupling and is not the pass line, the bound still shows setup
+and hold misses, which the release notes list as open.
+
+The DEF comparison (``make eco3-def-compare``, ``scripts/def_compare.py
+--metal-only``) reads release 1.2's and ECO 3's final DEFs. It passes only
+when the components are equal, the special nets are equal but for added VSS
+shield wires, every changed net is a listed net of its class or a net moved
+beside one, and the count of changed nets equals the sign-off's
+``nets_rerouted``.
