@@ -449,4 +449,165 @@ against the requirements before the stage was written.
      - ``make release-compare`` in |s-run|; seen to fail on a GDS with one
        shape moved and on a DEF with one byte changed
 
+Release 1.2 review
+------------------
+
+The signed-off release 1.2 was read again with its crosstalk figures, as a
+chip integrator receives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-13
+     - The clock trees are built with no non-default rule, so every clock net
+       has the minimum width and spacing and couples like a data wire. The
+       capture clock of the worst hold miss under the bound carries 0.052 pF
+       of coupling.
+     - high
+     - ECO 3 routes the 886 clock nets above the leaves or with a tenth or
+       more of coupling again under twice the minimum spacing, within their
+       released guides. The trees' cells, places and sinks stay (physical
+       plan, Clock routing rule).
+     - ``runs/2026-12-25_eco3`` (the clock nets' coupling from 2.51 to
+       0.54 pF in development); the clock class of the noise bound and the
+       ``clock_tree`` keep of the sign-off in |t-run|
+   * - R-14
+     - For setup the bound credits the shared clock path's coupling through
+       reconvergence pessimism removal (0.432 ns on the worst ``clk_core``
+       path). Launch and capture are a period apart, so the setup figures
+       under the bound are no bound.
+     - high
+     - Every setup path loses the credit that the bound adds to its
+       factor-1 credit, and every startpoint of an endpoint that the
+       largest gain can take below zero is timed on its own (integration
+       notes, Reconvergence credit).
+     - ``runs/2026-12-25_crosstalk_1.2`` (the worst path checked by hand,
+       seen to fail on a raised credit); the crosstalk run in |t-run|
+   * - R-15
+     - Hold under the bound is still open on three endpoints after ECO 2,
+       which dropped two repairs because their routing moved a released net,
+       and a metal-only change may route released nets again.
+     - high
+     - The bound is judged on the sign-off's parasitics, on which none of
+       the three misses in 1.2 or 1.3, so no hold repair is needed. ECO 3
+       cuts the clock nets' coupling, and the DEF comparison names every net
+       that it changes or moves with its class, all of them timed.
+     - ``runs/2026-12-25_crosstalk_1.2`` (tightest hold +0.052 ns); the
+       crosstalk run and ``make eco3-def-compare`` in |t-run|
+   * - R-16
+     - Glitches are not analysed, although clock, reset, ``scan_en``,
+       ``test_mode`` and synchronizer inputs change state on one.
+     - medium
+     - A noise bound on every such net, the peak from each aggressor's
+       charge sharing or rate and the threshold from the kit's cells in the
+       simulator, failing on a net that is missing or over (integration
+       notes, Noise bound). ECO 3 takes the nets at 0.8 of their threshold
+       or more under the wider spacing.
+     - ``runs/2026-12-25_noise_1.2`` (seen to fail on bad parasitics); the
+       noise bound in |t-run|
+   * - R-17
+     - The hand-off SDCs need the Tcl variable ``ingoda_tae_corner`` set
+       before they are read, which an integrator's timer does not expect.
+     - low
+     - Beside each mode's SDC the hand-off has one for each mode and corner,
+       with that corner's reference pins written in, that is read with
+       nothing set.
+     - ``make handoff-scenario-timing`` in |t-run|: each file read in a fresh
+       session in which neither variable exists, within 5 ps of the sign-off
+
+ECO 3 plan review
+-----------------
+
+The plan for release 1.3, crosstalk closure in metal and vias with ECO 3, was
+read before the stage was written by a reader who had no part in it, with the
+released scripts, constraints, run records, integration notes and the kit's
+Liberty and LEF as facts. No flow was run for it. X-5 is a weakness found by
+reasoning and not shown on a case from the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X-1
+     - The ``scan_in[2]`` path into
+       ``u_farrow_interpolator.g_history[4].taps[50]/SCD`` misses hold by
+       0.1 ps under the bound on the router's extraction in shift and capture
+       at fast, and its func setup at slow is the block's tightest (about
+       +0.08 ns at factor 1, -0.245 ns under that bound). The smallest spare
+       delay at slow, an inverter pair of about 0.085 to 0.16 ns with derate,
+       breaks its factor-1 setup, as ECO 2's delay cell did (-0.165 ns).
+     - high
+     - Hold is closed from the capture clock's side first. Delay on the data
+       side goes only on an endpoint with 0.5 ns of setup room in every mode,
+       at factor 1 and under the corrected bound, so this path can be closed
+       from the clock side only. On the sign-off's parasitics it meets hold
+       in 1.2 and 1.3, and ECO 3 adds no delay to it.
+     - the crosstalk run in |t-run| at shift and capture fast (hold) and
+       func slow (setup); the sign-off's func setup at slow (+0.081 ns, on
+       this path)
+   * - X-2
+     - The bound ran on the router's extraction, which reads up to 0.009 ns
+       more hold slack than the sign-off at func slow, where the
+       ``stream_word`` endpoints miss. A repair that ends at +0.005 ns there
+       reads about -0.004 ns on the sign-off's parasitics.
+     - medium
+     - The bound runs on the hand-off's extraction in OpenROAD. Each of the
+       nine sessions must give the sign-off's worst setup and hold at factor
+       1 within 5 ps, or the run fails, and the pass line is then 0 ns. The
+       router's extraction is no pass line, and its remaining misses are
+       listed as open (release notes, Release 1.3).
+     - ``runs/2026-12-25_crosstalk_1.2`` (18 figures within 5 ps; the run on
+       the router's extraction failed on 12 figures, up to -82.7 ps); the
+       crosstalk run in |t-run|
+   * - X-3
+     - ``rst_core_n``, ``rst_pkt_n``, ``rst_ref_n`` and ``rst_ring_n`` drive
+       only the asynchronous clears of their synchronizers, whose first stage
+       has a constant ``D``, so a list of reset nets after the synchronizers
+       and of first-stage inputs misses them. A glitch there resets a domain
+       at once, and hold timing is cut on them.
+     - medium
+     - The reset pin class of the noise bound holds the four pin nets and
+       their input buffers' nets, held by the constraints' input driver and
+       judged against the clear pin's threshold. The bound checks that each
+       reset pin reaches both clears of its synchronizer.
+     - ``runs/2026-12-25_noise_1.2`` (9 nets, worst 0.189 of the threshold;
+       seen to fail with one of them missing from the parasitics); the noise
+       bound in |t-run|
+   * - X-4
+     - Each cluster has one buffer and two inverters, and 1.2's coverage
+       fails (122 um) with one cluster removed, so each spare buffer taken
+       for hold or to split a wire leaves a region with no buffer within
+       100 um in the base layers that the chip takes.
+     - medium
+     - Routing fixes come before spare cells, and a spare is taken from the
+       cluster whose loss harms its kind's coverage least
+       (``scripts/spare_pick.py``). Coverage by kind is measured on 1.2's and
+       ECO 3's DEFs, and every region lost beyond 100 um fails unless it is
+       listed with a reason. ECO 3 uses no spare.
+     - ``make eco3-spare-coverage`` in |t-run|, seen to fail on the trial
+       change (11 bins of AND2 lost)
+   * - X-5
+     - The factors of 0 and 2 hold only while an aggressor switches no
+       faster than its victim. The return-data victims reach 1.8 ns of slew
+       under the bound, so a fast aggressor can move them by more than the
+       bound allows.
+     - medium (reasoning)
+     - The slews under the bound of every victim on a path within the margin
+       of a miss are reported beside the fastest slews of its switching
+       aggressors, and a slower victim is fixed by spacing or splitting, or
+       listed.
+     - the slew report of the crosstalk run in |t-run|
+
 .. |s-run| replace:: the release 1.2 run ``2026-12-25_release_1.2``
+.. |t-run| replace:: the release 1.3 run ``2026-12-25_release_1.3``
