@@ -1,6 +1,175 @@
 Ingoda-TAE releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's block after ECO 3, a stage on its final
+database that changes metal and via layers only. It closes crosstalk on the
+bound of the block's own checks and adds a noise bound. The RTL (frozen at
+9dd4440), every cell with its place (fill, decap and spares included), the
+clock trees' cells and sinks and the pins are release 1.2's. It was built and
+signed off in the release run ``2026-12-25_release_1.3``: a clean checkout of
+commit [FIGURE: commit of the release run] with an empty ``build/``,
+``make signoff`` (releases 1.0 to 1.3 rebuilt, the DEF and GDS of 1.0, 1.1 and
+1.2 compared with their records, the whole sign-off of 1.3 with ``--record``
+and the project's own checks on its layout, the crosstalk and noise bounds
+included) and then ``make handoff``. Every 1.3 figure below comes from that
+run.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change
+==============================  ===============================================
+ECO 3 stage                     ``flow/eco3.tcl`` (``make eco3``) on release
+                                1.2's database: 886 clock nets, 21 timing
+                                victims and 7 noise victims routed again under
+                                a rule of twice the minimum spacing, within
+                                their released global-routing guides, with
+                                every cell locked, no router marker and no
+                                antenna violation
+choice of nets                  ``make eco3-changes`` (``scripts/eco3_select.py``)
+                                on the hand-off's extraction, into
+                                ``flow/eco3_changes.txt``
+crosstalk bound                 judged on the hand-off's extraction, which
+                                must match the sign-off within 5 ps at factor
+                                1. Setup loses the shared clock path's
+                                coupling credit, and the victims' and
+                                aggressors' slews are reported on every path
+                                near a miss. ``make crosstalk-check`` runs in
+                                ``make signoff`` with an empty
+                                ``flow/crosstalk_exceptions.txt``
+noise bound                     ``make noise``: clock, reset pin, synchronized
+                                reset, tied clear, ``scan_en`` and
+                                ``test_mode`` nets and synchronizer inputs,
+                                each held to the lowest unity-gain point of its
+                                receivers, measured on the kit's cells in the
+                                simulator
+sign-off configuration          ``signoff/ingoda_tae_eco3.toml``: release 1.2's
+                                limits, three modes, a ``[frozen]`` table on
+                                release 1.2's DEF keeping ports, pins, pin
+                                order, outline, placement, base layers, clock
+                                tree and logic, with TopVia1 to TopMetal2 held
+rebuild records                 release 1.2's DEF SHA-256 and GDS content
+                                digest join 1.0's and 1.1's in
+                                ``flow/release_records.txt``
+own checks                      DEF comparison with each changed net's class,
+                                spare coverage by kind against 1.2, LEF
+                                comparison, the scenario SDCs' timing, the
+                                comparison of 1.3's figures with 1.2's, and
+                                every own check of 1.2 on ECO 3's layout
+hand-off                        ECO 3's views, and beside each mode's SDC one
+                                for each mode and corner that needs nothing
+                                set before it is read
+                                (``ingoda_tae_<mode>_<corner>.sdc``)
+targets                         ``make signoff-1.2`` keeps release 1.2's whole
+                                run beside ``signoff-1.0`` and ``signoff-1.1``
+documents                       physical plan (clock routing rule, ECO 3),
+                                integration notes (crosstalk and noise bounds,
+                                views, known limits), design review (R-13 to
+                                R-17, X-1 to X-5), this page
+==============================  ===============================================
+
+Sign-off
+~~~~~~~~
+
+The release run ended with these lines::
+
+   [FIGURE: closing lines of the release run: release compare, the SIGNOFF
+   verdict of ingoda_tae_eco3, the ECO 3 checks]
+
+The rebuilt DEF of releases 1.0, 1.1 and 1.2 had their recorded SHA-256, and
+their GDS files their recorded content digests. The record check wrote the
+``ingoda_tae_eco3`` row of ``runs/signoff.csv``. The ``[frozen]`` check passed
+every keep against release 1.2's DEF with no cell added, moved, removed or
+resized, and nothing changed on TopVia1 to TopMetal2. It counts 3,985 nets
+rerouted, which the DEF comparison names as 886 under the clock rule, 28
+victims and [FIGURE: nets moved beside another, DEF comparison] moved beside
+them. The record, with ECO 3's figures and the own checks, is in
+``runs/2026-12-25_release_1.3``, and the rounds that led to the stage are in
+``runs/2026-12-25_eco3``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ========================  ========================================  ==================================
+target                          specification             1.3 (ECO 3)                               1.2 (ECO 2)
+==============================  ========================  ========================================  ==================================
+setup, func, slow/typ/fast      >= 0                      +0.081 / +1.595 / +2.423 ns               +0.101 / +1.603 / +2.432 ns
+hold, func, slow/typ/fast       >= 0                      +0.253 / +0.158 / +0.050 ns               +0.250 / +0.157 / +0.099 ns
+setup, shift, slow/typ/fast     >= 0                      +11.599 / +14.376 / +15.912 ns            +11.607 / +14.383 / +15.938 ns
+hold, shift, slow/typ/fast      >= 0                      +0.310 / +0.146 / +0.061 ns               +0.344 / +0.173 / +0.083 ns
+setup, capture, slow/typ/fast   >= 0                      +11.599 / +14.376 / +15.912 ns            +11.607 / +14.383 / +15.938 ns
+hold, capture, slow/typ/fast    >= 0                      +0.253 / +0.146 / +0.050 ns               +0.250 / +0.157 / +0.083 ns
+corrected crosstalk bound,      no miss in any mode or    [FIGURE: worst corrected setup and        setup -0.024 ns (1 endpoint, func
+sign-off's parasitics           corner                    hold under the bound, with mode and       slow), hold +0.052 ns, run
+                                                          corner], no miss                          ``2026-12-25_crosstalk_1.2``
+noise bound                     every net below its       0.797 of the threshold at worst           0.959 at worst (``scan_en``,
+                                threshold                 (``scan_en``, slow), none over            slow), run ``2026-12-25_noise_1.2``
+spare coverage                  100 um                    97.6 um, 165 clusters, none used          97.6 um, 165 clusters
+hold-repair cells               at most 8% of cell area   1.33%, none added by ECO 3                1.33%, 12 added by ECO 2
+clock skew, slow corner         0.6 ns a domain           [FIGURE: clk_core and clk_pkt skew,       0.231 / 0.232 ns (core, pkt)
+                                                          own check]
+insertion, slow corner          2.7 ns                    [FIGURE: clk_core and clk_pkt             1.767 ns clk_core, 1.661 clk_pkt
+                                                          insertion, own check]
+static drop                     3% a rail                 0.15%, with every pin fed                 0.15%
+die area                        at most 4,846,000 um2     4,845,101 um2                             same
+frozen against the start        base layers kept          0 cells added, moved, removed or          spares and repair only, 0 moved
+                                                          resized, 3,985 nets rerouted
+router markers                  none                      0                                         0
+hand-off views vs sign-off      within 5 ps               [FIGURE: largest difference, mode         2.57 ps
+                                                          and scenario SDCs, ps]
+==============================  ========================  ========================================  ==================================
+
+Power on the workload run is about 66.5 mW (66.62 mW in 1.2). The rule adds
+7,892 vias (1.5%) and 7,621 um of wire (0.2%). The worst hold at factor 1,
+at the fast corner, fell from +0.082 to +0.050 ns because the rerouted clock
+branches changed the arrivals (physical plan, ECO 3), and it still meets the
+target in every mode. No hold repair was needed on the
+sign-off's parasitics, since the three hold endpoints that 1.2's bound on the
+router's extraction showed do not miss on them, and no spare cell was used.
+Latency and rate are unchanged, since the RTL and bench are. The comparison of
+1.3's figures with 1.2's (``make release-compare-1.3``) explains each of
+[FIGURE: count of differing figures] differences by a rule with its reason.
+
+What is closed
+~~~~~~~~~~~~~~
+
+- Crosstalk on the sign-off's parasitics. Release 1.2's one setup miss under
+  the corrected bound (``s_axis_tdata[3]`` into
+  ``u_ingress_parser.last_index[15]``, -0.024 ns in func at slow) is closed by
+  the clock rule and the victims on its path, and no endpoint misses in any
+  mode at any corner.
+- The clock nets' coupling (R-13), the setup credit of the shared clock path
+  (R-14), the three hold endpoints of 1.2's old bound (R-15), glitches
+  (R-16) and the corner variable of the hand-off SDCs (R-17), as the design
+  review lists them.
+
+What is open
+~~~~~~~~~~~~
+
+- Every item that release 1.2 lists as open stays open, except the crosstalk
+  misses. The mode SDCs of the hand-off still need ``ingoda_tae_corner`` set
+  before they are read, and the scenario files need nothing.
+- On the router's own extraction the bound still shows setup and hold misses
+  on ECO 3. That extraction puts about half of each wire's capacitance into
+  coupling, against 29% in the sign-off's, and its timing at factor 1 lies up
+  to 83 ps from the sign-off's, so it is not the pass line. In the development
+  run (``2026-12-25_eco3``), on the form before the seven noise victims, it
+  showed 16 setup endpoints (worst -0.505 ns, func slow) and 34 to 36 hold
+  endpoints at the fast corner (worst -0.078 ns, the SRAM inputs of
+  ``g_buffer[5]``) under the bound without the credit correction. Which split
+  of the capacitance is nearer the silicon has not been measured.
+- The sign-off's routing check holds the nets under the clock rule to the
+  LEF's spacing, so the wider spacing is checked only by the router.
+- The worst hold at factor 1 is +0.050 ns at the fast corner, 0.032 ns less
+  than in 1.2.
+- The bounds let every aggressor switch at its worst, and neither counts the
+  chip's wires over the block. The noise threshold is a DC figure and takes
+  no credit for a narrow pulse.
+
 Release 1.2
 -----------
 
@@ -321,10 +490,16 @@ command                      result
                              with its checks, equivalence and the early
                              sign-off
 ``make signoff``             the flow from RTL to GDS in ``build/flow/`` and
-                             ECO 1 in ``build/eco1/``, the whole sign-off of
-                             both with ``--record``, and the own checks on
-                             each layout
-``make handoff``             every hand-off view of ECO 1 in
+                             ECO 1 to ECO 3 in ``build/eco1/`` to
+                             ``build/eco3/``, the rebuilt 1.0, 1.1 and 1.2
+                             compared with their records, the whole sign-off
+                             of 1.3 with ``--record``, and the own checks on
+                             its layout, the crosstalk and noise bounds
+                             included
+``make signoff-1.2``         release 1.2's whole sign-off with its own checks,
+                             as ``make signoff-1.0`` and ``make signoff-1.1``
+                             do for the earlier releases
+``make handoff``             every hand-off view of ECO 3 in
                              ``build/handoff/``
 ``make handoff-tables``      the generated tables of the integration notes,
                              from the views
@@ -332,6 +507,7 @@ command                      result
 ===========================  =================================================
 
 The flow repeats exactly at a fixed thread count (``PLACE_THREADS``, 8 by
-default). It takes about two minutes, and ``make signoff`` about 100 minutes
-on 8 threads: 39 for release 1.0's sign-off, 44 for ECO 1's, whose DRC reads
-the decap fill, and the own checks.
+default). It takes about two minutes, and ``make signoff`` [FIGURE: duration
+of make signoff in the release 1.3 run] on 8 threads. In the release 1.1 run,
+release 1.0's sign-off took 39 minutes and ECO 1's 44, since its DRC reads the
+decap fill.
