@@ -23,33 +23,36 @@ Views
 ``make handoff`` writes them into ``build/handoff/`` from the layout of ECO 2
 (``build/eco2/final``):
 
-===============================  ====================================================
-file                             content
-===============================  ====================================================
-``ingoda_tae.gds``               the block with the kit's cells and SRAMs merged in,
-                                 pins on their metal's drawing and pin datatypes
-``ingoda_tae.lef``               abstract: outline, signal and supply pins,
-                                 obstructions
-``ingoda_tae_slow.lib``          timing model at 1.08 V, 125 C
-``ingoda_tae_typ.lib``           timing model at 1.20 V, 25 C
-``ingoda_tae_fast.lib``          timing model at 1.32 V, -40 C (SRAMs at -55 C, the
-                                 kit's only fast view of them)
-``ingoda_tae_shift_slow.lib``    scan shift timing model at 1.08 V, 125 C
-``ingoda_tae_shift_fast.lib``    scan shift timing model at 1.32 V, -40 C
-``ingoda_tae_capture_slow.lib``  scan capture timing model at 1.08 V, 125 C
-``ingoda_tae_capture_fast.lib``  scan capture timing model at 1.32 V, -40 C
-``ingoda_tae.v``                 final netlist, scan chains stitched
-``ingoda_tae_slow.spef``         parasitics of the slow corner
-``ingoda_tae_typ.spef``          parasitics of the typical corner
-``ingoda_tae_fast.spef``         parasitics of the fast corner
-``ingoda_tae_func.sdc``          functional constraints
-``ingoda_tae_shift.sdc``         scan shift constraints
-``ingoda_tae_capture.sdc``       scan capture constraints
-``hold_repair.rpt``              hold-repair cells by pass and corner, and the worst
-                                 hold slack after repair
-``ingoda_tae.spares.csv``        spare cells, their tie nets and clock access (see
-                                 Spare cells)
-===============================  ====================================================
+===================================  ====================================================
+file                                 content
+===================================  ====================================================
+``ingoda_tae.gds``                   the block with the kit's cells and SRAMs merged in,
+                                     pins on their metal's drawing and pin datatypes
+``ingoda_tae.lef``                   abstract: outline, signal and supply pins,
+                                     obstructions
+``ingoda_tae_slow.lib``              timing model at 1.08 V, 125 C
+``ingoda_tae_typ.lib``               timing model at 1.20 V, 25 C
+``ingoda_tae_fast.lib``              timing model at 1.32 V, -40 C (SRAMs at -55 C, the
+                                     kit's only fast view of them)
+``ingoda_tae_shift_slow.lib``        scan shift timing model at 1.08 V, 125 C
+``ingoda_tae_shift_fast.lib``        scan shift timing model at 1.32 V, -40 C
+``ingoda_tae_capture_slow.lib``      scan capture timing model at 1.08 V, 125 C
+``ingoda_tae_capture_fast.lib``      scan capture timing model at 1.32 V, -40 C
+``ingoda_tae.v``                     final netlist, scan chains stitched
+``ingoda_tae_slow.spef``             parasitics of the slow corner
+``ingoda_tae_typ.spef``              parasitics of the typical corner
+``ingoda_tae_fast.spef``             parasitics of the fast corner
+``ingoda_tae_func.sdc``              functional constraints
+``ingoda_tae_shift.sdc``             scan shift constraints
+``ingoda_tae_capture.sdc``           scan capture constraints
+``ingoda_tae_<mode>_<corner>.sdc``   the constraints of one mode at one corner, nine files
+                                     (``ingoda_tae_func_slow.sdc`` and so on), read with
+                                     nothing set before them (see Constraints)
+``hold_repair.rpt``                  hold-repair cells by pass and corner, and the worst
+                                     hold slack after repair
+``ingoda_tae.spares.csv``            spare cells, their tie nets and clock access (see
+                                     Spare cells)
+===================================  ====================================================
 
 The three SPEF files are the sign-off's parasitics of this layout. The layout
 is extracted once with the kit's OpenRCX rules and the technology LEF's cut
@@ -911,6 +914,49 @@ difference from the sign-off, -4.95 ps on shift and capture setup at fast, is
 on the same ingress path, whose input delay counts from the mean
 ``scan_clk`` arrival in those modes.
 
+Release 1.3
+~~~~~~~~~~~
+
+On ECO 3's layout, in the release run ``2026-12-25_release_1.3``, in the same
+form as above (worst slack in ns and the number of endpoints that miss).
+[FIGURE: every cell marked [FIGURE] in this table, from the release run's
+``crosstalk_summary.rpt``.]
+
+========  ========  =========  =========  =========  ========  =========  =========  ========
+mode      corner    setup      bound      corrected  misses    hold       bound      misses
+========  ========  =========  =========  =========  ========  =========  =========  ========
+func      slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+shift     slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+capture   slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+========  ========  =========  =========  =========  ========  =========  =========  ========
+
+No endpoint misses, setup or hold, in any mode at any corner, and the
+factor-1 figures lie within [FIGURE: largest factor-1 difference from the
+sign-off, ps] of the sign-off's. The ingress path into
+``u_ingress_parser.last_index[15]`` that missed on release 1.2 now has
+[FIGURE: its corrected setup slack at func slow]. The worst hold at factor 1 is
+lower than on 1.2 (+0.050 against +0.082 ns at the fast corner in the
+sign-off), because the rerouted clock branches changed the arrivals (physical
+plan, ECO 3). The three hold endpoints that 1.2's bound on the router's
+extraction showed (``u_ingress_parser.stream_word[5]``, ``stream_word[15]``
+and the ``scan_in[2]`` path into ``taps[50]``) miss on neither layout on these
+parasitics, so no hold repair was made.
+
+On the router's own extraction the same bound still shows misses on ECO 3's
+layout: in the development run ``2026-12-25_eco3``, on the form before the
+seven noise victims, 16 setup endpoints (worst -0.505 ns in func at slow) and
+34 to 36 hold endpoints at the fast corner (worst -0.078 ns, at the SRAM
+inputs of ``g_buffer[5]``), without the credit correction. That extraction's
+factor-1 timing is up to 83 ps from the sign-off's, so it is not the pass
+line, but the disagreement between the two extractions' coupling is not
+resolved (see Known limits).
+
 Analysis
 ~~~~~~~~
 
@@ -1126,6 +1172,29 @@ nearest their threshold are bits of the Gray read index
 (``read_index_gray[31]`` and ``[47]``) on their way into ``clk_pkt``, held by
 the register itself.
 
+On release 1.3 (run ``2026-12-25_release_1.3``) no net is over its threshold
+either:
+
+======================  ======  ======  ======  ======  ==========================================
+class                   nets    slow    typ.    fast    nearest net
+======================  ======  ======  ======  ======  ==========================================
+clock                   1,912   0.062   0.065   0.066   ``clknet_leaf_3_u_register_ring__0016_``
+reset pin               9       0.183   0.186   0.183   ``net7735``
+synchronized reset      1,308   0.663   0.614   0.574   ``net6263``
+tied clear              540     0.676   0.673   0.664   ``net293``
+scan enable, test mode  1,722   0.797   0.753   0.745   ``net2080``
+synchronizer input      99      0.721   0.747   0.739   ``_3221_``
+======================  ======  ======  ======  ======  ==========================================
+
+The clock nets under the wider spacing fall from 0.381 to 0.066 of their
+threshold. ECO 3 also routes seven nets under that spacing which reached 0.8
+of their threshold or more once the clock nets and victims were routed again,
+``net2507`` among them (physical plan, ECO 3). The nearest net is now
+``net2080`` in the ``scan_en`` tree, held by an ``sg13g2_buf_1``, with
+0.022 pF of coupling in 0.064 pF at the slow corner. Its bound is 0.373 V
+against 0.468 V, and its simulated pulse 0.185 V. The simulated pulses of the
+twelve nets are between 14% and 50% of their bounds.
+
 The bound leaves out the chip's wires over the block and the wires outside it
 on the reset and clock pins, the width of the pulse (a narrow pulse needs more
 than the DC threshold to pass), supply noise, and the timing windows of the
@@ -1136,16 +1205,28 @@ Known limits
 
 - The LEF's L is an ``OVERLAP`` polygon. A tool that reads only the bounding
   box needs the notch freed by hand.
-- The parasitics scale capacitance only. Crosstalk is bounded, not
-  analysed with timing windows, and 20 setup endpoints and 2 hold endpoints
-  miss under the bound (see Crosstalk bound).
+- The parasitics scale capacitance only. Crosstalk and glitches are bounded,
+  not analysed with timing windows. On the sign-off's parasitics no endpoint
+  of release 1.3 misses under the corrected bound and no net is over its
+  noise threshold (see Crosstalk bound and Noise bound).
+- On the router's own extraction, which puts about half of each wire's
+  capacitance into coupling against 29% in the sign-off's, the bound still
+  shows setup and hold misses on release 1.3. That extraction's timing at
+  factor 1 lies up to 83 ps from the sign-off's, so it is not the pass line,
+  and which of the two is nearer the silicon has not been measured.
+- The sign-off's routing check holds the nets under ECO 3's wider spacing to
+  the LEF's spacing. The wider spacing is kept by the router and shows only in
+  the extracted coupling.
+- Neither bound counts the chip's wires over the block, and the noise
+  threshold is a DC figure that takes no credit for a narrow pulse.
 - The Liberty models carry no clock uncertainty and no derate on
   clock-to-output, and leave out ``-through`` and ``-to`` exceptions. The test
   modes have no typical model.
 - The hand-off SDCs name registers of this layout. They are written anew with
   every layout, and are not valid for another.
+- The mode SDCs of the hand-off need the Tcl variable ``ingoda_tae_corner``
+  set before they are read, since their reference pins change with the
+  corner. The files for each mode and corner need nothing set.
 - The static drop figure assumes that every TopMetal1 strap is fed.
 - No test patterns exist. The SRAM arrays are not covered by scan, and a
   capture can clock them (see Scan capture).
-- The hand-off SDCs need the Tcl variable ``ingoda_tae_corner`` set before
-  they are read, since their reference pins change with the corner.
