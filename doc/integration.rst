@@ -919,28 +919,25 @@ Release 1.3
 
 On ECO 3's layout, in the release run ``2026-12-25_release_1.3``, in the same
 form as above (worst slack in ns and the number of endpoints that miss).
-[FIGURE: every cell marked [FIGURE] in this table, from the release run's
-``crosstalk_summary.rpt``.]
 
 ========  ========  =========  =========  =========  ========  =========  =========  ========
 mode      corner    setup      bound      corrected  misses    hold       bound      misses
 ========  ========  =========  =========  =========  ========  =========  =========  ========
-func      slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-shift     slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-capture   slow      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          typical   [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
-          fast      [FIGURE]   [FIGURE]   [FIGURE]   [FIGURE]  [FIGURE]   [FIGURE]   [FIGURE]
+func      slow      +0.0813    +0.0767    +0.0767    0         +0.2532    +0.2032    0
+          typical   +1.5962    +1.5937    +1.5937    0         +0.1583    +0.1141    0
+          fast      +2.4233    +2.4219    +2.4219    0         +0.0506    +0.0474    0
+shift     slow      +11.6021   +11.4385   +11.4385   0         +0.3107    +0.2830    0
+          typical   +14.3785   +14.2922   +14.2922   0         +0.1461    +0.1386    0
+          fast      +15.9133   +15.8621   +15.8621   0         +0.0607    +0.0568    0
+capture   slow      +11.6021   +11.4385   +11.4385   0         +0.2532    +0.2032    0
+          typical   +14.3785   +14.2922   +14.2922   0         +0.1461    +0.1141    0
+          fast      +15.9133   +15.8621   +15.8621   0         +0.0506    +0.0474    0
 ========  ========  =========  =========  =========  ========  =========  =========  ========
 
 No endpoint misses, setup or hold, in any mode at any corner, and the
-factor-1 figures lie within [FIGURE: largest factor-1 difference from the
-sign-off, ps] of the sign-off's. The ingress path into
+factor-1 figures lie within 3.18 ps of the sign-off's. The ingress path into
 ``u_ingress_parser.last_index[15]`` that missed on release 1.2 now has
-[FIGURE: its corrected setup slack at func slow]. The worst hold at factor 1 is
++0.158 ns of corrected setup slack at func slow. The worst hold at factor 1 is
 lower than on 1.2 (+0.050 against +0.082 ns at the fast corner in the
 sign-off), because the rerouted clock branches changed the arrivals (physical
 plan, ECO 3). The three hold endpoints that 1.2's bound on the router's

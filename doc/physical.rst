@@ -628,8 +628,7 @@ ECO 3 on release 1.2                      figure
 clock nets under the rule                 886 (396 above the leaves, 490 leaves)
 timing victims under the rule             21
 noise victims under the rule              7
-nets moved beside a changed net           [FIGURE: DEF comparison's count of nets moved
-                                          beside another, release run]
+nets moved beside a changed net           3,074
 nets rerouted (sign-off)                  3,985
 cells added, moved, removed or resized    0
 spare cells used                          0
@@ -651,9 +650,8 @@ moved the neighbours of two leaf nets and took another 13 ps of hold (run
 (release notes, Release 1.3).
 
 Under the corrected bound, on the sign-off's parasitics, the worst setup is
-[FIGURE: worst corrected setup slack under the bound, mode and corner, release
-run] and the worst hold [FIGURE: worst hold slack under the bound, mode and
-corner, release run], and no endpoint misses in any mode at any corner
++0.077 ns in func at the slow corner and the worst hold +0.047 ns in func and
+capture at the fast corner, and no endpoint misses in any mode at any corner
 (integration notes, Crosstalk bound). On the router's own extraction, which
 counts far more coupling and is not the pass line, the bound still shows setup
 and hold misses, which the release notes list as open.

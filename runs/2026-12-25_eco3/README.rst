@@ -58,6 +58,17 @@ them with at least 0.5 fF and a quarter of its capacitance coupled: 21 nets,
 same rule their coupling fell from 0.022 to 0.002 pF, and the endpoint went to
 about +0.17 ns. A further selection on the round 3 layout finds no new victim.
 
+Round 4: noise victims. The noise bound on the round 3 layout put one
+``scan_en`` net (``net12763``, driven by an ``sg13g2_buf_1`` into five scan
+enables) at 1.061 of its threshold at func slow. The router had laid it again
+beside the changed nets: 0.131 pF with 0.072 pF coupled, against 0.082 pF with
+none on 1.2. ``make eco3-changes`` now also takes
+every net at 0.8 of its noise threshold or more on the layout with the clock
+nets and victims: seven nets (five of the scan enable and test mode trees, one
+tied clear and one synchronizer input). On the released form the worst
+``scan_en`` or ``test_mode`` net is at 0.797 and every clock net below 0.07 of
+its threshold (0.38 on 1.2).
+
 Rejected: twice the width on the tree's branches as well (to offset the vias
 with lower wire resistance) gave the same hold at the fast corner (0.047 ns)
 and less setup room (0.067 ns).
@@ -71,20 +82,34 @@ release 1.2                     +0.101     -0.024     +0.082     +0.052     2.51
 round 1, global routing afresh  +0.080     +0.003     +0.052     +0.047     0.54
 round 2, guides kept            +0.083     +0.001     +0.061     +0.057     0.54
 round 3, with 21 victims        +0.085     +0.081     +0.048     +0.045     0.54
+round 4, with 7 noise victims   +0.081     +0.077     +0.051     +0.047     0.54
 ==============================  =========  =========  =========  =========  ==========
 
 Setup is at func slow, hold is the worst of all modes and corners (func or
 capture fast). Hold at factor 1 is lower in round 3 than in round 2 by 13 ps,
 because the victims' routing moved neighbours of two leaf nets; it stays
-positive in every mode and corner and under the bound.
+positive in every mode and corner and under the bound. Round 4 is the released
+form (``flow/eco3_changes.txt``); its sign-off figures at factor 1 are +0.081 ns
+setup and +0.050 ns hold.
 
 The router's own extraction counts about half of each wire's capacitance as
 coupling, against 29% in the hand-off's, and its timing at factor 1 is up to
-83 ps from the sign-off's, so it is not the pass line. On it the final form
-still shows 16 setup endpoints (worst -0.505 ns, func slow) and 34 to 36 hold
-endpoints at the fast corner (worst -0.078 ns, the SRAM inputs of
-``g_buffer[5]``) under the bound without the credit correction, against 21
-and 4 on release 1.2. These are listed as open in the integration notes.
+83 ps from the sign-off's, so it is not the pass line. The same rules on it
+(``make crosstalk`` with ``CROSSTALK_SPEF_DIR`` at the router's SPEF files of
+the released form) give:
+
+==============================  ===============================  ==================================
+router's extraction             release 1.2                      ECO 3, released form
+==============================  ===============================  ==================================
+setup, corrected, func slow     -0.810 ns, 37 endpoints          -0.724 ns, 32 endpoints
+hold, all sessions              -0.145 ns, 82 endpoint misses    -0.116 ns, 264 endpoint misses
+==============================  ===============================  ==================================
+
+Setup improves with the clock coupling gone, but hold under that bound gets
+worse: the new clock arrivals took 20 to 30 ps of hold at the fast corner on
+paths whose data, on that extraction, loses half its capacitance when the
+coupling is grounded, and shift and capture at the slow corner now miss by up
+to 0.091 ns as well. These are listed as open in the integration notes.
 
 Not done: no spare cell was needed, so no cell serves as delay or splits a
 wire; the hold endpoints of release 1.2's bound (``stream_word[5]``,
