@@ -136,12 +136,13 @@ eco3-spare-checks: eco3
 	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi
 
 # Every own check of release 1.2 on ECO 3's layout, with the hand-off first, then the crosstalk and
-# noise bounds and the explanation of every figure that differs from 1.2's.
+# noise bounds and the explanation of every figure that differs from 1.2's. The own checks keep
+# going past a failure, since the release comparison reads the clock tree check's parasitics.
 eco3-checks: eco3
 	@failed=""; \
 	$(MAKE) eco3-handoff-checks || failed="$$failed handoff"; \
 	$(MAKE) eco3-spare-checks || failed="$$failed spares"; \
-	$(MAKE) own-checks $(ECO3_CONTEXT) || failed="$$failed own-checks"; \
+	$(MAKE) -k own-checks $(ECO3_CONTEXT) || failed="$$failed own-checks"; \
 	$(MAKE) eco2-figures || failed="$$failed eco2-figures"; \
 	$(MAKE) release-compare-1.3 || failed="$$failed release-compare-figures"; \
 	$(MAKE) crosstalk $(ECO3_CONTEXT) || failed="$$failed crosstalk"; \
