@@ -945,11 +945,14 @@ extraction showed (``u_ingress_parser.stream_word[5]``, ``stream_word[15]``
 and the ``scan_in[2]`` path into ``taps[50]``) miss on neither layout on these
 parasitics, so no hold repair was made.
 
-On the router's own extraction the same bound still shows misses on ECO 3's
-layout: in the development run ``2026-12-25_eco3``, on the form before the
-seven noise victims, 16 setup endpoints (worst -0.505 ns in func at slow) and
-34 to 36 hold endpoints at the fast corner (worst -0.078 ns, at the SRAM
-inputs of ``g_buffer[5]``), without the credit correction. That extraction's
+On the router's own extraction the same rules still show misses on ECO 3's
+released layout (run ``2026-12-25_eco3``): 32 setup endpoints under the
+corrected bound in func at slow (worst -0.724 ns, against 37 and -0.810 ns on
+release 1.2) and 264 hold misses summed over the nine sessions (worst
+-0.116 ns in func at slow, against 82 and -0.145 ns). Setup gains from the
+clock rule, but hold loses, because the new clock arrivals take 20 to 30 ps
+of hold at the fast corner on paths whose data, on that extraction, loses
+half its capacitance when the coupling is grounded. That extraction's
 factor-1 timing is up to 83 ps from the sign-off's, so it is not the pass
 line, but the disagreement between the two extractions' coupling is not
 resolved (see Known limits).
@@ -1211,6 +1214,11 @@ Known limits
   shows setup and hold misses on release 1.3. That extraction's timing at
   factor 1 lies up to 83 ps from the sign-off's, so it is not the pass line,
   and which of the two is nearer the silicon has not been measured.
+- On ECO 3's layout the flow's own extraction reads 0.011 ns more hold slack
+  than the sign-off in func and capture at the slow corner, over the physical
+  plan's margin of 0.010 ns (0.0095 ns on release 1.2), so the correlation
+  check fails. No decision of ECO 3 rests on that extraction: the bound, the
+  choice of nets and the hand-off use the hand-off's.
 - The sign-off's routing check holds the nets under ECO 3's wider spacing to
   the LEF's spacing. The wider spacing is kept by the router and shows only in
   the extracted coupling.

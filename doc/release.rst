@@ -156,12 +156,14 @@ What is open
 - On the router's own extraction the bound still shows setup and hold misses
   on ECO 3. That extraction puts about half of each wire's capacitance into
   coupling, against 29% in the sign-off's, and its timing at factor 1 lies up
-  to 83 ps from the sign-off's, so it is not the pass line. In the development
-  run (``2026-12-25_eco3``), on the form before the seven noise victims, it
-  showed 16 setup endpoints (worst -0.505 ns, func slow) and 34 to 36 hold
-  endpoints at the fast corner (worst -0.078 ns, the SRAM inputs of
-  ``g_buffer[5]``) under the bound without the credit correction. Which split
-  of the capacitance is nearer the silicon has not been measured.
+  to 83 ps from the sign-off's, so it is not the pass line. On ECO 3's
+  released layout it shows 32 setup endpoints under the corrected bound
+  (worst -0.724 ns, func slow; 37 and -0.810 ns on 1.2) and 264 hold misses
+  over the nine sessions (worst -0.116 ns; 82 and -0.145 ns on 1.2). Which
+  split of the capacitance is nearer the silicon has not been measured.
+- The flow's own extraction reads 0.011 ns more hold slack than the sign-off
+  at the slow corner, over the 0.010 ns margin of the physical plan, so the
+  correlation check fails on ECO 3's layout (0.0095 ns on 1.2).
 - The sign-off's routing check holds the nets under the clock rule to the
   LEF's spacing, so the wider spacing is checked only by the router.
 - The worst hold at factor 1 is +0.050 ns at the fast corner, 0.032 ns less
