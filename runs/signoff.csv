@@ -44,3 +44,18 @@ ingoda_tae_eco2,setup_slack_ns,0.10096
 ingoda_tae_eco2,synth_cells,57177
 ingoda_tae_eco2,timed_endpoints,70936
 ingoda_tae_eco2,wire_length_um,3.86969e+06
+ingoda_tae_eco3,bench_aggregate_msps,90
+ingoda_tae_eco3,bench_release_latency_cycles,13
+ingoda_tae_eco3,cell_area_um2,1.24134e+06
+ingoda_tae_eco3,core_area_um2,4.76991e+06
+ingoda_tae_eco3,die_area_um2,4.8451e+06
+ingoda_tae_eco3,excepted_endpoints,1062
+ingoda_tae_eco3,exceptions,29
+ingoda_tae_eco3,hold_slack_ns,0.050403
+ingoda_tae_eco3,max_delays_ns,158.695
+ingoda_tae_eco3,period_ns,8.695
+ingoda_tae_eco3,power_mw,66.5109
+ingoda_tae_eco3,setup_slack_ns,0.081381
+ingoda_tae_eco3,synth_cells,57177
+ingoda_tae_eco3,timed_endpoints,70936
+ingoda_tae_eco3,wire_length_um,3.87731e+06
