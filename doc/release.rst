@@ -10,7 +10,7 @@ bound of the block's own checks and adds a noise bound. The RTL (frozen at
 9dd4440), every cell with its place (fill, decap and spares included), the
 clock trees' cells and sinks and the pins are release 1.2's. It was built and
 signed off in the release run ``2026-12-25_release_1.3``: a clean checkout of
-commit [FIGURE: commit of the release run] with an empty ``build/``,
+commit 4f3889f with an empty ``build/``,
 ``make signoff`` (releases 1.0 to 1.3 rebuilt, the DEF and GDS of 1.0, 1.1 and
 1.2 compared with their records, the whole sign-off of 1.3 with ``--record``
 and the project's own checks on its layout, the crosstalk and noise bounds
@@ -77,8 +77,18 @@ Sign-off
 
 The release run ended with these lines::
 
-   [FIGURE: closing lines of the release run: release compare, the SIGNOFF
-   verdict of ingoda_tae_eco3, the ECO 3 checks]
+   release compare: PASS, 6 views of build
+   SIGNOFF PASS ingoda_tae_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   release compare: PASS, 314 figures of 1.3 explained against 1.2
+   crosstalk check: PASS, 9 sessions, 0 excepted misses
+   noise bound: PASS
+   correlation: FAIL
+   ECO 3 checks failed: own-checks
+
+Every own check passed but the correlation of the flow's own extraction with
+the sign-off, which reads 0.011 ns more hold slack at the slow corner against
+a margin of 0.010 ns (see What is open), so ``make signoff`` exited with
+status 2.
 
 The rebuilt DEF of releases 1.0, 1.1 and 1.2 had their recorded SHA-256, and
 their GDS files their recorded content digests. The record check wrote the
@@ -86,7 +96,7 @@ their GDS files their recorded content digests. The record check wrote the
 every keep against release 1.2's DEF with no cell added, moved, removed or
 resized, and nothing changed on TopVia1 to TopMetal2. It counts 3,985 nets
 rerouted, which the DEF comparison names as 886 under the clock rule, 28
-victims and [FIGURE: nets moved beside another, DEF comparison] moved beside
+victims and 3,074 moved beside
 them. The record, with ECO 3's figures and the own checks, is in
 ``runs/2026-12-25_release_1.3``, and the rounds that led to the stage are in
 ``runs/2026-12-25_eco3``.
@@ -103,24 +113,21 @@ setup, shift, slow/typ/fast     >= 0                      +11.599 / +14.376 / +1
 hold, shift, slow/typ/fast      >= 0                      +0.310 / +0.146 / +0.061 ns               +0.344 / +0.173 / +0.083 ns
 setup, capture, slow/typ/fast   >= 0                      +11.599 / +14.376 / +15.912 ns            +11.607 / +14.383 / +15.938 ns
 hold, capture, slow/typ/fast    >= 0                      +0.253 / +0.146 / +0.050 ns               +0.250 / +0.157 / +0.083 ns
-corrected crosstalk bound,      no miss in any mode or    [FIGURE: worst corrected setup and        setup -0.024 ns (1 endpoint, func
-sign-off's parasitics           corner                    hold under the bound, with mode and       slow), hold +0.052 ns, run
-                                                          corner], no miss                          ``2026-12-25_crosstalk_1.2``
+corrected crosstalk bound,      no miss in any mode or    setup +0.077 ns (func slow), hold         setup -0.024 ns (1 endpoint, func
+sign-off's parasitics           corner                    +0.047 ns (func and capture fast), no     slow), hold +0.052 ns, run
+                                                          miss                                      ``2026-12-25_crosstalk_1.2``
 noise bound                     every net below its       0.797 of the threshold at worst           0.959 at worst (``scan_en``,
                                 threshold                 (``scan_en``, slow), none over            slow), run ``2026-12-25_noise_1.2``
 spare coverage                  100 um                    97.6 um, 165 clusters, none used          97.6 um, 165 clusters
 hold-repair cells               at most 8% of cell area   1.33%, none added by ECO 3                1.33%, 12 added by ECO 2
-clock skew, slow corner         0.6 ns a domain           [FIGURE: clk_core and clk_pkt skew,       0.231 / 0.232 ns (core, pkt)
-                                                          own check]
-insertion, slow corner          2.7 ns                    [FIGURE: clk_core and clk_pkt             1.767 ns clk_core, 1.661 clk_pkt
-                                                          insertion, own check]
+clock skew, slow corner         0.6 ns a domain           0.291 / 0.252 ns (core, pkt)              0.231 / 0.232 ns (core, pkt)
+insertion, slow corner          2.7 ns                    1.827 ns clk_core, 1.686 clk_pkt          1.767 ns clk_core, 1.661 clk_pkt
 static drop                     3% a rail                 0.15%, with every pin fed                 0.15%
 die area                        at most 4,846,000 um2     4,845,101 um2                             same
 frozen against the start        base layers kept          0 cells added, moved, removed or          spares and repair only, 0 moved
                                                           resized, 3,985 nets rerouted
 router markers                  none                      0                                         0
-hand-off views vs sign-off      within 5 ps               [FIGURE: largest difference, mode         2.57 ps
-                                                          and scenario SDCs, ps]
+hand-off views vs sign-off      within 5 ps               3.81 ps, mode and scenario SDCs           2.57 ps
 ==============================  ========================  ========================================  ==================================
 
 Power on the workload run is about 66.5 mW (66.62 mW in 1.2). The rule adds
@@ -132,7 +139,7 @@ sign-off's parasitics, since the three hold endpoints that 1.2's bound on the
 router's extraction showed do not miss on them, and no spare cell was used.
 Latency and rate are unchanged, since the RTL and bench are. The comparison of
 1.3's figures with 1.2's (``make release-compare-1.3``) explains each of
-[FIGURE: count of differing figures] differences by a rule with its reason.
+the 204 figures that differ, of 314, by a rule with its reason.
 
 What is closed
 ~~~~~~~~~~~~~~
@@ -509,7 +516,7 @@ command                      result
 ===========================  =================================================
 
 The flow repeats exactly at a fixed thread count (``PLACE_THREADS``, 8 by
-default). It takes about two minutes, and ``make signoff`` [FIGURE: duration
-of make signoff in the release 1.3 run] on 8 threads. In the release 1.1 run,
+default). It takes about two minutes, and ``make signoff`` took 76 minutes in
+the release 1.3 run on 8 threads. In the release 1.1 run,
 release 1.0's sign-off took 39 minutes and ECO 1's 44, since its DRC reads the
 decap fill.

@@ -10,50 +10,59 @@ through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 flagged. Configuration is a daisy-chained register ring. The block has six
 streams and six SRAMs on an L-shaped outline.
 
-![routed block](runs/2026-12-25_release_1.2/routed.png)
+![routed block](runs/2026-12-25_release_1.3/routed.png)
 
-Release 1.2 is release 1.1's layout after ECO 2: 2,640 spare cells in 165
-clusters sit in the base layers for later metal-only fixes, the timing is
-bounded for crosstalk, and twelve delay cells repair hold where the bound
-showed a miss. Release 1.1 is release 1.0's layout after ECO 1, which timed
-scan capture and filled with decap cells. All three releases are described in
-[doc/release.rst](doc/release.rst).
+Release 1.3 is release 1.2's layout after ECO 3, a change in metal and via
+layers only: 886 clock nets, 21 timing victims and 7 noise victims are routed
+again under a rule of twice the minimum spacing, so that the block meets its
+timing with every coupling capacitance doubled on late paths and grounded on
+early ones, and no glitch on a clock, reset, scan or synchronizer net reaches
+its receivers' threshold. Release 1.2 placed 2,640 spare cells for later
+metal-only fixes, release 1.1 timed scan capture and filled with decap cells.
+All four releases are described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The 1.2 figures are from the release run `2026-12-25_release_1.2` on commit
-0fc8e55: a clean checkout with an empty `build/`, `make signoff` (releases
-1.0, 1.1 and 1.2 rebuilt, 1.0's and 1.1's DEF and GDS compared with their
-records, the whole sign-off of 1.2 with `--record` and its own checks) and
-then `make handoff` (record in [runs/](runs/README.rst)). Later commits
-change documents and gather repeated procedures of the ECO scripts and the
-spare scripts' cell table into shared files, after which ECO 2 and the trial
-change rebuilt byte for byte. The 1.1
-column is the release run `2026-12-25_release_1.1` on commit 0dc820b.
+The 1.3 figures are from the release run `2026-12-25_release_1.3` on commit
+4f3889f: a clean checkout with an empty `build/` and `make signoff`
+(releases 1.0 to 1.3 rebuilt, 1.0's, 1.1's and 1.2's DEF and GDS compared
+with their records, the whole sign-off of 1.3 with `--record`, and its own
+checks, the hand-off and the crosstalk and noise bounds included; record in
+[runs/](runs/README.rst)). Later commits change documents only. The 1.2
+column is the release run `2026-12-25_release_1.2` on commit 0fc8e55, with
+its crosstalk and noise figures from `2026-12-25_crosstalk_1.2` and
+`2026-12-25_noise_1.2` (the same rules as 1.3's).
 
-| target | specification | 1.2 (ECO 2) | 1.1 (ECO 1) | source |
+| target | specification | 1.3 (ECO 3) | 1.2 (ECO 2) | source |
 |---|---|---|---|---|
-| setup, func, slow / typical / fast | >= 0 | +0.101 / +1.603 / +2.432 ns | +0.101 / +1.603 / +2.432 ns | sign-off |
-| hold, func, slow / typical / fast | >= 0 | +0.250 / +0.157 / +0.099 ns | +0.249 / +0.156 / +0.097 ns | sign-off |
-| setup, shift, slow / typical / fast | >= 0 | +11.607 / +14.383 / +15.938 ns | +11.609 / +14.384 / +15.938 ns | sign-off |
-| hold, shift, slow / typical / fast | >= 0 | +0.344 / +0.173 / +0.083 ns | +0.344 / +0.174 / +0.083 ns | sign-off |
-| setup, capture, slow / typical / fast | >= 0 | +11.607 / +14.383 / +15.938 ns | +11.609 / +14.384 / +15.938 ns | sign-off |
-| hold, capture, slow / typical / fast | >= 0 | +0.250 / +0.157 / +0.083 ns | +0.249 / +0.156 / +0.083 ns | sign-off |
-| under the crosstalk bound, func, slow | bounded and analysed | setup -0.593 ns (21 endpoints), hold -0.145 ns (2 endpoints; 1 more at -0.1 ps in shift and capture) | setup -0.589 ns (20), hold -0.146 ns (15 endpoints in all modes) | own run |
-| spare cells | every logic cell within 100 um of a cluster | 2,640 in 165 clusters, 97.6 um at worst | none | own check |
-| hold-repair cells | at most 8% of cell area | 1.33% (ECO 2 added 12 delay cells) | 1.37% | own check |
-| skew per domain, slow corner | 0.6 ns | clk_core 0.231, clk_pkt 0.232, clk_ref 0.012, clk_ring 0.084 ns; shift 0.427 ns | 0.231, 0.232, 0.012, 0.083; 0.426 ns | own check |
-| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.767 and 1.661 ns | 1.766 and 1.661 ns | own check |
+| setup, func, slow / typical / fast | >= 0 | +0.081 / +1.595 / +2.423 ns | +0.101 / +1.603 / +2.432 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.253 / +0.158 / +0.050 ns | +0.250 / +0.157 / +0.099 ns | sign-off |
+| setup, shift, slow / typical / fast | >= 0 | +11.599 / +14.376 / +15.912 ns | +11.607 / +14.383 / +15.938 ns | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.310 / +0.146 / +0.061 ns | +0.344 / +0.173 / +0.083 ns | sign-off |
+| setup, capture, slow / typical / fast | >= 0 | +11.599 / +14.376 / +15.912 ns | +11.607 / +14.383 / +15.938 ns | sign-off |
+| hold, capture, slow / typical / fast | >= 0 | +0.253 / +0.146 / +0.050 ns | +0.250 / +0.157 / +0.083 ns | sign-off |
+| crosstalk, func setup, slow / typical / fast | no miss under the corrected bound | +0.077 / +1.594 / +2.422 ns | -0.024 (1 endpoint) / +1.576 / +2.418 ns | own run |
+| crosstalk, func hold, slow / typical / fast | no miss under the bound | +0.203 / +0.114 / +0.047 ns | +0.173 / +0.104 / +0.052 ns | own run |
+| crosstalk, shift setup, slow / typical / fast | no miss | +11.439 / +14.292 / +15.862 ns | +11.265 / +14.198 / +15.812 ns | own run |
+| crosstalk, shift hold, slow / typical / fast | no miss | +0.283 / +0.139 / +0.057 ns | +0.314 / +0.164 / +0.078 ns | own run |
+| crosstalk, capture setup, slow / typical / fast | no miss | +11.439 / +14.292 / +15.862 ns | +11.265 / +14.198 / +15.812 ns | own run |
+| crosstalk, capture hold, slow / typical / fast | no miss | +0.203 / +0.114 / +0.047 ns | +0.173 / +0.104 / +0.052 ns | own run |
+| crosstalk bound's parasitics against sign-off | within 5 ps at factor 1 | 3.18 ps | 4.95 ps | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.797 of it at worst (`scan_en`, slow); clock nets 0.066 | 0.959 at worst; clock nets 0.381 | own run |
+| spare cells | every logic cell within 100 um of a cluster | 2,640 in 165 clusters, 97.6 um at worst, none used | 2,640, 97.6 um | own check |
+| hold-repair cells | at most 8% of cell area | 1.33% (ECO 3 added none) | 1.33% | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.291, clk_pkt 0.252, clk_ref 0.010, clk_ring 0.069 ns; shift 0.415 ns | 0.231, 0.232, 0.012, 0.084; 0.427 ns | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.827 and 1.686 ns | 1.767 and 1.661 ns | own check |
 | release latency | at most 14 clk_core cycles | 13 in every bench run | 13 | sign-off |
 | aggregate rate | 90 MS/s | 90.0 MS/s | 90.0 MS/s | sign-off |
-| static IR drop | 3% per rail | 0.15% on VDD (1.81 mV, raised by an artefact of the drop model; about 1.04 mV away from it), fed at every block pin | 0.15% | sign-off |
+| static IR drop | 3% per rail | 0.15% on VDD (1.82 mV), fed at every block pin | 0.15% | sign-off |
 | die area (frozen outline) | at most 4,846,000 um2 | 4,845,101 um2 (2217.60 x 2184.84 um, L) | same | sign-off |
-| frozen against the previous release | ports, pins, outline, logic, clock tree, placement | unchanged but for the spares; 2,652 cells added, 0 moved, 354 nets rerouted, each a tie or repair net | unchanged, 0 cells added or moved | sign-off, own check |
-| utilization of the L | 52% at the floorplan | 51.99% at the floorplan, 60.28% routed | 58.94% routed | own check |
+| frozen against the previous release | metal and vias only, top layers held | 0 cells added, moved, removed or resized; 3,985 nets rerouted, each named with its class | spares and repair cells added, 0 moved | sign-off, own check |
+| utilization of the L | 52% at the floorplan | 60.28% routed | 60.28% | own check |
 | router markers | none | 0 | 0 | flow, sign-off routing check |
-| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.010 ns, setup 0.039 ns | 0.010, 0.040 ns | own check |
-| hand-off views against sign-off | within 5 ps | 2.57 ps, every mode and corner | 3.54 ps | own check |
-| size | about 31,000 cells | 57,177 after synthesis, 69,495 placed (six streams, spares included) | 66,843 placed | sign-off |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.011 ns (miss), setup 0.013 ns | 0.010, 0.039 ns | own check |
+| hand-off views against sign-off | within 5 ps | 3.81 ps, every mode and corner, mode and scenario SDCs | 2.57 ps | own check |
+| size | about 31,000 cells | 57,177 after synthesis, 69,495 placed (six streams, spares included) | same | sign-off |
 
 The stream count is six. The first synthesis at the planned eight streams gave
 65,808 cells against the estimate of about 31,000, and each stream costs about
@@ -63,59 +72,70 @@ range of 6 to 10 that comes nearest the estimate. The aggregate 90 MS/s is
 
 ## What is closed and what is open
 
-**Signed off.** The release 1.2 run ended `SIGNOFF PASS ingoda_tae_eco2: 30 passed; not applicable: rebuilt, levels, faults, record` for ECO 2's layout, and
-rebuilt releases 1.0 and 1.1 to their recorded DEF SHA-256 and GDS content
-digests. The record check wrote the `ingoda_tae_eco2` row of
-`runs/signoff.csv`. The project's own checks pass on ECO 2's layout: flow
-against sign-off, hand-off views against sign-off, utilization, clock skew,
-insertion and SRAM clock advance, hold-repair area, the four-state reset
-simulation, the scan flush through all eight chains with the spare flops
-exempt, the chip's layers, the spare list and its coverage, the DEF and LEF
-comparisons with release 1.1, and the comparison of 1.2's figures with
-1.1's. Releases 1.0 and 1.1 keep their own whole runs (`make signoff-1.0`,
-`make signoff-1.1`), which passed in the release 1.1 run and were not run
-again, since both layouts rebuilt bit for bit. CI runs the model tests, the
-bench with coverage and mutants, the PPS tolerance run, and the flow through
-placement with its checks, equivalence and the early sign-off. The RTL is
-frozen at 9dd4440.
+**Signed off.** The release 1.3 run ended `SIGNOFF PASS ingoda_tae_eco3: 30 passed; not applicable: rebuilt, levels, faults, record` for ECO 3's layout,
+and rebuilt releases 1.0, 1.1 and 1.2 to their recorded DEF SHA-256 and GDS
+content digests. The record check wrote the `ingoda_tae_eco3` row of
+`runs/signoff.csv`. On ECO 3's layout the project's own checks pass but one:
+the hand-off views against sign-off (the mode SDCs and the new per-corner
+ones), utilization, clock skew, insertion and SRAM clock advance, hold-repair
+area, the four-state reset simulation, the scan flush, the chip's layers, the
+spare list and its coverage by cluster and by kind against 1.2, the DEF and
+LEF comparisons with release 1.2, the crosstalk check and the noise bound.
+The correlation of the flow's own extraction with the sign-off misses its
+hold margin by 1 ps (see below). Releases 1.0, 1.1 and 1.2 keep their own
+whole runs (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`), which passed
+in their release runs and were not run again, since their layouts rebuilt bit
+for bit. CI runs the model tests, the bench with coverage and mutants, the
+PPS tolerance run, and the flow through placement with its checks,
+equivalence and the early sign-off. The RTL is frozen at 9dd4440.
 
-Closed in release 1.2: spare cells in every region of the block, placed on
-sites clear of the routed wires and checked by the router before their ties
-were routed, with no released cell moved and no released net routed again;
-the scan checks exempt exactly the spare flops; a crosstalk bound on every
-mode and corner with an analysis of each miss; rebuild records of 1.0 and
-1.1; a trial metal-only change on the spares that the sign-off judges with the
-base layers kept (`runs/2026-12-25_eco2_trial`); the cause of 1.1's rise in
-static drop (`runs/2026-12-25_static_drop`).
+Closed in release 1.3: crosstalk on the sign-off's parasitics, with the
+setup credit of the shared clock path taken away, in every mode at every
+corner; the clock trees' coupling (2.51 pF before, 0.54 pF after, almost all
+of it on the leaves that kept their wires); a noise bound on every clock,
+reset, scan enable, test mode and synchronizer input net; slews of the
+victims near a miss beside their aggressors'; hand-off SDCs for each mode and
+corner that need nothing set before they are read; the rebuild record of
+1.2. The choice of nets and the rounds that led to the stage are in
+`runs/2026-12-25_eco3`.
 
 Open and known:
 
-- Under the crosstalk bound, 21 setup endpoints miss in func at the slow
-  corner (worst -0.593 ns), and three hold endpoints that ECO 2 could not
-  repair miss (worst -0.145 ns at slow). The bound lets every aggressor act at
-  its worst; nothing finer was run (integration notes, Crosstalk bound).
+- On the router's own extraction, which counts about half of each wire's
+  capacitance as coupling against 29% in the sign-off's and times up to
+  83 ps away from the sign-off at factor 1, the bound still shows misses on
+  ECO 3: 32 setup endpoints under the corrected bound (worst -0.724 ns) and
+  264 hold misses over the nine sessions (worst -0.116 ns), against 37 and 82
+  on release 1.2. Which split is nearer the silicon has not been measured
+  (integration notes, Crosstalk bound).
+- The flow's own extraction reads 0.011 ns more hold slack than the sign-off
+  at the slow corner, over the 0.010 ns margin of the physical plan (0.0095 ns
+  on 1.2). The bound and the hand-off do not use it.
+- The worst hold at factor 1 fell from +0.082 to +0.050 ns at the fast
+  corner, because the rerouted clock branches moved the arrivals (physical
+  plan, ECO 3).
+- The sign-off's routing check holds the nets under the wider spacing to the
+  LEF's spacing; only the router and the extraction see the rule.
+- Coverage by kind: on 1.2 already, no single kind of spare reaches every
+  target within 100 um (101.6 um for inverters up to 130.4 um for flops); the
+  check fails only on a region that a kind loses, and ECO 3 loses none.
 - A spare flop's nearest ungated clock leaf for `clk_ref` or `clk_ring` can
   lie over a millimetre away, since those trees have few leaves with room.
-- The spare count (2,640) is above the plan's estimate of 1,200 to 1,600,
-  because 100 um coverage of the L and of the channels between the SRAMs needs
-  165 clusters (physical plan, Spare cells).
-- The block is 1.8 times the cell estimate; see above.
-- The IR figure feeds the grid at every block pin. A chip that feeds fewer
-  pins will see more drop. The sign-off's figure since 1.1 includes an
-  artefact of its Metal1 model (integration notes, Supply).
-- Mutant 17 (the message crossing's synchronizer without reset) is proved
-  equivalent only with `test_mode` low.
-- The PPS tolerance run (`make bench-wind`) is outside the sign-off's bench
-  list, since it needs 10^7 `clk_ref` edges a boundary.
+- The spare count (2,640) is above the plan's estimate of 1,200 to 1,600
+  (physical plan, Spare cells). The block is 1.8 times the cell estimate; see
+  above.
+- The IR figure feeds the grid at every block pin, and the sign-off's figure
+  since 1.1 includes an artefact of its Metal1 model (integration notes,
+  Supply).
+- Mutant 17 is proved equivalent only with `test_mode` low. The PPS tolerance
+  run (`make bench-wind`) is outside the sign-off's bench list.
 - DRC density rules are not run, and the sign-off's rtl check rests on random
   simulation for part of its compare points.
-- There are no test patterns, and the SRAM arrays are not covered by scan.
-  A capture can write or read an SRAM unless the pattern holds the requests
-  low (specification, Clocks, resets and modes).
-- The test-mode Liberty models exist at slow and fast only, and the hand-off
-  SDCs need the corner named (`ingoda_tae_corner`) before they are read.
-- The decap fill is clean because the router's fill keeps off routed Metal1;
-  a fill step that ignores the wires breaks the Metal1 rules
+- There are no test patterns, and the SRAM arrays are not covered by scan
+  (specification, Clocks, resets and modes). The test-mode Liberty models
+  exist at slow and fast only. The mode SDCs of the hand-off still need
+  `ingoda_tae_corner` set; the per-corner SDCs do not.
+- The decap fill is clean because the router's fill keeps off routed Metal1
   (`runs/2026-12-25_decap_trial`).
 
 There is no flat-timing script: the block is one flat level.
@@ -125,18 +145,19 @@ There is no flat-timing script: the block is one flat level.
 Tools needed: `signoff` (the project's sign-off command), the synthesis,
 place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
-Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. rumur is needed
+Python 3 with pytest, ngspice (for the noise bound's thresholds), and the IHP
+SG13G2 kit in `$PDK_ROOT`. rumur is needed
 only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests; bench, coverage and mutants; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off |
-| `make signoff` | rebuilds releases 1.0, 1.1 and 1.2 from the RTL, compares 1.0's and 1.1's DEF and GDS with their records, and runs the whole sign-off of 1.2 and the project's own checks on it |
-| `make signoff-1.0`, `make signoff-1.1` | the whole sign-off and own checks of release 1.0 or 1.1 |
-| `make handoff` | ECO 2's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist, the SDC of each mode, the hold-repair report and the spare list into `build/handoff/` |
-| `make eco1`, `make eco2` | the ECO stages, into `build/eco1/` and `build/eco2/` |
-| `make eco2-checks` | the project's own checks on ECO 2's layout (`make own-checks` on 1.0's, `make eco1-checks` on ECO 1's) |
-| `make crosstalk` | the crosstalk bound on the layout in `FLOW_DIR` |
+| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL, compares 1.0's, 1.1's and 1.2's DEF and GDS with their records, and runs the whole sign-off of 1.3 and the project's own checks on it, the hand-off, crosstalk check and noise bound included |
+| `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release |
+| `make handoff` | ECO 3's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff/` |
+| `make eco1`, `eco2`, `eco3` | the ECO stages, into `build/eco1/` to `build/eco3/`; `make eco3-changes` chooses ECO 3's nets again and compares them with `flow/eco3_changes.txt` |
+| `make eco3-checks` | the project's own checks on ECO 3's layout (`make own-checks` on 1.0's, `eco1-checks` and `eco2-checks` on the ECO layouts) |
+| `make crosstalk`, `crosstalk-check`, `noise` | the crosstalk bound, its check against `flow/crosstalk_exceptions.txt`, and the noise bound on the layout in `FLOW_DIR` |
 | `make eco2-trial` | the trial metal-only change on a copy of release 1.2 |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants 23 and 17 |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
