@@ -435,6 +435,18 @@ def analyse(session, check, path, parasitics, arguments, lines):
     return verdict, slack, figures, cause, detail
 
 
+def sessions_by_spef(sessions):
+    """The sessions in groups that read SPEF files of the same content, so that each is parsed once."""
+    by_content = collections.defaultdict(list)
+    for session in sessions:
+        digest = hashlib.sha256()
+        with open(session.spef, "rb") as data:
+            for block in iter(lambda: data.read(1 << 22), b""):
+                digest.update(block)
+        by_content[digest.hexdigest()].append(session)
+    return list(by_content.values())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="the crosstalk folder, with the sessions' reports/")
@@ -449,16 +461,8 @@ def main():
     misses = {session.name: session.misses() for session in sessions}
 
     # one parse of each distinct SPEF, for the victims of every session that reads it
-    by_content = collections.defaultdict(list)
-    for session in sessions:
-        if misses[session.name]:
-            digest = hashlib.sha256()
-            with open(session.spef, "rb") as data:
-                for block in iter(lambda: data.read(1 << 22), b""):
-                    digest.update(block)
-            by_content[digest.hexdigest()].append(session)
     parasitics = {}
-    for group in by_content.values():
+    for group in sessions_by_spef(session for session in sessions if misses[session.name]):
         victims = set()
         for session in group:
             for check, path in misses[session.name]:

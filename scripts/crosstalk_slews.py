@@ -5,11 +5,10 @@ faster than its victim, so a victim slower than an aggressor that can switch in 
 
 import argparse
 import collections
-import hashlib
 import json
 import sys
 
-from crosstalk_analysis import Parasitics, Session, read_windows
+from crosstalk_analysis import Parasitics, Session, read_windows, sessions_by_spef
 from crosstalk_summary import read_json_documents
 
 MARGINS = {"setup": 0.05, "hold": 0.01}
@@ -53,16 +52,8 @@ def main():
         near[session.name] = [(check, path) for check in MARGINS for path in session.paths[check]
                               if session.slack(path, check) < MARGINS[check]]
 
-    by_content = collections.defaultdict(list)
-    for session in sessions:
-        if near[session.name]:
-            digest = hashlib.sha256()
-            with open(session.spef, "rb") as data:
-                for block in iter(lambda: data.read(1 << 22), b""):
-                    digest.update(block)
-            by_content[digest.hexdigest()].append(session)
     parasitics = {}
-    for group in by_content.values():
+    for group in sessions_by_spef(session for session in sessions if near[session.name]):
         victims = set()
         for session in group:
             for _, path in near[session.name]:
