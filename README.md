@@ -28,7 +28,9 @@ The 1.3 figures are from the release run `2026-12-25_release_1.3` on commit
 (releases 1.0 to 1.3 rebuilt, 1.0's, 1.1's and 1.2's DEF and GDS compared
 with their records, the whole sign-off of 1.3 with `--record`, and its own
 checks, the hand-off and the crosstalk and noise bounds included; record in
-[runs/](runs/README.rst)). Later commits change documents only. The 1.2
+[runs/](runs/README.rst)). Later commits add the run's record and
+documents, and share one routine of the crosstalk scripts, whose reports came
+out byte for byte as before. The 1.2
 column is the release run `2026-12-25_release_1.2` on commit 0fc8e55, with
 its crosstalk and noise figures from `2026-12-25_crosstalk_1.2` and
 `2026-12-25_noise_1.2` (the same rules as 1.3's).
