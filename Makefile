@@ -4,6 +4,10 @@ TOP := ingoda_tae
 CONFIG := signoff/$(TOP).toml
 BUILD := build
 
+# A derivative builds with its own settings: make VARIANT=s8 ...
+VARIANT ?=
+-include flow/variant_$(VARIANT).mk
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco1.mk

@@ -76,7 +76,7 @@ set sinks [domain_sinks $functional_clocks]
 # hold. Buffers in front of the clock pin bring it to within the advance that the read path
 # wants, one at a time, each measured.
 set advance_report [open $reports/cts_sram_clocks.rpt w]
-puts $advance_report [format "%-48s %8s %9s %9s %7s" pin clock registers advance buffers]
+puts $advance_report [format "%-48s %8s %9s %9s %7s %9s" pin clock registers advance buffers insertion]
 foreach sram [get_cells -filter "ref_name == $sram_master"] {
   set sram_name [get_full_name $sram]
   set prefix [string range $sram_name 0 [expr {[string first sram.macro $sram_name] - 1}]]
@@ -97,7 +97,8 @@ foreach sram [get_cells -filter "ref_name == $sram_master"] {
       incr added
     }
     set advance [expr {$register_mean - [get_property $pin arrival_max_rise]}]
-    puts $advance_report [format "%-48s %8s %9d %9.3f %7d" [get_full_name $pin] $clock [llength $registers] $advance $added]
+    puts $advance_report [format "%-48s %8s %9d %9.3f %7d %9.3f" [get_full_name $pin] $clock [llength $registers] $advance $added \
+      [get_property $pin arrival_max_rise]]
   }
 }
 close $advance_report
@@ -178,6 +179,17 @@ detailed_placement
 estimate_parasitics -placement
 report_arrivals $sinks "shift mode after the branches, slow corner" $arrivals
 close $arrivals
+
+# clock routing rule
+# Hold repair and routing then see the clock wires that will be built.
+if {$clock_routing_rule} {
+  source flow/clock_rule.tcl
+  set ruled [clock_nets [concat $functional_clocks scan_clk]]
+  foreach net $ruled {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+  }
+  puts "clock tree: [llength $ruled] clock nets under $clock_rule"
+}
 
 write_db $flow_dir/cts.odb
 write_def $flow_dir/cts.def

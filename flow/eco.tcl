@@ -8,8 +8,9 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $flow_dir/[expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed.odb"}]
 set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
+foreach mode $timed_modes {
+  read_sdc -mode $mode [dict get $mode_sdcs $mode]
+}
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers
 
@@ -25,7 +26,7 @@ proc time_extracted {stage} {
   extract_corners $::flow_dir/spef/$stage {slow fast}
   foreach corner {slow fast} {
     read_spef -name ${stage}_$corner $::flow_dir/spef/$stage/$corner.spef
-    foreach mode {func shift} {
+    foreach mode $::timed_modes {
       define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs] -spef ${stage}_$corner
     }
   }

@@ -51,24 +51,57 @@ proc core_l_area {width height} {
   set west [expr {($width / 2 - 2 * $margin_x) * $height / 2}]
   expr {$south + $west}
 }
+
+# A derivative keeps the notch at a fixed size and grows the arms instead.
+proc notched_l_area {width height} {
+  upvar core_margin_x margin_x core_margin_y margin_y notch_width notch_width notch_height notch_height
+  set arm_height [expr {$height - $notch_height}]
+  set south [expr {($width - 2 * $margin_x) * ($arm_height - 2 * $margin_y)}]
+  set west [expr {($width - $notch_width - 2 * $margin_x) * $notch_height}]
+  expr {$south + $west}
+}
+set fixed_notch [info exists notch_width]
 set width_step [expr {2 * $site_width}]
 set height_step [expr {2 * $row_height}]
 set stack_span [expr {2 * ($stack_height + 2 * $core_margin_y)}]
-set square_side [expr {sqrt($target_area / 0.75)}]
-set derived_height [expr {ceil(max($square_side, $stack_span) / $height_step) * $height_step}]
-set derived_width [expr {ceil(2 * ($sram_width + 2 * $core_margin_x) / $width_step) * $width_step}]
-while {[core_l_area $derived_width $derived_height] < $target_area} {
-  set derived_width [expr {$derived_width + $width_step}]
+if {$fixed_notch} {
+  # The spare clusters are counted in, at the share of the L that each took on the six-stream
+  # layout, and the arms grow together, each on its own grid, until the L reaches the target.
+  set spare_area 0.0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set target_area [expr {($cell_area + $macro_area + $spare_area) / $utilization}]
+    set spare_clusters [expr {int(ceil(($target_area - $macro_area) / $spare_share))}]
+    set spare_area [expr {$spare_clusters * $spare_cluster_area}]
+  }
+  set arm [expr {$sram_width + 2 * $core_margin_x}]
+  while {1} {
+    set derived_width [expr {$notch_width + ceil($arm / $width_step) * $width_step}]
+    set derived_height [expr {$notch_height + ceil($arm / $height_step) * $height_step}]
+    if {[notched_l_area $derived_width $derived_height] >= $target_area} break
+    set arm [expr {$arm + $site_width}]
+  }
+} else {
+  set square_side [expr {sqrt($target_area / 0.75)}]
+  set derived_height [expr {ceil(max($square_side, $stack_span) / $height_step) * $height_step}]
+  set derived_width [expr {ceil(2 * ($sram_width + 2 * $core_margin_x) / $width_step) * $width_step}]
+  while {[core_l_area $derived_width $derived_height] < $target_area} {
+    set derived_width [expr {$derived_width + $width_step}]
+  }
 }
 
+if {$fixed_notch} {
+  set notch_x [expr {$die_width - $notch_width}]
+  set notch_y [expr {$die_height - $notch_height}]
+} else {
+  set notch_x [expr {$die_width / 2}]
+  set notch_y [expr {$die_height / 2}]
+}
 if {$die_height < $stack_span} {
   error "floorplan: the SRAM stacks need a die height of $stack_span um"
 }
-if {$die_width / 2 - 2 * $core_margin_x - $sram_width < $min_logic_width} {
+if {$notch_x - 2 * $core_margin_x - $sram_width < $min_logic_width} {
   error "floorplan: the west arm leaves under $min_logic_width um beside the SRAM stack"
 }
-set notch_x [expr {$die_width / 2}]
-set notch_y [expr {$die_height / 2}]
 
 set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_left $core_margin_x
@@ -103,20 +136,30 @@ set east_stack [lrange $srams $stack_count end]
 
 set west_x $core_left
 set east_x [expr {$core_right - $sram_width}]
+set west_top $core_top
 set east_bottom $core_bottom
+# A derivative may seat its stacks toward the inner ends of the arms.
+if {[info exists west_stack_top]} {
+  set west_top $west_stack_top
+}
+if {[info exists east_stack_x]} {
+  set east_x $east_stack_x
+}
 set channel_sites {}
+set channel_sides {}
 set back_sites {}
 
 # The north-west stack is built from the north edge down: R0 on top, its MX partner below the
 # channel, and any lone macro last, turned R0, so that its pins face south into the west arm.
 set slot 0
-set y [expr {$core_top - $sram_height}]
+set y [expr {$west_top - $sram_height}]
 foreach inst $west_stack {
   set orientation [expr {$slot % 2 ? "MX" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   if {$slot % 2 == 0} {
     lappend channel_sites [list $west_x [expr {$y - $pin_channel}] [expr {$west_x + $sram_width}] $y]
+    lappend channel_sides east
     set y [expr {$y - $pin_channel - $sram_height}]
   } elseif {$slot < [llength $west_stack] - 1} {
     lappend back_sites [list $west_x [expr {$y - $back_to_back}] [expr {$west_x + $sram_width}] $y]
@@ -135,6 +178,7 @@ foreach inst $east_stack {
   $inst setPlacementStatus FIRM
   if {$slot % 2 == 0} {
     lappend channel_sites [list $east_x [expr {$y + $sram_height}] [expr {$east_x + $sram_width}] [expr {$y + $sram_height + $pin_channel}]]
+    lappend channel_sides west
     set y [expr {$y + $sram_height + $pin_channel}]
   } elseif {$slot < [llength $east_stack] - 1} {
     lappend back_sites [list $east_x [expr {$y + $sram_height}] [expr {$east_x + $sram_width}] [expr {$y + $sram_height + $back_to_back}]]
@@ -154,9 +198,9 @@ foreach box $back_sites {
 # channel mouths
 # Every wire into a channel enters at its open end beside the stack, so cells there are held to
 # half density over the channel's height and a margin above and below it.
-foreach box $channel_sites {
+foreach box $channel_sites side $channel_sides {
   lassign $box left bottom right top
-  if {$left < $notch_x} {
+  if {$side eq "east"} {
     set mouth [list [expr {$right + $macro_keepout}] [expr {$bottom - $mouth_margin}] \
       [expr {$right + $macro_keepout + $mouth_depth}] [expr {$top + $mouth_margin}]]
   } else {
@@ -228,13 +272,19 @@ set west_core [port_names {clk_core rst_core_n}]
 set west_test [port_names {test_mode scan_en scan_clk scan_in* scan_out*}]
 set west_time [port_names {clk_ref rst_ref_n pps}]
 set west_ring [port_names {clk_ring rst_ring_n ring_frame_in ring_data_in* ring_frame_out ring_data_out*}]
-place_row $west_core west [expr {$notch_y - $corner_offset}] [expr {-$pin_pitch}]
-place_row $west_test west [expr {$notch_y * 0.75}] [expr {-$pin_pitch}]
-place_row $west_time west [expr {$notch_y * 0.45}] [expr {-$pin_pitch}]
-place_row $west_ring west [expr {$notch_y * 0.30}] [expr {-$pin_pitch}]
+# A derivative may set where each west row starts, the clock pin's above all.
+set west_starts [dict create core [expr {$notch_y - $corner_offset}] test [expr {$notch_y * 0.75}] \
+  time [expr {$notch_y * 0.45}] ring [expr {$notch_y * 0.30}]]
+if {[info exists west_pin_starts]} {
+  set west_starts [dict merge $west_starts $west_pin_starts]
+}
+place_row $west_core west [dict get $west_starts core] [expr {-$pin_pitch}]
+place_row $west_test west [dict get $west_starts test] [expr {-$pin_pitch}]
+place_row $west_time west [dict get $west_starts time] [expr {-$pin_pitch}]
+place_row $west_ring west [dict get $west_starts ring] [expr {-$pin_pitch}]
 
 # floorplan record
-set core_l [core_l_area $die_width $die_height]
+set core_l [expr {$fixed_notch ? [notched_l_area $die_width $die_height] : [core_l_area $die_width $die_height]}]
 set record [open $flow_dir/reports/floorplan.rpt w]
 puts $record "die_width_um $die_width"
 puts $record "die_height_um $die_height"
@@ -244,6 +294,13 @@ puts $record "cell_area_um2 [format %.1f $cell_area]"
 puts $record "macro_area_um2 [format %.1f $macro_area]"
 puts $record "core_l_area_um2 [format %.1f $core_l]"
 puts $record "utilization [format %.4f [expr {($cell_area + $macro_area) / $core_l}]]"
+if {$fixed_notch} {
+  puts $record "notch_width_um $notch_width"
+  puts $record "notch_height_um $notch_height"
+  puts $record "spare_clusters_estimated $spare_clusters"
+  puts $record "spare_area_estimated_um2 [format %.1f $spare_area]"
+  puts $record "utilization_with_spares [format %.4f [expr {($cell_area + $macro_area + $spare_area) / $core_l}]]"
+}
 foreach box $channel_sites {
   puts $record "pin_channel [format {%.3f %.3f %.3f %.3f} {*}$box]"
 }

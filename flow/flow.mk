@@ -8,6 +8,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FUNC_SDC = constraints/ingoda_tae_func.sdc
 SHIFT_SDC = constraints/ingoda_tae_shift.sdc
+CAPTURE_SDC = constraints/ingoda_tae_capture.sdc
 SIGNOFF_CONFIG ?= signoff/ingoda_tae.toml
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -21,15 +22,17 @@ REPORTS = $(FLOW_DIR)/reports
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
-PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
-PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl
-CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC)
-REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
-ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC) $(VARIANT_SETTINGS)
+PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(VARIANT_SETTINGS) \
+  $(if $(VARIANT_SETTINGS),flow/spares_base.tcl scripts/spare_base.py scripts/spare_cells.py)
+PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)
+CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) \
+  $(if $(VARIANT_SETTINGS),flow/clock_rule.tcl)
+REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC))
+ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC))
+ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC))
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
-ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl
+ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)
 ROUTED_DB = $(FLOW_DIR)/routed.odb
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 # the ECO stage's cells, for the hold-repair report
@@ -142,13 +145,12 @@ ci-flow:
 # flow/eco1.mk). Parasitics are extracted by OpenROAD from the DEF with the kit's rules, as the
 # sign-off extracts them, and each Liberty model is written in a session of its own.
 HANDOFF_FROM ?= $(FLOW_DIR)/final
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 TEST_MODES = shift capture
 TEST_CORNERS = slow fast
-CAPTURE_SDC = constraints/ingoda_tae_capture.sdc
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 FUNC_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 TEST_LIBERTY = $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))

@@ -23,6 +23,9 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 buffer_ports
 repair_design
+if {$spares_in_base} {
+  source flow/spares_base.tcl
+}
 detailed_placement
 check_placement -verbose
 

@@ -24,14 +24,16 @@ repair_design
 foreach lib $fast_libs {
   read_liberty $lib
 }
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
+foreach mode $timed_modes {
+  read_sdc -mode $mode [dict get $mode_sdcs $mode]
+}
 
 # slow scenes
-# Both modes are timed at the slow corner first. The fast scenes join for the second hold pass,
+# Every mode is timed at the slow corner first. The fast scenes join for the second hold pass,
 # so that each pass's cells can be told apart.
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
+foreach mode $timed_modes {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -100,8 +102,9 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep
 lassign [mark_new_cells $before hold_slow $hold_log] slow_count slow_area
 
 # hold, fast corner
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
+foreach mode $timed_modes {
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
 estimate_parasitics -placement
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_keep

@@ -33,9 +33,11 @@ proc mark_new_cells {before prefix log} {
 # Worst setup and hold slack of each scene, and both total negative slacks, into one file.
 proc write_timing_summary {path} {
   close [open $path w]
-  foreach scene {func_slow shift_slow func_fast shift_fast} {
-    report_checks -path_delay max -scenes $scene -format slack_only -digits 3 >> $path
-    report_checks -path_delay min -scenes $scene -format slack_only -digits 3 >> $path
+  foreach corner {slow fast} {
+    foreach mode $::timed_modes {
+      report_checks -path_delay max -scenes ${mode}_$corner -format slack_only -digits 3 >> $path
+      report_checks -path_delay min -scenes ${mode}_$corner -format slack_only -digits 3 >> $path
+    }
   }
   report_tns -max -digits 3 >> $path
   report_tns -min -digits 3 >> $path

@@ -8,12 +8,14 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $flow_dir/repaired.odb
 set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
+foreach mode $timed_modes {
+  read_sdc -mode $mode [dict get $mode_sdcs $mode]
+}
+foreach corner {slow fast} {
+  foreach mode $timed_modes {
+    define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs]
+  }
+}
 source flow/rc.tcl
 
 set reports $flow_dir/reports
@@ -31,7 +33,11 @@ foreach obstruction [$block getObstructions] {
 
 # global route
 # Metal2 and Metal3 carry most pin access in IHP's rows, so they keep the most room in hand.
-set_routing_layers -signal $signal_layers
+if {[info exists clock_layers]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+  set_routing_layers -signal $signal_layers
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

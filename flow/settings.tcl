@@ -22,6 +22,9 @@ set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2
 set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
 set capture_sdc constraints/ingoda_tae_capture.sdc
+set mode_sdcs [dict create func $func_sdc shift $shift_sdc capture $capture_sdc]
+# modes that placement, repair, routing and the ECO stage time
+set timed_modes {func shift}
 
 # floorplan
 # The outline was frozen with the RTL at the bounding box that 52% utilization of the L gave,
@@ -68,6 +71,8 @@ set scan_bin 60.0
 # placement
 set place_density 0.60
 set place_threads 8
+# spare clusters placed with the logic
+set spares_in_base 0
 set layer_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # clock tree
@@ -86,6 +91,8 @@ set scan_branch_steps 12
 set scan_match_tolerance 0.1
 set mux_inset 10.0
 set scan_trunk_step 300.0
+# twice the minimum spacing on every clock net, from the tree on
+set clock_routing_rule 0
 
 # timing repair
 # Hold repair keeps this much setup slack, since the sign-off extracts 12% more capacitance at
@@ -108,3 +115,8 @@ set correlation_hold 0.01
 set correlation_setup 0.05
 set eco_hold_margin [expr {$routed_hold_margin + $correlation_hold}]
 set eco_setup_margin $correlation_setup
+
+# A derivative's own settings file, named by the build, overrides these.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}

@@ -1,0 +1,34 @@
+# Eight-stream derivative: what differs from the six-stream settings
+
+# floorplan
+# The notch keeps the six-stream block's size, since the packet engine that fills it is the
+# same, and the arms grow until the L holds the cells, spare clusters and SRAMs at 52%.
+set notch_width 1108.80
+set notch_height 1092.42
+set spare_share 16089.0
+set spare_cluster_area 288.5
+set die_width 2427.84
+set die_height 2415.42
+
+# Each stack is seated toward the inner end of its arm: the north-west one on the notch's
+# south line, the south-east one 100 um east of the notch's inner edge. Flush with that edge,
+# the write bus from the notch's inner corner ran down the stack's side and overflowed there.
+set west_stack_top [expr {$die_height - $notch_height + 1034.08}]
+set east_stack_x [expr {$die_width - $notch_width + 100.32}]
+
+# clk_core enters where the paths to the two stacks' far channels balance.
+set west_pin_starts {core 825.0 test 1100.0}
+
+# placement and timing
+set spares_in_base 1
+set timed_modes {func shift capture}
+set clock_routing_rule 1
+
+# Decap cells fill the gaps ahead of plain fill. fill_8 and fill_4 stay out, since the widest
+# master goes first and would take decap_8's places.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routing
+# The clock nets take Metal3 and above, where their doubled spacing costs the pin-access layer
+# nothing. On Metal2 they pushed a few edges beside the clock roots over capacity.
+set clock_layers Metal3-Metal5

@@ -1,0 +1,49 @@
+# Spare clusters placed with the logic: ECO 2's mix, every logic cell within reach of a cluster
+
+set spare_input $flow_dir/spare_base.def
+set spare_list $flow_dir/spare_cells.tcl
+write_def $spare_input
+if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list} result]} {
+  error "spares: $result"
+}
+puts $result
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set spare_cells {}
+source $spare_list
+
+# One tie-low and one tie-high net a cluster; every spare input is on one of them, and the
+# outputs stay open.
+foreach spare $spare_cells {
+  lassign $spare name master_name x y orient cluster ties
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$master_name eq "sg13g2_tielo"} {
+    lappend ties L_LO spare_${cluster}_lo
+  } elseif {$master_name eq "sg13g2_tiehi"} {
+    lappend ties L_HI spare_${cluster}_hi
+  }
+  foreach {pin net_name} $ties {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+global_connect
+
+# Repair must not size or remove them. The flops stay free, since the tree builder stops on a
+# register that it may not touch.
+set kept {}
+foreach spare $spare_cells {
+  lassign $spare name master_name
+  if {![string match sg13g2_sdf* $master_name]} {
+    lappend kept $name
+  }
+}
+set_dont_touch [get_cells $kept]
+file delete $spare_input
