@@ -1,6 +1,11 @@
 """Bit-exact reference model of the Ingoda-TAE arithmetic and stream rules."""
 
-NUM_STREAMS = 6
+from collections import deque
+from fractions import Fraction
+
+# the released six-stream block and the eight-stream derivative
+STREAM_COUNTS = (6, 8)
+AGGREGATE_RATE_HZ = 90_000_000
 GUARD = 8
 SRAM_WORDS = 512
 WINDOW = SRAM_WORDS - 2 * GUARD
@@ -22,8 +27,12 @@ STOP_REASONS = ("CORE_RESET", "PKT_RESET", "REF_RESET", "RATE_CHANGE",
 
 def rate_field(rate_hz):
     """Sample-rate field R in 2^-20 Hz, truncated."""
-    from fractions import Fraction
     return int(Fraction(rate_hz) * (1 << 20))
+
+
+def stream_rate(streams):
+    """Each stream's equal share of the aggregate rate, as a rate field."""
+    return rate_field(Fraction(AGGREGATE_RATE_HZ, streams))
 
 
 def rate_k(rate):
@@ -276,6 +285,68 @@ class ReleaseAccumulator:
         assert self.due > 0
         self.due -= 1
         self.released += 1
+
+
+class Scheduler:
+    """Visits and round-robin issue of every stream, one clk_core cycle a call.
+
+    The cycle with the tick visits stream 0 and each later cycle the next stream.
+    A stream's samples fall due at its visit and can be issued from the next
+    cycle on. A stream issued in one cycle is passed over in the next.
+    """
+
+    DUE_LIMIT = 15
+
+    def __init__(self, rates, start_ticks):
+        self.streams = len(rates)
+        self.accumulators = [ReleaseAccumulator(rate) for rate in rates]
+        self.start_ticks = list(start_ticks)
+        self.ticks = -1
+        self.visiting = None
+        self.last_issued = self.streams - 1
+        self.issued = False
+        self.cycle = 0
+        self.ready_from = [deque() for _ in rates]
+        self.longest_wait = 0
+        self.overrun = False
+
+    def clock(self, tick=False):
+        """One cycle. Returns the stream issued, or None."""
+        if tick:
+            self.ticks += 1
+            self.visiting = 0
+        elif self.visiting is not None:
+            self.visiting = self.visiting + 1 if self.visiting + 1 < self.streams else None
+
+        candidates = [s for s in range(self.streams)
+                      if self.accumulators[s].due > 0 and not (self.issued and s == self.last_issued)]
+        after_last = [s for s in candidates if s > self.last_issued]
+        grant = (after_last or candidates or [None])[0]
+
+        stream = self.visiting
+        if stream is not None and self.ticks > self.start_ticks[stream]:
+            for _ in range(self.accumulators[stream].tick()):
+                self.ready_from[stream].append(self.cycle + 1)
+            if self.accumulators[stream].due - (grant == stream) > self.DUE_LIMIT:
+                self.overrun = True
+
+        if grant is not None:
+            self.accumulators[grant].release()
+            self.longest_wait = max(self.longest_wait, self.cycle - self.ready_from[grant].popleft())
+            self.last_issued = grant
+        self.issued = grant is not None
+        self.cycle += 1
+        return grant
+
+
+def tick_cycles(ticks, core_period_ps=8_695, tick_ps=PICOSECONDS_PER_TICK, core_phase_ps=304,
+                reference_phase_ps=57_001):
+    """clk_core cycles that carry the tick: the third edge after each clk_ref edge."""
+    cycles = []
+    for k in range(ticks):
+        reference_edge = reference_phase_ps + k * tick_ps
+        cycles.append((reference_edge - core_phase_ps) // core_period_ps + 3)
+    return cycles
 
 
 # interpolator

@@ -27,9 +27,14 @@ def test_divider_serves_lowest_first():
     assert model.divider_schedule({2: 100}) == {2: 151}
     ready = model.divider_schedule({4: 0, 1: 5, 0: 5})
     assert ready == {4: 51, 0: 102, 1: 153}
-    waits = model.divider_schedule({s: 0 for s in range(model.NUM_STREAMS)})
-    assert max(waits.values()) == model.NUM_STREAMS * model.DIVIDER_CYCLES
+
+
+@pytest.mark.parametrize("streams", model.STREAM_COUNTS)
+def test_divider_longest_wait(streams):
+    waits = model.divider_schedule({s: 0 for s in range(streams)})
+    assert max(waits.values()) == streams * model.DIVIDER_CYCLES
     assert waits[0] == model.DIVIDER_CYCLES
+    assert waits[streams - 1] == {6: 306, 8: 408}[streams]
 
 
 def test_rate_limits():
@@ -315,6 +320,50 @@ def test_two_due_every_eighth_tick():
     accumulator = model.ReleaseAccumulator(RATE_11M25)
     pattern = [accumulator.tick() for _ in range(16)]
     assert pattern == [1, 1, 1, 1, 1, 1, 1, 2] * 2
+
+
+@pytest.mark.parametrize("streams, rate_hz, pattern", [(6, 15_000_000, [1, 2]),
+                                                       (8, 11_250_000, [1] * 7 + [2])])
+def test_stream_share(streams, rate_hz, pattern):
+    rate = model.stream_rate(streams)
+    assert rate == model.rate_field(rate_hz)
+    assert streams * rate == model.rate_field(model.AGGREGATE_RATE_HZ)
+    accumulator = model.ReleaseAccumulator(rate)
+    assert [accumulator.tick() for _ in range(len(pattern) * 2)] == pattern * 2
+
+
+# Every stream at its share of 90 MS/s, started on one tick so that their heaviest ticks coincide
+# (12 samples in a tick at six streams, 16 at eight, against 11.5 cycles), or one after another.
+@pytest.mark.parametrize("streams", model.STREAM_COUNTS)
+@pytest.mark.parametrize("spacing", [0, 1, 35])
+def test_scheduler_keeps_up_at_the_aggregate_rate(streams, spacing):
+    rate = model.stream_rate(streams)
+    starts = [spacing * s for s in range(streams)]
+    scheduler = model.Scheduler([rate] * streams, starts)
+    ticks = 1000
+    tick_at = set(model.tick_cycles(ticks))
+    issued = [0] * streams
+    while scheduler.cycle <= max(tick_at) + 40:
+        stream = scheduler.clock(scheduler.cycle in tick_at)
+        if stream is not None:
+            issued[stream] += 1
+
+    for s in range(streams):
+        assert issued[s] == (ticks - 1 - starts[s]) * rate // model.ACC_MODULUS
+    assert not scheduler.overrun
+    assert max(a.due for a in scheduler.accumulators) == 0
+    assert scheduler.longest_wait <= streams
+
+
+def test_scheduler_round_robin():
+    scheduler = model.Scheduler([model.rate_field(40_000_000)] * 3, [0, 0, 0])
+    order = [scheduler.clock(cycle in (0, 12, 24)) for cycle in range(40)]
+    assert order[:14] == [None] * 13 + [0]
+    assert order[13:25] == [0, 1, 2] * 4
+
+    alone = model.Scheduler([model.rate_field(40_000_000)], [0])
+    order = [alone.clock(cycle in (0, 12)) for cycle in range(24)]
+    assert order[12:21] == [None, 0, None, 0, None, 0, None, 0, None]
 
 
 # interpolator
