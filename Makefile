@@ -19,11 +19,20 @@ BUILD := build
 -include flow/spares.mk
 -include flow/eco3_checks.mk
 
-.PHONY: bench bench-wind function mutants coverage model model-test ci
+.PHONY: bench bench-s8 bench-wind function function-s8 mutants mutants-s8 coverage coverage-s8
+.PHONY: stream-package model model-test ci
+
+SIGNOFF_JOBS ?= 8
+
+# The eight-stream derivative runs the same function checks on its own configuration. Its
+# targets end in -s8 and its reports in _s8.
+S8_FUNCTION = bench-s8 function-s8 mutants-s8 coverage-s8
+$(S8_FUNCTION): CONFIG = signoff/$(TOP)_s8.toml
+$(S8_FUNCTION): REPORT_SUFFIX = _s8
 
 # bench on the RTL, with the locked limits and the design description
-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench bench-s8:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench$(REPORT_SUFFIX)
 
 # PPS tolerance at four second boundaries. The run winds local time over 10^7 clk_ref edges for
 # each, which is beyond the sign-off's time budget for the bench.
@@ -41,15 +50,20 @@ bench-wind:
 	fi; \
 	echo "bench-wind: PASS"
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+mutants mutants-s8:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants$(REPORT_SUFFIX)
 
 # bench, coverage and mutants together, as CI runs them
-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+function function-s8:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/function$(REPORT_SUFFIX)
 
-coverage:
-	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+coverage coverage-s8:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage$(REPORT_SUFFIX)
+
+# the derivative's package is the released one with only the stream count changed
+stream-package:
+	python3 scripts/stream_package.py rtl/ingoda_tae_pkg.sv rtl/s8/ingoda_tae_pkg.sv --streams 8 --check
 
 # protocol models, outside CI
 model:
@@ -59,4 +73,4 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test function bench-wind ci-flow
+ci: model-test stream-package function function-s8 bench-wind ci-flow
