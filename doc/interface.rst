@@ -2,7 +2,10 @@ Ingoda-TAE interface
 ====================
 
 This is what a user of the block sees at its ports and registers. The
-specification (``doc/specification.rst``) gives the arithmetic behind it.
+Ingoda-TAE specification gives the arithmetic behind it. The block comes with
+six streams and, as the eight-stream derivative, with eight. The ports and the
+ring protocol are the same at both counts, and the register map gains one bank
+of stream registers a stream.
 
 Ports
 -----
@@ -84,7 +87,17 @@ Register map
 
 Addresses are register numbers. Stream s (0 to N-1) has its block at
 ``0x100 + 0x10 x s``. An address outside this map sets status bit 2, reads 0 and
-writes nothing.
+writes nothing. Software can read N from ``BLOCK_ID``.
+
+=================================  ==================  ==================
+map at N streams                   N = 6               N = 8
+=================================  ==================  ==================
+``BLOCK_ID``                       ``0x7AE0_0006``     ``0x7AE0_0008``
+stream banks                       6                   8
+stream registers                   0x100 to 0x15C      0x100 to 0x17C
+first stream bank not mapped       0x160               0x180
+registers, global and stream       89                  115
+=================================  ==================  ==================
 
 Global registers:
 

@@ -8,8 +8,8 @@ local time through one shared cubic Farrow interpolator. The output is one
 32-bit AXI4-Stream with the stream identifier in TUSER. This document is the
 specification that the RTL, the reference model (``model/``) and the testbench
 are written from. Ports, the ring protocol and the register map are in the
-interface description (``doc/interface.rst``); floorplan, clocking and the
-derived budgets are in the physical plan (``doc/physical.rst``).
+interface description. Floorplan, clocking and the derived budgets are in the
+physical plan.
 
 Sizes
 -----
@@ -17,7 +17,7 @@ Sizes
 ================================  ================  =========================================
 item                              value             note
 ================================  ================  =========================================
-``NUM_STREAMS`` (N)               6                 package ``ingoda_tae_pkg``; 6 to 10 allowed
+``NUM_STREAMS`` (N)               6 or 8            package ``ingoda_tae_pkg``; 6 to 10 allowed
 SRAM per stream                   512 x 32          one complex sample (I, Q) a word
 full sample index                 48 bits           signed, samples from the stream's epoch
 sample position ``p16``           64 bits           signed, 48.16 fixed point
@@ -30,9 +30,49 @@ rate field R                      46 bits           2^-20 Hz units, 1 <= R <= ``
 tick                              100 ns            one ``clk_ref`` cycle
 ================================  ================  =========================================
 
-Numbers are two's complement wheresigned. `         `floor`` of a signed quotient by a
+Numbers are two's complement where signed. ``floor`` of a signed quotient by a
 power of two is an arithmetic right shift. ``mod`` always gives a result in
 ``[0, m)``.
+
+Stream count
+------------
+
+The block was released with six streams. The eight-stream derivative (sign-off
+name ``ingoda_tae_s8``) is the same RTL with ``NUM_STREAMS`` = 8, taken from
+its own package ``rtl/s8/ingoda_tae_pkg.sv``. That package is generated from
+the released one by ``scripts/stream_package.py`` and differs from it only in
+that line. Everything in this document holds for both counts. The ports stay
+the same, because ``m_axis_tuser`` carries a stream's 32-bit identifier and
+not its number, and the block keeps its eight scan chains. Each stream adds
+one bank of stream registers to the ring (see the register map in the
+interface description).
+
+================================================  ======================  ======================
+figure                                            N = 6                   N = 8
+================================================  ======================  ======================
+SRAM macros, one a stream                         6                       8
+samples buffered, all streams                     3,072                   4,096
+each stream's share of 90 MS/s                    15 MS/s                 11.25 MS/s
+rate field R of that share                        15,728,640,000,000      11,796,480,000,000
+samples due a tick at that share                  1 and 2 in turn         1, and 2 every eighth
+                                                                          tick
+most samples due in one tick, every stream        12                      16
+visit edges after a tick (stream s at ``4 + s``)  4 to 9                  4 to 11
+first release edges (stream s at ``5 + s``)       5 to 10                 5 to 12
+longest wait of a due sample at 90 MS/s           6 cycles                8 cycles
+longest wait for the rate divider                 306 ``clk_pkt`` cycles  408 ``clk_pkt`` cycles
+cells after synthesis                             57,177                  65,983
+================================================  ======================  ======================
+
+At the aggregate rate a tick brings nine samples on average, against 11.5
+``clk_core`` cycles. When every stream's heavy tick falls on the same tick,
+the scheduler gets 12 samples in that tick at six streams and 16 at eight, more
+than the tick has cycles. It issues the rest in the next tick, so no due count
+rises above 2 (``DUE_OVERRUN`` needs 16) and no sample waits more than N cycles
+after the edge at which it could first be released. The model's scheduler test shows this at both
+counts, for streams started on one tick and apart. The release latency of 13
+cycles holds at both counts, because it is measured on a sample that does not
+wait (see `Release pipeline`_).
 
 Clocks, resets and modes
 ------------------------
@@ -69,7 +109,7 @@ reset              clears                                   seen by the other do
                    until the third ``clk_pkt`` edge after
                    release
 ``rst_core_n``     scheduler, history, interpolator and      every stream reads as stopped with reason
-                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so         
+                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so
                    ``m_axis_tvalid`` is low                  the packet side drops every write
 ``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
                    aligned), PPS state                       stops every stream that is not idle, with
@@ -492,11 +532,13 @@ measures the latency as the output edge minus ``5 + s``.
 The time registered at edge 3 holds until the next tick, even when a
 ``clk_ref`` reset clears local time in between. The core side sees the reset
 through the two flops of the alive flag and stops its streams on the third
-``clk_core`` edge after the assertion. Every visit before that edge compares
+``clk_core`` edge after the assertion. Every visit up to that edge compares
 against the held time. For example, a reset asserted between edges 7 and 8
-stops the streams at edge 10, after all six visits (edges 4 to 9), so a stream
-that waits for that tick's time without a rate stops with ``NO_RATE`` and
-``REF_RESET``.
+stops the streams at edge 10. A stream that waits for that tick's time without
+a rate and is visited at edge 10 or earlier stops with ``NO_RATE`` and
+``REF_RESET``. At six streams that is every stream. At eight, stream 6 sees
+both on edge 10, and stream 7, visited at edge 11, has already stopped and
+keeps ``REF_RESET`` alone.
 
 Crossings
 ---------
@@ -567,15 +609,18 @@ Test plan
 
 The bench (``tb/ingoda_tae_tb.sv``) drives the block at its ports only and
 checks every output sample, its timing and every counter against its own model
-of this specification. The sign-off runs at most twelve bench runs, all of them
-within 40 s together, so a run may name several tests separated by commas
-(``+test=time,pps_tolerance``), which follow one another in one simulation.
+of this specification. It takes N from the package, so the same bench runs at
+six streams (``make bench``) and at eight (``make bench-s8``). The sign-off runs
+at most twelve bench runs, all of them within 40 s together, so a run may name
+several tests separated by commas (``+test=time,pps_tolerance``), which follow
+one another in one simulation.
 
 ==============================  ================================================================
 run                             covers
 ==============================  ================================================================
-``workload``                    every stream at its share of 90 MS/s with 128-sample packets, the
-                                aggregate rate, a repeated context packet with the same rate
+``workload``                    every stream at its share of 90 MS/s with 128-sample packets, one
+                                reordered packet a stream, a repeated context packet with the same
+                                rate, the aggregate rate and the release latency
 ``ring``                        ring protocol and register map, refused writes, frames for other
                                 nodes, short and long frames, snapshot, time set and a withdrawn
                                 arm, local time on ``scan_clk`` in test mode
@@ -594,8 +639,8 @@ run                             covers
 ``time,pps_tolerance``          time set, a PPS correction of running and waiting streams, a time
                                 set that wins over a correction, a second PPS edge two ticks after
                                 a time set (``TIME_STEP``), and a ``clk_ref`` reset during the
-                                visits of a start tick (every stream still stops with
-                                ``NO_RATE``)
+                                visits of a start tick (``NO_RATE`` for the streams visited up
+                                to the edge that sees the loss)
 ``reset_alone``                 each domain's reset alone in mid-traffic, and an access right after
                                 it
 ``reset_minimum``               every reset at its minimum length, alone and all together, at a
@@ -606,6 +651,14 @@ run                             covers
                                 words, ingress gaps, two streams with one identifier, a size error
                                 found at ``tlast``, a sample position out of range
 ==============================  ================================================================
+
+The workload measures the aggregate rate over 504 sample periods of a stream,
+which is a whole number of ticks at either count (336 at six streams, 448 at
+eight). It counts each output that is not flagged by the tick at which the
+sample fell due, not by the edge at which it leaves, because at eight streams a
+queue of releases can straddle the end of the window. The window opens once
+the last stream's outputs no longer read its first G samples, which are never
+written.
 
 The PPS tolerance itself needs a second boundary, and local time only reaches
 one by counting: a time set or a correction always gives tick 3, so the next
