@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set mode $::env(MODE)
-set sdc [dict get {func constraints/ingoda_tae_func.sdc shift constraints/ingoda_tae_shift.sdc} $mode]
+set sdc [dict get $mode_sdcs $mode]
 set faults {}
 
 foreach lib $slow_libs {

@@ -122,9 +122,12 @@ $(REPORTS)/routed.png: $(FLOW_DIR)/routed_picture.inputs
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.def
 
 # checks of the placed block
+CHECK_MODES ?= func shift
+
 flow-check: $(FLOW_DIR)/placed.def
-	MODE=func $(PLACE_ROUTE) flow/check.tcl > $(LOGS)/check_func.log 2>&1 || { tail -25 $(LOGS)/check_func.log; exit 1; }
-	MODE=shift $(PLACE_ROUTE) flow/check.tcl > $(LOGS)/check_shift.log 2>&1 || { tail -25 $(LOGS)/check_shift.log; exit 1; }
+	for mode in $(CHECK_MODES); do \
+	  MODE=$$mode $(PLACE_ROUTE) flow/check.tcl > $(LOGS)/check_$$mode.log 2>&1 || { tail -25 $(LOGS)/check_$$mode.log; exit 1; }; \
+	done
 	python3 scripts/check_floorplan.py $(FLOW_DIR) $(if $(SPARE_LIST),--spare-list $(SPARE_LIST))
 
 equivalence: $(FLOW_DIR)/placed.def
@@ -139,6 +142,11 @@ ci-flow:
 	$(MAKE) flow-check
 	$(MAKE) equivalence
 	$(MAKE) flow-early
+
+# the same for the eight-stream derivative, in its own build folder
+.PHONY: ci-flow-s8
+ci-flow-s8:
+	$(MAKE) ci-flow VARIANT=s8
 
 # hand-off views
 # The views come from the finished layout in FLOW_DIR (the chip's come from ECO 1's, see

@@ -7,4 +7,7 @@ SIGNOFF_CONFIG = signoff/ingoda_tae_s8.toml
 SIGNOFF_REPORT = build/signoff/ingoda_tae_s8/report.json
 VARIANT_SETTINGS = flow/settings_s8.tcl
 CORRELATION_MODES = func shift capture
+CHECK_MODES = func shift capture
 export VARIANT_SETTINGS
+# The placement stage's own list of the spare cells, whose flops the scan checks exempt
+SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
