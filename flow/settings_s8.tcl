@@ -10,11 +10,12 @@ set spare_cluster_area 288.5
 set die_width 2427.84
 set die_height 2415.42
 
-# Each stack is seated toward the inner end of its arm: the north-west one on the notch's
-# south line, the south-east one 100 um east of the notch's inner edge. Flush with that edge,
-# the write bus from the notch's inner corner ran down the stack's side and overflowed there.
-set west_stack_top [expr {$die_height - $notch_height + 1034.08}]
-set east_stack_x [expr {$die_width - $notch_width + 100.32}]
+# Each stack is seated toward the inner end of its arm: the north-west one stands on the notch's
+# south line (its top is that line plus the stack's 1,034.08 um), the south-east one 100.32 um
+# east of the notch's inner edge. Flush with that edge, the write bus from the notch's inner
+# corner ran down the stack's side and overflowed there.
+set west_stack_top 2357.08
+set east_stack_x 1419.36
 
 # clk_core enters where the paths to the two stacks' far channels balance.
 set west_pin_starts {core 825.0 test 1100.0}
@@ -32,3 +33,7 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # The clock nets take Metal3 and above, where their doubled spacing costs the pin-access layer
 # nothing. On Metal2 they pushed a few edges beside the clock roots over capacity.
 set clock_layers Metal3-Metal5
+
+# checks
+# The outline, the SRAM places and the pins were frozen after the first full pass.
+set frozen_floorplan flow/frozen_floorplan_s8.txt

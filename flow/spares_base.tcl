@@ -3,7 +3,7 @@
 set spare_input $flow_dir/spare_base.def
 set spare_list $flow_dir/spare_cells.tcl
 write_def $spare_input
-if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list} result]} {
+if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list --table $flow_dir/spare_cells.csv} result]} {
   error "spares: $result"
 }
 puts $result

@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--layout", help="a later layout's DEF, such as an ECO's final one, to check in place of "
                         "placed.def; the frozen floorplan and the synthesized area still come from flow_dir")
     parser.add_argument("--spare-list", help="spare list (CSV), whose scan flops stay off the chains")
+    parser.add_argument("--settings", default=os.environ.get("VARIANT_SETTINGS") or None,
+                        help="a derivative's settings file over flow/settings.tcl (default: $VARIANT_SETTINGS)")
     args = parser.parse_args()
     flow_dir = args.flow_dir
     misses = []
@@ -120,6 +122,9 @@ def main():
         misses.append(text)
 
     settings = read_settings("flow/settings.tcl")
+    if args.settings:
+        settings.update(read_settings(args.settings))
+    fixed_notch = "notch_width" in settings
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                             settings["sram_master"] + ".lef")
@@ -139,12 +144,24 @@ def main():
     corners = {(xs[0], ys[0]), (xs[2], ys[0]), (xs[2], ys[1]), (xs[1], ys[1]), (xs[1], ys[2]), (xs[0], ys[2])}
     if set(design["die"]) != corners:
         miss("the notch is not the north-east quarter")
-    if abs(notch_x - width / 2) > 0.5 or abs(notch_y - height / 2) > 0.5:
-        miss(f"the notch corner ({notch_x}, {notch_y}) is not the middle of the box")
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
-    core_l = (width - 2 * margin_x) * (height / 2 - 2 * margin_y) + (width / 2 - 2 * margin_x) * height / 2
     synthesized = synthesized_area(os.path.join(flow_dir, "synth", "ingoda_tae.v"), macros)
-    utilization = synthesized / core_l
+    if fixed_notch:
+        # A derivative keeps the notch's size and counts its spare cells into the L's share.
+        notch = (float(settings["notch_width"]), float(settings["notch_height"]))
+        if abs(width - notch_x - notch[0]) > 0.01 or abs(height - notch_y - notch[1]) > 0.01:
+            miss(f"notch {width - notch_x:.2f} x {height - notch_y:.2f} um, not {notch[0]:.2f} x {notch[1]:.2f}")
+        core_l = (width - 2 * margin_x) * (notch_y - 2 * margin_y) + (notch_x - 2 * margin_x) * (height - notch_y)
+        spare_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
+                         for n, c in components.items() if n.startswith("spare_") and c["master"] in macros)
+        if not spare_area:
+            miss("no spare cells in the layout, whose share the L's utilization counts")
+        utilization = (synthesized + spare_area) / core_l
+    else:
+        if abs(notch_x - width / 2) > 0.5 or abs(notch_y - height / 2) > 0.5:
+            miss(f"the notch corner ({notch_x}, {notch_y}) is not the middle of the box")
+        core_l = (width - 2 * margin_x) * (height / 2 - 2 * margin_y) + (width / 2 - 2 * margin_x) * height / 2
+        utilization = synthesized / core_l
     target, tolerance = float(settings["utilization"]), float(settings["utilization_tolerance"])
     if abs(utilization - target) > tolerance:
         miss(f"utilization of the L at the floorplan {utilization:.4f}, target {target} +/- {tolerance}")
@@ -152,7 +169,7 @@ def main():
         miss(f"die {width:.2f} x {height:.2f} um, frozen {settings['die_width']} x {settings['die_height']}")
 
     # frozen floorplan
-    with open("flow/frozen_floorplan.txt") as text:
+    with open(settings.get("frozen_floorplan", "flow/frozen_floorplan.txt")) as text:
         frozen = [line.rstrip("\n") for line in text if not line.startswith("#")]
     rebuilt = record(os.path.join(flow_dir, "floorplan.def"))
     changed = sorted(set(frozen) ^ set(rebuilt))
@@ -162,7 +179,8 @@ def main():
         print(f"floorplan equals the frozen one: die, {len(rebuilt)} lines of rows, macros and pins")
     placed = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
                  for c in components.values() if c["master"] in macros)
-    print(f"die {width:.2f} x {height:.2f} um, utilization of the L {utilization:.4f} at the floorplan, "
+    print(f"die {width:.2f} x {height:.2f} um, notch {width - notch_x:.2f} x {height - notch_y:.2f} um, "
+          f"utilization of the L {utilization:.4f}{' with the spare cells' if fixed_notch else ' at the floorplan'}, "
           f"{placed / core_l:.4f} placed")
 
     # macros: stacks, orientation, channels, keep-outs
@@ -193,9 +211,12 @@ def main():
             fronts.append((number, (box[0], box[1] - channel, box[2], box[1])))
         else:
             fronts.append((number, (box[0], box[3], box[2], box[3] + channel)))
-        if west and (abs(box[0] - margin_x) > 0.01 or box[1] < notch_y):
-            miss(f"stream {number} is not flush west in the upper half of the west arm")
-        if not west and (abs(box[2] - (width - margin_x)) > 0.01 or box[3] > notch_y):
+        if west and (abs(box[0] - margin_x) > 0.01 or box[1] < notch_y - 0.01):
+            miss(f"stream {number} is not flush west in the west arm beside the notch")
+        if not west and "east_stack_x" in settings:
+            if abs(box[0] - float(settings["east_stack_x"])) > 0.01 or box[3] > notch_y:
+                miss(f"stream {number} is not at x {settings['east_stack_x']} in the south arm")
+        elif not west and (abs(box[2] - (width - margin_x)) > 0.01 or box[3] > notch_y):
             miss(f"stream {number} is not flush east in the south arm")
     core_top = height - margin_y
     for number, front in fronts:
@@ -212,6 +233,10 @@ def main():
         for box in boxes:
             if front[0] < box[2] and box[0] < front[2] and front[1] < box[3] - 0.01 and box[1] + 0.01 < front[3]:
                 miss(f"stream {number} has its pins toward another macro's back")
+    if "west_stack_top" in settings and boxes[:half]:
+        top = max(box[3] for box in boxes[:half])
+        if abs(top - float(settings["west_stack_top"])) > 0.01:
+            miss(f"the north-west stack's top is at {top:.2f} um, not {settings['west_stack_top']}")
     for stack in (boxes[:half], boxes[half:]):
         stack = sorted(stack, key=lambda b: b[1])
         for lower, upper in zip(stack, stack[1:]):

@@ -5,7 +5,7 @@ import hashlib
 import re
 import sys
 
-HEADER = "# Frozen floorplan of the block, written by scripts/floorplan_record.py from build/flow/floorplan.def.\n"
+HEADER = "# Frozen floorplan of the block, written by scripts/floorplan_record.py from {}.\n"
 
 
 def record(def_path):
@@ -44,8 +44,8 @@ def record(def_path):
 
 
 def main():
-    lines = record(sys.argv[1] if len(sys.argv) > 1 else "build/flow/floorplan.def")
-    sys.stdout.write(HEADER + "\n".join(lines) + "\n")
+    path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/floorplan.def"
+    sys.stdout.write(HEADER.format(path) + "\n".join(record(path)) + "\n")
 
 
 if __name__ == "__main__":
