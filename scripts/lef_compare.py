@@ -39,12 +39,38 @@ def antenna_apart(statements):
     return shape, [statement for statement in statements if statement.startswith("ANTENNA")]
 
 
+def pin_sides(size, pins):
+    """By pin name: its direction, use, layers and the outline edges that its shapes touch."""
+    width, height = (float(value) for value in size.split()[:3:2])
+    sides = {}
+    for name, statements in pins.items():
+        layers, edges, kind = set(), set(), []
+        layer = None
+        for statement in statements:
+            words = statement.rstrip(" ;").split()
+            if words[0] in ("DIRECTION", "USE"):
+                kind.append(" ".join(words[:2]))
+            elif words[0] == "LAYER":
+                layer = words[1]
+                layers.add(layer)
+            elif words[0] == "RECT":
+                x1, y1, x2, y2 = (float(value) for value in words[-4:])
+                touched = [edge for edge, hit in (("west", x1 <= 1.0), ("south", y1 <= 1.0),
+                                                  ("east", x2 >= width - 1.0), ("north", y2 >= height - 1.0)) if hit]
+                edges.update(touched or ["notch"])
+        sides[name] = (" ".join(sorted(kind)), " ".join(sorted(layers)), " ".join(sorted(edges)))
+    return sides
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="the earlier release's LEF abstract")
     parser.add_argument("after", help="the later release's LEF abstract")
     parser.add_argument("--antenna-listed", action="store_true",
                         help="list the pins whose antenna areas changed, and compare the rest of each pin")
+    parser.add_argument("--names-and-sides", action="store_true",
+                        help="compare only each pin's name, direction, use, layers and the edges it lies on, "
+                             "as for a block laid out afresh on another outline")
     arguments = parser.parse_args()
     try:
         before, after = (read_abstract(path) for path in (arguments.before, arguments.after))
@@ -52,6 +78,22 @@ def main():
         print(f"lef compare: {error}")
         sys.exit(2)
     misses, antenna = [], []
+    if arguments.names_and_sides:
+        sides_before, sides_after = pin_sides(before[0], before[1]), pin_sides(after[0], after[1])
+        for name in sorted(set(sides_before) | set(sides_after)):
+            if name not in sides_after:
+                misses.append(f"pin {name} is gone")
+            elif name not in sides_before:
+                misses.append(f"pin {name} is new")
+            elif sides_before[name] != sides_after[name]:
+                misses.append(f"pin {name} was {sides_before[name]}, now {sides_after[name]}")
+        for miss in misses[:20]:
+            print(f"MISS {miss}")
+        if misses:
+            print(f"lef compare: FAIL, {len(misses)} pins differ in name, kind, layer or edge")
+            sys.exit(1)
+        print(f"lef compare: PASS, {len(sides_after)} pins with equal names, kinds, layers and edges")
+        return
     if before[0] != after[0]:
         misses.append(f"size {before[0]} became {after[0]}")
     for name in sorted(set(before[1]) | set(after[1])):
