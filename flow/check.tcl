@@ -40,9 +40,12 @@ report_worst_slack -min -digits 3 >> $flow_dir/reports/timing_$mode.rpt
 # constrained as long as its setup side is timed.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
 set section ""
+set spare_clocks 0
 foreach line [split $setup_text \n] {
   if {[regexp {^Warning: .*unconstrained endpoint} $line]} {
     set section endpoints
+  } elseif {[regexp {^Warning: There are \d+ unclocked register} $line]} {
+    set section unclocked
   } elseif {[regexp {^Warning:} $line]} {
     lappend faults [string trim $line]
     set section other
@@ -55,15 +58,33 @@ foreach line [split $setup_text \n] {
     if {![llength $objects] || [get_property $objects slack_max] eq "INF"} {
       lappend faults "unconstrained endpoint $name"
     }
+  } elseif {$section eq "unclocked" && [string trim $line] ne ""} {
+    # A spare flop's clock is tied low until a change uses it.
+    if {[regexp {^spare_\d{3}_dff\d+/CLK$} [string trim $line]]} {
+      incr spare_clocks
+    } else {
+      lappend faults "unclocked register pin [string trim $line]"
+    }
   } elseif {$section eq "other" && [string trim $line] ne ""} {
     lappend faults "  [string trim $line]"
   }
+}
+
+if {$spare_clocks} {
+  puts "check $mode: $spare_clocks spare flops with their clocks tied low"
 }
 
 if {$mode eq "func"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
+  if {[info exists notch_width]} {
+    set notch_x [expr {[$die xMax] - round($notch_width * $dbu)}]
+    set notch_y [expr {[$die yMax] - round($notch_height * $dbu)}]
+  } else {
+    set notch_x [expr {[$die xMax] / 2}]
+    set notch_y [expr {[$die yMax] / 2}]
+  }
 
   # macros
   set macros {}
@@ -91,7 +112,7 @@ if {$mode eq "func"} {
                          [list [$box xMin] [$box yMax]] [list [$box xMax] [$box yMax]]] {
       lassign $corner x y
       if {$x > [$die xMax] || $y > [$die yMax] || $x < [$die xMin] || $y < [$die yMin] || \
-          ($x > [$die xMax] / 2 && $y > [$die yMax] / 2)} {
+          ($x > $notch_x && $y > $notch_y)} {
         lappend faults "macro $name leaves the L outline"
       }
     }
