@@ -14,8 +14,9 @@ PLACE_ROUTE = laypnr -exit -no_splash -no_init -threads $(PLACE_THREADS)
 ROUTED_REPAIR = tools/routed_repair.tcl
 export ROUTED_REPAIR
 
-# simulation
-SIMULATE = poppy sim
+# simulation, on at most SIMULATE_THREADS threads where it is given
+SIMULATE_THREADS ?=
+SIMULATE = poppy sim $(if $(SIMULATE_THREADS),--threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS))
 
 # bench runs outside the sign-off's list: one thread, registers from zero as in the sign-off's
 # bench, and the SRAM model's timing checks off
