@@ -4,6 +4,8 @@ source flow/settings.tcl
 source flow/clock_arrivals.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
+# A layout that is only read has its reports and parasitics written to a folder of the check's own.
+set work_dir [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : $flow_dir}]
 
 foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
@@ -18,9 +20,9 @@ set sinks [domain_sinks $functional_clocks]
 if {$mode eq "shift"} {
   read_sdc -mode shift $shift_sdc
 }
-extract_for_timing $flow_dir/spef/clocks_$mode $corner
+extract_for_timing $work_dir/spef/clocks_$mode $corner
 
-set report [open $flow_dir/reports/clocks_${mode}_$corner.rpt w]
+set report [open $work_dir/reports/clocks_${mode}_$corner.rpt w]
 report_arrivals $sinks "$mode mode, $corner corner, late arrivals in ns" $report
 set misses {}
 

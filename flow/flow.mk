@@ -17,8 +17,11 @@ SLOW_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_51
 
 export TOP FLOW_DIR SYNTH_DIR SYNTH_THREADS RTL_DIR RTL_FILES
 
-LOGS = $(FLOW_DIR)/logs
-REPORTS = $(FLOW_DIR)/reports
+# Sessions on a finished layout write their logs, reports, stamps and parasitics into WORK_DIR,
+# which is the layout's own folder unless a check that only reads the layout names another.
+WORK_DIR ?= $(FLOW_DIR)
+LOGS = $(WORK_DIR)/logs
+REPORTS = $(WORK_DIR)/reports
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
@@ -56,11 +59,20 @@ routed-picture: $(REPORTS)/routed.png
 # input stamps
 # A stage's stamp holds the hashes of its inputs' content and is rewritten only when they change,
 # so a stage reruns after a real change and not after a touch or an identical rebuild.
+define stamp_inputs
+@mkdir -p $(@D) $(LOGS) $(REPORTS)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@echo "$(TOP) $(RTL_FILES)" >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(FLOW_DIR)/%.inputs: FORCE
-	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(TOP) $(RTL_FILES)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp_inputs)
+
+ifneq ($(WORK_DIR),$(FLOW_DIR))
+$(WORK_DIR)/%.inputs: FORCE
+	$(stamp_inputs)
+endif
 
 $(FLOW_DIR)/synth.inputs: $(SYNTH_INPUTS)
 $(FLOW_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS)
@@ -87,6 +99,10 @@ endef
 # A layout's own checks and views may run on a finished layout in another folder (FLOW_STAGES=none),
 # which then has no stage rules that could rebuild it there.
 ifneq ($(FLOW_STAGES),none)
+ifneq ($(WORK_DIR),$(FLOW_DIR))
+$(error WORK_DIR serves the checks of a finished layout and needs FLOW_STAGES=none)
+endif
+
 $(NETLIST): $(FLOW_DIR)/synth.inputs
 	$(call timed,synth,SDC_FILE=$(FUNC_SDC) $(SYNTHESIZE))
 
@@ -146,7 +162,7 @@ ci-flow:
 # sign-off extracts them, and each Liberty model is written in a session of its own.
 HANDOFF_FROM ?= $(FLOW_DIR)/final
 HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK = $(FLOW_DIR)/handoff
+HANDOFF_WORK = $(WORK_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 TEST_MODES = shift capture
@@ -161,13 +177,13 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LI
 EXTRACT = openroad -exit -no_splash -no_init -threads $(PLACE_THREADS)
 handoff_sdc_of = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
 
-$(FLOW_DIR)/handoff_parasitics.inputs: $(HANDOFF_FROM)/$(TOP).def flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
-$(FLOW_DIR)/handoff_abstract.inputs: $(HANDOFF_FROM)/$(TOP).odb flow/settings.tcl flow/handoff_abstract.tcl
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_$(corner).inputs: $(HANDOFF_FROM)/$(TOP).odb \
+$(WORK_DIR)/handoff_parasitics.inputs: $(HANDOFF_FROM)/$(TOP).def flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
+$(WORK_DIR)/handoff_abstract.inputs: $(HANDOFF_FROM)/$(TOP).odb flow/settings.tcl flow/handoff_abstract.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(WORK_DIR)/handoff_$(corner).inputs: $(HANDOFF_FROM)/$(TOP).odb \
   $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_func.sdc flow/settings.tcl flow/handoff.tcl))
-$(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs: \
+$(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval $(WORK_DIR)/handoff_$(mode)_$(corner).inputs: \
   $(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_WORK)/model_$(mode).sdc flow/settings.tcl flow/handoff.tcl)))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(FLOW_DIR)/handoff_arrivals_$(mode)_$(corner).inputs: \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(WORK_DIR)/handoff_arrivals_$(mode)_$(corner).inputs: \
   $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/settings.tcl flow/handoff_arrivals.tcl $(call handoff_sdc_of,$(mode)))))
 
 views: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
@@ -176,7 +192,7 @@ views: $(filter-out %/hold_repair.rpt,$(HANDOFF_VIEWS)) check-hold-repair
 	done
 	ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF_SPEF) &: $(FLOW_DIR)/handoff_parasitics.inputs
+$(HANDOFF_SPEF) &: $(WORK_DIR)/handoff_parasitics.inputs
 	@mkdir -p $(HANDOFF_DIR)
 	$(call timed,handoff_parasitics,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) $(EXTRACT) flow/handoff_parasitics.tcl)
 
@@ -184,7 +200,7 @@ $(HANDOFF_SPEF) &: $(FLOW_DIR)/handoff_parasitics.inputs
 # The signed-off constraints take the reference pins of their mean-arrival budgets from the
 # sign-off's own helper. The hand-off's copies name the pins, which are measured here on the
 # layout's extracted wires, one OpenROAD session for each mode and corner.
-$(HANDOFF_WORK)/arrivals_%.tsv: $(FLOW_DIR)/handoff_arrivals_%.inputs
+$(HANDOFF_WORK)/arrivals_%.tsv: $(WORK_DIR)/handoff_arrivals_%.inputs
 	@mkdir -p $(@D)
 	$(call timed,handoff_arrivals_$*,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  HANDOFF_FROM=$(HANDOFF_FROM) SPEF=$(HANDOFF_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef ARRIVALS=$@ \
@@ -207,16 +223,16 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	grep -v set_driving_cell $< > $@
 
 # Liberty models: the functional one of each corner, and the test modes' at slow and fast
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/handoff_%.inputs
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(WORK_DIR)/handoff_%.inputs
 	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
 	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc $(PLACE_ROUTE) flow/handoff.tcl)
 
 $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(eval \
-$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib: $(FLOW_DIR)/handoff_$(mode)_$(corner).inputs ; \
+$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib: $(WORK_DIR)/handoff_$(mode)_$(corner).inputs ; \
 	$$(call timed,handoff_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
 	  MODEL_SDC=$(HANDOFF_WORK)/model_$(mode).sdc $(PLACE_ROUTE) flow/handoff.tcl))))
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/handoff_abstract.inputs
+$(HANDOFF_DIR)/$(TOP).lef: $(WORK_DIR)/handoff_abstract.inputs
 	@mkdir -p $(HANDOFF_DIR)
 	$(call timed,handoff_abstract,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) $(PLACE_ROUTE) flow/handoff_abstract.tcl)
 
@@ -295,22 +311,30 @@ signoff-1.2: eco2
 own-checks:: clock-report
 
 # SRAM clock advance and clock targets of the routed block, in each mode at the slow and the fast corner
+# A session that stops before its closing line fails the target, since its report may be missing or
+# an older run's.
+CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/clocks_$(mode)_$(corner).rpt))
 clock-report: $(FINAL_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/clock_report.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
+	  MODE=$$mode CORNER=$$corner WORK_DIR=$(WORK_DIR) $(PLACE_ROUTE) flow/clock_report.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
 	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log; \
-	done; done
-	! grep -h MISS $(REPORTS)/clocks_*.rpt
+	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log | grep -qE "^clocks $$mode $$corner: (targets met|[0-9]+ misses)$$" \
+	    || { echo "clock report: the $$mode $$corner session did not finish"; status=1; }; \
+	done; done; \
+	! grep -h MISS $(CLOCK_REPORTS) && exit $$status
 
 # worst slack of the final layout in each mode at each corner, on the flow's own extraction
 CORRELATION_MODES ?= func shift
+# sessions side by side, 0 for all at once
+CORNER_TIMING_JOBS ?= 0
 corner-timing: PLACE_THREADS = 2
 corner-timing: $(FINAL_DEF)
-	for mode in $(CORRELATION_MODES); do for corner in slow typ fast; do \
-	  MODE=$$mode CORNER=$$corner $(PLACE_ROUTE) flow/corner_timing.tcl \
-	    > $(LOGS)/corner_$${mode}_$$corner.log 2>&1 & \
-	done; done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	@mkdir -p $(LOGS) $(REPORTS)
+	printf '%s\n' $(foreach mode,$(CORRELATION_MODES),$(foreach corner,slow typ fast,$(mode)_$(corner))) | \
+	  xargs -P $(CORNER_TIMING_JOBS) -I SESSION bash -c 'MODE=$${0%_*} CORNER=$${0#*_} WORK_DIR=$(WORK_DIR) \
+	    $(PLACE_ROUTE) flow/corner_timing.tcl > $(LOGS)/corner_$$0.log 2>&1' SESSION
 
 # The flow's own slack against the sign-off's, on the layout that the last whole run judged
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
