@@ -28,8 +28,9 @@ ifeq ($(CHECK_STAGE),final)
 HOLD_SLACK ?= $(HANDOFF_TIMING)
 endif
 
-# Extracted parasitics of a routed layout, such as sign-off's, one file a corner, with % for the
-# kit's corner name (slow_1p08V_125C). Without them the layout is extracted once, at nominal RC.
+# Extracted parasitics of a routed layout, such as sign-off's or the hand-off's, one file a corner,
+# with % for the kit's corner name (slow_1p08V_125C) or {corner} for the hand-off's (slow). Without
+# them the layout is extracted once, at nominal RC.
 CHECK_SPEF ?=
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

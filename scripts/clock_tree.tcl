@@ -7,10 +7,12 @@ set layout $::env(CHECK_DEF)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report_file $::env(REPORT)
-# Extracted parasitics may be given as a file name in which % stands for the kit's corner name.
+# Extracted parasitics may be given as a file name in which % stands for the kit's corner name,
+# as the sign-off names its files, or {corner} for the hand-off's (slow, typ, fast).
 set kit_corners [dict create slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C]
+set handoff_corners [dict create slow slow typical typ fast fast]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set spef_file [string map [list % [dict get $kit_corners $corner]] $spef_file]
+set spef_file [string map [list % [dict get $kit_corners $corner] "{corner}" [dict get $handoff_corners $corner]] $spef_file]
 
 set max_skew 0.6
 set max_insertion 2.7
