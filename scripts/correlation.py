@@ -2,6 +2,7 @@
 """Flow-to-sign-off slack differences of the final layout, by mode and corner, against the margins."""
 
 import json
+import os
 import sys
 
 from check_floorplan import read_settings
@@ -25,6 +26,9 @@ def main():
     reports, signoff_json = sys.argv[1], sys.argv[2]
     modes = sys.argv[3].split(",") if len(sys.argv) > 3 else ["func", "shift"]
     settings = read_settings("flow/settings.tcl")
+    # A derivative's own settings override the shared ones, as in the flow.
+    if os.environ.get("VARIANT_SETTINGS"):
+        settings.update(read_settings(os.environ["VARIANT_SETTINGS"]))
     margins = {"setup": float(settings["correlation_setup"]), "hold": float(settings["correlation_hold"])}
     with open(signoff_json) as text:
         figures = json.load(text)["figures"]

@@ -20,6 +20,9 @@ def main():
     layout = sys.argv[1]
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     settings = read_settings("flow/settings.tcl")
+    # A derivative's own settings override the shared ones, as in the flow.
+    if os.environ.get("VARIANT_SETTINGS"):
+        settings.update(read_settings(os.environ["VARIANT_SETTINGS"]))
     sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                             settings["sram_master"] + ".lef")
     sizes, spacers, _ = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"), sram_lef])
