@@ -290,11 +290,18 @@ def select_nets(nets, cells):
                 sources["spare"] += 1
                 continue
         else:
-            # the test-mode gate after a reset synchronizer's second stage
+            # the test-mode gate after a reset synchronizer's second stage, with the buffers that
+            # repair may have put between them
             gate_inputs = inputs[driver_instance]
-            stages = [net for net in gate_inputs.values() if nets[net]["driver"] and any(
-                split_pin(nets[net]["driver"]["pin"])[0] == f"{synchronizer}.second_stage$_DFF_PN0_"
-                for synchronizer in RESET_SYNCHRONIZERS)]
+            stages = []
+            for net in gate_inputs.values():
+                path = [net]
+                while nets[path[-1]]["driver"] and cell_kind(cells, nets[path[-1]]["driver"]["cell"]):
+                    path.append(next(iter(inputs[split_pin(nets[path[-1]]["driver"]["pin"])[0]].values())))
+                origin = nets[path[-1]]["driver"]
+                if origin and any(split_pin(origin["pin"])[0] == f"{synchronizer}.second_stage$_DFF_PN0_"
+                                  for synchronizer in RESET_SYNCHRONIZERS):
+                    stages += path
             if not stages or not any(listed.get(net) == "test" for net in gate_inputs.values()):
                 problems.append(f"clear of {instance} comes from {driver['pin']} ({driver['cell']}), "
                                 "neither a reset pin, a reset synchronizer's test-mode gate nor a tie cell")
