@@ -22,6 +22,7 @@ VARIANT ?=
 -include flow/compare.mk
 -include flow/spares.mk
 -include flow/eco3_checks.mk
+-include flow/s8_checks.mk
 
 .PHONY: bench bench-wind function mutants coverage model model-test ci
 

@@ -1,8 +1,9 @@
-# Eight-stream derivative: its design description, sign-off configuration, build and settings
+# Eight-stream derivative: its design description, sign-off configuration, build, checks and settings
 
 DESIGN_JSON = design_s8.json
 FLOW_DIR = build/s8
 HANDOFF_DIR = build/handoff_s8
+CHECKS_DIR = build/checks_s8
 SIGNOFF_CONFIG = signoff/ingoda_tae_s8.toml
 SIGNOFF_REPORT = build/signoff/ingoda_tae_s8/report.json
 VARIANT_SETTINGS = flow/settings_s8.tcl
