@@ -22,6 +22,7 @@ VARIANT ?=
 -include flow/compare.mk
 -include flow/spares.mk
 -include flow/eco3_checks.mk
+-include flow/s8_checks.mk
 
 .PHONY: bench bench-s8 bench-wind function function-s8 mutants mutants-s8 coverage coverage-s8
 .PHONY: stream-package model model-test ci
