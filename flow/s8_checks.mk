@@ -34,6 +34,9 @@ s8-checks:
 	run spare-coverage spare-coverage; \
 	run scan-flush check-scan-flush SIMULATE_THREADS=$(S8_THREADS); \
 	run layers check-layers; \
+	echo "== floorplan"; \
+	python3 scripts/check_floorplan.py $(FLOW_DIR) --layout $(FINAL_DEF) --spare-list $(HANDOFF_DIR)/$(TOP).spares.csv \
+	  || failed="$$failed floorplan"; \
 	run handoff-timing handoff-timing PLACE_THREADS=$(S8_THREADS); \
 	run correlation correlation PLACE_THREADS=1 CORNER_TIMING_JOBS=$(S8_THREADS); \
 	run clock-report clock-report PLACE_THREADS=$(S8_THREADS); \
