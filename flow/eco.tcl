@@ -2,35 +2,18 @@
 
 source flow/settings.tcl
 source flow/repair_cells.tcl
+source flow/eco_common.tcl
 
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
-read_db $flow_dir/[expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed.odb"}]
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-source flow/rc.tcl
-set_routing_layers -signal $signal_layers
-
+set eco_start [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed.odb"}]
+set block [read_eco_start $flow_dir/$eco_start {func shift}]
 set reports $flow_dir/reports
-set block [ord::get_db_block]
 
 # A later ECO starts from the final database, whose fill goes first.
 remove_fillers
 
 # timing on extracted wires
 # Each scene takes its corner's parasitics.
-proc time_extracted {stage} {
-  extract_corners $::flow_dir/spef/$stage {slow fast}
-  foreach corner {slow fast} {
-    read_spef -name ${stage}_$corner $::flow_dir/spef/$stage/$corner.spef
-    foreach mode {func shift} {
-      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs] -spef ${stage}_$corner
-    }
-  }
-}
-time_extracted routed
+time_extracted $flow_dir/spef/routed {func shift}
 write_timing_summary $reports/eco_before.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco_before_hold_paths.rpt
 
@@ -58,37 +41,17 @@ close $cell_log
 detailed_placement
 
 # The wires of every net on a new, moved or resized cell go, and the router lays them again.
-set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $locations $name] && [dict get $locations $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  lappend changed $inst
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [signal_nets $changed]
+drop_wires [dict values $touched]
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
-
-# A block for the chip leaves detailed routing with no marker.
-set drc_report [open $reports/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
-puts "eco: $markers router markers"
-if {$markers > 0} {
-  error "eco: detailed routing left $markers markers, see $reports/eco_drc.rpt"
-}
+route_eco $reports/eco eco
 
 # fill
 # Plain fill cells only, since the kit's decap cells break Metal1 spacing.
@@ -98,13 +61,10 @@ check_placement
 
 # final views
 # They are written before extraction, which drops the router's metal patches.
-file mkdir $flow_dir/final
-write_db $flow_dir/final/$top.odb
-write_def $flow_dir/final/$top.def
-write_verilog $flow_dir/final/$top.v
+write_final_views $flow_dir
 
 # timing after the ECO
-time_extracted final
+time_extracted $flow_dir/spef/final {func shift}
 write_timing_summary $reports/route_summary.rpt
 report_design_area >> $reports/route_summary.rpt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_setup_paths.rpt

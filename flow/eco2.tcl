@@ -5,35 +5,16 @@ source flow/repair_cells.tcl
 source flow/eco_common.tcl
 set eco2_dir $::env(ECO2_DIR)
 set reports $eco2_dir/reports
-file mkdir $reports $eco2_dir/final
+file mkdir $reports
 
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
-read_db $::env(ECO2_START)
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-read_sdc -mode capture $capture_sdc
-source flow/rc.tcl
-set_routing_layers -signal $signal_layers
-set block [ord::get_db_block]
 set modes {func shift capture}
+set block [read_eco_start $::env(ECO2_START) $modes]
 
 time_extracted $eco2_dir/spef/start $modes
 write_mode_summary $reports/eco2_before.rpt $modes
 
 # released cells
-set released {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set released [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-remove_fillers
-dict for {name place} $released {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
+set released [lock_released_cells]
 
 # spare cells
 # Their sites come from scripts/spare_sites.py, which keeps them off routed Metal1 and under a
@@ -129,33 +110,20 @@ if {[dict size $repair_endpoint] > 0} {
 }
 set repair_nets {}
 dict for {name endpoint} $repair_endpoint {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set repair_nets [$net getName] $endpoint
-    }
+  foreach net_name [dict keys [signal_nets [list [$block findInst $name]]]] {
+    dict set repair_nets $net_name $endpoint
   }
 }
 
 # released wiring
 # The shapes of every routed net, to find the nets that the routing of the ties changes.
-set released_wiring {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set released_wiring [$net getName] [wire_shapes $net]
-  }
-}
+set released_wiring [routed_wiring]
 
 # tie nets
 # One tie-low and one tie-high net a cluster; every spare input is on one of them. The nets of the
 # delay cells lose their wires, and the router lays them again with the ties.
 global_route -start_incremental
-foreach name [dict keys $repair_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+drop_wires [lmap name [dict keys $repair_nets] {$block findNet $name}]
 puts "eco2: [dict size $repair_nets] nets of the delay cells routed again"
 set tie_nets {}
 foreach spare $spare_cells {
@@ -180,15 +148,7 @@ puts "eco2: [llength $tie_nets] tie nets"
 # The router clears a marker by routing released neighbours again, and none of them may change,
 # so the ties get a single round. A marker left after it fails the stage.
 set tie_route_rounds 1
-global_route -end_incremental
-detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $tie_route_rounds
-check_antennas -report_file $reports/eco2_antenna.rpt
-
-set markers [router_markers $reports/eco2_drc.rpt]
-puts "eco2: $markers router markers"
-if {$markers > 0} {
-  error "eco2: detailed routing left $markers markers, see $reports/eco2_drc.rpt"
-}
+route_eco $reports/eco2 eco2 -droute_end_iter $tie_route_rounds
 
 # A released net that the router changed marks what was routed beside it. A delay cell's net within
 # a micron of a changed shape drops that endpoint's repair; otherwise the places of the changed
@@ -265,45 +225,16 @@ if {$changed > 0} {
 }
 
 # released cells back to their own status
-dict for {name place} $released {
-  [$block findInst $name] setPlacementStatus [lindex $place 0]
-}
-set moved 0
-dict for {name place} $released {
-  set inst [$block findInst $name]
-  set now [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
-  if {$now ne $place} {
-    puts "eco2: $name was $place, now $now"
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "eco2: $moved released cells moved or changed"
-}
+unlock_released_cells $released eco2
 
 # fill
 # As in ECO 1: decap cells where they fit, plain fill in the rest.
-set eco2_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $eco2_fill_cells
-set fill_counts {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $eco2_fill_cells} {
-    dict incr fill_counts $master
-  }
-}
-puts "eco2: fill $fill_counts"
-global_connect
-check_placement
+fill_with_decap eco2
 
 # final views
-write_db $eco2_dir/final/$top.odb
-write_def $eco2_dir/final/$top.def
-write_verilog $eco2_dir/final/$top.v
+write_final_views $eco2_dir
 
 time_extracted $eco2_dir/spef/final $modes
 write_mode_summary $reports/eco2_after.rpt $modes
 report_design_area >> $reports/eco2_after.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco2_hold_paths.rpt
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/eco2_setup_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_electrical.rpt
+write_path_reports $reports/eco2

@@ -4,20 +4,10 @@ source flow/settings.tcl
 source flow/eco_common.tcl
 set trial_dir $::env(TRIAL_DIR)
 set reports $trial_dir/reports
-file mkdir $reports $trial_dir/final
+file mkdir $reports
 
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
-read_db $::env(TRIAL_START)
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-read_sdc -mode capture $capture_sdc
-source flow/rc.tcl
-set_routing_layers -signal $signal_layers
-set block [ord::get_db_block]
 set modes {func shift capture}
+set block [read_eco_start $::env(TRIAL_START) $modes]
 
 # cells and wiring before the change
 proc cell_places {block} {
@@ -40,27 +30,16 @@ proc net_loads {net} {
 }
 
 set places_before [cell_places $block]
-set wiring_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set wiring_before [$net getName] [wire_shapes $net]
-  }
-}
+set wiring_before [routed_wiring]
 
 # change description
 set connections {}
-set description [open $::env(TRIAL_CHANGE)]
-foreach line [split [read $description] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
+foreach line [read_change_lines $::env(TRIAL_CHANGE)] {
   if {[llength $line] != 4 || [lindex $line 0] ne "connect"} {
     error "eco2_trial: cannot read the change line '$line'"
   }
   lappend connections [lrange $line 1 3]
 }
-close $description
 puts "eco2_trial: [llength $connections] connections in the change"
 
 # A spare flop may only join a clock leaf with room for one more load, since the leaves are
@@ -113,24 +92,9 @@ foreach connection $connections {
 }
 
 # Each net whose pins changed loses its wiring and is routed again.
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+drop_wires [lmap net_name [dict keys $touched] {$block findNet $net_name}]
 puts "eco2_trial: [dict size $touched] nets routed again, [llength $new_nets] of them new"
-
-global_route -end_incremental
-detailed_route -output_drc $reports/eco2_trial_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco2_trial_antenna.rpt
-
-set markers [router_markers $reports/eco2_trial_drc.rpt]
-puts "eco2_trial: $markers router markers"
-if {$markers > 0} {
-  error "eco2_trial: detailed routing left $markers markers, see $reports/eco2_trial_drc.rpt"
-}
+route_eco $reports/eco2_trial eco2_trial
 
 # Only connections and wires may change: every cell, fill included, keeps its master and place.
 set places_after [cell_places $block]
@@ -175,9 +139,7 @@ close $log
 puts "eco2_trial: [llength $rerouted] nets with new wiring, $neighbours of them neighbours of the change"
 
 # final views
-write_db $trial_dir/final/$top.odb
-write_def $trial_dir/final/$top.def
-write_verilog $trial_dir/final/$top.v
+write_final_views $trial_dir
 
 # timing of the changed and the new register
 time_extracted $trial_dir/spef/final $modes

@@ -4,20 +4,10 @@ source flow/settings.tcl
 source flow/eco_common.tcl
 set eco3_dir $::env(ECO3_DIR)
 set reports $eco3_dir/reports
-file mkdir $reports $eco3_dir/final
+file mkdir $reports
 
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
-}
-read_db $::env(ECO3_START)
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-read_sdc -mode capture $capture_sdc
-source flow/rc.tcl
-set_routing_layers -signal $signal_layers
-set block [ord::get_db_block]
 set modes {func shift capture}
+set block [read_eco_start $::env(ECO3_START) $modes]
 
 time_extracted $eco3_dir/spef/start $modes
 write_mode_summary $reports/eco3_before.rpt $modes
@@ -42,12 +32,7 @@ create_ndr -name $spacing_rule \
 # One line a net: its name, its class (clock, victim, hold, split) and the routing rule, or
 # "default" where only its wire is laid again.
 set changes {}
-set changes_file [open $::env(ECO3_CHANGES)]
-foreach line [split [read $changes_file] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
+foreach line [read_change_lines $::env(ECO3_CHANGES)] {
   lassign $line name class rule
   if {[$block findNet $name] eq "NULL"} {
     error "eco3: no net $name in the layout"
@@ -60,30 +45,20 @@ foreach line [split [read $changes_file] \n] {
   }
   dict set changes $name [list $class $rule]
 }
-close $changes_file
 puts "eco3: [dict size $changes] nets to route again"
 
 # released wiring
-set released_wiring {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set released_wiring [$net getName] [wire_shapes $net]
-  }
-}
+set released_wiring [routed_wiring]
 
 # A changed net keeps the global routing guides of its released route, so that it keeps its path
 # and layers. Laid out afresh by global routing, tree branches took detours of up to 400 um and
 # moved the clock arrivals by up to 43 ps.
 dict for {name change} $changes {
   lassign $change class rule
-  set net [$block findNet $name]
   if {$rule ne "default"} {
     assign_ndr -ndr $rule -net $name
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  drop_wires [$block findNet $name]
 }
 detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
 # A diode would be a new cell, so an antenna left after routing fails the stage.
@@ -92,11 +67,7 @@ if {$antenna_nets > 0} {
   error "eco3: $antenna_nets nets break the antenna rule, see $reports/eco3_antenna.rpt"
 }
 
-set markers [router_markers $reports/eco3_drc.rpt]
-puts "eco3: $markers router markers"
-if {$markers > 0} {
-  error "eco3: detailed routing left $markers markers, see $reports/eco3_drc.rpt"
-}
+check_router_markers $reports/eco3_drc.rpt eco3
 
 # nets that changed
 # The router lays the changed nets' neighbours again where it needs their tracks. The class file
@@ -137,12 +108,8 @@ if {$moved > 0 || [llength [$block getInsts]] != [dict size $released]} {
 }
 
 # final views
-write_db $eco3_dir/final/$top.odb
-write_def $eco3_dir/final/$top.def
-write_verilog $eco3_dir/final/$top.v
+write_final_views $eco3_dir
 
 time_extracted $eco3_dir/spef/final $modes
 write_mode_summary $reports/eco3_after.rpt $modes
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco3_hold_paths.rpt
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/eco3_setup_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco3_electrical.rpt
+write_path_reports $reports/eco3
