@@ -3,15 +3,16 @@
 
 import argparse
 import csv
-import json
 import math
 import os
 import re
-import sys
-from collections import Counter, namedtuple
+from collections import Counter
 
 from spare_cells import SPARE_NAME, TIE_NET
 from lef_views import read_lef
+from release_compare_common import (RUN_TIME, SAME, InputError, Rule, add_release_arguments, compare_figures, energy,
+                                    equals, kept_rules, power_sum, print_rules, print_verdict, read_figures,
+                                    read_masters, run, same)
 
 # Tie wires run beside released wires and add coupling that the sign-off's extraction counts as
 # grounded. Every spare input has its own Metal2 access beside its cell, so a tie wire shares a
@@ -54,111 +55,9 @@ IR_PER_LEAKAGE_MV = 12.0
 AREA_TOLERANCE_UM2 = 0.01
 PRINTED_AREA_UM2 = 0.1
 PRINTED_PCT = 0.0011
-POWER_SUM_MW = 0.001
-ENERGY_TOLERANCE = 1e-4
-SAME = 1e-9
-
-CLOCK_TREE_RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "typical", "fast")]
-CLOCK_REPORT_RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
-
-Rule = namedtuple("Rule", "key source pattern text reason bounds new")
-
-
-class InputError(Exception):
-    pass
 
 
 # inputs
-def read_signoff(path):
-    with open(path) as text:
-        report = json.load(text)
-    figures = report.get("figures")
-    if not figures:
-        raise InputError(f"{path} holds no figures")
-    return {name: float(value) for name, value in figures.items()}, report.get("verdict", "none")
-
-
-def read_clock_tree(folder):
-    figures = {}
-    for mode, corner in CLOCK_TREE_RUNS:
-        path = os.path.join(folder, f"clock_tree_{mode}_{corner}.rpt")
-        with open(path) as text:
-            content = text.read()
-        if not re.search(rf"^clock tree {mode} {corner}: PASS$", content, re.M):
-            raise InputError(f"{path} has no passing verdict")
-        for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", content, re.M):
-            figures[name] = float(value)
-        for domain, sinks in re.findall(r"^(\w+): (\d+) sinks,", content, re.M):
-            figures[f"clock_sinks_{mode}_{corner}_{domain}"] = float(sinks)
-    return figures
-
-
-def read_clock_report(folder):
-    figures = {}
-    columns = ("sinks", "first", "mean", "last", "spread")
-    for mode, corner in CLOCK_REPORT_RUNS:
-        path = os.path.join(folder, f"clocks_{mode}_{corner}.rpt")
-        with open(path) as text:
-            lines = text.read().splitlines()
-        if not lines or lines[0] != f"{mode} mode, {corner} corner, late arrivals in ns":
-            raise InputError(f"{path} lacks its title line")
-        rows = 0
-        for line in lines[1:]:
-            words = line.split()
-            if not words or words == ["domain", *columns] or words == ["pin", "clock", "advance"]:
-                continue
-            if len(words) == 6:
-                for column, value in zip(columns, words[1:]):
-                    figures[f"clock_report_{mode}_{corner}_{words[0]}_{column}"] = float(value)
-                rows += 1
-            elif len(words) == 3:
-                figures[f"sram_advance_{mode}_{corner}_{words[0]}"] = float(words[2])
-            else:
-                raise InputError(f"unparsed line in {path}: {line}")
-        if not rows:
-            raise InputError(f"{path} has no domain rows")
-    return figures
-
-
-def read_hold_repair(folder):
-    path = os.path.join(folder, "hold_repair.log")
-    with open(path) as text:
-        content = text.read()
-    if not re.search(r"^hold repair: PASS", content, re.M):
-        raise InputError(f"{path} has no passing verdict")
-    figures = {}
-    for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", content, re.M):
-        figures[name] = float(value)
-    for name, cells, area in re.findall(r"^([a-z0-9]+_[a-z0-9_]+)\s+.*?\s(\d+)\s+([\d.]+)\s+[\d.]+%$", content, re.M):
-        figures[f"hold_cells_{name}"] = float(cells)
-        figures[f"hold_area_{name}_um2"] = float(area)
-    total = re.search(r"^hold repair\s+all passes.*?\s(\d+)\s+([\d.]+)\s+[\d.]+%$", content, re.M)
-    area = re.search(r"^Standard-cell area ([\d.]+) um2", content, re.M)
-    if not total or not area:
-        raise InputError(f"{path} lacks its total row or its standard-cell area")
-    figures["hold_cells_all"] = float(total.group(1))
-    figures["hold_area_all_um2"] = float(total.group(2))
-    figures["hold_standard_cell_area_um2"] = float(area.group(1))
-    return figures
-
-
-def read_masters(path):
-    """Return {instance: master} of a DEF's COMPONENTS, read up to their end."""
-    masters = {}
-    with open(path) as text:
-        inside = False
-        for line in text:
-            if not inside:
-                inside = line.startswith("COMPONENTS ")
-                continue
-            if line.startswith("END COMPONENTS"):
-                return masters
-            words = line.split()
-            if words[:1] == ["-"]:
-                masters[words[1]] = words[2]
-    raise InputError(f"{path} has no complete COMPONENTS section")
-
-
 def read_leakage(path):
     """Return {cell: (lowest, highest) leakage in mW} over its states, from a Liberty file."""
     with open(path) as text:
@@ -241,14 +140,6 @@ def read_repair_list(path):
 
 
 # rules
-def same(name, before, after, context):
-    return before, before
-
-
-def any_value(name, before, after, context):
-    return -math.inf, math.inf
-
-
 def added(count_key, area=False):
     def bounds(name, before, after, context):
         value = before + context[count_key]
@@ -310,18 +201,6 @@ def power_group(name, before, after, context):
     return before - margin, before + margin
 
 
-def power_sum(name, before, after, context):
-    figures = context["after"]
-    value = figures["internal_power_mw"] + figures["switching_power_mw"] + figures["leakage_power_mw"]
-    return value - POWER_SUM_MW, value + POWER_SUM_MW
-
-
-def energy(name, before, after, context):
-    figures = context["after"]
-    value = figures["power_mw"] * figures["workload_ns"] / 1000.0
-    return value * (1 - ENERGY_TOLERANCE), value * (1 + ENERGY_TOLERANCE)
-
-
 def ir_drop(name, before, after, context):
     old, new = context["before"], context["after"]
     power = abs(new["power_mw"] - old["power_mw"]) / old["power_mw"]
@@ -339,12 +218,6 @@ def hold_share(with_repairs):
     return bounds
 
 
-def equals(key, tolerance=0.0):
-    def bounds(name, before, after, context):
-        return context[key] - tolerance, context[key] + tolerance
-    return bounds
-
-
 def eco2_pass(name, before, after, context):
     if name.startswith("hold_area_"):
         return equals("repair_area", PRINTED_AREA_UM2)(name, before, after, context)
@@ -353,20 +226,13 @@ def eco2_pass(name, before, after, context):
 
 RULES = [
     # sign-off: kept as released
-    Rule("same-rtl", "sign-off",
-         r"bench_.*|lines_percent|branches_percent|(control_)?mutants_percent|synth_cells|logic_cells|registers"
-         r"|all_levels_cells|workload_ns",
-         "equal", "ECO 2 keeps the RTL, the bench and the synthesized netlist", same, False),
-    Rule("same-outline", "sign-off", r"(die|core)_\w+|macro_area_um2",
-         "equal", "ECO 2 keeps the outline, the rows and the SRAMs", same, False),
-    Rule("same-constraints", "sign-off",
-         r"period_\w+|timed_endpoints|exceptions|excepted_endpoints|max_delays_ns|crossings",
-         "equal", "the constraints are the same files; spare inputs are tied and outputs open, "
-                  "so the spares start, end and cross no timed path", same, False),
+    *kept_rules("ECO 2 keeps the RTL, the bench and the synthesized netlist",
+                "ECO 2 keeps the outline, the rows and the SRAMs",
+                "the constraints are the same files; spare inputs are tied and outputs open, "
+                "so the spares start, end and cross no timed path"),
     Rule("zero", "sign-off", r"cells_removed|cells_resized|cells_moved|router_violations|drc_violations|pad_power_mw",
          "equal (0)", "released cells are locked, the ECO routes clean and the block has no pads", same, False),
-    Rule("run-time", "sign-off", r"rtl_simulation_s",
-         "any", "time of the simulator run, no property of the design", any_value, False),
+    RUN_TIME,
 
     # sign-off: the spares and repair cells
     Rule("frozen-added", "sign-off", r"cells_added",
@@ -467,28 +333,10 @@ RULES = [
 ]
 
 
-def rule_for(source, name):
-    for rule in RULES:
-        if rule.source == source and re.fullmatch(rule.pattern, name):
-            return rule
-    return None
-
-
-def number(value):
-    if value is None:
-        return "-"
-    return f"{value:.10g}"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for side, release in (("before", "1.1"), ("after", "1.2")):
-        parser.add_argument(f"--{side}-signoff", required=True, help=f"release {release}'s sign-off report.json")
-        parser.add_argument(f"--{side}-checks", required=True,
-                            help=f"release {release}'s own-check folder (clock tree reports, hold_repair.log)")
-        parser.add_argument(f"--{side}-reports", required=True,
-                            help=f"release {release}'s flow reports (clocks_MODE_CORNER.rpt)")
-        parser.add_argument(f"--{side}-layout", required=True, help=f"release {release}'s final DEF")
+        add_release_arguments(parser, side, release, "sign-off report.json")
     parser.add_argument("--spare-list", required=True, help="the spare list (CSV)")
     parser.add_argument("--repair-list", help="ECO 2's repair cells, one instance a line")
     parser.add_argument("--liberty", required=True, help="Liberty of the power check's corner, for leakage")
@@ -535,13 +383,8 @@ def main():
     context.update({"leakage_low": low, "leakage_high": high, "leakage_span": max(abs(low), abs(high))})
 
     # figures
-    sources = {}
-    before_signoff, before_verdict = read_signoff(arguments.before_signoff)
-    after_signoff, after_verdict = read_signoff(arguments.after_signoff)
-    sources["sign-off"] = (before_signoff, after_signoff)
-    sources["clock tree"] = (read_clock_tree(arguments.before_checks), read_clock_tree(arguments.after_checks))
-    sources["clock report"] = (read_clock_report(arguments.before_reports), read_clock_report(arguments.after_reports))
-    sources["hold repair"] = (read_hold_repair(arguments.before_checks), read_hold_repair(arguments.after_checks))
+    sources, (before_verdict, after_verdict) = read_figures(arguments)
+    before_signoff, after_signoff = sources["sign-off"]
     context["before"], context["after"] = before_signoff, after_signoff
     for key in ("wire_length_um", "cell_area_um2", "core_area_um2", "power_mw", "workload_ns", "internal_power_mw",
                 "switching_power_mw", "leakage_power_mw", "ir_drop_mv"):
@@ -554,16 +397,7 @@ def main():
     context["switching_allowance"] = before_signoff["switching_power_mw"] * SWITCHING_ACTIVITY_FACTOR * max(growth, 0.0)
 
     # rules
-    print(f"Rules for release {labels[1]} against {labels[0]}")
-    print()
-    print(f"{'rule':<17} {'source':<13} figures")
-    print(f"{'':<31} {labels[1]} may be")
-    print(f"{'':<31} because")
-    for rule in RULES:
-        print()
-        print(f"{rule.key:<17} {rule.source:<13} {rule.pattern}")
-        print(f"{'':<31} {rule.text}")
-        print(f"{'':<31} {rule.reason}")
+    print_rules(f"Rules for release {labels[1]} against {labels[0]}", RULES, labels)
     print()
     print("What the spare list and the layouts give")
     for key in ("spares", "spare_flops", "spare_area", "tie_nets", "tie_pins", "tie_span", "repairs", "repair_area",
@@ -572,55 +406,10 @@ def main():
     print(f"  repair list          {arguments.repair_list if repair_names else 'none'}")
     print(f"sign-off verdicts: {labels[0]} {before_verdict}, {labels[1]} {after_verdict}")
 
-    misses = []
-    compared = 0
-    for source, (before, after) in sources.items():
-        if not before or not after:
-            raise InputError(f"no {source} figures in one of the releases")
-        width = max(len(name) for name in set(before) | set(after))
-        print()
-        print(f"{source:<{width}} {labels[0]:>16} {labels[1]:>16} {'difference':>14}   "
-              f"{labels[1] + ' allowed':<33} rule")
-        for name in sorted(set(before) | set(after)):
-            old, new = before.get(name), after.get(name)
-            rule = rule_for(source, name)
-            verdict = "ok"
-            allowed = ""
-            if rule is None:
-                verdict = "MISS"
-                misses.append(f"{source} {name}: no rule explains it")
-            elif new is None or (old is None and not rule.new):
-                verdict = "MISS"
-                misses.append(f"{source} {name}: missing in {labels[1] if new is None else labels[0]}")
-            else:
-                low, high = rule.bounds(name, old if old is not None else 0.0, new, context)
-                allowed = f"{number(low)} to {number(high)}" if low != high else number(low)
-                if not low - abs(low) * SAME <= new <= high + abs(high) * SAME:
-                    verdict = "MISS"
-                    misses.append(f"{source} {name}: {number(old)} to {number(new)}, rule {rule.key} allows {allowed}")
-            compared += 1
-            difference = f"{new - old:+.6g}" if old is not None and new is not None else "-"
-            print(f"{name:<{width}} {number(old):>16} {number(new):>16} {difference:>14}   {allowed:<33} "
-                  f"{rule.key if rule else '-'} {verdict}")
-
+    misses, compared, _ = compare_figures(sources, RULES, context, labels, 33)
     print()
-    print(f"FIGURE release_figures_compared {compared}")
-    print(f"FIGURE release_figures_unexplained {len(misses)}")
-    for text in misses:
-        print("MISS", text)
-    if misses:
-        print(f"release compare: FAIL, {len(misses)} of {compared} figures unexplained")
-        return 1
-    print(f"release compare: PASS, {compared} figures of {labels[1]} explained against {labels[0]}")
-    return 0
+    return print_verdict(compared, misses, labels)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except InputError as error:
-        print(f"release compare: {error}")
-        sys.exit(2)
-    except (OSError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
-        print(f"release compare: cannot read the inputs: {type(error).__name__}: {error}")
-        sys.exit(2)
+    run(main)

@@ -7,11 +7,11 @@ import hashlib
 import json
 import os
 import re
-import sys
 from collections import defaultdict
 
-from release_compare import (InputError, Rule, SAME, energy, number, power_sum, read_clock_report, read_clock_tree,
-                             read_hold_repair, read_masters, read_signoff, same, any_value)
+from release_compare_common import (RUN_TIME, SAME, InputError, Rule, add_release_arguments, compare_figures, energy,
+                                    kept_rules, number, power_sum, print_rules, print_verdict, read_figures,
+                                    read_masters, run, same)
 
 # The hand-off timing check holds a session on the hand-off parasitics within 5 ps of the sign-off
 # on each layout, so a change read on them may stray by twice that from the sign-off's change.
@@ -29,7 +29,6 @@ CLOCK_REPORT_CORNERS = ("slow", "fast")
 WIRE_ROUNDING_UM = 0.01
 # the least agreement of two extractions of one layout that the capacitance rule allows
 EXTRACTION_AGREEMENT = 1e-6
-ENERGY_TOLERANCE = 1e-4
 IR_PRINTED_MV = 0.001
 
 
@@ -375,12 +374,6 @@ def changed_nets(name, before, after, context):
     return context["changed_nets"]
 
 
-def equals(key, tolerance=0.0):
-    def bounds(name, before, after, context):
-        return context[key] - tolerance, context[key] + tolerance
-    return bounds
-
-
 def zero(name, before, after, context):
     return 0.0, 0.0
 
@@ -503,23 +496,16 @@ HANDOFF_REASON = (SESSIONS + " on their hand-off parasitics, which the hand-off 
 
 RULES = [
     # sign-off: kept
-    Rule("same-rtl", "sign-off",
-         r"bench_.*|lines_percent|branches_percent|(control_)?mutants_percent|synth_cells|logic_cells|registers"
-         r"|all_levels_cells|workload_ns",
-         "equal", "the RTL, the bench and the synthesized netlist are released 1.2's", same, False),
-    Rule("same-outline", "sign-off", r"(die|core)_\w+|macro_area_um2",
-         "equal", "the outline, the rows and the SRAMs are kept", same, False),
-    Rule("same-constraints", "sign-off",
-         r"period_\w+|timed_endpoints|exceptions|excepted_endpoints|max_delays_ns|crossings",
-         "equal", "the constraints are the same files on the same netlist", same, False),
+    *kept_rules("the RTL, the bench and the synthesized netlist are released 1.2's",
+                "the outline, the rows and the SRAMs are kept",
+                "the constraints are the same files on the same netlist"),
     Rule("same-cells", "sign-off", r"placed_cells|cell_area_um2|utilisation_pct",
          "equal", KEPT + ", fill and spares included", same, False),
     Rule("leakage", "sign-off", r"leakage_power_mw",
          "equal", "leakage depends on the cells and the workload's states, both kept", exactly_same, False),
     Rule("zero", "sign-off", r"cells_(added|removed|resized|moved)|router_violations|drc_violations|pad_power_mw",
          "0", "the frozen check counts from 1.2's DEF, the ECO routes clean and the block has no pads", zero, False),
-    Rule("run-time", "sign-off", r"rtl_simulation_s",
-         "any", "time of the simulator run, no property of the design", any_value, False),
+    RUN_TIME,
 
     # sign-off: the rerouted nets
     Rule("frozen-nets", "sign-off", r"nets_rerouted",
@@ -607,13 +593,6 @@ RULES = [
 ]
 
 
-def rule_for(source, name):
-    for rule in RULES:
-        if rule.source == source and re.fullmatch(rule.pattern, name):
-            return rule
-    return None
-
-
 def check_layout(report_path, layout, required):
     """The sign-off report must name the layout's DEF among its inputs, by content."""
     with open(report_path) as text:
@@ -657,12 +636,7 @@ def read_def_compare(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for side, release in (("before", "1.2"), ("after", "1.3")):
-        parser.add_argument(f"--{side}-signoff", required=True, help=f"release {release}'s sign-off figures or report")
-        parser.add_argument(f"--{side}-checks", required=True,
-                            help=f"release {release}'s own-check folder (clock tree reports, hold_repair.log)")
-        parser.add_argument(f"--{side}-reports", required=True,
-                            help=f"release {release}'s flow reports (clocks_MODE_CORNER.rpt)")
-        parser.add_argument(f"--{side}-layout", required=True, help=f"release {release}'s final DEF")
+        add_release_arguments(parser, side, release, "sign-off figures or report")
         parser.add_argument(f"--{side}-timing", required=True,
                             help=f"release {release}'s timer session tables (KIND_MODE_CORNER.tsv)")
         parser.add_argument(f"--{side}-parasitics", required=True,
@@ -680,13 +654,8 @@ def main():
     before_tie = check_layout(arguments.before_signoff, arguments.before_layout, False)
     after_tie = check_layout(arguments.after_signoff, arguments.after_layout, True)
     check_age(arguments.after_layout, (arguments.after_checks, arguments.after_reports))
-    sources = {}
-    before_signoff, before_verdict = read_signoff(arguments.before_signoff)
-    after_signoff, after_verdict = read_signoff(arguments.after_signoff)
-    sources["sign-off"] = (before_signoff, after_signoff)
-    sources["clock tree"] = (read_clock_tree(arguments.before_checks), read_clock_tree(arguments.after_checks))
-    sources["clock report"] = (read_clock_report(arguments.before_reports), read_clock_report(arguments.after_reports))
-    sources["hold repair"] = (read_hold_repair(arguments.before_checks), read_hold_repair(arguments.after_checks))
+    sources, (before_verdict, after_verdict) = read_figures(arguments)
+    before_signoff, after_signoff = sources["sign-off"]
     for key in ("power_mw", "period_ns", "workload_ns", "internal_power_mw", "switching_power_mw", "leakage_power_mw"):
         if key not in before_signoff:
             raise InputError(f"{labels[0]}'s sign-off figures lack {key}, which the rules need")
@@ -744,16 +713,8 @@ def main():
     context["internal_fall"] = load * fall - slew
 
     # rules
-    print(f"Rules for release {labels[1]} against {labels[0]}, a change in metal and via layers only")
-    print()
-    print(f"{'rule':<17} {'source':<13} figures")
-    print(f"{'':<31} {labels[1]} may be")
-    print(f"{'':<31} because")
-    for rule in RULES:
-        print()
-        print(f"{rule.key:<17} {rule.source:<13} {rule.pattern}")
-        print(f"{'':<31} {rule.text}")
-        print(f"{'':<31} {rule.reason}")
+    print_rules(f"Rules for release {labels[1]} against {labels[0]}, a change in metal and via layers only", RULES,
+                labels)
 
     print()
     print("What the two layouts give")
@@ -784,63 +745,14 @@ def main():
     print(f"sign-off verdicts: {labels[0]} {before_verdict}, {labels[1]} {after_verdict}; layouts named by the "
           f"reports: {labels[0]} {before_tie}, {labels[1]} {after_tie}")
 
-    misses = []
-    compared = 0
-    moved = []
-    for source, (before, after) in sources.items():
-        if not before or not after:
-            raise InputError(f"no {source} figures in one of the releases")
-        width = max(len(name) for name in set(before) | set(after))
-        print()
-        print(f"{source:<{width}} {labels[0]:>16} {labels[1]:>16} {'difference':>14}   "
-              f"{labels[1] + ' allowed':<37} rule")
-        for name in sorted(set(before) | set(after)):
-            old, new = before.get(name), after.get(name)
-            rule = rule_for(source, name)
-            verdict = "ok"
-            allowed = ""
-            if rule is None:
-                verdict = "MISS"
-                misses.append(f"{source} {name}: no rule explains it")
-            elif new is None or old is None:
-                verdict = "MISS"
-                misses.append(f"{source} {name}: missing in {labels[1] if new is None else labels[0]}")
-            else:
-                low, high = rule.bounds(name, old, new, context)
-                allowed = f"{number(low)} to {number(high)}" if low != high else number(low)
-                if not low - abs(low) * SAME <= new <= high + abs(high) * SAME:
-                    verdict = "MISS"
-                    misses.append(f"{source} {name}: {number(old)} to {number(new)}, rule {rule.key} allows {allowed}")
-                if old != new:
-                    moved.append((abs(new - old) / max(abs(old), 1e-9), source, name, old, new))
-            compared += 1
-            difference = f"{new - old:+.6g}" if old is not None and new is not None else "-"
-            print(f"{name:<{width}} {number(old):>16} {number(new):>16} {difference:>14}   {allowed:<37} "
-                  f"{rule.key if rule else '-'} {verdict}")
-
+    misses, compared, moved = compare_figures(sources, RULES, context, labels, 37)
     print()
     print("Largest relative changes")
     for share, source, name, old, new in sorted(moved, reverse=True)[:10]:
         print(f"  {source:<13} {name:<48} {number(old):>14} to {number(new):<14} {100 * share:8.2f}%")
     print()
-    print(f"FIGURE release_figures_compared {compared}")
-    print(f"FIGURE release_figures_changed {len(moved)}")
-    print(f"FIGURE release_figures_unexplained {len(misses)}")
-    for text in misses:
-        print("MISS", text)
-    if misses:
-        print(f"release compare: FAIL, {len(misses)} of {compared} figures unexplained")
-        return 1
-    print(f"release compare: PASS, {compared} figures of {labels[1]} explained against {labels[0]}")
-    return 0
+    return print_verdict(compared, misses, labels, len(moved))
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except InputError as error:
-        print(f"release compare: {error}")
-        sys.exit(2)
-    except (OSError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
-        print(f"release compare: cannot read the inputs: {type(error).__name__}: {error}")
-        sys.exit(2)
+    run(main)
