@@ -5,7 +5,7 @@ source flow/repair_cells.tcl
 source flow/eco_common.tcl
 
 set eco_start [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed.odb"}]
-set block [read_eco_start $flow_dir/$eco_start {func shift}]
+set block [read_eco_start $flow_dir/$eco_start $timed_modes]
 set reports $flow_dir/reports
 
 # A later ECO starts from the final database, whose fill goes first.
@@ -13,7 +13,7 @@ remove_fillers
 
 # timing on extracted wires
 # Each scene takes its corner's parasitics.
-time_extracted $flow_dir/spef/routed {func shift}
+time_extracted $flow_dir/spef/routed $timed_modes
 write_timing_summary $reports/eco_before.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco_before_hold_paths.rpt
 
@@ -64,7 +64,7 @@ check_placement
 write_final_views $flow_dir
 
 # timing after the ECO
-time_extracted $flow_dir/spef/final {func shift}
+time_extracted $flow_dir/spef/final $timed_modes
 write_timing_summary $reports/route_summary.rpt
 report_design_area >> $reports/route_summary.rpt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $reports/route_setup_paths.rpt

@@ -10,7 +10,7 @@ proc read_eco_start {database modes} {
   read_db $database
   set ::clock_tree_built 1
   foreach mode $modes {
-    read_sdc -mode $mode [set ::${mode}_sdc]
+    read_sdc -mode $mode [dict get $::mode_sdcs $mode]
   }
   uplevel #0 {source flow/rc.tcl}
   set_routing_layers -signal $::signal_layers

@@ -1,0 +1,13 @@
+# Eight-stream derivative: its design description, sign-off configuration, build and settings
+
+DESIGN_JSON = design_s8.json
+FLOW_DIR = build/s8
+HANDOFF_DIR = build/handoff_s8
+SIGNOFF_CONFIG = signoff/ingoda_tae_s8.toml
+SIGNOFF_REPORT = build/signoff/ingoda_tae_s8/report.json
+VARIANT_SETTINGS = flow/settings_s8.tcl
+CORRELATION_MODES = func shift capture
+CHECK_MODES = func shift capture
+export VARIANT_SETTINGS
+# The placement stage's own list of the spare cells, whose flops the scan checks exempt
+SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
