@@ -662,3 +662,113 @@ when the components are equal, the special nets are equal but for added VSS
 shield wires, every changed net is a listed net of its class or a net moved
 beside one, and the count of changed nets equals the sign-off's
 ``nets_rerouted``.
+
+Eight-stream derivative
+-----------------------
+
+The derivative builds the released RTL at eight streams with the same flow,
+the same constraints and the same checks, and differs only in its
+configuration: ``make VARIANT=s8`` reads ``design_s8.json`` (whose package is
+``rtl/s8/ingoda_tae_pkg.sv``), builds in ``build/s8`` and sources
+``flow/settings_s8.tcl`` after ``flow/settings.tcl``. What ECOs 1 to 3 added to
+the six-stream layout is part of its flow from the start: capture is timed in
+repair, routing and the ECO stage, the spare clusters are placed with the
+logic, the clock nets take the clock routing rule as soon as the tree is built,
+and decap cells fill the gaps after routing.
+
+Synthesis at eight streams gives 65,983 cells with eight SRAMs (run
+``2026-12-26_s8_pass1``, 57,183 at six), 1,110,598 um2 of cells beside
+1,205,201 um2 of SRAM.
+
+Outline. The notch keeps the six-stream block's size, 1,108.80 x 1,092.42 um,
+because the packet engine that fills it is the same block, and the arms grow
+instead. The L's core must hold the cells, the spare clusters and the SRAMs at
+52%. The spares are estimated from release 1.2, where 165 clusters of
+288.5 um2 each covered (3,558,637 - 903,901) um2 of L outside the SRAMs, one
+cluster to every 16,089 um2. Iterating the spare count with the area gives
+210 clusters (60,585 um2) and
+
+``L core area = (1,110,598 + 60,585 + 1,205,201) / 0.52 = 4,569,103 um2``
+
+The two arms grow together, the west one in steps of two sites and the south
+one in steps of two rows, until the L's core reaches that area. The arms end at
+1,319.04 um (x) and 1,323.00 um (y), so the bounding box is
+2,427.84 x 2,415.42 um (5,864,253 um2) and the notch's inner corner lies at
+(1,319.04, 1,323.00) um. The core keeps the six-stream margins and holds
+4,570,183 um2. The placement stage put 226 clusters (65,199 um2), so the L's
+utilization with the spares is 0.5211 (the floorplan check holds it to 52%
+within a point).
+
+Stacks. Each stack holds two facing pairs (R0 over MX) across 70 um channels,
+back to back behind a 15 um strip, 4 x 219.77 + 2 x 70 + 15 = 1,034.08 um tall.
+Each is seated toward the inner end of its arm, so that its far channel lies as
+near the central column and the west-edge clock pin as it can.
+
+=============  ==========================  =================================
+stack          place (um)                  channels (y, um)
+=============  ==========================  =================================
+north-west     x 9.60 to 695.09,           1,542.77 to 1,612.77 and
+(streams 0-3)  y 1,323.00 to 2,357.08      2,067.31 to 2,137.31, open east
+south-east     x 1,419.36 to 2,104.85,     227.33 to 297.33 and
+(streams 4-7)  y 7.56 to 1,041.64          751.87 to 821.87, open west
+=============  ==========================  =================================
+
+The north-west stack stands on the notch's south line, flush with the west
+edge. The south-east stack first stood flush with the notch's inner edge
+(x = 1,319.04 um). The write bus then ran from the notch's inner corner down
+the stack's side, and global routing left two edges there over capacity, so the
+stack moved 100.32 um east, which leaves the bus a column of its own.
+
+Clock pin. A wire to the deep end of a channel must enter at the mouth. From a
+west-edge pin at height y, the north-west stack's upper channel (centre at
+2,102.3 um, mouth at x = 700 um) is 700 + (2,102.3 - y) + 690 um away, and the
+south-east stack's lower channel (centre 262.3 um, deep end at x = 2,104.85 um)
+2,104.85 + (y - 262.3) um. The two balance at y = 825 um, where both are
+2,667 um. ``clk_core`` takes that place, with ``rst_core_n`` below it, and the
+test pins start at 1,100 um; the other rows keep their six-stream places
+relative to the notch's south line.
+
+Clock reach. On the first clock tree the slow-corner insertion to the farthest
+SRAM clock pin, ``g_buffer[2]``'s B_CLK, is 1.672 ns on the placement estimate,
+against the 2.3 ns above which the stacks or the pin would move before the
+freeze (design review D-2). On the routed layout and the hand-off's extraction
+the latest ``clk_core`` sink is a register of the interpolator's history
+(``u_farrow_interpolator.g_history[7].taps[40]``) at 1.824 ns, and the SRAM
+clock pins arrive before the registers around them (run
+``2026-12-26_s8_pass1``), so the stacks and the pin stay.
+
+Routing. Every clock net, 2,089 of them from the clock ports to the register and
+SRAM pins, takes the clock routing rule at the end of the tree stage, so that
+hold repair and routing see the wires that are built. Global routing keeps the
+clock nets on Metal3 to Metal5. On Metal2, which carries most pin access, their
+doubled spacing pushed edges beside the clock roots over capacity (one to four
+per run), and above Metal2 the rule costs the pin-access layer nothing.
+
+Spares. After timing-driven placement ``scripts/spare_base.py`` lays a
+hexagonal lattice of 88 um circumradius over the placed logic and the SRAMs'
+pin edges, moves each lattice point onto the logic cell nearest to it, and adds
+centres until every target lies within 88 um of one. Each cluster has ECO 2's
+mix and naming, its inputs tied inactive and its outputs open, and starts in
+three short rows around its centre. Detailed placement makes them legal, and
+the non-flop spares are kept from repair. The placed list is also written as
+``build/s8/spare_cells.csv``, whose flops the scan checks exempt.
+
+The outline, the SRAM places and the pins of this first full pass are frozen
+in ``flow/frozen_floorplan_s8.txt``, and the floorplan check compares every
+rebuild with it. Its bounding box, 2,427.84 x 2,415.42 um, is the sign-off's
+``die_area_um2`` of 5,864,253 um2 (run ``2026-12-26_s8_pass1``).
+
+Two own checks miss on this first pass, and their fixes were tried but not
+taken in, because each moved the congestion of the scheduler's wide selects
+(thousands of ``a22oi_1`` and ``nand4_1`` near (400, 1065) um, 108 to 113% of
+what the router can fill there) over capacity in global routing:
+
+- Spare coverage. Repair put a few buffers on the west edge just below the
+  north-west stack, up to 182 um from a cluster, where nothing stood when the
+  clusters were placed. Taking the rows near the logic as targets too covers
+  them but needs 310 to 329 clusters instead of 228.
+- Noise. Four Gray-coded read index bits into ``u_pkt_read_index_sync`` (weak
+  flops with long wires, beside each other) and one inverter net of the test
+  tree exceed their thresholds (1.07 to 1.34). Under the clock nets' rule the
+  129 synchronizer inputs crowd the north-west stack's south-east corner, and
+  the test tree above its leaves (about 1,100 nets) the selects.
