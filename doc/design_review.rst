@@ -609,5 +609,140 @@ reasoning and not shown on a case from the files.
        listed.
      - the slew report of the crosstalk run in |t-run|
 
+Release 1.3 review
+------------------
+
+The signed-off release 1.3 was read again as an integrator receives it, with
+its run record and the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-18
+     - The flow-to-sign-off correlation misses on 1.3 (the flow's extraction
+       reads 0.011 ns more hold slack than the sign-off at slow, margin
+       0.010 ns), but the miss is in no pending list, and ``make signoff``
+       ends with a bare exit status 2.
+     - medium
+     - The miss stands in ``signoff/pending`` under the key ``correlation``
+       with its figure and cause. ``make signoff`` prints each own check's
+       verdict and ends with ``OWN CHECKS PASS``, ``OPEN`` (every failed check
+       is listed) or ``FAIL``, and still fails on a miss that is not listed.
+       The check and its margin are unchanged.
+     - ``scripts/own_check_summary.py`` on the own checks of 1.3, seen to
+       fail with an empty pending list and on a wrong record digest; the
+       verification run of ``make signoff`` in |d-run|
+   * - R-19
+     - The scripts hold copies: the two release comparisons share runs of 20
+       lines, and the ECO stages repeat their setup. A derivative built by
+       copying the flow would add more.
+     - medium
+     - The ECO stages share their setup and routines in
+       ``flow/eco_common.tcl``, and the release comparisons theirs in
+       ``scripts/release_compare_common.py``. The derivative reuses the flow,
+       the constraints and every own check by configuration
+       (``make VARIANT=s8``, ``flow/settings_s8.tcl``), and has no comparison
+       with an earlier layout.
+     - ``make release-compare`` from an empty build folder (eight views equal
+       their records) and both release comparisons byte for byte as before;
+       the verification run in |d-run|
+   * - R-20
+     - 1.3's open item on the router's extraction reads as if that
+       extraction could be a reference.
+     - low
+     - It is restated: the router's extraction is no reference (up to 83 ps
+       off the sign-off at factor 1), its misses under the bound are
+       diagnoses only, and the coupling share of the sign-off's extraction is
+       taken as given, not tested against a field solver, and stays listed as
+       unmeasured.
+     - README, integration notes (Crosstalk bound)
+
+Eight-stream derivative plan review
+-----------------------------------
+
+The plan's section on the eight-stream derivative was read by two readers side
+by side, each with only the requirements and the plan, by reading and
+arithmetic, with no flow run. Their findings overlapped and are merged below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - Any extraction within the correlation margins at factor 1 would have
+       served post-route decisions, where only total capacitance counts, so
+       extractions with coupling shares of 29% and about half both pass,
+       while the bound on 1.3's worst hold capture clock differs by about
+       0.09 pF between them.
+     - high
+     - The bounds and every post-route decision are judged on the
+       sign-off's own parasitics or on the hand-off extraction within 5 ps of
+       the sign-off. The router's extraction decides nothing, the sign-off's
+       coupling share is taken as given, and no field-solver study is made.
+     - ``make s8-checks`` in |p-run|: the crosstalk and noise bounds read the
+       hand-off extraction and print their factor-1 match with the sign-off
+       in every mode and corner (within 4.0 ps)
+   * - D-2
+     - With the stacks flush with the outer edges of a box about 2.4 mm on a
+       side, the far ``clk_core`` sinks lie 2.5 to 2.85 mm from the best
+       west-edge pin, so the 2.7 ns insertion budget rests on an understated
+       distance.
+     - medium
+     - The stacks are seated toward the inner ends of their arms, the
+       ``clk_core`` pin balances the two far channels, and insertion to the
+       farthest SRAM clock pin is measured on the first clock tree, with a
+       move of the stacks or the pin above about 2.3 ns.
+     - the tree stage in |p-run| (1.672 ns to ``g_buffer[2]``'s B_CLK); the
+       clock tree check on the routed layout (``clk_core`` 1.824 ns at its
+       farthest register, skew 0.217 ns)
+   * - D-3
+     - Sized as a square L, the derivative's notch grows to about 1.21 mm a
+       side, while the packet engine that fills it is the same block.
+     - medium
+     - The notch keeps 1.x's size and the arms grow. The die-area goal
+       counts the bounding box, and the floorplan check holds the L's own
+       utilization.
+     - the floorplan check on the derivative in |p-run| (notch
+       1,108.80 x 1,092.42 um, seen to fail on a 1,100 um notch)
+   * - D-4
+     - Equal ports were argued from a four-bit stream field in TUSER, which
+       carries the 32-bit identifier and the zero-fill flag; a growing chain
+       count would change the scan ports; ``rst_pkt_n`` was moved to the west
+       edge, 1.8 mm from its synchronizer.
+     - medium
+     - Eight chains stay, rebalanced within each domain, the reason for
+       equal ports is corrected, and ``rst_pkt_n`` stays on the notch edge.
+     - the scan flush on the derivative in |p-run| (eight chains, 145 to
+       2,091 flops); ``scripts/lef_compare.py --names-and-sides`` of its LEF
+       against 1.3's
+   * - D-5
+     - Spares placed from the start add area to an outline sized from the
+       cells alone, so the placed L would sit above the 52% that the check
+       holds.
+     - low
+     - The outline is sized from cells, spares and SRAMs over 0.52.
+     - the floorplan check's utilization of the L with the spares in
+       |p-run| (0.5211)
+   * - D-6
+     - The cells setting (62,000) is below the expected 66,000 cells at eight
+       streams.
+     - low
+     - None: the size check allows 1.5 times the setting, and 62,000 is
+       twice the planned 31,000.
+     - the size check of ``ingoda_tae_s8`` in |p-run| (65,975 cells, pass)
+
 .. |s-run| replace:: the release 1.2 run ``2026-12-25_release_1.2``
 .. |t-run| replace:: the release 1.3 run ``2026-12-25_release_1.3``
+.. |p-run| replace:: the derivative's first full pass ``2026-12-26_s8_pass1``
+.. |d-run| replace:: the verification run ``2026-12-26_verify_1.3``

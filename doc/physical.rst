@@ -695,7 +695,7 @@ one in steps of two rows, until the L's core reaches that area. The arms end at
 1,319.04 um (x) and 1,323.00 um (y), so the bounding box is
 2,427.84 x 2,415.42 um (5,864,253 um2) and the notch's inner corner lies at
 (1,319.04, 1,323.00) um. The core keeps the six-stream margins and holds
-4,570,183 um2. The placement stage put 226 clusters (65,199 um2), so the L's
+4,570,183 um2. The placement stage put 228 clusters (65,776 um2), so the L's
 utilization with the spares is 0.5211 (the floorplan check holds it to 52%
 within a point).
 
