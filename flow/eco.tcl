@@ -38,6 +38,13 @@ set before [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_keep
 mark_new_cells $before eco_hold $cell_log
 close $cell_log
+
+# Repair moves and adds cells, some of them out of the placed spare clusters' reach, so more
+# clusters go there, and their ties are routed with the repaired nets.
+if {$spares_in_base} {
+  set spare_pass top_up
+  source flow/spares_base.tcl
+}
 detailed_placement
 
 # The wires of every net on a new, moved or resized cell go, and the router lays them again.

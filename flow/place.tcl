@@ -24,6 +24,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 buffer_ports
 repair_design
 if {$spares_in_base} {
+  set spare_pass base
   source flow/spares_base.tcl
 }
 detailed_placement

@@ -31,6 +31,12 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# noise drivers
+if {$strong_noise_drivers} {
+  source flow/noise_drivers.tcl
+  detailed_placement
+}
+
 # global route
 # Metal2 and Metal3 carry most pin access in IHP's rows, so they keep the most room in hand.
 if {[info exists clock_layers]} {

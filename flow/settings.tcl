@@ -106,6 +106,9 @@ set sram_channel_depth 20.0
 set groute_rounds 100
 set routed_hold_margin 0.05
 set route_slack_allowance 0.1
+# a buffer after a flop that drives a synchronizer, and the test trees' cells at their strongest
+set strong_noise_drivers 0
+set noise_buffer sg13g2_buf_4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO

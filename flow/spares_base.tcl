@@ -1,9 +1,17 @@
 # Spare clusters placed with the logic: ECO 2's mix, every logic cell within reach of a cluster
+# After the last repair (spare_pass top_up) the placed clusters stay, and more go only where
+# repair moved or added a cell out of their reach.
 
-set spare_input $flow_dir/spare_base.def
-set spare_list $flow_dir/spare_cells.tcl
+set spare_input $flow_dir/spare_$spare_pass.def
+if {$spare_pass eq "base"} {
+  set spare_list $flow_dir/spare_cells.tcl
+  set spare_options [list --table $flow_dir/spare_cells.csv]
+} else {
+  set spare_list $flow_dir/spare_top_up.tcl
+  set spare_options --top-up
+}
 write_def $spare_input
-if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list --table $flow_dir/spare_cells.csv} result]} {
+if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list {*}$spare_options} result]} {
   error "spares: $result"
 }
 puts $result
@@ -45,5 +53,7 @@ foreach spare $spare_cells {
     lappend kept $name
   }
 }
-set_dont_touch [get_cells $kept]
+if {[llength $kept]} {
+  set_dont_touch [get_cells $kept]
+}
 file delete $spare_input

@@ -1,0 +1,58 @@
+# Stronger drivers on the nets that the noise bound holds and the clock rule does not cover
+
+# A synchronizer's input driven straight from a flop of the sending side gets a buffer at the
+# flop, so that a strong driver holds the long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![regexp {\.first_stage(\\?\[\d+\\?\])?\$_DFF\w*$} [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {^sg13g2_s?df} [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $noise_buffer -net [$net getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name synchronizer_drive_$buffered -net_name synchronizer_drive_${buffered}_net
+    incr buffered
+  }
+}
+
+# Inside the scan_en and test_mode trees, each buffer or inverter that drives more of the tree
+# takes size 4. The leaves' drivers keep their size, since their wires are short.
+set resized 0
+set queue {}
+set seen {}
+foreach port {scan_en test_mode} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
+    set inner 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+            set inner 1
+          }
+        }
+      }
+    }
+    if {$inner && $size < 4} {
+      replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
+      incr resized
+    }
+  }
+}
+puts "route: $buffered synchronizer inputs buffered, $resized test tree cells resized"
