@@ -953,9 +953,9 @@ release 1.2) and 264 hold misses summed over the nine sessions (worst
 clock rule, but hold loses, because the new clock arrivals take 20 to 30 ps
 of hold at the fast corner on paths whose data, on that extraction, loses
 half its capacitance when the coupling is grounded. That extraction's
-factor-1 timing is up to 83 ps from the sign-off's, so it is not the pass
-line, but the disagreement between the two extractions' coupling is not
-resolved (see Known limits).
+factor-1 timing is up to 83 ps from the sign-off's, so it is no reference,
+and its misses under the bound are diagnoses only. The coupling share of the
+sign-off's own extraction is taken as given (see Known limits).
 
 Analysis
 ~~~~~~~~
@@ -1209,11 +1209,14 @@ Known limits
   not analysed with timing windows. On the sign-off's parasitics no endpoint
   of release 1.3 misses under the corrected bound and no net is over its
   noise threshold (see Crosstalk bound and Noise bound).
-- On the router's own extraction, which puts about half of each wire's
-  capacitance into coupling against 29% in the sign-off's, the bound still
-  shows setup and hold misses on release 1.3. That extraction's timing at
-  factor 1 lies up to 83 ps from the sign-off's, so it is not the pass line,
-  and which of the two is nearer the silicon has not been measured.
+- The router's own extraction is no reference: it puts about half of each
+  wire's capacitance into coupling against 29% in the sign-off's, and its
+  timing at factor 1 lies up to 83 ps from the sign-off's. Its misses under
+  the bound on release 1.3 are diagnoses only, and no decision rests on it.
+  The bounds and every post-route decision are judged on the sign-off's
+  parasitics or on the hand-off extraction within 5 ps of them. The coupling
+  share of the sign-off's extraction is taken as given: it has not been
+  tested against a field solver, so it is unmeasured.
 - On ECO 3's layout the flow's own extraction reads 0.011 ns more hold slack
   than the sign-off in func and capture at the slow corner, over the physical
   plan's margin of 0.010 ns (0.0095 ns on release 1.2), so the correlation

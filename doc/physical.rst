@@ -758,17 +758,33 @@ in ``flow/frozen_floorplan_s8.txt``, and the floorplan check compares every
 rebuild with it. Its bounding box, 2,427.84 x 2,415.42 um, is the sign-off's
 ``die_area_um2`` of 5,864,253 um2 (run ``2026-12-26_s8_pass1``).
 
-Two own checks miss on this first pass, and their fixes were tried but not
-taken in, because each moved the congestion of the scheduler's wide selects
-(thousands of ``a22oi_1`` and ``nand4_1`` near (400, 1065) um, 108 to 113% of
-what the router can fill there) over capacity in global routing:
+Two own checks missed on the first full pass (run ``2026-12-26_s8_pass1``),
+and the flow now closes both:
 
 - Spare coverage. Repair put a few buffers on the west edge just below the
-  north-west stack, up to 182 um from a cluster, where nothing stood when the
-  clusters were placed. Taking the rows near the logic as targets too covers
-  them but needs 310 to 329 clusters instead of 228.
-- Noise. Four Gray-coded read index bits into ``u_pkt_read_index_sync`` (weak
-  flops with long wires, beside each other) and one inverter net of the test
-  tree exceed their thresholds (1.07 to 1.34). Under the clock nets' rule the
-  129 synchronizer inputs crowd the north-west stack's south-east corner, and
-  the test tree above its leaves (about 1,100 nets) the selects.
+  north-west stack, up to 182 um from a cluster, in a place that held no logic
+  when the clusters were placed (the setup repair moved ``rebuffer5409`` there
+  by 290 um). The ECO stage now tops the clusters up after its last repair:
+  ``scripts/spare_base.py --top-up`` keeps the placed clusters and adds one
+  wherever a target is beyond 88 um, and the ties are routed with the repaired
+  nets. On the second pass that added 6 clusters (234 in all) and left every
+  target within 87.8 um. Taking every row near the logic as a target at
+  placement instead would have needed 310 to 329 clusters.
+- Noise. Four Gray-coded read-index bits into ``u_pkt_read_index_sync``,
+  driven by small flops over long wires beside each other, and one inverter
+  net of the test tree exceeded their thresholds (up to 1.338). Before routing
+  each synchronizer input that a flop drives now gets a ``sg13g2_buf_4`` at
+  the flop (47 nets), and the buffers and inverters inside the ``scan_en`` and
+  ``test_mode`` trees that drive more of the tree take size 4 (1,179 cells).
+  The worst ratio is then 0.971 on a test net and 0.696 on a synchronizer
+  input. The clock nets' rule on these nets was tried first and put global
+  routing over capacity at the north-west stack's corner and at the
+  scheduler's selects.
+
+The scheduler's wide selects, thousands of ``a22oi_1`` and ``nand4_1`` near
+(400, 1065) um, ask 108 to 113% of what detailed routing can fill there. With
+35% of Metal2 held back, each of these changes put one to four edges over
+capacity, every one with free tracks, while detailed routing of the first pass
+closed the spot with no marker. The derivative's global routing therefore
+holds back 30% of Metal2. The spot stays the block's tightest, and closure
+should watch it.

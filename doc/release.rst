@@ -160,14 +160,15 @@ What is open
 - Every item that release 1.2 lists as open stays open, except the crosstalk
   misses. The mode SDCs of the hand-off still need ``ingoda_tae_corner`` set
   before they are read, and the scenario files need nothing.
-- On the router's own extraction the bound still shows setup and hold misses
-  on ECO 3. That extraction puts about half of each wire's capacitance into
-  coupling, against 29% in the sign-off's, and its timing at factor 1 lies up
-  to 83 ps from the sign-off's, so it is not the pass line. On ECO 3's
-  released layout it shows 32 setup endpoints under the corrected bound
-  (worst -0.724 ns, func slow; 37 and -0.810 ns on 1.2) and 264 hold misses
-  over the nine sessions (worst -0.116 ns; 82 and -0.145 ns on 1.2). Which
-  split of the capacitance is nearer the silicon has not been measured.
+- The router's own extraction is no reference. It puts about half of each
+  wire's capacitance into coupling, against 29% in the sign-off's, and its
+  timing at factor 1 lies up to 83 ps from the sign-off's. Its misses under
+  the bound on ECO 3's released layout, 32 setup endpoints under the
+  corrected bound (worst -0.724 ns, func slow; 37 and -0.810 ns on 1.2) and
+  264 hold misses over the nine sessions (worst -0.116 ns; 82 and -0.145 ns on
+  1.2), are diagnoses only. The coupling share of the sign-off's extraction is
+  taken as given and has not been tested against a field solver, so it is
+  unmeasured.
 - The flow's own extraction reads 0.011 ns more hold slack than the sign-off
   at the slow corner, over the 0.010 ns margin of the physical plan, so the
   correlation check fails on ECO 3's layout (0.0095 ns on 1.2).
