@@ -64,7 +64,12 @@ recorded-figures:
 # on three kinds of parasitics: the hand-off's (as the sign-off), the clock tree check's own
 # extraction, and the flow's (as the clock report extracts).
 COMPARE13_DIR ?= build/compare_1.3
-COMPARE13_BEFORE_SIGNOFF ?= runs/2026-12-25_release_1.2/signoff_figures.json
+COMPARE13_BEFORE_RECORD ?= runs/2026-12-25_release_1.2/signoff_figures.json
+# Power follows the bench's activity, and the bench has changed since 1.2's record (it runs at
+# six and eight streams). 1.2's power figures are therefore measured again on its rebuilt layout
+# with the current bench, and replace the recorded ones, so that both sides share one workload.
+COMPARE13_BEFORE_POWER ?= build/signoff/eco2_power/report.json
+COMPARE13_BEFORE_SIGNOFF ?= $(COMPARE13_DIR)/before_figures.json
 COMPARE13_AFTER_SIGNOFF ?= build/signoff/ingoda_tae_eco3/report.json
 COMPARE13_BEFORE_CHECKS ?= build/checks_eco2
 COMPARE13_AFTER_CHECKS ?= build/checks_eco3
@@ -113,6 +118,20 @@ endef
 $(eval $(call compare13_side,before,$(COMPARE13_BEFORE_FLOW),$(COMPARE13_BEFORE_CHECKS)))
 $(eval $(call compare13_side,after,$(COMPARE13_AFTER_FLOW),$(COMPARE13_AFTER_CHECKS)))
 
+$(COMPARE13_BEFORE_POWER): $(COMPARE13_BEFORE_FLOW)/final/$(TOP).def
+	signoff run $(ECO2_CONFIG) --only power -j $(COMPARE13_JOBS) --out $(dir $@)
+
+$(COMPARE13_DIR)/before_figures.json: $(COMPARE13_BEFORE_RECORD) $(COMPARE13_BEFORE_POWER)
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); figures = record["figures"]; \
+	  power = json.load(open(sys.argv[2]))["checks"]["power"]["figures"]; \
+	  missing = sorted(set(power) - set(figures)); \
+	  sys.exit(f"release compare: the record lacks {missing}") if missing else None; \
+	  figures.update({key: item["value"] for key, item in power.items()}); \
+	  json.dump(record, open(sys.argv[3], "w"), indent=1, sort_keys=True); \
+	  print(f"release compare: {len(power)} power figures of 1.2 measured with the current bench")' \
+	  $(COMPARE13_BEFORE_RECORD) $(COMPARE13_BEFORE_POWER) $@
+
 .PHONY: release-compare-1.3 release-compare-1.3-tables
 
 release-compare-1.3-tables: $(COMPARE13_TABLES)
@@ -125,6 +144,7 @@ release-compare-1.3:
 	  --metal-only --net-classes $(COMPARE13_NET_CLASSES) > $(COMPARE13_DIR)/def_compare.rpt 2>&1; \
 	tail -1 $(COMPARE13_DIR)/def_compare.rpt
 	@$(MAKE) --no-print-directory -j $(COMPARE13_JOBS) release-compare-1.3-tables
+	@$(MAKE) --no-print-directory $(COMPARE13_BEFORE_SIGNOFF)
 	@python3 scripts/release_compare_metal.py \
 	  --before-signoff $(COMPARE13_BEFORE_SIGNOFF) --after-signoff $(COMPARE13_AFTER_SIGNOFF) \
 	  --before-checks $(COMPARE13_BEFORE_CHECKS) --after-checks $(COMPARE13_AFTER_CHECKS) \
