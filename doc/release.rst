@@ -1,6 +1,49 @@
 Ingoda-TAE releases
 ===================
 
+Release 2.0 (under way)
+-----------------------
+
+Release 2.0 is the eight-stream derivative of the frozen RTL, laid out afresh
+on its own L beside the same packet engine. Its first part is done: synthesis
+at eight streams, the bench, coverage and mutants at both counts, a first full
+pass with the whole sign-off and every own check, and the outline frozen. Its
+closure against the frozen outline as a limit, its hand-off and the release
+follow. Every figure below names its run.
+
+==============================  ===============================================
+item                            state
+==============================  ===============================================
+RTL                             released files unchanged; the package at eight
+                                streams is generated
+                                (``rtl/s8/ingoda_tae_pkg.sv``,
+                                ``make stream-package`` checks it)
+function                        bench, coverage and mutants pass at eight
+                                streams: 90.0 MS/s, 13 cycles of latency,
+                                98.87% of lines and 98.51% of branches, 28 of
+                                30 mutants and 20 of 20 in control logic
+synthesis                       65,983 cells with eight SRAMs
+                                (``2026-12-26_s8_pass1``, ``units.rpt``)
+outline                         2,427.84 x 2,415.42 um with the
+                                1,108.80 x 1,092.42 um notch, frozen in
+                                ``flow/frozen_floorplan_s8.txt``; sign-off
+                                die area 5,864,253 um2
+first pass                      ``2026-12-26_s8_pass1``: sign-off PASS (29
+                                checks) after the bench was made to run at
+                                eight streams; spare coverage (181.9 um) and
+                                the noise bound (1.338) missed
+second pass                     ``2026-12-26_s8_pass2``: the flow closes both;
+                                sign-off PASS (29 checks) and every own check
+                                passes
+==============================  ===============================================
+
+Release 1.3 stays as released. Since its release run, ``make signoff`` judges
+the own checks against ``signoff/pending``, where the correlation miss is
+listed, and ends with an ``OWN CHECKS`` line. The comparison of 1.3 with 1.2
+measures 1.2's power figures again with the current bench, which now runs at
+six and eight streams. The verification run of these changes is
+``2026-12-26_verify_1.3``.
+
 Release 1.3
 -----------
 

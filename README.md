@@ -7,8 +7,11 @@ two-port 512 x 32 SRAM of its own at the address that the packet timestamp
 gives, and releases every stream against local time (10 MHz reference and PPS)
 through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 115 MHz, with the stream identifier in TUSER and lost samples zero-filled and
-flagged. Configuration is a daisy-chained register ring. The block has six
-streams and six SRAMs on an L-shaped outline.
+flagged. Configuration is a daisy-chained register ring. Releases 1.0 to 1.3
+have six streams and six SRAMs on an L-shaped outline. Release 2.0, the
+derivative with the planned eight streams and eight SRAMs, is under way: it
+has passed the whole sign-off on its own outline, which is now frozen (see
+Release 2.0 below).
 
 ![routed block](runs/2026-12-25_release_1.3/routed.png)
 
@@ -21,7 +24,45 @@ its receivers' threshold. Release 1.2 placed 2,640 spare cells for later
 metal-only fixes, release 1.1 timed scan capture and filled with decap cells.
 All four releases are described in [doc/release.rst](doc/release.rst).
 
-## Targets and results
+## Release 2.0: the eight-stream derivative
+
+The derivative is the released RTL with `NUM_STREAMS` = 8, through its own
+package `rtl/s8/ingoda_tae_pkg.sv` (generated from the released one), its
+design description `design_s8.json` and its sign-off `ingoda_tae_s8`. The
+released RTL files are unchanged. `make VARIANT=s8` builds it with the same
+flow, constraints and checks in `build/s8`, with `flow/settings_s8.tcl` over
+the shared settings, and with what ECOs 1 to 3 added built in: capture timed,
+spare clusters placed with the logic, the clock routing rule from the tree on,
+decap fill (physical plan, Eight-stream derivative). Each stream gets
+11.25 MS/s, and the register ring has eight banks (specification, Stream
+count).
+
+Reached so far (part 1 of 2.0): synthesis at eight streams (65,983 cells,
+eight SRAMs, equivalent to the RTL), the bench, coverage and mutants at eight
+streams, the outline derived and frozen, and two full passes with the whole
+sign-off. The first pass (`2026-12-26_s8_pass1`) passed the sign-off but
+missed two own checks, spare coverage (181.9 um) and the noise bound (1.338);
+the flow now closes both, and the second pass (`2026-12-26_s8_pass2`, layout
+of commit cdbea4e, sign-off of 6dd1002's tree) passed the sign-off and every
+own check. Closure against the frozen outline as a limit, the hand-off and
+the release follow.
+
+| target | specification | 2.0, second pass | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ingoda_tae_s8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` | sign-off |
+| setup, func, slow / typical / fast | >= 0 | +0.098 / +1.629 / +2.458 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.213 / +0.136 / +0.091 ns | sign-off |
+| setup, shift and capture, slow / typical / fast | >= 0 | +11.824 / +14.474 / +15.956 ns | sign-off |
+| hold, shift and capture, slow / typical / fast | >= 0 | +0.193 / +0.095 / +0.032 ns | sign-off |
+| aggregate rate | 90 MS/s | 90.0 MS/s (11.25 a stream) | sign-off |
+| release latency | at most 14 clk_core cycles | 13 | sign-off |
+| size | 62,000 cells setting, 1.5 times allowed | 65,975 after synthesis, 81,464 placed | sign-off |
+| die area of the frozen outline | joins the limits as a goal | 5,864,253 um2 (bounding box 2,427.84 x 2,415.42 um, notch 1,108.80 x 1,092.42 um) | sign-off |
+| static IR drop | 3% per rail | 0.18% on VDD | sign-off |
+| router markers, DRC | none | 0 and 0 | flow, sign-off |
+S8_CHECK_ROWS
+
+## Targets and results of release 1.3
 
 The 1.3 figures are from the release run `2026-12-25_release_1.3` on commit
 4f3889f: a clean checkout with an empty `build/` and `make signoff`
@@ -84,12 +125,16 @@ area, the four-state reset simulation, the scan flush, the chip's layers, the
 spare list and its coverage by cluster and by kind against 1.2, the DEF and
 LEF comparisons with release 1.2, the crosstalk check and the noise bound.
 The correlation of the flow's own extraction with the sign-off misses its
-hold margin by 1 ps (see below). Releases 1.0, 1.1 and 1.2 keep their own
+hold margin by 1 ps (see below), and stands in `signoff/pending` as a listed
+miss. `make signoff` prints each own check's verdict and ends with
+`OWN CHECKS PASS`, `OPEN` (every failed own check is listed there) or `FAIL`,
+and fails on a miss that is not listed. Releases 1.0, 1.1 and 1.2 keep their own
 whole runs (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`), which passed
 in their release runs and were not run again, since their layouts rebuilt bit
 for bit. CI runs the model tests, the bench with coverage and mutants, the
 PPS tolerance run, and the flow through placement with its checks,
-equivalence and the early sign-off. The RTL is frozen at 9dd4440.
+equivalence and the early sign-off, at six and at eight streams. The RTL is
+frozen at 9dd4440. VERIFY_LINE
 
 Closed in release 1.3: crosstalk on the sign-off's parasitics, with the
 setup credit of the shared clock path taken away, in every mode at every
@@ -103,16 +148,20 @@ corner that need nothing set before they are read; the rebuild record of
 
 Open and known:
 
-- On the router's own extraction, which counts about half of each wire's
-  capacitance as coupling against 29% in the sign-off's and times up to
-  83 ps away from the sign-off at factor 1, the bound still shows misses on
-  ECO 3: 32 setup endpoints under the corrected bound (worst -0.724 ns) and
-  264 hold misses over the nine sessions (worst -0.116 ns), against 37 and 82
-  on release 1.2. Which split is nearer the silicon has not been measured
-  (integration notes, Crosstalk bound).
+- The router's own extraction is no reference: it counts about half of each
+  wire's capacitance as coupling against 29% in the sign-off's and times up
+  to 83 ps away from the sign-off at factor 1. Its misses under the bound on
+  ECO 3 (32 setup endpoints under the corrected bound, worst -0.724 ns, and
+  264 hold misses over the nine sessions, worst -0.116 ns) are diagnoses only.
+  The bounds and every post-route decision are judged on the sign-off's
+  parasitics or on the hand-off extraction within 5 ps of them. The coupling
+  share of the sign-off's own extraction is taken as given: it has not been
+  tested against a field solver, so it stays unmeasured (integration notes,
+  Crosstalk bound).
 - The flow's own extraction reads 0.011 ns more hold slack than the sign-off
   at the slow corner, over the 0.010 ns margin of the physical plan (0.0095 ns
-  on 1.2). The bound and the hand-off do not use it.
+  on 1.2). The bound and the hand-off do not use it. It is listed in
+  `signoff/pending` under `correlation`.
 - The worst hold at factor 1 fell from +0.082 to +0.050 ns at the fast
   corner, because the rerouted clock branches moved the arrivals (physical
   plan, ECO 3).
@@ -140,6 +189,22 @@ Open and known:
 - The decap fill is clean because the router's fill keeps off routed Metal1
   (`runs/2026-12-25_decap_trial`).
 
+Open for release 2.0 (the derivative):
+
+- Its closure, hand-off and release come next: the frozen outline's die area
+  (5,864,253 um2) is to join the limits as a goal, and the hand-off views of
+  `build/handoff_s8` are so far only used by the own checks.
+- The scheduler's wide selects near (400, 1065) um ask 108 to 113% of what
+  detailed routing can fill there. The derivative's global routing keeps 30%
+  of Metal2 in hand (35% for 1.x), since with 35% each change around them put
+  one to four edges with free tracks over capacity (physical plan,
+  Eight-stream derivative).
+- The `clk_pkt` scan chains are about 2,090 flops long, the plan's 1,500
+  being the `clk_core` ones; the chains keep the six-stream domains' split.
+- The noise bound's worst test net sits at 0.971 of its threshold.
+- Spare flops on `clk_pkt`, `clk_ref` and `clk_ring` can be over a
+  millimetre from a free clock leaf, as on 1.x.
+
 There is no flat-timing script: the block is one flat level.
 
 ## Using it
@@ -153,8 +218,8 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests; bench, coverage and mutants; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off |
-| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL, compares 1.0's, 1.1's and 1.2's DEF and GDS with their records, and runs the whole sign-off of 1.3 and the project's own checks on it, the hand-off, crosstalk check and noise bound included |
+| `make ci` | the test command: reference model tests at six and eight streams; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off, for both builds |
+| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL, compares their DEF and GDS with their records, and runs the whole sign-off of 1.3 and the project's own checks on it, the hand-off, crosstalk check and noise bound included; ends with an `OWN CHECKS` line judged against `signoff/pending` |
 | `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release |
 | `make handoff` | ECO 3's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff/` |
 | `make eco1`, `eco2`, `eco3` | the ECO stages, into `build/eco1/` to `build/eco3/`; `make eco3-changes` chooses ECO 3's nets again and compares them with `flow/eco3_changes.txt` |
@@ -163,6 +228,10 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | `make eco2-trial` | the trial metal-only change on a copy of release 1.2 |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants 23 and 17 |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
+| `make VARIANT=s8 gds` | the eight-stream derivative from synthesis to the GDS in `build/s8` (any flow target takes `VARIANT=s8`) |
+| `signoff run signoff/ingoda_tae_s8.toml` | the whole sign-off of the derivative |
+| `make s8-checks` | every own check on the derivative's layout, with its hand-off views in `build/handoff_s8` |
+| `make function-s8`, `bench-s8`, `ci-flow-s8` | the bench, coverage and mutants, or the flow through placement with its checks, at eight streams |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [units](doc/units.rst),
