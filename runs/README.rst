@@ -38,6 +38,7 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-25_release_1.3    4f3889f  sign-off   +0.081    0.000     +0.050    0          0    1,241,342   69,495
 2026-12-26_s8_pass1       21f3de7  synthesis  --        --        --        --         --   1,110,598   65,983
 2026-12-26_s8_pass1       08a9f8e  sign-off   +0.148    0.000     +0.023    0          0    1,480,872   81,344
+2026-12-26_s8_pass2       cdbea4e  sign-off   +0.098    0.000     +0.032    0          0    1,490,800   81,464
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -97,5 +98,6 @@ which rebuilt releases 1.0, 1.1 and 1.2 to their records and signed off ECO
 
 ``2026-12-26_s8_pass1`` is the first full pass of the eight-stream derivative
 (``make VARIANT=s8``) on its own outline, from synthesis to the whole sign-off,
-with every own check. Its second sign-off passed, and two own checks stand
-open (spare coverage and the noise bound).
+with every own check. Its second sign-off passed, and two own checks missed
+(spare coverage and the noise bound). ``2026-12-26_s8_pass2`` is the second
+pass, whose flow closes both: sign-off and every own check pass.

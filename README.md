@@ -60,7 +60,20 @@ the release follow.
 | die area of the frozen outline | joins the limits as a goal | 5,864,253 um2 (bounding box 2,427.84 x 2,415.42 um, notch 1,108.80 x 1,092.42 um) | sign-off |
 | static IR drop | 3% per rail | 0.18% on VDD | sign-off |
 | router markers, DRC | none | 0 and 0 | flow, sign-off |
-S8_CHECK_ROWS
+| crosstalk under the corrected bound, every mode and corner | no miss | worst setup +0.076 ns (func slow), worst hold +0.019 ns; the bound's parasitics 3.82 ps from the sign-off | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.971 of it at worst (a test net), synchronizer inputs 0.696, clock nets 0.036 | own run |
+| spare cells | every logic cell within 100 um of a cluster | 234 clusters (3,744 cells), 87.8 um at worst | own check |
+| hold-repair cells | at most 8% of cell area | 1.23% (slow pass 0.66%, fast 0.23%) | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.220, clk_pkt 0.258, clk_ref 0.046, clk_ring 0.100 ns; shift 0.432 ns | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.842 and 1.626 ns | own check |
+| utilization of the L | 52% with the spares, within a point | 52.15%; 58.99% routed | own check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.008 ns, setup 0.007 ns | own check |
+| hand-off views against sign-off | within 5 ps | 3.83 ps | own check |
+| scan chains | eight, each within one domain | 1,551, 1,551, 1,549 (clk_core), 2,091, 2,091, 2,089 (clk_pkt), 1,420 (clk_ring), 145 (clk_ref); the flush passes | own check |
+| pins against 1.3 | same names, kinds, layers and edges | 149 pins equal (LEF comparison by names and sides) | own check |
+
+The own checks ran with `make s8-checks` on the second pass's layout, every
+one passing (run `2026-12-26_s8_pass2`).
 
 ## Targets and results of release 1.3
 
