@@ -18,8 +18,8 @@ and ``routed.png`` is its picture (generated).
    spare_base: 6 more clusters, 96 cells, 1730.9 um2, every target within 87.8 um of a centre
    eco: 0 router markers
 
-The whole sign-off (``--record``, on the tree of commit 6dd1002's parent,
-whose flow is cdbea4e's) passed:
+The whole sign-off of that layout (``--record``, started on commit cdbea4e;
+its rows of ``runs/signoff.csv`` were committed in 6dd1002) passed:
 
 .. code-block:: text
 

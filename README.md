@@ -43,7 +43,7 @@ streams, the outline derived and frozen, and two full passes with the whole
 sign-off. The first pass (`2026-12-26_s8_pass1`) passed the sign-off but
 missed two own checks, spare coverage (181.9 um) and the noise bound (1.338);
 the flow now closes both, and the second pass (`2026-12-26_s8_pass2`, layout
-of commit cdbea4e, sign-off of 6dd1002's tree) passed the sign-off and every
+and sign-off of commit cdbea4e, record in 6dd1002) passed the sign-off and every
 own check. Closure against the frozen outline as a limit, the hand-off and
 the release follow.
 
