@@ -128,20 +128,7 @@ puts "eco2: [dict size $repair_nets] nets of the delay cells routed again"
 set tie_nets {}
 foreach spare $spare_cells {
   lassign $spare name master_name x y orient cluster ties
-  set inst [$block findInst $name]
-  if {$master_name eq "sg13g2_tielo"} {
-    lappend ties L_LO spare_${cluster}_lo
-  } elseif {$master_name eq "sg13g2_tiehi"} {
-    lappend ties L_HI spare_${cluster}_hi
-  }
-  foreach {pin net_name} $ties {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $net_name]
-      lappend tie_nets $net_name
-    }
-    [$inst findITerm $pin] connect $net
-  }
+  lappend tie_nets {*}[tie_spare [$block findInst $name] $master_name $cluster $ties]
 }
 puts "eco2: [llength $tie_nets] tie nets"
 

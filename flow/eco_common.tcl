@@ -207,3 +207,24 @@ proc write_final_views {folder} {
   write_def $folder/final/$::top.def
   write_verilog $folder/final/$::top.v
 }
+
+# A spare cell's inputs on its cluster's tie-low or tie-high net, and a tie cell's output on its
+# own; returns the tie nets that it created
+proc tie_spare {inst master_name cluster ties} {
+  set block [ord::get_db_block]
+  if {$master_name eq "sg13g2_tielo"} {
+    lappend ties L_LO spare_${cluster}_lo
+  } elseif {$master_name eq "sg13g2_tiehi"} {
+    lappend ties L_HI spare_${cluster}_hi
+  }
+  set created {}
+  foreach {pin net_name} $ties {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+      lappend created $net_name
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  return $created
+}

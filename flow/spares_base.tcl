@@ -2,6 +2,8 @@
 # After the last repair (spare_pass top_up) the placed clusters stay, and more go only where
 # repair moved or added a cell out of their reach.
 
+source flow/eco_common.tcl
+
 set spare_input $flow_dir/spare_$spare_pass.def
 if {$spare_pass eq "base"} {
   set spare_list $flow_dir/spare_cells.tcl
@@ -29,18 +31,7 @@ foreach spare $spare_cells {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  if {$master_name eq "sg13g2_tielo"} {
-    lappend ties L_LO spare_${cluster}_lo
-  } elseif {$master_name eq "sg13g2_tiehi"} {
-    lappend ties L_HI spare_${cluster}_hi
-  }
-  foreach {pin net_name} $ties {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $net_name]
-    }
-    [$inst findITerm $pin] connect $net
-  }
+  tie_spare $inst $master_name $cluster $ties
 }
 global_connect
 
