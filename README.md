@@ -37,6 +37,8 @@ decap fill (physical plan, Eight-stream derivative). Each stream gets
 11.25 MS/s, and the register ring has eight banks (specification, Stream
 count).
 
+![eight-stream derivative, second pass](runs/2026-12-26_s8_pass2/routed.png)
+
 Reached so far (part 1 of 2.0): synthesis at eight streams (65,983 cells,
 eight SRAMs, equivalent to the RTL), the bench, coverage and mutants at eight
 streams, the outline derived and frozen, and two full passes with the whole
