@@ -101,3 +101,5 @@ which rebuilt releases 1.0, 1.1 and 1.2 to their records and signed off ECO
 with every own check. Its second sign-off passed, and two own checks missed
 (spare coverage and the noise bound). ``2026-12-26_s8_pass2`` is the second
 pass, whose flow closes both: sign-off and every own check pass.
+``2026-12-26_verify_1.3`` rebuilt releases 1.0 to 1.3 from a clean checkout
+after the derivative's changes to the shared flow, and signed 1.3 off again.

@@ -149,7 +149,11 @@ in their release runs and were not run again, since their layouts rebuilt bit
 for bit. CI runs the model tests, the bench with coverage and mutants, the
 PPS tolerance run, and the flow through placement with its checks,
 equivalence and the early sign-off, at six and at eight streams. The RTL is
-frozen at 9dd4440. VERIFY_LINE
+frozen at 9dd4440. After the derivative's changes to the shared flow, `make signoff` from a clean
+clone (run `2026-12-26_verify_1.3`, commit 6dd1002) rebuilt 1.0 to 1.3 to
+their records, signed 1.3 off again (`SIGNOFF PASS ingoda_tae_eco3: 31
+passed`, its figures within 2% of the record) and ended `OWN CHECKS OPEN`
+with the correlation listed.
 
 Closed in release 1.3: crosstalk on the sign-off's parasitics, with the
 setup credit of the shared clock path taken away, in every mode at every
