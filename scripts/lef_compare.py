@@ -79,28 +79,20 @@ def main():
         sys.exit(2)
     misses, antenna = [], []
     if arguments.names_and_sides:
-        sides_before, sides_after = pin_sides(before[0], before[1]), pin_sides(after[0], after[1])
-        for name in sorted(set(sides_before) | set(sides_after)):
-            if name not in sides_after:
-                misses.append(f"pin {name} is gone")
-            elif name not in sides_before:
-                misses.append(f"pin {name} is new")
-            elif sides_before[name] != sides_after[name]:
-                misses.append(f"pin {name} was {sides_before[name]}, now {sides_after[name]}")
-        for miss in misses[:20]:
-            print(f"MISS {miss}")
-        if misses:
-            print(f"lef compare: FAIL, {len(misses)} pins differ in name, kind, layer or edge")
-            sys.exit(1)
-        print(f"lef compare: PASS, {len(sides_after)} pins with equal names, kinds, layers and edges")
-        return
-    if before[0] != after[0]:
-        misses.append(f"size {before[0]} became {after[0]}")
-    for name in sorted(set(before[1]) | set(after[1])):
-        if name not in after[1]:
+        # A block laid out afresh keeps only each pin's kind, layers and edges.
+        pins_before, pins_after = pin_sides(before[0], before[1]), pin_sides(after[0], after[1])
+    else:
+        pins_before, pins_after = before[1], after[1]
+        if before[0] != after[0]:
+            misses.append(f"size {before[0]} became {after[0]}")
+    for name in sorted(set(pins_before) | set(pins_after)):
+        if name not in pins_after:
             misses.append(f"pin {name} is gone")
-        elif name not in before[1]:
+        elif name not in pins_before:
             misses.append(f"pin {name} is new")
+        elif arguments.names_and_sides:
+            if pins_before[name] != pins_after[name]:
+                misses.append(f"pin {name} was {pins_before[name]}, now {pins_after[name]}")
         elif arguments.antenna_listed:
             # A net routed again behind a pin changes the pin's antenna areas and nothing of its shape.
             (shape_before, antenna_before), (shape_after, antenna_after) = (antenna_apart(before[1][name]),
@@ -111,23 +103,27 @@ def main():
                 antenna.append(name)
         elif before[1][name] != after[1][name]:
             misses.append(f"pin {name} changed")
-    shapes = sum(1 for statements in after[1].values() for statement in statements
-                 if statement.startswith(("RECT", "POLYGON")))
-    print(f"FIGURE lef_pins {len(after[1])}")
-    print(f"FIGURE lef_pin_shapes {shapes}")
-    # The obstructions follow the block's own wiring, which an ECO changes, so they are counted only.
-    print(f"FIGURE lef_obstructions {len(before[2])} before, {len(after[2])} after")
-    if arguments.antenna_listed:
+    if not arguments.names_and_sides:
+        shapes = sum(1 for statements in after[1].values() for statement in statements
+                     if statement.startswith(("RECT", "POLYGON")))
+        print(f"FIGURE lef_pins {len(after[1])}")
+        print(f"FIGURE lef_pin_shapes {shapes}")
+        # The obstructions follow the block's own wiring, which an ECO changes, so they are counted only.
+        print(f"FIGURE lef_obstructions {len(before[2])} before, {len(after[2])} after")
+    if arguments.antenna_listed and not arguments.names_and_sides:
         print(f"FIGURE lef_pins_antenna_changed {len(antenna)}")
         for name in antenna:
             print(f"ANTENNA pin {name}: antenna areas changed")
     for miss in misses[:20]:
         print(f"MISS {miss}")
     if misses:
-        print(f"lef compare: FAIL, {len(misses)} differences")
+        what = "pins differ in name, kind, layer or edge" if arguments.names_and_sides else "differences"
+        print(f"lef compare: FAIL, {len(misses)} {what}")
         sys.exit(1)
-    print(f"lef compare: PASS, size and {len(after[1])} pins with {shapes} shapes are equal")
-
+    if arguments.names_and_sides:
+        print(f"lef compare: PASS, {len(pins_after)} pins with equal names, kinds, layers and edges")
+    else:
+        print(f"lef compare: PASS, size and {len(after[1])} pins with {shapes} shapes are equal")
 
 if __name__ == "__main__":
     main()
