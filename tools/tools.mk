@@ -14,6 +14,10 @@ PLACE_ROUTE = laypnr -exit -no_splash -no_init -threads $(PLACE_THREADS)
 ROUTED_REPAIR = tools/routed_repair.tcl
 export ROUTED_REPAIR
 
+# the congestion map's hook: the router's own routability verdict on the placement
+ROUTABILITY_CHECK = tools/routability.tcl
+export ROUTABILITY_CHECK
+
 # simulation, on at most SIMULATE_THREADS threads where it is given
 SIMULATE_THREADS ?=
 SIMULATE = poppy sim $(if $(SIMULATE_THREADS),--threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS))
