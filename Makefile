@@ -21,6 +21,7 @@ VARIANT ?=
 -include scripts/checks.mk
 -include flow/compare.mk
 -include flow/spares.mk
+-include flow/congestion.mk
 -include flow/eco3_checks.mk
 -include flow/s8_checks.mk
 

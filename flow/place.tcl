@@ -20,6 +20,20 @@ source flow/scan_stitch.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# padded cells
+if {[info exists placement_padding]} {
+  foreach {instance_pattern master_pattern sites} $placement_padding {
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $instance_pattern [$inst getName]] && [string match $master_pattern [[$inst getMaster] getName]]} {
+        lappend padded [string map {[ \[ ] \]} [$inst getName]]
+      }
+    }
+    puts "placement: [llength $padded] cells $instance_pattern $master_pattern padded by $sites sites each side"
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+  }
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 buffer_ports
 repair_design

@@ -21,6 +21,16 @@ set east_stack_x 1419.36
 set west_pin_starts {core 825.0 test 1100.0}
 
 # placement and timing
+# The minimum-size four-input cells are the most pin-dense, and the scheduler packs thousands of
+# them into its stream selects near (400, 1065) um, which then asked 112% of what detailed
+# routing fills there. One empty site each side of every a22oi_1 and nand4_1, and two for the
+# scheduler's, spreads them over more rows.
+set placement_padding {
+  * sg13g2_a22oi_1 1
+  * sg13g2_nand4_1 1
+  u_epoch_scheduler.* sg13g2_a22oi_* 2
+  u_epoch_scheduler.* sg13g2_nand4_* 2
+}
 set spares_in_base 1
 set timed_modes {func shift capture}
 set clock_routing_rule 1
@@ -35,11 +45,6 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # The clock nets take Metal3 and above, where their doubled spacing costs the pin-access layer
 # nothing. On Metal2 they pushed a few edges beside the clock roots over capacity.
 set clock_layers Metal3-Metal5
-# The scheduler's wide selects, thousands of a22oi_1 and nand4_1 near (400, 1065) um, ask 108
-# to 113% of what detailed routing can fill there. With 35% of Metal2 held back, any change
-# around them put one to four edges over capacity, each with free tracks, while detailed routing
-# of the first pass closed that spot with no marker. Metal2 keeps 30% in hand instead.
-set layer_adjustments {Metal2 0.30 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # checks
 # The outline, the SRAM places and the pins were frozen after the first full pass.
