@@ -781,10 +781,17 @@ and the flow now closes both:
   routing over capacity at the north-west stack's corner and at the
   scheduler's selects.
 
-The scheduler's wide selects, thousands of ``a22oi_1`` and ``nand4_1`` near
-(400, 1065) um, ask 108 to 113% of what detailed routing can fill there. With
-35% of Metal2 held back, each of these changes put one to four edges over
-capacity, every one with free tracks, while detailed routing of the first pass
-closed the spot with no marker. The derivative's global routing therefore
-holds back 30% of Metal2. The spot stays the block's tightest, and closure
-should watch it.
+Select padding. The epoch scheduler's stream selects, about 2,000 ``a22oi_1``
+and ``nand4_1`` near (400, 1065) um fed by the per-stream state buses, asked
+112 to 113% of what detailed routing fills with ease there, and with 35% of
+Metal2 held back global routing left an edge over capacity on their nets. The
+cells sat at 67% utilization, so the cause was their pin density: four or five
+pins a cell on one row, each on a wide bus. The placement stage now pads cells
+found by query (``placement_padding`` in the settings): one free site on each
+side of every ``a22oi_1`` and ``nand4_1``, and two for the scheduler's selects.
+Padding only the scheduler's cells moved the last track of overflow to the
+register ring's read selects, which are the same kind of cell. With the
+padding, the spot uses 0.728 of its Metal2 and Metal3 tracks (1.071 before),
+the router's tightest area is the north-west stack's south-east corner (102%,
+where the SRAM pins' wires turn), and global routing closes with 35% of Metal2
+in hand, as on the six-stream block (run ``2026-12-26_s8_congestion``).
