@@ -6,6 +6,7 @@ source flow/eco_common.tcl
 
 set eco_start [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed.odb"}]
 set block [read_eco_start $flow_dir/$eco_start $timed_modes]
+keep_spare_ties
 set reports $flow_dir/reports
 
 # A later ECO starts from the final database, whose fill goes first.

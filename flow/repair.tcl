@@ -7,6 +7,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $flow_dir/cts.odb
+keep_spare_ties
 source flow/rc.tcl
 set_routing_layers -signal $signal_layers
 set ::clock_tree_built 1

@@ -42,3 +42,12 @@ proc write_timing_summary {path} {
   report_tns -max -digits 3 >> $path
   report_tns -min -digits 3 >> $path
 }
+
+# Spare clusters' tie nets stay as placed. The tree stage drops their dont_touch, and repair then
+# put a buffer between each tie-low cell and its cluster's flops.
+proc keep_spare_ties {} {
+  set ties [get_nets -quiet {spare_*_lo spare_*_hi}]
+  if {[llength $ties]} {
+    set_dont_touch $ties
+  }
+}

@@ -7,6 +7,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 read_db $flow_dir/repaired.odb
+keep_spare_ties
 set ::clock_tree_built 1
 foreach mode $timed_modes {
   read_sdc -mode $mode [dict get $mode_sdcs $mode]

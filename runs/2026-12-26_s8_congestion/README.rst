@@ -32,7 +32,7 @@ scheduler's selects, 1 site        0.844  102%, SE stack corner  no overflow    
 scheduler's selects, 2 sites       --     97%, (864, 1526)       1 edge over at (1130, 382)    --
 every a22oi_1 and nand4_1, 1 site  --     101%, NW stack corner  2 edges over at the notch     --
 placement density 0.55             --     105%, (1138, 187)      3 edges over                  --
-final: all 1 site, scheduler 2     0.728  102%, NW stack corner  no overflow                   +0.101
+final: all 1 site, scheduler 2     0.729  103%, NW stack corner  no overflow                   +0.083
 =================================  =====  =====================  ============================  ===========
 
 The spot column is the share of Metal2 and Metal3 tracks that the placement's
@@ -57,20 +57,30 @@ Result
 ------
 
 With the padding, the scheduler's bin at (300, 1000) um holds 176 select
-cells at 52% utilization, the spot uses 0.728 of its tracks, and the router's
+cells at 52% utilization, the spot uses 0.729 of its tracks, and the router's
 tightest area is no longer the scheduler but the north-west stack's south-east
-corner at (705.6, 1324.8) um (102%), where the SRAM pins' wires turn and the
+corner at (705.6, 1324.8) um (103%), where the SRAM pins' wires turn and the
 cell density is below 50%. Global routing ends with no edge over capacity at
 35% of Metal2 in both of the flow's rounds. The spare placement needed 228
 clusters at placement and 9 more at the ECO stage, all targets within
 87.9 um (second pass: 228 and 6, within 87.8 um). The flow's own timing
-improved: func setup at the slow corner +0.101 ns (+0.057 on the second pass)
-and hold in shift at the fast corner +0.068 ns (+0.033).
+improved: func setup at the slow corner +0.083 ns (+0.057 on the second pass)
+and hold in shift at the fast corner +0.047 ns (+0.033).
+
+The first build of this placement put a buffer on every cluster's tie-low
+net, between the tie cell and the cluster's two flops, so the spare list
+counted 684 spare cells as used and the scan flush missed 456 spare flops off
+the chains. The tree stage drops the tie nets' dont_touch, and the repair
+stage's setup pass then buffered them. The repair, routing and ECO stages now
+set it again on every ``spare_*_lo`` and ``spare_*_hi`` net
+(``keep_spare_ties`` in flow/repair_cells.tcl), and the figures above are from
+that build. On the six-stream releases, whose flow has no spare nets, it finds
+none.
 
 The router's check names only the tightest area of the die, so it gives no
 figure for the scheduler's spot once another area is tighter. By the same
-check the spot is at most 102%, and on the track share it fell by a third.
-Whether the 102% at the stack corner needs the same kind of care has not been
+check the spot is at most 103%, and on the track share it fell by a third.
+Whether the 103% at the stack corner needs the same kind of care has not been
 looked into: that corner belongs to the frozen floorplan.
 
 .. list-table::
