@@ -18,8 +18,7 @@ ECO3_CONTEXT = FLOW_STAGES=none FLOW_DIR=$(ECO3_DIR) CHECKS_DIR=$(ECO3_CHECKS_DI
   HOLD_CELLS="$(ECO1_HOLD_CELLS) $(ECO2_CELLS) $(ECO3_HOLD_CELLS)" CORRELATION_MODES="func shift capture" \
   SIGNOFF_REPORT=$(ECO3_SIGNOFF_REPORT) SPARE_LIST=$(ECO3_HANDOFF_DIR)/$(TOP).spares.csv
 
-.PHONY: eco3-spare-coverage eco3-def-compare eco3-lef-compare handoff-1.3 handoff-scenario-sdc handoff-scenario-timing \
-  eco3-handoff-checks
+.PHONY: eco3-spare-coverage eco3-def-compare eco3-lef-compare handoff-1.3 eco3-handoff-checks
 
 define require_layout
 	@test -f $(1) || { echo "$(2): no layout $(1)"; exit 1; }
@@ -57,44 +56,11 @@ eco3-def-compare:
 	exit $$status
 
 # hand-off
-# ECO 3's views replace release 1.2's. Beside each mode's SDC, one for each mode and corner holds
-# that corner's reference pins and is read with nothing set before it.
-SCENARIOS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-SCENARIO_SDC = $(foreach scenario,$(SCENARIOS),$(HANDOFF_DIR)/$(TOP)_$(scenario).sdc)
-
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
-$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
-  $(foreach other,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) ; \
-	@mkdir -p $(HANDOFF_DIR) ; \
-	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(mode)) $$@ --mode $(mode) --corner $(corner) \
-	  $(foreach other,$(HANDOFF_CORNERS),--arrivals $(other)=$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) \
-	  --layout $(HANDOFF_FROM)/$(TOP).def)))
-
-handoff-scenario-sdc: $(SCENARIO_SDC)
-	@for sdc in $(SCENARIO_SDC); do test -s $$sdc || { echo "handoff: $$sdc is missing or empty"; exit 1; }; done
-	ls -l $(SCENARIO_SDC)
-
+# ECO 3's views replace release 1.2's, with the SDCs of every mode and corner beside them
+# (flow/flow.mk writes and times those).
 handoff-1.3:
 	$(call require_layout,$(ECO3_DEF),handoff-1.3)
 	$(MAKE) views spare-list handoff-scenario-sdc $(ECO3_CONTEXT)
-
-# Worst setup and hold from each scenario's SDC in a session of its own, against the sign-off's
-# figures like the mode SDCs' sessions. Each session takes one thread.
-SCENARIO_TIMING_DIR ?= $(CHECKS_DIR)/handoff_scenarios
-SCENARIO_TIMING = $(foreach scenario,$(SCENARIOS),$(SCENARIO_TIMING_DIR)/handoff_timing_$(scenario).rpt)
-
-$(SCENARIO_TIMING): PLACE_THREADS = 1
-$(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_SPEF) \
-  $(HANDOFF_DIR)/$(TOP).v flow/handoff_timing.tcl
-	@mkdir -p $(@D)
-	@rm -f $@
-	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
-	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
-	  || { echo "handoff timing: the $* session failed, log in $(@D)/handoff_timing_$*.log"; exit 1; }
-
-handoff-scenario-timing: $(SCENARIO_TIMING)
-	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
-	  --scenario-sdc $(TOP)
 
 # The abstract of ECO 3 against release 1.2's: metal changes leave size and pins as they were.
 eco3-lef-compare:

@@ -231,6 +231,24 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# Beside each mode's SDC, one for each mode and corner holds that corner's reference pins and is
+# read with nothing set before it.
+SCENARIOS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+SCENARIO_SDC = $(foreach scenario,$(SCENARIOS),$(HANDOFF_DIR)/$(TOP)_$(scenario).sdc)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
+  $(foreach other,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) ; \
+	@mkdir -p $(HANDOFF_DIR) ; \
+	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(mode)) $$@ --mode $(mode) --corner $(corner) \
+	  $(foreach other,$(HANDOFF_CORNERS),--arrivals $(other)=$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) \
+	  --layout $(HANDOFF_FROM)/$(TOP).def)))
+
+.PHONY: handoff-scenario-sdc
+handoff-scenario-sdc: $(SCENARIO_SDC)
+	@for sdc in $(SCENARIO_SDC); do test -s $$sdc || { echo "handoff: $$sdc is missing or empty"; exit 1; }; done
+	ls -l $(SCENARIO_SDC)
+
 # Liberty models: the functional one of each corner, and the test modes' at slow and fast
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(WORK_DIR)/handoff_%.inputs
 	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
@@ -280,6 +298,26 @@ $(HANDOFF_TIMING): $(REPORTS)/handoff_timing_%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPE
 .PHONY: handoff-timing
 handoff-timing: $(HANDOFF_TIMING)
 	python3 scripts/handoff_timing.py $(REPORTS) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES)
+
+# The same from each scenario's SDC, in a one-thread session of its own that must have read that
+# file and nothing set before it
+CHECKS_DIR ?= build/checks
+SCENARIO_TIMING_DIR ?= $(CHECKS_DIR)/handoff_scenarios
+SCENARIO_TIMING = $(foreach scenario,$(SCENARIOS),$(SCENARIO_TIMING_DIR)/handoff_timing_$(scenario).rpt)
+
+$(SCENARIO_TIMING): PLACE_THREADS = 1
+$(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_SPEF) \
+  $(HANDOFF_DIR)/$(TOP).v flow/handoff_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
+	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
+	  || { echo "handoff timing: the $* session failed, log in $(@D)/handoff_timing_$*.log"; exit 1; }
+
+.PHONY: handoff-scenario-timing
+handoff-scenario-timing: $(SCENARIO_TIMING)
+	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
+	  --scenario-sdc $(TOP)
 
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
