@@ -175,7 +175,7 @@ HANDOFF_WORK = $(WORK_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 TEST_MODES = shift capture
-TEST_CORNERS = slow fast
+TEST_CORNERS ?= slow fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 FUNC_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 TEST_LIBERTY = $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -249,7 +249,7 @@ handoff-scenario-sdc: $(SCENARIO_SDC)
 	@for sdc in $(SCENARIO_SDC); do test -s $$sdc || { echo "handoff: $$sdc is missing or empty"; exit 1; }; done
 	ls -l $(SCENARIO_SDC)
 
-# Liberty models: the functional one of each corner, and the test modes' at slow and fast
+# Liberty models: the functional one of each corner, and the test modes' at TEST_CORNERS
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(WORK_DIR)/handoff_%.inputs
 	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
 	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc $(PLACE_ROUTE) flow/handoff.tcl)
@@ -318,6 +318,18 @@ $(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/
 handoff-scenario-timing: $(SCENARIO_TIMING)
 	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
 	  --scenario-sdc $(TOP)
+
+# release 2.0
+# The eight-stream derivative hands off from its own finished layout in build/s8, in the context
+# that its own checks read the views in, so that both see the same files.
+.PHONY: handoff-2.0
+ifneq ($(VARIANT),s8)
+handoff-2.0:
+	$(MAKE) $@ VARIANT=s8
+else
+handoff-2.0: $(FINAL_GDS)
+	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+endif
 
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.

@@ -38,6 +38,7 @@ s8-checks:
 	python3 scripts/check_floorplan.py $(FLOW_DIR) --layout $(FINAL_DEF) --spare-list $(HANDOFF_DIR)/$(TOP).spares.csv \
 	  || failed="$$failed floorplan"; \
 	run handoff-timing handoff-timing PLACE_THREADS=$(S8_THREADS); \
+	run handoff-scenario-timing handoff-scenario-timing -j $(S8_THREADS); \
 	run correlation correlation PLACE_THREADS=1 CORNER_TIMING_JOBS=$(S8_THREADS); \
 	run clock-report clock-report PLACE_THREADS=$(S8_THREADS); \
 	run crosstalk crosstalk CROSSTALK_JOBS=$(S8_THREADS); \

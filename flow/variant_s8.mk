@@ -9,6 +9,8 @@ SIGNOFF_REPORT = build/signoff/ingoda_tae_s8/report.json
 VARIANT_SETTINGS = flow/settings_s8.tcl
 CORRELATION_MODES = func shift capture
 CHECK_MODES = func shift capture
+# The test modes get a typical model as well.
+TEST_CORNERS = slow typ fast
 export VARIANT_SETTINGS
 # The placement stage's own list of the spare cells, whose flops the scan checks exempt
 SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
