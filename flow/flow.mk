@@ -319,6 +319,26 @@ handoff-scenario-timing: $(SCENARIO_TIMING)
 	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
 	  --scenario-sdc $(TOP)
 
+# functional margin
+# The functional SDC gives the scan ports half a period against the mean clock arrival, a
+# placeholder since scan_en is held low, and the sign-off's worst func setup starts there. Each
+# corner's session leaves out every path from a scan input port and every path into a scan data
+# pin, both found by name in the netlist and the Liberty, and reports the worst of the rest.
+FUNCTIONAL_MARGIN = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/functional_margin_$(corner).rpt)
+
+$(FUNCTIONAL_MARGIN): PLACE_THREADS = 4
+$(FUNCTIONAL_MARGIN): $(REPORTS)/functional_margin_%.rpt: $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_%.spef \
+  $(HANDOFF_DIR)/$(TOP).v flow/functional_margin.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $@
+	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) MARGIN_REPORT=$@ timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/functional_margin.tcl \
+	  > $(LOGS)/functional_margin_$*.log 2>&1 \
+	  || { echo "functional margin: the $* session failed, log in $(LOGS)/functional_margin_$*.log"; exit 1; }
+
+.PHONY: functional-margin
+functional-margin: $(FUNCTIONAL_MARGIN)
+	python3 scripts/functional_margin.py $(FUNCTIONAL_MARGIN) --signoff $(HANDOFF_SIGNOFF_REPORT)
+
 # release 2.0
 # The eight-stream derivative hands off from its own finished layout in build/s8, in the context
 # that its own checks read the views in, so that both see the same files.

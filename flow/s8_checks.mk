@@ -39,6 +39,7 @@ s8-checks:
 	  || failed="$$failed floorplan"; \
 	run handoff-timing handoff-timing PLACE_THREADS=$(S8_THREADS); \
 	run handoff-scenario-timing handoff-scenario-timing -j $(S8_THREADS); \
+	run functional-margin functional-margin PLACE_THREADS=$(S8_THREADS); \
 	run correlation correlation PLACE_THREADS=1 CORNER_TIMING_JOBS=$(S8_THREADS); \
 	run clock-report clock-report PLACE_THREADS=$(S8_THREADS); \
 	run crosstalk crosstalk CROSSTALK_JOBS=$(S8_THREADS); \
