@@ -271,13 +271,6 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM)/$(TOP).v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The integration notes' tables of port timing, clock insertion, reference pins and pins are
-# rewritten from the views, and committed with the page.
-.PHONY: integration-tables
-integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC)
-	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
-	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv)
-
 # Worst setup and hold of every mode and corner in a session that reads the hand-off views alone,
 # against the sign-off's figures of the same layout
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_REPORT)
@@ -339,16 +332,27 @@ $(FUNCTIONAL_MARGIN): $(REPORTS)/functional_margin_%.rpt: $(HANDOFF_DIR)/$(TOP)_
 functional-margin: $(FUNCTIONAL_MARGIN)
 	python3 scripts/functional_margin.py $(FUNCTIONAL_MARGIN) --signoff $(HANDOFF_SIGNOFF_REPORT)
 
+# The integration notes' tables of port timing, clock insertion, reference pins and pins are
+# rewritten from the views, and committed with the page. A release laid out afresh adds its own
+# tables through INTEGRATION_TABLE_INPUTS and INTEGRATION_TABLE_OPTIONS.
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(INTEGRATION_TABLE_INPUTS)
+	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
+	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv) $(INTEGRATION_TABLE_OPTIONS)
+
 # release 2.0
 # The eight-stream derivative hands off from its own finished layout in build/s8, in the context
 # that its own checks read the views in, so that both see the same files.
-.PHONY: handoff-2.0
+.PHONY: handoff-2.0 handoff-tables-2.0
 ifneq ($(VARIANT),s8)
-handoff-2.0:
+handoff-2.0 handoff-tables-2.0:
 	$(MAKE) $@ VARIANT=s8
 else
 handoff-2.0: $(FINAL_GDS)
 	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+
+handoff-tables-2.0: $(FINAL_GDS)
+	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
 # sign-off

@@ -14,3 +14,8 @@ TEST_CORNERS = slow typ fast
 export VARIANT_SETTINGS
 # The placement stage's own list of the spare cells, whose flops the scan checks exempt
 SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
+# The derivative's section of the integration notes adds its outline, supply, scan chains and
+# functional margin.
+INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
+INTEGRATION_TABLE_OPTIONS = --release 2.0 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+  --functional-margin $(FUNCTIONAL_MARGIN)

@@ -2,9 +2,14 @@
 """Tables of the integration notes from the hand-off views: port timing, clock insertion, reference pins and pins."""
 
 import argparse
+import json
 import os
 import re
 import sys
+import textwrap
+
+import functional_margin
+from scan_flush import CHAINS, IS_BUFFER, IS_INVERTER, OUTPUT_PINS, read_netlist
 
 CORNERS = ("slow", "typ", "fast")
 CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
@@ -25,9 +30,10 @@ INTERFACES = (
 )
 CLOCKS = ("clk_core", "clk_pkt", "clk_ref", "clk_ring")
 
-# Test modes: the models of each at slow and fast, and the port budgets on scan_clk (40 ns) as the
-# shift and capture SDCs set them. Scan ports count from the edge at the scan_clk pin, functional
-# ports from the registers' mean arrival, so their budget at the pin moves with the corner.
+# Test modes: the models of each at slow and fast unless given, and the port budgets on scan_clk
+# (40 ns) as the shift and capture SDCs set them. Scan ports count from the edge at the scan_clk
+# pin, functional ports from the registers' mean arrival, so their budget at the pin moves with the
+# corner.
 TEST_MODES = ("shift", "capture")
 TEST_CORNERS = ("slow", "fast")
 SCAN_PERIOD = 40.0
@@ -289,7 +295,7 @@ def reference_pin_table(references):
     return lines
 
 
-def test_timing(models, references, direction):
+def test_timing(models, references, direction, corners=TEST_CORNERS):
     """Worst arcs of each test-mode interface against scan_clk, beside the budget at the pin."""
     if direction == "in":
         head = ("setup", "at most", "hold", "at most")
@@ -302,7 +308,7 @@ def test_timing(models, references, direction):
         if kind != direction:
             continue
         for mode in TEST_MODES:
-            for corner in TEST_CORNERS:
+            for corner in corners:
                 arcs = [arc for pin, pin_arcs in models[(mode, corner)].items() if bus_name(pin) in buses
                         for arc in pin_arcs if arc[1] == "scan_clk"]
                 if against == "mean":
@@ -324,8 +330,8 @@ def test_timing(models, references, direction):
                 if None in values:
                     raise InputError(f"{mode} {corner} model: no {'setup or hold' if direction == 'in' else 'clock-to-output'} "
                                      f"arc of {label} against scan_clk")
-                first = mode == TEST_MODES[0] and corner == TEST_CORNERS[0]
-                cells = [f"{label if first else '':<30}", f"{mode if corner == TEST_CORNERS[0] else '':<8}",
+                first = mode == TEST_MODES[0] and corner == corners[0]
+                cells = [f"{label if first else '':<30}", f"{mode if corner == corners[0] else '':<8}",
                          f"{CORNER_NAMES[corner]:<8}", f"{values[0]:<20.3f}", f"{budgets[0]:<8.3f}", f"{values[1]:<8.3f}",
                          f"{budgets[1]:.3f}"]
                 lines.append("  ".join(cells).rstrip())
@@ -335,9 +341,8 @@ def test_timing(models, references, direction):
 
 # LEF
 
-def read_pins(path):
-    with open(path) as text:
-        content = text.read()
+def read_outline(path, content):
+    """Return the box's width and height, the L's corners and the notch's inner corner."""
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", content, re.M)
     outline = re.search(r"LAYER OVERLAP ;\s*POLYGON([^;]*);", content)
     if not size or not outline:
@@ -348,7 +353,13 @@ def read_pins(path):
     inner = [(x, y) for x, y in corners if x not in (0.0, width) and y not in (0.0, height)]
     if len(inner) != 1:
         raise InputError(f"{path}: the outline is no L")
-    notch_x, notch_y = inner[0]
+    return width, height, corners, inner[0]
+
+
+def read_pins(path):
+    with open(path) as text:
+        content = text.read()
+    width, height, _, (notch_x, notch_y) = read_outline(path, content)
     pins = {}
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", content, re.S | re.M):
         name, body = match.groups()
@@ -419,6 +430,188 @@ def pin_table(pins):
     return lines
 
 
+# layout of a release laid out afresh
+
+PROSE_WIDTH = 78
+SRAM_INSTANCE = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+
+
+def outline_table(lef, netlist, report, top):
+    """Bounding box, the L, the notch, the SRAM macros and the layout that the sign-off judged."""
+    figures = report["figures"]
+    layouts = [digest for path, digest in report["inputs"].items() if path.endswith(f"/final/{top}.def")]
+    if len(layouts) != 1:
+        raise InputError(f"the sign-off's report names {len(layouts)} final DEFs among its inputs")
+    layout = layouts[0]
+    with open(lef) as text:
+        width, height, corners, (inner_x, inner_y) = read_outline(lef, text.read())
+    missing = [(x, y) for x in (0.0, width) for y in (0.0, height) if (x, y) not in corners]
+    if len(missing) != 1:
+        raise InputError(f"{lef}: the outline lacks {len(missing)} corners of its box, an L lacks one")
+    notch = sorted([inner_x, missing[0][0]]), sorted([inner_y, missing[0][1]])
+    notch_width, notch_height = notch[0][1] - notch[0][0], notch[1][1] - notch[1][0]
+    with open(netlist) as text:
+        masters = [master for master, _ in SRAM_INSTANCE.findall(text.read())]
+    if not masters or len(set(masters)) != 1:
+        raise InputError(f"{netlist}: expected SRAM macros of one kind, found {sorted(set(masters)) or 'none'}")
+
+    def point(x, y):
+        return f"({x:g}, {y:g})" if x == 0 or y == 0 else f"({x:.2f}, {y:.2f})"
+
+    rows = [
+        ("bounding box", f"{width:.2f} x {height:.2f} um"),
+        ("area of the L", f"{width * height - notch_width * notch_height:,.0f} um2"),
+        ("outline", ", ".join(point(x, y) for x, y in corners)),
+        ("notch", f"{point(notch[0][0], notch[1][0])} to {point(notch[0][1], notch[1][1])}, "
+                  f"{notch_width:.2f} x {notch_height:.2f} um"),
+        ("SRAM macros", f"{len(masters)} ``{masters[0]}``, {float(figures['macro_area_um2']):,.0f} um2"),
+        ("layout", f"DEF with SHA-256 {layout[:16]}..., as the sign-off's report names it"),
+    ]
+    rule = f"{'=' * 16}  {'=' * max(len(value) for _, value in rows)}"
+    lines = [rule, f"{'item':<16}  value", rule]
+    lines += [f"{item:<16}  {value}" for item, value in rows]
+    lines.append(rule)
+    return lines
+
+
+def supply_table(lef, report):
+    """Supply straps by net and extent, then the sign-off's power and static drop."""
+    with open(lef) as text:
+        content = text.read()
+    lines = [
+        "===  ==========  ======  ==========  ==========  ========================  ====================",
+        "net  layer       straps  width (um)  pitch (um)  centres, x (um)           y (um)",
+        "===  ==========  ======  ==========  ==========  ========================  ====================",
+    ]
+    for net in ("VDD", "VSS"):
+        body = re.search(rf"^  PIN {net}\n(.*?)^  END {net}", content, re.S | re.M)
+        if not body:
+            raise InputError(f"{lef}: no pin {net}")
+        straps = {}
+        for layer, shapes in re.findall(r"LAYER (\S+) ;((?:\s*RECT\s+\S+ \S+ \S+ \S+ ;)+)", body.group(1)):
+            for box in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", shapes):
+                x1, y1, x2, y2 = map(float, box)
+                if x2 - x1 >= y2 - y1:
+                    raise InputError(f"{lef}: {net} has a shape that is no vertical strap")
+                # Straps are grouped by their top end, which the notch sets.
+                straps.setdefault((layer, y2), []).append(((x1 + x2) / 2, x2 - x1, y1))
+        if not straps:
+            raise InputError(f"{lef}: {net} has no strap")
+        for index, ((layer, y2), found) in enumerate(sorted(straps.items(), key=lambda item: -item[0][1])):
+            centres = sorted(centre for centre, _, _ in found)
+            y1 = min(bottom for _, _, bottom in found)
+            widths = {round(width, 3) for _, width, _ in found}
+            steps = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
+            pitch = f"{steps.pop():.2f}" if len(steps) == 1 else ("" if not steps else "varies")
+            width = f"{widths.pop():.2f}" if len(widths) == 1 else "varies"
+            lines.append(f"{net if index == 0 else '':<3}  {layer:<10}  {len(centres):<6}  {width:<10}  {pitch:<10}  "
+                         f"{f'{centres[0]:.2f} to {centres[-1]:.2f}':<24}  {y1:.2f} to {y2:.2f}")
+    lines.append(lines[0])
+
+    figures = report["figures"]
+    items = {item["name"]: item["text"] for name in ("power", "ir") for item in report["checks"][name]["items"]}
+    run = re.search(r" on the run test=(\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
+    if not run:
+        raise InputError("the sign-off's report has no total power with its run")
+    drops = {}
+    for net in ("VDD", "VSS"):
+        drop = re.match(r"^(\S+) % .*?, (\S+) mV", items.get(f"drop/{net}", ""))
+        if not drop:
+            raise InputError(f"the sign-off's report has no static drop of {net}")
+        drops[net] = f"{float(drop.group(1)):.3f}% ({float(drop.group(2)):.2f} mV)"
+    lines.append("")
+    lines += textwrap.wrap(
+        f"The sign-off puts the block's power at {float(figures['power_mw']):.2f} mW on its {run.group(1)} run "
+        f"({run.group(2)}, {run.group(3)}), {float(figures['clock_power_mw']):.2f} mW of it in the clock trees and "
+        f"{float(figures['macro_power_mw']):.2f} mW in the SRAMs, and the static drop at {drops['VDD']} on ``VDD`` "
+        f"and {drops['VSS']} on ``VSS`` with every strap fed.", PROSE_WIDTH)
+    return lines
+
+
+def chain_table(netlist):
+    """Flops of every scan chain, traced from scan_in through scan data pins to scan_out."""
+    instances = read_netlist(netlist)
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, pin))
+
+    def reach(net):
+        """The scan flops whose SCD the net reaches through buffers and inverters, and the nets passed."""
+        flops, seen, queue = [], set(), [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in loads.get(current, []):
+                cell, pins = instances[name]
+                if pin == "SCD":
+                    flops.append(name)
+                elif IS_BUFFER.match(cell) or IS_INVERTER.match(cell):
+                    queue += [pins[output] for output in ("X", "Y") if output in pins]
+        return flops, seen
+
+    lengths = []
+    for chain in range(CHAINS):
+        net, length, visited = f"scan_in[{chain}]", 0, set()
+        while True:
+            flops, seen = reach(net)
+            if not flops and f"scan_out[{chain}]" in seen:
+                break
+            if len(flops) != 1 or flops[0] in visited:
+                raise InputError(f"{netlist}: chain {chain} branches or stops after {length} flops at net {net}")
+            visited.add(flops[0])
+            length += 1
+            pins = instances[flops[0]][1]
+            net = pins.get("Q", pins.get("Q_N"))
+        lengths.append(length)
+    lines = [
+        "=====  ======  ========================",
+        "chain  flops   ports",
+        "=====  ======  ========================",
+    ]
+    lines += [f"{chain:<5}  {length:<6,}  scan_in[{chain}], scan_out[{chain}]" for chain, length in enumerate(lengths)]
+    lines += [lines[0], ""]
+    lines += textwrap.wrap(f"The chains hold {sum(lengths):,} flops. A full load takes {max(lengths):,} cycles, "
+                           f"{max(lengths) * SCAN_PERIOD / 1000:.1f} us at {1000 / SCAN_PERIOD:g} MHz.", PROSE_WIDTH)
+    return lines
+
+
+def margin_table(reports, signoff):
+    """Worst functional setup and hold of each corner without the scan paths, beside the sign-off's."""
+    try:
+        signed = functional_margin.signoff_figures(signoff)
+        sessions = {}
+        for path in reports:
+            header, _, worst = functional_margin.read_report(path)
+            sessions[header["corner"]] = worst
+    except functional_margin.InputError as error:
+        raise InputError(str(error)) from error
+    rows, differing = [], {}
+    for corner in CORNERS:
+        for check in ("setup", "hold"):
+            if corner not in sessions or (corner, check) not in signed:
+                raise InputError(f"no functional margin or no sign-off figure of {check} at the {corner} corner")
+            slack, start, end = sessions[corner][("functional", check)]
+            signed_slack, signed_start, signed_end = signed[(corner, check)]
+            rows.append((CORNER_NAMES[corner] if check == "setup" else "", check, f"{slack:+.3f}", f"{signed_slack:+.3f}",
+                         f"``{start}`` to ``{end}``"))
+            if (signed_start, signed_end) != (start, end):
+                differing.setdefault(f"``{signed_start}`` to ``{signed_end}``", []).append(f"{CORNER_NAMES[corner]} {check}")
+    rule = "  ".join(["=" * 8, "=" * 6, "=" * 10, "=" * 10, "=" * max(len(row[4]) for row in rows)])
+    lines = [rule, "corner    check   functional  sign-off    worst functional path", rule]
+    lines += [f"{corner:<8}  {check:<6}  {slack:<10}  {signed_slack:<10}  {path}"
+              for corner, check, slack, signed_slack, path in rows]
+    lines.append(rule)
+    if differing:
+        paths = [f"{path} ({' and '.join(cases)})" for path, cases in differing.items()]
+        lines += [""] + textwrap.wrap("The sign-off's worst paths where they differ: " + ", ".join(paths) + ".",
+                                      PROSE_WIDTH, break_long_words=False, break_on_hyphens=False)
+    return lines
+
+
 # page
 
 def replace_block(page, name, lines, source):
@@ -438,24 +631,55 @@ def main():
     parser.add_argument("--top", default="ingoda_tae")
     parser.add_argument("--reference-pins", action="append", default=[], metavar="FILE",
                         help="table of one mode's reference pins, from scripts/handoff_sdc.py")
+    parser.add_argument("--test-corners", nargs="+", choices=CORNERS, default=list(TEST_CORNERS),
+                        help="corners of the test modes' models, slow and fast unless given")
+    parser.add_argument("--release", help="write the blocks of this release's own section, named after it, with its "
+                                          "outline, supply, scan chains and functional margin")
+    parser.add_argument("--signoff", help="the sign-off's report.json of the layout, for --release")
+    parser.add_argument("--functional-margin", nargs="+", default=[], metavar="REPORT",
+                        help="the functional margin sessions' reports, one a corner, for --release")
     arguments = parser.parse_args()
+    if arguments.release and not (arguments.signoff and arguments.functional_margin):
+        parser.error("--release needs --signoff and --functional-margin")
+    test_corners = tuple(corner for corner in CORNERS if corner in arguments.test_corners)
 
-    models = {corner: read_model(os.path.join(arguments.views, f"{arguments.top}_{corner}.lib")) for corner in CORNERS}
-    test_models = {(mode, corner): read_model(os.path.join(arguments.views, f"{arguments.top}_{mode}_{corner}.lib"))
-                   for mode in TEST_MODES for corner in TEST_CORNERS}
+    top = arguments.top
+    lef = os.path.join(arguments.views, f"{top}.lef")
+    models = {corner: read_model(os.path.join(arguments.views, f"{top}_{corner}.lib")) for corner in CORNERS}
+    test_models = {(mode, corner): read_model(os.path.join(arguments.views, f"{top}_{mode}_{corner}.lib"))
+                   for mode in TEST_MODES for corner in test_corners}
     references = read_reference_pins(arguments.reference_pins)
-    _, pins = read_pins(os.path.join(arguments.views, f"{arguments.top}.lef"))
+    _, pins = read_pins(lef)
+    liberty = f"{top}_slow.lib, _typ.lib and _fast.lib"
+    test_files = [f"{mode}_{corner}.lib" for mode in TEST_MODES for corner in test_corners]
+    test_liberty = f"{top}_{test_files[0]}, " + ", ".join(f"_{name}" for name in test_files[1:-1]) + f" and _{test_files[-1]}"
+    blocks = [
+        ("input timing", port_timing(models, "in"), liberty),
+        ("output timing", port_timing(models, "out"), liberty),
+        ("clock insertion", clock_insertion(models), liberty),
+        ("pins", pin_table(pins), f"{top}.lef"),
+        ("test input timing", test_timing(test_models, references, "in", test_corners), test_liberty),
+        ("test output timing", test_timing(test_models, references, "out", test_corners), test_liberty),
+    ]
+    if arguments.release:
+        with open(arguments.signoff) as text:
+            report = json.load(text)
+        netlist = os.path.join(arguments.views, f"{top}.v")
+        blocks += [
+            ("outline", outline_table(lef, netlist, report, top), f"{top}.lef, {top}.v and the sign-off's report"),
+            ("supply", supply_table(lef, report), f"{top}.lef and the sign-off's report"),
+            ("chains", chain_table(netlist), f"{top}.v"),
+            ("functional margin", margin_table(arguments.functional_margin, arguments.signoff),
+             "the functional margin sessions on the views and the sign-off's report"),
+        ]
+    else:
+        blocks.append(("reference pins", reference_pin_table(references), "the hand-off SDC writer's tables"))
+
     with open(arguments.page) as text:
         page = text.read()
-    liberty = f"{arguments.top}_slow.lib, _typ.lib and _fast.lib"
-    page = replace_block(page, "input timing", port_timing(models, "in"), liberty)
-    page = replace_block(page, "output timing", port_timing(models, "out"), liberty)
-    page = replace_block(page, "clock insertion", clock_insertion(models), liberty)
-    page = replace_block(page, "pins", pin_table(pins), f"{arguments.top}.lef")
-    test_liberty = f"{arguments.top}_shift_slow.lib, _shift_fast.lib, _capture_slow.lib and _capture_fast.lib"
-    page = replace_block(page, "test input timing", test_timing(test_models, references, "in"), test_liberty)
-    page = replace_block(page, "test output timing", test_timing(test_models, references, "out"), test_liberty)
-    page = replace_block(page, "reference pins", reference_pin_table(references), "the hand-off SDC writer's tables")
+    prefix = f"{arguments.release} " if arguments.release else ""
+    for name, lines, source in blocks:
+        page = replace_block(page, prefix + name, lines, source)
     with open(arguments.page, "w") as text:
         text.write(page)
     print(f"integration tables: written into {arguments.page}")
