@@ -15,7 +15,9 @@ target that the text names, unless the text names another run. ECO 2 added
 spare cells, their tie nets and twelve delay cells to release 1.1's layout,
 and no released cell, pin or wire changed. The tables marked as
 written by ``scripts/integration_tables.py`` are generated from the views by
-``make handoff-tables`` and committed with the page.
+``make handoff-tables`` and committed with the page. Release 2.0, the
+eight-stream derivative, has a section of its own near the end with its own
+figures.
 
 Views
 -----
@@ -1200,6 +1202,391 @@ on the reset and clock pins, the width of the pulse (a narrow pulse needs more
 than the DC threshold to pass), supply noise, and the timing windows of the
 aggressors.
 
+Release 2.0
+-----------
+
+Release 2.0 is the same block at eight streams, laid out afresh on a larger L
+around a notch of 1.3's size, so the packet engine fits it unchanged. To the
+chip it is a new macro with the same interface: the outline, the notch's
+place, the pin positions, the supply straps and the timing models are new,
+while the ports, protocols, clocks, resets and scan procedure are 1.3's. The
+sections above hold for 2.0 except where this section says otherwise.
+
+The tables marked as written by ``scripts/integration_tables.py`` come from
+2.0's views and its sign-off report through ``make handoff-tables-2.0``, which
+reads the derivative's finished layout in ``build/s8``. The layout will be
+built again before the release, and the tables are then written anew.
+
+Views and checks
+~~~~~~~~~~~~~~~~
+
+``make handoff-2.0`` writes the views into ``build/handoff_s8/`` under 1.3's
+file names (see Views above), from the same rules and in the context in which
+``make s8-checks`` reads them. Shift and capture also get a model at the
+typical corner (``ingoda_tae_shift_typ.lib`` and ``ingoda_tae_capture_typ.lib``),
+so every mode has a model at each corner. The nine SDCs by mode and corner are
+written beside the three mode files as for 1.3, and ``hold_repair.rpt`` counts
+the derivative's own repair passes against the same 8% limit.
+
+``make s8-checks`` times the views in every mode at every corner, once from
+the mode SDCs (``make handoff-timing``) and once from the nine scenario SDCs
+(``make handoff-scenario-timing``), and fails on a figure more than 5 ps from
+the sign-off's, as for 1.3.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ============================================================
+item                   as in release 1.3
+=====================  ============================================================
+ports                  every name, direction, width, layer and pin shape, and the
+                       edge that each pin lies on (``lef_compare.py`` passes on
+                       the two abstracts with ``--names-and-sides``)
+notch                  1108.80 x 1092.42 um, at the north-east corner of the box,
+                       with the ingress pins on its south and west sides
+protocols              both AXI4-Streams, ``m_axis_tuser`` with the 32-bit stream
+                       identifier and the zero-fill flag, and the ring's frames,
+                       hop count and status byte
+clocks                 periods and sources, the four functional clocks
+                       asynchronous to each other
+resets                 minimum lengths and what each reset clears
+constraints            the three mode SDCs with their budgets at the pins, and the
+                       hand-off copies written from them in the same way
+test                   ``test_mode``, ``scan_en``, eight chains on the same scan
+                       ports, each inside the same domain, and the shift and
+                       capture procedure under Test
+layers and supply      signals on Metal1 to Metal5, 5 um TopMetal1 straps at a
+                       100 um pitch, TopMetal2 left to the chip
+register ring          one node, which passes every byte and strobe on one
+                       ``clk_ring`` cycle later, so the chip's ring keeps its length
+release latency        13 ``clk_core`` cycles
+=====================  ============================================================
+
+What changes
+~~~~~~~~~~~~
+
+The stream count sets the SRAMs and the register map. The map grows by two
+banks of stream registers, and software tells the two releases apart by
+``BLOCK_ID``. The ring's protocol and the block's place on it stay as they
+are.
+
+=================================  ===================  ===================
+item                               release 1.3          release 2.0
+=================================  ===================  ===================
+streams (``NUM_STREAMS``)          6                    8
+SRAM macros, one a stream          6                    8
+each stream's share of 90 MS/s     15 MS/s              11.25 MS/s
+``BLOCK_ID``                       ``0x7AE0_0006``      ``0x7AE0_0008``
+stream registers                   0x100 to 0x15C       0x100 to 0x17C
+first stream bank not mapped       0x160                0x180
+registers, global and stream       89                   115
+=================================  ===================  ===================
+
+Outline and SRAMs
+~~~~~~~~~~~~~~~~~
+
+Both arms grow, the notch keeps its size, and its inner corner moves out from
+1.3's (1108.80, 1092.42) um. The packet engine's place on the chip moves with
+it. The LEF gives the L on the ``OVERLAP`` layer and leaves the notch free on
+every layer, as for 1.3.
+
+.. begin generated 2.0 outline
+   Written by scripts/integration_tables.py from ingoda_tae.lef, ingoda_tae.v and the sign-off's report.
+
+================  ==============================================================================================
+item              value
+================  ==============================================================================================
+bounding box      2427.84 x 2415.42 um
+area of the L     4,652,978 um2
+outline           (0, 0), (0, 2415.42), (1319.04, 2415.42), (1319.04, 1323.00), (2427.84, 1323.00), (2427.84, 0)
+notch             (1319.04, 1323.00) to (2427.84, 2415.42), 1108.80 x 1092.42 um
+SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
+layout            DEF with SHA-256 1269897df9f74002..., as the sign-off's report names it
+================  ==============================================================================================
+
+.. end generated 2.0 outline
+
+The SRAMs stand in two stacks of four, streams 0 to 3 in the west arm and 4
+to 7 in the south-east arm (physical plan, Eight-stream derivative). They
+are inside the block's obstructions, and the chip sees them only in the
+area, the power and the timing models.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin keeps its edge and layer, and every bus its bit order. The pins on
+the notch's sides move with the notch. On the west edge ``clk_core`` and
+``rst_core_n`` move down to where the clock wires to the two stacks' far
+channels balance, and the test pins, which lay below them in 1.3, now start
+above them.
+
+.. begin generated 2.0 pins
+   Written by scripts/integration_tables.py from ingoda_tae.lef.
+
+==========================  ========================  ======  ===============  ===============  ============
+ports                       edge                      layer   first (um)       last (um)        pitch (um)
+==========================  ========================  ======  ===============  ===============  ============
+**ingress**
+clk_pkt                     notch south (y 1323.00)   Metal2  1339.20
+rst_pkt_n                   notch south (y 1323.00)   Metal2  1344.96
+s_axis_tvalid               notch south (y 1323.00)   Metal2  1351.20
+s_axis_tlast                notch south (y 1323.00)   Metal2  1356.96
+s_axis_tready               notch south (y 1323.00)   Metal2  1363.20
+s_axis_tdata[0:15]          notch south (y 1323.00)   Metal2  [0] 1368.96      [15] 1459.20     5.76 to 6.24
+s_axis_tdata[16:31]         notch west (x 1319.04)    Metal3  [16] 1343.16     [31] 1433.04     5.88 to 6.30
+**egress**
+m_axis_tvalid               south (y 0)               Metal2  408.96
+m_axis_tuser[0:32]          south (y 0)               Metal2  [0] 415.20       [32] 607.20      5.76 to 6.24
+m_axis_tdata[0:31]          south (y 0)               Metal2  [0] 612.96       [31] 799.20      5.76 to 6.24
+**core clock and reset**
+clk_core                    west (x 0)                Metal3  824.88
+rst_core_n                  west (x 0)                Metal3  819.00
+**reference**
+clk_ref                     west (x 0)                Metal3  595.56
+rst_ref_n                   west (x 0)                Metal3  589.26
+pps                         west (x 0)                Metal3  583.38
+**register ring**
+clk_ring                    west (x 0)                Metal3  396.90
+rst_ring_n                  west (x 0)                Metal3  391.02
+ring_frame_in               west (x 0)                Metal3  384.72
+ring_data_in[0:7]           west (x 0)                Metal3  [0] 378.84       [7] 336.84       5.88 to 6.30
+ring_frame_out              west (x 0)                Metal3  330.96
+ring_data_out[0:7]          west (x 0)                Metal3  [0] 325.08       [7] 283.08       5.88 to 6.30
+**test**
+scan_clk                    west (x 0)                Metal3  1087.80
+scan_en                     west (x 0)                Metal3  1094.10
+test_mode                   west (x 0)                Metal3  1099.98
+scan_in[0:7]                west (x 0)                Metal3  [0] 1081.92      [7] 1039.92      5.88 to 6.30
+scan_out[0:7]               west (x 0)                Metal3  [0] 1034.04      [7] 992.04       5.88 to 6.30
+==========================  ========================  ======  ===============  ===============  ============
+
+.. end generated 2.0 pins
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+The straps keep 1.3's layer, width and pitch and cover the wider arms. Cross
+every strap with the chip's TopMetal2 straps as for 1.3 (see Supply).
+
+.. begin generated 2.0 supply
+   Written by scripts/integration_tables.py from ingoda_tae.lef and the sign-off's report.
+
+===  ==========  ======  ==========  ==========  ========================  ====================
+net  layer       straps  width (um)  pitch (um)  centres, x (um)           y (um)
+===  ==========  ======  ==========  ==========  ========================  ====================
+VDD  TopMetal1   13      5.00        100.00      34.60 to 1234.60          7.34 to 2408.49
+     TopMetal1   11      5.00        100.00      1334.60 to 2334.60        7.34 to 1321.36
+VSS  TopMetal1   13      5.00        100.00      84.60 to 1284.60          6.93 to 2408.08
+     TopMetal1   11      5.00        100.00      1384.60 to 2384.60        6.93 to 1321.36
+===  ==========  ======  ==========  ==========  ========================  ====================
+
+The sign-off puts the block's power at 80.19 mW on its workload run (func,
+typ_1p20V_25C), 24.66 mW of it in the clock trees and 0.97 mW in the SRAMs,
+and the static drop at 0.178% (2.14 mV) on ``VDD`` and 0.060% (0.72 mV) on
+``VSS`` with every strap fed.
+
+.. end generated 2.0 supply
+
+Clocks and timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees reach further, so the insertion delays differ from 1.3's, and the
+chip's trees must balance the block's ``clk_pkt`` and ``clk_core`` pins
+against the packet engine's and the modem bank's with these figures (see
+Clocks). The arcs are read as for 1.3 and the budgets are the same.
+
+.. begin generated 2.0 clock insertion
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============  ========  ===========  ===========
+clock           corner    earliest     latest
+==============  ========  ===========  ===========
+``clk_core``    slow      1.572        1.798
+                typical   1.001        1.193
+                fast      0.672        0.832
+``clk_pkt``     slow      1.327        1.583
+                typical   0.859        1.033
+                fast      0.579        0.710
+``clk_ref``     slow      1.037        1.123
+                typical   0.674        0.745
+                fast      0.465        0.517
+``clk_ring``    slow      1.369        1.468
+                typical   0.878        0.949
+                fast      0.586        0.651
+==============  ========  ===========  ===========
+
+.. end generated 2.0 clock insertion
+
+.. begin generated 2.0 input timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    setup                 at most   hold      at most
+==============================  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     slow      5.228                 6.000     0.163     0.500
+                                typical   3.218                           0.172
+                                fast      2.093                           0.167
+ring_data_in, ring_frame_in     slow      4.210                 22.000    -1.042    0.000
+                                typical   2.557                           -0.600
+                                fast      1.650                           -0.372
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated 2.0 input timing
+
+.. begin generated 2.0 output timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    clock-to-output, max  at most   min       at least
+==============================  ========  ====================  ========  ========  ========
+s_axis_tready                   slow      2.541                 4.000     2.518     0.500
+                                typical   1.605                           1.590
+                                fast      1.076                           1.067
+m_axis_tdata, tuser, tvalid     slow      2.720                 4.345     2.234     0.300
+                                typical   1.712                           1.427
+                                fast      1.141                           0.961
+ring_data_out, ring_frame_out   slow      2.377                 22.000    2.267     0.000
+                                typical   1.499                           1.428
+                                fast      0.999                           0.947
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated 2.0 output timing
+
+Scan chains and test timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains keep their domains (0 to 2 in ``clk_core``, 3 to 5 in
+``clk_pkt``, 6 in ``clk_ring`` and 7 in ``clk_ref``) and grow with the
+stream registers. The lengths below are traced through the netlist from each
+``scan_in`` through the scan data pins to its ``scan_out``, and a load takes
+as many cycles as the longest chain.
+
+.. begin generated 2.0 chains
+   Written by scripts/integration_tables.py from ingoda_tae.v.
+
+=====  ======  ========================
+chain  flops   ports
+=====  ======  ========================
+0      1,551   scan_in[0], scan_out[0]
+1      1,551   scan_in[1], scan_out[1]
+2      1,549   scan_in[2], scan_out[2]
+3      2,091   scan_in[3], scan_out[3]
+4      2,091   scan_in[4], scan_out[4]
+5      2,089   scan_in[5], scan_out[5]
+6      1,420   scan_in[6], scan_out[6]
+7      145     scan_in[7], scan_out[7]
+=====  ======  ========================
+
+The chains hold 12,487 flops. A full load takes 2,091 cycles, 83.6 us at 25
+MHz.
+
+.. end generated 2.0 chains
+
+The test-mode arcs against ``scan_clk`` now include the typical corner. The
+budgets of the functional data ports count from the registers' mean
+``scan_clk`` arrival at each corner, as described under Test-mode timing.
+
+.. begin generated 2.0 test input timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    setup                 at most   hold      at most
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     shift     slow      4.111                 17.274    1.398     2.726
+                                          typical   2.543                 18.304    0.918     1.696
+                                          fast      1.655                 18.869    0.651     1.131
+                                capture   slow      4.111                 17.274    1.398     2.726
+                                          typical   2.543                 18.304    0.918     1.696
+                                          fast      1.655                 18.869    0.651     1.131
+ring_data_in, ring_frame_in     shift     slow      2.898                 17.274    0.408     2.726
+                                          typical   1.748                 18.304    0.293     1.696
+                                          fast      1.111                 18.869    0.224     1.131
+                                capture   slow      2.898                 17.274    0.408     2.726
+                                          typical   1.748                 18.304    0.293     1.696
+                                          fast      1.111                 18.869    0.224     1.131
+scan_in                         shift     slow      2.301                 30.000    -0.237    0.000
+                                          typical   1.373                 30.000    -0.137    0.000
+                                          fast      0.873                 30.000    -0.071    0.000
+                                capture   slow      2.301                 30.000    -0.237    0.000
+                                          typical   1.373                 30.000    -0.137    0.000
+                                          fast      0.873                 30.000    -0.071    0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated 2.0 test input timing
+
+.. begin generated 2.0 test output timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    clock-to-output, max  at most   min       at least
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tready                   shift     slow      3.717                 22.726    3.694     2.726
+                                          typical   2.315                 21.696    2.299     1.696
+                                          fast      1.537                 21.131    1.527     1.131
+                                capture   slow      3.717                 22.726    3.693     2.726
+                                          typical   2.315                 21.696    2.299     1.696
+                                          fast      1.537                 21.131    1.527     1.131
+m_axis_tdata, tuser, tvalid     shift     slow      3.853                 22.726    3.366     2.726
+                                          typical   2.414                 21.696    2.129     1.696
+                                          fast      1.614                 21.131    1.434     1.131
+                                capture   slow      3.854                 22.726    3.365     2.726
+                                          typical   2.414                 21.696    2.129     1.696
+                                          fast      1.614                 21.131    1.434     1.131
+ring_data_out, ring_frame_out   shift     slow      3.758                 22.726    3.649     2.726
+                                          typical   2.350                 21.696    2.279     1.696
+                                          fast      1.566                 21.131    1.514     1.131
+                                capture   slow      3.758                 22.726    3.649     2.726
+                                          typical   2.350                 21.696    2.279     1.696
+                                          fast      1.566                 21.131    1.514     1.131
+scan_out                        shift     slow      4.868                 30.000    3.554     0.000
+                                          typical   2.997                 30.000    2.234     0.000
+                                          fast      1.944                 30.000    1.499     0.000
+                                capture   slow      4.868                 30.000    3.554     0.000
+                                          typical   2.997                 30.000    2.234     0.000
+                                          fast      1.944                 30.000    1.499     0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated 2.0 test output timing
+
+Functional margin
+~~~~~~~~~~~~~~~~~
+
+The functional SDC gives ``scan_in`` and ``scan_out`` half a period of their
+chain's clock (see Constraints). With ``scan_en`` held low these budgets are
+placeholders, yet the sign-off's worst func setup starts at a ``scan_in``
+port and ends at a scan flop's ``SCD`` pin. The chip needs the margin of the
+functional paths alone. ``make functional-margin`` (part of ``make
+s8-checks``) runs one session per corner on the hand-off's netlist, that
+corner's SPEF and its func SDC. The session finds the input ports named
+``scan_*`` and the ``SCD`` pins of every cell whose Liberty cell has one,
+cuts every path from the former and into the latter, and reports the worst
+setup and hold of the rest. Paths into ``scan_out`` stay counted, which can
+only lower the figure. The check fails on a negative slack, a missing corner
+or figure, a worst path that still starts at a scan port or ends at ``SCD``,
+and a session whose worst slack over every path lies more than 5 ps from the
+sign-off's, which would mean views of another layout. Slacks are in ns:
+
+.. begin generated 2.0 functional margin
+   Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
+
+========  ======  ==========  ==========  =======================================================================================================================
+corner    check   functional  sign-off    worst functional path
+========  ======  ==========  ==========  =======================================================================================================================
+slow      setup   +0.479      +0.098      ``s_axis_tdata[1]`` to ``u_ingress_parser.last_index[15]$_DFFE_PP0P_/D``
+          hold    +0.213      +0.213      ``g_buffer[7].u_sample_buffer.port_a_data[20]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[20]``
+typical   setup   +2.044      +1.629      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.136      +0.136      ``g_buffer[6].u_sample_buffer.port_a_address[5]$_DFFE_PP0P_/Q`` to ``g_buffer[6].u_sample_buffer.sram.macro/A_ADDR[5]``
+fast      setup   +2.599      +2.458      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.090      +0.091      ``g_buffer[6].u_sample_buffer.port_a_address[5]$_DFFE_PP0P_/Q`` to ``g_buffer[6].u_sample_buffer.sram.macro/A_ADDR[5]``
+========  ======  ==========  ==========  =======================================================================================================================
+
+The sign-off's worst paths where they differ: ``scan_in[0]`` to
+``u_farrow_interpolator.g_channel[0].center_delay[11][8]$_DFF_P_/SCD`` (slow
+setup), ``scan_in[2]`` to ``u_epoch_scheduler.pending_mu[87]$_DFFE_PP0P_/SCD``
+(typical setup and fast setup).
+
+.. end generated 2.0 functional margin
+
 Known limits
 ------------
 
@@ -1228,8 +1615,8 @@ Known limits
 - Neither bound counts the chip's wires over the block, and the noise
   threshold is a DC figure that takes no credit for a narrow pulse.
 - The Liberty models carry no clock uncertainty and no derate on
-  clock-to-output, and leave out ``-through`` and ``-to`` exceptions. The test
-  modes have no typical model.
+  clock-to-output, and leave out ``-through`` and ``-to`` exceptions. Release
+  1.3's test modes have no typical model.
 - The hand-off SDCs name registers of this layout. They are written anew with
   every layout, and are not valid for another.
 - The mode SDCs of the hand-off need the Tcl variable ``ingoda_tae_corner``
