@@ -175,7 +175,7 @@ HANDOFF_WORK = $(WORK_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 TEST_MODES = shift capture
-TEST_CORNERS = slow fast
+TEST_CORNERS ?= slow fast
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 FUNC_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 TEST_LIBERTY = $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -231,7 +231,25 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# Liberty models: the functional one of each corner, and the test modes' at slow and fast
+# Beside each mode's SDC, one for each mode and corner holds that corner's reference pins and is
+# read with nothing set before it.
+SCENARIOS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+SCENARIO_SDC = $(foreach scenario,$(SCENARIOS),$(HANDOFF_DIR)/$(TOP)_$(scenario).sdc)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc: $(call handoff_sdc_of,$(mode)) scripts/handoff_sdc.py \
+  $(foreach other,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) ; \
+	@mkdir -p $(HANDOFF_DIR) ; \
+	python3 scripts/handoff_sdc.py $(call handoff_sdc_of,$(mode)) $$@ --mode $(mode) --corner $(corner) \
+	  $(foreach other,$(HANDOFF_CORNERS),--arrivals $(other)=$(HANDOFF_WORK)/arrivals_$(mode)_$(other).tsv) \
+	  --layout $(HANDOFF_FROM)/$(TOP).def)))
+
+.PHONY: handoff-scenario-sdc
+handoff-scenario-sdc: $(SCENARIO_SDC)
+	@for sdc in $(SCENARIO_SDC); do test -s $$sdc || { echo "handoff: $$sdc is missing or empty"; exit 1; }; done
+	ls -l $(SCENARIO_SDC)
+
+# Liberty models: the functional one of each corner, and the test modes' at TEST_CORNERS
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(WORK_DIR)/handoff_%.inputs
 	$(call timed,handoff_$*,MODE=func CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FROM=$(HANDOFF_FROM) \
 	  MODEL_SDC=$(HANDOFF_WORK)/model_func.sdc $(PLACE_ROUTE) flow/handoff.tcl)
@@ -253,13 +271,6 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM)/$(TOP).v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The integration notes' tables of port timing, clock insertion, reference pins and pins are
-# rewritten from the views, and committed with the page.
-.PHONY: integration-tables
-integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC)
-	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
-	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv)
-
 # Worst setup and hold of every mode and corner in a session that reads the hand-off views alone,
 # against the sign-off's figures of the same layout
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_REPORT)
@@ -280,6 +291,69 @@ $(HANDOFF_TIMING): $(REPORTS)/handoff_timing_%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPE
 .PHONY: handoff-timing
 handoff-timing: $(HANDOFF_TIMING)
 	python3 scripts/handoff_timing.py $(REPORTS) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES)
+
+# The same from each scenario's SDC, in a one-thread session of its own that must have read that
+# file and nothing set before it
+CHECKS_DIR ?= build/checks
+SCENARIO_TIMING_DIR ?= $(CHECKS_DIR)/handoff_scenarios
+SCENARIO_TIMING = $(foreach scenario,$(SCENARIOS),$(SCENARIO_TIMING_DIR)/handoff_timing_$(scenario).rpt)
+
+$(SCENARIO_TIMING): PLACE_THREADS = 1
+$(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_SPEF) \
+  $(HANDOFF_DIR)/$(TOP).v flow/handoff_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
+	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
+	  || { echo "handoff timing: the $* session failed, log in $(@D)/handoff_timing_$*.log"; exit 1; }
+
+.PHONY: handoff-scenario-timing
+handoff-scenario-timing: $(SCENARIO_TIMING)
+	python3 scripts/handoff_timing.py $(SCENARIO_TIMING_DIR) $(HANDOFF_SIGNOFF_REPORT) --modes $(HANDOFF_CHECK_MODES) \
+	  --scenario-sdc $(TOP)
+
+# functional margin
+# The functional SDC gives the scan ports half a period against the mean clock arrival, a
+# placeholder since scan_en is held low, and the sign-off's worst func setup starts there. Each
+# corner's session leaves out every path from a scan input port and every path into a scan data
+# pin, both found by name in the netlist and the Liberty, and reports the worst of the rest.
+FUNCTIONAL_MARGIN = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/functional_margin_$(corner).rpt)
+
+$(FUNCTIONAL_MARGIN): PLACE_THREADS = 4
+$(FUNCTIONAL_MARGIN): $(REPORTS)/functional_margin_%.rpt: $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP)_%.spef \
+  $(HANDOFF_DIR)/$(TOP).v flow/functional_margin.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $@
+	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) MARGIN_REPORT=$@ timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/functional_margin.tcl \
+	  > $(LOGS)/functional_margin_$*.log 2>&1 \
+	  || { echo "functional margin: the $* session failed, log in $(LOGS)/functional_margin_$*.log"; exit 1; }
+
+.PHONY: functional-margin
+functional-margin: $(FUNCTIONAL_MARGIN)
+	python3 scripts/functional_margin.py $(FUNCTIONAL_MARGIN) --signoff $(HANDOFF_SIGNOFF_REPORT)
+
+# The integration notes' tables of port timing, clock insertion, reference pins and pins are
+# rewritten from the views, and committed with the page. A release laid out afresh adds its own
+# tables through INTEGRATION_TABLE_INPUTS and INTEGRATION_TABLE_OPTIONS.
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDC) $(INTEGRATION_TABLE_INPUTS)
+	python3 scripts/integration_tables.py $(HANDOFF_DIR) doc/integration.rst \
+	  $(foreach mode,$(HANDOFF_MODES),--reference-pins $(HANDOFF_WORK)/reference_pins_$(mode).tsv) $(INTEGRATION_TABLE_OPTIONS)
+
+# release 2.0
+# The eight-stream derivative hands off from its own finished layout in build/s8, in the context
+# that its own checks read the views in, so that both see the same files.
+.PHONY: handoff-2.0 handoff-tables-2.0
+ifneq ($(VARIANT),s8)
+handoff-2.0 handoff-tables-2.0:
+	$(MAKE) $@ VARIANT=s8
+else
+handoff-2.0: $(FINAL_GDS)
+	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+
+handoff-tables-2.0: $(FINAL_GDS)
+	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+endif
 
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
