@@ -337,9 +337,13 @@ clock-report: $(FINAL_DEF)
 	  MODE=$$mode CORNER=$$corner WORK_DIR=$(WORK_DIR) $(PLACE_ROUTE) flow/clock_report.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
 	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log; \
 	  tail -1 $(LOGS)/clocks_$${mode}_$$corner.log | grep -qE "^clocks $$mode $$corner: (targets met|[0-9]+ misses)$$" \
-	    || { echo "clock report: the $$mode $$corner session did not finish"; status=1; }; \
+	    || { echo "clock report: the $$mode $$corner session did not finish"; status=2; }; \
 	done; done; \
-	! grep -h MISS $(CLOCK_REPORTS) && exit $$status
+	[ $$status -eq 0 ] || exit $$status; \
+	grep -h MISS $(CLOCK_REPORTS); found=$$?; \
+	[ $$found -ne 2 ] || exit 2; \
+	[ $$found -ne 0 ] || { echo "clock report: FAIL"; exit 1; }; \
+	echo "clock report: PASS"
 
 # worst slack of the final layout in each mode at each corner, on the flow's own extraction
 CORRELATION_MODES ?= func shift

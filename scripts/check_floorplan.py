@@ -410,9 +410,9 @@ def main():
     for text in misses[:40]:
         print("MISS", text)
     if misses:
-        print(f"check_floorplan: {len(misses)} misses")
+        print(f"floorplan: FAIL, {len(misses)} misses")
         return 1
-    print("check_floorplan: floorplan and scan targets met")
+    print("floorplan: PASS, floorplan and scan targets met")
     return 0
 
 

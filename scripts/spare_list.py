@@ -55,13 +55,13 @@ def main():
     connectivity = design["connectivity"]
     clusters = clusters_of(design)
     if not clusters:
-        print(f"spare list: no spare cell in {os.path.basename(args.layout)}")
+        print(f"spare list: FAIL, no spare cell in {os.path.basename(args.layout)}")
         return 1
     leaves = leaf_drivers(design)
     used = spare_use(design)
     for port in CLOCK_PORTS:
         if not leaves[port]:
-            print(f"spare list: no ungated leaf driver with fewer than {MAX_LOADS} loads in {port}")
+            print(f"spare list: FAIL, no ungated leaf driver with fewer than {MAX_LOADS} loads in {port}")
             return 1
 
     columns = ["instance", "cell", "cluster", "kind", "x_um", "y_um", "orient", "inputs", "outputs"]
@@ -106,7 +106,7 @@ def main():
             rows.append(row)
 
     if floating:
-        print(f"spare list: {len(floating)} spare inputs on no net, first {', '.join(floating[:5])}")
+        print(f"spare list: FAIL, {len(floating)} spare inputs on no net, first {', '.join(floating[:5])}")
         return 1
     with open(args.output, "w", newline="") as output:
         writer = csv.DictWriter(output, fieldnames=columns, restval="")
@@ -114,7 +114,7 @@ def main():
         writer.writerows(rows)
 
     flops = sum(1 for row in rows if row["cell"].startswith("sg13g2_sdf"))
-    print(f"spare list: {len(rows)} spare cells in {len(clusters)} clusters, {area:.1f} um2, "
+    print(f"spare list: PASS, {len(rows)} spare cells in {len(clusters)} clusters, {area:.1f} um2, "
           f"{flops} flops, written to {args.output}")
     if used:
         print(f"spare list: {len(used)} used spares left out")
