@@ -103,17 +103,6 @@ eco3-lef-compare:
 	$(MAKE) $(ECO3_HANDOFF_DIR)/$(TOP).lef $(ECO3_CONTEXT)
 	python3 scripts/lef_compare.py $(RELEASE12_HANDOFF_DIR)/$(TOP).lef $(ECO3_HANDOFF_DIR)/$(TOP).lef --antenna-listed
 
-# all of the above on ECO 3, the hand-off written first
-eco3-handoff-checks:
-	@failed=""; \
-	$(MAKE) eco3-spare-coverage || failed="$$failed spare-coverage"; \
-	$(MAKE) eco3-def-compare || failed="$$failed def-compare"; \
-	$(MAKE) handoff-1.3 || failed="$$failed handoff"; \
-	$(MAKE) -j 3 handoff-scenario-timing $(ECO3_CONTEXT) || failed="$$failed scenario-timing"; \
-	$(MAKE) eco3-lef-compare || failed="$$failed lef-compare"; \
-	if [ -n "$$failed" ]; then echo "ECO 3 hand-off checks failed:$$failed"; exit 1; fi; \
-	echo "ECO 3 hand-off checks passed"
-
 # the chip's views, the integration notes' tables and the picture come from ECO 3's layout
 .PHONY: handoff handoff-tables eco3-picture eco3-spare-checks eco3-checks
 
@@ -126,28 +115,51 @@ handoff-tables: eco3
 eco3-picture: eco3
 	$(MAKE) routed-picture $(ECO3_CONTEXT)
 
-# The spare list leaves out the spares that ECO 3 uses, and the scan checks exempt the flops on it.
-eco3-spare-checks: eco3
-	@failed=""; \
-	$(MAKE) spare-list $(ECO3_CONTEXT) || failed="$$failed spare-list"; \
-	$(MAKE) spare-coverage $(ECO3_CONTEXT) || failed="$$failed spare-coverage"; \
-	python3 scripts/check_floorplan.py $(FLOW_DIR) --layout $(ECO3_DEF) --spare-list $(ECO3_HANDOFF_DIR)/$(TOP).spares.csv \
-	  || failed="$$failed floorplan"; \
-	if [ -n "$$failed" ]; then echo "spare checks failed:$$failed"; exit 1; fi
+# check groups
+# Each check runs under a '== NAME' header, which the release summary reads, and a group goes on
+# past a failed check and ends with a line naming those that failed. The release comparison reads
+# the clock tree check's parasitics, so it follows the own checks.
+# the hand-off against release 1.2's, written first
+ECO3_HANDOFF_CHECKS = \
+  run spare-coverage-by-kind eco3-spare-coverage; \
+  run def-compare eco3-def-compare; \
+  run handoff handoff-1.3; \
+  run handoff-scenario-timing -j 3 handoff-scenario-timing $(ECO3_CONTEXT); \
+  run lef-compare eco3-lef-compare;
 
-# Every own check of release 1.2 on ECO 3's layout, with the hand-off first, then the crosstalk and
-# noise bounds and the explanation of every figure that differs from 1.2's. The own checks keep
-# going past a failure, since the release comparison reads the clock tree check's parasitics.
-eco3-checks: eco3
+# The spare list leaves out the spares that ECO 3 uses, and the scan checks exempt the flops on it.
+ECO3_SPARE_CHECKS = \
+  run spare-list spare-list $(ECO3_CONTEXT); \
+  run spare-coverage spare-coverage $(ECO3_CONTEXT); \
+  echo "== floorplan"; \
+  python3 scripts/check_floorplan.py $(FLOW_DIR) --layout $(ECO3_DEF) --spare-list $(ECO3_HANDOFF_DIR)/$(TOP).spares.csv \
+    || failed="$$failed floorplan";
+
+# every own check of release 1.2 on ECO 3's layout, the comparison with 1.2 and the bounds
+ECO3_OWN_CHECKS = \
+  run handoff-timing handoff-timing $(ECO3_CONTEXT); \
+  run clock-report clock-report $(ECO3_CONTEXT); \
+  run correlation correlation $(ECO3_CONTEXT); \
+  $(foreach check,$(OWN_CHECKS),run $(check) check-$(check) $(ECO3_CONTEXT);) \
+  run eco2-figures eco2-figures; \
+  run release-compare-figures release-compare-1.3; \
+  run crosstalk crosstalk $(ECO3_CONTEXT); \
+  run crosstalk-analysis crosstalk-analysis $(ECO3_CONTEXT); \
+  run crosstalk-check crosstalk-check $(ECO3_CONTEXT); \
+  run noise noise $(ECO3_CONTEXT);
+
+eco3-handoff-checks: ECO3_GROUP = ECO 3 hand-off
+eco3-handoff-checks: ECO3_GROUP_CHECKS = $(ECO3_HANDOFF_CHECKS)
+eco3-spare-checks: ECO3_GROUP = ECO 3 spare
+eco3-spare-checks: ECO3_GROUP_CHECKS = $(ECO3_SPARE_CHECKS)
+eco3-checks: ECO3_GROUP = ECO 3
+eco3-checks: ECO3_GROUP_CHECKS = $(ECO3_HANDOFF_CHECKS) $(ECO3_SPARE_CHECKS) $(ECO3_OWN_CHECKS)
+
+eco3-spare-checks eco3-checks: eco3
+
+eco3-handoff-checks eco3-spare-checks eco3-checks:
 	@failed=""; \
-	$(MAKE) eco3-handoff-checks || failed="$$failed handoff"; \
-	$(MAKE) eco3-spare-checks || failed="$$failed spares"; \
-	$(MAKE) -k own-checks $(ECO3_CONTEXT) || failed="$$failed own-checks"; \
-	$(MAKE) eco2-figures || failed="$$failed eco2-figures"; \
-	$(MAKE) release-compare-1.3 || failed="$$failed release-compare-figures"; \
-	$(MAKE) crosstalk $(ECO3_CONTEXT) || failed="$$failed crosstalk"; \
-	$(MAKE) crosstalk-analysis $(ECO3_CONTEXT) || failed="$$failed crosstalk-analysis"; \
-	$(MAKE) crosstalk-check $(ECO3_CONTEXT) || failed="$$failed crosstalk-check"; \
-	$(MAKE) noise $(ECO3_CONTEXT) || failed="$$failed noise"; \
-	if [ -n "$$failed" ]; then echo "ECO 3 checks failed:$$failed"; exit 1; fi; \
-	echo "ECO 3 checks passed"
+	run() { name=$$1; shift; echo "== $$name"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$name"; }; \
+	$(ECO3_GROUP_CHECKS) \
+	if [ -n "$$failed" ]; then echo "$(ECO3_GROUP) checks failed:$$failed"; exit 1; fi; \
+	echo "$(ECO3_GROUP) checks passed"
