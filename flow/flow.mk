@@ -293,17 +293,19 @@ RELEASE_VIEWS = build/release_views
 # The newest release is signed off whole, after the earlier three are rebuilt and compared with what
 # their releases recorded. Each earlier release keeps its own whole run as a target.
 # The own checks' output is kept, and every check that failed must be a row of the pending list
-# under a key without a colon, which the sign-off leaves to the project.
+# under the design's name (DESIGN/CHECK), a key without a colon, which the sign-off leaves to the
+# project.
 OWN_CHECK_LOG = build/own_checks.log
 PENDING = signoff/pending
 
 signoff: $(FINAL_GDS) eco1 eco2 eco3
 	@mkdir -p $(dir $(OWN_CHECK_LOG))
 	set -o pipefail; status=0; own=0; \
-	$(MAKE) release-compare 2>&1 | tee $(OWN_CHECK_LOG) || own=1; \
+	{ echo "== release-compare"; $(MAKE) release-compare; } 2>&1 | tee $(OWN_CHECK_LOG) || own=1; \
 	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco3-checks 2>&1 | tee -a $(OWN_CHECK_LOG) || own=1; \
-	python3 scripts/own_check_summary.py $(OWN_CHECK_LOG) $(PENDING) --status $$own || status=1; \
+	python3 scripts/own_check_summary.py $(OWN_CHECK_LOG) $(PENDING) --design $(basename $(notdir $(ECO3_CONFIG))) \
+	  --status $$own || status=1; \
 	exit $$status
 
 signoff-1.0: $(FINAL_GDS)
