@@ -290,23 +290,57 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# The newest release is signed off whole, after the earlier three are rebuilt and compared with what
-# their releases recorded. Each earlier release keeps its own whole run as a target.
+# The newest release, the eight-stream derivative (2.0), is signed off whole after releases 1.0 to
+# 1.3 are rebuilt and compared with what they recorded. Each earlier release keeps its own whole
+# run as a target, 1.3's with its own checks judged as the newest release's are.
 # The own checks' output is kept, and every check that failed must be a row of the pending list
 # under the design's name (DESIGN/CHECK), a key without a colon, which the sign-off leaves to the
 # project.
 OWN_CHECK_LOG = build/own_checks.log
+OWN_CHECK_SUMMARY = build/own_checks_summary.txt
+# the make runs of the own checks that exited non-zero, one a line
+OWN_CHECK_FAILED = build/own_checks_failed.txt
+SIGNOFF_LOG = build/signoff_run.log
 PENDING = signoff/pending
+S8_CONFIG = signoff/$(TOP)_s8.toml
 
-signoff: $(FINAL_GDS) eco1 eco2 eco3
+# the derivative's final layout and GDS, from its own make
+S8_FINAL = build/s8/final/$(TOP).def build/s8/final/$(TOP).gds
+ifneq ($(VARIANT),s8)
+$(S8_FINAL) &: FORCE
+	$(MAKE) VARIANT=s8 gds
+endif
+
+signoff: $(FINAL_GDS) eco1 eco2 eco3 $(S8_FINAL)
+signoff: RELEASE_CONFIG = $(S8_CONFIG)
+signoff: RELEASE_CHECKS = s8-checks
+signoff-1.3: eco3
+signoff-1.3: RELEASE_CONFIG = $(ECO3_CONFIG)
+signoff-1.3: RELEASE_CHECKS = eco3-checks
+
+# Make runs every line that calls $(MAKE) even under make -n, so the sign-off stands on a line of its
+# own and the lines hand their results on in files. The run ends with the sign-off's verdict line
+# and then the own checks'.
+signoff signoff-1.3:
 	@mkdir -p $(dir $(OWN_CHECK_LOG))
-	set -o pipefail; status=0; own=0; \
-	{ echo "== release-compare"; $(MAKE) release-compare; } 2>&1 | tee $(OWN_CHECK_LOG) || own=1; \
-	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) eco3-checks 2>&1 | tee -a $(OWN_CHECK_LOG) || own=1; \
-	python3 scripts/own_check_summary.py $(OWN_CHECK_LOG) $(PENDING) --design $(basename $(notdir $(ECO3_CONFIG))) \
-	  --status $$own || status=1; \
+	@rm -f $(OWN_CHECK_LOG) $(OWN_CHECK_FAILED) $(SIGNOFF_LOG)
+	$(if $(filter signoff,$@),set -o pipefail; { echo "== release-compare"; $(MAKE) release-compare; } 2>&1 \
+	  | tee -a $(OWN_CHECK_LOG) || echo release-compare >> $(OWN_CHECK_FAILED))
+	set -o pipefail; signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) \
+	  || echo "signoff run exited $$?" >> $(SIGNOFF_LOG)
+	set -o pipefail; $(MAKE) $(RELEASE_CHECKS) 2>&1 | tee -a $(OWN_CHECK_LOG) || echo $(RELEASE_CHECKS) >> $(OWN_CHECK_FAILED)
+	@status=0; \
+	python3 scripts/own_check_summary.py $(OWN_CHECK_LOG) $(PENDING) --design $(basename $(notdir $(RELEASE_CONFIG))) \
+	  --status $$(test -s $(OWN_CHECK_FAILED) && echo 1 || echo 0) > $(OWN_CHECK_SUMMARY) || status=1; \
+	head -n -1 $(OWN_CHECK_SUMMARY); \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	! grep -q '^signoff run exited' $(SIGNOFF_LOG) || status=1; \
+	echo "$${verdict:-the sign-off printed no SIGNOFF line, see $(SIGNOFF_LOG)}"; \
+	tail -1 $(OWN_CHECK_SUMMARY); \
 	exit $$status
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 signoff-1.0: $(FINAL_GDS)
 	status=0; \
