@@ -544,14 +544,16 @@ command                      result
                              sign-off
 ``make signoff``             the flow from RTL to GDS in ``build/flow/`` and
                              ECO 1 to ECO 3 in ``build/eco1/`` to
-                             ``build/eco3/``, the rebuilt 1.0, 1.1 and 1.2
-                             compared with their records, the whole sign-off
-                             of 1.3 with ``--record``, and the own checks on
-                             its layout, the crosstalk and noise bounds
-                             included
-``make signoff-1.2``         release 1.2's whole sign-off with its own checks,
-                             as ``make signoff-1.0`` and ``make signoff-1.1``
-                             do for the earlier releases
+                             ``build/eco3/``, the rebuilt 1.0 to 1.3
+                             compared with their records, the eight-stream
+                             derivative in ``build/s8/``, its whole sign-off
+                             with ``--record`` and every own check on its
+                             layout, ending with the ``SIGNOFF`` and
+                             ``OWN CHECKS`` lines
+``make signoff-1.3``         release 1.3's whole sign-off with its own checks,
+                             ending with the same two lines.
+                             ``make signoff-1.0`` to ``make signoff-1.2`` run
+                             those of the earlier releases
 ``make handoff``             every hand-off view of ECO 3 in
                              ``build/handoff/``
 ``make handoff-tables``      the generated tables of the integration notes,

@@ -238,8 +238,8 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests at six and eight streams; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off, for both builds |
-| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL, compares their DEF and GDS with their records, and runs the whole sign-off of 1.3 and the project's own checks on it, the hand-off, crosstalk check and noise bound included; ends with an `OWN CHECKS` line judged against `signoff/pending` |
-| `make signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release |
+| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL and compares their DEF and GDS with their records, builds the eight-stream derivative (release 2.0) to its GDS, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the derivative's rows of `signoff/pending` |
+| `make signoff-1.3`, `signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release, 1.3's ending with the same two lines as `make signoff` |
 | `make handoff` | ECO 3's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff/` |
 | `make eco1`, `eco2`, `eco3` | the ECO stages, into `build/eco1/` to `build/eco3/`; `make eco3-changes` chooses ECO 3's nets again and compares them with `flow/eco3_changes.txt` |
 | `make eco3-checks` | the project's own checks on ECO 3's layout (`make own-checks` on 1.0's, `eco1-checks` and `eco2-checks` on the ECO layouts) |
