@@ -859,15 +859,26 @@ def main():
             failures.append(f"session {key[0]} {key[1]} holds other nets than {args.modes[0]} {args.corners[0]}")
 
     # receiving kinds and their thresholds
+    # A cell without an output, such as an antenna diode, passes no glitch on and is no receiver.
     kinds = set()
+    no_output = collections.Counter()
+    passive = set()
     for net in listed:
         for load in reference[net]["loads"]:
-            if load["cell"] != "port":
-                kinds.add((load["cell"], split_pin(load["pin"])[1]))
+            if load["cell"] == "port":
+                continue
+            pins = liberty[args.corners[0]][load["cell"]]["pins"]
+            if not any(data["direction"] == "output" for data in pins.values()):
+                no_output[load["cell"]] += 1
+                passive.add((load["cell"], split_pin(load["pin"])[1]))
+                continue
+            kinds.add((load["cell"], split_pin(load["pin"])[1]))
     measured = thresholds_for(kinds, liberty, args.corners, args)
     thresholds = collections.defaultdict(dict)
     for (cell, pin, corner), value in measured.items():
         thresholds[(cell, pin)][corner] = value
+    for kind in passive:
+        thresholds[kind] = {corner: math.inf for corner in args.corners}
     # The kit has no transistor netlist of the SRAM's clock input that the deck can use, so its clock
     # pins take the lowest margin measured on a register clock pin at the same corner.
     assumed = []
@@ -886,11 +897,15 @@ def main():
     print(f"noise bound of {len(listed)} nets, modes {' '.join(args.modes)}, corners {' '.join(args.corners)}")
     print()
     for (cell, pin), by_corner in sorted(thresholds.items()):
+        if (cell, pin) in passive:
+            continue
         note = " assumed" if f"{cell}/{pin}" in assumed else ""
         print(f"THRESHOLD {cell}/{pin} " + " ".join(f"{corner} {by_corner[corner]:.3f}" for corner in args.corners) + note)
     print()
     for name, (found, expected) in counts.items():
         print(f"COUNT {name}: {found} of {expected}")
+    for cell, count in sorted(no_output.items()):
+        print(f"NOT A RECEIVER {cell}: {count} pins on the nets, a cell without an output")
     print()
 
     results = []
