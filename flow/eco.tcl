@@ -15,6 +15,9 @@ remove_fillers
 # timing on extracted wires
 # Each scene takes its corner's parasitics.
 time_extracted $flow_dir/spef/routed $timed_modes
+if {$signal_slew_limit ne ""} {
+  set_max_transition $signal_slew_limit [current_design]
+}
 write_timing_summary $reports/eco_before.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/eco_before_hold_paths.rpt
 

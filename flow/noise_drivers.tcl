@@ -21,38 +21,61 @@ foreach inst [$block getInsts] {
 }
 
 # Inside the scan_en and test_mode trees, each buffer or inverter that drives more of the tree
-# takes size 4. The leaves' drivers keep their size, since their wires are short.
-set resized 0
-set queue {}
-set seen {}
-foreach port {scan_en test_mode} {
-  lappend queue [[$block findBTerm $port] getNet]
-}
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
-    set inner 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
-            set inner 1
+# takes the size noise_tree_size. The leaves' drivers keep their size, since their wires are
+# short. The trees that hold unused clears from tie cells have long leaf wires, and every driver
+# there takes that size.
+proc strengthen_tree {nets leaves} {
+  set resized 0
+  set queue $nets
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
+      set inner 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+              set inner 1
+            }
           }
         }
       }
-    }
-    if {$inner && $size < 4} {
-      replace_cell [get_cells [$inst getName]] sg13g2_${kind}_4
-      incr resized
+      if {($inner || $leaves) && $size < $::noise_tree_size} {
+        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$::noise_tree_size
+        incr resized
+      }
     }
   }
+  return $resized
 }
-puts "route: $buffered synchronizer inputs buffered, $resized test tree cells resized"
+
+set test_nets {}
+foreach port {scan_en test_mode} {
+  lappend test_nets [[$block findBTerm $port] getNet]
+}
+set resized [strengthen_tree $test_nets 0]
+
+set tied_resized 0
+if {$strong_tied_clears} {
+  set tie_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [$iterm getNet]
+      }
+    }
+  }
+  set tied_resized [strengthen_tree $tie_nets 1]
+}
+puts "route: $buffered synchronizer inputs buffered, $resized test tree cells and $tied_resized tied clear tree cells resized"

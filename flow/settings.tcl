@@ -109,6 +109,8 @@ set route_slack_allowance 0.1
 # a buffer after a flop that drives a synchronizer, and the test trees' cells at their strongest
 set strong_noise_drivers 0
 set noise_buffer sg13g2_buf_4
+set noise_tree_size 4
+set strong_tied_clears 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
@@ -118,6 +120,8 @@ set correlation_hold 0.01
 set correlation_setup 0.05
 set eco_hold_margin [expr {$routed_hold_margin + $correlation_hold}]
 set eco_setup_margin $correlation_setup
+# a tighter slew limit than the Liberty's on signal nets, from the ECO stage's repair on
+set signal_slew_limit {}
 
 # A derivative's own settings file, named by the build, overrides these.
 if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {

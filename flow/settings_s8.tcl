@@ -34,8 +34,14 @@ set placement_padding {
 set spares_in_base 1
 set timed_modes {func shift capture}
 set clock_routing_rule 1
-# The noise bound's synchronizer inputs and test trees get stronger drivers before routing.
+# The noise bound's nets get strong drivers before routing: a buf_8 after each flop that drives a
+# synchronizer's first stage, size 8 inside the scan_en and test_mode trees, and size 8 on every
+# driver of the trees that carry the unused clears from tie cells. At size 4 each closure build
+# left another net of these at its threshold, since the drivers also set their neighbours' edges.
 set strong_noise_drivers 1
+set noise_buffer sg13g2_buf_8
+set noise_tree_size 8
+set strong_tied_clears 1
 
 # Decap cells fill the gaps ahead of plain fill. fill_8 and fill_4 stay out, since the widest
 # master goes first and would take decap_8's places.
@@ -45,6 +51,12 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # The clock nets take Metal3 and above, where their doubled spacing costs the pin-access layer
 # nothing. On Metal2 they pushed a few edges beside the clock roots over capacity.
 set clock_layers Metal3-Metal5
+
+# ECO
+# Under the crosstalk bound's doubled coupling, weak drivers on long wires took two paths past
+# their setup, though their slews met the Liberty's 2.5 ns. The ECO stage repairs every signal
+# net slower than 0.8 ns at the slow corner, on extracted wires.
+set signal_slew_limit 0.8
 
 # checks
 # The outline, the SRAM places and the pins were frozen after the first full pass.
