@@ -72,8 +72,13 @@ eco3-lef-compare:
 # the chip's views, the integration notes' tables and the picture come from ECO 3's layout
 .PHONY: handoff handoff-tables eco3-picture eco3-spare-checks eco3-checks
 
+# The newest six-stream release hands off by default, the derivative under VARIANT=s8.
+ifeq ($(VARIANT),s8)
+handoff: handoff-2.0
+else
 handoff: eco3
 	$(MAKE) handoff-1.3
+endif
 
 handoff-tables: eco3
 	$(MAKE) integration-tables $(ECO3_CONTEXT)
