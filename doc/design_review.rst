@@ -742,7 +742,71 @@ arithmetic, with no flow run. Their findings overlapped and are merged below.
        twice the planned 31,000.
      - the size check of ``ingoda_tae_s8`` in |p-run| (65,975 cells, pass)
 
+Eight-stream derivative review
+------------------------------
+
+The derivative's first part, signed off on its frozen outline, was read again
+with its run records and the project's own scripts before its closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-21
+     - A row of ``signoff/pending`` covers any verdict failure of its check,
+       so a correlation miss of 0.05 ns would still count as listed under a
+       row that says 0.011 ns. An own check that prints no verdict line, or a
+       failing command inside a group target beside a listed check, can go
+       unseen.
+     - medium
+     - A project row names its design and the figure that bounds it
+       (``ingoda_tae_eco3/correlation  correlation_hold_ns <= 0.011``), and
+       the summary judges one design's rows. A listed check counts as listed
+       only if it failed by its own verdict, printed the row's figure and
+       stayed within the bound. A check that prints no verdict line, that
+       could not run, or that its group names as failed fails as an unlisted
+       miss, and every failure inside a group must belong to a named check.
+       Four checks that had printed no verdict line now print one.
+     - ``scripts/own_check_summary.py``, seen to fail on doctored logs: a
+       correlation figure of 0.050 ns against a row of 0.012, a check whose
+       verdict line is removed, a failing inline check beside a listed one,
+       a removed figure line and a log cut off inside a group; |r-run|
+   * - R-22
+     - The scheduler's stream selects near (400, 1065) um ask 108 to 113% of
+       what detailed routing fills with ease, and the derivative's flow
+       answered by holding back only 30% of Metal2 in global routing, which
+       leaves the least room where a later metal-only change would need it.
+     - medium
+     - The cause is pin density: thousands of minimum-size four-input cells
+       on wide buses, at 67% utilization. The placement pads every
+       ``a22oi_1`` and ``nand4_1`` by one site on each side and the
+       scheduler's selects by two, found by query; Metal2 keeps 35% in hand
+       again. The spot uses 0.729 of its Metal2 and Metal3 tracks (1.071
+       before) and is no longer the router's tightest area (103% at the
+       north-west stack's corner), with global routing closing at 35%.
+     - |c-run|, with the tries and the congestion maps before and after;
+       |r-run|
+   * - R-23
+     - In func mode the worst setup at every corner starts at a scan input
+       (``scan_in[0]`` and ``scan_in[2]`` into SCD pins), whose budget of
+       half a period is a placeholder, so the functional margin is not shown.
+     - low
+     - ``make functional-margin`` times the hand-off views in func mode, one
+       session a corner, leaving out the paths that start at a scan port or
+       end at an SCD pin (both found by query), and prints each corner's
+       worst setup and hold beside the sign-off's. It fails on a negative or
+       missing figure.
+     - ``make s8-checks`` in |r-run|; seen to fail on a negative slack and a
+       missing corner
+
 .. |s-run| replace:: the release 1.2 run ``2026-12-25_release_1.2``
 .. |t-run| replace:: the release 1.3 run ``2026-12-25_release_1.3``
 .. |p-run| replace:: the derivative's first full pass ``2026-12-26_s8_pass1``
 .. |d-run| replace:: the verification run ``2026-12-26_verify_1.3``
+.. |c-run| replace:: the derivative's placement run ``2026-12-26_s8_congestion``
+.. |r-run| replace:: the release 2.0 run ``2026-12-26_release_2.0``
