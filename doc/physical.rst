@@ -795,3 +795,19 @@ padding, the spot uses 0.728 of its Metal2 and Metal3 tracks (1.071 before),
 the router's tightest area is the north-west stack's south-east corner (102%,
 where the SRAM pins' wires turn), and global routing closes with 35% of Metal2
 in hand, as on the six-stream block (run ``2026-12-26_s8_congestion``).
+
+Closure. The padded placement moved every net, and the own checks on its
+first build showed three things that the earlier passes had missed by luck.
+Repair had buffered every spare cluster's tie-low net, since the tree stage
+drops the tie nets' dont_touch; the later stages now set it again. Under the
+crosstalk bound two setup paths through weak drivers on long wires missed by
+up to 0.164 ns, although their slews met the Liberty's 2.5 ns: the ECO stage
+now repairs every signal net slower than 0.8 ns at the slow corner, on
+extracted wires (``signal_slew_limit``). And each rebuild left some net of the
+noise bound at its threshold, first a synchronizer input in a bundle of
+Gray-coded bits, then a tied clear, then a test net, because the size-4
+drivers also set the edges that their neighbours see. The noise drivers are
+now size 8 (``noise_buffer``, ``noise_tree_size``), and the trees that carry
+the unused clears from tie cells take them on every driver
+(``strong_tied_clears``). The worst ratio is then 0.840, on a synchronizer
+input.
