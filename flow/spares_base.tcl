@@ -21,7 +21,6 @@ puts $result
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_cells {}
-set tie_nets {}
 source $spare_list
 
 # One tie-low and one tie-high net a cluster; every spare input is on one of them, and the
@@ -32,7 +31,7 @@ foreach spare $spare_cells {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  lappend tie_nets {*}[tie_spare $inst $master_name $cluster $ties]
+  tie_spare $inst $master_name $cluster $ties
 }
 global_connect
 
@@ -47,11 +46,5 @@ foreach spare $spare_cells {
 }
 if {[llength $kept]} {
   set_dont_touch [get_cells $kept]
-}
-
-# Nor may it buffer the tie nets. On a padded placement it put a buffer between each tie-low cell
-# and its cluster's flops, which then no longer counted as free.
-if {[llength $tie_nets]} {
-  set_dont_touch [get_nets $tie_nets]
 }
 file delete $spare_input
