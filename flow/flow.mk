@@ -184,6 +184,10 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_repair.rpt
 EXTRACT = openroad -exit -no_splash -no_init -threads $(PLACE_THREADS)
+# The hand-off's timing sessions run in OpenSTA, which reads the views as the sign-off does. The
+# router's timer takes a reference pin's late arrival into an output port's hold check, and read
+# one such path of release 2.0 72 ps below the sign-off.
+TIMER = sta -no_splash -exit
 handoff_sdc_of = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
 
 $(WORK_DIR)/handoff_parasitics.inputs: $(HANDOFF_FROM)/$(TOP).def flow/settings.tcl flow/spef.tcl flow/handoff_parasitics.tcl
@@ -285,7 +289,7 @@ $(HANDOFF_TIMING): $(REPORTS)/handoff_timing_%.rpt: $(HANDOFF_SDC) $(HANDOFF_SPE
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -f $@
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
-	  $(PLACE_ROUTE) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$*.log 2>&1 \
+	  $(TIMER) flow/handoff_timing.tcl > $(LOGS)/handoff_timing_$*.log 2>&1 \
 	  || { echo "handoff timing: the $* session failed, log in $(LOGS)/handoff_timing_$*.log"; exit 1; }
 
 .PHONY: handoff-timing
@@ -304,7 +308,7 @@ $(SCENARIO_TIMING): $(SCENARIO_TIMING_DIR)/handoff_timing_%.rpt: $(HANDOFF_DIR)/
 	@mkdir -p $(@D)
 	@rm -f $@
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) TIMING_REPORT=$@ \
-	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
+	  SCENARIO_SDC=1 timeout $(CHECK_TIMEOUT) $(TIMER) flow/handoff_timing.tcl > $(@D)/handoff_timing_$*.log 2>&1 \
 	  || { echo "handoff timing: the $* session failed, log in $(@D)/handoff_timing_$*.log"; exit 1; }
 
 .PHONY: handoff-scenario-timing

@@ -73,6 +73,7 @@ def main():
         print(f"FAULT {problem}")
     print(f"FIGURE crosstalk_check_misses {len(misses)}")
     print(f"FIGURE crosstalk_check_excepted {len(excepted)}")
+    print(f"FIGURE crosstalk_check_faults {len(problems)}")
     if problems or misses:
         print(f"crosstalk check: FAIL, {len(misses)} misses not excepted, {len(problems)} faults")
         return 1
