@@ -1214,8 +1214,9 @@ sections above hold for 2.0 except where this section says otherwise.
 
 The tables marked as written by ``scripts/integration_tables.py`` come from
 2.0's views and its sign-off report through ``make handoff-tables-2.0``, which
-reads the derivative's finished layout in ``build/s8``. The layout will be
-built again before the release, and the tables are then written anew.
+reads the derivative's finished layout in ``build/s8``. They were written
+from the layout and the sign-off report of the release run
+``2026-12-26_release_2.0``.
 
 Views and checks
 ~~~~~~~~~~~~~~~~
@@ -1231,7 +1232,11 @@ the derivative's own repair passes against the same 8% limit.
 ``make s8-checks`` times the views in every mode at every corner, once from
 the mode SDCs (``make handoff-timing``) and once from the nine scenario SDCs
 (``make handoff-scenario-timing``), and fails on a figure more than 5 ps from
-the sign-off's, as for 1.3.
+the sign-off's, as for 1.3. The sessions run in OpenSTA, and on 2.0 every
+figure equals the sign-off's (0.00 ps). The router's own timer read one
+shift-mode output hold 71.6 ps lower, because it takes the late arrival of
+the reference pin that the output budget counts from; a timer that reads the
+views must take the early one for hold, as the sign-off does.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
@@ -1301,7 +1306,7 @@ area of the L     4,652,978 um2
 outline           (0, 0), (0, 2415.42), (1319.04, 2415.42), (1319.04, 1323.00), (2427.84, 1323.00), (2427.84, 0)
 notch             (1319.04, 1323.00) to (2427.84, 2415.42), 1108.80 x 1092.42 um
 SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
-layout            DEF with SHA-256 1269897df9f74002..., as the sign-off's report names it
+layout            DEF with SHA-256 e09ef8422147c476..., as the sign-off's report names it
 ================  ==============================================================================================
 
 .. end generated 2.0 outline
@@ -1380,9 +1385,9 @@ VSS  TopMetal1   13      5.00        100.00      84.60 to 1284.60          6.93 
      TopMetal1   11      5.00        100.00      1384.60 to 2384.60        6.93 to 1321.36
 ===  ==========  ======  ==========  ==========  ========================  ====================
 
-The sign-off puts the block's power at 80.19 mW on its workload run (func,
-typ_1p20V_25C), 24.66 mW of it in the clock trees and 0.97 mW in the SRAMs,
-and the static drop at 0.178% (2.14 mV) on ``VDD`` and 0.060% (0.72 mV) on
+The sign-off puts the block's power at 77.93 mW on its workload run (func,
+typ_1p20V_25C), 22.43 mW of it in the clock trees and 0.97 mW in the SRAMs,
+and the static drop at 0.138% (1.66 mV) on ``VDD`` and 0.073% (0.88 mV) on
 ``VSS`` with every strap fed.
 
 .. end generated 2.0 supply
@@ -1401,18 +1406,18 @@ Clocks). The arcs are read as for 1.3 and the budgets are the same.
 ==============  ========  ===========  ===========
 clock           corner    earliest     latest
 ==============  ========  ===========  ===========
-``clk_core``    slow      1.572        1.798
-                typical   1.001        1.193
-                fast      0.672        0.832
-``clk_pkt``     slow      1.327        1.583
-                typical   0.859        1.033
-                fast      0.579        0.710
-``clk_ref``     slow      1.037        1.123
-                typical   0.674        0.745
-                fast      0.465        0.517
-``clk_ring``    slow      1.369        1.468
-                typical   0.878        0.949
-                fast      0.586        0.651
+``clk_core``    slow      1.700        1.960
+                typical   1.113        1.282
+                fast      0.765        0.891
+``clk_pkt``     slow      1.263        1.549
+                typical   0.818        1.028
+                fast      0.565        0.716
+``clk_ref``     slow      0.959        1.022
+                typical   0.619        0.672
+                fast      0.424        0.466
+``clk_ring``    slow      1.404        1.503
+                typical   0.914        0.981
+                fast      0.614        0.676
 ==============  ========  ===========  ===========
 
 .. end generated 2.0 clock insertion
@@ -1423,12 +1428,12 @@ clock           corner    earliest     latest
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    setup                 at most   hold      at most
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     slow      5.228                 6.000     0.163     0.500
-                                typical   3.218                           0.172
-                                fast      2.093                           0.167
-ring_data_in, ring_frame_in     slow      4.210                 22.000    -1.042    0.000
-                                typical   2.557                           -0.600
-                                fast      1.650                           -0.372
+s_axis_tdata, tvalid, tlast     slow      4.737                 6.000     0.184     0.500
+                                typical   2.908                           0.167
+                                fast      1.870                           0.167
+ring_data_in, ring_frame_in     slow      4.412                 22.000    -0.971    0.000
+                                typical   2.646                           -0.577
+                                fast      1.670                           -0.376
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated 2.0 input timing
@@ -1439,15 +1444,15 @@ ring_data_in, ring_frame_in     slow      4.210                 22.000    -1.042
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tready                   slow      2.541                 4.000     2.518     0.500
-                                typical   1.605                           1.590
-                                fast      1.076                           1.067
-m_axis_tdata, tuser, tvalid     slow      2.720                 4.345     2.234     0.300
-                                typical   1.712                           1.427
-                                fast      1.141                           0.961
-ring_data_out, ring_frame_out   slow      2.377                 22.000    2.267     0.000
-                                typical   1.499                           1.428
-                                fast      0.999                           0.947
+s_axis_tready                   slow      2.589                 4.000     2.560     0.500
+                                typical   1.653                           1.639
+                                fast      1.127                           1.121
+m_axis_tdata, tuser, tvalid     slow      2.998                 4.345     2.399     0.300
+                                typical   1.878                           1.539
+                                fast      1.253                           1.052
+ring_data_out, ring_frame_out   slow      2.399                 22.000    2.255     0.000
+                                typical   1.509                           1.429
+                                fast      1.008                           0.961
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated 2.0 output timing
@@ -1492,24 +1497,24 @@ budgets of the functional data ports count from the registers' mean
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    setup                 at most   hold      at most
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     shift     slow      4.111                 17.274    1.398     2.726
-                                          typical   2.543                 18.304    0.918     1.696
-                                          fast      1.655                 18.869    0.651     1.131
-                                capture   slow      4.111                 17.274    1.398     2.726
-                                          typical   2.543                 18.304    0.918     1.696
-                                          fast      1.655                 18.869    0.651     1.131
-ring_data_in, ring_frame_in     shift     slow      2.898                 17.274    0.408     2.726
-                                          typical   1.748                 18.304    0.293     1.696
-                                          fast      1.111                 18.869    0.224     1.131
-                                capture   slow      2.898                 17.274    0.408     2.726
-                                          typical   1.748                 18.304    0.293     1.696
-                                          fast      1.111                 18.869    0.224     1.131
-scan_in                         shift     slow      2.301                 30.000    -0.237    0.000
-                                          typical   1.373                 30.000    -0.137    0.000
-                                          fast      0.873                 30.000    -0.071    0.000
-                                capture   slow      2.301                 30.000    -0.237    0.000
-                                          typical   1.373                 30.000    -0.137    0.000
-                                          fast      0.873                 30.000    -0.071    0.000
+s_axis_tdata, tvalid, tlast     shift     slow      3.601                 17.360    1.440     2.640
+                                          typical   2.222                 18.354    0.925     1.646
+                                          fast      1.426                 18.898    0.658     1.102
+                                capture   slow      3.601                 17.360    1.440     2.640
+                                          typical   2.222                 18.354    0.925     1.646
+                                          fast      1.426                 18.898    0.658     1.102
+ring_data_in, ring_frame_in     shift     slow      3.188                 17.360    0.382     2.640
+                                          typical   1.892                 18.354    0.257     1.646
+                                          fast      1.166                 18.898    0.181     1.102
+                                capture   slow      3.188                 17.360    0.382     2.640
+                                          typical   1.892                 18.354    0.257     1.646
+                                          fast      1.166                 18.898    0.181     1.102
+scan_in                         shift     slow      2.619                 30.000    -0.367    0.000
+                                          typical   1.595                 30.000    -0.178    0.000
+                                          fast      1.032                 30.000    -0.088    0.000
+                                capture   slow      2.619                 30.000    -0.367    0.000
+                                          typical   1.595                 30.000    -0.178    0.000
+                                          fast      1.032                 30.000    -0.088    0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
 .. end generated 2.0 test input timing
@@ -1520,30 +1525,30 @@ scan_in                         shift     slow      2.301                 30.000
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tready                   shift     slow      3.717                 22.726    3.694     2.726
-                                          typical   2.315                 21.696    2.299     1.696
-                                          fast      1.537                 21.131    1.527     1.131
-                                capture   slow      3.717                 22.726    3.693     2.726
-                                          typical   2.315                 21.696    2.299     1.696
-                                          fast      1.537                 21.131    1.527     1.131
-m_axis_tdata, tuser, tvalid     shift     slow      3.853                 22.726    3.366     2.726
-                                          typical   2.414                 21.696    2.129     1.696
-                                          fast      1.614                 21.131    1.434     1.131
-                                capture   slow      3.854                 22.726    3.365     2.726
-                                          typical   2.414                 21.696    2.129     1.696
-                                          fast      1.614                 21.131    1.434     1.131
-ring_data_out, ring_frame_out   shift     slow      3.758                 22.726    3.649     2.726
-                                          typical   2.350                 21.696    2.279     1.696
-                                          fast      1.566                 21.131    1.514     1.131
-                                capture   slow      3.758                 22.726    3.649     2.726
-                                          typical   2.350                 21.696    2.279     1.696
-                                          fast      1.566                 21.131    1.514     1.131
-scan_out                        shift     slow      4.868                 30.000    3.554     0.000
-                                          typical   2.997                 30.000    2.234     0.000
-                                          fast      1.944                 30.000    1.499     0.000
-                                capture   slow      4.868                 30.000    3.554     0.000
-                                          typical   2.997                 30.000    2.234     0.000
-                                          fast      1.944                 30.000    1.499     0.000
+s_axis_tready                   shift     slow      3.786                 22.640    3.758     2.640
+                                          typical   2.375                 21.646    2.361     1.646
+                                          fast      1.595                 21.102    1.588     1.102
+                                capture   slow      3.786                 22.640    3.758     2.640
+                                          typical   2.375                 21.646    2.361     1.646
+                                          fast      1.595                 21.102    1.588     1.102
+m_axis_tdata, tuser, tvalid     shift     slow      3.832                 22.640    3.235     2.640
+                                          typical   2.397                 21.646    2.058     1.646
+                                          fast      1.603                 21.102    1.402     1.102
+                                capture   slow      3.832                 22.640    3.234     2.640
+                                          typical   2.397                 21.646    2.058     1.646
+                                          fast      1.603                 21.102    1.402     1.102
+ring_data_out, ring_frame_out   shift     slow      3.688                 22.640    3.543     2.640
+                                          typical   2.303                 21.646    2.223     1.646
+                                          fast      1.539                 21.102    1.491     1.102
+                                capture   slow      3.688                 22.640    3.543     2.640
+                                          typical   2.303                 21.646    2.223     1.646
+                                          fast      1.539                 21.102    1.491     1.102
+scan_out                        shift     slow      4.411                 30.000    3.514     0.000
+                                          typical   2.721                 30.000    2.220     0.000
+                                          fast      1.773                 30.000    1.497     0.000
+                                capture   slow      4.411                 30.000    3.514     0.000
+                                          typical   2.721                 30.000    2.220     0.000
+                                          fast      1.773                 30.000    1.497     0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
 .. end generated 2.0 test output timing
@@ -1569,21 +1574,23 @@ sign-off's, which would mean views of another layout. Slacks are in ns:
 .. begin generated 2.0 functional margin
    Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
 
-========  ======  ==========  ==========  =======================================================================================================================
+========  ======  ==========  ==========  =====================================================================================================================
 corner    check   functional  sign-off    worst functional path
-========  ======  ==========  ==========  =======================================================================================================================
-slow      setup   +0.479      +0.098      ``s_axis_tdata[1]`` to ``u_ingress_parser.last_index[15]$_DFFE_PP0P_/D``
-          hold    +0.213      +0.213      ``g_buffer[7].u_sample_buffer.port_a_data[20]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[20]``
-typical   setup   +2.044      +1.629      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
-          hold    +0.136      +0.136      ``g_buffer[6].u_sample_buffer.port_a_address[5]$_DFFE_PP0P_/Q`` to ``g_buffer[6].u_sample_buffer.sram.macro/A_ADDR[5]``
-fast      setup   +2.599      +2.458      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
-          hold    +0.090      +0.091      ``g_buffer[6].u_sample_buffer.port_a_address[5]$_DFFE_PP0P_/Q`` to ``g_buffer[6].u_sample_buffer.sram.macro/A_ADDR[5]``
-========  ======  ==========  ==========  =======================================================================================================================
+========  ======  ==========  ==========  =====================================================================================================================
+slow      setup   +0.731      +0.106      ``u_farrow_interpolator.g_channel[0].h2[9]$_DFF_P_/Q`` to ``u_farrow_interpolator.g_channel[0].h1_low[21]$_DFF_P_/D``
+          hold    +0.240      +0.240      ``g_buffer[4].u_sample_buffer.port_a_data[9]$_DFFE_PP0P_/Q`` to ``g_buffer[4].u_sample_buffer.sram.macro/A_DIN[9]``
+typical   setup   +1.992      +1.650      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.152      +0.152      ``g_buffer[5].u_sample_buffer.port_a_data[15]$_DFFE_PP0P_/Q`` to ``g_buffer[5].u_sample_buffer.sram.macro/A_DIN[15]``
+fast      setup   +2.544      +2.486      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.096      +0.096      ``g_buffer[6].u_sample_buffer.port_b_read$_DFF_PP0_/Q`` to ``g_buffer[6].u_sample_buffer.sram.macro/B_REN``
+========  ======  ==========  ==========  =====================================================================================================================
 
-The sign-off's worst paths where they differ: ``scan_in[0]`` to
-``u_farrow_interpolator.g_channel[0].center_delay[11][8]$_DFF_P_/SCD`` (slow
-setup), ``scan_in[2]`` to ``u_epoch_scheduler.pending_mu[87]$_DFFE_PP0P_/SCD``
-(typical setup and fast setup).
+The sign-off's worst paths where they differ: ``scan_in[2]`` to
+``u_epoch_scheduler.pending_mu[87]$_DFFE_PP0P_/SCD`` (slow setup),
+``scan_in[0]`` to
+``u_farrow_interpolator.g_channel[0].center_delay[11][8]$_DFF_P_/SCD``
+(typical setup), ``scan_in[1]`` to
+``u_farrow_interpolator.g_history[7].taps[30]$_DFF_P_/SCD`` (fast setup).
 
 .. end generated 2.0 functional margin
 

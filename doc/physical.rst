@@ -810,4 +810,4 @@ drivers also set the edges that their neighbours see. The noise drivers are
 now size 8 (``noise_buffer``, ``noise_tree_size``), and the trees that carry
 the unused clears from tie cells take them on every driver
 (``strong_tied_clears``). The worst ratio is then 0.840, on a synchronizer
-input.
+input (run ``2026-12-26_release_2.0``).

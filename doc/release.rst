@@ -1,48 +1,75 @@
 Ingoda-TAE releases
 ===================
 
-Release 2.0 (under way)
------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the eight-stream derivative of the frozen RTL, laid out afresh
-on its own L beside the same packet engine. Its first part is done: synthesis
-at eight streams, the bench, coverage and mutants at both counts, a first full
-pass with the whole sign-off and every own check, and the outline frozen. Its
-closure against the frozen outline as a limit, its hand-off and the release
-follow. Every figure below names its run.
+Release 2.0 is the eight-stream block: the frozen RTL with ``NUM_STREAMS`` = 8
+through a generated package, laid out afresh on its own L beside a notch of
+1.3's size, with eight SRAMs. It was built and signed off in the release run
+``2026-12-26_release_2.0``: ``make signoff`` from a clean checkout with an
+empty ``build/`` (releases 1.0 to 1.3 rebuilt and compared with their
+records, the derivative built to its GDS, its whole sign-off with
+``--record`` and every own check on its layout), first on commit 00b2099 and
+then on commit 1a57a35, whose changes reach only the own checks. Both built
+the same layout and the same sign-off figures. Every 2.0 figure below comes
+from that run. The README's table holds the targets against the measured
+figures.
+
+What changed
+~~~~~~~~~~~~
 
 ==============================  ===============================================
-item                            state
+item                            change against 1.3
 ==============================  ===============================================
-RTL                             released files unchanged; the package at eight
-                                streams is generated
-                                (``rtl/s8/ingoda_tae_pkg.sv``,
-                                ``make stream-package`` checks it)
-function                        bench, coverage and mutants pass at eight
-                                streams: 90.0 MS/s, 13 cycles of latency,
-                                98.87% of lines and 98.51% of branches, 28 of
-                                30 mutants and 20 of 20 in control logic
-synthesis                       65,983 cells with eight SRAMs
-                                (``2026-12-26_s8_pass1``, ``units.rpt``)
-outline                         2,427.84 x 2,415.42 um with the
-                                1,108.80 x 1,092.42 um notch, frozen in
-                                ``flow/frozen_floorplan_s8.txt``; sign-off
-                                die area 5,864,253 um2
-first pass                      ``2026-12-26_s8_pass1``: sign-off PASS (29
-                                checks) after the bench was made to run at
-                                eight streams; spare coverage (181.9 um) and
-                                the noise bound (1.338) missed
-second pass                     ``2026-12-26_s8_pass2``: the flow closes both;
-                                sign-off PASS (29 checks) and every own check
-                                passes
+streams and SRAMs               eight of each; 11.25 MS/s a stream; the
+                                register map grows by two stream banks and
+                                ``BLOCK_ID`` reads ``0x7AE0_0008``
+                                (specification, Stream count)
+outline                         2,427.84 x 2,415.42 um around a notch of
+                                1,108.80 x 1,092.42 um, frozen after the first
+                                full pass; die area 5,864,253 um2, a goal of
+                                the limits at most 5,865,000 um2
+pins                            same names, layers and edges; positions move
+                                with the larger outline, and ``clk_core``
+                                moves to where its wires to both SRAM stacks
+                                balance (integration notes, Release 2.0)
+placement                       spare clusters placed with the logic; the
+                                pin-dense four-input cells padded, so that the
+                                scheduler's selects no longer crowd global
+                                routing (``2026-12-26_s8_congestion``)
+clock trees and routing         the double-spacing rule on every clock net
+                                from the tree stage on; capture timed in every
+                                repair
+ECO stage                       repairs signal slews over 0.8 ns at the slow
+                                corner; tops up the spare clusters after the
+                                last repair
+noise                           size-8 drivers on the synchronizer inputs, the
+                                test trees and the tied clears
+hand-off                        Liberty for every mode at every corner; the
+                                hand-off timing check runs in OpenSTA and
+                                reads the sign-off's figures exactly
 ==============================  ===============================================
 
-Release 1.3 stays as released. Since its release run, ``make signoff`` judges
-the own checks against ``signoff/pending``, where the correlation miss is
-listed, and ends with an ``OWN CHECKS`` line. The comparison of 1.3 with 1.2
-measures 1.2's power figures again with the current bench, which now runs at
-six and eight streams. The verification run of these changes is
-``2026-12-26_verify_1.3``.
+What is open
+~~~~~~~~~~~~
+
+- The flow's own extraction reads 0.013 ns more hold slack than the sign-off
+  at the slow corner, over the 0.010 ns margin; listed in
+  ``signoff/pending`` as ``ingoda_tae_s8/correlation``.
+- The crosstalk bound's factor-1 timing misses the sign-off by 71.6 ps on one
+  shift-mode output hold path, because its sessions run in the router's
+  timer, which counts the output budget from the reference pin's late
+  arrival; listed as ``ingoda_tae_s8/crosstalk`` and, for the crosstalk
+  check's one fault, ``ingoda_tae_s8/crosstalk-check``. The bound finds no
+  miss.
+- The router's tightest area is the north-west stack's south-east corner
+  (103% of what detailed routing fills with ease), in the frozen floorplan.
+- Everything open on 1.3 that does not concern ECO 3 (see below).
+
+Releases 1.0 to 1.3 stay as released. ``make signoff-1.3`` keeps 1.3's whole
+run and judges its own checks against its own row of ``signoff/pending``;
+its hand-off timing sessions now run in OpenSTA as 2.0's do.
 
 Release 1.3
 -----------

@@ -7,75 +7,114 @@ two-port 512 x 32 SRAM of its own at the address that the packet timestamp
 gives, and releases every stream against local time (10 MHz reference and PPS)
 through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 115 MHz, with the stream identifier in TUSER and lost samples zero-filled and
-flagged. Configuration is a daisy-chained register ring. Releases 1.0 to 1.3
-have six streams and six SRAMs on an L-shaped outline. Release 2.0, the
-derivative with the planned eight streams and eight SRAMs, is under way: it
-has passed the whole sign-off on its own outline, which is now frozen (see
-Release 2.0 below).
+flagged. Configuration is a daisy-chained register ring. Release 2.0 has the
+planned eight streams and eight SRAMs on an L-shaped outline of its own;
+releases 1.0 to 1.3 are the six-stream block. Both stay buildable from this
+repository, and [doc/release.rst](doc/release.rst) describes every release.
 
-![routed block](runs/2026-12-25_release_1.3/routed.png)
+![release 2.0, routed](runs/2026-12-26_release_2.0/routed.png)
 
-Release 1.3 is release 1.2's layout after ECO 3, a change in metal and via
-layers only: 886 clock nets, 21 timing victims and 7 noise victims are routed
-again under a rule of twice the minimum spacing, so that the block meets its
-timing with every coupling capacitance doubled on late paths and grounded on
-early ones, and no glitch on a clock, reset, scan or synchronizer net reaches
-its receivers' threshold. Release 1.2 placed 2,640 spare cells for later
-metal-only fixes, release 1.1 timed scan capture and filled with decap cells.
-All four releases are described in [doc/release.rst](doc/release.rst).
+## Release 2.0: the eight-stream block
 
-## Release 2.0: the eight-stream derivative
-
-The derivative is the released RTL with `NUM_STREAMS` = 8, through its own
+Release 2.0 is the released RTL with `NUM_STREAMS` = 8, through its own
 package `rtl/s8/ingoda_tae_pkg.sv` (generated from the released one), its
 design description `design_s8.json` and its sign-off `ingoda_tae_s8`. The
 released RTL files are unchanged. `make VARIANT=s8` builds it with the same
 flow, constraints and checks in `build/s8`, with `flow/settings_s8.tcl` over
-the shared settings, and with what ECOs 1 to 3 added built in: capture timed,
-spare clusters placed with the logic, the clock routing rule from the tree on,
-decap fill (physical plan, Eight-stream derivative). Each stream gets
+the shared settings: capture timed, spare clusters placed with the logic, the
+clock routing rule from the tree on, decap fill, padding on the pin-dense
+select cells, a slew limit in the ECO stage and strong drivers on the nets of
+the noise bound (physical plan, Eight-stream derivative). Each stream gets
 11.25 MS/s, and the register ring has eight banks (specification, Stream
-count).
+count). The outline of the first full pass is frozen and its die area is a
+goal of the limits.
 
-![eight-stream derivative, second pass](runs/2026-12-26_s8_pass2/routed.png)
+The figures are from the release run `2026-12-26_release_2.0`: `make signoff`
+from a clean checkout with an empty `build/`, once on commit 00b2099 and once
+on commit 1a57a35, which changes only the own checks (the hand-off timing
+sessions run in OpenSTA) and the pending list; both built the same layout
+(DEF SHA-256 e09ef842...) and the same sign-off figures. Later commits change
+documents and run records only.
 
-Reached so far (part 1 of 2.0): synthesis at eight streams (65,983 cells,
-eight SRAMs, equivalent to the RTL), the bench, coverage and mutants at eight
-streams, the outline derived and frozen, and two full passes with the whole
-sign-off. The first pass (`2026-12-26_s8_pass1`) passed the sign-off but
-missed two own checks, spare coverage (181.9 um) and the noise bound (1.338);
-the flow now closes both, and the second pass (`2026-12-26_s8_pass2`, layout
-and sign-off of commit cdbea4e, record in 6dd1002) passed the sign-off and every
-own check. Closure against the frozen outline as a limit, the hand-off and
-the release follow.
-
-| target | specification | 2.0, second pass | source |
+| target | specification | 2.0 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS ingoda_tae_s8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` | sign-off |
-| setup, func, slow / typical / fast | >= 0 | +0.098 / +1.629 / +2.458 ns | sign-off |
-| hold, func, slow / typical / fast | >= 0 | +0.213 / +0.136 / +0.091 ns | sign-off |
-| setup, shift and capture, slow / typical / fast | >= 0 | +11.824 / +14.474 / +15.956 ns | sign-off |
-| hold, shift and capture, slow / typical / fast | >= 0 | +0.193 / +0.095 / +0.032 ns | sign-off |
+| sign-off | SIGNOFF PASS with the die-area goal | `SIGNOFF PASS ingoda_tae_s8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, goals 3 of 3 | sign-off |
+| setup, func, slow / typical / fast | >= 0 | +0.106 / +1.650 / +2.486 ns (each from a scan input into an SCD pin) | sign-off |
+| setup, func, functional paths only | >= 0 | +0.731 / +1.992 / +2.544 ns | own check |
+| hold, func, slow / typical / fast | >= 0 | +0.240 / +0.152 / +0.096 ns (functional paths the same) | sign-off, own check |
+| setup, shift and capture, slow / typical / fast | >= 0 | +12.425 / +14.854 / +16.217 ns | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.318 / +0.138 / +0.052 ns | sign-off |
+| hold, capture, slow / typical / fast | >= 0 | +0.240 / +0.138 / +0.052 ns | sign-off |
 | aggregate rate | 90 MS/s | 90.0 MS/s (11.25 a stream) | sign-off |
 | release latency | at most 14 clk_core cycles | 13 | sign-off |
-| size | 62,000 cells setting, 1.5 times allowed | 65,975 after synthesis, 81,464 placed | sign-off |
-| die area of the frozen outline | joins the limits as a goal | 5,864,253 um2 (bounding box 2,427.84 x 2,415.42 um, notch 1,108.80 x 1,092.42 um) | sign-off |
-| static IR drop | 3% per rail | 0.18% on VDD | sign-off |
+| die area | at most 5,865,000 um2 (frozen outline) | 5,864,253 um2 (2,427.84 x 2,415.42 um, notch 1,108.80 x 1,092.42 um) | sign-off |
+| size | 62,000 cells setting, 1.5 times allowed | 65,975 after synthesis, 82,090 placed | sign-off |
+| static IR drop | 3% per rail | 0.14% on VDD (1.66 mV), fed at every block pin | sign-off |
+| power on the workload | reported | 77.9 mW | sign-off |
 | router markers, DRC | none | 0 and 0 | flow, sign-off |
-| crosstalk under the corrected bound, every mode and corner | no miss | worst setup +0.076 ns (func slow), worst hold +0.019 ns; the bound's parasitics 3.82 ps from the sign-off | own run |
-| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.971 of it at worst (a test net), synchronizer inputs 0.696, clock nets 0.036 | own run |
-| spare cells | every logic cell within 100 um of a cluster | 234 clusters (3,744 cells), 87.8 um at worst | own check |
-| hold-repair cells | at most 8% of cell area | 1.23% (slow pass 0.66%, fast 0.23%) | own check |
-| skew per domain, slow corner | 0.6 ns | clk_core 0.220, clk_pkt 0.258, clk_ref 0.046, clk_ring 0.100 ns; shift 0.432 ns | own check |
-| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 1.842 and 1.626 ns | own check |
-| utilization of the L | 52% with the spares, within a point | 52.15%; 58.99% routed | own check |
-| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.008 ns, setup 0.007 ns | own check |
-| hand-off views against sign-off | within 5 ps | 3.83 ps | own check |
+| hand-off views against sign-off | within 5 ps, every mode and corner | 0.00 ps, from the mode SDCs and from the nine per-corner SDCs | own check |
+| crosstalk under the corrected bound | no miss | none; worst setup +0.077 ns (func slow), worst hold +0.052 ns; factor 1 within 4.5 ps of the sign-off but one shift output hold path (71.6 ps, listed) | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.840 of it at worst (a synchronizer input); test nets 0.732, clock nets 0.157 | own run |
+| hold-repair cells | at most 8% of cell area, per corner | 1.26% (slow 0.65%, fast 0.21%, both 0.24%, ECO 0.17%) | own check |
+| skew per domain, slow corner | 0.6 ns | clk_core 0.233, clk_pkt 0.240, clk_ref 0.012, clk_ring 0.094 ns; shift 0.351 ns | own check |
+| insertion delay, slow corner | 2.7 ns clk_core, clk_pkt | 2.030 and 1.539 ns | own check |
+| utilization of the L | 52% with the spares at the floorplan, within a point | held by the floorplan check; 59.45% routed | own check |
+| spare cells | every logic cell within 100 um of a cluster | 237 clusters (3,792 cells), 87.8 um at worst | own check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.013 ns (miss, listed), setup 0.014 ns | own check |
 | scan chains | eight, each within one domain | 1,551, 1,551, 1,549 (clk_core), 2,091, 2,091, 2,089 (clk_pkt), 1,420 (clk_ring), 145 (clk_ref); the flush passes | own check |
-| pins against 1.3 | same names, kinds, layers and edges | 149 pins equal (LEF comparison by names and sides) | own check |
+| floorplan | the frozen outline, SRAM places and pins | equal to `flow/frozen_floorplan_s8.txt` | own check |
+| the scheduler's select spot | under 100% with 35% of Metal2 in hand | 0.729 of its tracks (1.071 before); no edge over capacity at 35% | `2026-12-26_s8_congestion` |
 
-The own checks ran with `make s8-checks` on the second pass's layout, every
-one passing (run `2026-12-26_s8_pass2`).
+Every own check ran in the same `make signoff` (`make s8-checks`, each
+naming the parasitics it read). On 1a57a35 all passed but three, which stand
+in `signoff/pending` with the figure that bounds each, and the run ended
+`OWN CHECKS OPEN: all that failed is listed in signoff/pending:
+ingoda_tae_s8/correlation, ingoda_tae_s8/crosstalk,
+ingoda_tae_s8/crosstalk-check` (see the open items below). The run on 00b2099
+had ended `OWN CHECKS FAIL`, since its hand-off timing sessions ran in the
+router's timer, which reads one shift-mode output hold 71.6 ps below the
+sign-off, and the three misses were not yet listed (run record).
+
+## What is closed and what is open in 2.0
+
+Closed: the die-area goal on the frozen outline; the scheduler's select spot
+(padding of the pin-dense cells instead of a smaller Metal2 allowance,
+`runs/2026-12-26_s8_congestion`); the functional margin shown apart from the
+scan inputs' placeholder budget; the hand-off into `build/handoff_s8`
+(`make handoff VARIANT=s8`: GDS, LEF, Liberty for every mode at every corner,
+netlist, SPEF per corner, the mode SDCs and the nine per-corner SDCs, the
+hold-repair report and the spare list), with an integration section for 2.0
+(integration notes, Release 2.0); listed misses that hold to their figures;
+2.0's rebuild record in `flow/release_records.txt`.
+
+Open and known for 2.0:
+
+- The flow's own extraction reads 0.013 ns more hold slack than the sign-off
+  at the slow corner, over the physical plan's 0.010 ns margin. It is listed
+  in `signoff/pending` as `ingoda_tae_s8/correlation` with that bound.
+- The crosstalk bound's sessions run in the router's timer, which reads the
+  hold of one shift-mode output path (`m_axis_tdata[22]`, slow) 71.6 ps below
+  the sign-off, because it counts the output budget from the late arrival of
+  the reference pin. The bound's own factor-1 check and the crosstalk check
+  therefore fail on that one figure, which is listed
+  (`ingoda_tae_s8/crosstalk`, `ingoda_tae_s8/crosstalk-check`). The bound
+  finds no miss. The hand-off timing sessions moved to OpenSTA for this reason
+  and read the sign-off's figures exactly; the bound's sessions read the
+  router's database, which OpenSTA cannot.
+- The router's tightest area is now the north-west stack's south-east corner
+  (103% of what detailed routing fills with ease), a part of the frozen
+  floorplan where the SRAM pins' wires turn; global routing closes there.
+- `clk_core`'s insertion rose to 2.030 ns at the slow corner (1.842 on the
+  second pass) with the ECO stage's slew repair, within the 2.7 ns limit.
+- The `clk_pkt` scan chains are about 2,090 flops long, the plan's 1,500
+  being the `clk_core` ones.
+- Spare flops on `clk_pkt`, `clk_ref` and `clk_ring` can be over a
+  millimetre from a free clock leaf, as on 1.x.
+- Everything listed as open for 1.3 below that is not about ECO 3 holds for
+  2.0 too: no test patterns, the router's extraction as a diagnosis only,
+  the IR figure fed at every pin, mutant 17 proved only with `test_mode` low,
+  the PPS run outside the sign-off, no density DRC, the block at 1.8 times
+  the cell estimate and the spare count above the plan's estimate.
 
 ## Targets and results of release 1.3
 
@@ -122,13 +161,13 @@ its crosstalk and noise figures from `2026-12-25_crosstalk_1.2` and
 | hand-off views against sign-off | within 5 ps | 3.81 ps, every mode and corner, mode and scenario SDCs | 2.57 ps | own check |
 | size | about 31,000 cells | 57,177 after synthesis, 69,495 placed (six streams, spares included) | same | sign-off |
 
-The stream count is six. The first synthesis at the planned eight streams gave
-65,808 cells against the estimate of about 31,000, and each stream costs about
-4,200 cells (`runs/2026-12-25_synth_n8`). Six is the count within the accepted
-range of 6 to 10 that comes nearest the estimate. The aggregate 90 MS/s is
-15 MS/s a stream.
+Releases 1.0 to 1.3 have six streams. The first synthesis at the planned
+eight streams gave 65,808 cells against the estimate of about 31,000, and each
+stream costs about 4,200 cells (`runs/2026-12-25_synth_n8`). Six is the count
+within the accepted range of 6 to 10 that comes nearest the estimate, and the
+aggregate 90 MS/s is 15 MS/s a stream there; release 2.0 is the planned eight.
 
-## What is closed and what is open
+## What is closed and what is open in 1.3
 
 **Signed off.** The release 1.3 run ended `SIGNOFF PASS ingoda_tae_eco3: 30 passed; not applicable: rebuilt, levels, faults, record` for ECO 3's layout,
 and rebuilt releases 1.0, 1.1 and 1.2 to their recorded DEF SHA-256 and GDS
@@ -180,7 +219,7 @@ Open and known:
 - The flow's own extraction reads 0.011 ns more hold slack than the sign-off
   at the slow corner, over the 0.010 ns margin of the physical plan (0.0095 ns
   on 1.2). The bound and the hand-off do not use it. It is listed in
-  `signoff/pending` under `correlation`.
+  `signoff/pending` as `ingoda_tae_eco3/correlation` with its bound of 0.011 ns.
 - The worst hold at factor 1 fell from +0.082 to +0.050 ns at the fast
   corner, because the rerouted clock branches moved the arrivals (physical
   plan, ECO 3).
@@ -208,22 +247,6 @@ Open and known:
 - The decap fill is clean because the router's fill keeps off routed Metal1
   (`runs/2026-12-25_decap_trial`).
 
-Open for release 2.0 (the derivative):
-
-- Its closure, hand-off and release come next: the frozen outline's die area
-  (5,864,253 um2) is to join the limits as a goal, and the hand-off views of
-  `build/handoff_s8` are so far only used by the own checks.
-- The scheduler's wide selects near (400, 1065) um ask 108 to 113% of what
-  detailed routing can fill there. The derivative's global routing keeps 30%
-  of Metal2 in hand (35% for 1.x), since with 35% each change around them put
-  one to four edges with free tracks over capacity (physical plan,
-  Eight-stream derivative).
-- The `clk_pkt` scan chains are about 2,090 flops long, the plan's 1,500
-  being the `clk_core` ones; the chains keep the six-stream domains' split.
-- The noise bound's worst test net sits at 0.971 of its threshold.
-- Spare flops on `clk_pkt`, `clk_ref` and `clk_ring` can be over a
-  millimetre from a free clock leaf, as on 1.x.
-
 There is no flat-timing script: the block is one flat level.
 
 ## Using it
@@ -240,7 +263,8 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | `make ci` | the test command: reference model tests at six and eight streams; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off, for both builds |
 | `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL and compares their DEF and GDS with their records, builds the eight-stream derivative (release 2.0) to its GDS, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the derivative's rows of `signoff/pending` |
 | `make signoff-1.3`, `signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release, 1.3's ending with the same two lines as `make signoff` |
-| `make handoff` | ECO 3's GDS, LEF, Liberty and SPEF per corner, test-mode Liberty, netlist, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff/` |
+| `make handoff VARIANT=s8` | release 2.0's GDS, LEF, Liberty for every mode at every corner, netlist, SPEF per corner, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff_s8/` |
+| `make handoff` | the same for release 1.3 (ECO 3) into `build/handoff/`, with test-mode Liberty at slow and fast |
 | `make eco1`, `eco2`, `eco3` | the ECO stages, into `build/eco1/` to `build/eco3/`; `make eco3-changes` chooses ECO 3's nets again and compares them with `flow/eco3_changes.txt` |
 | `make eco3-checks` | the project's own checks on ECO 3's layout (`make own-checks` on 1.0's, `eco1-checks` and `eco2-checks` on the ECO layouts) |
 | `make crosstalk`, `crosstalk-check`, `noise` | the crosstalk bound, its check against `flow/crosstalk_exceptions.txt`, and the noise bound on the layout in `FLOW_DIR` |
@@ -250,6 +274,7 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | `make VARIANT=s8 gds` | the eight-stream derivative from synthesis to the GDS in `build/s8` (any flow target takes `VARIANT=s8`) |
 | `signoff run signoff/ingoda_tae_s8.toml` | the whole sign-off of the derivative |
 | `make s8-checks` | every own check on the derivative's layout, with its hand-off views in `build/handoff_s8` |
+| `make congestion-map VARIANT=s8` | the share of Metal2 and Metal3 tracks that the repaired placement's global routes use, as a picture and the tightest windows |
 | `make function-s8`, `bench-s8`, `ci-flow-s8` | the bench, coverage and mutants, or the flow through placement with its checks, at eight streams |
 
 Documents: [specification](doc/specification.rst),
