@@ -253,7 +253,7 @@ There is no flat-timing script: the block is one flat level.
 
 Tools needed: `signoff` (the project's sign-off command), the synthesis,
 place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout,
+[tools/README.rst](tools/README.rst), OpenROAD and OpenSTA (`sta`), Verilator, Yosys, KLayout,
 Python 3 with pytest, ngspice (for the noise bound's thresholds), and the IHP
 SG13G2 kit in `$PDK_ROOT`. rumur is needed
 only for `make model`, and SymbiYosys only for `make mutant-proofs`.
