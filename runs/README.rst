@@ -39,6 +39,8 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-26_s8_pass1       21f3de7  synthesis  --        --        --        --         --   1,110,598   65,983
 2026-12-26_s8_pass1       08a9f8e  sign-off   +0.148    0.000     +0.023    0          0    1,480,872   81,344
 2026-12-26_s8_pass2       cdbea4e  sign-off   +0.098    0.000     +0.032    0          0    1,490,800   81,464
+2026-12-26_s8_congestion  28e3b4c  eco        +0.083    0.000     +0.047    0          0    --          --
+2026-12-26_release_2.0    00b2099  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -103,3 +105,10 @@ with every own check. Its second sign-off passed, and two own checks missed
 pass, whose flow closes both: sign-off and every own check pass.
 ``2026-12-26_verify_1.3`` rebuilt releases 1.0 to 1.3 from a clean checkout
 after the derivative's changes to the shared flow, and signed 1.3 off again.
+``2026-12-26_s8_congestion`` judged the padding of the scheduler's select
+cells at global route with 35% of Metal2 held back; its figures are the
+flow's own after the ECO stage. ``2026-12-26_release_2.0`` is the release run
+of the eight-stream block from a clean checkout, which ran ``make signoff``
+on 00b2099 and again on 1a57a35 (own checks changed only) with the same
+layout and sign-off figures; it wrote the ``ingoda_tae_s8`` rows of
+``runs/signoff.csv``.

@@ -61,16 +61,16 @@ ingoda_tae_eco3,timed_endpoints,70936
 ingoda_tae_eco3,wire_length_um,3.87731e+06
 ingoda_tae_s8,bench_aggregate_msps,90
 ingoda_tae_s8,bench_release_latency_cycles,13
-ingoda_tae_s8,cell_area_um2,1.4908e+06
+ingoda_tae_s8,cell_area_um2,1.51166e+06
 ingoda_tae_s8,core_area_um2,5.78146e+06
 ingoda_tae_s8,die_area_um2,5.86425e+06
 ingoda_tae_s8,excepted_endpoints,1168
 ingoda_tae_s8,exceptions,29
-ingoda_tae_s8,hold_slack_ns,0.032424
+ingoda_tae_s8,hold_slack_ns,0.051861
 ingoda_tae_s8,max_delays_ns,158.695
 ingoda_tae_s8,period_ns,8.695
-ingoda_tae_s8,power_mw,80.1886
-ingoda_tae_s8,setup_slack_ns,0.098447
+ingoda_tae_s8,power_mw,77.9284
+ingoda_tae_s8,setup_slack_ns,0.106072
 ingoda_tae_s8,synth_cells,65975
 ingoda_tae_s8,timed_endpoints,85502
-ingoda_tae_s8,wire_length_um,4.7204e+06
+ingoda_tae_s8,wire_length_um,4.85205e+06
