@@ -40,7 +40,7 @@ run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  over
 2026-12-26_s8_pass1       08a9f8e  sign-off   +0.148    0.000     +0.023    0          0    1,480,872   81,344
 2026-12-26_s8_pass2       cdbea4e  sign-off   +0.098    0.000     +0.032    0          0    1,490,800   81,464
 2026-12-26_s8_congestion  28e3b4c  eco        +0.083    0.000     +0.047    0          0    --          --
-2026-12-26_release_2.0    00b2099  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
+2026-12-26_release_2.0    1a57a35  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
 ========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
