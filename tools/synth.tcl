@@ -19,7 +19,19 @@ read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 # cells left to the flow
 # Scan flops are swapped in after the floorplan, delay cells belong to hold repair, and clock
 # gates and latches come only through the wrappers that name them.
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2}
+set dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2}
+
+# clock gating
+# Release 2.1 infers gates for registers that share an enable, from eight bits on. The kit bars
+# the gate cell, so it is freed here. With the block's constraints the inference takes no enable
+# (SEQ-011), since every unit's clear is the synchronized reset ORed with test_mode, so the gated
+# build times one period for all clocks instead; the layout is timed and repaired with the
+# block's constraints as always.
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)}]
+if {$clock_gating} {
+  set dont_use [lsearch -all -inline -not -exact $dont_use sg13g2_slgcp_1]
+}
+set_dont_use $dont_use
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Registers keep their names and polarity, and equal or constant ones stay, so that the
@@ -34,9 +46,14 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
 
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-
-synthesize -stages $out_dir/stages
+if {$clock_gating} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+  synthesize -period $::env(SYNTH_PERIOD) -stages $out_dir/stages
+  write_hints $out_dir/hints
+} else {
+  read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+  synthesize -stages $out_dir/stages
+}
 
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt

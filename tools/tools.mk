@@ -53,15 +53,17 @@ endef
 # The checker refuses links and inputs in its working folder, so $(2) is a real path and the
 # inputs lie one folder below it. Scan outputs are taken off both sides and scan_en is held at 0,
 # so the scan muxes drop out. With several clocks the control rule is off, which leaves glitches
-# and crossings to the sign-off's own checks.
+# and crossings to the sign-off's own checks. A build with inferred clock gates guides the checker
+# by its hints, in which a gate stands for the enable of its registers.
 define prove_equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	gatesyn ref --top $(TOP) --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --remove-port scan_out \
 	  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1
 	cp $(1) $(2)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-	$(call equivalence_job,ref,$(2),$(PLACE_THREADS),$(EQUIVALENCE_BUDGET_S),"constants: {scan_en: 0}")
+	cp -r $(SYNTH_DIR)/$(if $(filter 1,$(SYNTH_CLOCK_GATING)),hints,stages) $(2)/in/stages
+	$(call equivalence_job,ref,$(2),$(PLACE_THREADS),$(EQUIVALENCE_BUDGET_S),"constants: {scan_en: 0}" \
+	  $(if $(filter 1,$(SYNTH_CLOCK_GATING)),"clock_gates: as_enables"))
 	cd $(2) && eqcheck --config job.yaml > equivalence.log 2>&1 || (tail -30 equivalence.log; exit 1)
 	tail -5 $(2)/equivalence.log
 endef
