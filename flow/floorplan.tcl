@@ -15,6 +15,10 @@ read_sdc $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+if {$clock_gate_sets} {
+  source flow/clock_gates.tcl
+}
+
 # synthesized area
 set cell_area 0.0
 set macro_area 0.0

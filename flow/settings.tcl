@@ -93,6 +93,10 @@ set mux_inset 10.0
 set scan_trunk_step 300.0
 # twice the minimum spacing on every clock net, from the tree on
 set clock_routing_rule 0
+# the gates that synthesis infers, joined into one for each enable
+set clock_gate_sets 0
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_least 8
 
 # timing repair
 # Hold repair keeps this much setup slack, since the sign-off extracts 12% more capacitance at

@@ -21,6 +21,10 @@ def read_settings(path):
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
+            # a derivative's file that builds on another one's
+            match = re.match(r"\s*source\s+(flow/settings_\w+\.tcl)\s*$", line)
+            if match:
+                settings.update(read_settings(match.group(1)))
     return settings
 
 
@@ -162,9 +166,14 @@ def main():
             miss(f"the notch corner ({notch_x}, {notch_y}) is not the middle of the box")
         core_l = (width - 2 * margin_x) * (height / 2 - 2 * margin_y) + (width / 2 - 2 * margin_x) * height / 2
         utilization = synthesized / core_l
-    target, tolerance = float(settings["utilization"]), float(settings["utilization_tolerance"])
-    if abs(utilization - target) > tolerance:
-        miss(f"utilization of the L at the floorplan {utilization:.4f}, target {target} +/- {tolerance}")
+    if "utilization_max" in settings:
+        # A release on an earlier outline may hold less than that outline was sized for.
+        if utilization > float(settings["utilization_max"]):
+            miss(f"utilization of the L at the floorplan {utilization:.4f}, over {settings['utilization_max']}")
+    else:
+        target, tolerance = float(settings["utilization"]), float(settings["utilization_tolerance"])
+        if abs(utilization - target) > tolerance:
+            miss(f"utilization of the L at the floorplan {utilization:.4f}, target {target} +/- {tolerance}")
     if (width, height) != (float(settings["die_width"]), float(settings["die_height"])):
         miss(f"die {width:.2f} x {height:.2f} um, frozen {settings['die_width']} x {settings['die_height']}")
 

@@ -9,8 +9,17 @@ from lef_views import read_lef
 
 
 def read_settings(path):
+    settings = {}
     with open(path) as text:
-        return dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", text.read(), re.M))
+        for line in text:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+            # a derivative's file that builds on another one's
+            match = re.match(r"\s*source\s+(flow/settings_\w+\.tcl)\s*$", line)
+            if match:
+                settings.update(read_settings(match.group(1)))
+    return settings
 
 
 def main():

@@ -1,0 +1,24 @@
+# Eight-stream block with clock gating (release 2.1): the derivative's RTL and outline, with the
+# registers of each shared enable behind one clock gate
+
+DESIGN_JSON = design_s8.json
+FLOW_DIR = build/s8_gated
+HANDOFF_DIR = build/handoff_s8_gated
+CHECKS_DIR = build/checks_s8_gated
+SIGNOFF_CONFIG = signoff/ingoda_tae_s8_gated.toml
+SIGNOFF_REPORT = build/signoff/ingoda_tae_s8_gated/report.json
+VARIANT_SETTINGS = flow/settings_s8_gated.tcl
+CORRELATION_MODES = func shift capture
+CHECK_MODES = func shift capture
+TEST_CORNERS = slow typ fast
+export VARIANT_SETTINGS
+SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
+
+# Synthesis gates by inference, over one period for all clocks (clk_core's).
+SYNTH_CLOCK_GATING = 1
+SYNTH_PERIOD = 8.695
+export SYNTH_CLOCK_GATING SYNTH_PERIOD
+
+INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
+INTEGRATION_TABLE_OPTIONS = --release 2.1 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+  --functional-margin $(FUNCTIONAL_MARGIN)
