@@ -24,6 +24,7 @@ VARIANT ?=
 -include flow/congestion.mk
 -include flow/eco3_checks.mk
 -include flow/s8_checks.mk
+-include flow/power.mk
 
 .PHONY: bench bench-s8 bench-wind function function-s8 mutants mutants-s8 coverage coverage-s8
 .PHONY: stream-package model model-test ci
