@@ -6,7 +6,8 @@ S8_THREADS ?= 4
 
 .PHONY: s8-checks s8-parasitics
 
-ifneq ($(VARIANT),s8)
+# The clock-gated build (VARIANT=s8_gated) runs the same checks on its own folders.
+ifeq ($(filter $(VARIANT),s8 s8_gated),)
 s8-checks s8-parasitics:
 	$(MAKE) $@ VARIANT=s8
 else
@@ -15,7 +16,7 @@ else
 # hand-off timing check holds to the sign-off's. The derivative's crosstalk bound allows no
 # exception, so its check reads an empty list.
 S8_SPEF = $(HANDOFF_DIR)/$(TOP)_{corner}.spef
-S8_CONTEXT = VARIANT=s8 FLOW_STAGES=none WORK_DIR=$(CHECKS_DIR)/work SPARE_LIST=$(HANDOFF_DIR)/$(TOP).spares.csv \
+S8_CONTEXT = VARIANT=$(VARIANT) FLOW_STAGES=none WORK_DIR=$(CHECKS_DIR)/work SPARE_LIST=$(HANDOFF_DIR)/$(TOP).spares.csv \
   CHECK_SPEF='$(S8_SPEF)' CROSSTALK_DIR=$(CHECKS_DIR)/crosstalk CROSSTALK_SPEF_DIR=$(HANDOFF_DIR) \
   CROSSTALK_EXCEPTIONS=/dev/null NOISE_DIR=$(CHECKS_DIR)/noise NOISE_SPEF='$(S8_SPEF)'
 

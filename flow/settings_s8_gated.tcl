@@ -7,5 +7,11 @@ source flow/settings_s8.tcl
 # so the L holds less, and the check bounds it from above only.
 set utilization_max 0.53
 
+# placement
+# Gating took about half of the a22oi_1 selects, the most pin-dense cells, so Metal2 keeps 30% in
+# hand instead of 35%. With 35% each build left one Metal2 edge a track over its adjusted capacity
+# beside a TopMetal1 strap's via column, after the hold repair on global routes.
+set layer_adjustments {Metal2 0.30 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
 # clock tree
 set clock_gate_sets 1
