@@ -47,7 +47,15 @@ set_keep_hierarchy -all -across
 read_rtl -top $top -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
 
 if {$clock_gating} {
-  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+  set ungated {}
+  set list [open $::env(UNGATED_REGISTERS)]
+  foreach line [split [read $list] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend ungated [string trim $line]
+    }
+  }
+  close $list
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except $ungated
   synthesize -period $::env(SYNTH_PERIOD) -stages $out_dir/stages
   write_hints $out_dir/hints
 } else {
