@@ -186,6 +186,33 @@ dict for {key members} $sets {
   }
 }
 
+# No register of the ungated list is behind an inferred gate.
+set patterns {}
+set list [open $ungated_registers]
+foreach line [split [read $list] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend patterns [string map {/ .} $line]
+  }
+}
+close $list
+set listed {}
+foreach gate [dict keys $kept] {
+  foreach iterm [register_pins [[$gate findITerm GCLK] getNet] $gate] {
+    set name [[$iterm getInst] getName]
+    regsub {(\[[0-9]+\])?\$_.*$} [string map {\\ {}} $name] {} register
+    foreach pattern $patterns {
+      if {[string match $pattern $register]} {
+        lappend listed $name
+        break
+      }
+    }
+  }
+}
+if {[llength $listed]} {
+  error "clock gates: [llength $listed] registers of $ungated_registers are gated: [lrange $listed 0 4]"
+}
+
 # Every inferred gate drives at least eight registers. Some of the RTL's drive one.
 set small {}
 dict for {gate key} $kept {

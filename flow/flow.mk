@@ -24,9 +24,9 @@ LOGS = $(WORK_DIR)/logs
 REPORTS = $(WORK_DIR)/reports
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(UNGATED_REGISTERS)
 FLOORPLAN_INPUTS = $(NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC) $(VARIANT_SETTINGS) \
-  $(if $(VARIANT_SETTINGS),flow/clock_gates.tcl)
+  $(if $(VARIANT_SETTINGS),flow/clock_gates.tcl $(UNGATED_REGISTERS))
 PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(VARIANT_SETTINGS) \
   $(if $(VARIANT_SETTINGS),flow/spares_base.tcl scripts/spare_base.py scripts/spare_cells.py flow/eco_common.tcl)
 PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)

@@ -98,6 +98,7 @@ set clock_gate_sets 0
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_least 8
 set clock_gate_select sg13g2_mux2_1
+set ungated_registers flow/ungated_registers.txt
 
 # timing repair
 # Hold repair keeps this much setup slack, since the sign-off extracts 12% more capacitance at

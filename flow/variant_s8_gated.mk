@@ -17,7 +17,8 @@ SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
 # Synthesis gates by inference, over one period for all clocks (clk_core's).
 SYNTH_CLOCK_GATING = 1
 SYNTH_PERIOD = 8.695
-export SYNTH_CLOCK_GATING SYNTH_PERIOD
+UNGATED_REGISTERS = flow/ungated_registers.txt
+export SYNTH_CLOCK_GATING SYNTH_PERIOD UNGATED_REGISTERS
 
 INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
 INTEGRATION_TABLE_OPTIONS = --release 2.1 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
