@@ -162,7 +162,7 @@ for {set step 0} {$step < $scan_branch_steps} {incr step} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {clock mean} $means {
-    set gap [expr {$latest - $mean}]
+    set gap [expr {$latest - $mean - ([dict exists $scan_branch_lead $clock] ? [dict get $scan_branch_lead $clock] : 0.0)}]
     if {$gap <= $scan_match_tolerance} continue
     set cell [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
     set mux [dict get $mux_of $clock]

@@ -50,9 +50,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 # The router's early end leaves a track or two over capacity beside the SRAMs, so it gets its
 # full rounds. It writes the congestion report only for edges over their adjusted capacity, and
-# a single one of them stops the flow.
+# more of them than the build allows stop the flow.
 proc route_globally {} {
-  upvar reports reports groute_rounds rounds
+  upvar reports reports groute_rounds rounds groute_overflow_edges allowed
   file delete -force $reports/congestion.rpt
   global_route -congestion_iterations $rounds -congestion_report_file $reports/congestion.rpt -verbose
   set overflow 0
@@ -61,8 +61,8 @@ proc route_globally {} {
     set overflow [regexp -all -line {^violation type} [read $congestion]]
     close $congestion
   }
-  puts "global route: $overflow gcell edges over capacity"
-  if {$overflow > 0} {
+  puts "global route: $overflow gcell edges over capacity, $allowed allowed"
+  if {$overflow > $allowed} {
     error "global route: $overflow gcell edges over capacity, see $reports/congestion.rpt"
   }
 }
@@ -105,6 +105,17 @@ if {$violations > 0} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/antenna.rpt
+
+# A build that lets global routing end over capacity holds detailed routing to no violation.
+if {$groute_overflow_edges > 0} {
+  set drc [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+  puts "detailed route: $violations violations"
+  if {$violations > 0} {
+    error "detailed route: $violations violations, see $reports/route_drc.rpt"
+  }
+}
 
 # routed repair
 # A tool set may bring its own repair on extracted wires as a hook. The ECO stage repairs what

@@ -89,6 +89,8 @@ set insertion_clocks {clk_core clk_pkt}
 set insertion_limit 2.7
 set scan_branch_steps 12
 set scan_match_tolerance 0.1
+# how far a domain's mean arrival in shift may stay ahead of the deepest domain's
+set scan_branch_lead {}
 set mux_inset 10.0
 set scan_trunk_step 300.0
 # twice the minimum spacing on every clock net, from the tree on
@@ -110,6 +112,7 @@ set sram_channel_depth 20.0
 
 # routing
 set groute_rounds 100
+set groute_overflow_edges 0
 set routed_hold_margin 0.05
 set route_slack_allowance 0.1
 # a buffer after a flop that drives a synchronizer, and the test trees' cells at their strongest

@@ -15,3 +15,15 @@ set layer_adjustments {Metal2 0.30 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # clock tree
 set clock_gate_sets 1
+# In shift clk_core's branch was held back to clk_pkt's arrival, which the far notch and the trees
+# behind the gates make 3.6 ns at the slow corner. A scan input's hold then needed more delay than
+# its functional setup at half the period left (-0.06 ns at sign-off on chain 2). clk_core may
+# now arrive up to 0.6 ns ahead, the skew that a domain is allowed, and capture's few crossings
+# from clk_core take the hold delay instead.
+set scan_branch_lead {clk_core 0.6}
+
+# routing
+# The global router ends one track over the adjusted Metal2 capacity on an edge or two of the
+# TopMetal1 straps' via columns, where the stacks already take most tracks, and reports free
+# tracks on each. Detailed routing must still end without a violation.
+set groute_overflow_edges 2
