@@ -19,6 +19,11 @@ set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # The sign-off's RC corners: the nominal extraction's capacitance, scaled.
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 set cut_resistances {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Factors on each metal's capacitance and resistance in the kit's rules, for the flow's own
+# extraction only, calibrated against the sign-off's (flow against sign-off in the physical notes).
+# Empty lists leave the rules as they are.
+set extraction_capacitance {}
+set extraction_resistance {}
 set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
 set capture_sdc constraints/ingoda_tae_capture.sdc
