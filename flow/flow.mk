@@ -44,7 +44,7 @@ ECO_CELLS = eco_hold,eco_fix=$(FLOW_DIR)/reports/hold_cells_eco.rpt
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 
-.PHONY: synth floorplan place picture cts repair route eco corner-timing correlation gds routed-picture flow-check equivalence flow-early ci-flow flow-clean views signoff own-checks clock-report
+.PHONY: synth floorplan place picture cts repair route eco corner-timing correlation extraction-calibration gds routed-picture flow-check equivalence flow-early ci-flow flow-clean views signoff own-checks clock-report
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -477,6 +477,17 @@ own-checks:: correlation
 
 correlation: corner-timing
 	python3 scripts/correlation.py $(REPORTS) $(SIGNOFF_REPORT) $(shell echo $(CORRELATION_MODES) | tr ' ' ,)
+
+# Per-metal factors of the flow's extraction against the sign-off's parasitics of the same layout,
+# for extraction_capacitance and extraction_resistance. The eleven SPEF files go once read.
+CALIBRATION_SPEF ?= $(dir $(SIGNOFF_REPORT))parasitics/typ_1p20V_25C.spef
+extraction-calibration: PLACE_THREADS = 1
+extraction-calibration: $(FINAL_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	WORK_DIR=$(WORK_DIR) $(PLACE_ROUTE) flow/extraction_calibration.tcl > $(LOGS)/extraction_calibration.log 2>&1 \
+	  || { tail -5 $(LOGS)/extraction_calibration.log; exit 2; }
+	python3 scripts/extraction_calibration.py $(WORK_DIR)/calibration $(CALIBRATION_SPEF) > $(REPORTS)/extraction_calibration.rpt; \
+	  status=$$?; cat $(REPORTS)/extraction_calibration.rpt; rm -f $(WORK_DIR)/calibration/*.spef; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*
