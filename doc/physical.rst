@@ -175,6 +175,48 @@ ECO stage adds them to the routed targets: it aims at 0.06 ns of hold in the
 flow and repairs setup wherever the flow reads less than 0.05 ns. The own
 check fails when a later layout shows a larger difference than these margins.
 
+Extraction calibration. On release 2.0 the flow read 0.013 ns more hold slack
+than the sign-off in func and capture at the slow corner, at the SRAM data
+inputs. Both timers agree on either SPEF within 0.001 ns, so the difference
+lies in the extraction. The router has an extractor of its own, and with the
+same rules it gives Metal2 about 6% more capacitance a micron than the
+sign-off, Metal4 about 4% less, and short nets with several vias up to 30%
+more. The hold path into an SRAM data pin runs through such short nets (the
+register, the delay cell and two buffers), and the SRAM's clock leaf is a
+Metal4 wire, so in the flow the data arrives later and the clock leaf is
+faster than at sign-off.
+
+The flow therefore scales each metal's capacitance (coupling and fringe
+together) and resistance in the kit's rules by a factor of its own
+(``extraction_capacitance`` and ``extraction_resistance`` in the settings). The
+factors are fitted by least squares over every net of a layout against the
+sign-off's nominal SPEF of the same layout (``make extraction-calibration``).
+They apply wherever the flow extracts a routed layout, such as the ECO stage's
+timing, ``make correlation`` and the clock report. The estimates
+before routing, the route stage's own repair and the hand-off's extraction,
+which is the sign-off's, keep the kit's rules. The factors are empty for 1.0
+to 1.3 and 2.0, which keep rebuilding to their records, and release 2.1 takes
+those fitted on 2.0's layout:
+
+========  ===========  ==========
+metal     capacitance  resistance
+========  ===========  ==========
+Metal1    1.000        1.003
+Metal2    0.916        1.040
+Metal3    0.989        1.030
+Metal4    1.039        0.994
+Metal5    0.990        1.003
+========  ===========  ==========
+
+On 2.0's layout they bring the hold difference to at most 0.007 ns and the
+setup difference to at most 0.009 ns in every mode and corner. On two earlier
+layouts of the derivative and on release 1.3's, which the fit had not seen,
+the hold difference stays within 0.006 ns and the setup difference within
+0.023 ns (run ``2026-12-26_s8_correlation_calibration``). The coupling share
+remains the flow's own (48% against the sign-off's 28%), since both
+capacitance columns scale together, so the crosstalk and noise bounds go on
+reading the hand-off extraction.
+
 ECO stage. The last repairs on the routed database are a stage of their own
 (``flow/eco.tcl``, ``make eco``). It reads the routed database, repairs slew,
 capacitance and setup only where they miss, then hold with the correlation
