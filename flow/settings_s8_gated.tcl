@@ -27,3 +27,10 @@ set scan_branch_lead {clk_core 0.6}
 # TopMetal1 straps' via columns, where the stacks already take most tracks, and reports free
 # tracks on each. Detailed routing must still end without a violation.
 set groute_overflow_edges 2
+
+# extraction
+# The router's extractor gives Metal2 about 6% more capacitance than the sign-off and Metal4 about
+# 4% less. Factors fitted on release 2.0's layout (make extraction-calibration) brought the flow's
+# hold there within 0.007 ns of the sign-off's, from 0.013.
+set extraction_capacitance {Metal1 1.000 Metal2 0.916 Metal3 0.989 Metal4 1.039 Metal5 0.990}
+set extraction_resistance {Metal1 1.003 Metal2 1.040 Metal3 1.030 Metal4 0.994 Metal5 1.003}
