@@ -23,6 +23,30 @@ CROSSTALK_SPEF = $(foreach corner,$(CROSSTALK_CORNERS),$(CROSSTALK_SPEF_DIR)/$(T
 # figure more than 5 ps from the sign-off's always fail.
 CROSSTALK_STRICT ?= 0
 
+# CROSSTALK_TIMER=sta runs the sessions in OpenSTA on the final netlist and the hand-off's mode
+# SDCs, with the late and early parasitics written as SPEF copies whose couplings are scaled by
+# 2 and 0. The router's timer, the default, reads the layout's database and stays for the
+# released checks.
+CROSSTALK_TIMER ?= router
+CROSSTALK_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+CROSSTALK_SDC_DIR ?= $(HANDOFF_DIR)
+CROSSTALK_BOUND_DIR = $(CROSSTALK_DIR)/bound_spef
+CROSSTALK_BOUND_SPEF = $(foreach corner,$(CROSSTALK_CORNERS),$(foreach side,late early,$(CROSSTALK_BOUND_DIR)/$(TOP)_$(corner)_$(side).spef))
+ifeq ($(CROSSTALK_TIMER),sta)
+CROSSTALK_INPUTS = $(CROSSTALK_NETLIST) $(CROSSTALK_SPEF) $(CROSSTALK_BOUND_SPEF) \
+  $(foreach mode,$(CROSSTALK_MODES),$(CROSSTALK_SDC_DIR)/$(TOP)_$(mode).sdc)
+CROSSTALK_SESSION = CROSSTALK_NETLIST=$(CROSSTALK_NETLIST) CROSSTALK_SDC_DIR=$(CROSSTALK_SDC_DIR) \
+	    CROSSTALK_LATE_SPEF=$(CROSSTALK_BOUND_DIR)/$(TOP)_$${0\#*_}_late.spef \
+	    CROSSTALK_EARLY_SPEF=$(CROSSTALK_BOUND_DIR)/$(TOP)_$${0\#*_}_early.spef $(TIMER) flow/crosstalk_sta.tcl
+CROSSTALK_LAYOUT = --netlist $(CROSSTALK_NETLIST)
+else ifeq ($(CROSSTALK_TIMER),router)
+CROSSTALK_INPUTS = $(FINAL_DEF) $(CROSSTALK_SPEF)
+CROSSTALK_SESSION = $(PLACE_ROUTE) flow/crosstalk.tcl
+CROSSTALK_LAYOUT = --database $(FLOW_DIR)/final/$(TOP).odb
+else
+$(error CROSSTALK_TIMER is router or sta, not $(CROSSTALK_TIMER))
+endif
+
 .PHONY: crosstalk crosstalk-analysis crosstalk-check crosstalk-eco1
 
 $(CROSSTALK_DIR)/spef/$(TOP)_%.spef: PLACE_THREADS = 1
@@ -32,14 +56,22 @@ $(foreach corner,$(CROSSTALK_CORNERS),$(CROSSTALK_DIR)/spef/$(TOP)_$(corner).spe
 	HANDOFF_DIR=$(CROSSTALK_DIR)/spef HANDOFF_FROM=$(FLOW_DIR)/final $(EXTRACT) flow/handoff_parasitics.tcl \
 	  > $(CROSSTALK_DIR)/logs/parasitics.log 2>&1 || { tail -20 $(CROSSTALK_DIR)/logs/parasitics.log; exit 1; }
 
+$(CROSSTALK_BOUND_DIR)/$(TOP)_%_late.spef: $(CROSSTALK_SPEF_DIR)/$(TOP)_%.spef scripts/crosstalk_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/crosstalk_spef.py $< --factor 2 -o $@
+
+$(CROSSTALK_BOUND_DIR)/$(TOP)_%_early.spef: $(CROSSTALK_SPEF_DIR)/$(TOP)_%.spef scripts/crosstalk_spef.py
+	@mkdir -p $(@D)
+	python3 scripts/crosstalk_spef.py $< --factor 0 -o $@
+
 crosstalk: PLACE_THREADS = 1
-crosstalk: $(FINAL_DEF) $(CROSSTALK_SPEF)
+crosstalk: $(CROSSTALK_INPUTS)
 	@mkdir -p $(CROSSTALK_DIR)/logs $(CROSSTALK_DIR)/reports
 	@rm -f $(CROSSTALK_DIR)/reports/crosstalk_* $(CROSSTALK_SUMMARY)
 	@status=0; \
 	printf '%s\n' $(CROSSTALK_SESSIONS) | xargs -P $(CROSSTALK_JOBS) -I SESSION bash -c \
 	  'MODE=$${0%_*} CORNER=$${0#*_} CROSSTALK_DIR=$(CROSSTALK_DIR) CROSSTALK_SPEF=$(CROSSTALK_SPEF_DIR)/$(TOP)_$${0#*_}.spef \
-	    $(PLACE_ROUTE) flow/crosstalk.tcl > $(CROSSTALK_DIR)/logs/crosstalk_$$0.log 2>&1 \
+	    $(CROSSTALK_SESSION) > $(CROSSTALK_DIR)/logs/crosstalk_$$0.log 2>&1 \
 	    || { echo "crosstalk: session $$0 failed"; exit 1; }' SESSION || status=1; \
 	python3 scripts/crosstalk_summary.py $(CROSSTALK_DIR)/reports --sessions $(CROSSTALK_SESSIONS) \
 	  --signoff $(SIGNOFF_REPORT) $(if $(filter 1,$(CROSSTALK_STRICT)),--strict) > $(CROSSTALK_SUMMARY) || status=1; \
@@ -60,7 +92,7 @@ crosstalk-analysis:
 # Every miss under the corrected bound, setup or hold, must be a named exception.
 crosstalk-check:
 	@python3 scripts/crosstalk_check.py $(CROSSTALK_DIR)/reports $(CROSSTALK_EXCEPTIONS) --sessions $(CROSSTALK_SESSIONS) \
-	  --signoff $(SIGNOFF_REPORT) --database $(FLOW_DIR)/final/$(TOP).odb > $(CROSSTALK_CHECK); \
+	  --signoff $(SIGNOFF_REPORT) $(CROSSTALK_LAYOUT) > $(CROSSTALK_CHECK); \
 	status=$$?; cat $(CROSSTALK_CHECK); exit $$status
 
 crosstalk-eco1: eco1

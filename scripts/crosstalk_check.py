@@ -37,17 +37,21 @@ def main():
     parser.add_argument("exceptions", help="endpoint, check and session patterns, each with its reason")
     parser.add_argument("--sessions", nargs="+", required=True, help="mode_corner of every session that must have run")
     parser.add_argument("--signoff", required=True, help="the sign-off's report.json of the same layout")
-    parser.add_argument("--database", required=True, help="the layout's database, which every session must have read")
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--database", help="the layout's database, which every session must have read")
+    layout.add_argument("--netlist", help="the layout's netlist, which every session must have read")
     arguments = parser.parse_args()
+    kind = "database" if arguments.database else "netlist"
+    read = arguments.database or arguments.netlist
 
     exceptions = read_exceptions(arguments.exceptions)
     results, problems = load(arguments.reports, arguments.sessions, arguments.signoff)
     # A report of another layout, or one older than the layout, is a session that did not run.
-    changed = os.path.getmtime(arguments.database)
+    changed = os.path.getmtime(read)
     for session, result in list(results.items()):
-        if os.path.realpath(result["database"]) != os.path.realpath(arguments.database) or result["written"] < changed:
-            problems.append(f"{session}: the report is of {result['database']} and not of {arguments.database} "
-                            "as it is now")
+        found, path = result["layout"]
+        if found != kind or os.path.realpath(path) != os.path.realpath(read) or result["written"] < changed:
+            problems.append(f"{session}: the report is of {path} and not of {read} as it is now")
             del results[session]
 
     misses, excepted = [], []

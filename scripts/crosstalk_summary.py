@@ -84,16 +84,22 @@ def check_credit_path(words, report, path):
 
 def read_session(folder, session):
     path = f"{folder}/crosstalk_{session}.rpt"
-    header, runs, probe, credit_path, limit, database = None, {}, None, None, None, None
+    header, runs, probe, credit_path, limit, layout = None, {}, None, None, None, None
     with open(path) as text:
         for line in text:
             words = line.split()
             if not words:
                 continue
+            # The router's sessions read the layout's database, OpenSTA's its netlist, the hand-off's SDC and
+            # three SPEF files.
             if (words[0] == "mode" and len(words) == 8 and words[2] == "corner" and words[4] == "database"
                     and words[6] == "parasitics"):
                 header = f"{words[1]}_{words[3]}"
-                database = words[5]
+                layout = ("database", words[5])
+            elif (words[0] == "mode" and len(words) == 14 and words[2] == "corner" and words[4] == "netlist"
+                    and tuple(words[6::2]) == ("constraints", "parasitics", "late", "early")):
+                header = f"{words[1]}_{words[3]}"
+                layout = ("netlist", words[5])
             elif words[0] == "clock" and len(words) == 4 and words[2] == "period":
                 float(words[3])
             elif words[0] in ("factor1", "bound"):
@@ -133,7 +139,7 @@ def read_session(folder, session):
         if os.path.getsize(f"{folder}/crosstalk_{session}_{suffix}") == 0:
             raise ValueError(f"{folder}/crosstalk_{session}_{suffix} is empty")
     return {"runs": runs, "probe": probe, "credit_path": credit_path, "limit": limit, "endpoints": endpoints,
-            "database": database, "written": os.path.getmtime(path)}
+            "layout": layout, "written": os.path.getmtime(path)}
 
 
 def check_gains(path, limit):
