@@ -796,6 +796,18 @@ and once for early delays with a factor of 0. The timer runs
 on-chip-variation analysis, in which each side of a check takes its own
 parasitics, as the table asks.
 
+With ``CROSSTALK_TIMER=sta`` the sessions (``flow/crosstalk_sta.tcl``) run in
+OpenSTA, as the hand-off timing does. They read the final netlist and the
+hand-off's SDC of their mode (``CROSSTALK_SDC_DIR``, the hand-off folder),
+whose reference pins are the ones the sign-off chose at each corner, instead
+of the router's database and the constraints. OpenSTA's ``read_spef`` does not
+scale couplings by 2, so ``make crosstalk`` first writes two copies of each
+corner's SPEF with ``scripts/crosstalk_spef.py``, one with every coupling
+doubled for the late side and one with every coupling at 0 for the early
+side. The sessions read these where the router's read the SPEF with a factor.
+The rest of the bound, the credit correction included, is the same. The
+physical plan (Eight-stream derivative) gives the reason and the figures.
+
 ``scripts/crosstalk_summary.py`` compares each session's worst setup and hold
 slack at factor 1 with the sign-off's figures of the same layout
 (``SIGNOFF_REPORT``, the sign-off's ``report.json``). The run fails when any of

@@ -811,3 +811,21 @@ now size 8 (``noise_buffer``, ``noise_tree_size``), and the trees that carry
 the unused clears from tie cells take them on every driver
 (``strong_tied_clears``). The worst ratio is then 0.840, on a synchronizer
 input (run ``2026-12-26_release_2.0``).
+
+Crosstalk sessions. The bound's sessions of releases 1.3 and 2.0 run in the
+router's timer on the layout's database. That timer counts an output budget
+from its reference pin's late arrival in a hold check, where the sign-off
+takes the early one. On release 2.0 it read the shift-mode hold of
+``m_axis_tdata[22]`` at the slow corner as 0.2466 ns against the sign-off's
+0.4896 ns, which made that port the session's worst hold, 71.6 ps below the
+sign-off's worst, and the bound's factor-1 check failed.
+With ``CROSSTALK_TIMER=sta`` the sessions run in OpenSTA, as the hand-off
+timing does, on the final netlist, the hand-off's mode SDCs and the hand-off
+extraction, with the late and early parasitics written as SPEF copies
+(integration notes, Crosstalk bound). On release 2.0's layout all nine
+sessions then read the sign-off's factor-1 setup and hold to within the
+rounding of their reports, the worst corrected setup is +0.072 ns and the
+worst hold under the bound +0.050 ns, both in func at the slow corner, and
+nothing misses (run ``2026-12-26_s8_crosstalk_opensta``). Layouts after 2.0
+take ``CROSSTALK_TIMER=sta``. 1.3 and 2.0 keep the router's sessions, so that
+their released checks do not change.
