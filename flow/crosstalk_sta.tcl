@@ -19,8 +19,8 @@ read_verilog $netlist
 link_design $top
 
 # The hand-off's SDC of the mode names the register whose clock pin each port budget counts from,
-# as the sign-off chose it at each corner. The constraints' own helper, run in OpenSTA, chose an
-# SRAM's clock pin in shift and capture at the fast corner, which read setup 1.4 ps above the
+# as the sign-off chose it at each corner. The constraints' at_mean_arrival, run in OpenSTA, chose
+# an SRAM's clock pin in shift and capture at the fast corner, which read setup 1.4 ps above the
 # sign-off there.
 set ::clock_tree_built 1
 set ::ingoda_tae_corner $corner

@@ -68,8 +68,8 @@ own timing table for shift at slow (0.489599 ns)::
 The router's timer reached the same reference pin at 2.7688 ns, its late
 arrival, and read 0.2466 ns.
 
-A first version read the constraints themselves, whose helper picks the
-reference pin in the session. OpenSTA picked the clock pin of
+A first version read the constraints themselves, whose ``at_mean_arrival``
+picks the reference pin in the session. OpenSTA picked the clock pin of
 ``g_buffer[1]``'s SRAM in shift and capture at the fast corner, where the
 sign-off uses ``u_timestamp_mapper.mu[67]``, and setup there read +1.42 ps.
 The sessions therefore read the hand-off's SDC, which holds the sign-off's
