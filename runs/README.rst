@@ -43,6 +43,7 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-26_release_2.0                 1a57a35  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
 2026-12-26_s8_power_breakdown          1a57a35  analysis   --        --        --        --         --   --          --
 2026-12-26_s8_correlation_calibration  6c11cbc  timing     +0.086    0.000     +0.052    --         --   --          --
+2026-12-26_s8_crosstalk_opensta        6f85301  timing     +0.072    0.000     +0.050    --         --   --          --
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -126,3 +127,8 @@ Its inputs are that run's, and the tables come from
 ``2026-12-26_s8_correlation_calibration`` fits per-metal
 factors of the flow's extraction to the sign-off's on release 2.0's layout;
 its figures are the flow's own with those factors.
+
+``2026-12-26_s8_crosstalk_opensta`` runs the crosstalk bound of
+release 2.0's layout in OpenSTA; its figures are the corrected bound's worst
+setup and setup TNS in func at the slow corner and the bound's worst hold over
+every mode and corner.
