@@ -23,3 +23,6 @@ export SYNTH_CLOCK_GATING SYNTH_PERIOD UNGATED_REGISTERS
 INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
 INTEGRATION_TABLE_OPTIONS = --release 2.1 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
   --functional-margin $(FUNCTIONAL_MARGIN)
+
+# The crosstalk bound runs in OpenSTA, whose factor-1 timing equals the sign-off's.
+CROSSTALK_TIMER = sta
