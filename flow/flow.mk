@@ -369,9 +369,9 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# The newest release, the eight-stream derivative (2.0), is signed off whole after releases 1.0 to
-# 1.3 are rebuilt and compared with what they recorded. Each earlier release keeps its own whole
-# run as a target, 1.3's with its own checks judged as the newest release's are.
+# The newest release, the clock-gated eight-stream block (2.1), is signed off whole after releases
+# 1.0 to 2.0 are rebuilt and compared with what they recorded. Each earlier release keeps its own
+# whole run as a target, 1.3's and 2.0's with their own checks judged as the newest release's are.
 # The own checks' output is kept, and every check that failed must be a row of the pending list
 # under the design's name (DESIGN/CHECK), a key without a colon, which the sign-off leaves to the
 # project.
@@ -390,9 +390,20 @@ $(S8_FINAL) &: FORCE
 	$(MAKE) VARIANT=s8 gds
 endif
 
-signoff: $(FINAL_GDS) eco1 eco2 eco3 $(S8_FINAL)
-signoff: RELEASE_CONFIG = $(S8_CONFIG)
-signoff: RELEASE_CHECKS = s8-checks
+# the clock-gated build's final layout and GDS
+S8_GATED_CONFIG = signoff/$(TOP)_s8_gated.toml
+S8_GATED_FINAL = build/s8_gated/final/$(TOP).def build/s8_gated/final/$(TOP).gds
+ifneq ($(VARIANT),s8_gated)
+$(S8_GATED_FINAL) &: FORCE
+	$(MAKE) VARIANT=s8_gated gds
+endif
+
+signoff: $(FINAL_GDS) eco1 eco2 eco3 $(S8_FINAL) $(S8_GATED_FINAL)
+signoff: RELEASE_CONFIG = $(S8_GATED_CONFIG)
+signoff: RELEASE_CHECKS = s8-checks VARIANT=s8_gated
+signoff-2.0: $(S8_FINAL)
+signoff-2.0: RELEASE_CONFIG = $(S8_CONFIG)
+signoff-2.0: RELEASE_CHECKS = s8-checks
 signoff-1.3: eco3
 signoff-1.3: RELEASE_CONFIG = $(ECO3_CONFIG)
 signoff-1.3: RELEASE_CHECKS = eco3-checks
@@ -400,7 +411,7 @@ signoff-1.3: RELEASE_CHECKS = eco3-checks
 # Make runs every line that calls $(MAKE) even under make -n, so the sign-off stands on a line of its
 # own and the lines hand their results on in files. The run ends with the sign-off's verdict line
 # and then the own checks'.
-signoff signoff-1.3:
+signoff signoff-2.0 signoff-1.3:
 	@mkdir -p $(dir $(OWN_CHECK_LOG))
 	@rm -f $(OWN_CHECK_LOG) $(OWN_CHECK_FAILED) $(SIGNOFF_LOG)
 	$(if $(filter signoff,$@),set -o pipefail; { echo "== release-compare"; $(MAKE) release-compare; } 2>&1 \
@@ -419,7 +430,7 @@ signoff signoff-1.3:
 	tail -1 $(OWN_CHECK_SUMMARY); \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0
 
 signoff-1.0: $(FINAL_GDS)
 	status=0; \
