@@ -59,7 +59,8 @@ foreach line [split $setup_text \n] {
       lappend faults "unconstrained endpoint $name"
     }
   } elseif {$section eq "unclocked" && [string trim $line] ne ""} {
-    # A spare flop's clock is tied low until a change uses it.
+    # A spare flop is unclocked until a change uses it: its clock pin is tied low, or its
+    # spare clock gate's enable is, which the timer takes as a constant clock.
     if {[regexp {^spare_\d{3}_dff\d+/CLK$} [string trim $line]]} {
       incr spare_clocks
     } else {
@@ -71,7 +72,7 @@ foreach line [split $setup_text \n] {
 }
 
 if {$spare_clocks} {
-  puts "check $mode: $spare_clocks spare flops with their clocks tied low"
+  puts "check $mode: $spare_clocks spare flops unclocked, their clocks or their gates' enables tied low"
 }
 
 if {$mode eq "func"} {

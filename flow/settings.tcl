@@ -73,6 +73,8 @@ set place_density 0.60
 set place_threads 8
 # spare clusters placed with the logic
 set spares_in_base 0
+# a spare clock gate in every cluster, on its region's clock root, clocking the cluster's flops
+set spare_clock_gates 0
 set layer_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # clock tree

@@ -9,3 +9,9 @@ set utilization_max 0.53
 
 # clock tree
 set clock_gate_sets 1
+
+# spare clock gates
+# With most leaves behind gates a spare flop would find few ungated leaf drivers near it, so each
+# cluster gets a gate of its own, clocked from its region's domain by the tree builder and held
+# closed until a change ties its enable high.
+set spare_clock_gates 1

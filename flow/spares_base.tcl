@@ -12,6 +12,9 @@ if {$spare_pass eq "base"} {
   set spare_list $flow_dir/spare_top_up.tcl
   set spare_options --top-up
 }
+if {$spare_clock_gates} {
+  lappend spare_options --gates
+}
 write_def $spare_input
 if {[catch {exec python3 scripts/spare_base.py $spare_input $spare_list {*}$spare_options} result]} {
   error "spares: $result"
@@ -21,6 +24,7 @@ puts $result
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_cells {}
+set spare_clocks {}
 source $spare_list
 
 # One tie-low and one tie-high net a cluster; every spare input is on one of them, and the
@@ -33,14 +37,26 @@ foreach spare $spare_cells {
   $inst setPlacementStatus PLACED
   tie_spare $inst $master_name $cluster $ties
 }
+
+# spare gates' clocks
+# Each goes on its domain's clock root, which must exist, so that a wrong name stops the stage
+# instead of leaving the gate on a new, undriven net.
+foreach spare_clock $spare_clocks {
+  lassign $spare_clock gate_name root_name domain
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "spares: no clock root $root_name of $domain for $gate_name"
+  }
+  [[$block findInst $gate_name] findITerm CLK] connect $root
+}
 global_connect
 
-# Repair must not size or remove them. The flops stay free, since the tree builder stops on a
-# register that it may not touch.
+# Repair must not size or remove them. The flops and clock gates stay free, since the tree
+# builder stops on a register or gate that it may not touch.
 set kept {}
 foreach spare $spare_cells {
   lassign $spare name master_name
-  if {![string match sg13g2_sdf* $master_name]} {
+  if {![string match sg13g2_sdf* $master_name] && $master_name ne "sg13g2_slgcp_1"} {
     lappend kept $name
   }
 }

@@ -19,7 +19,22 @@ MIX = [
     ("tiehi", "sg13g2_tiehi", 1),
 ]
 
+# A build with spare clock gates adds one to every cluster, and the cluster's flops take their
+# clock from it.
+GATE_KIND = "gate"
+GATE_MIX = [(GATE_KIND, "sg13g2_slgcp_1", 1)]
+
 KINDS = tuple(kind for kind, cell, count in MIX)
-CELL_OF_KIND = {kind: cell for kind, cell, count in MIX}
-SPARE_NAME = re.compile(r"spare_(\d{3})_(" + "|".join(KINDS) + r")(\d+)$")
+CELL_OF_KIND = {kind: cell for kind, cell, count in MIX + GATE_MIX}
+SPARE_NAME = re.compile(r"spare_(\d{3})_(" + "|".join(KINDS + (GATE_KIND,)) + r")(\d+)$")
 TIE_NET = re.compile(r"spare_(\d{3})_(lo|hi)$")
+GATED_CLOCK_NET = re.compile(r"spare_(\d{3})_gclk$")
+
+
+def cluster_mix(gates):
+    """The cells of one cluster, with the clock gate where the build has them."""
+    return MIX + (GATE_MIX if gates else [])
+
+
+def cluster_kinds(gates):
+    return tuple(kind for kind, cell, count in cluster_mix(gates))

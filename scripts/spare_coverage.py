@@ -11,7 +11,7 @@ import sys
 import numpy as np
 
 from lef_views import read_lef
-from spare_cells import CELL_OF_KIND, KINDS, SPARE_NAME
+from spare_cells import CELL_OF_KIND, GATE_KIND, SPARE_NAME, cluster_kinds, cluster_mix
 
 RADIUS = 100.0
 EDGE_STEP = 5.0
@@ -237,6 +237,44 @@ def register_domains(design):
     return domains, untraced
 
 
+def clock_roots(design):
+    """{clock port: net} of the output of each functional clock's mux, where its tree starts."""
+    components = design["components"]
+    connectivity = design["connectivity"]
+    roots = {}
+    for port in CLOCK_PORTS:
+        net = connectivity.net_of.get(("PIN", port))
+        muxes = [instance for instance, pin in design["nets"].get(net, [])
+                 if instance in components and CLOCK_MUX.match(components[instance][0]) and pin in ("A0", "A1")]
+        if len(muxes) != 1:
+            raise ValueError(f"{port} enters {len(muxes)} clock muxes, not one")
+        root = connectivity.net_of.get((muxes[0], "X"))
+        if not root or connectivity.source(root) != (port, False):
+            raise ValueError(f"the output of {muxes[0]} does not carry {port} with test_mode low")
+        roots[port] = root
+    return roots
+
+
+def region_domain(point, registers, radius=RADIUS):
+    """The domain of most registers within radius of a point, or of the nearest register.
+
+    registers is a pair of arrays: register centres (n x 2) and their clock ports (n)."""
+    centres, ports = registers
+    distance = np.hypot(centres[:, 0] - point[0], centres[:, 1] - point[1])
+    near = ports[distance <= radius]
+    if not len(near):
+        return str(ports[int(np.argmin(distance))]), 0
+    names, counts = np.unique(near, return_counts=True)
+    return str(names[int(np.argmax(counts))]), int(counts.max())
+
+
+def register_points(design, domains):
+    components, sizes = design["components"], design["sizes"]
+    names = sorted(domains)
+    centres = np.array([centre(components[name], sizes) for name in names]).reshape(-1, 2)
+    return centres, np.array([domains[name] for name in names])
+
+
 def pin_edge_points(design, name):
     """Points every EDGE_STEP um along the macro's side that holds its signal pins."""
     component = design["components"][name]
@@ -325,9 +363,44 @@ def coverage_targets(design):
     return targets, logic, srams, domains, untraced
 
 
+def clock_driver(design, net):
+    """The cell and pin that drive a clock net, traced back through the tree's buffers."""
+    connectivity = design["connectivity"]
+    for _ in range(64):
+        instance, pin = connectivity.driver.get(net, (None, None))
+        if instance is None or instance == "PIN" or not CLOCK_BUFFER.match(design["components"][instance][0]):
+            return instance, pin
+        net = connectivity.net_of.get((instance, "A"))
+    return None, None
+
+
+def clock_loads(design, net):
+    """The pins that a clock net reaches, through the tree's buffers."""
+    components = design["components"]
+    connectivity = design["connectivity"]
+    found, pending, seen = [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            if instance == "PIN" or connectivity.driver.get(net) == (instance, pin):
+                continue
+            if CLOCK_BUFFER.match(components[instance][0]):
+                pending += [connectivity.net_of[(instance, output)] for output in ("X", "Y")
+                            if (instance, output) in connectivity.net_of]
+            else:
+                found.append((instance, pin))
+    return found
+
+
 # spare use
 # A spare is unused while every input sits on its own cluster's tie nets and no output drives
-# anything. A tie cell is unused while its output drives its own cluster's tie net alone.
+# anything. A tie cell is unused while its output drives its own cluster's tie net alone. A spare
+# clock gate is unused while its enables are tied low, its clock comes from a domain's ungated
+# tree (or its tie-low net) and its output clocks its own cluster's flops alone, which may take
+# their clock from it.
 def spare_use(design):
     """{spare: reason} of every spare that the layout uses; the others are free."""
     connectivity = design["connectivity"]
@@ -340,9 +413,25 @@ def spare_use(design):
         cluster, kind = match.group(1), match.group(2)
         ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
         own_tie = {"tielo": f"spare_{cluster}_lo", "tiehi": f"spare_{cluster}_hi"}.get(kind)
+        gated = f"spare_{cluster}_gclk"
         for pin, direction in sorted(design["directions"][component[0]].items()):
             net = connectivity.net_of.get((name, pin))
-            if direction == "INPUT" and net not in ties:
+            if kind == GATE_KIND and direction == "INPUT":
+                if pin == "CLK":
+                    source = connectivity.source(net) if net else None
+                    if net != f"spare_{cluster}_lo" and (not source or source[1]):
+                        used[name] = f"CLK on {plain(net) if net else 'no net'}, no ungated clock"
+                elif net != f"spare_{cluster}_lo":
+                    used[name] = f"{pin} on {plain(net) if net else 'no net'}"
+            elif kind == GATE_KIND and direction == "OUTPUT":
+                strangers = [f"{instance}/{load}" for instance, load in (clock_loads(design, net) if net else [])
+                             if not (load == "CLK" and instance.startswith(f"spare_{cluster}_dff"))]
+                if net and (net != gated or strangers):
+                    used[name] = f"{pin} drives {plain(net)}"
+            elif direction == "INPUT" and kind == "dff" and pin == "CLK" and net and \
+                    clock_driver(design, net) == (f"spare_{cluster}_{GATE_KIND}0", "GCLK"):
+                continue
+            elif direction == "INPUT" and net not in ties:
                 used[name] = f"{pin} on {plain(net) if net else 'no net'}"
             elif direction == "OUTPUT" and own_tie:
                 strangers = [instance for instance, _ in nets.get(net, [])
@@ -426,7 +515,7 @@ def read_allowances(path):
             words = line.split("#", 1)[0].split()
             if not words:
                 continue
-            if len(words) < 6 or (words[0] not in KINDS and words[0] != "*"):
+            if len(words) < 6 or (words[0] not in cluster_kinds(True) and words[0] != "*"):
                 raise ValueError(f"{path} line {number}: want KIND X1 Y1 X2 Y2 REASON, got: {line.strip()}")
             x1, y1, x2, y2 = (float(value) for value in words[1:5])
             allowances.append((words[0], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), " ".join(words[5:])))
@@ -441,7 +530,7 @@ def allowed(kind, bin_xy, allowances):
     return None
 
 
-def measure_by_kind(layout, radius):
+def measure_by_kind(layout, radius, kinds):
     """Per kind: spares, used, worst distance and where, and the bins holding a target beyond radius."""
     design = read_design(layout)
     targets, _, _, _, untraced = coverage_targets(design)
@@ -450,7 +539,7 @@ def measure_by_kind(layout, radius):
     points = np.array([point for _, _, point in targets])
     used = spare_use(design)
     results = {}
-    for kind in KINDS:
+    for kind in kinds:
         sources = free_spares(design, kind, used)
         total = sum(1 for name in design["components"]
                     if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == kind)
@@ -466,11 +555,12 @@ def measure_by_kind(layout, radius):
 
 def by_kind(arguments):
     radius = arguments.radius
+    kinds = cluster_kinds(arguments.gates)
     allowances = read_allowances(arguments.allowances) if arguments.allowances else []
     layouts = [("before", arguments.layout)] + ([("after", arguments.after)] if arguments.after else [])
     measured = {}
     for label, layout in layouts:
-        results, count, used = measure_by_kind(layout, radius)
+        results, count, used = measure_by_kind(layout, radius, kinds)
         measured[label] = results
         print(f"{label}: {layout}, {count} targets, {len(used)} spares used")
         for name in sorted(used):
@@ -481,7 +571,7 @@ def by_kind(arguments):
         heading += f" {label + ' free':>12} {'worst um':>9} {'bins out':>9}"
     print()
     print(heading)
-    for kind in KINDS:
+    for kind in kinds:
         row = f"{kind:<6} {CELL_OF_KIND[kind]:<16}"
         for label, _ in layouts:
             result = measured[label][kind]
@@ -490,13 +580,13 @@ def by_kind(arguments):
         print(row)
     for label, _ in layouts:
         prefix = "" if label == "before" else "after_"
-        for kind in KINDS:
+        for kind in kinds:
             print(f"FIGURE spare_kind_{prefix}worst_um_{kind} {measured[label][kind]['worst']:.1f}")
 
     # regions beyond the radius, and those lost between the layouts
     misses, used_allowances = [], set()
     for label, _ in layouts:
-        for kind in KINDS:
+        for kind in kinds:
             for x1, y1, x2, y2, count in regions_of(measured[label][kind]["beyond"]):
                 print(f"BEYOND {label} {kind}: ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um, {count} bins")
     # A single layout is measured only; the check is the comparison of two.
@@ -506,7 +596,7 @@ def by_kind(arguments):
               f"judged only against a later layout (--after)")
         return 0
     lost_total = 0
-    for kind in KINDS:
+    for kind in kinds:
         lost = measured["after"][kind]["beyond"] - measured["before"][kind]["beyond"]
         lost_total += len(lost)
         for x1, y1, x2, y2, count in regions_of(lost):
@@ -522,7 +612,7 @@ def by_kind(arguments):
         state = "applies" if index in used_allowances else "not needed"
         print(f"ALLOWED {kind} ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um, {state}: {reason}")
 
-    for kind in KINDS:
+    for kind in kinds:
         bins = [bin_xy for who, bin_xy in misses if who == kind]
         if bins:
             shown = ", ".join(f"({bx * BIN_UM:.0f}, {by * BIN_UM:.0f})" for bx, by in bins[:5])
@@ -539,6 +629,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("--radius", type=float, default=RADIUS, help="largest distance in um")
+    parser.add_argument("--gates", action="store_true", help="every cluster holds a spare clock gate")
     parser.add_argument("--lattice", type=float, metavar="RADIUS",
                         help="count the cells of a hexagonal lattice that hold the targets, clusters unused")
     parser.add_argument("--by-kind", action="store_true",
@@ -586,12 +677,34 @@ def main():
     if not clusters:
         print(f"spare coverage: FAIL, no spare cluster in {os.path.basename(args.layout)}")
         return 1
+    # Only a cluster that holds the whole mix, no more and no less, counts toward coverage.
+    wanted = {}
+    for kind, _, count in cluster_mix(args.gates):
+        wanted[kind] = count
+    incomplete = {}
+    for cluster, names in clusters.items():
+        held = {}
+        for name in names:
+            kind = SPARE_NAME.match(name).group(2)
+            held[kind] = held.get(kind, 0) + 1
+        if held != wanted:
+            differences = [f"{kind} {held.get(kind, 0)} of {wanted.get(kind, 0)}"
+                           for kind in sorted(set(held) | set(wanted)) if held.get(kind, 0) != wanted.get(kind, 0)]
+            incomplete[cluster] = ", ".join(differences)
     centres = {}
     for cluster, names in clusters.items():
+        if cluster in incomplete:
+            continue
         points = [centre(components[name], sizes) for name in names]
         centres[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     spare_cells = sum(len(names) for names in clusters.values())
-    print(f"{len(clusters)} clusters, {spare_cells} spare cells")
+    print(f"{len(clusters)} clusters, {spare_cells} spare cells"
+          f"{', each with a spare clock gate' if args.gates else ''}")
+    for cluster in sorted(incomplete)[:20]:
+        print(f"MISS cluster {cluster} is incomplete: {incomplete[cluster]}")
+    if not centres:
+        print(f"spare coverage: FAIL, no complete spare cluster in {os.path.basename(args.layout)}")
+        return 1
 
     # distances
     worst = {}
@@ -615,10 +728,11 @@ def main():
     print(f"FIGURE spare_coverage_worst_um {worst['all targets'][0]:.1f}")
     for distance, key, target, cluster in sorted(misses, reverse=True)[:20]:
         print(f"MISS {plain(key)}: {plain(target)} {distance:.1f} um from cluster {cluster}")
-    if misses:
-        print(f"spare coverage: FAIL, {len(misses)} targets beyond {args.radius:g} um of a cluster")
+    if misses or incomplete:
+        print(f"spare coverage: FAIL, {len(misses)} targets beyond {args.radius:g} um of a complete cluster, "
+              f"{len(incomplete)} incomplete clusters")
         return 1
-    print(f"spare coverage: PASS, every target within {args.radius:g} um of a cluster")
+    print(f"spare coverage: PASS, every target within {args.radius:g} um of a complete cluster")
     return 0
 
 

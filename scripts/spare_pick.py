@@ -7,14 +7,14 @@ import sys
 
 import numpy as np
 
-from spare_cells import KINDS, SPARE_NAME
+from spare_cells import SPARE_NAME, cluster_kinds
 from spare_coverage import RADIUS, coverage_targets, free_spares, nearest_two, plain, read_design, spare_use
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF of the layout")
-    parser.add_argument("kind", choices=KINDS, help="kind of spare cell")
+    parser.add_argument("kind", choices=cluster_kinds(True), help="kind of spare cell")
     parser.add_argument("x", type=float, help="x of the point in um")
     parser.add_argument("y", type=float, help="y of the point in um")
     parser.add_argument("reach", type=float, help="largest distance from the point in um")
