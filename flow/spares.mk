@@ -4,6 +4,9 @@ HANDOFF_DIR ?= build/handoff
 SPARE_DEF = $(FLOW_DIR)/final/$(TOP).def
 SPARE_NETLIST = $(FLOW_DIR)/final/$(TOP).v
 SPARE_CSV = $(HANDOFF_DIR)/$(TOP).spares.csv
+# 1 where every cluster holds a spare clock gate (a build with spare_clock_gates in its settings)
+SPARE_GATES ?=
+SPARE_OPTIONS = $(if $(filter 1,$(SPARE_GATES)),--gates)
 
 .PHONY: spare-mix spare-coverage spare-list
 
@@ -14,12 +17,12 @@ spare-mix:
 
 spare-coverage:
 	@test -f $(SPARE_DEF) || { echo "spare-coverage: no layout $(SPARE_DEF)"; exit 1; }
-	@python3 scripts/spare_coverage.py $(SPARE_DEF)
+	@python3 scripts/spare_coverage.py $(SPARE_DEF) $(SPARE_OPTIONS)
 
 spare-list:
 	@test -f $(SPARE_DEF) || { echo "spare-list: no layout $(SPARE_DEF)"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)
-	@python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_CSV)
+	@python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_CSV) $(SPARE_OPTIONS)
 
 # a map of the outline, the SRAMs and the clusters with their 100 um reach
 SPARE_MAP ?= $(HANDOFF_DIR)/$(TOP).spares.svg

@@ -13,6 +13,8 @@ CHECK_MODES = func shift capture
 TEST_CORNERS = slow typ fast
 export VARIANT_SETTINGS
 SPARE_LIST ?= $(FLOW_DIR)/spare_cells.csv
+# Every spare cluster has a clock gate (spare_clock_gates in the settings).
+SPARE_GATES = 1
 
 # Synthesis gates by inference, over one period for all clocks (clk_core's).
 SYNTH_CLOCK_GATING = 1
