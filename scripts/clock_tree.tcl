@@ -17,8 +17,9 @@ set spef_file [string map [list % [dict get $kit_corners $corner] "{corner}" [di
 set max_skew 0.6
 set max_insertion 2.7
 set insertion_clocks {clk_core clk_pkt}
-set mode_clocks [dict create func {clk_core clk_pkt clk_ref clk_ring} shift {scan_clk}]
-set mode_sdc [dict create func constraints/ingoda_tae_func.sdc shift constraints/ingoda_tae_shift.sdc]
+set mode_clocks [dict create func {clk_core clk_pkt clk_ref clk_ring} shift {scan_clk} capture {scan_clk}]
+set mode_sdc [dict create func constraints/ingoda_tae_func.sdc shift constraints/ingoda_tae_shift.sdc \
+  capture constraints/ingoda_tae_capture.sdc]
 set corner_libs [dict create \
   slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
   typical [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
@@ -105,11 +106,17 @@ foreach clock [dict get $mode_clocks $mode] {
   }
   set earliest {}
   set latest {}
+  set total 0.0
+  set spare_sinks {}
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival < 0.0 || $arrival > 1e6} {
       lappend faults "$clock: no arrival at [get_full_name $pin] ($arrival)"
       continue
+    }
+    set total [expr {$total + $arrival}]
+    if {[string match spare_* [get_full_name $pin]]} {
+      lappend spare_sinks [list [get_full_name $pin] $arrival]
     }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival [get_full_name $pin]]
@@ -130,6 +137,10 @@ foreach clock [dict get $mode_clocks $mode] {
     latest [format %.3f $insertion] at [lindex $latest 1]"
   figure clock_skew_${mode}_${corner}_${clock}_ns $skew
   figure clock_insertion_${mode}_${corner}_${clock}_ns $insertion
+  foreach spare $spare_sinks {
+    note [format "spare flop %s: %.3f ns, against the mean of %s's sinks %.3f ns" [lindex $spare 0] [lindex $spare 1] $clock \
+      [expr {$total / [llength $sinks]}]]
+  }
   if {$skew > $max_skew} {
     lappend faults [format "%s skew %.3f ns over %.1f ns" $clock $skew $max_skew]
   }
@@ -137,6 +148,21 @@ foreach clock [dict get $mode_clocks $mode] {
     lappend faults [format "%s insertion delay %.3f ns over %.1f ns" $clock $insertion $max_insertion]
   }
 }
+
+# spare flops
+# A spare flop is no sink until a change clocks it. Its clock pin is tied low, or its spare clock
+# gate's enable is, and the timer then takes its clock as a constant. One that a change clocks
+# counts like any register above.
+set spare_flops [get_cells -quiet spare_*_dff*]
+set unclocked 0
+foreach cell $spare_flops {
+  if {![llength [get_property [get_pins [get_full_name $cell]/CLK] clocks]]} {
+    incr unclocked
+  }
+}
+note "[llength $spare_flops] spare flops, [expr {[llength $spare_flops] - $unclocked}] clocked and counted above,\
+  $unclocked unclocked and no sinks"
+
 foreach pin $sram_pins {
   if {[get_full_name $pin] ni $seen_sram} {
     lappend faults "SRAM clock pin [get_full_name $pin] is no sink of any $mode clock"
