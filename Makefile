@@ -13,6 +13,7 @@ VARIANT ?=
 -include flow/eco1.mk
 -include flow/eco2.mk
 -include flow/eco2_trial.mk
+-include flow/spare_gate_trial.mk
 -include flow/eco3.mk
 -include flow/crosstalk.mk
 -include flow/noise.mk
