@@ -96,6 +96,7 @@ def main():
     area = 0.0
     access = {port: [] for port in CLOCK_PORTS}
     clocked = {}
+    opened = []
     for cluster in sorted(clusters):
         order = {name: (cluster_kinds(True).index(SPARE_NAME.match(name).group(2)), int(SPARE_NAME.match(name).group(3)))
                  for name in clusters[cluster]}
@@ -139,6 +140,8 @@ def main():
                     faults.append(f"{name} does not take its clock from {gate}")
                     continue
                 row["gate"] = gate
+                if gate in used:
+                    opened.append(name)
                 source = connectivity.source(connectivity.net_of.get((name, "CLK")))
                 row["domain"] = source[0] if source else regions[cluster]
             if (master.startswith("sg13g2_sdf") and not args.gates) or (kind == GATE_KIND and tied_low):
@@ -172,6 +175,9 @@ def main():
         print(f"spare list: {len(used)} used spares left out")
         for name in sorted(used):
             print(f"  used {name}: {used[name]}")
+    if opened:
+        print(f"spare list: {len(opened)} free spare flops behind a gate that a change opened, "
+              f"{', '.join(opened[:5])}")
     if args.gates:
         for port in CLOCK_PORTS:
             on_tree, tied = clocked.get(port, [0, 0])
