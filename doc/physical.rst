@@ -414,11 +414,16 @@ cell                       kit cell
 cluster, kind              from the name
 x_um, y_um, orient         lower-left corner and orientation
 inputs                     ``PIN=net`` pairs, separated by spaces
-outputs                    connected outputs as ``PIN=net`` (the tie cells)
+outputs                    connected outputs as ``PIN=net`` (the tie cells and
+                           the spare clock gates)
+domain                     the clock domain of a spare flop or spare clock
+                           gate (builds with spare clock gates only)
+gate                       the spare clock gate that clocks the flop (the
+                           same builds, flop rows)
 ``<clock>_driver``         nearest ungated leaf driver with fewer than eight
-                           loads, on flop rows only
+                           loads, on rows whose clock pin is tied low
 ``<clock>_loads``          that driver's loads
-``<clock>_distance_um``    its distance to the spare flop
+``<clock>_distance_um``    its distance to the spare cell
 =========================  ===================================================
 
 ``<clock>`` stands for ``clk_core``, ``clk_pkt``, ``clk_ref`` and
@@ -752,6 +757,38 @@ mix and naming, its inputs tied inactive and its outputs open, and starts in
 three short rows around its centre. Detailed placement makes them legal, and
 the non-flop spares are kept from repair. The placed list is also written as
 ``build/s8/spare_cells.csv``, whose flops the scan checks exempt.
+
+Spare clock gates (release 2.1). In the clock-gated build most leaf drivers
+sit behind a gate, and already on release 2.0 the nearest ungated leaf with
+room for a load lay up to 1.4 mm from a spare flop for ``clk_pkt`` and 1.7 mm
+for ``clk_ref`` and ``clk_ring``. With ``spare_clock_gates`` set, as the gated
+build's settings do, every cluster also holds one ``sg13g2_slgcp_1``
+(``spare_<cluster>_gate0``), whose output net ``spare_<cluster>_gclk`` clocks
+the cluster's two flops. The tree does not exist yet at placement, so the
+gate's CLK goes on the clock root of its region's domain, the output of that
+domain's clock mux. The region's domain is the one that most registers within
+100 um of the cluster's centre belong to, so a cluster among the scheduler's
+registers takes ``clk_core``. The tree builder then clocks the gate like the
+functional ones and balances its branch. On the first gated layout it hung
+each spare gate where a leaf buffer would stand, one level above the flops.
+GATE and SCE are tied to the cluster's tie-low net, so the gate stays closed
+in every mode and the spare flops draw no clock power. The timer takes a
+closed gate's output as a constant clock, so the spare flops are no sinks in
+the clock tree check and count as unclocked in the placement check, as they
+did with their clock pins tied low.
+
+A change that uses a spare flop ties its gate's GATE to the cluster's
+tie-high net in metal, or to an enable of its own, and the flop then arrives
+with its domain (run ``2026-12-26_s8_gated_spare_trial``: 1.889 ns against a
+``clk_pkt`` mean of 1.855 ns at the slow corner). Clusters that the ECO stage
+adds after its repair come after the tree, so their gates keep CLK on the
+tie-low net and the spare list names the nearest ungated leaf for them, as
+it does for 2.0's flops. The gate adds 8.16 um of row and 30.84 um2 to a
+cluster (84.48 um and 319.33 um2 in all). The gated build's placement put
+227 clusters (107 in ``clk_core``, 95 in ``clk_pkt``, 23 in ``clk_ring`` and
+2 in ``clk_ref``), about 7,000 um2 of spare gates, and the L's utilization
+with the spares is 0.5102. Spare coverage counts only complete clusters,
+which in a build with ``SPARE_GATES = 1`` must hold the gate as well.
 
 The outline, the SRAM places and the pins of this first full pass are frozen
 in ``flow/frozen_floorplan_s8.txt``, and the floorplan check compares every
