@@ -8,40 +8,41 @@ fast corner from the routed run on, and the cell area leaves out macros and
 fill. A record of each run that decided something is in the folder of its
 name.
 
-========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
-run                       commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflow   DRC  cell area   cells
-                                                                   (ns)                     (um2)
-========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
-2026-12-25_synth_n8       a38084c  synthesis  --        --        --        --         --   1,107,802   65,808
-2026-12-25_place_n6       1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
-2026-12-25_cts_n6         63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
-2026-12-25_route_n6       1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
-2026-12-25_signoff_n6     e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
-2026-12-25_signoff_n6     6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
-2026-12-25_signoff_final  e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
-2026-12-25_route_notch    5ce3c3e  routing    +0.235    0.000     +0.056    0          0    1,193,035   66,766
-2026-12-25_correlation    aadd7d3  timing     +0.101    0.000     +0.083    0          37   --          --
-2026-12-25_signoff_trial  210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
-2026-12-25_release        1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
-2026-12-25_decap_trial    32ca875  fill       --        --        --        --         0    1,193,567   66,843
-2026-12-25_capture        1a811b7  timing     --        --        +0.083    --         --   --          --
-2026-12-25_eco1_trial     41d24f6  eco        +0.081    0.000     +0.082    0          0    1,200,333   67,770
-2026-12-25_release_1.1    0dc820b  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
-2026-12-25_crosstalk      f77925f  timing     -0.589    -4.682    -0.146    --         --   --          --
-2026-12-25_static_drop    755682f  analysis   --        --        --        --         --   --          --
-2026-12-25_eco2           b2237b8  eco        +0.080    0.000     +0.082    0          0    1,241,342   69,495
-2026-12-25_eco2_trial     0fc8e55  eco        +0.101    0.000     +0.083    0          0    1,241,342   69,495
-2026-12-25_release_1.2    0fc8e55  sign-off   +0.101    0.000     +0.083    0          0    1,241,342   69,495
-2026-12-25_crosstalk_1.2  b23cc2e  timing     -0.024    -0.024    +0.173    --         --   --          --
-2026-12-25_noise_1.2      627e619  analysis   --        --        --        --         --   --          --
-2026-12-25_eco3           75b9202  eco        +0.081    0.000     +0.050    0          0    1,241,342   69,495
-2026-12-25_release_1.3    4f3889f  sign-off   +0.081    0.000     +0.050    0          0    1,241,342   69,495
-2026-12-26_s8_pass1       21f3de7  synthesis  --        --        --        --         --   1,110,598   65,983
-2026-12-26_s8_pass1       08a9f8e  sign-off   +0.148    0.000     +0.023    0          0    1,480,872   81,344
-2026-12-26_s8_pass2       cdbea4e  sign-off   +0.098    0.000     +0.032    0          0    1,490,800   81,464
-2026-12-26_s8_congestion  28e3b4c  eco        +0.083    0.000     +0.047    0          0    --          --
-2026-12-26_release_2.0    1a57a35  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
-========================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+run                               commit   stage      WNS (ns)  TNS (ns)  hold WNS  overflow   DRC  cell area   cells
+                                                                           (ns)                     (um2)
+================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
+2026-12-25_synth_n8               a38084c  synthesis  --        --        --        --         --   1,107,802   65,808
+2026-12-25_place_n6               1fd078c  placement  +0.467    0.000     -0.666    --         --   946,725     57,408
+2026-12-25_cts_n6                 63c8e51  cts        +0.024    0.000     -0.935    --         --   --          --
+2026-12-25_route_n6               1a68583  routing    +0.664    0.000     +0.055    0          37   1,197,373   67,522
+2026-12-25_signoff_n6             e233d6d  sign-off   +0.334    0.000     +0.082    0          37   1,196,738   --
+2026-12-25_signoff_n6             6003106  sign-off   +0.235    0.000     +0.056    0          37   1,193,035   66,766
+2026-12-25_signoff_final          e156d27  sign-off   +0.218    0.000     +0.014    0          37   1,193,035   66,766
+2026-12-25_route_notch            5ce3c3e  routing    +0.235    0.000     +0.056    0          0    1,193,035   66,766
+2026-12-25_correlation            aadd7d3  timing     +0.101    0.000     +0.083    0          37   --          --
+2026-12-25_signoff_trial          210a3a9  sign-off   +0.101    0.000     +0.083    0          37   1,193,567   66,843
+2026-12-25_release                1dfa190  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
+2026-12-25_decap_trial            32ca875  fill       --        --        --        --         0    1,193,567   66,843
+2026-12-25_capture                1a811b7  timing     --        --        +0.083    --         --   --          --
+2026-12-25_eco1_trial             41d24f6  eco        +0.081    0.000     +0.082    0          0    1,200,333   67,770
+2026-12-25_release_1.1            0dc820b  sign-off   +0.101    0.000     +0.083    0          0    1,193,567   66,843
+2026-12-25_crosstalk              f77925f  timing     -0.589    -4.682    -0.146    --         --   --          --
+2026-12-25_static_drop            755682f  analysis   --        --        --        --         --   --          --
+2026-12-25_eco2                   b2237b8  eco        +0.080    0.000     +0.082    0          0    1,241,342   69,495
+2026-12-25_eco2_trial             0fc8e55  eco        +0.101    0.000     +0.083    0          0    1,241,342   69,495
+2026-12-25_release_1.2            0fc8e55  sign-off   +0.101    0.000     +0.083    0          0    1,241,342   69,495
+2026-12-25_crosstalk_1.2          b23cc2e  timing     -0.024    -0.024    +0.173    --         --   --          --
+2026-12-25_noise_1.2              627e619  analysis   --        --        --        --         --   --          --
+2026-12-25_eco3                   75b9202  eco        +0.081    0.000     +0.050    0          0    1,241,342   69,495
+2026-12-25_release_1.3            4f3889f  sign-off   +0.081    0.000     +0.050    0          0    1,241,342   69,495
+2026-12-26_s8_pass1               21f3de7  synthesis  --        --        --        --         --   1,110,598   65,983
+2026-12-26_s8_pass1               08a9f8e  sign-off   +0.148    0.000     +0.023    0          0    1,480,872   81,344
+2026-12-26_s8_pass2               cdbea4e  sign-off   +0.098    0.000     +0.032    0          0    1,490,800   81,464
+2026-12-26_s8_congestion          28e3b4c  eco        +0.083    0.000     +0.047    0          0    --          --
+2026-12-26_release_2.0            1a57a35  sign-off   +0.106    0.000     +0.052    0          0    1,511,664   82,090
+2026-12-26_s8_gated_spare_trial   49f0f66  eco        -0.059    -0.099    -0.055    0          0    1,445,868   72,414
+================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
 first layout. Its hold figure is the worst over both modes at the three
@@ -112,3 +113,11 @@ of the eight-stream block from a clean checkout, which ran ``make signoff``
 on 00b2099 and again on 1a57a35 (own checks changed only) with the same
 layout and sign-off figures; it wrote the ``ingoda_tae_s8`` rows of
 ``runs/signoff.csv``.
+
+``2026-12-26_s8_gated_spare_trial`` opens one spare clock gate of the
+clock-gated build and uses its flop in a metal-only change, which is not
+delivered. The gated build does not reach its final layout by itself at that
+commit, so the trial's start came from the build's own repaired database
+routed with two settings changed, as its record explains. The row's figures
+are the flow's own timing after the change, which equal the start's, and are
+no figures of release 2.1.
