@@ -772,10 +772,13 @@ registers takes ``clk_core``. The tree builder then clocks the gate like the
 functional ones and balances its branch. On the first gated layout it hung
 each spare gate where a leaf buffer would stand, one level above the flops.
 GATE and SCE are tied to the cluster's tie-low net, so the gate stays closed
-in every mode and the spare flops draw no clock power. The timer takes a
-closed gate's output as a constant clock, so the spare flops are no sinks in
-the clock tree check and count as unclocked in the placement check, as they
-did with their clock pins tied low.
+in every mode and the spare flops draw no clock power. The gates themselves
+still take the clock, about 2.3 uW each at the typical corner, or 0.5 mW for
+232 of them against release 2.1's power target (OpenROAD's power report on
+the trial's start layout, clock activity only, not the sign-off's check).
+The timer takes a closed gate's output as a constant clock, so the spare
+flops are no sinks in the clock tree check and count as unclocked in the
+placement check, as they did with their clock pins tied low.
 
 A change that uses a spare flop ties its gate's GATE to the cluster's
 tie-high net in metal, or to an enable of its own, and the flop then arrives
