@@ -191,6 +191,11 @@ Other checks
   kind, between (700, 1410) and (740, 1520) um. A released change takes its
   spares where its kind's coverage suffers least and lists such regions.
 
+Earlier releases. With the spare gates in the shared flow behind their
+setting, ``make release-compare`` with none of their builds present at commit
+a3c0589 found all ten recorded views of releases 1.0 to 2.0 equal to their
+records (DEF by SHA-256, GDS by content).
+
 Not checked: the sign-off's frozen, routing and DRC checks, LVS and power.
 The typical corner was timed only by the sign-off's slack check. The start
 layout is not the flow's, as explained above, so nothing here is a figure of
