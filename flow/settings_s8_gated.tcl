@@ -34,3 +34,9 @@ set groute_overflow_edges 2
 # hold there within 0.007 ns of the sign-off's, from 0.013.
 set extraction_capacitance {Metal1 1.000 Metal2 0.916 Metal3 0.989 Metal4 1.039 Metal5 0.990}
 set extraction_resistance {Metal1 1.003 Metal2 1.040 Metal3 1.030 Metal4 0.994 Metal5 1.003}
+
+# spare clock gates
+# With most leaves behind gates a spare flop would find few ungated leaf drivers near it, so each
+# cluster gets a gate of its own, clocked from its region's domain by the tree builder and held
+# closed until a change ties its enable high.
+set spare_clock_gates 1
