@@ -213,6 +213,17 @@ foreach box $channel_sites side $channel_sides {
   }
   create_blockage -region $mouth -max_density $mouth_density
 }
+
+# notch corner
+# A build may hold cells to half density around the notch's inner corner, where clk_pkt, its
+# reset and the ingress bus enter the L from the notch's two inner edges.
+if {$notch_corner_reach > 0} {
+  set reach $notch_corner_reach
+  create_blockage -region [list [expr {$notch_x - $reach}] [expr {$notch_y - $reach}] [expr {$notch_x + 2 * $reach}] $notch_y] \
+    -max_density $mouth_density
+  create_blockage -region [list [expr {$notch_x - $reach}] $notch_y $notch_x [expr {$notch_y + 2 * $reach}]] \
+    -max_density $mouth_density
+}
 set_routing_layers -signal $signal_layers
 
 # pins

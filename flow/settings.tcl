@@ -50,6 +50,7 @@ set min_logic_width 150.0
 set mouth_depth 40.0
 set mouth_margin 20.0
 set mouth_density 50
+set notch_corner_reach 0
 set signal_layers Metal1-Metal5
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2

@@ -7,6 +7,12 @@ source flow/settings_s8.tcl
 # so the L holds less, and the check bounds it from above only.
 set utilization_max 0.53
 
+# floorplan
+# The notch's inner corner, where clk_pkt, its reset and the ingress bus enter the L, crowded once
+# the spare gates joined clk_pkt's root there (six edges over the adjusted capacity). Cells within
+# 50 um of it are held to half density, as at the channel mouths.
+set notch_corner_reach 50.0
+
 # placement
 # Gating took about half of the a22oi_1 selects, the most pin-dense cells, so Metal2 keeps 30% in
 # hand instead of 35%. With 35% each build left one Metal2 edge a track over its adjusted capacity

@@ -49,6 +49,51 @@ foreach spare_clock $spare_clocks {
   }
   [[$block findInst $gate_name] findITerm CLK] connect $root
 }
+
+# Clusters added after the tree find it built, so each of their gates takes the nearest leaf of a
+# domain's tree that drives fewer than a leaf's worth of pins, and the router joins it with the
+# cluster's other nets.
+if {$spare_clock_gates && $spare_pass ne "base"} {
+  set leaves {}
+  foreach clock $functional_clocks {
+    set mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]]
+    set root [get_full_name [get_nets -of_objects [get_pins [get_full_name $mux]/X]]]
+    foreach inst [$block getInsts] {
+      if {![string match "clkbuf_leaf_*_$root" [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [list $inst [$iterm getNet] $clock]
+        }
+      }
+    }
+  }
+  foreach spare $spare_cells {
+    lassign $spare name master_name
+    if {$master_name ne $clock_gate_cell} continue
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set best {}
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf driver net clock
+      if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} continue
+      lassign [$driver getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {![llength $best]} {
+      error "spares: no leaf with room for $name"
+    }
+    lassign $best driver net clock
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "spares: $name on [$net getName] ($clock), [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+  }
+}
 global_connect
 
 # Repair must not size or remove them. The flops and clock gates stay free, since the tree

@@ -154,7 +154,7 @@ def main():
         by_domain = {}
         for domain in regions.values():
             by_domain[domain] = by_domain.get(domain, 0) + 1
-        state = "clocks tied low until a change clocks them" if args.top_up else "clocks on their domain's root"
+        state = "clocks tied low until the stage puts them on a leaf of a tree" if args.top_up else "clocks on their domain's root"
         print(f"spare_base: {len(regions)} spare clock gates, {state}: "
               + ", ".join(f"{domain} {count}" for domain, count in sorted(by_domain.items())))
     return 0
