@@ -20,17 +20,21 @@ SPARE_TRIAL_SIGNAL = u_sequence_checker.judge_late
 # The trial reads the gated build's finished layout and never starts the flow that makes it.
 spare-gate-trial: $(SPARE_TRIAL_GDS) $(SPARE_TRIAL_NETLIST) $(SPARE_TRIAL_DIR)/trial.toml
 
-$(SPARE_TRIAL_START) $(SPARE_TRIAL_START_DEF):
-	@echo "spare-gate-trial: no layout $@, run make VARIANT=s8_gated gds first"; exit 1
+# The start is a file of the gated build's own flow, so the trial only tests that it is there.
+define require_trial_start
+	@test -f $(SPARE_TRIAL_START) -a -f $(SPARE_TRIAL_START_DEF) \
+	  || { echo "spare-gate-trial: no layout in $(SPARE_TRIAL_FROM)/final, run make VARIANT=s8_gated gds first"; exit 1; }
+endef
 
 # the change, chosen on the start layout's own spare list
-$(SPARE_TRIAL_CHANGE): $(SPARE_TRIAL_START_DEF) scripts/spare_gate_trial.py scripts/spare_list.py scripts/spare_coverage.py
+$(SPARE_TRIAL_CHANGE): scripts/spare_gate_trial.py scripts/spare_list.py scripts/spare_coverage.py
+	$(require_trial_start)
 	@mkdir -p $(SPARE_TRIAL_DIR)
 	python3 scripts/spare_list.py $(SPARE_TRIAL_START_DEF) $(SPARE_TRIAL_LIST) --gates
 	python3 scripts/spare_gate_trial.py $(SPARE_TRIAL_START_DEF) $(SPARE_TRIAL_LIST) $(SPARE_TRIAL_SIGNAL) $@
 
 $(SPARE_TRIAL_DEF): PLACE_THREADS = $(SPARE_TRIAL_THREADS)
-$(SPARE_TRIAL_DEF): $(SPARE_TRIAL_START) $(SPARE_TRIAL_CHANGE) flow/spare_gate_trial.tcl flow/settings.tcl \
+$(SPARE_TRIAL_DEF): $(SPARE_TRIAL_CHANGE) flow/spare_gate_trial.tcl flow/settings.tcl \
   flow/settings_s8_gated.tcl flow/rc.tcl flow/eco_common.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 	@mkdir -p $(SPARE_TRIAL_DIR)/logs $(SPARE_TRIAL_DIR)/reports
 	@start=$$(date +%s); \
