@@ -72,9 +72,12 @@ eco3-lef-compare:
 # the chip's views, the integration notes' tables and the picture come from ECO 3's layout
 .PHONY: handoff handoff-tables eco3-picture eco3-spare-checks eco3-checks
 
-# The newest six-stream release hands off by default, the derivative under VARIANT=s8.
+# The newest six-stream release hands off by default, the derivative under VARIANT=s8 and the
+# clock-gated build under VARIANT=s8_gated.
 ifeq ($(VARIANT),s8)
 handoff: handoff-2.0
+else ifeq ($(VARIANT),s8_gated)
+handoff: handoff-2.1
 else
 handoff: eco3
 	$(MAKE) handoff-1.3

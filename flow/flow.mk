@@ -360,6 +360,20 @@ handoff-tables-2.0: $(FINAL_GDS)
 	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
+# release 2.1
+# The clock-gated build hands off from build/s8_gated in the same way.
+.PHONY: handoff-2.1 handoff-tables-2.1
+ifneq ($(VARIANT),s8_gated)
+handoff-2.1 handoff-tables-2.1:
+	$(MAKE) $@ VARIANT=s8_gated
+else
+handoff-2.1: $(FINAL_GDS)
+	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+
+handoff-tables-2.1: $(FINAL_GDS)
+	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
+endif
+
 # sign-off
 # The whole run judges the final layout, and the project's own checks follow whatever its verdict.
 # Other makefiles add their checks as further own-checks:: rules.

@@ -36,6 +36,10 @@ foreach clock [all_clocks] {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
+    # A spare flop behind its closed gate sees no edge, which reads as infinite.
+    if {![string is double -strict $late] || abs($late) > 1e6 || abs($early) > 1e6} {
+      continue
+    }
     if {$late > [get_property $pin arrival_max_fall]} {
       continue
     }
