@@ -24,8 +24,9 @@ set clock_gate_sets 1
 # In shift clk_core's branch was held back to clk_pkt's arrival, which the far notch and the trees
 # behind the gates make 3.6 ns at the slow corner. A scan input's hold then needed more delay than
 # its functional setup at half the period left (-0.06 ns at sign-off on chain 2). clk_core may
-# now arrive up to 0.6 ns ahead, the skew that a domain is allowed, and capture's few crossings
-# from clk_core take the hold delay instead.
+# now arrive up to 0.6 ns ahead, and capture's crossings from clk_core take the hold delay
+# instead. Leads of 0.13 and 0.3 ns still left -0.15 and -0.11 ns of hold at global route. The
+# skew over all domains in shift then exceeds 0.6 ns, while each chain sees only its own domain's.
 set scan_branch_lead {clk_core 0.6}
 
 # routing
