@@ -39,6 +39,9 @@ dict for {clock pins} $sinks {
   lappend all {*}$pins
 }
 lassign [arrival_spread $all] low mean high
+if {$mode eq "shift"} {
+  set figure "FIGURE clock_spread_shift_${corner}_scan_clk_ns [format %.3f [expr {$high - $low}]]"
+}
 if {$mode eq "shift" && $high - $low > $clock_skew_limit} {
   lappend misses "scan_clk spreads [format %.3f [expr {$high - $low}]] ns over all domains"
 }
@@ -61,6 +64,9 @@ if {$mode eq "func"} {
 }
 
 puts $report ""
+if {[info exists figure]} {
+  puts $report $figure
+}
 foreach miss $misses {
   puts $report "MISS $miss"
 }

@@ -480,6 +480,7 @@ clock-report: $(FINAL_DEF)
 	    || { echo "clock report: the $$mode $$corner session did not finish"; status=2; }; \
 	done; done; \
 	[ $$status -eq 0 ] || exit $$status; \
+	grep -h '^FIGURE' $(CLOCK_REPORTS); \
 	grep -h MISS $(CLOCK_REPORTS); found=$$?; \
 	[ $$found -ne 2 ] || exit 2; \
 	[ $$found -ne 0 ] || { echo "clock report: FAIL"; exit 1; }; \
