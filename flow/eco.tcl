@@ -43,6 +43,29 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_keep
 mark_new_cells $before eco_hold $cell_log
 close $cell_log
 
+# The repairs can put weak buffers into the test trees, such as a slew buffer before a clock
+# mux's select, and a build may give those the noise drivers' size again.
+if {$eco_noise_drivers} {
+  source flow/noise_drivers.tcl
+
+  # The clock muxes' selects are leaves of the test_mode tree, but their wires run to the clock
+  # pins at the edges, so their drivers take the same size.
+  set select_resized 0
+  foreach clock $functional_clocks {
+    set mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]]
+    set select [[sta::sta_to_db_pin [get_pins [get_full_name $mux]/S]] getNet]
+    foreach iterm [$select getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size] && $size < $noise_tree_size} {
+        replace_cell [get_cells [$driver getName]] sg13g2_${kind}_$noise_tree_size
+        incr select_resized
+      }
+    }
+  }
+  puts "eco: $select_resized clock mux select drivers resized"
+}
+
 # Repair moves and adds cells, some of them out of the placed spare clusters' reach, so more
 # clusters go there, and their ties are routed with the repaired nets.
 if {$spares_in_base} {

@@ -139,6 +139,8 @@ set eco_hold_margin [expr {$routed_hold_margin + $correlation_hold}]
 set eco_setup_margin $correlation_setup
 # a tighter slew limit than the Liberty's on signal nets, from the ECO stage's repair on
 set signal_slew_limit {}
+# the noise drivers again after the ECO stage's repairs
+set eco_noise_drivers 0
 
 # A derivative's own settings file, named by the build, overrides these.
 if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {

@@ -47,3 +47,8 @@ set extraction_resistance {Metal1 1.003 Metal2 1.040 Metal3 1.030 Metal4 0.994 M
 # cluster gets a gate of its own, clocked from its region's domain by the tree builder and held
 # closed until a change ties its enable high.
 set spare_clock_gates 1
+
+# ECO
+# The ECO stage's slew repair put a size-1 buffer before clk_pkt's clock mux select, a test net
+# that then passed its noise threshold (1.055). The noise drivers run again after the repairs.
+set eco_noise_drivers 1
