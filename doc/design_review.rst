@@ -810,3 +810,116 @@ with its run records and the project's own scripts before its closure.
 .. |d-run| replace:: the verification run ``2026-12-26_verify_1.3``
 .. |c-run| replace:: the derivative's placement run ``2026-12-26_s8_congestion``
 .. |r-run| replace:: the release 2.0 run ``2026-12-26_release_2.0``
+
+Clock gating plan review
+------------------------
+
+The plan's section on clock gating for power was read against the
+requirements and release 2.0's records before the gated build was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The gated build reuses 2.0's frozen L, sized to 52% of 2.0's cells,
+       spares and SRAMs, and the floorplan check holds the L to 52% within a
+       point. Gating removes more select area than the gates add, so the L
+       would fall under 51% and the check would fail on every gated build.
+     - medium
+     - The gated build's check holds the outline, the notch, the SRAM places
+       and the pins to 2.0's frozen record and the L's utilization to at most
+       53% (``utilization_max``), and reports the figure.
+     - the floorplan check on the gated layout's placed and final DEF: 0.5115
+       of the L with the spares, in |gl-run| and |q-run|
+   * - G-2
+     - The plan gave eight flops as the point where a gate pays for its own
+       clock power, but a gate costs about 2 to 3 uW against about 4.9 uW
+       saved for each gated flop, so it pays from about one flop.
+     - low
+     - The minimum of eight stays, for its real reason: fewer gates, fewer
+       tree nodes, less skew and less gate area. The layout deals each
+       enable's registers out eight to a gate.
+     - the power breakdown of 2.1 by gates and flops in |q-run|
+   * - G-3
+     - The kit's Liberty marks ``sg13g2_slgcp_1`` dont_use and dont_touch, so
+       synthesis inference may not use it as it stands.
+     - note
+     - The trial synthesis frees the cell for the gated build alone and
+       settles whether inference serves, with the RTL wrapper as fallback.
+       Inference served, over one period for all clocks.
+     - |gt-run|: bench, equiv, crossings, rtl and gatesim on the trial
+       netlist, and the equivalence checker
+   * - G-4
+     - A gate added as an extra tree level (about 0.4 to 0.5 ns at slow for
+       eight loads) would take ``clk_core``'s insertion to about 2.5 ns
+       against the 2.7 ns limit.
+     - note
+     - Each inferred gate drives eight registers, the load of a leaf. With one
+       gate per enable the builder gave each gate a tree of its own and
+       ``clk_pkt`` rose 0.85 ns over 2.0; with eight to a gate it rose
+       0.5 ns, and the tree builder keeps a buffer under each gate.
+     - insertion per domain at slow in the clock-tree check of |q-run|
+
+Release 2.0 review
+------------------
+
+Release 2.0's records and its three listed misses were read again before the
+gated build's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-24
+     - The crosstalk bound's sessions run in the router's timer, which reads
+       the shift-mode hold of ``m_axis_tdata[22]`` at slow 71.6 ps below the
+       sign-off, so 2.0 lists the bound's factor-1 check and the crosstalk
+       check as misses.
+     - medium
+     - With ``CROSSTALK_TIMER=sta`` the sessions run in OpenSTA on the final
+       netlist, the hand-off's mode SDCs and the hand-off extraction, with
+       SPEF copies for the late and early coupling and the setup credit read
+       from each path's report. The gated build takes it.
+     - |x-run|: the nine factor-1 figures within 0.05 ps of the sign-off on
+       2.0's layout, and the summary and check failing on a factor-1 SPEF with
+       its couplings scaled by 1.5; the bound on 2.1 in |q-run|
+   * - R-25
+     - The flow's own extraction reads 0.013 ns more hold slack than the
+       sign-off at the SRAM data inputs at slow, over the 0.010 ns margin.
+     - low
+     - The cause is the router's extraction of short Metal2 and Metal3 data
+       nets (3 to 24% more capacitance) and of the SRAM clock leaf on Metal4
+       (5% less). Per-metal factors fitted against the sign-off's extraction
+       on 2.0's layout (``make extraction-calibration``) scale the flow's
+       rules in the gated build.
+     - |k-run|: 0.007 ns on 2.0's layout and within the margins on three
+       layouts the fit never saw; the correlation check on 2.1 in |q-run|
+   * - R-26
+     - Spare flops on ``clk_pkt``, ``clk_ref`` and ``clk_ring`` lay up to over
+       a millimetre from a free ungated leaf since 1.2, and gating leaves
+       fewer free leaves.
+     - medium
+     - Every spare cluster of the gated build holds a spare clock gate,
+       clocked from its region's domain by the tree (or, for the clusters
+       that the ECO stage adds, from the nearest leaf with room), its enable
+       tied low. A metal-only change ties the enable high and uses the flop.
+     - |v-run|: one gate opened and its flop used, timed in func, shift and
+       capture; the spare list and coverage checks of |q-run|
+
+.. |gt-run| replace:: the trial synthesis run ``2026-12-26_s8_gated_trial_synthesis``
+.. |gl-run| replace:: the gated layout's run ``2026-12-26_s8_gated_layout``
+.. |q-run| replace:: the release 2.1 run ``2026-12-26_release_2.1``
+.. |x-run| replace:: the crosstalk run ``2026-12-26_s8_crosstalk_opensta``
+.. |k-run| replace:: the calibration run ``2026-12-26_s8_correlation_calibration``
+.. |v-run| replace:: the spare gate trial ``2026-12-26_s8_gated_spare_trial``

@@ -826,13 +826,14 @@ A change that uses a spare flop ties its gate's GATE to the cluster's
 tie-high net in metal, or to an enable of its own, and the flop then arrives
 with its domain (run ``2026-12-26_s8_gated_spare_trial``: 1.889 ns against a
 ``clk_pkt`` mean of 1.855 ns at the slow corner). Clusters that the ECO stage
-adds after its repair come after the tree, so their gates keep CLK on the
-tie-low net and the spare list names the nearest ungated leaf for them, as
-it does for 2.0's flops. The gate adds 8.16 um of row and 30.84 um2 to a
-cluster (84.48 um and 319.33 um2 in all). The gated build's placement put
-227 clusters (107 in ``clk_core``, 95 in ``clk_pkt``, 23 in ``clk_ring`` and
-2 in ``clk_ref``), about 7,000 um2 of spare gates, and the L's utilization
-with the spares is 0.5102. Spare coverage counts only complete clusters,
+adds after its repair come after the tree, so the stage puts each of their
+gates on the nearest leaf of a domain's tree that drives fewer than eight
+pins, and every spare flop has a built clock. The gate adds 8.16 um of row
+and 30.84 um2 to a cluster (84.48 um and 319.33 um2 in all). The gated
+build's placement puts 225 clusters (96 in ``clk_core``, 102 in ``clk_pkt``,
+22 in ``clk_ring`` and 5 in ``clk_ref``), and its ECO stage nine more, whose
+gates take leaves 13 to 145 um from their drivers. The L's utilization with
+the spares is 0.5115. Spare coverage counts only complete clusters,
 which in a build with ``SPARE_GATES = 1`` must hold the gate as well.
 
 The outline, the SRAM places and the pins of this first full pass are frozen
@@ -911,3 +912,113 @@ worst hold under the bound +0.050 ns, both in func at the slow corner, and
 nothing misses (run ``2026-12-26_s8_crosstalk_opensta``). Layouts after 2.0
 take ``CROSSTALK_TIMER=sta``. 1.3 and 2.0 keep the router's sessions, so that
 their released checks do not change.
+
+Clock gating (release 2.1)
+--------------------------
+
+Release 2.1 is the eight-stream block with its holding registers behind clock
+gates, laid out again on 2.0's frozen outline, SRAM places and pins. The RTL,
+the constraints and the checks are 2.0's. ``make VARIANT=s8_gated`` builds it
+in ``build/s8_gated`` with ``flow/settings_s8_gated.tcl`` over 2.0's
+settings, and its sign-off configuration is ``ingoda_tae_s8_gated``.
+
+Where the power goes. On release 2.0 the workload draws 77.93 mW (func,
+typical corner): 47.89 mW in the flops, 22.39 mW in the clock tree, 2.70 mW
+in data buffers and delay cells, 3.85 mW in other logic and 0.97 mW in the
+SRAMs (run ``2026-12-26_s8_power_breakdown``). Almost all of the flops' share
+is internal power at their clock pins. 7,320 flops hold their own value
+through a feedback select, 30.97 mW, and 6,414 of them (27.09 mW) sit in
+groups of eight or more that share an enable net: the per-stream state and
+counters of the sequence checker (1,779), the scheduler (1,529), the mapper
+(1,144), the rate table (834), the write controller (679), the sample buffers
+(476) and the parser (247). Each stream loads its state in few of its cycles,
+so those clock pins toggle for nothing most of the time.
+
+Gating plan. Synthesis infers the gates (``sg13g2_slgcp_1``, freed from the
+kit's dont_use list for this build) wherever at least eight register bits
+share a clock and an enable, so the RTL stays as released. The inference takes
+no enable under the block's constraints, because every unit's clear is the
+synchronized reset ORed with ``test_mode``, so the gated build is synthesized
+against one period of 8.695 ns for all clocks, and the layout is timed and
+repaired with the block's constraints as ever (run
+``2026-12-26_s8_gated_trial_synthesis``). The enable of each gate is the
+registered condition under which its registers load, with any synchronous
+clear in it, and its test enable is ``scan_en``, which the floorplan stage
+connects in place of the tie that synthesis leaves. Synthesis found no late
+enable. These registers stay on the free clock:
+
+=============================================  =====================================
+registers                                      why
+=============================================  =====================================
+``m_axis_tdata``, ``m_axis_tuser``             output port registers
+ingress and ring registers loaded from a port  port registers (``header_*``,
+                                               ``stream_word``, ``context_rate``,
+                                               ``address``, ``write_data``)
+synchronizer stages                            no enable, and never gated
+synchronized crossings: ``read_index_gray``,   crossing registers of the
+``core_ready``, the message and time           sign-off configuration
+crossings, local time, time set, snapshot
+request and acknowledge toggles
+sets under eight bits (162 bits)               a gate serves eight at least
+=============================================  =====================================
+
+The list is ``flow/ungated_registers.txt``. Synthesis reads it, and the
+floorplan stage stops if any listed register sits behind an inferred gate.
+The static crossings' sources (the snapshot copies and the stream
+configuration) load only on a request or a write and are gated, as the
+configuration registers have been since release 1.0.
+
+Eight registers to a gate. Synthesis spreads a set over gates of eight at
+most, the gate's fanout limit, and leaves some under eight. The first layout
+joined each set behind one gate (252 gates), which the tree builder then
+buffered with a tree of two levels of its own. It balanced every branch of
+the domain to those, and ``clk_pkt``'s mean arrival at the slow corner rose to
+2.31 ns (1.47 ns on 2.0). The floorplan stage therefore deals each set out
+eight registers to a gate in the order of their names, which keeps a word's
+bits together, and the few left over (under eight per set) keep the free clock
+with a hold select on the same enable. The gated build then has 796 inferred
+gates of eight registers (6,368 registers) and 385 registers on a hold select,
+beside the RTL's 64 gates, and ``clk_pkt``'s mean arrival on the first tree is
+1.97 ns and ``clk_core``'s 2.25 ns. The tree builder still puts one buffer
+between a gate and its eight registers.
+
+Scan inputs. In shift every domain's scan branch is held back to the deepest
+domain's arrival, which the far notch and the gated branches make ``clk_pkt``'s
+at about 3.5 ns. A ``clk_core`` chain's scan input is budgeted from the port's
+edge in shift and half a period from the mean arrival in func, so its hold
+needs about as much delay as the chain's first register's shift arrival, and
+its func setup allows the period less half of it less the mean func arrival.
+Held back to ``clk_pkt``, ``clk_core`` left no window: the first whole
+sign-off of the gated layout missed func setup by 0.057 ns at ``scan_in[2]``.
+In the gated build ``clk_core``'s branch may lead the deepest domain by up to
+0.6 ns (``scan_branch_lead``). Leads of 0.13 and 0.3 ns still left the scan
+inputs' hold at -0.15 and -0.11 ns at global route, and 0.4 ns only just
+closed it. The cost is the skew over all four domains in shift and capture,
+0.87 ns on the release layout against the 0.6 ns of design review DR-8. Every
+chain lies in one domain, so shift sees only its domain's own skew (0.27 ns),
+and capture's crossings from ``clk_core`` take their hold delay from repair.
+The own clock tree check still holds the shift skew to 0.6 ns and lists the
+miss.
+
+Floorplan and routing. Synthesis of the gated build uses 6,780 ``a22oi_1``
+where 2.0 used 11,859, since the gates take out the feedback selects, and the
+L holds less than the 52% it was sized for: 0.4985 of the L at the floorplan
+and 0.5115 with the spare clusters. The floorplan
+check holds the gated build to the frozen record and to at most 53%
+(``utilization_max``). The select padding of 2.0 was judged again at global
+route: without it five edges were over the adjusted capacity, with the
+scheduler's selects alone one, and with 2.0's padding none on the first
+routes, so it stays. Metal2 keeps 30% in hand instead of 35%, and cells
+within 50 um of the notch's inner corner, where ``clk_pkt``, its reset and the
+ingress bus enter the L, are held to half density, as at the channel mouths
+(six edges over there before, none after). The global router may still end one
+track over the adjusted capacity on an edge or two at the TopMetal1 straps'
+via columns while it reports free tracks there, and the gated build allows two
+such edges (``groute_overflow_edges``), holding detailed routing to no
+violation instead. The flow's extraction takes the per-metal factors above.
+
+ECO stage. Its slew repair put a size-1 buffer before ``clk_pkt``'s clock mux
+select, a leaf of the ``test_mode`` tree whose wire runs to the notch corner,
+and the noise bound then found that net at 1.055 of its threshold. The gated
+build's ECO stage runs the noise drivers again after its repairs and gives the
+four clock muxes' select drivers size 8 (``eco_noise_drivers``).

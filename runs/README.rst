@@ -44,7 +44,7 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-26_s8_power_breakdown          1a57a35  analysis   --        --        --        --         --   --          --
 2026-12-26_s8_correlation_calibration  6c11cbc  timing     +0.086    0.000     +0.052    --         --   --          --
 2026-12-26_s8_crosstalk_opensta        6f85301  timing     +0.072    0.000     +0.050    --         --   --          --
-2026-12-26_s8_gated_spare_trial        49f0f66  eco        -0.059    -0.099    -0.055    0          0    1,445,868   72,414
+2026-12-26_s8_gated_spare_trial        7816873  eco        +0.106    0.000     +0.074    0          0    --          --
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -135,9 +135,6 @@ setup and setup TNS in func at the slow corner and the bound's worst hold over
 every mode and corner.
 
 ``2026-12-26_s8_gated_spare_trial`` opens one spare clock gate of the
-clock-gated build and uses its flop in a metal-only change, which is not
-delivered. The gated build does not reach its final layout by itself at that
-commit, so the trial's start came from the build's own repaired database
-routed with two settings changed, as its record explains. The row's figures
-are the flow's own timing after the change, which equal the start's, and are
-no figures of release 2.1.
+clock-gated build's final layout (commit 7816873) and uses its flop in a
+metal-only change, which is not delivered; its figures are the sign-off's
+slack check on the changed layout.
