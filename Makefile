@@ -81,4 +81,4 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test stream-package function function-s8 bench-wind ci-flow ci-flow-s8
+ci: model-test stream-package function function-s8 bench-wind ci-flow ci-flow-s8 ci-flow-s8-gated

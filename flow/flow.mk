@@ -161,10 +161,13 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) flow-early
 
-# the same for the eight-stream derivative, in its own build folder
-.PHONY: ci-flow-s8
+# the same for the eight-stream derivative and its clock-gated build, each in its own build folder
+.PHONY: ci-flow-s8 ci-flow-s8-gated
 ci-flow-s8:
 	$(MAKE) ci-flow VARIANT=s8
+
+ci-flow-s8-gated:
+	$(MAKE) ci-flow VARIANT=s8_gated
 
 # hand-off views
 # The views come from the finished layout in FLOW_DIR (the chip's come from ECO 1's, see
