@@ -1606,6 +1606,335 @@ The sign-off's worst paths where they differ: ``scan_in[2]`` to
 
 .. end generated 2.0 functional margin
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the registers that hold their value behind
+clock gates, laid out again on 2.0's frozen outline. To the chip it is 2.0
+with new timing models, a lower power and a new layout inside the same
+outline: the outline, the notch, the pin positions, the supply straps, the
+SRAMs, the register map, ``BLOCK_ID``, the protocols, the clocks, the resets
+and the scan procedure are 2.0's. The sections above and Release 2.0 hold for
+2.1 except where this section says otherwise. The generated tables below come
+from 2.1's views and its sign-off report through ``make handoff-tables-2.1``,
+which reads the finished layout in ``build/s8_gated``.
+
+Views and checks
+~~~~~~~~~~~~~~~~
+
+``make handoff VARIANT=s8_gated`` (or ``make handoff-2.1``) writes the same
+views as 2.0's into ``build/handoff_s8_gated/``, and ``make s8-checks
+VARIANT=s8_gated`` times them in every mode at every corner against the
+sign-off, as for 2.0. The spare list ``ingoda_tae.spares.csv`` names each
+spare flop's domain and the spare clock gate that clocks it.
+
+Clock gates
+~~~~~~~~~~~
+
+About 6,400 of the 12,487 flops sit behind integrated clock gates
+(``sg13g2_slgcp_1``), eight registers to a gate, beside the 64 gates of the
+RTL. A gate opens on the cycle in which its registers load, so what the chip
+sees at the ports does not change.
+
+========  ===============================================================
+mode      what the gates do
+========  ===============================================================
+func      each gate passes the clock only when its enable, a registered
+          load condition with any synchronous clear in it, is high
+shift     ``scan_en`` holds every gate open, so each chain shifts on
+          every ``scan_clk`` edge as in 2.0
+capture   ``scan_en`` is low and each gate follows its enable, as in func;
+          the gates' enable checks are timed in capture as in func
+========  ===============================================================
+
+The Liberty models carry the gates inside the block, so the timing at the
+pins is all that they show. Asynchronous resets are not gated.
+
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+Every spare cluster holds a spare clock gate that clocks the cluster's two
+spare flops, on its region's clock tree, with GATE and SCE tied low. A
+metal-only change that uses a spare flop ties the gate's GATE to the
+cluster's tie-high spare (or to an enable of its own); until then the spare
+flops see no clock edge.
+
+Power
+~~~~~
+
+On the workload run of the sign-off (func, ``typ_1p20V_25C``):
+
+=====================================  ============  ============
+kind of cell                           2.0 (mW)      2.1 (mW)
+=====================================  ============  ============
+flops on a free clock                  47.14         19.90
+flops behind a clock gate              0.75          3.39
+clock tree (buffers, muxes)            22.39         13.72
+clock gates                            0.04          1.42
+data buffers and delay cells           2.70          2.89
+other logic                            3.85          4.24
+SRAMs                                  0.97          0.97
+spare cells and decap                  0.09          0.43
+total                                  77.93         46.97
+=====================================  ============  ============
+
+The interpolator (12.6 mW) and the clock tree above the gates (13.7 mW) are
+most of what remains, since the interpolator's pipeline loads every cycle.
+The figures are the sign-off's per-instance power of the release runs
+``2026-12-26_release_2.0`` and ``2026-12-26_release_2.1``, split by
+``make power-breakdown``. The straps are 2.0's, and the supply table below
+gives 2.1's static drop.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated 2.1 outline
+   Written by scripts/integration_tables.py from ingoda_tae.lef, ingoda_tae.v and the sign-off's report.
+
+================  ==============================================================================================
+item              value
+================  ==============================================================================================
+bounding box      2427.84 x 2415.42 um
+area of the L     4,652,978 um2
+outline           (0, 0), (0, 2415.42), (1319.04, 2415.42), (1319.04, 1323.00), (2427.84, 1323.00), (2427.84, 0)
+notch             (1319.04, 1323.00) to (2427.84, 2415.42), 1108.80 x 1092.42 um
+SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
+layout            DEF with SHA-256 d4cddcd8424a302c..., as the sign-off's report names it
+================  ==============================================================================================
+
+.. end generated 2.1 outline
+
+.. begin generated 2.1 pins
+   Written by scripts/integration_tables.py from ingoda_tae.lef.
+
+==========================  ========================  ======  ===============  ===============  ============
+ports                       edge                      layer   first (um)       last (um)        pitch (um)
+==========================  ========================  ======  ===============  ===============  ============
+**ingress**
+clk_pkt                     notch south (y 1323.00)   Metal2  1339.20
+rst_pkt_n                   notch south (y 1323.00)   Metal2  1344.96
+s_axis_tvalid               notch south (y 1323.00)   Metal2  1351.20
+s_axis_tlast                notch south (y 1323.00)   Metal2  1356.96
+s_axis_tready               notch south (y 1323.00)   Metal2  1363.20
+s_axis_tdata[0:15]          notch south (y 1323.00)   Metal2  [0] 1368.96      [15] 1459.20     5.76 to 6.24
+s_axis_tdata[16:31]         notch west (x 1319.04)    Metal3  [16] 1343.16     [31] 1433.04     5.88 to 6.30
+**egress**
+m_axis_tvalid               south (y 0)               Metal2  408.96
+m_axis_tuser[0:32]          south (y 0)               Metal2  [0] 415.20       [32] 607.20      5.76 to 6.24
+m_axis_tdata[0:31]          south (y 0)               Metal2  [0] 612.96       [31] 799.20      5.76 to 6.24
+**core clock and reset**
+clk_core                    west (x 0)                Metal3  824.88
+rst_core_n                  west (x 0)                Metal3  819.00
+**reference**
+clk_ref                     west (x 0)                Metal3  595.56
+rst_ref_n                   west (x 0)                Metal3  589.26
+pps                         west (x 0)                Metal3  583.38
+**register ring**
+clk_ring                    west (x 0)                Metal3  396.90
+rst_ring_n                  west (x 0)                Metal3  391.02
+ring_frame_in               west (x 0)                Metal3  384.72
+ring_data_in[0:7]           west (x 0)                Metal3  [0] 378.84       [7] 336.84       5.88 to 6.30
+ring_frame_out              west (x 0)                Metal3  330.96
+ring_data_out[0:7]          west (x 0)                Metal3  [0] 325.08       [7] 283.08       5.88 to 6.30
+**test**
+scan_clk                    west (x 0)                Metal3  1087.80
+scan_en                     west (x 0)                Metal3  1094.10
+test_mode                   west (x 0)                Metal3  1099.98
+scan_in[0:7]                west (x 0)                Metal3  [0] 1081.92      [7] 1039.92      5.88 to 6.30
+scan_out[0:7]               west (x 0)                Metal3  [0] 1034.04      [7] 992.04       5.88 to 6.30
+==========================  ========================  ======  ===============  ===============  ============
+
+.. end generated 2.1 pins
+
+.. begin generated 2.1 supply
+   Written by scripts/integration_tables.py from ingoda_tae.lef and the sign-off's report.
+
+===  ==========  ======  ==========  ==========  ========================  ====================
+net  layer       straps  width (um)  pitch (um)  centres, x (um)           y (um)
+===  ==========  ======  ==========  ==========  ========================  ====================
+VDD  TopMetal1   13      5.00        100.00      34.60 to 1234.60          7.34 to 2408.49
+     TopMetal1   11      5.00        100.00      1334.60 to 2334.60        7.34 to 1321.36
+VSS  TopMetal1   13      5.00        100.00      84.60 to 1284.60          6.93 to 2408.08
+     TopMetal1   11      5.00        100.00      1384.60 to 2384.60        6.93 to 1321.36
+===  ==========  ======  ==========  ==========  ========================  ====================
+
+The sign-off puts the block's power at 46.97 mW on its workload run (func,
+typ_1p20V_25C), 15.15 mW of it in the clock trees and 0.97 mW in the SRAMs,
+and the static drop at 0.119% (1.43 mV) on ``VDD`` and 0.100% (1.20 mV) on
+``VSS`` with every strap fed.
+
+.. end generated 2.1 supply
+
+Clocks and timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated 2.1 clock insertion
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============  ========  ===========  ===========
+clock           corner    earliest     latest
+==============  ========  ===========  ===========
+``clk_core``    slow      1.964        2.215
+                typical   1.246        1.445
+                fast      0.845        0.993
+``clk_pkt``     slow      1.685        1.992
+                typical   1.080        1.308
+                fast      0.735        0.903
+``clk_ref``     slow      0.892        0.950
+                typical   0.576        0.623
+                fast      0.397        0.427
+``clk_ring``    slow      1.400        1.505
+                typical   0.918        0.973
+                fast      0.619        0.662
+==============  ========  ===========  ===========
+
+.. end generated 2.1 clock insertion
+
+.. begin generated 2.1 input timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    setup                 at most   hold      at most
+==============================  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     slow      5.502                 6.000     0.088     0.500
+                                typical   3.323                           0.133
+                                fast      2.164                           0.137
+ring_data_in, ring_frame_in     slow      4.447                 22.000    -0.905    0.000
+                                typical   2.703                           -0.539
+                                fast      1.768                           -0.350
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated 2.1 input timing
+
+.. begin generated 2.1 output timing
+   Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
+
+==============================  ========  ====================  ========  ========  ========
+ports                           corner    clock-to-output, max  at most   min       at least
+==============================  ========  ====================  ========  ========  ========
+s_axis_tready                   slow      2.586                 4.000     2.578     0.500
+                                typical   1.648                           1.646
+                                fast      1.117                           1.115
+m_axis_tdata, tuser, tvalid     slow      3.766                 4.345     3.490     0.300
+                                typical   2.378                           2.212
+                                fast      1.602                           1.498
+ring_data_out, ring_frame_out   slow      2.327                 22.000    2.275     0.000
+                                typical   1.479                           1.446
+                                fast      0.993                           0.970
+==============================  ========  ====================  ========  ========  ========
+
+.. end generated 2.1 output timing
+
+Scan chains and test timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. begin generated 2.1 chains
+   Written by scripts/integration_tables.py from ingoda_tae.v.
+
+=====  ======  ========================
+chain  flops   ports
+=====  ======  ========================
+0      1,551   scan_in[0], scan_out[0]
+1      1,551   scan_in[1], scan_out[1]
+2      1,549   scan_in[2], scan_out[2]
+3      2,091   scan_in[3], scan_out[3]
+4      2,091   scan_in[4], scan_out[4]
+5      2,089   scan_in[5], scan_out[5]
+6      1,420   scan_in[6], scan_out[6]
+7      145     scan_in[7], scan_out[7]
+=====  ======  ========================
+
+The chains hold 12,487 flops. A full load takes 2,091 cycles, 83.6 us at 25
+MHz.
+
+.. end generated 2.1 chains
+
+.. begin generated 2.1 test input timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    setup                 at most   hold      at most
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tdata, tvalid, tlast     shift     slow      4.346                 17.100    1.366     2.900
+                                          typical   2.622                 18.190    0.908     1.810
+                                          fast      1.713                 18.795    0.635     1.205
+                                capture   slow      4.346                 17.100    1.366     2.900
+                                          typical   2.622                 18.190    0.908     1.810
+                                          fast      1.713                 18.795    0.635     1.205
+ring_data_in, ring_frame_in     shift     slow      2.790                 17.100    0.926     2.900
+                                          typical   1.672                 18.190    0.600     1.810
+                                          fast      1.074                 18.795    0.417     1.205
+                                capture   slow      2.790                 17.100    0.926     2.900
+                                          typical   1.672                 18.190    0.600     1.810
+                                          fast      1.074                 18.795    0.417     1.205
+scan_in                         shift     slow      3.022                 30.000    -0.285    0.000
+                                          typical   1.841                 30.000    -0.154    0.000
+                                          fast      1.195                 30.000    -0.096    0.000
+                                capture   slow      3.022                 30.000    -0.285    0.000
+                                          typical   1.841                 30.000    -0.154    0.000
+                                          fast      1.195                 30.000    -0.096    0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated 2.1 test input timing
+
+.. begin generated 2.1 test output timing
+   Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
+
+==============================  ========  ========  ====================  ========  ========  ========
+ports                           mode      corner    clock-to-output, max  at most   min       at least
+==============================  ========  ========  ====================  ========  ========  ========
+s_axis_tready                   shift     slow      3.803                 22.900    3.794     2.900
+                                          typical   2.388                 21.810    2.384     1.810
+                                          fast      1.591                 21.205    1.590     1.205
+                                capture   slow      3.803                 22.900    3.794     2.900
+                                          typical   2.388                 21.810    2.384     1.810
+                                          fast      1.591                 21.205    1.590     1.205
+m_axis_tdata, tuser, tvalid     shift     slow      4.215                 22.900    3.937     2.900
+                                          typical   2.650                 21.810    2.484     1.810
+                                          fast      1.781                 21.205    1.677     1.205
+                                capture   slow      4.216                 22.900    3.937     2.900
+                                          typical   2.650                 21.810    2.485     1.810
+                                          fast      1.781                 21.205    1.677     1.205
+ring_data_out, ring_frame_out   shift     slow      4.071                 22.900    4.013     2.900
+                                          typical   2.565                 21.810    2.529     1.810
+                                          fast      1.723                 21.205    1.699     1.205
+                                capture   slow      4.071                 22.900    4.013     2.900
+                                          typical   2.564                 21.810    2.529     1.810
+                                          fast      1.723                 21.205    1.699     1.205
+scan_out                        shift     slow      4.850                 30.000    3.649     0.000
+                                          typical   2.999                 30.000    2.267     0.000
+                                          fast      1.956                 30.000    1.509     0.000
+                                capture   slow      4.850                 30.000    3.649     0.000
+                                          typical   2.999                 30.000    2.267     0.000
+                                          fast      1.956                 30.000    1.509     0.000
+==============================  ========  ========  ====================  ========  ========  ========
+
+.. end generated 2.1 test output timing
+
+Functional margin
+~~~~~~~~~~~~~~~~~
+
+.. begin generated 2.1 functional margin
+   Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
+
+========  ======  ==========  ==========  =====================================================================================================================
+corner    check   functional  sign-off    worst functional path
+========  ======  ==========  ==========  =====================================================================================================================
+slow      setup   +0.156      +0.106      ``u_output_stage.m_axis_tuser[1]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[1]``
+          hold    +0.242      +0.242      ``g_buffer[7].u_sample_buffer.port_a_data[10]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[10]``
+typical   setup   +1.619      +1.618      ``u_output_stage.m_axis_tdata[29]$_DFFE_PP0P_/Q`` to ``m_axis_tdata[29]``
+          hold    +0.153      +0.153      ``g_buffer[7].u_sample_buffer.port_a_data[10]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[10]``
+fast      setup   +2.432      +2.432      ``u_output_stage.m_axis_tdata[29]$_DFFE_PP0P_/Q`` to ``m_axis_tdata[29]``
+          hold    +0.074      +0.074      ``g_buffer[0].u_sample_buffer.port_b_write$_DFF_PP0_/Q`` to ``g_buffer[0].u_sample_buffer.sram.macro/B_MEN``
+========  ======  ==========  ==========  =====================================================================================================================
+
+The sign-off's worst paths where they differ: ``scan_in[2]`` to
+``u_epoch_scheduler.read_index[70]$_DFFE_PP0P_/SCD`` (slow setup and typical
+setup and fast setup).
+
+.. end generated 2.1 functional margin
+
+
 Known limits
 ------------
 

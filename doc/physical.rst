@@ -1022,3 +1022,12 @@ select, a leaf of the ``test_mode`` tree whose wire runs to the notch corner,
 and the noise bound then found that net at 1.055 of its threshold. The gated
 build's ECO stage runs the noise drivers again after its repairs and gives the
 four clock muxes' select drivers size 8 (``eco_noise_drivers``).
+
+Result. The release layout draws 46.97 mW on the workload run (77.93 on
+2.0): the flops 23.29 mW (47.89), the clock tree above the gates 13.72 mW
+(22.39) and the 860 gates 1.42 mW; the plan expected about 45 mW. The
+interpolator's pipeline, which loads every cycle, and the ingress parser's
+port registers are most of what stays on the free clock. Cell area is
+1,477,923 um2 against 2.0's 1,511,664, and the floorplan check reads 49.85%
+of the L at the floorplan and 51.15% with the spares (run
+``2026-12-26_release_2.1``).

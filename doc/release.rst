@@ -1,6 +1,66 @@
 Ingoda-TAE releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with clock gates for power: the same RTL, the same
+constraints and the same frozen outline, SRAM places and pins, with the
+registers that hold their value behind integrated clock gates that synthesis
+infers, eight registers to a gate. It was built and signed off in the release
+run ``2026-12-26_release_2.1``: ``make signoff`` from a clean checkout with an
+empty ``build/`` on commit 7816873 (releases 1.0 to 2.0 rebuilt and compared
+with their records, the gated build from synthesis to its GDS, its whole
+sign-off with ``--record`` and its own checks). Every 2.1 figure below comes
+from that run, and the README's table holds the targets against them.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change against 2.0
+==============================  ===============================================
+power                           46.97 mW on the workload run, against
+                                77.93 mW (the goal is at most 55 mW)
+clock gates                     796 inferred gates of eight registers and 385
+                                registers on a hold select, beside the RTL's
+                                64; port registers and synchronized crossings
+                                stay on the free clock
+                                (``flow/ungated_registers.txt``)
+cell area                       1,477,923 um2 against 1,511,664 (the goal is at
+                                most 1,511,700)
+spare cells                     a spare clock gate in every cluster, on its
+                                region's tree, enable tied low
+scan clock                      ``clk_core``'s branch may lead the deepest
+                                domain by up to 0.6 ns in shift
+floorplan and routing           Metal2 keeps 30% in hand; cells near the
+                                notch's inner corner at half density
+extraction                      per-metal factors fitted against the
+                                sign-off's extraction
+crosstalk bound                 sessions in OpenSTA, whose factor-1 timing
+                                equals the sign-off's
+==============================  ===============================================
+
+What is open
+~~~~~~~~~~~~
+
+- The spread of the clock arrivals over all four domains in shift and capture
+  is 0.87 ns at the slow corner, over the 0.6 ns of the physical plan, because
+  ``clk_core`` leads so that its scan inputs keep a window between hold and
+  setup. Each chain sees only its own domain's spread. Listed as
+  ``ingoda_tae_s8_gated/clock-tree`` and ``ingoda_tae_s8_gated/clock-report``.
+- The tree builder puts one buffer between each gate and its eight registers;
+  ``clk_core``'s insertion is 2.292 ns at the slow corner (2.030 on 2.0) and
+  the functional output paths keep +0.156 ns of setup at slow (+0.731 on
+  2.0).
+- The gated build is synthesized against one period for all clocks, since
+  the block's constraints let the inference take no enable behind the
+  test-mode reset bypass.
+- Everything open on 2.0 and 1.3 that is not closed above.
+
+Releases 1.0 to 2.0 stay as released. ``make signoff-2.0`` keeps 2.0's whole
+run and judges its own checks against its own rows of ``signoff/pending``.
+
 Release 2.0
 -----------
 

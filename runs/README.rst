@@ -44,7 +44,11 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-26_s8_power_breakdown          1a57a35  analysis   --        --        --        --         --   --          --
 2026-12-26_s8_correlation_calibration  6c11cbc  timing     +0.086    0.000     +0.052    --         --   --          --
 2026-12-26_s8_crosstalk_opensta        6f85301  timing     +0.072    0.000     +0.050    --         --   --          --
+2026-12-26_s8_gated_trial_synthesis    4eb5f5e  synthesis  --        --        --        --         --   --          55,631
+2026-12-26_s8_gated_layout             99e7cd3  sign-off   -0.057    -0.095    +0.032    0          0    1,447,100   --
+2026-12-26_s8_gated_layout             c5a206e  sign-off   +0.107    0.000     +0.074    0          0    1,477,890   --
 2026-12-26_s8_gated_spare_trial        7816873  eco        +0.106    0.000     +0.074    0          0    --          --
+2026-12-26_release_2.1                 7816873  sign-off   +0.106    0.000     +0.074    0          0    1,477,923   75,052
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -138,3 +142,12 @@ every mode and corner.
 clock-gated build's final layout (commit 7816873) and uses its flop in a
 metal-only change, which is not delivered; its figures are the sign-off's
 slack check on the changed layout.
+
+``2026-12-26_s8_gated_trial_synthesis`` is the clock-gated build's trial
+synthesis; its row counts the sign-off's cells of the trial netlist.
+``2026-12-26_s8_gated_layout`` holds the gated build's first layouts and two
+whole sign-offs without the release's flow, the first on 99e7cd3 (slack
+failed at a scan input) and the second on c5a206e (``SIGNOFF PASS``).
+``2026-12-26_release_2.1`` is ``make signoff`` from a clean checkout of
+7816873, which rebuilt 1.0 to 2.0 to their records and signed off 2.1; it
+wrote the ``ingoda_tae_s8_gated`` rows of ``runs/signoff.csv``.

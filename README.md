@@ -7,12 +7,115 @@ two-port 512 x 32 SRAM of its own at the address that the packet timestamp
 gives, and releases every stream against local time (10 MHz reference and PPS)
 through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 115 MHz, with the stream identifier in TUSER and lost samples zero-filled and
-flagged. Configuration is a daisy-chained register ring. Release 2.0 has the
-planned eight streams and eight SRAMs on an L-shaped outline of its own;
-releases 1.0 to 1.3 are the six-stream block. Both stay buildable from this
-repository, and [doc/release.rst](doc/release.rst) describes every release.
+flagged. Configuration is a daisy-chained register ring. Release 2.1 is the
+eight-stream block of release 2.0 with clock gates for power, on 2.0's
+outline; release 2.0 has the planned eight streams and eight SRAMs on an
+L-shaped outline of its own; releases 1.0 to 1.3 are the six-stream block.
+All stay buildable from this repository, and
+[doc/release.rst](doc/release.rst) describes every release.
 
-![release 2.0, routed](runs/2026-12-26_release_2.0/routed.png)
+![release 2.1, routed](runs/2026-12-26_release_2.1/routed.png)
+
+## Release 2.1: clock gating on the eight-stream block
+
+Release 2.1 is 2.0's RTL, constraints and frozen outline, SRAM places and
+pins, with the registers that hold their value behind integrated clock gates.
+Synthesis infers the gates, and the floorplan deals them out eight registers
+to a gate with their test enables on `scan_en`; port registers and
+synchronized crossings stay on the free clock (physical plan, Clock gating).
+`make VARIANT=s8_gated` builds it in `build/s8_gated` with
+`flow/settings_s8_gated.tcl` over 2.0's settings, its sign-off is
+`ingoda_tae_s8_gated`, and `make handoff VARIANT=s8_gated` writes its views.
+
+The figures are from the release run `2026-12-26_release_2.1`: `make signoff`
+from a clean checkout with an empty `build/` on commit 7816873, which rebuilt
+1.0 to 2.0 to their records (10 views), built 2.1 (DEF SHA-256 d4cddcd8...,
+now 2.1's rows of `flow/release_records.txt`), ran its whole sign-off with
+`--record` and its own checks. Later commits change documents, run records,
+the rebuild record and CI only.
+
+| target | specification | 2.1 | 2.0 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS with the power and cell-area goals | `SIGNOFF PASS ingoda_tae_s8_gated: 29 passed`, goals 5 of 5 | `SIGNOFF PASS ingoda_tae_s8`, goals 3 of 3 | sign-off |
+| power on the workload (func, typical) | at most 55 mW | 46.97 mW | 77.93 mW | sign-off |
+| cell area | at most 1,511,700 um2 | 1,477,923 um2 | 1,511,664 um2 | sign-off |
+| die area | at most 5,865,000 um2 (frozen outline) | 5,864,253 um2 | 5,864,253 um2 | sign-off |
+| aggregate rate, release latency | 90 MS/s, at most 14 cycles | 90.0 MS/s, 13 | 90.0 MS/s, 13 | sign-off |
+| setup, func, slow / typical / fast | >= 0 | +0.106 / +1.618 / +2.432 ns | +0.106 / +1.650 / +2.486 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.242 / +0.153 / +0.074 ns | +0.240 / +0.152 / +0.096 ns | sign-off |
+| setup, shift and capture, slow / typical / fast | >= 0 | +11.312 / +14.232 / +15.806 ns | +12.425 / +14.854 / +16.217 ns | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.348 / +0.193 / +0.095 ns | +0.318 / +0.138 / +0.052 ns | sign-off |
+| hold, capture, slow / typical / fast | >= 0 | +0.242 / +0.153 / +0.074 ns | +0.240 / +0.138 / +0.052 ns | sign-off |
+| static IR drop | 3% per rail | 0.12% (1.43 mV) | 0.14% | sign-off |
+| size | 62,000 cells setting, 1.5 times allowed | 57,486 after synthesis, 75,052 placed | 65,975, 82,090 | sign-off |
+| router markers, DRC | none | 0 and 0 | 0 and 0 | flow, sign-off |
+| clock gates | at least eight registers each | 796 inferred gates of eight, 385 registers on a hold select, the RTL's 64 | 64 | flow |
+| functional paths only, setup / hold, slow | >= 0 | +0.156 / +0.242 ns | +0.731 / +0.240 ns | own check |
+| hand-off views against sign-off | within 5 ps, every mode and corner | 0.00 ps, from the mode SDCs and from the nine per-corner SDCs | 0.00 ps | own check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.006 ns, func setup 0.007 ns | hold 0.013 ns (miss) | own check |
+| crosstalk under the corrected bound | no miss, factor 1 within 5 ps | none; worst setup +0.060 ns, worst hold +0.056 ns; factor 1 within 0.04 ps | none; factor 1 off by 71.6 ps on one path (miss) | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.820 at worst (a synchronized reset); test nets 0.642, clock nets 0.249 | 0.840 | own run |
+| skew per domain, func, slow | 0.6 ns | clk_core 0.258, clk_pkt 0.306, clk_ref 0.042, clk_ring 0.080 ns | 0.233, 0.240, 0.012, 0.094 ns | own check |
+| spread over all domains, shift, slow | 0.6 ns | 0.869 ns (miss, listed) | 0.351 ns | own check |
+| insertion delay, slow | 2.7 ns clk_core, clk_pkt | 2.292 and 2.062 ns | 2.030 and 1.539 ns | own check |
+| utilization of the L | at most 53% at the floorplan | 49.85% (51.15% with the spares), 58.71% routed | 52% | own check |
+| hold-repair cells | at most 8% of cell area | 2.12% | 1.26% | own check |
+| spare cells | every logic cell within 100 um of a cluster, every spare flop clocked through a gate | 234 clusters with a spare gate each, 88.0 um at worst | 237 clusters, no gate | own check |
+| scan chains | eight, each within one domain | the flush passes through all eight (12,487 flops) | the same | own check |
+| floorplan | the frozen outline, SRAM places and pins | equal to `flow/frozen_floorplan_s8.txt` | the same | own check |
+
+Every own check ran in the same `make signoff` (`make s8-checks
+VARIANT=s8_gated`). All passed but the two that measure the spread over all
+domains in shift, which stand in `signoff/pending` with their figure, and the
+run ended `OWN CHECKS OPEN: all that failed is listed in signoff/pending:
+ingoda_tae_s8_gated/clock-tree, ingoda_tae_s8_gated/clock-report` (run
+record `runs/2026-12-26_release_2.1`, with the power of 2.0 and 2.1 side by
+side by kind of cell and by unit).
+
+## What is closed and what is open in 2.1
+
+Closed: the power goal (46.97 mW against 77.93 on 2.0, at most 55) and the
+cell-area goal on 2.0's frozen outline; gating by synthesis's own inference,
+kept after a trial synthesis whose netlist passed the bench, equiv,
+crossings, rtl and gatesim checks and the equivalence checker
+(`runs/2026-12-26_s8_gated_trial_synthesis`), with no RTL change; eight
+registers to a gate, test enables on `scan_en`, port registers and
+synchronized crossings on the free clock; a spare clock gate in every
+cluster, used in a trial metal-only change timed in all three modes
+(`runs/2026-12-26_s8_gated_spare_trial`); 2.0's three listed misses: the
+crosstalk bound now runs in OpenSTA and reads the sign-off's factor-1
+timing within 0.04 ps (`runs/2026-12-26_s8_crosstalk_opensta`), and the
+flow's extraction takes per-metal factors fitted against the sign-off's, so
+its hold is within 0.006 ns of the sign-off's
+(`runs/2026-12-26_s8_correlation_calibration`); the hand-off into
+`build/handoff_s8_gated` with an integration section for 2.1; 2.1's rebuild
+record; `make signoff-2.0` keeps 2.0's whole run.
+
+Open and known for 2.1:
+
+- In shift and capture the clock arrivals of all four domains spread over
+  0.869 ns at the slow corner, against the physical plan's 0.6 ns, because
+  `clk_core`'s scan branch leads the deepest domain by up to 0.6 ns to keep a
+  window for its chains' scan inputs between shift hold and func setup.
+  Listed as `ingoda_tae_s8_gated/clock-tree` and
+  `ingoda_tae_s8_gated/clock-report`.
+- The tree builder still puts one buffer between each gate and its eight
+  registers, so the gates sit a level above the leaves rather than in their
+  place; `clk_core`'s insertion is 2.292 ns at the slow corner (2.030 on 2.0),
+  within 2.7 ns, and the functional output paths' setup margin fell from
+  +0.731 to +0.156 ns at slow.
+- The gated build's global routing may end up to two edges a track over the
+  adjusted capacity where the router reports free tracks (the release layout
+  had none); detailed routing must then end clean.
+- The gated build is synthesized against one period for all clocks, because
+  with the block's constraints the inference takes no enable behind the
+  test-mode reset bypass; its crossings are judged by the sign-off's
+  crossings check.
+- 2.0 and 1.3 keep their released checks, so their listed misses stay listed
+  for them.
+- Everything open on 2.0 below that is not closed here (the `clk_pkt` chain
+  lengths, no test patterns, the IR figure fed at every pin and the rest).
+
 
 ## Release 2.0: the eight-stream block
 
