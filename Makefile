@@ -81,4 +81,5 @@ model-test:
 	python3 -m pytest -q model
 
 # what CI runs on every landing
-ci: model-test stream-package function function-s8 bench-wind ci-flow ci-flow-s8 ci-flow-s8-gated
+# The layouts of releases 1.0 to 2.1 come from an earlier RTL and are built at commit 495bee5 only.
+ci: model-test stream-package function function-s8 bench-wind ci-flow-s8-gated

@@ -386,9 +386,9 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# The newest release, the clock-gated eight-stream block (2.1), is signed off whole after releases
-# 1.0 to 2.0 are rebuilt and compared with what they recorded. Each earlier release keeps its own
-# whole run as a target, 1.3's and 2.0's with their own checks judged as the newest release's are.
+# The newest release, the clock-gated eight-stream block (2.2), is signed off whole with its own
+# checks. Releases 1.0 to 2.1 were built from an earlier RTL, so they rebuild to their records, and
+# their whole runs below give their released figures, only at commit 495bee5.
 # The own checks' output is kept, and every check that failed must be a row of the pending list
 # under the design's name (DESIGN/CHECK), a key without a colon, which the sign-off leaves to the
 # project.
@@ -415,7 +415,7 @@ $(S8_GATED_FINAL) &: FORCE
 	$(MAKE) VARIANT=s8_gated gds
 endif
 
-signoff: $(FINAL_GDS) eco1 eco2 eco3 $(S8_FINAL) $(S8_GATED_FINAL)
+signoff: $(S8_GATED_FINAL)
 signoff: RELEASE_CONFIG = $(S8_GATED_CONFIG)
 signoff: RELEASE_CHECKS = s8-checks VARIANT=s8_gated
 signoff-2.0: $(S8_FINAL)
@@ -431,8 +431,6 @@ signoff-1.3: RELEASE_CHECKS = eco3-checks
 signoff signoff-2.0 signoff-1.3:
 	@mkdir -p $(dir $(OWN_CHECK_LOG))
 	@rm -f $(OWN_CHECK_LOG) $(OWN_CHECK_FAILED) $(SIGNOFF_LOG)
-	$(if $(filter signoff,$@),set -o pipefail; { echo "== release-compare"; $(MAKE) release-compare; } 2>&1 \
-	  | tee -a $(OWN_CHECK_LOG) || echo release-compare >> $(OWN_CHECK_FAILED))
 	set -o pipefail; signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) \
 	  || echo "signoff run exited $$?" >> $(SIGNOFF_LOG)
 	set -o pipefail; $(MAKE) $(RELEASE_CHECKS) 2>&1 | tee -a $(OWN_CHECK_LOG) || echo $(RELEASE_CHECKS) >> $(OWN_CHECK_FAILED)

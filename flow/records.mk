@@ -2,7 +2,10 @@
 
 RELEASE_RECORDS = flow/release_records.txt
 RECORD_BUILD ?= build
-RECORDED_FILES = $(addprefix $(RECORD_BUILD)/,$(shell awk '!/^#/ && NF { print $$2 }' $(RELEASE_RECORDS)))
+# the releases to compare, all by default (make release-compare RELEASES="2.2")
+RELEASES ?=
+RECORDED_FILES = $(addprefix $(RECORD_BUILD)/,$(shell awk -v only="$(RELEASES)" \
+  '!/^#/ && NF && (only == "" || index(" " only " ", " " $$1 " ")) { print $$2 }' $(RELEASE_RECORDS)))
 
 .PHONY: release-compare
 
@@ -11,6 +14,7 @@ release-compare: $(RECORDED_FILES)
 	@compared=0; failed=0; \
 	while read -r release file kind digest rest; do \
 	  case "$$release" in ''|'#'*) continue ;; esac; \
+	  case " $(RELEASES) " in "  ") ;; *" $$release "*) ;; *) continue ;; esac; \
 	  path=$(RECORD_BUILD)/$$file; \
 	  case "$$kind" in \
 	    sha256) found=$$(sha256sum "$$path") || found="" ;; \
