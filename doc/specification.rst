@@ -104,13 +104,18 @@ reset              clears                                   seen by the other do
 =================  =======================================  ==========================================
 ``rst_pkt_n``      parser, rate table (rates become          the core side sees the alive flag fall and
                    invalid), mapper, sequence and write      stops every stream that is not idle, with
-                   state, packet counters.                   reason ``PKT_RESET``
+                   state, every packet-side counter, each    reason ``PKT_RESET``
+                   stream's included.
                    ``s_axis_tready`` is low from assertion
                    until the third ``clk_pkt`` edge after
                    release
-``rst_core_n``     scheduler, history, interpolator and      every stream reads as stopped with reason
-                   output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so
-                   ``m_axis_tvalid`` is low                  the packet side drops every write
+``rst_core_n``     scheduler, history, interpolator and      an enabled stream reads as stopped and a
+                   output pipeline, zero-fill counters.      disabled one as idle, each with reason
+                   ``m_axis_tvalid`` is low                  ``CORE_RESET`` and no older reason
+                                                             (``PKT_RESET`` or ``REF_RESET`` too while
+                                                             that domain is also in reset). Ready
+                                                             falls, so the packet side drops every
+                                                             write
 ``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
                    aligned), PPS state                       stops every stream that is not idle, with
                                                              reason ``REF_RESET``
@@ -201,8 +206,9 @@ condition                                                counter
 =======================================================  ============================
 type other than 1 or 4, C not 1, TSI or TSF not as       ``MALFORMED``
 above, trailer set, picoseconds >= 10^12, size outside
-its type's range, or ``tlast`` not on the word the size
-names
+its type's range, ``tlast`` not on the word the size
+names, or a context packet that ends before its rate's
+low word
 stream identifier not that of an enabled stream          ``UNKNOWN``
 signal data before the stream has a rate                 ``NO_RATE``
 sample position outside the signed 64-bit range          ``MALFORMED``
@@ -210,10 +216,13 @@ sample position outside the signed 64-bit range          ``MALFORMED``
 
 A size error found at ``tlast`` (early or late) comes after some samples may
 have been written. Those samples stay, and the rest of the packet is not
-written. The parser starts a new packet on the word after ``tlast``. The
-stream identifier is matched against every enabled stream's ``STREAM_ID``.
-Two enabled streams with one identifier are a configuration error, and the
-lowest-numbered stream takes the packet.
+written. A signal data packet of an enabled stream whose size error shows
+after word 6 has already been judged, and counts in ``NO_RATE`` or in the
+sequence checker's counters as well. Any other packet with a size error counts
+only in ``MALFORMED``. The parser starts a new packet on the word after
+``tlast``. The stream identifier is matched against every enabled stream's
+``STREAM_ID``. Two enabled streams with one identifier are a configuration
+error, and the lowest-numbered stream takes the packet.
 
 Rate
 ----
@@ -375,16 +384,16 @@ Local time is UTC seconds (32 bits) and ticks of 100 ns (0 to 9,999,999) in
 ``clk_ref``. Every ``clk_ref`` edge adds one tick, and tick 9,999,999 wraps to 0
 with the seconds incremented.
 
-PPS is synchronized into ``clk_ref`` by two flops and an edge detector. In the
-cycle that sees the edge, the time after the edge is expected to have tick
-value 3. The rules at that edge, in order:
+PPS is synchronized into ``clk_ref`` by two flops and an edge detector. The
+third ``clk_ref`` edge after the PPS rises gives tick 3. The rules at that
+edge, in order:
 
 1. A time set is armed (``TIME_CONTROL.arm``): the time becomes
    (``TIME_SET_SECONDS``, 3), the time is valid and aligned, and a step is
    recorded.
 2. Not aligned: the seconds round to the nearest second (plus one when the
-   tick is 5,000,000 or more), the tick becomes 3, the time is aligned and a
-   step is recorded.
+   tick before the edge is 5,000,000 or more), the tick becomes 3, the time is
+   aligned and a step is recorded.
 3. Aligned, and the incremented tick is 2, 3 or 4: nothing changes. A
    difference of one tick is synchronizer jitter.
 4. Aligned otherwise: realigned as in 2, ``CORRECTIONS`` counts it and a step is
@@ -425,8 +434,8 @@ tick the scheduler visits every stream in turn:
   later than the start, the stream stops with ``LATE_START``. If it starts
   without a rate, it stops with ``NO_RATE``.
 * ``RUN``: ``a = acc + R``, ``due += floor(a / M)``, ``acc = a mod M`` with
-  ``M = 10^7 x 2^20``. A due count above 15 stops the stream with
-  ``DUE_OVERRUN``.
+  ``M = 10^7 x 2^20``. A due count above 15 after the visit edge's release
+  stops the stream with ``DUE_OVERRUN``.
 
 So after k ticks in ``RUN`` exactly ``floor(k x R / M) = floor((T - start) x
 rate)`` samples have fallen due, with no drift against the write side.
@@ -566,7 +575,9 @@ resets                       reset           two-stage reset synchronizer per do
 Messages from the packet side to the core side carry a 2-bit kind, the stream
 and 46 bits of data: ``NOP`` (0), ``RATE`` (1, R), ``MU`` (2, index [27:16],
 mu [15:0]) and ``STOP`` (3, reason). The packet side sends, for each stream,
-``STOP`` before ``RATE`` before ``MU``.
+``STOP`` before ``RATE`` before ``MU``. A message acts on the core side at
+most 65 ns after the event that sends it, plus 75 ns for each message queued
+ahead of it.
 
 Units
 -----
