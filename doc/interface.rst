@@ -26,7 +26,9 @@ port                   dir  width  clock        function
 ``m_axis_tvalid``      out  1      clk_core     one sample; there is no TREADY
 ``clk_ref``            in   1                   10 MHz disciplined reference
 ``rst_ref_n``          in   1      async        local-time reset
-``pps``                in   1      async        pulse per second, rising edge on the second
+``pps``                in   1      async        pulse per second, rising edge on the second,
+                                                high and low for at least 200 ns (two
+                                                ``clk_ref`` periods)
 ``clk_ring``           in   1                   ring clock, 25 MHz
 ``rst_ring_n``         in   1      async        ring and configuration reset
 ``ring_data_in``       in   8      clk_ring     ring byte from the previous node
@@ -73,11 +75,12 @@ Every node passes byte 0 with the hop count decremented (0 becomes 127). The
 node that receives hop count 0 is the target. For a read it replaces bytes 3 to
 6 with the register's value. For a write it takes bytes 3 to 6 and writes the
 register as byte 7 passes, unless the write is refused. It sets status bit 0,
-and bit 1 or bit 2 where they apply, in byte 7. A frame that ends before byte 7
-writes nothing. Bytes after the eighth pass unchanged. The node is in reset
-until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its outputs
-are low meanwhile. A frame that starts while the node is in reset is lost
-whole: the outputs stay low until its strobe falls.
+and bit 1 or bit 2 where they apply, in byte 7. A write to an RO or SNAP
+register sets only status bit 0 and changes nothing. A frame that ends before
+byte 7 writes nothing. Bytes after the eighth pass unchanged. The node is in
+reset until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its
+outputs are low meanwhile. A frame that starts while the node is in reset is
+lost whole: the outputs stay low until its strobe falls.
 
 A read returns the value before a write in the same frame, so reading is free
 of side effects except where a register says otherwise.
@@ -87,7 +90,8 @@ Register map
 
 Addresses are register numbers. Stream s (0 to N-1) has its block at
 ``0x100 + 0x10 x s``. An address outside this map sets status bit 2, reads 0 and
-writes nothing. Software can read N from ``BLOCK_ID``.
+writes nothing. Bits that the map does not name read 0 and ignore writes.
+Software can read N from ``BLOCK_ID``.
 
 =================================  ==================  ==================
 map at N streams                   N = 6               N = 8
@@ -109,7 +113,7 @@ addr     name                    type  content
 0x002    ``TIME_CONTROL``        RW    bit 0 ``arm``: set by software, cleared by the block
                                        when the time set is applied
 0x003    ``SNAPSHOT``            WO    any write copies every status counter (`Status
-                                       snapshot`_)
+                                       snapshot`_), reads 0
 0x004    ``SNAPSHOT_STATUS``     RO    bit 0 packet side done, bit 1 core side done, bit 2
                                        local time done
 0x005    ``TIME_SECONDS``        SNAP  local time, seconds
@@ -118,8 +122,9 @@ addr     name                    type  content
 0x007    ``MALFORMED``           SNAP  [15:0] packets
 0x008    ``UNKNOWN``             SNAP  [15:0] packets
 0x009    ``NO_RATE``             SNAP  [15:0] signal packets
-0x00A    ``CONTEXT``             SNAP  [15:0] context packets accepted, [23:16]
-                                       ``RATE_REJECT``
+0x00A    ``CONTEXT``             SNAP  [15:0] context packets of enabled streams that
+                                       are not malformed, rejected rates included,
+                                       [23:16] ``RATE_REJECT``
 =======  ======================  ====  =====================================================
 
 Stream registers, at ``0x100 + 0x10 x s`` plus:
@@ -168,7 +173,9 @@ clears the three done bits of ``SNAPSHOT_STATUS``, and each sets again when its
 domain has answered, within 1 us while the domain runs. A domain in reset
 answers after it leaves reset. A ``SNAPSHOT`` write while a request is still
 open is ignored. SNAP registers are meant to be read once their done bit is set,
-and then show one consistent instant of their domain.
+and then show one consistent instant of their domain. After a reset
+``SNAPSHOT_STATUS`` reads 7 within 1 us once every domain runs, and the SNAP
+registers are undefined until the next request completes.
 
 Starting a stream
 -----------------
@@ -197,6 +204,8 @@ ring write to an RWS register while enabled    refused, status bit 1
 ring write to ``enable`` and a packet for the  the packet is taken under the enable that the packet
 stream in the same period                      side has seen when its header is decoded; the order is
                                                free
+disable and ``rst_pkt_n`` or ``rst_ref_n``     the stream goes idle, with or without the reset's stop
+                                               reason; the order is free
 ``SNAPSHOT`` while a snapshot is open          ignored
 ``arm`` written 0 before the PPS               the time set is withdrawn
 two context packets with different rates       the first sets the rate, the second stops the stream
