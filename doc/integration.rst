@@ -301,7 +301,8 @@ For example, ``s_axis`` setup at the slow corner leaves 6.000 - 5.398 =
 0.602 ns, and after the 0.3 ns uncertainty 0.302 ns of slack remain. The
 block's own sign-off times every input as driven by sg13g2_buf_4 and every
 output as loaded with 20 fF. In shift, the scan ports are budgeted 10 ns each
-way against ``scan_clk`` at the pin.
+way against ``scan_clk`` at the pin. ``pps`` is sampled on ``clk_ref`` and
+must be high and low for at least 200 ns (two ``clk_ref`` periods).
 
 Resets
 ------
@@ -333,7 +334,8 @@ Test
 Scan test runs on ``scan_clk`` at 25 MHz with ``test_mode`` held high. A
 clock mux at each domain's root then selects ``scan_clk``, so all four domains
 run on it, and every synchronized reset is held inactive. The functional
-clocks and resets may stay idle.
+clocks may stay idle. ``rst_pkt_n``, ``rst_core_n``, ``rst_ref_n`` and
+``rst_ring_n`` must be held high through shift and capture.
 
 Scan shift
 ~~~~~~~~~~
