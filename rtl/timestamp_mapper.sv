@@ -65,12 +65,14 @@ module timestamp_mapper
   logic [15:0]            packet_length;
   logic [RATE_BITS-1:0]   packet_rate;
   logic [K_BITS-1:0]      packet_k;
+  logic                   packet_armed;
 
   // selected configuration
   logic [31:0]          selected_epoch_seconds;
   logic [39:0]          selected_epoch_picoseconds;
   logic [RATE_BITS-1:0] selected_rate;
   logic [K_BITS-1:0]    selected_k;
+  logic                 header_armed;
   logic [15:0]          selected_mu;
   logic                 selected_started;
   logic                 selected_armed;
@@ -126,6 +128,7 @@ module timestamp_mapper
 
   // decision
   logic                   decide;
+  logic                   decide_armed;
   logic                   decide_drop;
   logic                   decide_first;
   logic                   decide_jump;
@@ -163,6 +166,7 @@ module timestamp_mapper
     selected_epoch_picoseconds = '0;
     selected_rate = '0;
     selected_k = '0;
+    header_armed = 1'b0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       if (header_stream == STREAM_BITS'(s) && stream_enabled[s]) begin
         selected_epoch_seconds = selected_epoch_seconds | epoch_seconds[s];
@@ -171,6 +175,7 @@ module timestamp_mapper
       if (header_stream == STREAM_BITS'(s)) begin
         selected_rate = selected_rate | rate[s];
         selected_k = selected_k | rate_k[s];
+        header_armed = header_armed | stream_armed[s];
       end
     end
   end
@@ -191,11 +196,15 @@ module timestamp_mapper
   end
 
   // packet capture
+  // The armed flag is taken with the rate and K, because K is shifted into
+  // place during the division and the flag only rises once K is complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_stream <= '0;
+      packet_armed <= 1'b0;
     end else if (header_valid) begin
       packet_stream <= header_stream;
+      packet_armed <= header_armed;
     end
   end
 
@@ -266,7 +275,9 @@ module timestamp_mapper
   assign residue_large = rounded[15:0] < RESIDUE_LOW || rounded[15:0] > RESIDUE_HIGH;
 
   // decision
-  assign decide_drop = !selected_armed || !position_in_range;
+  // A stream that stops between header and decision still drops the packet.
+  assign decide_armed = packet_armed && selected_armed;
+  assign decide_drop = !decide_armed || !position_in_range;
   assign decide_first = decide && !decide_drop && !selected_started;
   assign decide_jump = decide && !decide_drop && selected_started && residue_large;
   assign decide_overrun = decide_jump && selected_mu_busy;
@@ -283,7 +294,7 @@ module timestamp_mapper
       position_out_of_range <= 1'b0;
     end else begin
       descriptor_valid <= decide;
-      position_out_of_range <= decide && selected_armed && !position_in_range;
+      position_out_of_range <= decide && decide_armed && !position_in_range;
       if (decide) begin
         descriptor_drop <= decide_drop;
         descriptor_stream <= packet_stream;
@@ -426,7 +437,7 @@ module timestamp_mapper
       snapshot_no_rate <= 16'd0;
       snapshot_jumps <= '0;
     end else begin
-      if (decide && !selected_armed && no_rate_count != 16'hFFFF) begin
+      if (decide && !decide_armed && no_rate_count != 16'hFFFF) begin
         no_rate_count <= no_rate_count + 16'd1;
       end
       if (snapshot_load) begin
