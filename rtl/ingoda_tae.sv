@@ -344,6 +344,9 @@ module ingoda_tae
   logic                      message_valid;
   logic [MESSAGE_BITS-1:0]   message_data;
   logic                      message_ready;
+  logic                      decision_valid;
+  logic                      decision_accept;
+  logic [3:0]                decision_stream;
 
   timestamp_mapper u_timestamp_mapper (
     .clk                (clk_pkt_root),
@@ -374,6 +377,9 @@ module ingoda_tae
     .message_data       (message_data),
     .message_ready      (message_ready),
     .position_out_of_range (position_out_of_range),
+    .decision_valid     (decision_valid),
+    .decision_accept    (decision_accept),
+    .decision_stream    (decision_stream),
     .snapshot_load      (pkt_snapshot_load),
     .snapshot_no_rate   (snapshot_no_rate),
     .snapshot_jumps     (snapshot_jumps)
@@ -381,9 +387,6 @@ module ingoda_tae
 
   // sequence
   logic [N-1:0][47:0] read_index_full;
-  logic               decision_valid;
-  logic               decision_accept;
-  logic [3:0]         decision_stream;
   logic [47:0]        decision_index;
 
   sequence_checker u_sequence_checker (

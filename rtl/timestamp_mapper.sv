@@ -1,9 +1,10 @@
 // Timestamp mapper: turns a signal data header into the packet's full sample
 // index n. It subtracts the stream's epoch, forms p16 = floor(ds x R / 2^4) +
-// floor(dps x K / 2^48) with two 6-bit digit-serial multipliers, and then sets
-// the stream's mu on its first packet or rounds against it, counting a residue
-// over 1/16 sample as a timing jump. It also keeps the per-stream stop state
-// and sends STOP, RATE and MU messages to the core side, in that order.
+// floor(dps x K / 2^48) with two 6-bit digit-serial multipliers, and rounds
+// against the stream's mu, taking a residue over 1/16 sample as a timing jump.
+// A first packet or a jump sets mu only once the sequence checker has accepted
+// it. The mapper also keeps the per-stream stop state and sends STOP, RATE and
+// MU messages to the core side, in that order.
 module timestamp_mapper
   import ingoda_tae_pkg::*;
 (
@@ -35,6 +36,10 @@ module timestamp_mapper
   output logic [INDEX_BITS-1:0]                 descriptor_index,
   output logic [15:0]                           descriptor_length,
   output logic                                  position_out_of_range,
+
+  input  logic                                  decision_valid,
+  input  logic                                  decision_accept,
+  input  logic [STREAM_BITS-1:0]                decision_stream,
 
   output logic                                  message_valid,
   output logic [MESSAGE_BITS-1:0]               message_data,
@@ -76,7 +81,6 @@ module timestamp_mapper
   logic [15:0]          selected_mu;
   logic                 selected_started;
   logic                 selected_armed;
-  logic                 selected_mu_busy;
 
   // epoch differences
   logic [31:0] packet_seconds;
@@ -132,8 +136,16 @@ module timestamp_mapper
   logic                   decide_drop;
   logic                   decide_first;
   logic                   decide_jump;
-  logic                   decide_overrun;
   logic [INDEX_BITS-1:0]  decide_index;
+
+  // verdict of the sequence checker
+  logic                   held_first;
+  logic                   held_jump;
+  logic                   accepted;
+  logic                   accepted_first;
+  logic                   accepted_jump;
+  logic                   accepted_overrun;
+  logic                   verdict_mu_busy;
 
   // message arbiter
   logic                         message_free;
@@ -184,13 +196,20 @@ module timestamp_mapper
     selected_mu = '0;
     selected_started = 1'b0;
     selected_armed = 1'b0;
-    selected_mu_busy = 1'b0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       if (packet_stream == STREAM_BITS'(s)) begin
         selected_mu = mu[s];
         selected_started = started[s];
         selected_armed = stream_armed[s];
-        selected_mu_busy = mu_pending[s] && !send_mu[s];
+      end
+    end
+  end
+
+  always_comb begin
+    verdict_mu_busy = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (decision_stream == STREAM_BITS'(s)) begin
+        verdict_mu_busy = mu_pending[s] && !send_mu[s];
       end
     end
   end
@@ -280,7 +299,6 @@ module timestamp_mapper
   assign decide_drop = !decide_armed || !position_in_range;
   assign decide_first = decide && !decide_drop && !selected_started;
   assign decide_jump = decide && !decide_drop && selected_started && residue_large;
-  assign decide_overrun = decide_jump && selected_mu_busy;
   assign decide_index = (selected_started && !residue_large) ? rounded[63:16] : position[63:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,6 +322,25 @@ module timestamp_mapper
       end
     end
   end
+
+  // verdict
+  // The sequence checker's verdict comes four cycles after the decision.
+  // Headers are at least eight cycles apart, so position still holds this
+  // packet's p16 then, and the next packet reads mu only after the update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_first <= 1'b0;
+      held_jump <= 1'b0;
+    end else if (decide) begin
+      held_first <= decide_first;
+      held_jump <= decide_jump;
+    end
+  end
+
+  assign accepted = decision_valid && decision_accept;
+  assign accepted_first = accepted && held_first;
+  assign accepted_jump = accepted && held_jump;
+  assign accepted_overrun = accepted_jump && verdict_mu_busy;
 
   // per-stream state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -358,18 +395,18 @@ module timestamp_mapper
             stop_rate_pending[s] <= 1'b1;
           end
 
-          // packet decision
-          if (packet_stream == STREAM_BITS'(s)) begin
-            if (decide_first || (decide_jump && !decide_overrun)) begin
+          // accepted packet
+          if (decision_stream == STREAM_BITS'(s)) begin
+            if (accepted_first || (accepted_jump && !accepted_overrun)) begin
               started[s] <= 1'b1;
               mu[s] <= position[15:0];
               mu_index[s] <= position[27:16];
               mu_pending[s] <= 1'b1;
             end
-            if (decide_jump && jump_count[s] != 8'hFF) begin
+            if (accepted_jump && jump_count[s] != 8'hFF) begin
               jump_count[s] <= jump_count[s] + 8'd1;
             end
-            if (decide_overrun && !stopped_jump[s]) begin
+            if (accepted_overrun && !stopped_jump[s]) begin
               stopped_jump[s] <= 1'b1;
               stop_jump_pending[s] <= 1'b1;
             end
@@ -446,5 +483,8 @@ module timestamp_mapper
       end
     end
   end
+
+  // headers at least eight cycles apart
+  assert property (@(posedge clk) header_valid |-> phase[DIGITS-1:0] == '0);
 
 endmodule
