@@ -254,12 +254,18 @@ stream's epoch ``(Es, Eps)``:
 2. ``p16 = floor(ds x R / 2^4) + floor(dps x K / 2^48)``, exact, in units of
    2^-16 sample. A value outside ``[-2^63, 2^63)`` drops the packet as
    ``MALFORMED``.
-3. The first accepted signal data packet after the enable sets the stream's
-   ``mu = p16 mod 2^16`` and starts at ``n = floor(p16 / 2^16)``.
-4. Every later packet computes ``q = p16 - mu``, ``n = floor((q + 2^15) / 2^16)``
-   (round half up) and the residue ``e = q - n x 2^16``. If ``|e| > 4096``
-   (more than 1/16 sample) the packet is a timing jump: the stream's mu becomes
-   ``p16 mod 2^16``, ``n = floor(p16 / 2^16)``, and ``JUMPS`` counts it.
+3. Until a packet of the stream has been accepted since the enable, a packet
+   starts at ``n = floor(p16 / 2^16)`` and sets the stream's
+   ``mu = p16 mod 2^16``.
+4. Once one has been accepted, every packet computes ``q = p16 - mu``,
+   ``n = floor((q + 2^15) / 2^16)`` (round half up) and the residue
+   ``e = q - n x 2^16``. If ``|e| > 4096`` (more than 1/16 sample) the packet
+   is a timing jump: the stream's mu becomes ``p16 mod 2^16``,
+   ``n = floor(p16 / 2^16)``, and ``JUMPS`` counts it.
+
+Only a packet that the sequence checker accepts (see `Sequence checking`_) sets
+mu, counts in ``JUMPS`` or sends ``MU``. A dropped packet changes none of them,
+so the next packet is judged as if the dropped one had not come.
 
 Sample k of the packet (k from 0) has the full sample index ``n + k``, and goes
 to SRAM address ``(n + k) mod 512``. The index is kept at full width for every
@@ -268,8 +274,8 @@ decision, and wrapped only for the address.
 Each mu that step 3 or 4 sets goes to the core side with its start index
 (message ``MU``), and takes effect there when the read index reaches that
 index, so samples already buffered keep the mu that they were written with.
-The packet side holds one unsent ``MU`` message a stream. A timing jump while
-one is unsent stops the stream with reason ``JUMP_OVERRUN``.
+The packet side holds one unsent ``MU`` message a stream. An accepted timing
+jump while one is unsent stops the stream with reason ``JUMP_OVERRUN``.
 
 Worked example, 11.25 MS/s, epoch (1000 s, 250,000 ps), 128-sample packets
 stamped to the nearest picosecond:

@@ -84,9 +84,16 @@ A stream's rate clears while it is not enabled.
     output [MESSAGE_BITS-1:0] message_data   // {kind, stream, data}
     input         message_ready
     output        position_out_of_range      // pulse
+    input         decision_valid, decision_accept, [3:0] decision_stream   // from sequence_checker
     input         snapshot_load
     output [15:0] snapshot_no_rate
     output [N-1:0][7:0] snapshot_jumps
+
+A packet counts as armed when its stream was armed at ``header_valid`` and is
+still armed at the decision. A first packet or timing jump sets mu, counts in
+``JUMPS``, queues ``MU`` or stops the stream with ``JUMP_OVERRUN`` only in the
+cycle in which ``decision_valid`` and ``decision_accept`` are high for it, four
+cycles after the mapper's decision.
 
 ``sequence_checker``
 
