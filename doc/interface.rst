@@ -79,6 +79,13 @@ until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its outputs
 are low meanwhile. A frame that starts while the node is in reset is lost
 whole: the outputs stay low until its strobe falls.
 
+A ring reset clears every configuration register. The enables and ``arm``
+fall at once. The RWS registers and ``TIME_SET_SECONDS`` keep their values
+until the fifth ``clk_ring`` edge after ``rst_ring_n`` rises, because the other
+clocks still read them until they have seen the enable or the arm fall. No
+frame can read them before the sixth edge, so every read after the reset
+returns 0.
+
 A read returns the value before a write in the same frame, so reading is free
 of side effects except where a register says otherwise.
 

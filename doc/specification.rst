@@ -114,13 +114,33 @@ reset              clears                                   seen by the other do
 ``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
                    aligned), PPS state                       stops every stream that is not idle, with
                                                              reason ``REF_RESET``
-``rst_ring_n``     every configuration register, so every   the packet and core sides see the enables
-                   stream is disabled. ``ring_frame_out``    fall: streams go idle, and their state is
-                   and ``ring_data_out`` are low             cleared as on a disable
+``rst_ring_n``     every configuration register. The        the packet and core sides see the enables
+                   enables and ``arm`` fall at once, so      fall: streams go idle, and their state is
+                   every stream is disabled and an armed     cleared as on a disable. Samples already
+                   time set is withdrawn. The other          released leave with their stream's
+                   registers clear on the fifth              identifier. A PPS taken within two
+                   ``clk_ring`` edge after release.          ``clk_ref`` cycles of the assertion can
+                   ``ring_frame_out`` and                    still apply an armed time set, with the
+                   ``ring_data_out`` are low                 second that was written
 =================  =======================================  ==========================================
 
 A stopped stream stays stopped until software clears its enable and sets it
 again. The SRAM contents survive every reset, and every enable scrubs them.
+
+A ring reset holds the other configuration registers for a while, because the
+other domains read them under the enables and the arm. The last such read comes
+two ``clk_ref`` cycles (200 ns) after the arm's fall reaches local time, when the
+first synchronizer stage resolves to the old level and a PPS applies the time
+set. On the core side it comes 16 ``clk_core`` cycles (139 ns) after the
+enable's fall arrives, three cycles to see the enable low and 13 more for the
+sample released in the last of them to reach the output register. The packet
+side reads them for two ``clk_pkt`` cycles (20 ns) at most. With the minimum
+assertion of 160 ns, the fifth ``clk_ring`` edge after release comes at least
+160 + 4 x 40 = 320 ns after the assertion. That leaves 120 ns for the arm's path
+into ``clk_ref``, whose constraint allows 100 ns. A frame that starts after the
+release reaches its byte 3 on the sixth edge at the earliest, so it reads the
+cleared values, and the ring's write data is still zero from the reset when the
+clear loads it.
 
 In ``shift`` mode ``test_mode`` and ``scan_en`` are held high. A clock mux at
 each domain's root selects ``scan_clk``, every reset synchronizer output is held
@@ -547,15 +567,18 @@ Crossings
 signal                       scheme          note
 ===========================  ==============  ===================================================
 enables, ring to pkt, core   synchronizer    two flops per bit
-configuration registers      static          written only while the stream is disabled; the
-                                             packet side's match is gated by the enable
+configuration registers      static          written only while the stream is disabled and
+                                             held for 320 ns after a ring reset; the packet
+                                             side's match is gated by the enable
 ready, core to pkt           synchronizer    two flops per bit
 read index, core to pkt      synchronizer    12-bit Gray count, one step at a time
 alive flags, pkt and ref     synchronizer    reset to 0, set after reset; low means reset
 messages, pkt to core        qualified       toggle request and acknowledge; data held until
                                              acknowledged
 local time, ref to core      qualified       toggle each tick, time held for 100 ns
-time set arm, ring to ref    qualified       four-phase: arm level, applied level
+time set arm, ring to ref    qualified       four-phase: arm level, applied level;
+                                             ``TIME_SET_SECONDS`` is held for 320 ns after a
+                                             ring reset
 snapshot, ring to domains    synchronizer    toggle request; each domain copies its counters
                                              and returns the toggle
 snapshot registers to ring   static          read only after the snapshot has completed

@@ -108,7 +108,10 @@ module register_ring
   logic        refused;
   logic        commit;
   logic        global_write;
+  logic        time_set_write;
   logic [NUM_STREAMS-1:0] bank_write;
+  logic [2:0]  released;
+  logic        configuration_clear;
 
   logic [31:0] global_value;
   logic [NUM_STREAMS-1:0][31:0] stream_value;
@@ -149,6 +152,7 @@ module register_ring
   assign status_byte = frame_live && (byte_index == 4'd7) && target;
   assign commit = status_byte && !read_access && !no_such_register && !refused;
   assign global_write = commit && global_region;
+  assign time_set_write = global_write && (address[3:0] == GLOBAL_TIME_SET_SECONDS);
   assign bank_write = {NUM_STREAMS{commit && stream_writable}} & stream_hit;
 
   // frame tracking
@@ -237,16 +241,36 @@ module register_ring
 
   assign snapshot_done = ~(acknowledge_synchronized ^ {3{snapshot_request}});
 
+  // Configuration clear after a ring reset. The enables and the arm fall with
+  // the reset, but the data read under them in other clocks is held until the
+  // third edge after the node leaves reset, 320 ns or more after rst_ring_n
+  // falls, when every domain has seen its enable or arm low. No frame reaches
+  // byte 3 before that edge, so write_data is still zero and is loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_set_seconds <= '0;
+      released <= '0;
+    end else begin
+      released <= {released[1:0], 1'b1};
+    end
+  end
+
+  assign configuration_clear = released[1] && !released[2];
+
+  clear_loads_zero : assert property (
+    @(posedge clk) disable iff (!rst_n) configuration_clear |-> (write_data == '0)
+  );
+
+  always_ff @(posedge clk) begin
+    if (time_set_write || configuration_clear) begin
+      time_set_seconds <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       time_arm <= 1'b0;
       snapshot_request <= 1'b0;
     end else begin
-      if (global_write && address[3:0] == GLOBAL_TIME_SET_SECONDS) begin
-        time_set_seconds <= write_data;
-      end
-
       if (global_write && address[3:0] == GLOBAL_TIME_CONTROL) begin
         time_arm <= write_data[0];
       end else if (applied_synchronized) begin
@@ -261,13 +285,18 @@ module register_ring
   end
 
   // Per-stream configuration. Each register has its own clock gate, opened
-  // only by a write to it, so the flops need no load multiplexer.
+  // only by a write to it or by the clear, so the flops need no load
+  // multiplexer. Only the enable is reset.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : gen_bank
     logic [STREAM_START_TICKS:0] register_write;
     logic [STREAM_START_TICKS:0] register_clock;
 
     for (genvar r = 0; r <= STREAM_START_TICKS; r++) begin : gen_gate
-      assign register_write[r] = bank_write[s] && (address[3:0] == 4'(r));
+      if (r == STREAM_CONTROL) begin : gen_enable
+        assign register_write[r] = bank_write[s] && (address[3:0] == 4'(r));
+      end else begin : gen_data
+        assign register_write[r] = (bank_write[s] && (address[3:0] == 4'(r))) || configuration_clear;
+      end
 
       clock_gate register_gate (
         .clk         (clk),
@@ -285,12 +314,8 @@ module register_ring
     logic [31:0] bank_start_seconds;
     logic [23:0] bank_start_ticks;
 
-    always_ff @(posedge register_clock[3'(STREAM_ID)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_stream_id <= '0;
-      end else begin
-        bank_stream_id <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_ID)]) begin
+      bank_stream_id <= write_data;
     end
 
     always_ff @(posedge register_clock[3'(STREAM_CONTROL)] or negedge rst_n) begin
@@ -301,44 +326,24 @@ module register_ring
       end
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_SECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_seconds <= '0;
-      end else begin
-        bank_epoch_seconds <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_SECONDS)]) begin
+      bank_epoch_seconds <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PICOSECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_picoseconds_low <= '0;
-      end else begin
-        bank_epoch_picoseconds_low <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PICOSECONDS)]) begin
+      bank_epoch_picoseconds_low <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PS_HIGH)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_picoseconds_high <= '0;
-      end else begin
-        bank_epoch_picoseconds_high <= write_data[7:0];
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PS_HIGH)]) begin
+      bank_epoch_picoseconds_high <= write_data[7:0];
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_START_SECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_start_seconds <= '0;
-      end else begin
-        bank_start_seconds <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_START_SECONDS)]) begin
+      bank_start_seconds <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_START_TICKS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_start_ticks <= '0;
-      end else begin
-        bank_start_ticks <= write_data[23:0];
-      end
+    always_ff @(posedge register_clock[3'(STREAM_START_TICKS)]) begin
+      bank_start_ticks <= write_data[23:0];
     end
 
     assign stream_id[s] = bank_stream_id;

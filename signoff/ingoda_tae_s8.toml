@@ -73,13 +73,13 @@ reason = "local time held for 100 ns, taken when the synchronized tick toggle ch
 scheme = "qualified"
 from = ["u_register_ring.time_set_seconds"]
 to = ["u_local_time.seconds"]
-reason = "time set seconds held while the synchronized arm level is high"
+reason = "time set seconds held while the synchronized arm level is high, and a ring reset clears them 320 ns or more after the arm falls"
 
 # crossings: registers that do not change while read
 [[crossing]]
 scheme = "static"
 from = ["u_register_ring.gen_bank[*].bank_epoch_seconds", "u_register_ring.gen_bank[*].bank_epoch_picoseconds_high", "u_register_ring.gen_bank[*].bank_epoch_picoseconds_low", "u_register_ring.gen_bank[*].bank_stream_id", "u_register_ring.gen_bank[*].bank_start_seconds", "u_register_ring.gen_bank[*].bank_start_ticks"]
-reason = "stream configuration is written only while the stream is disabled, and the packet side's match is gated by the synchronized enable"
+reason = "stream configuration is written only while the stream is disabled, a ring reset clears it 320 ns or more after the enables fall, and the packet side's match is gated by the synchronized enable"
 
 [[crossing]]
 scheme = "static"
