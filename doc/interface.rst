@@ -112,7 +112,8 @@ Global registers:
 addr     name                    type  content
 =======  ======================  ====  =====================================================
 0x000    ``BLOCK_ID``            RO    ``0x7AE0_0000 + N``
-0x001    ``TIME_SET_SECONDS``    RW    seconds that the next PPS loads
+0x001    ``TIME_SET_SECONDS``    RW    seconds that the next PPS loads, writable only while
+                                       ``arm`` is 0
 0x002    ``TIME_CONTROL``        RW    bit 0 ``arm``: set by software, cleared by the block
                                        when the time set is applied
 0x003    ``SNAPSHOT``            WO    any write copies every status counter (`Status
@@ -204,6 +205,8 @@ ring write to an RWS register while enabled    refused, status bit 1
 ring write to ``enable`` and a packet for the  the packet is taken under the enable that the packet
 stream in the same period                      side has seen when its header is decoded; the order is
                                                free
+ring write to ``TIME_SET_SECONDS`` while       refused, status bit 1
+``arm`` is 1
 ``SNAPSHOT`` while a snapshot is open          ignored
 ``arm`` written 0 before the PPS               the time set is withdrawn
 two context packets with different rates       the first sets the rate, the second stops the stream

@@ -577,8 +577,8 @@ messages, pkt to core        qualified       toggle request and acknowledge; dat
                                              acknowledged
 local time, ref to core      qualified       toggle each tick, time held for 100 ns
 time set arm, ring to ref    qualified       four-phase: arm level, applied level;
-                                             ``TIME_SET_SECONDS`` is held for 320 ns after a
-                                             ring reset
+                                             ``TIME_SET_SECONDS`` is held while the arm is high
+                                             and for 320 ns after a ring reset
 snapshot, ring to domains    synchronizer    toggle request; each domain copies its counters
                                              and returns the toggle
 snapshot registers to ring   static          read only after the snapshot has completed

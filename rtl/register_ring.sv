@@ -104,6 +104,7 @@ module register_ring
   logic        stream_exists;
   logic        stream_writable;
   logic        stream_protected;
+  logic        time_set_protected;
   logic        no_such_register;
   logic        refused;
   logic        commit;
@@ -132,8 +133,9 @@ module register_ring
   assign stream_exists = |stream_hit;
   assign stream_writable = stream_exists && (address[3:0] <= STREAM_START_TICKS);
   assign stream_protected = stream_writable && (address[3:0] != STREAM_CONTROL) && |(stream_hit & stream_enable);
+  assign time_set_protected = global_region && (address[3:0] == GLOBAL_TIME_SET_SECONDS) && time_arm;
   assign no_such_register = !global_exists && !stream_exists;
-  assign refused = !read_access && stream_protected;
+  assign refused = !read_access && (stream_protected || time_set_protected);
 
   // frame cut by reset
   // A frame that was running when the node left reset is held off the ring

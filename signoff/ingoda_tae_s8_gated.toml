@@ -73,7 +73,7 @@ reason = "local time held for 100 ns, taken when the synchronized tick toggle ch
 scheme = "qualified"
 from = ["u_register_ring.time_set_seconds"]
 to = ["u_local_time.seconds"]
-reason = "time set seconds held while the synchronized arm level is high, and a ring reset clears them 320 ns or more after the arm falls"
+reason = "time set seconds are refused while the arm is high, so they are held while the synchronized arm level is high, and a ring reset clears them 320 ns or more after the arm falls"
 
 # crossings: registers that do not change while read
 [[crossing]]
