@@ -3,6 +3,7 @@
   "files": [
     "rtl/ingoda_tae_pkg.sv",
     "rtl/bit_synchronizer.sv",
+    "rtl/bit_synchronizer_no_reset.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

@@ -47,6 +47,10 @@ pins: ``s_axis_*`` arrive 0.5 to 4.0 ns after ``clk_pkt`` and ``s_axis_tready``
 keeps that window; ``m_axis_*`` must meet 4.35 ns setup and 0.3 ns hold at the
 modem bank; the ring allows 18 ns each way.
 
+``pps`` is sampled through ``rst_ref_n``. A PPS that is already high on the
+first ``clk_ref`` edge after ``rst_ref_n`` rises is not taken as an edge, and a
+rise after that edge is.
+
 Register ring
 -------------
 
@@ -76,8 +80,9 @@ register as byte 7 passes, unless the write is refused. It sets status bit 0,
 and bit 1 or bit 2 where they apply, in byte 7. A frame that ends before byte 7
 writes nothing. Bytes after the eighth pass unchanged. The node is in reset
 until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its outputs
-are low meanwhile. A frame that starts while the node is in reset is lost
-whole: the outputs stay low until its strobe falls.
+are low meanwhile. A frame whose strobe is still high on that second edge is
+lost whole, and the outputs stay low until its strobe falls. A frame whose byte
+0 is taken on the third edge or later passes as usual.
 
 A ring reset clears every configuration register. The enables and ``arm``
 fall at once. The RWS registers and ``TIME_SET_SECONDS`` keep their values

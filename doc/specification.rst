@@ -112,7 +112,7 @@ reset              clears                                   seen by the other do
                    output pipeline, zero-fill counters.      ``CORE_RESET``; ready falls, so
                    ``m_axis_tvalid`` is low                  the packet side drops every write
 ``rst_ref_n``      local time (zero, not valid, not          the core side sees the alive flag fall and
-                   aligned), PPS state                       stops every stream that is not idle, with
+                   aligned), PPS edge detector               stops every stream that is not idle, with
                                                              reason ``REF_RESET``
 ``rst_ring_n``     every configuration register. The        the packet and core sides see the enables
                    enables and ``arm`` fall at once, so      fall: streams go idle, and their state is
@@ -617,7 +617,8 @@ unit                            clock     job
 ``snapshot_crossing``           both      snapshot request and acknowledge in one domain
 ``sram_2p_512x32``              both      wrapper of the kit's two-port SRAM
 ``clock_gate``, ``clock_mux``             wrappers of kit cells
-``bit_synchronizer``,                     two-flop synchronizer and reset synchronizer
+``bit_synchronizer``,                     two-flop synchronizers, with a reset and without
+``bit_synchronizer_no_reset``,            one, and reset synchronizer
 ``reset_synchronizer``
 ==============================  ========  ==========================================================
 

@@ -268,5 +268,7 @@ port B never reads and writes on one edge.
 ``clock_gate``: ``clk, enable, test_enable, gated_clk`` (sg13g2_slgcp_1, test
 enable on ``scan_en``). ``clock_mux``: ``clk_functional, clk_test, select,
 clk_out``. ``bit_synchronizer #(WIDTH)``: ``clk, rst_n, [WIDTH-1:0] d, q``,
-two flops a bit. ``reset_synchronizer``: ``clk, rst_in_n, test_mode,
+two flops a bit. ``bit_synchronizer_no_reset #(WIDTH)``: ``clk, [WIDTH-1:0] d,
+q``, the same without reset, for the PPS and the arm, which local time samples
+through its reset. ``reset_synchronizer``: ``clk, rst_in_n, test_mode,
 rst_out_n``.

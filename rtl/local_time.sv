@@ -33,7 +33,6 @@ module local_time
 
   logic        pps_synchronized;
   logic        pps_previous;
-  logic [1:0]  settle;
   logic        pps_edge;
   logic        arm_synchronized;
 
@@ -47,33 +46,32 @@ module local_time
   logic [5:0]  corrections;
 
   // PPS edge
-  bit_synchronizer pps_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (pps),
-    .q     (pps_synchronized)
+  // The PPS and the arm are synchronized through the reset, so that both show
+  // their inputs from the first edge after it. A synchronizer held in reset
+  // would read 0 for two edges and lose a PPS that rises just after release.
+  bit_synchronizer_no_reset pps_sync (
+    .clk (clk),
+    .d   (pps),
+    .q   (pps_synchronized)
   );
 
-  // pps_previous is held high until the synchronizer shows the real pin, so
-  // a PPS level that is already high at the end of a reset is not an edge.
+  // Held high through the reset, so a PPS that is already high when the reset
+  // ends is not taken as an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= '0;
       pps_previous <= 1'b1;
     end else begin
-      settle <= {settle[0], 1'b1};
-      pps_previous <= pps_synchronized | ~settle[1];
+      pps_previous <= pps_synchronized;
     end
   end
 
   assign pps_edge = pps_synchronized & ~pps_previous;
 
   // time set arm
-  bit_synchronizer arm_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (time_arm),
-    .q     (arm_synchronized)
+  bit_synchronizer_no_reset arm_sync (
+    .clk (clk),
+    .d   (time_arm),
+    .q   (arm_synchronized)
   );
 
   // next time and PPS rules

@@ -88,6 +88,8 @@ module register_ring
   localparam logic [31:0] BLOCK_ID = 32'h7AE0_0000 + 32'(NUM_STREAMS);
 
   // frame position, 8 once past the last byte
+  logic        strobe_previous;
+  logic        frame_cut;
   logic        frame_lost;
   logic        frame_live;
   logic [3:0]  byte_index;
@@ -139,15 +141,22 @@ module register_ring
 
   // frame cut by reset
   // A frame that was running when the node left reset is held off the ring
-  // until its strobe falls, so that its middle is never read as a header.
+  // until its strobe falls, so that its middle is never read as a header. The
+  // strobe is sampled through the reset, so a frame that starts on the first
+  // edge after it passes.
+  always_ff @(posedge clk) begin
+    strobe_previous <= ring_frame_in;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_lost <= 1'b1;
-    end else if (!ring_frame_in) begin
-      frame_lost <= 1'b0;
+      frame_cut <= 1'b1;
+    end else begin
+      frame_cut <= frame_lost && ring_frame_in;
     end
   end
 
+  assign frame_lost = frame_cut && strobe_previous;
   assign frame_live = ring_frame_in && !frame_lost;
 
   // write commit as byte 7 passes
