@@ -49,6 +49,10 @@ pins: ``s_axis_*`` arrive 0.5 to 4.0 ns after ``clk_pkt`` and ``s_axis_tready``
 keeps that window; ``m_axis_*`` must meet 4.35 ns setup and 0.3 ns hold at the
 modem bank; the ring allows 18 ns each way.
 
+``pps`` is sampled through ``rst_ref_n``. A PPS that is already high on the
+first ``clk_ref`` edge after ``rst_ref_n`` rises is not taken as an edge, and a
+rise after that edge is.
+
 Register ring
 -------------
 
@@ -79,8 +83,16 @@ and bit 1 or bit 2 where they apply, in byte 7. A write to an RO or SNAP
 register sets only status bit 0 and changes nothing. A frame that ends before
 byte 7 writes nothing. Bytes after the eighth pass unchanged. The node is in
 reset until the second ``clk_ring`` edge after ``rst_ring_n`` rises, and its
-outputs are low meanwhile. A frame that starts while the node is in reset is
-lost whole: the outputs stay low until its strobe falls.
+outputs are low meanwhile. A frame whose strobe is still high on that second
+edge is lost whole, and the outputs stay low until its strobe falls. A frame
+whose byte 0 is taken on the third edge or later passes as usual.
+
+A ring reset clears every configuration register. The enables and ``arm``
+fall at once. The RWS registers and ``TIME_SET_SECONDS`` keep their values
+until the fifth ``clk_ring`` edge after ``rst_ring_n`` rises, because the other
+clocks still read them until they have seen the enable or the arm fall. No
+frame can read them before the sixth edge, so every read after the reset
+returns 0.
 
 A read returns the value before a write in the same frame, so reading is free
 of side effects except where a register says otherwise.
@@ -109,7 +121,8 @@ Global registers:
 addr     name                    type  content
 =======  ======================  ====  =====================================================
 0x000    ``BLOCK_ID``            RO    ``0x7AE0_0000 + N``
-0x001    ``TIME_SET_SECONDS``    RW    seconds that the next PPS loads
+0x001    ``TIME_SET_SECONDS``    RW    seconds that the next PPS loads, writable only while
+                                       ``arm`` is 0
 0x002    ``TIME_CONTROL``        RW    bit 0 ``arm``: set by software, cleared by the block
                                        when the time set is applied
 0x003    ``SNAPSHOT``            WO    any write copies every status counter (`Status
@@ -206,6 +219,8 @@ stream in the same period                      side has seen when its header is 
                                                free
 disable and ``rst_pkt_n`` or ``rst_ref_n``     the stream goes idle, with or without the reset's stop
                                                reason; the order is free
+ring write to ``TIME_SET_SECONDS`` while       refused, status bit 1
+``arm`` is 1
 ``SNAPSHOT`` while a snapshot is open          ignored
 ``arm`` written 0 before the PPS               the time set is withdrawn
 two context packets with different rates       the first sets the rate, the second stops the stream

@@ -88,6 +88,8 @@ module register_ring
   localparam logic [31:0] BLOCK_ID = 32'h7AE0_0000 + 32'(NUM_STREAMS);
 
   // frame position, 8 once past the last byte
+  logic        strobe_previous;
+  logic        frame_cut;
   logic        frame_lost;
   logic        frame_live;
   logic [3:0]  byte_index;
@@ -104,11 +106,15 @@ module register_ring
   logic        stream_exists;
   logic        stream_writable;
   logic        stream_protected;
+  logic        time_set_protected;
   logic        no_such_register;
   logic        refused;
   logic        commit;
   logic        global_write;
+  logic        time_set_write;
   logic [NUM_STREAMS-1:0] bank_write;
+  logic [2:0]  released;
+  logic        configuration_clear;
 
   logic [31:0] global_value;
   logic [NUM_STREAMS-1:0][31:0] stream_value;
@@ -129,26 +135,35 @@ module register_ring
   assign stream_exists = |stream_hit;
   assign stream_writable = stream_exists && (address[3:0] <= STREAM_START_TICKS);
   assign stream_protected = stream_writable && (address[3:0] != STREAM_CONTROL) && |(stream_hit & stream_enable);
+  assign time_set_protected = global_region && (address[3:0] == GLOBAL_TIME_SET_SECONDS) && time_arm;
   assign no_such_register = !global_exists && !stream_exists;
-  assign refused = !read_access && stream_protected;
+  assign refused = !read_access && (stream_protected || time_set_protected);
 
   // frame cut by reset
   // A frame that was running when the node left reset is held off the ring
-  // until its strobe falls, so that its middle is never read as a header.
+  // until its strobe falls, so that its middle is never read as a header. The
+  // strobe is sampled through the reset, so a frame that starts on the first
+  // edge after it passes.
+  always_ff @(posedge clk) begin
+    strobe_previous <= ring_frame_in;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_lost <= 1'b1;
-    end else if (!ring_frame_in) begin
-      frame_lost <= 1'b0;
+      frame_cut <= 1'b1;
+    end else begin
+      frame_cut <= frame_lost && ring_frame_in;
     end
   end
 
+  assign frame_lost = frame_cut && strobe_previous;
   assign frame_live = ring_frame_in && !frame_lost;
 
   // write commit as byte 7 passes
   assign status_byte = frame_live && (byte_index == 4'd7) && target;
   assign commit = status_byte && !read_access && !no_such_register && !refused;
   assign global_write = commit && global_region;
+  assign time_set_write = global_write && (address[3:0] == GLOBAL_TIME_SET_SECONDS);
   assign bank_write = {NUM_STREAMS{commit && stream_writable}} & stream_hit;
 
   // frame tracking
@@ -237,16 +252,36 @@ module register_ring
 
   assign snapshot_done = ~(acknowledge_synchronized ^ {3{snapshot_request}});
 
+  // Configuration clear after a ring reset. The enables and the arm fall with
+  // the reset, but the data read under them in other clocks is held until the
+  // third edge after the node leaves reset, 320 ns or more after rst_ring_n
+  // falls, when every domain has seen its enable or arm low. No frame reaches
+  // byte 3 before that edge, so write_data is still zero and is loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_set_seconds <= '0;
+      released <= '0;
+    end else begin
+      released <= {released[1:0], 1'b1};
+    end
+  end
+
+  assign configuration_clear = released[1] && !released[2];
+
+  clear_loads_zero : assert property (
+    @(posedge clk) disable iff (!rst_n) configuration_clear |-> (write_data == '0)
+  );
+
+  always_ff @(posedge clk) begin
+    if (time_set_write || configuration_clear) begin
+      time_set_seconds <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       time_arm <= 1'b0;
       snapshot_request <= 1'b0;
     end else begin
-      if (global_write && address[3:0] == GLOBAL_TIME_SET_SECONDS) begin
-        time_set_seconds <= write_data;
-      end
-
       if (global_write && address[3:0] == GLOBAL_TIME_CONTROL) begin
         time_arm <= write_data[0];
       end else if (applied_synchronized) begin
@@ -261,13 +296,18 @@ module register_ring
   end
 
   // Per-stream configuration. Each register has its own clock gate, opened
-  // only by a write to it, so the flops need no load multiplexer.
+  // only by a write to it or by the clear, so the flops need no load
+  // multiplexer. Only the enable is reset.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : gen_bank
     logic [STREAM_START_TICKS:0] register_write;
     logic [STREAM_START_TICKS:0] register_clock;
 
     for (genvar r = 0; r <= STREAM_START_TICKS; r++) begin : gen_gate
-      assign register_write[r] = bank_write[s] && (address[3:0] == 4'(r));
+      if (r == STREAM_CONTROL) begin : gen_enable
+        assign register_write[r] = bank_write[s] && (address[3:0] == 4'(r));
+      end else begin : gen_data
+        assign register_write[r] = (bank_write[s] && (address[3:0] == 4'(r))) || configuration_clear;
+      end
 
       clock_gate register_gate (
         .clk         (clk),
@@ -285,12 +325,8 @@ module register_ring
     logic [31:0] bank_start_seconds;
     logic [23:0] bank_start_ticks;
 
-    always_ff @(posedge register_clock[3'(STREAM_ID)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_stream_id <= '0;
-      end else begin
-        bank_stream_id <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_ID)]) begin
+      bank_stream_id <= write_data;
     end
 
     always_ff @(posedge register_clock[3'(STREAM_CONTROL)] or negedge rst_n) begin
@@ -301,44 +337,24 @@ module register_ring
       end
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_SECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_seconds <= '0;
-      end else begin
-        bank_epoch_seconds <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_SECONDS)]) begin
+      bank_epoch_seconds <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PICOSECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_picoseconds_low <= '0;
-      end else begin
-        bank_epoch_picoseconds_low <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PICOSECONDS)]) begin
+      bank_epoch_picoseconds_low <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PS_HIGH)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_epoch_picoseconds_high <= '0;
-      end else begin
-        bank_epoch_picoseconds_high <= write_data[7:0];
-      end
+    always_ff @(posedge register_clock[3'(STREAM_EPOCH_PS_HIGH)]) begin
+      bank_epoch_picoseconds_high <= write_data[7:0];
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_START_SECONDS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_start_seconds <= '0;
-      end else begin
-        bank_start_seconds <= write_data;
-      end
+    always_ff @(posedge register_clock[3'(STREAM_START_SECONDS)]) begin
+      bank_start_seconds <= write_data;
     end
 
-    always_ff @(posedge register_clock[3'(STREAM_START_TICKS)] or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_start_ticks <= '0;
-      end else begin
-        bank_start_ticks <= write_data[23:0];
-      end
+    always_ff @(posedge register_clock[3'(STREAM_START_TICKS)]) begin
+      bank_start_ticks <= write_data[23:0];
     end
 
     assign stream_id[s] = bank_stream_id;
