@@ -83,7 +83,7 @@
       "+test=ring",
       "+test=single_stream",
       "+test=rounding",
-      "+test=sequence",
+      "+test=sequence,dropped_mu",
       "+test=zero_fill",
       "+test=enable",
       "+test=time,pps_tolerance",

@@ -80,28 +80,41 @@ def sample_position(seconds, picoseconds, epoch_seconds, epoch_picoseconds, rate
 
 
 class Mapper:
-    """Start index and mu of each packet of one stream."""
+    """Start index and mu of each packet of one stream.
+
+    propose() gives a packet's index and what it would set; only accept() changes
+    the stream, because a packet that the sequence checker drops sets no mu,
+    counts in no JUMPS and sends no MU.
+    """
 
     def __init__(self):
         self.mu = None
         self.jumps = 0
         self.messages = []
 
-    def map(self, p16):
+    def propose(self, p16):
+        """(index, mu to set or None, jump) of a packet, with the stream unchanged."""
         if self.mu is None:
-            self.mu = p16 & 0xFFFF
-            index = p16 >> 16
-            self.messages.append((index, self.mu))
-            return index
+            return p16 >> 16, p16 & 0xFFFF, False
         q = p16 - self.mu
         index = (q + (1 << 15)) >> 16
         residue = q - (index << 16)
         if abs(residue) > JUMP_THRESHOLD:
-            self.mu = p16 & 0xFFFF
-            index = p16 >> 16
-            self.jumps += 1
-            self.messages.append((index, self.mu))
-        return index
+            return p16 >> 16, p16 & 0xFFFF, True
+        return index, None, False
+
+    def accept(self, proposal):
+        index, mu, jump = proposal
+        if mu is not None:
+            self.mu = mu
+            self.jumps += jump
+            self.messages.append((index, mu))
+
+    def map(self, p16):
+        """A packet that is accepted."""
+        proposal = self.propose(p16)
+        self.accept(proposal)
+        return proposal[0]
 
 
 # sequence checker
@@ -169,6 +182,24 @@ class SequenceChecker:
         self.newest_index = index
         self.newest_count = count
         self.newest_length = length
+
+
+class PacketSide:
+    """Mapper and sequence checker of one stream, in the order the packet side runs them."""
+
+    ACCEPTED = ("first", "new", "reordered")
+
+    def __init__(self):
+        self.mapper = Mapper()
+        self.checker = SequenceChecker()
+
+    def receive(self, p16, count, length, read_index):
+        """Returns (verdict, index) of a signal data packet of an armed stream."""
+        proposal = self.mapper.propose(p16)
+        verdict = self.checker.judge(proposal[0], count, length, read_index)
+        if verdict in self.ACCEPTED:
+            self.mapper.accept(proposal)
+        return verdict, proposal[0]
 
 
 def in_write_window(index, read_index):

@@ -117,6 +117,52 @@ def test_round_half_up():
     assert mapper.mu == 0xF000
 
 
+# dropped packets and mu
+
+HALF = 1 << 15
+
+
+def test_late_first_packet_sets_no_mu():
+    for offset in (HALF, 2048):
+        stream = model.PacketSide()
+        assert stream.receive((-100 << 16) + offset, 0, 32, 0) == ("late", -100)
+        assert stream.mapper.mu is None
+        for j, n in enumerate((40, 104, 168)):
+            verdict, index = stream.receive(n << 16, j + 1, 64, 0)
+            assert (verdict, index) == ("first" if j == 0 else "new", n)
+        assert stream.mapper.mu == 0
+        assert stream.mapper.jumps == 0
+        assert stream.mapper.messages == [(40, 0)]
+        assert stream.checker.late == 1
+
+
+def test_stale_packets_change_nothing_but_their_counter():
+    mu = 12_000
+    stream = model.PacketSide()
+    for j in range(8):
+        assert stream.receive((64 * j << 16) + mu, j, 64, 0)[0] in ("first", "new")
+    read_index = 300
+    stale = [(read_index - 100, 5, 16, "late"),
+             (7 * 64, 7, 64, "duplicate"),
+             (read_index - 2100, 9, 16, "late")]
+    for n, count, length, verdict in stale:
+        assert stream.receive((n << 16) + mu + HALF, count, length, read_index)[0] == verdict
+    assert stream.mapper.mu == mu
+    assert stream.mapper.jumps == 0
+    assert stream.mapper.messages == [(0, mu)]
+    assert (stream.checker.late, stream.checker.duplicates) == (2, 1)
+    assert stream.receive((8 * 64 << 16) + mu, 8, 64, read_index) == ("new", 8 * 64)
+    assert stream.mapper.jumps == 0
+
+
+def test_accepted_jump_still_counts():
+    stream = model.PacketSide()
+    stream.receive(12_000, 0, 64, 0)
+    assert stream.receive((64 << 16) + 12_000 + HALF, 1, 64, 0) == ("new", 64)
+    assert stream.mapper.jumps == 1
+    assert stream.mapper.messages == [(0, 12_000), (64, 12_000 + HALF)]
+
+
 # sequence checker
 
 def run_packets(sequence, length=128, read_index=0):
@@ -427,3 +473,4 @@ def test_pps_rules():
     time.ticks = model.TICKS_PER_SECOND - 20
     assert time.clock(pps_edge=True)
     assert (time.seconds, time.ticks, time.corrections) == (1002, 3, 2)
+
