@@ -85,7 +85,7 @@
       "+test=rounding",
       "+test=sequence,dropped_mu",
       "+test=zero_fill",
-      "+test=enable",
+      "+test=enable,rate_race",
       "+test=time,pps_tolerance",
       "+test=reset_alone",
       "+test=reset_minimum",
