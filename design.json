@@ -88,7 +88,7 @@
       "+test=enable,rate_race",
       "+test=time,pps_tolerance",
       "+test=reset_alone",
-      "+test=reset_minimum",
+      "+test=reset_minimum,ring_reset_in_use",
       "+test=reset_sweep",
       "+test=ingress"
     ]
