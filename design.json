@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,time_set_refused",
       "+test=single_stream",
       "+test=rounding",
       "+test=sequence,dropped_mu",

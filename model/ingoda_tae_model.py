@@ -436,6 +436,35 @@ class Interpolator:
 
 # local time
 
+class TimeSet:
+    """TIME_SET_SECONDS and TIME_CONTROL.arm as the ring sees them."""
+
+    def __init__(self):
+        self.seconds = 0
+        self.arm = False
+
+    def write_seconds(self, value):
+        """False when the write is refused, which it is while arm is 1."""
+        if self.arm:
+            return False
+        self.seconds = value
+        return True
+
+    def write_arm(self, value):
+        self.arm = bool(value)
+
+    def applied(self):
+        self.arm = False
+
+    def ring_reset(self):
+        """arm falls at once, so an armed time set is withdrawn."""
+        self.arm = False
+        self.seconds = 0
+
+    def armed_seconds(self):
+        return self.seconds if self.arm else None
+
+
 class LocalTime:
     def __init__(self):
         self.seconds = 0

@@ -474,3 +474,28 @@ def test_pps_rules():
     assert time.clock(pps_edge=True)
     assert (time.seconds, time.ticks, time.corrections) == (1002, 3, 2)
 
+
+def test_time_set_refused_while_armed():
+    time_set = model.TimeSet()
+    assert time_set.write_seconds(0x0000_FFFF)
+    time_set.write_arm(1)
+    assert not time_set.write_seconds(0x0001_0000)
+    assert time_set.armed_seconds() == 0x0000_FFFF
+    time = model.LocalTime()
+    time.armed_seconds = time_set.armed_seconds()
+    assert time.clock(pps_edge=True)
+    time_set.applied()
+    assert time.seconds == 0x0000_FFFF
+    assert time_set.write_seconds(0x0001_0000)
+    time_set.write_arm(1)
+    time_set.write_arm(0)
+    assert time_set.write_seconds(0x0002_0000)
+
+
+def test_ring_reset_withdraws_the_time_set():
+    time_set = model.TimeSet()
+    time_set.write_seconds(38_000_000)
+    time_set.write_arm(1)
+    time_set.ring_reset()
+    assert time_set.armed_seconds() is None
+
