@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring,time_set_refused",
+      "+test=ring,time_set_refused,reset_first_cycle",
       "+test=single_stream",
       "+test=rounding",
       "+test=sequence,dropped_mu",

@@ -465,6 +465,32 @@ class TimeSet:
         return self.seconds if self.arm else None
 
 
+class PpsEdge:
+    """PPS edge detector in clk_ref, with the pin sampled through the reset.
+
+    A level that is already high on the first clk_ref edge after the reset is no
+    edge, and a rise after that edge is one.
+    """
+
+    def __init__(self):
+        self.previous = True
+        self.in_reset = True
+
+    def reset(self):
+        self.in_reset = True
+
+    def clock(self, level):
+        """One clk_ref edge; returns True on an edge.
+
+        level is the pin as the edge samples it. The two synchronizer flops only
+        delay the result.
+        """
+        edge = bool(level) and not self.previous and not self.in_reset
+        self.previous = bool(level)
+        self.in_reset = False
+        return edge
+
+
 class LocalTime:
     def __init__(self):
         self.seconds = 0

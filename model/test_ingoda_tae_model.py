@@ -499,3 +499,10 @@ def test_ring_reset_withdraws_the_time_set():
     time_set.ring_reset()
     assert time_set.armed_seconds() is None
 
+
+def test_pps_edge_after_reset():
+    for rise, expected in ((0, []), (1, [1]), (2, [2])):
+        detector = model.PpsEdge()
+        detector.reset()
+        edges = [k for k in range(6) if detector.clock(k >= rise)]
+        assert edges == expected
