@@ -81,15 +81,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,time_set_refused,reset_first_cycle",
       "+test=single_stream",
       "+test=rounding",
-      "+test=sequence",
+      "+test=sequence,dropped_mu",
       "+test=zero_fill",
-      "+test=enable",
+      "+test=enable,rate_race",
       "+test=time,pps_tolerance",
       "+test=reset_alone",
-      "+test=reset_minimum",
+      "+test=reset_minimum,ring_reset_in_use",
       "+test=reset_sweep",
       "+test=ingress"
     ]
