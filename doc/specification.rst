@@ -662,21 +662,25 @@ run                             covers
 ``workload``                    every stream at its share of 90 MS/s with 128-sample packets, one
                                 reordered packet a stream, a repeated context packet with the same
                                 rate, the aggregate rate and the release latency
-``ring``                        ring protocol and register map, refused writes, frames for other
-                                nodes, short and long frames, snapshot, time set and a withdrawn
-                                arm, local time on ``scan_clk`` in test mode
+``ring,time_set_refused,``      ring protocol and register map, refused writes, frames for other
+``reset_first_cycle``           nodes, short and long frames, snapshot, time set and a withdrawn
+                                arm, local time on ``scan_clk`` in test mode; a
+                                ``TIME_SET_SECONDS`` write while armed; a frame and a PPS rise in
+                                the first edges after a ring or ``clk_ref`` reset
 ``single_stream``               one stream at 11.25 MS/s (two samples due every eighth tick), then
                                 one at 30 MS/s, release edges of a lone stream
 ``rounding``                    a sample period that is no whole number of picoseconds, a timing
                                 jump, and a second jump while the first is pending
                                 (``JUMP_OVERRUN``)
-``sequence``                    reorder, loss bursts of 7 to 30 packets, duplicates, late and
-                                far-ahead packets, a late first packet
+``sequence,dropped_mu``         reorder, loss bursts of 7 to 30 packets, duplicates, late and
+                                far-ahead packets, a late first packet; late and stale packets off
+                                the grid, which must leave mu and ``JUMPS`` as they were
 ``zero_fill``                   one lost packet at mu near 0, 0.5 and 1, and the start race of a
                                 first packet around the first release
-``enable``                      rate change, start without a rate, late start, enable and disable
+``enable,rate_race``            rate change, start without a rate, late start, enable and disable
                                 without traffic, a new epoch after a disable, and a rate that
-                                reaches a stream stopped with ``NO_RATE`` (bit 3 stays 0)
+                                reaches a stream stopped with ``NO_RATE`` (bit 3 stays 0); signal
+                                data at every gap around the end of the rate's division
 ``time,pps_tolerance``          time set, a PPS correction of running and waiting streams, a time
                                 set that wins over a correction, a second PPS edge two ticks after
                                 a time set (``TIME_STEP``), and a ``clk_ref`` reset during the
@@ -684,8 +688,9 @@ run                             covers
                                 to the edge that sees the loss)
 ``reset_alone``                 each domain's reset alone in mid-traffic, and an access right after
                                 it
-``reset_minimum``               every reset at its minimum length, alone and all together, at a
-                                random point of traffic
+``reset_minimum,``              every reset at its minimum length, alone and all together, at a
+``ring_reset_in_use``           random point of traffic; a ring reset while streams run and wait,
+                                and one just before the edge that applies an armed time set
 ``reset_sweep``                 a reset in each cycle of a ``RATE`` message and of the snapshot
                                 handshake
 ``ingress``                     malformed, unknown and rate-less packets, rate limits, marker
