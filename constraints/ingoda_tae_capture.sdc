@@ -19,11 +19,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # mode
-# test_mode selects scan_clk at every clock mux and holds each synchronized reset inactive;
-# scan_en low makes every flop take its functional input, and lets the clock gates and the SRAM
-# enables follow their functional requests, so a capture can write or read an SRAM.
+# test_mode selects scan_clk at every clock mux and holds each synchronized reset inactive.
+# scan_en is low at the capture edge, where every flop takes its functional input and the clock
+# gates and SRAM enables follow their functional requests, so a capture can write or read an SRAM.
+# It changes in the cycles around that edge, so it is timed as data below and not held constant.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -49,6 +49,14 @@ set_input_delay {*}$scan_clock -max 20.0 $data_inputs
 set_input_delay {*}$scan_clock -min 0.0 $data_inputs
 set_output_delay {*}$scan_clock -max 20.0 $data_outputs
 set_output_delay {*}$scan_clock -min 0.0 $data_outputs
+
+# scan enable
+# scan_en reaches every scan flop's SCE, every clock gate's test enable and, through the SRAM
+# wrappers, every macro's MEN. It gets the functional ports' budget, half a period each way from
+# the registers' mean arrival, so a tester that changes it at scan_clk's falling edge at the pin
+# meets it at every corner.
+set_input_delay {*}$scan_clock -max 20.0 [get_ports scan_en]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports scan_en]
 
 # asynchronous inputs
 # pps passes a two-flop synchronizer, which captures on scan_clk here, so it gets one scan period.
