@@ -405,6 +405,15 @@ hold at most M, and an output's clock-to-output may be at most 40 - 20 + M and
 must be at least M. The means are in the reference-pin table under
 Constraints (M = 2.673 ns at slow and 1.107 ns at fast in both modes).
 
+``scan_en`` falls before the capture edge and rises after it, so capture times
+it as data on ``scan_clk`` into every scan flop's ``SCE``, every clock gate's
+test enable and, through each SRAM wrapper, the macro's ``MEN``. It has the
+functional data ports' budget, 20 ns each way against the registers' mean
+arrival. A tester that changes ``scan_en`` at the falling edge of ``scan_clk``,
+as it changes ``scan_in``, meets that budget at every corner, since 20 ns lies
+between M and 20 + M. Shift and func hold ``scan_en`` constant and give it no
+budget.
+
 The tables below are the worst arcs of the test-mode models against
 ``scan_clk`` over every bit, under the same conditions as the functional
 tables, from the release run. The models also carry
@@ -482,10 +491,11 @@ SDC           content
               scan ports 10 ns each way at the pin, functional data ports 20 ns
               against the registers' mean clock arrival, maximum delays on the
               resets and ``pps``
-``capture``   ``scan_clk`` at 40 ns, ``test_mode`` held at 1 and ``scan_en``
-              at 0, the same port budgets as shift, maximum delays on the
-              resets and ``pps``, and every crossing timed, setup and hold, as
-              an ordinary ``scan_clk`` path
+``capture``   ``scan_clk`` at 40 ns, ``test_mode`` held at 1, the same port
+              budgets as shift, ``scan_en`` as data with the functional data
+              ports' budget, maximum delays on the resets and ``pps``, and
+              every crossing timed, setup and hold, as an ordinary ``scan_clk``
+              path
 ============  ==================================================================
 
 The hand-off SDCs are written by ``scripts/handoff_sdc.py`` from the
@@ -506,8 +516,8 @@ and so on, nine in all). Each has its corner's reference pins written in and
 propagates the clocks, since the block is routed. Otherwise it is the mode
 file line for line.
 
-Budgets against the mean clock arrival are the functional mode's scan ports
-and the test modes' functional data ports. The sign-off counts them from the
+Budgets against the mean clock arrival are the functional mode's scan ports,
+the test modes' functional data ports and ``scan_en`` in capture. The sign-off counts them from the
 clock pin of the register that lies nearest the mean arrival of the clock's
 registers at the corner being timed (``-reference_pin``). The hand-off files
 name that pin for each corner. The mean moves a lot between corners: for

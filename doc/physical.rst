@@ -142,7 +142,9 @@ of delay on each input at the fast corner against the 0.5 ns minimum launch.
 Scan. Eight chains, each inside one domain: three in clk_core, three in
 clk_pkt, one in clk_ring and one in clk_ref. No lockup latch is needed, and no
 chain ends on a synchronizer's first stage. Scan ports are budgeted 10 ns each
-way against ``scan_clk``.
+way against ``scan_clk``. In capture ``scan_en`` is data on ``scan_clk``, with
+20 ns each way against the registers' mean arrival, as the functional ports
+there (see Scan enable under Clock gating).
 
 Flow against sign-off. The flow repairs on its own extraction, so its slack
 must predict the sign-off's. Two differences were found and removed at their
@@ -1022,6 +1024,39 @@ select, a leaf of the ``test_mode`` tree whose wire runs to the notch corner,
 and the noise bound then found that net at 1.055 of its threshold. The gated
 build's ECO stage runs the noise drivers again after its repairs and gives the
 four clock muxes' select drivers size 8 (``eco_noise_drivers``).
+
+Scan enable. The capture SDC times ``scan_en`` as data on ``scan_clk``, so
+its change between shift and capture is checked at the 12,487 ``SCE`` pins,
+at the test enables of the 860 clock gates and, through the SRAM wrappers, at
+the 16 ``A_MEN`` and ``B_MEN`` pins. Release 2.1 held it at 0 in capture, so
+no report timed it there. On the release layout its setup has 14 ns to spare,
+but hold missed at register ring flops (3 at the slow corner, 5 at typical
+and 15 at fast). The tree reaches them through only two inverters, 0.26 ns
+from the pin at the slow corner, while their clock, behind the ring's gates,
+arrives 0.52 ns after the reference register's (0.18 ns at fast). The gated
+build times capture in its repair, routing and ECO stages, and with
+``scan_en`` free the repair stage's hold passes put four cells into its tree:
+a delay cell (``sg13g2_dlygate4sd2_1``, 0.50 ns slow and 0.19 ns fast) behind
+the pin's inverter at the root, which every ``scan_en`` endpoint sees, and
+three ``sg13g2_buf_8`` ahead of subtrees. The later stages added none. Worst
+``scan_en`` slack in capture, in ns, on the release layout and on the same RTL
+laid out with these constraints, from OpenSTA on the hand-off extraction (on
+the release layout it reads the sign-off's worst capture hold to 0.1 ps):
+
+========  =============  =============  =============  =============
+corner    setup, 2.1     hold, 2.1      setup, new     hold, new
+========  =============  =============  =============  =============
+slow      +13.934        -0.073         +14.302        +0.557
+typical   +15.701        -0.082         +15.934        +0.318
+fast      +16.712        -0.091         +16.865        +0.189
+========  =============  =============  =============  =============
+
+The layouts of releases 1.1 to 2.0 were built with ``scan_en`` held low in
+capture. Their stages read ``constraints/ingoda_tae_capture_held.sdc`` after
+the capture SDC (``capture_scan_enable_held``), so they rebuild to their
+records, while their sign-off configurations read the capture SDC alone.
+Without it the 2.0 build's repair took another course and its global routing
+stopped with two edges over capacity.
 
 Result. The release layout draws 46.97 mW on the workload run (77.93 on
 2.0): the flops 23.29 mW (47.89), the clock tree above the gates 13.72 mW
