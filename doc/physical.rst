@@ -1051,13 +1051,6 @@ typical   +15.701        -0.082         +15.934        +0.318
 fast      +16.712        -0.091         +16.865        +0.189
 ========  =============  =============  =============  =============
 
-The layouts of releases 1.1 to 2.0 were built with ``scan_en`` held low in
-capture. Their stages read ``constraints/ingoda_tae_capture_held.sdc`` after
-the capture SDC (``capture_scan_enable_held``), so they rebuild to their
-records, while their sign-off configurations read the capture SDC alone.
-Without it the 2.0 build's repair took another course and its global routing
-stopped with two edges over capacity.
-
 Result. The release layout draws 46.97 mW on the workload run (77.93 on
 2.0): the flops 23.29 mW (47.89), the clock tree above the gates 13.72 mW
 (22.39) and the 860 gates 1.42 mW; the plan expected about 45 mW. The

@@ -7,7 +7,7 @@ ECO1_CONFIG = signoff/ingoda_tae_eco1.toml
 # The released database is read, and its DEF stands for it in the stamp, since the database file
 # also holds the time it was written.
 ECO1_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair_cells.tcl flow/eco_common.tcl flow/eco1.tcl \
-  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CAPTURE_HELD_SDC)
+  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 ECO1_CELLS = eco1_hold=$(ECO1_DIR)/reports/hold_cells_eco1.rpt
 
 .PHONY: eco1 eco1-checks eco1-trial eco1-picture capture-classes handoff-1.1

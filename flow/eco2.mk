@@ -9,7 +9,7 @@ CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # Release 1.1's DEF stands for its database in the stamp, as ECO 1's does for 1.0's.
 ECO2_REPAIRS = flow/eco2_crosstalk_repairs.txt
 ECO2_INPUTS = $(ECO1_DEF) $(ECO2_REPAIRS) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair_cells.tcl flow/eco_common.tcl \
-  flow/eco2_sites.tcl scripts/spare_cells.py scripts/spare_sites.py flow/eco2.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CAPTURE_HELD_SDC)
+  flow/eco2_sites.tcl scripts/spare_cells.py scripts/spare_sites.py flow/eco2.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
 .PHONY: eco2
 

@@ -25,7 +25,7 @@ $(ECO2_TRIAL_START):
 
 $(ECO2_TRIAL_DEF): PLACE_THREADS = $(ECO2_TRIAL_THREADS)
 $(ECO2_TRIAL_DEF): $(ECO2_TRIAL_START) $(ECO2_TRIAL_CHANGE) flow/eco2_trial.tcl flow/settings.tcl flow/rc.tcl \
-  flow/eco_common.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CAPTURE_HELD_SDC)
+  flow/eco_common.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 	@mkdir -p $(ECO2_TRIAL_DIR)/logs $(ECO2_TRIAL_DIR)/reports
 	@start=$$(date +%s); \
 	FLOW_DIR=$(ECO2_TRIAL_DIR) TRIAL_DIR=$(ECO2_TRIAL_DIR) TRIAL_START=$(ECO2_TRIAL_START) TRIAL_CHANGE=$(ECO2_TRIAL_CHANGE) \

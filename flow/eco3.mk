@@ -9,7 +9,7 @@ ECO3_CHANGES = flow/eco3_changes.txt
 ECO3_THREADS = 8
 # Release 1.2's DEF stands for its database in the stamp.
 ECO3_INPUTS = $(ECO2_DEF) $(ECO3_CHANGES) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco_common.tcl flow/eco3.tcl \
-  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(CAPTURE_HELD_SDC)
+  $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 
 .PHONY: eco3 eco3-changes
 

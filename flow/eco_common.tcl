@@ -12,9 +12,6 @@ proc read_eco_start {database modes} {
   foreach mode $modes {
     read_sdc -mode $mode [dict get $::mode_sdcs $mode]
   }
-  if {$::capture_scan_enable_held && "capture" in $modes} {
-    read_sdc -mode capture $::capture_held_sdc
-  }
   uplevel #0 {source flow/rc.tcl}
   set_routing_layers -signal $::signal_layers
   return [ord::get_db_block]

@@ -9,8 +9,6 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 FUNC_SDC = constraints/ingoda_tae_func.sdc
 SHIFT_SDC = constraints/ingoda_tae_shift.sdc
 CAPTURE_SDC = constraints/ingoda_tae_capture.sdc
-# scan_en held low in capture, for the stages of releases 1.1 to 2.0
-CAPTURE_HELD_SDC = constraints/ingoda_tae_capture_held.sdc
 SIGNOFF_CONFIG ?= signoff/ingoda_tae.toml
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -34,9 +32,9 @@ PLACE_INPUTS = $(FLOW_DIR)/floorplan.odb flow/settings.tcl flow/rc.tcl flow/spef
 PICTURE_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)
 CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/cts.tcl flow/clock_arrivals.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) \
   $(if $(VARIANT_SETTINGS),flow/clock_rule.tcl)
-REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC) $(CAPTURE_HELD_SDC))
-ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC) $(CAPTURE_HELD_SDC) flow/noise_drivers.tcl)
-ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco_common.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC) $(CAPTURE_HELD_SDC)) \
+REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC))
+ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC) flow/noise_drivers.tcl)
+ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco_common.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC)) \
   $(if $(VARIANT_SETTINGS),flow/spares_base.tcl scripts/spare_base.py scripts/spare_cells.py scripts/spare_coverage.py flow/noise_drivers.tcl)
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)

@@ -28,9 +28,6 @@ foreach lib $fast_libs {
 foreach mode $timed_modes {
   read_sdc -mode $mode [dict get $mode_sdcs $mode]
 }
-if {$capture_scan_enable_held && "capture" in $timed_modes} {
-  read_sdc -mode capture $capture_held_sdc
-}
 
 # slow scenes
 # Every mode is timed at the slow corner first. The fast scenes join for the second hold pass,

@@ -12,9 +12,6 @@ set ::clock_tree_built 1
 foreach mode $timed_modes {
   read_sdc -mode $mode [dict get $mode_sdcs $mode]
 }
-if {$capture_scan_enable_held && "capture" in $timed_modes} {
-  read_sdc -mode capture $capture_held_sdc
-}
 foreach corner {slow fast} {
   foreach mode $timed_modes {
     define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs]

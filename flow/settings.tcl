@@ -28,10 +28,6 @@ set func_sdc constraints/ingoda_tae_func.sdc
 set shift_sdc constraints/ingoda_tae_shift.sdc
 set capture_sdc constraints/ingoda_tae_capture.sdc
 set mode_sdcs [dict create func $func_sdc shift $shift_sdc capture $capture_sdc]
-# Releases 1.1 to 2.0 were laid out with scan_en held low in capture. Their repair, routing and ECO
-# stages read this after the capture SDC, so that they rebuild to their records.
-set capture_held_sdc constraints/ingoda_tae_capture_held.sdc
-set capture_scan_enable_held 1
 # modes that placement, repair, routing and the ECO stage time
 set timed_modes {func shift}
 

@@ -2,10 +2,6 @@
 
 source flow/settings_s8.tcl
 
-# constraints
-# scan_en is timed as data in capture, and repair, routing and the ECO stage meet its paths.
-set capture_scan_enable_held 0
-
 # floorplan
 # The outline is 2.0's, sized to 52% of its cells. Each gated register loses its feedback select,
 # so the L holds less, and the check bounds it from above only.
