@@ -1700,7 +1700,7 @@ gives 2.1's static drop.
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.1 outline
+.. begin generated 2.2 outline
    Written by scripts/integration_tables.py from ingoda_tae.lef, ingoda_tae.v and the sign-off's report.
 
 ================  ==============================================================================================
@@ -1714,9 +1714,9 @@ SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
 layout            DEF with SHA-256 d4cddcd8424a302c..., as the sign-off's report names it
 ================  ==============================================================================================
 
-.. end generated 2.1 outline
+.. end generated 2.2 outline
 
-.. begin generated 2.1 pins
+.. begin generated 2.2 pins
    Written by scripts/integration_tables.py from ingoda_tae.lef.
 
 ==========================  ========================  ======  ===============  ===============  ============
@@ -1756,9 +1756,9 @@ scan_in[0:7]                west (x 0)                Metal3  [0] 1081.92      [
 scan_out[0:7]               west (x 0)                Metal3  [0] 1034.04      [7] 992.04       5.88 to 6.30
 ==========================  ========================  ======  ===============  ===============  ============
 
-.. end generated 2.1 pins
+.. end generated 2.2 pins
 
-.. begin generated 2.1 supply
+.. begin generated 2.2 supply
    Written by scripts/integration_tables.py from ingoda_tae.lef and the sign-off's report.
 
 ===  ==========  ======  ==========  ==========  ========================  ====================
@@ -1775,12 +1775,12 @@ typ_1p20V_25C), 15.15 mW of it in the clock trees and 0.97 mW in the SRAMs,
 and the static drop at 0.119% (1.43 mV) on ``VDD`` and 0.100% (1.20 mV) on
 ``VSS`` with every strap fed.
 
-.. end generated 2.1 supply
+.. end generated 2.2 supply
 
 Clocks and timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.1 clock insertion
+.. begin generated 2.2 clock insertion
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============  ========  ===========  ===========
@@ -1800,9 +1800,9 @@ clock           corner    earliest     latest
                 fast      0.619        0.662
 ==============  ========  ===========  ===========
 
-.. end generated 2.1 clock insertion
+.. end generated 2.2 clock insertion
 
-.. begin generated 2.1 input timing
+.. begin generated 2.2 input timing
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============================  ========  ====================  ========  ========  ========
@@ -1816,9 +1816,9 @@ ring_data_in, ring_frame_in     slow      4.447                 22.000    -0.905
                                 fast      1.768                           -0.350
 ==============================  ========  ====================  ========  ========  ========
 
-.. end generated 2.1 input timing
+.. end generated 2.2 input timing
 
-.. begin generated 2.1 output timing
+.. begin generated 2.2 output timing
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============================  ========  ====================  ========  ========  ========
@@ -1835,12 +1835,12 @@ ring_data_out, ring_frame_out   slow      2.327                 22.000    2.275 
                                 fast      0.993                           0.970
 ==============================  ========  ====================  ========  ========  ========
 
-.. end generated 2.1 output timing
+.. end generated 2.2 output timing
 
 Scan chains and test timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.1 chains
+.. begin generated 2.2 chains
    Written by scripts/integration_tables.py from ingoda_tae.v.
 
 =====  ======  ========================
@@ -1859,9 +1859,9 @@ chain  flops   ports
 The chains hold 12,487 flops. A full load takes 2,091 cycles, 83.6 us at 25
 MHz.
 
-.. end generated 2.1 chains
+.. end generated 2.2 chains
 
-.. begin generated 2.1 test input timing
+.. begin generated 2.2 test input timing
    Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
 
 ==============================  ========  ========  ====================  ========  ========  ========
@@ -1887,9 +1887,9 @@ scan_in                         shift     slow      3.022                 30.000
                                           fast      1.195                 30.000    -0.096    0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
-.. end generated 2.1 test input timing
+.. end generated 2.2 test input timing
 
-.. begin generated 2.1 test output timing
+.. begin generated 2.2 test output timing
    Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
 
 ==============================  ========  ========  ====================  ========  ========  ========
@@ -1921,12 +1921,12 @@ scan_out                        shift     slow      4.850                 30.000
                                           fast      1.956                 30.000    1.509     0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
-.. end generated 2.1 test output timing
+.. end generated 2.2 test output timing
 
 Functional margin
 ~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.1 functional margin
+.. begin generated 2.2 functional margin
    Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
 
 ========  ======  ==========  ==========  =====================================================================================================================
@@ -1944,7 +1944,7 @@ The sign-off's worst paths where they differ: ``scan_in[2]`` to
 ``u_epoch_scheduler.read_index[70]$_DFFE_PP0P_/SCD`` (slow setup and typical
 setup and fast setup).
 
-.. end generated 2.1 functional margin
+.. end generated 2.2 functional margin
 
 
 Known limits

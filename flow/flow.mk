@@ -363,17 +363,17 @@ handoff-tables-2.0: $(FINAL_GDS)
 	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
-# release 2.1
+# release 2.2
 # The clock-gated build hands off from build/s8_gated in the same way.
-.PHONY: handoff-2.1 handoff-tables-2.1
+.PHONY: handoff-2.2 handoff-tables-2.2
 ifneq ($(VARIANT),s8_gated)
-handoff-2.1 handoff-tables-2.1:
+handoff-2.2 handoff-tables-2.2:
 	$(MAKE) $@ VARIANT=s8_gated
 else
-handoff-2.1: $(FINAL_GDS)
+handoff-2.2: $(FINAL_GDS)
 	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 
-handoff-tables-2.1: $(FINAL_GDS)
+handoff-tables-2.2: $(FINAL_GDS)
 	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
