@@ -58,6 +58,25 @@ def destination_valid_low(text):
         "destination_valid <= 1'b0;")
 
 
+def context_valid_unreset(text):
+    # context_valid taken off the parser's reset, so it loads packet_context on every edge
+    text = replace_once(text, r"\n\s*context_valid <= 1'b0;", "")
+    text = replace_once(text, r"\n\s*context_valid <= packet_context;", "")
+    return replace_once(text, r"\n([ \t]*)// payload tagging",
+                        r"\n\1always_ff @(posedge clk) begin\n\1  context_valid <= packet_context;\n\1end\n\n\1// payload tagging")
+
+
+def context_flags_unreset(text):
+    # not drawn: context_has_rate off the reset as well, a change that the unit proof must find
+    return replace_once(
+        text,
+        r"always_ff @\(posedge clk or negedge rst_n\) begin\n\s*if \(!rst_n\) begin\n"
+        r"\s*context_valid <= 1'b0;\n\s*context_has_rate <= 1'b0;\n\s*end else begin\n"
+        r"(\s*context_valid <= packet_context;\n\s*if \(packet_context\) begin\n\s*context_has_rate <= rate_present;\n\s*end)\n"
+        r"\s*end\n",
+        r"always_ff @(posedge clk) begin\n\1\n")
+
+
 def ring_data_bit0_inverted(text):
     # bit 0 of the data that the ring passes on inverted, a change seen at ring_data_out
     return replace_once(
@@ -66,13 +85,16 @@ def ring_data_bit0_inverted(text):
         "ring_data_out <= (frame_lost ? 8'h00 : ring_data_in) ^ 8'h01;")
 
 
-# numbers are those of the sign-off's mutant draw
+# Numbers are those of the eight-stream configuration's draw. The six-stream draw has 15, 24 and
+# 99 as 16, 25 and 98, and 0 and 18 as they are. Named ones are not drawn.
 MUTANTS = {
     "0": ("rtl/timestamp_mapper.sv", epoch_seconds_bit6_inverted),
-    "16": ("rtl/message_crossing.sv", destination_valid_low),
-    "17": ("rtl/message_crossing.sv", request_sync_unreset),
-    "23": ("rtl/epoch_scheduler.sv", threshold_sum_bit0_low),
-    "112": ("rtl/time_crossing.sv", now_ticks_every_cycle),
+    "15": ("rtl/message_crossing.sv", request_sync_unreset),
+    "18": ("rtl/message_crossing.sv", destination_valid_low),
+    "24": ("rtl/epoch_scheduler.sv", threshold_sum_bit0_low),
+    "99": ("rtl/ingress_parser.sv", context_valid_unreset),
+    "99-bad": ("rtl/ingress_parser.sv", context_flags_unreset),
+    "now_ticks": ("rtl/time_crossing.sv", now_ticks_every_cycle),
     "ring": ("rtl/register_ring.sv", ring_data_bit0_inverted),
 }
 
@@ -85,11 +107,12 @@ def replace_once(text, pattern, replacement):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
-        print(f"usage: write_mutant.py NAME FOLDER, NAME one of {', '.join(MUTANTS)}")
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in MUTANTS:
+        print(f"usage: write_mutant.py NAME FOLDER [DESIGN_JSON], NAME one of {', '.join(MUTANTS)}")
         return 2
     name = sys.argv[1]
     folder = Path(sys.argv[2]).resolve()
+    design = sys.argv[3] if len(sys.argv) == 4 else "design_s8.json"
     source, change = MUTANTS[name]
 
     original = (ROOT / source).read_text()
@@ -101,7 +124,7 @@ def main():
     target = folder / Path(source).name
     target.write_text(mutated)
 
-    files = json.loads((ROOT / "design.json").read_text())["files"]
+    files = json.loads((ROOT / design).read_text())["files"]
     if source not in files:
         raise SystemExit(f"write_mutant: {source} is not a design file")
     listed = [str(target) if name == source else str(ROOT / name) for name in files]

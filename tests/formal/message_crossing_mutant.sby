@@ -1,4 +1,4 @@
-# Mutant 17 of the mutant draw: the second stage of the request synchronizer without reset.
+# Mutant 15 of the eight-stream draw: the second stage of the request synchronizer without reset.
 # proof: equal outputs in functional mode, for every order of clock edges and resets.
 # bypass: test_mode free, where a reset can end with no clk_destination edge.
 # Run from the repository root, which the file paths below are relative to.
@@ -39,10 +39,10 @@ proc
 flatten
 
 [files]
-frozen/ingoda_tae_pkg.sv rtl/ingoda_tae_pkg.sv
+frozen/ingoda_tae_pkg.sv rtl/s8/ingoda_tae_pkg.sv
 frozen/bit_synchronizer.sv rtl/bit_synchronizer.sv
 frozen/reset_synchronizer.sv rtl/reset_synchronizer.sv
 frozen/message_crossing.sv rtl/message_crossing.sv
-mutant/message_crossing.sv build/mutant_proofs/17/rtl/message_crossing.sv
+mutant/message_crossing.sv build/mutant_proofs/15/rtl/message_crossing.sv
 message_crossing_reset.sv tests/formal/message_crossing_reset.sv
 message_crossing_miter.sv tests/formal/message_crossing_miter.sv
