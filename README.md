@@ -372,7 +372,7 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | `make eco3-checks` | the project's own checks on ECO 3's layout (`make own-checks` on 1.0's, `eco1-checks` and `eco2-checks` on the ECO layouts) |
 | `make crosstalk`, `crosstalk-check`, `noise` | the crosstalk bound, its check against `flow/crosstalk_exceptions.txt`, and the noise bound on the layout in `FLOW_DIR` |
 | `make eco2-trial` | the trial metal-only change on a copy of release 1.2 |
-| `make mutant-proofs` | equivalence proofs of the surviving mutants 23 and 17 |
+| `make mutant-proofs` | proofs of the eight-stream draw's surviving mutants: 24 at the ports, 15 (with `test_mode` low) and 99 at their units |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
 | `make VARIANT=s8 gds` | the eight-stream derivative from synthesis to the GDS in `build/s8` (any flow target takes `VARIANT=s8`) |
 | `signoff run signoff/ingoda_tae_s8.toml` | the whole sign-off of the derivative |
