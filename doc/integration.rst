@@ -412,7 +412,9 @@ functional data ports' budget, 20 ns each way against the registers' mean
 arrival. A tester that changes ``scan_en`` at the falling edge of ``scan_clk``,
 as it changes ``scan_in``, meets that budget at every corner, since 20 ns lies
 between M and 20 + M. Shift and func hold ``scan_en`` constant and give it no
-budget.
+budget. The capture models of a layout built with these constraints carry its
+setup and hold arcs against ``scan_clk``, and the generated tables below do
+not list it.
 
 The tables below are the worst arcs of the test-mode models against
 ``scan_clk`` over every bit, under the same conditions as the functional
