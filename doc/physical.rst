@@ -1029,12 +1029,12 @@ Scan enable. The capture SDC times ``scan_en`` as data on ``scan_clk``, so
 its change between shift and capture is checked at the 12,487 ``SCE`` pins,
 at the test enables of the 860 clock gates and, through the SRAM wrappers, at
 the 16 ``A_MEN`` and ``B_MEN`` pins. Release 2.1 held it at 0 in capture, so
-no report timed it there. On the release layout its setup has 14 ns to spare,
-but hold missed at register ring flops (3 at the slow corner, 5 at typical
-and 15 at fast). The tree reaches them through only two inverters, 0.26 ns
-from the pin at the slow corner, while their clock, behind the ring's gates,
-arrives 0.52 ns after the reference register's (0.18 ns at fast). The gated
-build times capture in its repair, routing and ECO stages, and with
+no report timed it there. On the release layout its setup has about 14 ns to
+spare, but hold missed at register ring flops (3 at the slow corner, 5 at
+typical and 15 at fast). The tree reaches them through only two inverters,
+0.26 ns from the pin at the slow corner, while their clock, behind the ring's
+gates, arrives 0.52 ns after the reference register's (0.18 ns at fast).
+The gated build times capture in its repair, routing and ECO stages, and with
 ``scan_en`` free the repair stage's hold passes put four cells into its tree:
 a delay cell (``sg13g2_dlygate4sd2_1``, 0.50 ns slow and 0.19 ns fast) behind
 the pin's inverter at the root, which every ``scan_en`` endpoint sees, and
