@@ -36,7 +36,7 @@ port                   dir  width  clock        function
 ``ring_data_out``      out  8      clk_ring     ring byte to the next node
 ``ring_frame_out``     out  1      clk_ring     frame strobe to the next node
 ``scan_clk``           in   1                   test clock, 25 MHz
-``scan_en``            in   1                   scan shift enable
+``scan_en``            in   1      scan_clk     scan shift enable
 ``test_mode``          in   1                   selects ``scan_clk`` and holds resets off
 ``scan_in``            in   8      scan_clk     chain inputs
 ``scan_out``           out  8      scan_clk     chain outputs
