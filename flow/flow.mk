@@ -519,3 +519,16 @@ extraction-calibration: $(FINAL_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*
+
+# scan_en's paths in capture at each corner, on the hand-off extraction, by kind of endpoint
+SCAN_ENABLE_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/scan_enable_$(corner).rpt)
+.PHONY: scan-enable-paths
+scan-enable-paths: $(SCAN_ENABLE_REPORTS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  grep "endpoints worst" $(REPORTS)/scan_enable_$$corner.rpt | sed "s/^/$$corner /"; \
+	done
+
+$(REPORTS)/scan_enable_%.rpt: $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(CAPTURE_SDC) flow/scan_enable_paths.tcl
+	@mkdir -p $(REPORTS)
+	CORNER=$* DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC=$(CAPTURE_SDC) REPORT=$@ \
+	  $(EXTRACT) flow/scan_enable_paths.tcl > $(LOGS)/scan_enable_$*.log 2>&1 || { tail -20 $(LOGS)/scan_enable_$*.log; exit 1; }
