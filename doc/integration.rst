@@ -1620,23 +1620,28 @@ The sign-off's worst paths where they differ: ``scan_in[2]`` to
 
 .. end generated 2.0 functional margin
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is release 2.0 with the registers that hold their value behind
-clock gates, laid out again on 2.0's frozen outline. To the chip it is 2.0
-with new timing models, a lower power and a new layout inside the same
-outline: the outline, the notch, the pin positions, the supply straps, the
-SRAMs, the register map, ``BLOCK_ID``, the protocols, the clocks, the resets
-and the scan procedure are 2.0's. The sections above and Release 2.0 hold for
-2.1 except where this section says otherwise. The generated tables below come
-from 2.1's views and its sign-off report through ``make handoff-tables-2.1``,
-which reads the finished layout in ``build/s8_gated``.
+Release 2.2 is release 2.0 with the registers that hold their value behind
+clock gates (release 2.1) and with the repairs of 2.2, laid out again on
+2.0's frozen outline. To the chip it is 2.0 with new timing models, a lower
+power and a new layout inside the same outline: the outline, the notch, the
+pin positions, the supply straps, the SRAMs, the register map, ``BLOCK_ID``,
+the protocols, the clocks, the resets and the scan procedure are 2.0's. What
+software sees differs from 2.0 only where the specification and the
+interface description state the repaired behaviour (a dropped packet and mu,
+a ring reset, a ``TIME_SET_SECONDS`` write while armed, the first edge after
+a ring or ``clk_ref`` reset), and the capture SDC times ``scan_en`` (Test).
+The sections above and Release 2.0 hold for 2.2 except where this section
+says otherwise. The generated tables below come from 2.2's views and its
+sign-off report through ``make handoff-tables-2.2``, which reads the finished
+layout in ``build/s8_gated``.
 
 Views and checks
 ~~~~~~~~~~~~~~~~
 
-``make handoff VARIANT=s8_gated`` (or ``make handoff-2.1``) writes the same
+``make handoff VARIANT=s8_gated`` (or ``make handoff-2.2``) writes the same
 views as 2.0's into ``build/handoff_s8_gated/``, and ``make s8-checks
 VARIANT=s8_gated`` times them in every mode at every corner against the
 sign-off, as for 2.0. The spare list ``ingoda_tae.spares.csv`` names each
@@ -1645,7 +1650,7 @@ spare flop's domain and the spare clock gate that clocks it.
 Clock gates
 ~~~~~~~~~~~
 
-About 6,400 of the 12,487 flops sit behind integrated clock gates
+About 6,400 of the 12,492 flops sit behind integrated clock gates
 (``sg13g2_slgcp_1``), eight registers to a gate, beside the 64 gates of the
 RTL. A gate opens on the cycle in which its registers load, so what the chip
 sees at the ports does not change.
@@ -1678,26 +1683,26 @@ Power
 
 On the workload run of the sign-off (func, ``typ_1p20V_25C``):
 
-=====================================  ============  ============
-kind of cell                           2.0 (mW)      2.1 (mW)
-=====================================  ============  ============
-flops on a free clock                  47.14         19.90
-flops behind a clock gate              0.75          3.39
-clock tree (buffers, muxes)            22.39         13.72
-clock gates                            0.04          1.42
-data buffers and delay cells           2.70          2.89
-other logic                            3.85          4.24
-SRAMs                                  0.97          0.97
-spare cells and decap                  0.09          0.43
-total                                  77.93         46.97
-=====================================  ============  ============
+=====================================  ============  ============  ============
+kind of cell                           2.0 (mW)      2.1 (mW)      2.2 (mW)
+=====================================  ============  ============  ============
+flops on a free clock                  47.14         19.90         19.85
+flops behind a clock gate              0.75          3.39          3.41
+clock tree (buffers, muxes)            22.39         13.72         13.29
+clock gates                            0.04          1.42          1.42
+data buffers and delay cells           2.70          2.89          2.80
+other logic                            3.85          4.24          4.09
+SRAMs                                  0.97          0.97          0.97
+spare cells and decap                  0.09          0.43          0.44
+total                                  77.93         46.97         46.26
+=====================================  ============  ============  ============
 
-The interpolator (12.6 mW) and the clock tree above the gates (13.7 mW) are
-most of what remains, since the interpolator's pipeline loads every cycle.
-The figures are the sign-off's per-instance power of the release runs
-``2026-12-26_release_2.0`` and ``2026-12-26_release_2.1``, split by
-``make power-breakdown``. The straps are 2.0's, and the supply table below
-gives 2.1's static drop.
+The interpolator and the clock tree above the gates are most of what
+remains, since the interpolator's pipeline loads every cycle. The figures are
+the sign-off's per-instance power of the release runs
+``2026-12-26_release_2.0``, ``2026-12-26_release_2.1`` and
+``2026-12-27_release_2.2``, split by ``make power-breakdown``. The straps are
+2.0's, and the supply table below gives 2.2's static drop.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1713,7 +1718,7 @@ area of the L     4,652,978 um2
 outline           (0, 0), (0, 2415.42), (1319.04, 2415.42), (1319.04, 1323.00), (2427.84, 1323.00), (2427.84, 0)
 notch             (1319.04, 1323.00) to (2427.84, 2415.42), 1108.80 x 1092.42 um
 SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
-layout            DEF with SHA-256 d4cddcd8424a302c..., as the sign-off's report names it
+layout            DEF with SHA-256 17f499ff1106e949..., as the sign-off's report names it
 ================  ==============================================================================================
 
 .. end generated 2.2 outline
@@ -1772,9 +1777,9 @@ VSS  TopMetal1   13      5.00        100.00      84.60 to 1284.60          6.93 
      TopMetal1   11      5.00        100.00      1384.60 to 2384.60        6.93 to 1321.36
 ===  ==========  ======  ==========  ==========  ========================  ====================
 
-The sign-off puts the block's power at 46.97 mW on its workload run (func,
-typ_1p20V_25C), 15.15 mW of it in the clock trees and 0.97 mW in the SRAMs,
-and the static drop at 0.119% (1.43 mV) on ``VDD`` and 0.100% (1.20 mV) on
+The sign-off puts the block's power at 46.26 mW on its workload run (func,
+typ_1p20V_25C), 14.71 mW of it in the clock trees and 0.97 mW in the SRAMs,
+and the static drop at 0.067% (0.81 mV) on ``VDD`` and 0.072% (0.86 mV) on
 ``VSS`` with every strap fed.
 
 .. end generated 2.2 supply
@@ -1788,18 +1793,18 @@ Clocks and timing at the pins
 ==============  ========  ===========  ===========
 clock           corner    earliest     latest
 ==============  ========  ===========  ===========
-``clk_core``    slow      1.964        2.215
-                typical   1.246        1.445
-                fast      0.845        0.993
-``clk_pkt``     slow      1.685        1.992
-                typical   1.080        1.308
-                fast      0.735        0.903
-``clk_ref``     slow      0.892        0.950
-                typical   0.576        0.623
-                fast      0.397        0.427
-``clk_ring``    slow      1.400        1.505
-                typical   0.918        0.973
-                fast      0.619        0.662
+``clk_core``    slow      1.727        2.108
+                typical   1.103        1.396
+                fast      0.754        0.969
+``clk_pkt``     slow      1.456        1.755
+                typical   0.938        1.149
+                fast      0.640        0.804
+``clk_ref``     slow      0.880        0.951
+                typical   0.571        0.624
+                fast      0.392        0.427
+``clk_ring``    slow      1.197        1.284
+                typical   0.789        0.841
+                fast      0.542        0.582
 ==============  ========  ===========  ===========
 
 .. end generated 2.2 clock insertion
@@ -1810,12 +1815,12 @@ clock           corner    earliest     latest
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    setup                 at most   hold      at most
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     slow      5.502                 6.000     0.088     0.500
-                                typical   3.323                           0.133
-                                fast      2.164                           0.137
-ring_data_in, ring_frame_in     slow      4.447                 22.000    -0.905    0.000
-                                typical   2.703                           -0.539
-                                fast      1.768                           -0.350
+s_axis_tdata, tvalid, tlast     slow      5.214                 6.000     0.186     0.500
+                                typical   3.159                           0.193
+                                fast      2.033                           0.176
+ring_data_in, ring_frame_in     slow      3.560                 22.000    -0.923    0.000
+                                typical   2.126                           -0.526
+                                fast      1.352                           -0.320
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated 2.2 input timing
@@ -1826,15 +1831,15 @@ ring_data_in, ring_frame_in     slow      4.447                 22.000    -0.905
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tready                   slow      2.586                 4.000     2.578     0.500
-                                typical   1.648                           1.646
-                                fast      1.117                           1.115
-m_axis_tdata, tuser, tvalid     slow      3.766                 4.345     3.490     0.300
-                                typical   2.378                           2.212
-                                fast      1.602                           1.498
-ring_data_out, ring_frame_out   slow      2.327                 22.000    2.275     0.000
-                                typical   1.479                           1.446
-                                fast      0.993                           0.970
+s_axis_tready                   slow      2.396                 4.000     2.390     0.500
+                                typical   1.516                           1.511
+                                fast      1.017                           1.014
+m_axis_tdata, tuser, tvalid     slow      3.414                 4.345     3.093     0.300
+                                typical   2.135                           1.968
+                                fast      1.427                           1.335
+ring_data_out, ring_frame_out   slow      2.133                 22.000    1.963     0.000
+                                typical   1.340                           1.242
+                                fast      0.890                           0.836
 ==============================  ========  ====================  ========  ========  ========
 
 .. end generated 2.2 output timing
@@ -1851,14 +1856,14 @@ chain  flops   ports
 0      1,551   scan_in[0], scan_out[0]
 1      1,551   scan_in[1], scan_out[1]
 2      1,549   scan_in[2], scan_out[2]
-3      2,091   scan_in[3], scan_out[3]
-4      2,091   scan_in[4], scan_out[4]
-5      2,089   scan_in[5], scan_out[5]
-6      1,420   scan_in[6], scan_out[6]
-7      145     scan_in[7], scan_out[7]
+3      2,092   scan_in[3], scan_out[3]
+4      2,092   scan_in[4], scan_out[4]
+5      2,090   scan_in[5], scan_out[5]
+6      1,424   scan_in[6], scan_out[6]
+7      143     scan_in[7], scan_out[7]
 =====  ======  ========================
 
-The chains hold 12,487 flops. A full load takes 2,091 cycles, 83.6 us at 25
+The chains hold 12,492 flops. A full load takes 2,092 cycles, 83.7 us at 25
 MHz.
 
 .. end generated 2.2 chains
@@ -1869,24 +1874,24 @@ MHz.
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    setup                 at most   hold      at most
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     shift     slow      4.346                 17.100    1.366     2.900
-                                          typical   2.622                 18.190    0.908     1.810
-                                          fast      1.713                 18.795    0.635     1.205
-                                capture   slow      4.346                 17.100    1.366     2.900
-                                          typical   2.622                 18.190    0.908     1.810
-                                          fast      1.713                 18.795    0.635     1.205
-ring_data_in, ring_frame_in     shift     slow      2.790                 17.100    0.926     2.900
-                                          typical   1.672                 18.190    0.600     1.810
-                                          fast      1.074                 18.795    0.417     1.205
-                                capture   slow      2.790                 17.100    0.926     2.900
-                                          typical   1.672                 18.190    0.600     1.810
-                                          fast      1.074                 18.795    0.417     1.205
-scan_in                         shift     slow      3.022                 30.000    -0.285    0.000
-                                          typical   1.841                 30.000    -0.154    0.000
-                                          fast      1.195                 30.000    -0.096    0.000
-                                capture   slow      3.022                 30.000    -0.285    0.000
-                                          typical   1.841                 30.000    -0.154    0.000
-                                          fast      1.195                 30.000    -0.096    0.000
+s_axis_tdata, tvalid, tlast     shift     slow      4.057                 17.298    1.464     2.702
+                                          typical   2.460                 18.315    0.965     1.685
+                                          fast      1.580                 18.874    0.676     1.126
+                                capture   slow      4.057                 17.298    1.464     2.702
+                                          typical   2.460                 18.315    0.965     1.685
+                                          fast      1.580                 18.874    0.676     1.126
+ring_data_in, ring_frame_in     shift     slow      1.893                 17.298    0.919     2.702
+                                          typical   1.089                 18.315    0.619     1.685
+                                          fast      0.655                 18.874    0.451     1.126
+                                capture   slow      1.893                 17.298    0.919     2.702
+                                          typical   1.089                 18.315    0.619     1.685
+                                          fast      0.655                 18.874    0.451     1.126
+scan_in                         shift     slow      3.167                 30.000    -0.435    0.000
+                                          typical   1.919                 30.000    -0.237    0.000
+                                          fast      1.250                 30.000    -0.149    0.000
+                                capture   slow      3.167                 30.000    -0.435    0.000
+                                          typical   1.919                 30.000    -0.237    0.000
+                                          fast      1.250                 30.000    -0.149    0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
 .. end generated 2.2 test input timing
@@ -1897,30 +1902,30 @@ scan_in                         shift     slow      3.022                 30.000
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tready                   shift     slow      3.803                 22.900    3.794     2.900
-                                          typical   2.388                 21.810    2.384     1.810
-                                          fast      1.591                 21.205    1.590     1.205
-                                capture   slow      3.803                 22.900    3.794     2.900
-                                          typical   2.388                 21.810    2.384     1.810
-                                          fast      1.591                 21.205    1.590     1.205
-m_axis_tdata, tuser, tvalid     shift     slow      4.215                 22.900    3.937     2.900
-                                          typical   2.650                 21.810    2.484     1.810
-                                          fast      1.781                 21.205    1.677     1.205
-                                capture   slow      4.216                 22.900    3.937     2.900
-                                          typical   2.650                 21.810    2.485     1.810
-                                          fast      1.781                 21.205    1.677     1.205
-ring_data_out, ring_frame_out   shift     slow      4.071                 22.900    4.013     2.900
-                                          typical   2.565                 21.810    2.529     1.810
-                                          fast      1.723                 21.205    1.699     1.205
-                                capture   slow      4.071                 22.900    4.013     2.900
-                                          typical   2.564                 21.810    2.529     1.810
-                                          fast      1.723                 21.205    1.699     1.205
-scan_out                        shift     slow      4.850                 30.000    3.649     0.000
-                                          typical   2.999                 30.000    2.267     0.000
-                                          fast      1.956                 30.000    1.509     0.000
-                                capture   slow      4.850                 30.000    3.649     0.000
-                                          typical   2.999                 30.000    2.267     0.000
-                                          fast      1.956                 30.000    1.509     0.000
+s_axis_tready                   shift     slow      3.617                 22.702    3.610     2.702
+                                          typical   2.252                 21.685    2.247     1.685
+                                          fast      1.492                 21.126    1.489     1.126
+                                capture   slow      3.617                 22.702    3.610     2.702
+                                          typical   2.252                 21.685    2.247     1.685
+                                          fast      1.492                 21.126    1.489     1.126
+m_axis_tdata, tuser, tvalid     shift     slow      3.976                 22.702    3.658     2.702
+                                          typical   2.477                 21.685    2.310     1.685
+                                          fast      1.653                 21.126    1.561     1.126
+                                capture   slow      3.976                 22.702    3.658     2.702
+                                          typical   2.477                 21.685    2.310     1.685
+                                          fast      1.653                 21.126    1.561     1.126
+ring_data_out, ring_frame_out   shift     slow      3.888                 22.702    3.717     2.702
+                                          typical   2.431                 21.685    2.333     1.685
+                                          fast      1.624                 21.126    1.570     1.126
+                                capture   slow      3.888                 22.702    3.717     2.702
+                                          typical   2.431                 21.685    2.333     1.685
+                                          fast      1.624                 21.126    1.570     1.126
+scan_out                        shift     slow      4.544                 30.000    3.581     0.000
+                                          typical   2.800                 30.000    2.230     0.000
+                                          fast      1.825                 30.000    1.479     0.000
+                                capture   slow      4.544                 30.000    3.581     0.000
+                                          typical   2.800                 30.000    2.230     0.000
+                                          fast      1.825                 30.000    1.479     0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
 .. end generated 2.2 test output timing
@@ -1931,20 +1936,20 @@ Functional margin
 .. begin generated 2.2 functional margin
    Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
 
-========  ======  ==========  ==========  =====================================================================================================================
+========  ======  ==========  ==========  ===================================================================================================================
 corner    check   functional  sign-off    worst functional path
-========  ======  ==========  ==========  =====================================================================================================================
-slow      setup   +0.156      +0.106      ``u_output_stage.m_axis_tuser[1]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[1]``
-          hold    +0.242      +0.242      ``g_buffer[7].u_sample_buffer.port_a_data[10]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[10]``
-typical   setup   +1.619      +1.618      ``u_output_stage.m_axis_tdata[29]$_DFFE_PP0P_/Q`` to ``m_axis_tdata[29]``
-          hold    +0.153      +0.153      ``g_buffer[7].u_sample_buffer.port_a_data[10]$_DFFE_PP0P_/Q`` to ``g_buffer[7].u_sample_buffer.sram.macro/A_DIN[10]``
-fast      setup   +2.432      +2.432      ``u_output_stage.m_axis_tdata[29]$_DFFE_PP0P_/Q`` to ``m_axis_tdata[29]``
-          hold    +0.074      +0.074      ``g_buffer[0].u_sample_buffer.port_b_write$_DFF_PP0_/Q`` to ``g_buffer[0].u_sample_buffer.sram.macro/B_MEN``
-========  ======  ==========  ==========  =====================================================================================================================
+========  ======  ==========  ==========  ===================================================================================================================
+slow      setup   +0.493      +0.160      ``s_axis_tdata[0]`` to ``u_ingress_parser.header_length[15]$_DFFE_PP0P_/D``
+          hold    +0.188      +0.188      ``g_buffer[2].u_sample_buffer.port_a_data[5]$_DFFE_PP0P_/Q`` to ``g_buffer[2].u_sample_buffer.sram.macro/A_DIN[5]``
+typical   setup   +1.873      +1.668      ``u_output_stage.m_axis_tuser[11]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[11]``
+          hold    +0.141      +0.141      ``g_buffer[2].u_sample_buffer.port_a_data[5]$_DFFE_PP0P_/Q`` to ``g_buffer[2].u_sample_buffer.sram.macro/A_DIN[5]``
+fast      setup   +2.616      +2.487      ``u_output_stage.m_axis_tuser[14]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[14]``
+          hold    +0.098      +0.098      ``g_buffer[0].u_sample_buffer.port_a_write$_DFF_PP0_/Q`` to ``g_buffer[0].u_sample_buffer.sram.macro/A_WEN``
+========  ======  ==========  ==========  ===================================================================================================================
 
 The sign-off's worst paths where they differ: ``scan_in[2]`` to
-``u_epoch_scheduler.read_index[70]$_DFFE_PP0P_/SCD`` (slow setup and typical
-setup and fast setup).
+``u_epoch_scheduler.rate[141]$_DFFE_PP0P_/SCD`` (slow setup and typical setup
+and fast setup).
 
 .. end generated 2.2 functional margin
 

@@ -1025,32 +1025,6 @@ and the noise bound then found that net at 1.055 of its threshold. The gated
 build's ECO stage runs the noise drivers again after its repairs and gives the
 four clock muxes' select drivers size 8 (``eco_noise_drivers``).
 
-Scan enable. The capture SDC times ``scan_en`` as data on ``scan_clk``, so
-its change between shift and capture is checked at the 12,487 ``SCE`` pins,
-at the test enables of the 860 clock gates and, through the SRAM wrappers, at
-the 16 ``A_MEN`` and ``B_MEN`` pins. Release 2.1 held it at 0 in capture, so
-no report timed it there. On the release layout its setup has about 14 ns to
-spare, but hold missed at register ring flops (3 at the slow corner, 5 at
-typical and 15 at fast). The tree reaches them through only two inverters,
-0.26 ns from the pin at the slow corner, while their clock, behind the ring's
-gates, arrives 0.52 ns after the reference register's (0.18 ns at fast).
-The gated build times capture in its repair, routing and ECO stages, and with
-``scan_en`` free the repair stage's hold passes put four cells into its tree:
-a delay cell (``sg13g2_dlygate4sd2_1``, 0.50 ns slow and 0.19 ns fast) behind
-the pin's inverter at the root, which every ``scan_en`` endpoint sees, and
-three ``sg13g2_buf_8`` ahead of subtrees. The later stages added none. Worst
-``scan_en`` slack in capture, in ns, on the release layout and on the same RTL
-laid out with these constraints, from OpenSTA on the hand-off extraction (on
-the release layout it reads the sign-off's worst capture hold to 0.1 ps):
-
-========  =============  =============  =============  =============
-corner    setup, 2.1     hold, 2.1      setup, new     hold, new
-========  =============  =============  =============  =============
-slow      +13.934        -0.073         +14.302        +0.557
-typical   +15.701        -0.082         +15.934        +0.318
-fast      +16.712        -0.091         +16.865        +0.189
-========  =============  =============  =============  =============
-
 Result. The release layout draws 46.97 mW on the workload run (77.93 on
 2.0): the flops 23.29 mW (47.89), the clock tree above the gates 13.72 mW
 (22.39) and the 860 gates 1.42 mW; the plan expected about 45 mW. The
@@ -1059,3 +1033,49 @@ port registers are most of what stays on the free clock. Cell area is
 1,477,923 um2 against 2.0's 1,511,664, and the floorplan check reads 49.85%
 of the L at the floorplan and 51.15% with the spares (run
 ``2026-12-26_release_2.1``).
+
+Repairs (release 2.2)
+---------------------
+
+Release 2.2 is release 2.1 laid out again from the repaired RTL
+(specification, Sample index, Rate and Clocks, resets and modes; interface
+description, Register ring) and with ``scan_en`` timed in capture, on the same
+frozen outline, SRAM places and pins and with the same settings. The repairs
+add five flops to the mapper, the ring node and local time, and take the
+asynchronous reset off the ring's 1,280 bits of stream configuration and
+``TIME_SET_SECONDS``, which clear at the fifth ``clk_ring`` edge after
+``rst_ring_n`` rises.
+
+Scan enable. The capture SDC times ``scan_en`` as data on ``scan_clk``, so
+its change between shift and capture is checked at the 12,492 ``SCE`` pins,
+at the test enables of the 860 clock gates and, through the SRAM wrappers, at
+the 16 ``A_MEN`` and ``B_MEN`` pins. Release 2.1 held it at 0 in capture, so
+no report timed it there. On 2.1's layout its setup has about 14 ns to
+spare, but hold missed at register ring flops (3 at the slow corner, 5 at
+typical and 15 at fast). The tree reaches them through only two inverters,
+0.26 ns from the pin at the slow corner, while their clock, behind the ring's
+gates, arrives 0.52 ns after the reference register's (0.18 ns at fast).
+The gated build times capture in its repair, routing and ECO stages, and with
+``scan_en`` free their hold passes put a delay cell (``sg13g2_dlygate4sd3_1``,
+0.28 ns at the fast corner) behind the pin's inverter at the root of its tree,
+which every ``scan_en`` endpoint sees, and ``sg13g2_buf_8`` cells ahead of
+subtrees. Worst ``scan_en`` slack in capture, in ns, on 2.1's layout and on
+2.2's, from OpenSTA on the hand-off extraction (``make scan-enable-paths``; on 2.1's
+layout it reads the sign-off's worst capture hold to 0.1 ps):
+
+========  =============  =============  =============  =============
+corner    setup, 2.1     hold, 2.1      setup, 2.2     hold, 2.2
+========  =============  =============  =============  =============
+slow      +13.934        -0.073         +14.238        +0.894
+typical   +15.701        -0.082         +15.961        +0.502
+fast      +16.712        -0.091         +16.845        +0.318
+========  =============  =============  =============  =============
+
+Result. The release layout draws 46.26 mW on the workload run (46.97 on 2.1)
+with 1,468,193 um2 of cells (1,477,923), and the floorplan check reads 49.79%
+of the L at the floorplan and 51.08% with the spares. ``clk_core``'s
+insertion at the slow corner fell from 2.292 to 2.161 ns, so the functional
+output paths keep +0.493 ns of setup there (+0.156 on 2.1). The spread of the
+four domains' clock arrivals in shift is 0.825 ns at the slow corner, still
+over the 0.6 ns above (run ``2026-12-27_release_2.2``).
+

@@ -1,6 +1,75 @@
 Ingoda-TAE releases
 ===================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its RTL and constraints repaired, laid out
+again on the same frozen outline, SRAM places and pins with 2.1's flow and
+settings. To the chip it is 2.1 with the behaviour that the specification and
+interface description now state and with ``scan_en`` timed in capture. It
+was built and signed off in the release run ``2026-12-27_release_2.2``:
+``make signoff`` from a clean checkout with an empty ``build/`` on commit
+3bc6233 (the clock-gated build from synthesis to its GDS, its whole sign-off
+with ``--record`` and its own checks). Every 2.2 figure below comes from that
+run, and the README's table holds the targets against them.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change against 2.1
+==============================  ===============================================
+dropped packets                 a packet that the sequence checker drops sets
+                                no mu, counts in no ``JUMPS`` and sends no MU
+rate and signal data            a packet's armed state is taken with its
+                                header, so it never takes a partial K
+ring reset                      the stream configuration and
+                                ``TIME_SET_SECONDS`` are held until the fifth
+                                ``clk_ring`` edge after the reset; samples in
+                                flight keep their identifier, and an armed time
+                                set is applied with its second or withdrawn
+time set                        a ``TIME_SET_SECONDS`` write while ``arm`` is
+                                1 is refused (status bit 1)
+first edge after a reset        the ring strobe, the PPS and the arm are
+                                sampled through their resets, so a frame from
+                                the third ``clk_ring`` edge passes and a PPS
+                                rise after the first ``clk_ref`` edge is seen
+``scan_en``                     timed as data on ``scan_clk`` in capture, 20 ns
+                                each way against the registers' mean arrival
+power and area                  46.26 mW on the workload run and 1,468,193 um2
+                                of cells, against 46.97 mW and 1,477,923 um2
+clock tree                      ``clk_core``'s insertion 2.161 ns at the slow
+                                corner (2.292), so the functional output paths
+                                keep +0.493 ns of setup there (+0.156)
+bench                           tests of each repair in five runs; the bench's
+                                model takes mu only from accepted packets
+mutant proofs                   the survivors of the new draw (15, 24 and 99 at
+                                eight streams) proved in their units or at the
+                                ports
+==============================  ===============================================
+
+What is open
+~~~~~~~~~~~~
+
+- The spread of the clock arrivals over all four domains in shift and capture
+  is 0.825 ns at the slow corner, over the 0.6 ns of the physical plan.
+  Listed as ``ingoda_tae_s8_gated/clock-tree`` and
+  ``ingoda_tae_s8_gated/clock-report``.
+- A signal data packet cut by ``tlast`` at word 7 or 8 and followed at once by
+  another packet lets the next header overwrite the cut packet's stream,
+  count and length in the timestamp mapper before its decision.
+- Arming a time set again while the previous set's acknowledge is still
+  crossing back to ``clk_ring`` (up to about 400 ns) clears the new arm.
+- Mutants 15 and 99 are proved in their units only, and mutant 15 not in scan
+  mode.
+- Everything open on 2.1 that is not closed above.
+
+Releases 1.0 to 2.1 were built from the RTL before these repairs. They build
+to their records, with their ECO stages, trials and whole runs
+(``make signoff`` for 2.1, ``make signoff-2.0`` and the rest), at commit
+495bee5 only.
+
 Release 2.1
 -----------
 
@@ -58,8 +127,9 @@ What is open
   test-mode reset bypass.
 - Everything open on 2.0 and 1.3 that is not closed above.
 
-Releases 1.0 to 2.0 stay as released. ``make signoff-2.0`` keeps 2.0's whole
-run and judges its own checks against its own rows of ``signoff/pending``.
+Releases 1.0 to 2.0 stay as released. At commit 495bee5, ``make signoff-2.0``
+keeps 2.0's whole run and judges its own checks against its own rows of
+``signoff/pending``.
 
 Release 2.0
 -----------
