@@ -49,6 +49,9 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-26_s8_gated_layout             c5a206e  sign-off   +0.107    0.000     +0.074    0          0    1,477,890   --
 2026-12-26_s8_gated_spare_trial        7816873  eco        +0.106    0.000     +0.074    0          0    --          --
 2026-12-26_release_2.1                 7816873  sign-off   +0.106    0.000     +0.074    0          0    1,477,923   75,052
+2026-12-27_repairs_bench               3ae0568  bench      --        --        --        --         --   --          --
+2026-12-27_release_2.2                 a83c88c  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
+2026-12-27_release_2.2                 3bc6233  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -151,3 +154,13 @@ failed at a scan input) and the second on c5a206e (``SIGNOFF PASS``).
 ``2026-12-26_release_2.1`` is ``make signoff`` from a clean checkout of
 7816873, which rebuilt 1.0 to 2.0 to their records and signed off 2.1; it
 wrote the ``ingoda_tae_s8_gated`` rows of ``runs/signoff.csv``.
+
+``2026-12-27_repairs_bench`` runs the bench with the tests of release 2.2's
+repairs on 2.1's RTL (five runs fail) and on the repaired RTL (all pass).
+``2026-12-27_mutant_proofs`` proves the survivors of the repaired RTL's mutant
+draw. ``2026-12-27_release_2.2`` is a whole ``make signoff`` in the
+development build on a83c88c without ``--record`` (``SIGNOFF FAIL`` on the
+record check alone, whose figures had moved from 2.1's) and ``make signoff``
+from a clean checkout of 3bc6233 with ``--record``; both built the same
+layout and wrote the same figures, and the second wrote the
+``ingoda_tae_s8_gated`` rows of ``runs/signoff.csv``.
