@@ -7,18 +7,148 @@ two-port 512 x 32 SRAM of its own at the address that the packet timestamp
 gives, and releases every stream against local time (10 MHz reference and PPS)
 through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 115 MHz, with the stream identifier in TUSER and lost samples zero-filled and
-flagged. Configuration is a daisy-chained register ring. Release 2.1 is the
-eight-stream block of release 2.0 with clock gates for power, on 2.0's
-outline; release 2.0 has the planned eight streams and eight SRAMs on an
-L-shaped outline of its own; releases 1.0 to 1.3 are the six-stream block.
-All stay buildable from this repository, and
+flagged. Configuration is a daisy-chained register ring. Release 2.2 is the
+clock-gated eight-stream block of release 2.1 with its RTL and constraints
+repaired, laid out again on the same outline. Release 2.1 added the clock
+gates to release 2.0, which has the planned eight streams and eight SRAMs on
+an L-shaped outline of its own; releases 1.0 to 1.3 are the six-stream block.
+Releases 1.0 to 2.1 were built from an earlier RTL: they, their ECO stages and
+their trials build at commit 495bee5, and
 [doc/release.rst](doc/release.rst) describes every release.
 
-![release 2.1, routed](runs/2026-12-26_release_2.1/routed.png)
+![release 2.2, routed](runs/2026-12-27_release_2.2/routed.png)
+
+## Release 2.2: repairs of the clock-gated block
+
+Release 2.2 mends five faults that were seen at the ports of 2.1 and one gap
+in its constraints:
+
+- A signal data packet that the sequence checker drops no longer sets its
+  stream's mu, counts in `JUMPS` or sends MU (specification, Sample index).
+- A packet's armed state is taken with its header, as its rate and K are, so
+  signal data decoded while the rate's division ends is either `NO_RATE` or
+  placed at its own index (specification, Rate).
+- A ring reset drops the enables and `arm` at once but keeps the stream
+  configuration and `TIME_SET_SECONDS` until the fifth `clk_ring` edge after
+  it, when every other domain has seen them fall (specification, Clocks,
+  resets and modes).
+- A `TIME_SET_SECONDS` write while `arm` is 1 is refused (interface
+  description, Register map).
+- The ring strobe, the PPS and the time set's arm are sampled through their
+  resets, so the first edge after a ring or `clk_ref` reset keeps its input
+  (interface description, Register ring).
+- `scan_en` is timed as data on `scan_clk` in capture, with 20 ns each way
+  against the registers' mean arrival, in the capture SDC, the hand-off SDCs
+  and the integration notes (Test).
+
+Each fault has a test in the bench that fails on 2.1's RTL and passes on
+2.2's (`runs/2026-12-27_repairs_bench`). The specification, interface
+description and integration notes also gain sixteen corrections of sentences
+that a reader had to guess at. `make signoff` builds 2.2 in `build/s8_gated`
+with 2.1's flow and settings and signs it off as `ingoda_tae_s8_gated`, whose
+limits are 2.1's.
+
+The figures are from the release run `2026-12-27_release_2.2`: `make signoff`
+from a clean checkout with an empty `build/` and `HOME` on commit 3bc6233,
+which built 2.2 from synthesis to its GDS (DEF SHA-256 17f499ff...,
+now 2.2's rows of `flow/release_records.txt`), ran its whole sign-off with
+`--record` and its own checks, in 119 minutes. Later commits change
+documents, run records, the rebuild record and a report script only.
+
+| target | specification | 2.2 | 2.1 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS with the power and cell-area goals | `SIGNOFF PASS ingoda_tae_s8_gated: 29 passed`, goals 5 of 5 | the same | sign-off |
+| power on the workload (func, typical) | at most 55 mW | 46.26 mW | 46.97 mW | sign-off |
+| cell area | at most 1,511,700 um2 | 1,468,193 um2 | 1,477,923 um2 | sign-off |
+| die area | at most 5,865,000 um2 (frozen outline) | 5,864,253 um2 | 5,864,253 um2 | sign-off |
+| aggregate rate, release latency | 90 MS/s, at most 14 cycles | 90.0 MS/s, 13 | 90.0 MS/s, 13 | sign-off |
+| setup, func, slow / typical / fast | >= 0 | +0.160 / +1.668 / +2.487 ns | +0.106 / +1.618 / +2.432 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.188 / +0.141 / +0.098 ns | +0.242 / +0.153 / +0.074 ns | sign-off |
+| setup, shift and capture, slow / typical / fast | >= 0 | +11.853 / +14.577 / +16.027 ns | +11.312 / +14.232 / +15.806 ns | sign-off |
+| hold, shift, slow / typical / fast | >= 0 | +0.330 / +0.199 / +0.114 ns | +0.348 / +0.193 / +0.095 ns | sign-off |
+| hold, capture, slow / typical / fast | >= 0 | +0.188 / +0.141 / +0.098 ns, `scan_en` timed | +0.242 / +0.153 / +0.074 ns, `scan_en` held at 0 | sign-off |
+| `scan_en` in capture, setup / hold, slow / typical / fast | >= 0 | +14.238 / +15.961 / +16.845 and +0.894 / +0.502 / +0.318 ns | not timed (on 2.1's layout: hold -0.073 / -0.082 / -0.091 ns) | own report |
+| static IR drop | 3% per rail | 0.07% (0.86 mV) | 0.12% (1.43 mV) | sign-off |
+| size | 62,000 cells setting, 1.5 times allowed | 57,456 after synthesis, 74,157 placed, 12,492 registers | 57,486, 75,052, 12,487 | sign-off |
+| router markers, DRC | none | 0 and 0 | 0 and 0 | flow, sign-off |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 98.9% and 98.5%; 28 of 30 and 19 of 20, survivors proved | 12 runs pass | sign-off |
+| clock gates | at least eight registers each | 796 inferred gates of eight, 388 registers on a hold select, the RTL's 64 | 796, 385, 64 | flow |
+| functional paths only, setup / hold, slow | >= 0 | +0.493 / +0.188 ns | +0.156 / +0.242 ns | own check |
+| hand-off views against sign-off | within 5 ps, every mode and corner | 0.00 ps, from the mode SDCs and from the nine per-corner SDCs | 0.00 ps | own check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.005 ns, setup 0.014 ns | hold 0.006 ns, setup 0.007 ns | own check |
+| crosstalk under the corrected bound | no miss, factor 1 within 5 ps | none; worst setup +0.154 ns, worst hold +0.007 ns; factor 1 within 0.05 ps | none; +0.060 and +0.056 ns; 0.04 ps | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.685 at worst (a test net); synchronized resets 0.615, clock nets 0.091 | 0.820 | own run |
+| skew per domain, func, slow | 0.6 ns | clk_core 0.377, clk_pkt 0.313, clk_ref 0.044, clk_ring 0.078 ns | 0.258, 0.306, 0.042, 0.080 ns | own check |
+| spread over all domains, shift, slow | 0.6 ns | 0.825 ns (miss, listed) | 0.869 ns (miss, listed) | own check |
+| insertion delay, slow | 2.7 ns clk_core, clk_pkt | 2.161 and 1.828 ns | 2.292 and 2.062 ns | own check |
+| utilization of the L | at most 53% at the floorplan | 49.79% (51.08% with the spares), 58.50% routed | 49.85% (51.15%), 58.71% | own check |
+| hold-repair cells | at most 8% of cell area | 1.71% | 2.12% | own check |
+| spare cells | every logic cell within 100 um of a cluster, every spare flop clocked through a gate | 233 clusters with a spare gate each, 87.9 um at worst | 234 clusters, 88.0 um | own check |
+| scan chains | eight, each within one domain | the flush passes through all eight (12,492 flops) | the same (12,487) | own check |
+| floorplan | the frozen outline, SRAM places and pins | equal to `flow/frozen_floorplan_s8.txt` | the same | own check |
+
+Every own check ran in the same `make signoff` (`make s8-checks
+VARIANT=s8_gated`). All passed but the two that measure the spread over all
+domains in shift, which stand in `signoff/pending` with their figure, and the
+run ended `OWN CHECKS OPEN: all that failed is listed in signoff/pending:
+ingoda_tae_s8_gated/clock-tree, ingoda_tae_s8_gated/clock-report` (run
+record `runs/2026-12-27_release_2.2`). The `scan_en` figures come from `make
+scan-enable-paths` on the release run's layout and hand-off extraction, and on
+2.1's layout with the same capture SDC.
+
+## What is closed and what is open in 2.2
+
+Closed: the five faults above, each with a test that fails on 2.1's RTL
+(`runs/2026-12-27_repairs_bench`); `scan_en` timed in capture and met at
+every corner, its budget in the capture SDC, the hand-off SDCs and the
+integration notes (Test); the surviving mutants of both stream counts'
+draws, proved equal at the ports or in their units
+(`runs/2026-12-27_mutant_proofs`); sixteen corrections of the
+specification, interface description and integration notes; the hand-off
+into `build/handoff_s8_gated` (`make handoff VARIANT=s8_gated`) with the
+integration notes' 2.2 tables written from the release run's views; 2.2's
+rebuild record.
+
+Open and known for 2.2:
+
+- In shift and capture the clock arrivals of all four domains spread over
+  0.825 ns at the slow corner (0.822 ns in the clock report), against the
+  physical plan's 0.6 ns, because `clk_core`'s scan branch leads the deepest
+  domain to keep a window for its chains' scan inputs. Listed as
+  `ingoda_tae_s8_gated/clock-tree` and `ingoda_tae_s8_gated/clock-report`.
+- A signal data packet cut by `tlast` at word 7 or 8 and followed at once by
+  another packet: the next header reaches the timestamp mapper 8 or 9 cycles
+  later and overwrites the cut packet's stream, count and length before its
+  decision, so one stream's MU can go to another. 2.1 behaves the same; no
+  test covers it yet.
+- Software that arms a time set again while the previous set's acknowledge is
+  still crossing back to `clk_ring` (up to about 400 ns after `arm` reads 0)
+  has the new arm cleared. Found by reading the RTL, not simulated.
+- Mutants 15 and 99 of the eight-stream draw are proved in their units only;
+  at the chip's ports the equivalence checker gave no answer (exit 2), and
+  mutant 15 in scan mode is left unproved because the specification gives no
+  outcome for `test_mode` rising during a core reset.
+- Three sentences of the documents disagree with the corrected `rst_core_n`
+  row and were left as they stand: the integration notes' reset table says
+  that the streams stop; the specification's Release section keeps stop
+  reasons until the next enable, where a core reset leaves no older reason;
+  and its status counter paragraph names only the global counters' reset.
+  Some multi-line rows of the simple tables (the MALFORMED row, the enable
+  and packet row) render as several rows in HTML.
+- The tree builder still puts one buffer between each gate and its eight
+  registers, and the gated build is synthesized against one period for all
+  clocks, as in 2.1.
+- Releases 1.0 to 2.1 are laid out from the RTL of commit 495bee5. Their ECO
+  stages (`make eco1` to `eco3`), trials (`eco2-trial`, the spare gate
+  trial), release compare and whole runs (`make signoff` for 2.1,
+  `signoff-2.0`, `signoff-1.3` to `signoff-1.0`) give their released figures
+  only at that commit. Their sign-off configurations here read the capture
+  SDC, which now times `scan_en`, and 2.1's layout misses its hold there by
+  up to 0.091 ns; that layout is not laid out again.
 
 ## Release 2.1: clock gating on the eight-stream block
 
-Release 2.1 is 2.0's RTL, constraints and frozen outline, SRAM places and
+Release 2.1 is built at commit 495bee5. It is 2.0's RTL, constraints and frozen outline, SRAM places and
 pins, with the registers that hold their value behind integrated clock gates.
 Synthesis infers the gates, and the floorplan deals them out eight registers
 to a gate with their test enables on `scan_en`; port registers and
@@ -363,22 +493,18 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests at six and eight streams; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the flow through placement with its checks, equivalence and the early sign-off, for both builds |
-| `make signoff` | rebuilds releases 1.0 to 1.3 from the RTL and compares their DEF and GDS with their records, builds the eight-stream derivative (release 2.0) to its GDS, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the derivative's rows of `signoff/pending` |
-| `make signoff-1.3`, `signoff-1.0`, `signoff-1.1`, `signoff-1.2` | the whole sign-off and own checks of an earlier release, 1.3's ending with the same two lines as `make signoff` |
-| `make handoff VARIANT=s8` | release 2.0's GDS, LEF, Liberty for every mode at every corner, netlist, SPEF per corner, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff_s8/` |
-| `make handoff` | the same for release 1.3 (ECO 3) into `build/handoff/`, with test-mode Liberty at slow and fast |
-| `make eco1`, `eco2`, `eco3` | the ECO stages, into `build/eco1/` to `build/eco3/`; `make eco3-changes` chooses ECO 3's nets again and compares them with `flow/eco3_changes.txt` |
-| `make eco3-checks` | the project's own checks on ECO 3's layout (`make own-checks` on 1.0's, `eco1-checks` and `eco2-checks` on the ECO layouts) |
-| `make crosstalk`, `crosstalk-check`, `noise` | the crosstalk bound, its check against `flow/crosstalk_exceptions.txt`, and the noise bound on the layout in `FLOW_DIR` |
-| `make eco2-trial` | the trial metal-only change on a copy of release 1.2 |
+| `make ci` | the test command: reference model tests; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the clock-gated build through placement with its checks, equivalence and the early sign-off |
+| `make signoff` | builds release 2.2, the clock-gated eight-stream block, from synthesis to its GDS in `build/s8_gated`, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the design's rows of `signoff/pending` |
+| `make VARIANT=s8_gated gds` | the block from synthesis to its GDS (every flow target takes `VARIANT=s8_gated`) |
+| `make handoff VARIANT=s8_gated` | release 2.2's GDS, LEF, Liberty for every mode at every corner, netlist, SPEF per corner, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff_s8_gated/`; `make handoff-tables-2.2` rewrites the integration notes' generated 2.2 tables from them |
+| `make s8-checks VARIANT=s8_gated` | every own check on the layout, with its hand-off views |
+| `make scan-enable-paths VARIANT=s8_gated` | `scan_en`'s worst setup and hold in capture at each corner, by kind of endpoint |
+| `make power-breakdown VARIANT=s8_gated` | the sign-off's power split by kind of cell, by unit and by enable group |
+| `make release-compare RELEASES=2.2` | rebuilds 2.2's DEF and GDS and compares them with their records |
 | `make mutant-proofs` | proofs of the eight-stream draw's surviving mutants: 24 at the ports, 15 (with `test_mode` low) and 99 at their units |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
-| `make VARIANT=s8 gds` | the eight-stream derivative from synthesis to the GDS in `build/s8` (any flow target takes `VARIANT=s8`) |
-| `signoff run signoff/ingoda_tae_s8.toml` | the whole sign-off of the derivative |
-| `make s8-checks` | every own check on the derivative's layout, with its hand-off views in `build/handoff_s8` |
-| `make congestion-map VARIANT=s8` | the share of Metal2 and Metal3 tracks that the repaired placement's global routes use, as a picture and the tightest windows |
-| `make function-s8`, `bench-s8`, `ci-flow-s8` | the bench, coverage and mutants, or the flow through placement with its checks, at eight streams |
+| `make function-s8`, `bench-s8`, `function`, `bench` | the bench, coverage and mutants at eight or six streams |
+| at commit 495bee5 | `make signoff` (2.1, after rebuilding 1.0 to 2.0 to their records), `signoff-2.0`, `signoff-1.3` to `signoff-1.0`, `make handoff` with or without `VARIANT`, `eco1` to `eco3`, `eco2-trial`, the spare gate trial, `crosstalk`, `noise` and the other targets of the earlier releases, with the RTL they were built from |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [units](doc/units.rst),
