@@ -530,5 +530,5 @@ scan-enable-paths: $(SCAN_ENABLE_REPORTS)
 
 $(REPORTS)/scan_enable_%.rpt: $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(CAPTURE_SDC) flow/scan_enable_paths.tcl
 	@mkdir -p $(REPORTS)
-	CORNER=$* DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef SDC=$(CAPTURE_SDC) REPORT=$@ \
+	CORNER=$* DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef REPORT=$@ \
 	  $(EXTRACT) flow/scan_enable_paths.tcl > $(LOGS)/scan_enable_$*.log 2>&1 || { tail -20 $(LOGS)/scan_enable_$*.log; exit 1; }

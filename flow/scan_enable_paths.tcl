@@ -1,25 +1,22 @@
 # scan_en in capture at one corner: worst setup and hold by kind of endpoint
+source flow/settings.tcl
 set corner $env(CORNER)
-set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
-set libs [dict get [list \
-  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
-  typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]] $corner]
-foreach lib $libs { read_liberty $lib }
+foreach lib [dict get [list slow $slow_libs typ $typ_libs fast $fast_libs] $corner] {
+  read_liberty $lib
+}
 # The layout comes in as DEF, so that the SDC helper knows the SRAMs as macros and leaves their
 # clock pins out of the mean arrival, as the sign-off does.
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
 read_def $env(DEF)
 # parasitics before the SDC, as the sign-off reads them, so that the reference pin is chosen on them
 read_spef $env(SPEF)
 set ::clock_tree_built 1
-read_sdc $env(SDC)
+read_sdc $capture_sdc
 
 set out [open $env(REPORT) w]
-puts $out "corner $corner sdc $env(SDC)"
+puts $out "corner $corner sdc $capture_sdc"
 puts $out "worst overall setup [format %.4f [sta::worst_slack -max]] hold [format %.4f [sta::worst_slack -min]]"
 
 proc classify {pin} {
