@@ -4,17 +4,16 @@ RELEASE_RECORDS = flow/release_records.txt
 RECORD_BUILD ?= build
 # the releases to compare, all by default (make release-compare RELEASES="2.2")
 RELEASES ?=
-RECORDED_FILES = $(addprefix $(RECORD_BUILD)/,$(shell awk -v only="$(RELEASES)" \
-  '!/^#/ && NF && (only == "" || index(" " only " ", " " $$1 " ")) { print $$2 }' $(RELEASE_RECORDS)))
+RECORD_ROWS = awk -v only="$(RELEASES)" '!/^\#/ && NF && (only == "" || index(" " only " ", " " $$1 " "))' $(RELEASE_RECORDS)
+RECORDED_FILES = $(addprefix $(RECORD_BUILD)/,$(shell $(RECORD_ROWS) | awk '{ print $$2 }'))
 
 .PHONY: release-compare
 
 # Every recorded view is rebuilt where a rule makes it, and must match its record exactly.
 release-compare: $(RECORDED_FILES)
 	@compared=0; failed=0; \
+	$(RECORD_ROWS) > $(RECORD_BUILD)/release_rows.txt; \
 	while read -r release file kind digest rest; do \
-	  case "$$release" in ''|'#'*) continue ;; esac; \
-	  case " $(RELEASES) " in "  ") ;; *" $$release "*) ;; *) continue ;; esac; \
 	  path=$(RECORD_BUILD)/$$file; \
 	  case "$$kind" in \
 	    sha256) found=$$(sha256sum "$$path") || found="" ;; \
@@ -30,7 +29,7 @@ release-compare: $(RECORDED_FILES)
 	  else \
 	    echo "release $$release: $$file equals the record ($$kind)"; \
 	  fi; \
-	done < $(RELEASE_RECORDS); \
+	done < $(RECORD_BUILD)/release_rows.txt; \
 	if [ $$compared -eq 0 ]; then echo "release compare: no record in $(RELEASE_RECORDS)"; failed=1; fi; \
 	if [ $$failed -ne 0 ]; then echo "release compare: FAIL"; exit 1; fi; \
 	echo "release compare: PASS, $$compared views of $(RECORD_BUILD)"
