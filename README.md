@@ -53,7 +53,8 @@ from a clean checkout with an empty `build/` and `HOME` on commit 3bc6233,
 which built 2.2 from synthesis to its GDS (DEF SHA-256 17f499ff...,
 now 2.2's rows of `flow/release_records.txt`), ran its whole sign-off with
 `--record` and its own checks, in 119 minutes. Later commits change
-documents, run records, the rebuild record, the pending rows' bound and a report script only.
+documents, run records, the rebuild record, the pending rows' bound, a report
+script and the release compare's row selection only.
 
 | target | specification | 2.2 | 2.1 | source |
 |---|---|---|---|---|
