@@ -91,7 +91,7 @@
       "+test=reset_alone",
       "+test=reset_minimum,ring_reset_in_use",
       "+test=reset_sweep",
-      "+test=ingress"
+      "+test=ingress,cut_then_next"
     ]
   },
   "spec": "doc/specification.rst",

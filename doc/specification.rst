@@ -693,9 +693,12 @@ run                             covers
                                 and one just before the edge that applies an armed time set
 ``reset_sweep``                 a reset in each cycle of a ``RATE`` message and of the snapshot
                                 handshake
-``ingress``                     malformed, unknown and rate-less packets, rate limits, marker
+``ingress,cut_then_next``       malformed, unknown and rate-less packets, rate limits, marker
                                 words, ingress gaps, two streams with one identifier, a size error
-                                found at ``tlast``, a sample position out of range
+                                found at ``tlast``, a sample position out of range; eight signal
+                                data packets cut by ``tlast`` on word 7 or 8, each with the other
+                                stream's next packet on the following cycle, the cut index ahead
+                                of and behind the other stream's newest packet
 ==============================  ================================================================
 
 The workload measures the aggregate rate over 504 sample periods of a stream,
