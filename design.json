@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring,time_set_refused,reset_first_cycle",
+      "+test=ring,time_set_refused,reset_first_cycle,rearm_after_apply",
       "+test=single_stream",
       "+test=rounding",
       "+test=sequence,dropped_mu",

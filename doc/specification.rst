@@ -663,10 +663,13 @@ run                             covers
                                 reordered packet a stream, a repeated context packet with the same
                                 rate, the aggregate rate and the release latency
 ``ring,time_set_refused,``      ring protocol and register map, refused writes, frames for other
-``reset_first_cycle``           nodes, short and long frames, snapshot, time set and a withdrawn
-                                arm, local time on ``scan_clk`` in test mode; a
+``reset_first_cycle,``          nodes, short and long frames, snapshot, time set and a withdrawn
+``rearm_after_apply``           arm, local time on ``scan_clk`` in test mode; a
                                 ``TIME_SET_SECONDS`` write while armed; a frame and a PPS rise in
-                                the first edges after a ring or ``clk_ref`` reset
+                                the first edges after a ring or ``clk_ref`` reset; ``arm`` set
+                                again at every ``clk_ring`` edge from the one after the block
+                                cleared it to about 700 ns after the applying edge, at both
+                                phases of ``clk_ring`` against ``clk_ref``
 ``single_stream``               one stream at 11.25 MS/s (two samples due every eighth tick), then
                                 one at 30 MS/s, release edges of a lone stream
 ``rounding``                    a sample period that is no whole number of picoseconds, a timing
