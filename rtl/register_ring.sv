@@ -120,6 +120,8 @@ module register_ring
   logic [NUM_STREAMS-1:0][31:0] stream_value;
   logic [31:0] read_value;
 
+  logic        time_set_armed;
+  logic        time_set_armed_next;
   logic        applied_synchronized;
   logic [2:0]  acknowledge_synchronized;
   logic [2:0]  snapshot_done;
@@ -135,7 +137,7 @@ module register_ring
   assign stream_exists = |stream_hit;
   assign stream_writable = stream_exists && (address[3:0] <= STREAM_START_TICKS);
   assign stream_protected = stream_writable && (address[3:0] != STREAM_CONTROL) && |(stream_hit & stream_enable);
-  assign time_set_protected = global_region && (address[3:0] == GLOBAL_TIME_SET_SECONDS) && time_arm;
+  assign time_set_protected = global_region && (address[3:0] == GLOBAL_TIME_SET_SECONDS) && time_set_armed;
   assign no_such_register = !global_exists && !stream_exists;
   assign refused = !read_access && (stream_protected || time_set_protected);
 
@@ -277,16 +279,27 @@ module register_ring
     end
   end
 
+  // Time set arm. The block clears the software's arm when the applied level
+  // answers the arm level that was sent, and holds the sent level low while
+  // applied is still high, so that an arm written again meanwhile waits for
+  // the handshake to close instead of being cleared with the last one.
+  always_comb begin
+    time_set_armed_next = time_set_armed;
+    if (global_write && address[3:0] == GLOBAL_TIME_CONTROL) begin
+      time_set_armed_next = write_data[0];
+    end else if (applied_synchronized && time_arm) begin
+      time_set_armed_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      time_set_armed <= 1'b0;
       time_arm <= 1'b0;
       snapshot_request <= 1'b0;
     end else begin
-      if (global_write && address[3:0] == GLOBAL_TIME_CONTROL) begin
-        time_arm <= write_data[0];
-      end else if (applied_synchronized) begin
-        time_arm <= 1'b0;
-      end
+      time_set_armed <= time_set_armed_next;
+      time_arm <= time_set_armed_next && !applied_synchronized;
 
       // a request still open in any domain ignores the write
       if (global_write && address[3:0] == GLOBAL_SNAPSHOT && &snapshot_done) begin
@@ -370,7 +383,7 @@ module register_ring
     case (address[3:0])
       GLOBAL_BLOCK_ID: global_value = BLOCK_ID;
       GLOBAL_TIME_SET_SECONDS: global_value = time_set_seconds;
-      GLOBAL_TIME_CONTROL: global_value = {31'd0, time_arm};
+      GLOBAL_TIME_CONTROL: global_value = {31'd0, time_set_armed};
       GLOBAL_SNAPSHOT_STATUS: global_value = {29'd0, snapshot_done};
       GLOBAL_TIME_SECONDS: global_value = snapshot_seconds;
       GLOBAL_TIME_STATUS: global_value = {snapshot_corrections, snapshot_aligned, snapshot_valid, snapshot_ticks};

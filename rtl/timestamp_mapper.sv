@@ -72,6 +72,12 @@ module timestamp_mapper
   logic [K_BITS-1:0]      packet_k;
   logic                   packet_armed;
 
+  // fields held for the decision
+  logic [STREAM_BITS-1:0] judged_stream;
+  logic [3:0]             judged_count;
+  logic [15:0]            judged_length;
+  logic                   judged_armed;
+
   // selected configuration
   logic [31:0]          selected_epoch_seconds;
   logic [39:0]          selected_epoch_picoseconds;
@@ -199,6 +205,8 @@ module timestamp_mapper
     for (int s = 0; s < NUM_STREAMS; s++) begin
       if (packet_stream == STREAM_BITS'(s)) begin
         selected_mu = mu[s];
+      end
+      if (judged_stream == STREAM_BITS'(s)) begin
         selected_started = started[s];
         selected_armed = stream_armed[s];
       end
@@ -273,6 +281,26 @@ module timestamp_mapper
     end
   end
 
+  // A packet cut on word 7 or 8 brings the next header one or two cycles
+  // before this decision, so the fields it reads are copied while the
+  // packet's own are still in place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judged_stream <= '0;
+      judged_armed <= 1'b0;
+    end else if (phase[LAST_PHASE-2]) begin
+      judged_stream <= packet_stream;
+      judged_armed <= packet_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[LAST_PHASE-2]) begin
+      judged_count <= packet_count;
+      judged_length <= packet_length;
+    end
+  end
+
   // p16 and rounding against mu
   // After the last step the seconds product holds ds x R / 2^4 and the
   // picosecond accumulator dps x K / 2^42. The rounded value is formed
@@ -295,7 +323,7 @@ module timestamp_mapper
 
   // decision
   // A stream that stops between header and decision still drops the packet.
-  assign decide_armed = packet_armed && selected_armed;
+  assign decide_armed = judged_armed && selected_armed;
   assign decide_drop = !decide_armed || !position_in_range;
   assign decide_first = decide && !decide_drop && !selected_started;
   assign decide_jump = decide && !decide_drop && selected_started && residue_large;
@@ -315,10 +343,10 @@ module timestamp_mapper
       position_out_of_range <= decide && decide_armed && !position_in_range;
       if (decide) begin
         descriptor_drop <= decide_drop;
-        descriptor_stream <= packet_stream;
-        descriptor_count <= packet_count;
+        descriptor_stream <= judged_stream;
+        descriptor_count <= judged_count;
         descriptor_index <= decide_index;
-        descriptor_length <= packet_length;
+        descriptor_length <= judged_length;
       end
     end
   end
@@ -484,7 +512,9 @@ module timestamp_mapper
     end
   end
 
-  // headers at least eight cycles apart
-  assert property (@(posedge clk) header_valid |-> phase[DIGITS-1:0] == '0);
+  // The last digit step, the product and the decision's copy read this
+  // packet's fields up to phase LAST_PHASE-1, so the next header must not be
+  // captured before phase LAST_PHASE-2 ends.
+  header_spacing : assert property (@(posedge clk) header_valid |-> phase[LAST_PHASE-3:0] == '0);
 
 endmodule
