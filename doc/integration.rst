@@ -316,8 +316,10 @@ reset           clock     at least       while asserted and after release
 ==============  ========  =============  =============================================
 ``rst_pkt_n``   clk_pkt   40 ns          ``s_axis_tready`` is low until the third
                                          ``clk_pkt`` edge after release
-``rst_core_n``  clk_core  35 ns          ``m_axis_tvalid`` is low, and the streams stop
-``rst_ref_n``   clk_ref   400 ns         local time restarts, and the streams stop
+``rst_core_n``  clk_core  35 ns          ``m_axis_tvalid`` is low, and every enabled
+                                         stream stops
+``rst_ref_n``   clk_ref   400 ns         local time restarts, and every stream that
+                                         is not idle stops
 ``rst_ring_n``  clk_ring  160 ns         ``ring_data_out`` and ``ring_frame_out`` are low
                                          until the second ``clk_ring`` edge after release,
                                          and every stream is disabled

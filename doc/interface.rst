@@ -222,7 +222,9 @@ disable and ``rst_pkt_n`` or ``rst_ref_n``     the stream goes idle, with or wit
 ring write to ``TIME_SET_SECONDS`` while       refused, status bit 1
 ``arm`` is 1
 ``SNAPSHOT`` while a snapshot is open          ignored
-``arm`` written 0 before the PPS               the time set is withdrawn
+``arm`` written 0 before the PPS               the time set is withdrawn if the write commits at least
+                                               300 ns before the ``clk_ref`` edge that gives tick 3; a
+                                               later one may still see it applied
 two context packets with different rates       the first sets the rate, the second stops the stream
 context packet with a rate for a stopped       counted; the core side ignores the rate and bit 3 of
 stream                                         ``STREAM_STATUS`` stays as it was

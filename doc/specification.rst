@@ -479,7 +479,7 @@ with ``JUMP_OVERRUN``.
 The sample that release r reads is the stream's sample r. The playout delay is
 the start time minus the epoch.
 
-Stop reasons are sticky bits in ``STREAM_STATUS`` until the next enable:
+Stop reasons are sticky bits in ``STREAM_STATUS`` until the next enable or a core reset:
 ``CORE_RESET``, ``PKT_RESET``, ``REF_RESET``, ``RATE_CHANGE``, ``TIME_STEP``,
 ``LATE_START``, ``NO_RATE``, ``JUMP_OVERRUN``, ``DUE_OVERRUN``.
 
@@ -642,7 +642,7 @@ unit                            clock     job
 Status counters saturate at their all-ones value. A stream's counters hold
 while it is stopped, so that software can read why it stopped, and clear when
 it is enabled again: the packet side clears them while the enable is 0, the
-core side at the scrub. Global counters clear on their domain's reset. Software reads them through the
+core side at the scrub. Every counter, a stream's or global, also clears on its domain's reset. Software reads them through the
 snapshot described in the interface description.
 
 Test plan
