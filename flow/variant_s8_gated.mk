@@ -1,4 +1,4 @@
-# Eight-stream block with clock gating (releases 2.1 and 2.2): the derivative's RTL and outline, with the
+# Eight-stream block with clock gating (releases 2.1 to 2.3): the derivative's RTL and outline, with the
 # registers of each shared enable behind one clock gate
 
 DESIGN_JSON = design_s8.json
@@ -23,7 +23,7 @@ UNGATED_REGISTERS = flow/ungated_registers.txt
 export SYNTH_CLOCK_GATING SYNTH_PERIOD UNGATED_REGISTERS
 
 INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
-INTEGRATION_TABLE_OPTIONS = --release 2.2 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+INTEGRATION_TABLE_OPTIONS = --release 2.3 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
   --functional-margin $(FUNCTIONAL_MARGIN)
 
 # The crosstalk bound runs in OpenSTA, whose factor-1 timing equals the sign-off's.
