@@ -52,6 +52,7 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-27_repairs_bench               3ae0568  bench      --        --        --        --         --   --          --
 2026-12-27_release_2.2                 a83c88c  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
 2026-12-27_release_2.2                 3bc6233  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
+2026-12-27_cut_rearm_bench             cf43c93  bench      --        --        --        --         --   --          --
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -164,3 +165,8 @@ record check alone, whose figures had moved from 2.1's) and ``make signoff``
 from a clean checkout of 3bc6233 with ``--record``; both built the same
 layout and wrote the same figures, and the second wrote the
 ``ingoda_tae_s8_gated`` rows of ``runs/signoff.csv``.
+
+``2026-12-27_cut_rearm_bench`` runs the bench with the tests of a packet cut
+by ``tlast`` right ahead of another stream's packet and of an arm written again
+soon after the block cleared it, on release 2.2's RTL (two runs fail at both
+stream counts) and on the RTL with the mapper and ring repaired (all pass).
