@@ -41,6 +41,35 @@ mark_new_cells $before eco_fix $cell_log
 set before [instance_names]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_keep
 mark_new_cells $before eco_hold $cell_log
+
+# crosstalk hold
+# Hold margins that the crosstalk bound found short on an earlier layout of this build are far
+# below what the smallest delay cell gives, so each listed endpoint takes one in front of its pin.
+if {$crosstalk_hold_repairs ne ""} {
+  set repairs [open $crosstalk_hold_repairs]
+  set before [instance_names]
+  set repaired 0
+  foreach line [split [read $repairs] \n] {
+    if {![regexp {^REPAIR hold (\S+)/(\S+) margin} $line -> instance pin]} continue
+    set pins [get_pins [string map {[ \\[ ] \\]} $instance]/$pin]
+    if {[llength $pins] != 1} {
+      error "eco: no single pin $instance/$pin for the crosstalk hold repair"
+    }
+    set setup_slack [get_property $pins slack_max]
+    if {$setup_slack < $crosstalk_hold_setup_keep} {
+      error "eco: $instance/$pin has [format %.3f $setup_slack] ns of setup, too little for a delay cell"
+    }
+    insert_buffer -buffer_cell $crosstalk_hold_cell -load_pins $pins -buffer_name hold_$repaired \
+      -net_name xtalk_hold_net_$repaired
+    incr repaired
+  }
+  close $repairs
+  if {!$repaired} {
+    error "eco: $crosstalk_hold_repairs lists no endpoint"
+  }
+  mark_new_cells $before eco_xtalk $cell_log
+  puts "eco: $repaired crosstalk hold cells"
+}
 close $cell_log
 
 # The repairs can put weak buffers into the test trees, such as a slew buffer before a clock

@@ -34,14 +34,14 @@ CTS_INPUTS = $(FLOW_DIR)/placed.def flow/settings.tcl flow/rc.tcl flow/spef.tcl 
   $(if $(VARIANT_SETTINGS),flow/clock_rule.tcl)
 REPAIR_INPUTS = $(FLOW_DIR)/cts.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/repair.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC))
 ROUTE_INPUTS = $(FLOW_DIR)/repaired.def flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/route.tcl flow/repair_cells.tcl $(ROUTED_REPAIR) $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC) flow/noise_drivers.tcl)
-ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco_common.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC)) \
+ECO_INPUTS = $(ROUTED_DB) flow/settings.tcl flow/rc.tcl flow/spef.tcl flow/eco_common.tcl flow/eco.tcl flow/repair_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VARIANT_SETTINGS) $(if $(VARIANT_SETTINGS),$(CAPTURE_SDC)) $(CROSSTALK_HOLD_REPAIRS) \
   $(if $(VARIANT_SETTINGS),flow/spares_base.tcl scripts/spare_base.py scripts/spare_cells.py scripts/spare_coverage.py flow/noise_drivers.tcl)
 GDS_INPUTS = $(FINAL_DEF) flow/gds.py
 ROUTED_PICTURE_INPUTS = $(FINAL_DEF) flow/settings.tcl flow/picture.tcl $(VARIANT_SETTINGS)
 ROUTED_DB = $(FLOW_DIR)/routed.odb
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 # the ECO stage's cells, for the hold-repair report
-ECO_CELLS = eco_hold,eco_fix=$(FLOW_DIR)/reports/hold_cells_eco.rpt
+ECO_CELLS = eco_hold,eco_fix,eco_xtalk=$(FLOW_DIR)/reports/hold_cells_eco.rpt
 FINAL_GDS = $(FLOW_DIR)/final/$(TOP).gds
 MERGE_GDS = klayout -zz -r
 

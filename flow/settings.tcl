@@ -141,6 +141,10 @@ set eco_setup_margin $correlation_setup
 set signal_slew_limit {}
 # the noise drivers again after the ECO stage's repairs
 set eco_noise_drivers 0
+# endpoints that take a delay cell for the crosstalk bound's hold, and the setup slack they must keep
+set crosstalk_hold_repairs {}
+set crosstalk_hold_cell sg13g2_dlygate4sd1_1
+set crosstalk_hold_setup_keep 0.5
 
 # A derivative's own settings file, named by the build, overrides these.
 if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {

@@ -52,3 +52,6 @@ set spare_clock_gates 1
 # The ECO stage's slew repair put a size-1 buffer before clk_pkt's clock mux select, a test net
 # that then passed its noise threshold (1.055). The noise drivers run again after the repairs.
 set eco_noise_drivers 1
+# The crosstalk bound of the first 2.3 layout left seven input-side parser endpoints short of hold
+# at the slow corner, by 0.059 ns at most, with 1.88 ns or more of setup.
+set crosstalk_hold_repairs flow/crosstalk_hold_repairs_s8_gated.txt

@@ -16,7 +16,7 @@ CHECK_GDS ?=
 endif
 
 # the repair stages' own lists of the cells they added, each with the passes that it holds
-# An ECO stage adds its list as ECO_CELLS = eco_hold,eco_fix=FILE.
+# An ECO stage adds its list as ECO_CELLS = eco_hold,eco_fix,eco_xtalk=FILE.
 HOLD_CELLS ?= hold_sram,hold_slow,hold_fast=$(FLOW_DIR)/reports/hold_cells.rpt \
   hold_groute=$(FLOW_DIR)/reports/hold_cells_groute.rpt hold_routed=$(FLOW_DIR)/reports/hold_cells_routed.rpt \
   $(ECO_CELLS)

@@ -22,6 +22,7 @@ PASSES = {
     "hold_routed": ("repair on routed wires", "slow and fast"),
     "eco_hold": ("ECO, hold", "sign-off corners"),
     "eco_fix": ("ECO, other repairs", "sign-off corners"),
+    "eco_xtalk": ("ECO, crosstalk hold", "slow"),
     "eco1_hold": ("ECO 1, capture hold", "sign-off corners"),
     "eco2_hold": ("ECO 2, crosstalk hold", "slow and fast"),
 }
