@@ -21,9 +21,24 @@ foreach inst [$block getInsts] {
 }
 
 # Inside the scan_en and test_mode trees, each buffer or inverter that drives more of the tree
-# takes the size noise_tree_size. The leaves' drivers keep their size, since their wires are
-# short. The trees that hold unused clears from tie cells have long leaf wires, and every driver
-# there takes that size.
+# takes the size noise_tree_size. A leaf's driver keeps its size unless its net spans more than
+# noise_leaf_length, since most leaf wires are short. The trees that hold unused clears from tie
+# cells have long leaf wires, and every driver there takes that size. Hold repair can put a delay
+# cell into a tree, now that capture times scan_en, so the walk goes on through delay cells and
+# leaves them as they are.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 proc strengthen_tree {nets leaves} {
   set resized 0
   set queue $nets
@@ -37,19 +52,25 @@ proc strengthen_tree {nets leaves} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
+      set delay [string match sg13g2_dlygate* $master]
+      if {!$delay && ![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
       set inner 0
+      set long 0
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
           foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+            if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]} {
               set inner 1
             }
           }
+          if {$::noise_leaf_length ne "" && [net_span [$output getNet]] > $::noise_leaf_length} {
+            set long 1
+          }
         }
       }
-      if {($inner || $leaves) && $size < $::noise_tree_size} {
+      if {$delay} continue
+      if {($inner || $leaves || $long) && $size < $::noise_tree_size} {
         replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$::noise_tree_size
         incr resized
       }

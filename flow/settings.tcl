@@ -127,6 +127,7 @@ set route_slack_allowance 0.1
 set strong_noise_drivers 0
 set noise_buffer sg13g2_buf_4
 set noise_tree_size 4
+set noise_leaf_length {}
 set strong_tied_clears 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
