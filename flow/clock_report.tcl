@@ -25,11 +25,15 @@ extract_for_timing $work_dir/spef/clocks_$mode $corner
 set report [open $work_dir/reports/clocks_${mode}_$corner.rpt w]
 report_arrivals $sinks "$mode mode, $corner corner, late arrivals in ns" $report
 set misses {}
+set figures {}
 
 # spread and insertion
 set all {}
 dict for {clock pins} $sinks {
   lassign [arrival_spread $pins] low mean high
+  if {$mode eq "func" && $clock in $insertion_clocks} {
+    lappend figures "FIGURE clock_last_sink_func_${corner}_${clock}_ns [format %.3f $high]"
+  }
   if {$mode eq "func" && $high - $low > $clock_skew_limit} {
     lappend misses "$clock spreads [format %.3f [expr {$high - $low}]] ns"
   }
@@ -40,7 +44,7 @@ dict for {clock pins} $sinks {
 }
 lassign [arrival_spread $all] low mean high
 if {$mode eq "shift"} {
-  set figure "FIGURE clock_spread_shift_${corner}_scan_clk_ns [format %.3f [expr {$high - $low}]]"
+  lappend figures "FIGURE clock_spread_shift_${corner}_scan_clk_ns [format %.3f [expr {$high - $low}]]"
 }
 if {$mode eq "shift" && $high - $low > $clock_skew_limit} {
   lappend misses "scan_clk spreads [format %.3f [expr {$high - $low}]] ns over all domains"
@@ -64,7 +68,7 @@ if {$mode eq "func"} {
 }
 
 puts $report ""
-if {[info exists figure]} {
+foreach figure $figures {
   puts $report $figure
 }
 foreach miss $misses {

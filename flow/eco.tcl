@@ -75,6 +75,7 @@ close $cell_log
 # The repairs can put weak buffers into the test trees, such as a slew buffer before a clock
 # mux's select, and a build may give those the noise drivers' size again.
 if {$eco_noise_drivers} {
+  set ::noise_tree_full $eco_noise_tree_full
   source flow/noise_drivers.tcl
 
   # The clock muxes' selects are leaves of the test_mode tree, but their wires run to the clock

@@ -21,11 +21,11 @@ foreach inst [$block getInsts] {
 }
 
 # Inside the scan_en and test_mode trees, each buffer or inverter that drives more of the tree
-# takes the size noise_tree_size. A leaf's driver keeps its size unless its net spans more than
-# noise_leaf_length, since most leaf wires are short. The trees that hold unused clears from tie
-# cells have long leaf wires, and every driver there takes that size. Hold repair can put a delay
-# cell into a tree, now that capture times scan_en, so the walk goes on through delay cells and
-# leaves them as they are.
+# takes the size noise_tree_size. The leaves' drivers keep their size, since their wires are
+# mostly short. The trees that hold unused clears from tie cells have long leaf wires, and every
+# driver there takes that size. Hold repair can put a delay cell into a test tree, since capture
+# times scan_en, and the walk stops there. The full walk goes on through delay cells, leaving
+# them as they are, and also sizes each leaf whose net spans more than noise_leaf_length.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -40,6 +40,7 @@ proc net_span {net} {
 }
 
 proc strengthen_tree {nets leaves} {
+  set tree_cells [expr {$::noise_tree_full ? {^sg13g2_(buf|inv|dlygate)} : {^sg13g2_(buf|inv)_}}]
   set resized 0
   set queue $nets
   set seen {}
@@ -52,7 +53,7 @@ proc strengthen_tree {nets leaves} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set delay [string match sg13g2_dlygate* $master]
+      set delay [expr {$::noise_tree_full && [string match sg13g2_dlygate* $master]}]
       if {!$delay && ![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
       set inner 0
       set long 0
@@ -60,11 +61,11 @@ proc strengthen_tree {nets leaves} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
           foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]} {
+            if {[$load isInputSignal] && [regexp $tree_cells [[[$load getInst] getMaster] getName]]} {
               set inner 1
             }
           }
-          if {$::noise_leaf_length ne "" && [net_span [$output getNet]] > $::noise_leaf_length} {
+          if {$::noise_tree_full && [net_span [$output getNet]] > $::noise_leaf_length} {
             set long 1
           }
         }

@@ -33,7 +33,9 @@ foreach obstruction [$block getObstructions] {
 }
 
 # noise drivers
+# The whole test trees wait for the ECO stage, since sizing them here crowded global routing.
 if {$strong_noise_drivers} {
+  set ::noise_tree_full 0
   source flow/noise_drivers.tcl
   detailed_placement
 }

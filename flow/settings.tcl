@@ -127,7 +127,7 @@ set route_slack_allowance 0.1
 set strong_noise_drivers 0
 set noise_buffer sg13g2_buf_4
 set noise_tree_size 4
-set noise_leaf_length {}
+set noise_leaf_length 100.0
 set strong_tied_clears 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -142,6 +142,7 @@ set eco_setup_margin $correlation_setup
 set signal_slew_limit {}
 # the noise drivers again after the ECO stage's repairs
 set eco_noise_drivers 0
+set eco_noise_tree_full 0
 # endpoints that take a delay cell for the crosstalk bound's hold, and the setup slack they must keep
 set crosstalk_hold_repairs {}
 set crosstalk_hold_cell sg13g2_dlygate4sd1_1

@@ -53,9 +53,9 @@ set spare_clock_gates 1
 # that then passed its noise threshold (1.055). The noise drivers run again after the repairs.
 set eco_noise_drivers 1
 # A hold delay cell near scan_en's root hid the tree below it from the noise drivers, and leaves
-# of 220 to 510 um on size-1 buffers then passed their threshold by up to 1.44 times. Leaves over
-# 100 um take the tree size.
-set noise_leaf_length 100.0
+# of 220 to 510 um on size-1 buffers then passed their threshold by up to 1.44 times. The ECO
+# stage sizes the whole test trees, leaves over 100 um included.
+set eco_noise_tree_full 1
 # The crosstalk bound of the first 2.3 layout left seven input-side parser endpoints short of hold
 # at the slow corner, by 0.059 ns at most, with 1.88 ns or more of setup.
 set crosstalk_hold_repairs flow/crosstalk_hold_repairs_s8_gated.txt
