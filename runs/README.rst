@@ -53,6 +53,9 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-27_release_2.2                 a83c88c  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
 2026-12-27_release_2.2                 3bc6233  sign-off   +0.160    0.000     +0.098    0          0    1,468,193   74,157
 2026-12-27_cut_rearm_bench             cf43c93  bench      --        --        --        --         --   --          --
+2026-12-27_mutant_proofs_2.3           a046f7c  proofs     --        --        --        --         --   --          --
+2026-12-27_release_2.3                 a046f7c  sign-off   +0.115    0.000     +0.080    0          0    1,458,707   74,885
+2026-12-27_release_2.3                 4ddbbcf  sign-off   +0.109    0.000     +0.080    0          0    1,482,205   74,875
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -170,3 +173,11 @@ layout and wrote the same figures, and the second wrote the
 by ``tlast`` right ahead of another stream's packet and of an arm written again
 soon after the block cleared it, on release 2.2's RTL (two runs fail at both
 stream counts) and on the RTL with the mapper and ring repaired (all pass).
+
+``2026-12-27_mutant_proofs_2.3`` proves again the survivors of the mutant draw
+of the RTL with the mapper and ring repaired. ``2026-12-27_release_2.3`` is
+``make signoff`` from a clean checkout of a046f7c, whose own checks failed on
+the crosstalk bound, the noise bound and ``clk_core``'s insertion, and
+``make signoff`` from a clean checkout of 4ddbbcf with the ECO stage's two
+additions and the insertion listed, which wrote the ``ingoda_tae_s8_gated``
+rows of ``runs/signoff.csv``.
