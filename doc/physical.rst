@@ -1079,3 +1079,47 @@ output paths keep +0.493 ns of setup there (+0.156 on 2.1). The spread of the
 four domains' clock arrivals in shift is 0.825 ns at the slow corner, still
 over the 0.6 ns above (run ``2026-12-27_release_2.2``).
 
+
+Repairs (release 2.3)
+---------------------
+
+Release 2.3 is release 2.2 laid out again from the RTL with the timestamp
+mapper's decision copy and the ring's time set handshake repaired
+(specification, Ingress and parsing; interface description, Register map),
+on the same frozen outline, SRAM places and pins. The repairs add 26 flops.
+Synthesis, placement, the clock tree and routing run with 2.2's settings.
+The ECO stage of the gated build does two more things.
+
+Crosstalk hold. On the first layout of this RTL the crosstalk bound left
+seven parser registers behind ``s_axis_tdata`` short of hold in func at the
+slow corner, by 0.007 to 0.059 ns, with at least 1.88 ns of setup under the
+bound. The bound's REPAIR lines are kept in
+``flow/crosstalk_hold_repairs_s8_gated.txt``, and the ECO stage puts a
+``sg13g2_dlygate4sd1_1`` in front of each listed pin after its hold repair.
+The list is an input of the stage, so the layout does not follow a later
+analysis.
+
+Test tree drivers. Capture times ``scan_en``, so the hold repair after the
+clock tree put a delay cell right behind the pin's inverter. The noise
+drivers' walk stops at cells other than buffers and inverters, so before
+routing it sized only 19 cells of the test trees (1,248 on 2.2), and six
+leaf nets of 220 to 510 um on size-1 buffers went over their noise threshold,
+by up to 1.44 times in capture at the slow corner. Sizing the whole tree
+before routing left three gcell edges over capacity, one more than allowed.
+The ECO stage therefore walks through delay cells, sizes every inner driver
+and each leaf whose net spans more than 100 um to ``sg13g2_buf_8`` (1,650
+cells on this layout) and routes their nets again (5,302 nets, no router
+marker). The worst test net then reaches 0.926 of its threshold, in capture
+at the fast corner.
+
+Clock tree. The tree builder balanced ``clk_core`` three levels deeper than on
+2.2 (path depth 12 to 16, against at most 13), with chains of single-fanout
+buffers, so every sink arrives about 0.65 ns later. Its insertion at the slow
+corner is 2.760 ns, over the 2.7 ns above, while the functional output paths
+keep +0.328 ns of setup at the slow corner in the sign-off. The same layout
+brings the shift spread over all four domains down to 0.302 ns.
+
+Result. The release layout draws 47.69 mW on the workload run (46.26 on 2.2),
+1.3 mW of the difference in the clock tree, with 1,482,205 um2 of cells
+(1,468,193), and the floorplan check reads 49.74% of the L at the floorplan
+and 51.03% with the spares (run ``2026-12-27_release_2.3``).

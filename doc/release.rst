@@ -1,6 +1,59 @@
 Ingoda-TAE releases
 ===================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with two more faults of its RTL repaired, laid out
+again on the same frozen outline, SRAM places and pins with 2.2's flow and
+settings and two additions to the ECO stage. To the chip it is 2.2 with the
+behaviour that the specification and interface description state for a
+packet cut by ``tlast`` with another packet right behind it and for an arm
+written again soon after the block cleared it. It was built and signed off
+in the release run ``2026-12-27_release_2.3``: ``make signoff`` from a clean
+checkout with an empty ``build/`` on commit 4ddbbcf (the clock-gated build
+from synthesis to its GDS, its whole sign-off with ``--record`` and its own
+checks). Every 2.3 figure below comes from that run, and the README's table
+holds the targets against them.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change against 2.2
+==============================  ===============================================
+cut packet                      a signal data packet cut by ``tlast`` on word
+                                7 or 8 is judged, counted and written under its
+                                own stream when another packet follows at once
+re-armed time set               an arm written while the last set's
+                                acknowledge is still high waits for it to fall
+                                and stays set until a PPS applies it
+ECO stage                       a delay cell in front of seven parser
+                                registers for the crosstalk bound's hold, and
+                                the whole ``scan_en`` tree on strong drivers
+                                for the noise bound
+clock tree                      ``clk_core``'s insertion 2.760 ns at the slow
+                                corner (2.161), and the shift spread over all
+                                domains 0.302 ns (0.825)
+power and area                  47.69 mW on the workload run and 1,482,205 um2
+                                of cells, against 46.26 mW and 1,468,193 um2
+bench                           a test of each repair; the bench's model keeps
+                                the verdict and the samples of a packet whose
+                                size error shows at ``tlast``
+mutant proofs                   the survivors of the new draw (15, 24 and 99 at
+                                eight streams) proved again
+==============================  ===============================================
+
+What is open
+~~~~~~~~~~~~
+
+- ``clk_core``'s insertion at the slow corner is 2.760 ns, over the physical
+  plan's 2.7 ns. Listed as ``ingoda_tae_s8_gated/clock-tree`` and
+  ``ingoda_tae_s8_gated/clock-report``.
+- Mutants 15 and 99 are proved in their units only, and mutant 15 not in scan
+  mode.
+- Everything open on 2.2 that is not closed above.
+
 Release 2.2
 -----------
 
