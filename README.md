@@ -124,6 +124,10 @@ Open and known for 2.3:
   the first 2.3 layout the shift-spread rows of 2.2 were met while the same
   checks failed on the insertion, and the summary called them listed; the
   rows now name the insertion.
+- An arm written 0 and then 1 again within a few hundred ns can still see
+  the first arm applied (Where requests meet, in the interface description),
+  and its applied level then clears the new arm as well. Found by reading the
+  RTL, not simulated.
 - Mutants 15 and 99 of the eight-stream draw are proved in their units only;
   at the chip's ports the equivalence checker gave no answer on 2.2's RTL
   (exit 2), and mutant 15 in scan mode is left unproved because the
