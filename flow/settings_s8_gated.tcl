@@ -21,19 +21,22 @@ set layer_adjustments {Metal2 0.30 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 
 # clock tree
 set clock_gate_sets 1
-# In shift clk_core's branch was held back to clk_pkt's arrival, which the far notch and the trees
-# behind the gates make 3.6 ns at the slow corner. A scan input's hold then needed more delay than
-# its functional setup at half the period left (-0.06 ns at sign-off on chain 2). clk_core may
-# now arrive up to 0.6 ns ahead, and capture's crossings from clk_core take the hold delay
-# instead. Leads of 0.13 and 0.3 ns still left -0.15 and -0.11 ns of hold at global route. The
-# skew over all domains in shift then exceeds 0.6 ns, while each chain sees only its own domain's.
-set scan_branch_lead {clk_core 0.6}
+# The tree builder holds a tighter -max_skew by delaying whole branches behind chains of
+# single-fanout buffers, to the depth of the farrow history gates' trees. At 0.2 ns that put
+# clk_core's last sink 2.77 ns after its pin at the slow corner, over the 2.7 ns insertion budget.
+# At 0.3 ns, half the 0.6 ns that a domain may spread, it builds the plain balanced tree.
+set cts_max_skew 0.3
+# A clk_core chain's scan input meets hold in shift with about its first register's shift arrival
+# in delay, and its func setup, counted half a period from the mean func arrival, allows about
+# 3.5 ns at the slow corner. clk_core's scan branch may therefore stay up to 0.2 ns ahead of the
+# deepest domain in shift, which keeps the spread over all domains within 0.6 ns.
+set scan_branch_lead {clk_core 0.2}
 
 # routing
-# The global router ends one track over the adjusted Metal2 capacity on an edge or two of the
-# TopMetal1 straps' via columns, where the stacks already take most tracks, and reports free
-# tracks on each. Detailed routing must still end without a violation.
-set groute_overflow_edges 2
+# The global router ends one track over the adjusted Metal2 capacity on up to four gcell edges
+# beside the TopMetal1 straps' via columns, where the stacks already take most tracks, and reports
+# free tracks on each. Detailed routing must still end without a violation.
+set groute_overflow_edges 4
 
 # extraction
 # The router's extractor gives Metal2 about 6% more capacitance than the sign-off and Metal4 about
@@ -56,6 +59,7 @@ set eco_noise_drivers 1
 # of 220 to 510 um on size-1 buffers then passed their threshold by up to 1.44 times. The ECO
 # stage sizes the whole test trees, leaves over 100 um included.
 set eco_noise_tree_full 1
-# The crosstalk bound of the first 2.3 layout left seven input-side parser endpoints short of hold
-# at the slow corner, by 0.059 ns at most, with 1.88 ns or more of setup.
-set crosstalk_hold_repairs flow/crosstalk_hold_repairs_s8_gated.txt
+# Without the ECO stage's delay cells the crosstalk bound leaves two input-side parser endpoints
+# behind s_axis_tdata short of hold at the slow corner, by 0.060 ns at most, with 2.54 ns or more
+# of setup.
+set crosstalk_hold_repairs flow/crosstalk_hold_repairs_2.4.txt

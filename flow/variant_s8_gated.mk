@@ -21,7 +21,7 @@ SYNTH_CLOCK_GATING = 1
 SYNTH_PERIOD = 8.695
 UNGATED_REGISTERS = flow/ungated_registers.txt
 # the ECO stage's crosstalk hold endpoints, named again in the settings
-CROSSTALK_HOLD_REPAIRS = flow/crosstalk_hold_repairs_s8_gated.txt
+CROSSTALK_HOLD_REPAIRS = flow/crosstalk_hold_repairs_2.4.txt
 export SYNTH_CLOCK_GATING SYNTH_PERIOD UNGATED_REGISTERS
 
 INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
