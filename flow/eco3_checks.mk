@@ -77,7 +77,7 @@ eco3-lef-compare:
 ifeq ($(VARIANT),s8)
 handoff: handoff-2.0
 else ifeq ($(VARIANT),s8_gated)
-handoff: handoff-2.3
+handoff: handoff-2.4
 else
 handoff: eco3
 	$(MAKE) handoff-1.3

@@ -363,17 +363,17 @@ handoff-tables-2.0: $(FINAL_GDS)
 	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
-# release 2.3
+# release 2.4
 # The clock-gated build hands off from build/s8_gated in the same way.
-.PHONY: handoff-2.3 handoff-tables-2.3
+.PHONY: handoff-2.4 handoff-tables-2.4
 ifneq ($(VARIANT),s8_gated)
-handoff-2.3 handoff-tables-2.3:
+handoff-2.4 handoff-tables-2.4:
 	$(MAKE) $@ VARIANT=s8_gated
 else
-handoff-2.3: $(FINAL_GDS)
+handoff-2.4: $(FINAL_GDS)
 	$(MAKE) views spare-list handoff-scenario-sdc $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 
-handoff-tables-2.3: $(FINAL_GDS)
+handoff-tables-2.4: $(FINAL_GDS)
 	$(MAKE) integration-tables $(S8_CONTEXT) PLACE_THREADS=$(S8_THREADS)
 endif
 
@@ -386,10 +386,10 @@ SIGNOFF_FLAGS ?= --record
 # the views of the released layout that its own checks write
 RELEASE_VIEWS = build/release_views
 
-# The newest release, the clock-gated eight-stream block (2.3), is signed off whole with its own
-# checks. Releases 1.0 to 2.2 were built from earlier RTL, so they rebuild to their records, and
-# their whole runs below give their released figures, only at commit 495bee5 (1.0 to 2.1) or
-# 3a3ce98 (2.2).
+# The newest release, the clock-gated eight-stream block (2.4), is signed off whole with its own
+# checks. Releases 1.0 to 2.2 were built from earlier RTL and 2.3 with other clock tree settings,
+# so they rebuild to their records, and their whole runs below give their released figures, only
+# at commit 495bee5 (1.0 to 2.1), 3a3ce98 (2.2) or 4b5be3e (2.3).
 # The own checks' output is kept, and every check that failed must be a row of the pending list
 # under the design's name (DESIGN/CHECK), a key without a colon, which the sign-off leaves to the
 # project.

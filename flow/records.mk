@@ -2,7 +2,7 @@
 
 RELEASE_RECORDS = flow/release_records.txt
 RECORD_BUILD ?= build
-# the releases to compare, all by default (make release-compare RELEASES="2.3")
+# the releases to compare, all by default (make release-compare RELEASES="2.4")
 RELEASES ?=
 RECORD_ROWS = awk -v only="$(RELEASES)" '!/^\#/ && NF && (only == "" || index(" " only " ", " " $$1 " "))' $(RELEASE_RECORDS)
 RECORDED_FILES = $(addprefix $(RECORD_BUILD)/,$(shell $(RECORD_ROWS) | awk '{ print $$2 }'))

@@ -1,4 +1,4 @@
-# Eight-stream block with clock gating (releases 2.1 to 2.3): the derivative's RTL and outline, with the
+# Eight-stream block with clock gating (releases 2.1 to 2.4): the derivative's RTL and outline, with the
 # registers of each shared enable behind one clock gate
 
 DESIGN_JSON = design_s8.json
@@ -25,7 +25,7 @@ CROSSTALK_HOLD_REPAIRS = flow/crosstalk_hold_repairs_2.4.txt
 export SYNTH_CLOCK_GATING SYNTH_PERIOD UNGATED_REGISTERS
 
 INTEGRATION_TABLE_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SIGNOFF_REPORT) $(FUNCTIONAL_MARGIN)
-INTEGRATION_TABLE_OPTIONS = --release 2.3 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+INTEGRATION_TABLE_OPTIONS = --release 2.4 --test-corners $(TEST_CORNERS) --signoff $(HANDOFF_SIGNOFF_REPORT) \
   --functional-margin $(FUNCTIONAL_MARGIN)
 
 # The crosstalk bound runs in OpenSTA, whose factor-1 timing equals the sign-off's.
