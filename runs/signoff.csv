@@ -76,16 +76,16 @@ ingoda_tae_s8,timed_endpoints,85502
 ingoda_tae_s8,wire_length_um,4.85205e+06
 ingoda_tae_s8_gated,bench_aggregate_msps,90
 ingoda_tae_s8_gated,bench_release_latency_cycles,13
-ingoda_tae_s8_gated,cell_area_um2,1.48221e+06
+ingoda_tae_s8_gated,cell_area_um2,1.47459e+06
 ingoda_tae_s8_gated,core_area_um2,5.78146e+06
 ingoda_tae_s8_gated,die_area_um2,5.86425e+06
 ingoda_tae_s8_gated,excepted_endpoints,1170
 ingoda_tae_s8_gated,exceptions,28
-ingoda_tae_s8_gated,hold_slack_ns,0.079635
+ingoda_tae_s8_gated,hold_slack_ns,0.025657
 ingoda_tae_s8_gated,max_delays_ns,158.695
 ingoda_tae_s8_gated,period_ns,8.695
-ingoda_tae_s8_gated,power_mw,47.6916
-ingoda_tae_s8_gated,setup_slack_ns,0.109466
+ingoda_tae_s8_gated,power_mw,47.271
+ingoda_tae_s8_gated,setup_slack_ns,0.03609
 ingoda_tae_s8_gated,synth_cells,57150
 ingoda_tae_s8_gated,timed_endpoints,100154
-ingoda_tae_s8_gated,wire_length_um,4.73324e+06
+ingoda_tae_s8_gated,wire_length_um,4.65217e+06
