@@ -56,6 +56,8 @@ run                                    commit   stage      WNS (ns)  TNS (ns)  h
 2026-12-27_mutant_proofs_2.3           a046f7c  proofs     --        --        --        --         --   --          --
 2026-12-27_release_2.3                 a046f7c  sign-off   +0.115    0.000     +0.080    0          0    1,458,707   74,885
 2026-12-27_release_2.3                 4ddbbcf  sign-off   +0.109    0.000     +0.080    0          0    1,482,205   74,875
+2026-12-27_clock_tree_2.4              ad1ceb6  eco        +0.031    0.000     +0.021    4          0    --          --
+2026-12-27_release_2.4                 6017b71  sign-off   +0.036    0.000     +0.026    0          0    1,474,590   74,522
 =====================================  =======  =========  ========  ========  ========  =========  ===  ==========  ======
 
 ``2026-12-25_signoff_final`` is the whole sign-off of the frozen RTL on the
@@ -181,3 +183,11 @@ the crosstalk bound, the noise bound and ``clk_core``'s insertion, and
 ``make signoff`` from a clean checkout of 4ddbbcf with the ECO stage's two
 additions and the insertion listed, which wrote the ``ingoda_tae_s8_gated``
 rows of ``runs/signoff.csv``.
+
+``2026-12-27_clock_tree_2.4`` finds why the tree builder put ``clk_core``'s
+last sink at 2.77 ns on the repaired RTL's placement, judges the tree and the
+scan branch lead at the clock tree stage and at global route, and takes the
+crosstalk hold list from the new layout; its row is the development build of
+ad1ceb6, with the overflow of the second global route. ``2026-12-27_release_2.4``
+is ``make signoff`` from a clean checkout of 6017b71, which wrote the
+``ingoda_tae_s8_gated`` rows of ``runs/signoff.csv`` for 2.4.

@@ -148,10 +148,11 @@ clock report (``flow/clock_report.tcl``, the flow's own extraction):
    all          12534     2.715     3.002     3.099     0.384
 
 ``signoff run --only slack,electrical`` on it passed 57 and 28 items, with
-setup +0.036 ns (func, slow, ``scan_in[2]`` to
-``u_epoch_scheduler.pending_mu[103]``) and hold +0.026 ns (shift and
-capture, fast, the same path). Both ends of that scan input's window are
-the thinnest figures of the layout.
+setup +0.036 ns (func, slow, ``scan_in[1]`` to
+``u_farrow_interpolator.g_channel[0].s3[5]``) and hold +0.026 ns (shift and
+capture, fast, ``scan_in[2]`` to ``u_epoch_scheduler.pending_mu[103]``,
+whose func setup is +0.074 ns). The scan inputs of the ``clk_core`` chains
+hold the thinnest figures of the layout at both ends of their window.
 
 Pending rows
 ------------
