@@ -1622,29 +1622,30 @@ The sign-off's worst paths where they differ: ``scan_in[2]`` to
 
 .. end generated 2.0 functional margin
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 is release 2.0 with the registers that hold their value behind
+Release 2.4 is release 2.0 with the registers that hold their value behind
 clock gates (release 2.1) and with the repairs of 2.2 and 2.3, laid out again
-on 2.0's frozen outline. To the chip it is 2.0 with new timing models, a lower
-power and a new layout inside the same outline: the outline, the notch, the
-pin positions, the supply straps, the SRAMs, the register map, ``BLOCK_ID``,
-the protocols, the clocks, the resets and the scan procedure are 2.0's. What
-software sees differs from 2.0 only where the specification and the
-interface description state the repaired behaviour (a dropped packet and mu,
-a ring reset, a ``TIME_SET_SECONDS`` write while armed, the first edge after
-a ring or ``clk_ref`` reset, a packet cut by ``tlast`` with another right
-behind it, an arm written again soon after the block cleared it), and the
-capture SDC times ``scan_en`` (Test). The sections above and Release 2.0 hold
-for 2.3 except where this section says otherwise. The generated tables below
-come from 2.3's views and its sign-off report through ``make
-handoff-tables-2.3``, which reads the finished layout in ``build/s8_gated``.
+on 2.0's frozen outline with its clock trees built again. To the chip it is
+2.0 with new timing models, a lower power and a new layout inside the same
+outline: the outline, the notch, the pin positions, the supply straps, the
+SRAMs, the register map, ``BLOCK_ID``, the protocols, the clocks, the resets
+and the scan procedure are 2.0's. What software sees differs from 2.0 only
+where the specification and the interface description state the repaired
+behaviour (a dropped packet and mu, a ring reset, a ``TIME_SET_SECONDS``
+write while armed, the first edge after a ring or ``clk_ref`` reset, a packet
+cut by ``tlast`` with another right behind it, an arm written again soon
+after the block cleared it), and the capture SDC times ``scan_en`` (Test).
+The sections above and Release 2.0 hold for 2.4 except where this section
+says otherwise. The generated tables below come from 2.4's views and its
+sign-off report through ``make handoff-tables-2.4``, which reads the finished
+layout in ``build/s8_gated``.
 
 Views and checks
 ~~~~~~~~~~~~~~~~
 
-``make handoff VARIANT=s8_gated`` (or ``make handoff-2.3``) writes the same
+``make handoff VARIANT=s8_gated`` (or ``make handoff-2.4``) writes the same
 views as 2.0's into ``build/handoff_s8_gated/``, and ``make s8-checks
 VARIANT=s8_gated`` times them in every mode at every corner against the
 sign-off, as for 2.0. The spare list ``ingoda_tae.spares.csv`` names each
@@ -1686,33 +1687,32 @@ Power
 
 On the workload run of the sign-off (func, ``typ_1p20V_25C``):
 
-=====================================  ============  ============  ============  ============
-kind of cell                           2.0 (mW)      2.1 (mW)      2.2 (mW)      2.3 (mW)
-=====================================  ============  ============  ============  ============
-flops on a free clock                  47.14         19.90         19.85         19.88
-flops behind a clock gate              0.75          3.39          3.41          3.39
-clock tree (buffers, muxes)            22.39         13.72         13.29         14.60
-clock gates                            0.04          1.42          1.42          1.43
-data buffers and delay cells           2.70          2.89          2.80          2.81
-other logic                            3.85          4.24          4.09          4.17
-SRAMs                                  0.97          0.97          0.97          0.97
-spare cells and decap                  0.09          0.43          0.44          0.44
-total                                  77.93         46.97         46.26         47.69
-=====================================  ============  ============  ============  ============
+=====================================  ============  ============  ============  ============  ============
+kind of cell                           2.0 (mW)      2.1 (mW)      2.2 (mW)      2.3 (mW)      2.4 (mW)
+=====================================  ============  ============  ============  ============  ============
+flops on a free clock                  47.14         19.90         19.85         19.88         19.90
+flops behind a clock gate              0.75          3.39          3.41          3.39          3.39
+clock tree (buffers, muxes)            22.39         13.72         13.29         14.60         14.17
+clock gates                            0.04          1.42          1.42          1.43          1.43
+data buffers and delay cells           2.70          2.89          2.80          2.81          2.80
+other logic                            3.85          4.24          4.09          4.17          4.17
+SRAMs                                  0.97          0.97          0.97          0.97          0.97
+spare cells and decap                  0.09          0.43          0.44          0.44          0.45
+total                                  77.93         46.97         46.26         47.69         47.27
+=====================================  ============  ============  ============  ============  ============
 
 The interpolator and the clock tree above the gates are most of what
-remains, since the interpolator's pipeline loads every cycle. On 2.3 the
-clock tree draws 1.3 mW more than on 2.2, because ``clk_core``'s tree is
-deeper. The figures are the sign-off's per-instance power of the release
-runs ``2026-12-26_release_2.0``, ``2026-12-26_release_2.1``,
-``2026-12-27_release_2.2`` and ``2026-12-27_release_2.3``, split by ``make
-power-breakdown``. The straps are 2.0's, and the supply table below gives
-2.3's static drop.
+remains, since the interpolator's pipeline loads every cycle. The figures
+are the sign-off's per-instance power of the release runs
+``2026-12-26_release_2.0``, ``2026-12-26_release_2.1``,
+``2026-12-27_release_2.2``, ``2026-12-27_release_2.3`` and
+``2026-12-27_release_2.4``, split by ``make power-breakdown``. The straps are
+2.0's, and the supply table below gives 2.4's static drop.
 
 Outline, pins and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.3 outline
+.. begin generated 2.4 outline
    Written by scripts/integration_tables.py from ingoda_tae.lef, ingoda_tae.v and the sign-off's report.
 
 ================  ==============================================================================================
@@ -1723,12 +1723,12 @@ area of the L     4,652,978 um2
 outline           (0, 0), (0, 2415.42), (1319.04, 2415.42), (1319.04, 1323.00), (2427.84, 1323.00), (2427.84, 0)
 notch             (1319.04, 1323.00) to (2427.84, 2415.42), 1108.80 x 1092.42 um
 SRAM macros       8 ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1,205,201 um2
-layout            DEF with SHA-256 0ff68c2347b9f907..., as the sign-off's report names it
+layout            DEF with SHA-256 268c195d9f617336..., as the sign-off's report names it
 ================  ==============================================================================================
 
-.. end generated 2.3 outline
+.. end generated 2.4 outline
 
-.. begin generated 2.3 pins
+.. begin generated 2.4 pins
    Written by scripts/integration_tables.py from ingoda_tae.lef.
 
 ==========================  ========================  ======  ===============  ===============  ============
@@ -1768,9 +1768,9 @@ scan_in[0:7]                west (x 0)                Metal3  [0] 1081.92      [
 scan_out[0:7]               west (x 0)                Metal3  [0] 1034.04      [7] 992.04       5.88 to 6.30
 ==========================  ========================  ======  ===============  ===============  ============
 
-.. end generated 2.3 pins
+.. end generated 2.4 pins
 
-.. begin generated 2.3 supply
+.. begin generated 2.4 supply
    Written by scripts/integration_tables.py from ingoda_tae.lef and the sign-off's report.
 
 ===  ==========  ======  ==========  ==========  ========================  ====================
@@ -1782,77 +1782,77 @@ VSS  TopMetal1   13      5.00        100.00      84.60 to 1284.60          6.93 
      TopMetal1   11      5.00        100.00      1384.60 to 2384.60        6.93 to 1321.36
 ===  ==========  ======  ==========  ==========  ========================  ====================
 
-The sign-off puts the block's power at 47.69 mW on its workload run (func,
-typ_1p20V_25C), 16.03 mW of it in the clock trees and 0.97 mW in the SRAMs,
-and the static drop at 0.082% (0.98 mV) on ``VDD`` and 0.065% (0.78 mV) on
+The sign-off puts the block's power at 47.27 mW on its workload run (func,
+typ_1p20V_25C), 15.59 mW of it in the clock trees and 0.97 mW in the SRAMs,
+and the static drop at 0.098% (1.18 mV) on ``VDD`` and 0.052% (0.62 mV) on
 ``VSS`` with every strap fed.
 
-.. end generated 2.3 supply
+.. end generated 2.4 supply
 
 Clocks and timing at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.3 clock insertion
+.. begin generated 2.4 clock insertion
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============  ========  ===========  ===========
 clock           corner    earliest     latest
 ==============  ========  ===========  ===========
-``clk_core``    slow      2.372        2.656
-                typical   1.511        1.686
-                fast      1.007        1.139
-``clk_pkt``     slow      1.442        1.745
-                typical   0.927        1.152
-                fast      0.632        0.798
-``clk_ref``     slow      1.023        1.097
-                typical   0.666        0.713
-                fast      0.453        0.485
-``clk_ring``    slow      1.308        1.402
-                typical   0.854        0.924
-                fast      0.584        0.642
+``clk_core``    slow      1.835        2.176
+                typical   1.191        1.426
+                fast      0.825        0.990
+``clk_pkt``     slow      1.397        1.777
+                typical   0.903        1.173
+                fast      0.620        0.814
+``clk_ref``     slow      1.030        1.098
+                typical   0.668        0.713
+                fast      0.454        0.486
+``clk_ring``    slow      1.299        1.394
+                typical   0.848        0.919
+                fast      0.586        0.638
 ==============  ========  ===========  ===========
 
-.. end generated 2.3 clock insertion
+.. end generated 2.4 clock insertion
 
-.. begin generated 2.3 input timing
+.. begin generated 2.4 input timing
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    setup                 at most   hold      at most
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     slow      5.216                 6.000     0.341     0.500
-                                typical   3.216                           0.288
-                                fast      2.084                           0.237
-ring_data_in, ring_frame_in     slow      4.649                 22.000    -0.964    0.000
-                                typical   2.838                           -0.551
-                                fast      1.860                           -0.334
+s_axis_tdata, tvalid, tlast     slow      4.910                 6.000     0.206     0.500
+                                typical   2.958                           0.173
+                                fast      1.896                           0.165
+ring_data_in, ring_frame_in     slow      4.028                 22.000    -0.999    0.000
+                                typical   2.431                           -0.581
+                                fast      1.558                           -0.350
 ==============================  ========  ====================  ========  ========  ========
 
-.. end generated 2.3 input timing
+.. end generated 2.4 input timing
 
-.. begin generated 2.3 output timing
+.. begin generated 2.4 output timing
    Written by scripts/integration_tables.py from ingoda_tae_slow.lib, _typ.lib and _fast.lib.
 
 ==============================  ========  ====================  ========  ========  ========
 ports                           corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ====================  ========  ========  ========
-s_axis_tready                   slow      2.280                 4.000     2.269     0.500
-                                typical   1.475                           1.463
-                                fast      1.014                           1.009
-m_axis_tdata, tuser, tvalid     slow      3.596                 4.345     3.377     0.300
-                                typical   2.238                           2.127
-                                fast      1.473                           1.415
-ring_data_out, ring_frame_out   slow      2.237                 22.000    2.133     0.000
-                                typical   1.424                           1.355
-                                fast      0.965                           0.920
+s_axis_tready                   slow      2.816                 4.000     2.810     0.500
+                                typical   1.775                           1.767
+                                fast      1.185                           1.180
+m_axis_tdata, tuser, tvalid     slow      2.991                 4.345     2.538     0.300
+                                typical   1.893                           1.630
+                                fast      1.280                           1.117
+ring_data_out, ring_frame_out   slow      2.406                 22.000    2.288     0.000
+                                typical   1.522                           1.454
+                                fast      1.026                           0.988
 ==============================  ========  ====================  ========  ========  ========
 
-.. end generated 2.3 output timing
+.. end generated 2.4 output timing
 
 Scan chains and test timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.3 chains
+.. begin generated 2.4 chains
    Written by scripts/integration_tables.py from ingoda_tae.v.
 
 =====  ======  ========================
@@ -1871,92 +1871,92 @@ chain  flops   ports
 The chains hold 12,518 flops. A full load takes 2,100 cycles, 84.0 us at 25
 MHz.
 
-.. end generated 2.3 chains
+.. end generated 2.4 chains
 
-.. begin generated 2.3 test input timing
+.. begin generated 2.4 test input timing
    Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
 
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    setup                 at most   hold      at most
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tdata, tvalid, tlast     shift     slow      4.066                 17.217    1.612     2.783
-                                          typical   2.521                 18.269    1.056     1.731
-                                          fast      1.636                 18.852    0.733     1.148
-                                capture   slow      4.066                 17.217    1.612     2.783
-                                          typical   2.521                 18.269    1.056     1.731
-                                          fast      1.636                 18.852    0.733     1.148
-ring_data_in, ring_frame_in     shift     slow      3.253                 17.217    0.579     2.783
-                                          typical   1.976                 18.269    0.402     1.731
-                                          fast      1.284                 18.852    0.303     1.148
-                                capture   slow      3.253                 17.217    0.579     2.783
-                                          typical   1.976                 18.269    0.402     1.731
-                                          fast      1.284                 18.852    0.303     1.148
-scan_in                         shift     slow      3.170                 30.000    -0.202    0.000
-                                          typical   1.919                 30.000    -0.142    0.000
-                                          fast      1.242                 30.000    -0.124    0.000
-                                capture   slow      3.170                 30.000    -0.202    0.000
-                                          typical   1.919                 30.000    -0.142    0.000
-                                          fast      1.242                 30.000    -0.124    0.000
+s_axis_tdata, tvalid, tlast     shift     slow      3.768                 17.156    1.469     2.844
+                                          typical   2.268                 18.222    0.937     1.778
+                                          fast      1.451                 18.807    0.658     1.193
+                                capture   slow      3.768                 17.156    1.469     2.844
+                                          typical   2.268                 18.222    0.937     1.778
+                                          fast      1.451                 18.807    0.658     1.193
+ring_data_in, ring_frame_in     shift     slow      2.540                 17.156    0.646     2.844
+                                          typical   1.511                 18.222    0.436     1.778
+                                          fast      0.943                 18.807    0.330     1.193
+                                capture   slow      2.540                 17.156    0.646     2.844
+                                          typical   1.511                 18.222    0.436     1.778
+                                          fast      0.943                 18.807    0.330     1.193
+scan_in                         shift     slow      3.100                 30.000    -0.341    0.000
+                                          typical   1.868                 30.000    -0.164    0.000
+                                          fast      1.198                 30.000    -0.068    0.000
+                                capture   slow      3.100                 30.000    -0.341    0.000
+                                          typical   1.868                 30.000    -0.164    0.000
+                                          fast      1.198                 30.000    -0.068    0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
-.. end generated 2.3 test input timing
+.. end generated 2.4 test input timing
 
-.. begin generated 2.3 test output timing
+.. begin generated 2.4 test output timing
    Written by scripts/integration_tables.py from ingoda_tae_shift_slow.lib, _shift_typ.lib, _shift_fast.lib, _capture_slow.lib, _capture_typ.lib and _capture_fast.lib.
 
 ==============================  ========  ========  ====================  ========  ========  ========
 ports                           mode      corner    clock-to-output, max  at most   min       at least
 ==============================  ========  ========  ====================  ========  ========  ========
-s_axis_tready                   shift     slow      3.492                 22.783    3.479     2.783
-                                          typical   2.209                 21.731    2.195     1.731
-                                          fast      1.486                 21.148    1.481     1.148
-                                capture   slow      3.492                 22.783    3.479     2.783
-                                          typical   2.209                 21.731    2.195     1.731
-                                          fast      1.486                 21.148    1.481     1.148
-m_axis_tdata, tuser, tvalid     shift     slow      3.857                 22.783    3.641     2.783
-                                          typical   2.396                 21.731    2.285     1.731
-                                          fast      1.576                 21.148    1.519     1.148
-                                capture   slow      3.857                 22.783    3.641     2.783
-                                          typical   2.396                 21.731    2.285     1.731
-                                          fast      1.576                 21.148    1.519     1.148
-ring_data_out, ring_frame_out   shift     slow      3.706                 22.783    3.599     2.783
-                                          typical   2.332                 21.731    2.261     1.731
-                                          fast      1.572                 21.148    1.525     1.148
-                                capture   slow      3.706                 22.783    3.599     2.783
-                                          typical   2.332                 21.731    2.261     1.731
-                                          fast      1.572                 21.148    1.525     1.148
-scan_out                        shift     slow      4.632                 30.000    3.652     0.000
-                                          typical   2.835                 30.000    2.280     0.000
-                                          fast      1.816                 30.000    1.526     0.000
-                                capture   slow      4.632                 30.000    3.652     0.000
-                                          typical   2.835                 30.000    2.280     0.000
-                                          fast      1.816                 30.000    1.526     0.000
+s_axis_tready                   shift     slow      4.019                 22.844    4.010     2.844
+                                          typical   2.502                 21.778    2.493     1.778
+                                          fast      1.654                 21.193    1.649     1.193
+                                capture   slow      4.019                 22.844    4.010     2.844
+                                          typical   2.502                 21.778    2.493     1.778
+                                          fast      1.654                 21.193    1.649     1.193
+m_axis_tdata, tuser, tvalid     shift     slow      3.833                 22.844    3.380     2.844
+                                          typical   2.415                 21.778    2.153     1.778
+                                          fast      1.633                 21.193    1.470     1.193
+                                capture   slow      3.833                 22.844    3.380     2.844
+                                          typical   2.415                 21.778    2.153     1.778
+                                          fast      1.633                 21.193    1.470     1.193
+ring_data_out, ring_frame_out   shift     slow      3.973                 22.844    3.848     2.844
+                                          typical   2.490                 21.778    2.421     1.778
+                                          fast      1.673                 21.193    1.634     1.193
+                                capture   slow      3.973                 22.844    3.848     2.844
+                                          typical   2.490                 21.778    2.421     1.778
+                                          fast      1.673                 21.193    1.634     1.193
+scan_out                        shift     slow      4.542                 30.000    3.740     0.000
+                                          typical   2.785                 30.000    2.336     0.000
+                                          fast      1.843                 30.000    1.566     0.000
+                                capture   slow      4.542                 30.000    3.740     0.000
+                                          typical   2.785                 30.000    2.336     0.000
+                                          fast      1.843                 30.000    1.566     0.000
 ==============================  ========  ========  ====================  ========  ========  ========
 
-.. end generated 2.3 test output timing
+.. end generated 2.4 test output timing
 
 Functional margin
 ~~~~~~~~~~~~~~~~~
 
-.. begin generated 2.3 functional margin
+.. begin generated 2.4 functional margin
    Written by scripts/integration_tables.py from the functional margin sessions on the views and the sign-off's report.
 
-========  ======  ==========  ==========  =====================================================================================================================
+========  ======  ==========  ==========  =======================================================================================================================
 corner    check   functional  sign-off    worst functional path
-========  ======  ==========  ==========  =====================================================================================================================
-slow      setup   +0.328      +0.109      ``u_output_stage.m_axis_tuser[20]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[20]``
-          hold    +0.100      +0.100      ``s_axis_tdata[9]`` to ``u_ingress_parser.line_data[9]$_DFF_P_/D``
-typical   setup   +1.765      +1.610      ``u_output_stage.m_axis_tuser[20]$_DFFE_PP0P_/Q`` to ``m_axis_tuser[20]``
-          hold    +0.145      +0.145      ``g_buffer[4].u_sample_buffer.port_a_data[13]$_DFFE_PP0P_/Q`` to ``g_buffer[4].u_sample_buffer.sram.macro/A_DIN[13]``
-fast      setup   +2.563      +2.444      ``u_output_stage.m_axis_tdata[18]$_DFFE_PP0P_/Q`` to ``m_axis_tdata[18]``
-          hold    +0.089      +0.089      ``g_buffer[0].u_sample_buffer.port_b_write$_DFF_PP0_/Q`` to ``g_buffer[0].u_sample_buffer.sram.macro/B_MEN``
-========  ======  ==========  ==========  =====================================================================================================================
+========  ======  ==========  ==========  =======================================================================================================================
+slow      setup   +0.721      +0.036      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.232      +0.232      ``g_buffer[2].u_sample_buffer.port_a_data[5]$_DFFE_PP0P_/Q`` to ``g_buffer[2].u_sample_buffer.sram.macro/A_DIN[5]``
+typical   setup   +1.847      +1.551      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.152      +0.152      ``g_buffer[2].u_sample_buffer.port_a_data[5]$_DFFE_PP0P_/Q`` to ``g_buffer[2].u_sample_buffer.sram.macro/A_DIN[5]``
+fast      setup   +2.475      +2.402      ``u_ingress_parser.s_axis_tready$_DFF_PP0_/Q`` to ``s_axis_tready``
+          hold    +0.090      +0.089      ``g_buffer[0].u_sample_buffer.port_a_address[5]$_DFFE_PP0P_/Q`` to ``g_buffer[0].u_sample_buffer.sram.macro/A_ADDR[5]``
+========  ======  ==========  ==========  =======================================================================================================================
 
-The sign-off's worst paths where they differ: ``scan_in[2]`` to
-``u_epoch_scheduler.pending_mu[103]$_DFFE_PP0P_/SCD`` (slow setup and typical
-setup and fast setup).
+The sign-off's worst paths where they differ: ``scan_in[1]`` to
+``u_farrow_interpolator.g_channel[0].s3[5]$_DFF_P_/SCD`` (slow setup and
+typical setup and fast setup).
 
-.. end generated 2.3 functional margin
+.. end generated 2.4 functional margin
 
 
 Known limits

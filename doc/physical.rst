@@ -985,22 +985,19 @@ beside the RTL's 64 gates, and ``clk_pkt``'s mean arrival on the first tree is
 between a gate and its eight registers.
 
 Scan inputs. In shift every domain's scan branch is held back to the deepest
-domain's arrival, which the far notch and the gated branches make ``clk_pkt``'s
-at about 3.5 ns. A ``clk_core`` chain's scan input is budgeted from the port's
-edge in shift and half a period from the mean arrival in func, so its hold
-needs about as much delay as the chain's first register's shift arrival, and
-its func setup allows the period less half of it less the mean func arrival.
-Held back to ``clk_pkt``, ``clk_core`` left no window: the first whole
-sign-off of the gated layout missed func setup by 0.057 ns at ``scan_in[2]``.
-In the gated build ``clk_core``'s branch may lead the deepest domain by up to
-0.6 ns (``scan_branch_lead``). Leads of 0.13 and 0.3 ns still left the scan
-inputs' hold at -0.15 and -0.11 ns at global route, and 0.4 ns only just
-closed it. The cost is the skew over all four domains in shift and capture,
-0.87 ns on the release layout against the 0.6 ns of design review DR-8. Every
-chain lies in one domain, so shift sees only its domain's own skew (0.27 ns),
-and capture's crossings from ``clk_core`` take their hold delay from repair.
-The own clock tree check still holds the shift skew to 0.6 ns and lists the
-miss.
+domain's arrival, which the far notch and the gated branches make ``clk_pkt``'s,
+about 3.0 ns at the slow corner. A ``clk_core`` chain's scan input is budgeted
+from the port's edge in shift and half a period from the mean arrival in func,
+so its hold needs about as much delay as the chain's first register's shift
+arrival, and its func setup allows the period less half of it less the
+register's lead on the mean func arrival, about 3.5 ns at the slow corner.
+The later ``clk_core`` arrives in shift, the narrower that window. In the gated
+build ``clk_core``'s branch may therefore stay up to 0.2 ns ahead of the
+deepest domain (``scan_branch_lead``): with no lead the scan inputs' func
+setup ended at -0.032 ns in the flow, and with 0.2 ns the spread over all four
+domains in shift stays within the 0.6 ns of design review DR-8 (run
+``2026-12-27_clock_tree_2.4``). The window stays narrow: the sign-off's worst
+func setup is on ``scan_in[1]`` and its worst shift hold on ``scan_in[2]``.
 
 Floorplan and routing. Synthesis of the gated build uses 6,780 ``a22oi_1``
 where 2.0 used 11,859, since the gates take out the feedback selects, and the
@@ -1014,8 +1011,8 @@ routes, so it stays. Metal2 keeps 30% in hand instead of 35%, and cells
 within 50 um of the notch's inner corner, where ``clk_pkt``, its reset and the
 ingress bus enter the L, are held to half density, as at the channel mouths
 (six edges over there before, none after). The global router may still end one
-track over the adjusted capacity on an edge or two at the TopMetal1 straps'
-via columns while it reports free tracks there, and the gated build allows two
+track over the adjusted Metal2 capacity on a few edges at the TopMetal1 straps'
+via columns while it reports free tracks there, and the gated build allows four
 such edges (``groute_overflow_edges``), holding detailed routing to no
 violation instead. The flow's extraction takes the per-metal factors above.
 
@@ -1090,14 +1087,15 @@ on the same frozen outline, SRAM places and pins. The repairs add 26 flops.
 Synthesis, placement, the clock tree and routing run with 2.2's settings.
 The ECO stage of the gated build does two more things.
 
-Crosstalk hold. On the first layout of this RTL the crosstalk bound left
-seven parser registers behind ``s_axis_tdata`` short of hold in func at the
-slow corner, by 0.007 to 0.059 ns, with at least 1.88 ns of setup under the
-bound. The bound's REPAIR lines are kept in
-``flow/crosstalk_hold_repairs_s8_gated.txt``, and the ECO stage puts a
+Crosstalk hold. The crosstalk bound finds a few parser registers behind
+``s_axis_tdata`` short of hold in func at the slow corner, by hundredths of a
+nanosecond, with nanoseconds of setup under the bound. The bound's REPAIR
+lines for the layout are kept in a list, and the ECO stage puts a
 ``sg13g2_dlygate4sd1_1`` in front of each listed pin after its hold repair.
 The list is an input of the stage, so the layout does not follow a later
-analysis.
+analysis. 2.3's list (seven registers, from its first layout) is
+``flow/crosstalk_hold_repairs_s8_gated.txt``, which builds 2.3 at commit
+4b5be3e; 2.4's is below.
 
 Test tree drivers. Capture times ``scan_en``, so the hold repair after the
 clock tree put a delay cell right behind the pin's inverter. The noise
@@ -1112,14 +1110,42 @@ cells on this layout) and routes their nets again (5,302 nets, no router
 marker). The worst test net then reaches 0.926 of its threshold, in capture
 at the fast corner.
 
-Clock tree. The tree builder balanced ``clk_core`` three levels deeper than on
-2.2 (path depth 12 to 16, against at most 13), with chains of single-fanout
-buffers, so every sink arrives about 0.65 ns later. Its insertion at the slow
-corner is 2.760 ns, over the 2.7 ns above, while the functional output paths
-keep +0.328 ns of setup at the slow corner in the sign-off. The same layout
-brings the shift spread over all four domains down to 0.302 ns.
+Result. The release layout draws 47.69 mW on the workload run (46.26 on 2.2)
+with 1,482,205 um2 of cells (1,468,193), and the floorplan check reads 49.74%
+of the L at the floorplan and 51.03% with the spares (run
+``2026-12-27_release_2.3``).
 
-Result. The release layout draws 47.69 mW on the workload run (46.26 on 2.2),
-1.3 mW of the difference in the clock tree, with 1,482,205 um2 of cells
-(1,468,193), and the floorplan check reads 49.74% of the L at the floorplan
-and 51.03% with the spares (run ``2026-12-27_release_2.3``).
+
+Clock tree (release 2.4)
+------------------------
+
+Release 2.4 is release 2.3's netlist and placement with the clock trees built
+again, on the same frozen outline, SRAM places and pins.
+
+Tree. The tree builder holds its skew limit by delaying whole branches where
+it can. On this placement at 0.2 ns it delayed every ``clk_core`` branch
+behind chains of single-fanout buffers to the depth of the interpolator's
+history gates' trees, the deepest below any gate, and the last sink arrived
+2.77 ns after the pin at the slow corner, over the 2.7 ns above. Above 0.2 ns
+it builds the plain balanced tree, whose insertion came out between 2.15 and
+2.50 ns for limits of 0.25 to 0.4 ns. The gated build takes 0.3 ns
+(``cts_max_skew``), half of the 0.6 ns that a domain may spread. In shift
+``clk_core``'s scan branch then leads the deepest domain by up to 0.2 ns (see
+Scan inputs above).
+
+Routing. After the hold repair on global routes the global router leaves
+four Metal2 edges a track over the adjusted capacity, all at TopMetal1 via
+columns, and detailed routing ends with no violation.
+
+Crosstalk hold. On this layout without the ECO stage's delay cells the bound
+leaves two parser registers short of hold in func at the slow corner,
+``header_seconds[17]`` by 0.060 ns and ``line_data[17]`` by 0.038 ns, with
+at least 2.54 ns of setup. Their REPAIR lines are
+``flow/crosstalk_hold_repairs_2.4.txt`` (run ``2026-12-27_clock_tree_2.4``).
+
+Result. The release layout draws 47.27 mW on the workload run (47.69 on 2.3)
+with 1,474,590 um2 of cells (1,482,205). At the slow corner ``clk_core``'s
+last sink arrives 2.181 ns after its pin and ``clk_pkt``'s 1.840 ns, no
+domain spreads over 0.388 ns, and the spread over all domains in shift is
+0.388 ns. The floorplan check reads 49.74% of the L at the floorplan and
+51.03% with the spares, as on 2.3 (run ``2026-12-27_release_2.4``).

@@ -1,6 +1,57 @@
 Ingoda-TAE releases
 ===================
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's netlist and placement with the clock trees
+built again, on the same frozen outline, SRAM places and pins. To the chip
+it is 2.3 with new timing models: the function, the register map, the pins
+and the outline are 2.3's. It was built and signed off in the release run
+``2026-12-27_release_2.4``: ``make signoff`` from a clean checkout with an
+empty ``build/`` on commit 6017b71 (the clock-gated build from synthesis to
+its GDS, its whole sign-off with ``--record`` and its own checks). Every 2.4
+figure below comes from that run, and the README's table holds the targets
+against them.
+
+What changed
+~~~~~~~~~~~~
+
+==============================  ===============================================
+item                            change against 2.3
+==============================  ===============================================
+clock tree                      the tree builder's skew limit 0.3 ns (0.2), so
+                                that it builds the plain balanced tree:
+                                ``clk_core``'s insertion 2.181 ns at the
+                                slow corner (2.760), ``clk_pkt``'s 1.840 ns
+                                (1.802)
+scan branches                   ``clk_core``'s lead on the deepest domain in
+                                shift at most 0.2 ns (0.6): the spread over
+                                all domains 0.388 ns (0.302)
+global route                    four gcell edges a track over the adjusted
+                                capacity allowed at the TopMetal1 via columns
+                                (two)
+ECO stage                       crosstalk hold cells in front of the two
+                                parser registers that the bound finds on this
+                                layout (seven from 2.3's first layout)
+timing                          func setup and shift hold at worst
+                                +0.036 and +0.026 ns, on the scan inputs
+                                ``scan_in[1]`` and ``scan_in[2]`` (+0.109 and
+                                +0.080)
+power and area                  47.27 mW on the workload run and 1,474,590 um2
+                                of cells, against 47.69 mW and 1,482,205 um2
+==============================  ===============================================
+
+What is open
+~~~~~~~~~~~~
+
+- The window of the ``clk_core`` chains' scan inputs between func setup and
+  shift hold holds the thinnest margins of the layout (both in the row
+  above).
+- Mutants 15 and 99 are proved in their units only, and mutant 15 not in scan
+  mode.
+- Everything open on 2.3 that is not closed above.
+
 Release 2.3
 -----------
 

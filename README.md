@@ -7,22 +7,142 @@ two-port 512 x 32 SRAM of its own at the address that the packet timestamp
 gives, and releases every stream against local time (10 MHz reference and PPS)
 through one shared cubic Farrow interpolator onto a 32-bit AXI4-Stream at
 115 MHz, with the stream identifier in TUSER and lost samples zero-filled and
-flagged. Configuration is a daisy-chained register ring. Release 2.3 is the
+flagged. Configuration is a daisy-chained register ring. Release 2.4 is the
 clock-gated eight-stream block of release 2.1 with its RTL repaired twice
-(2.2 and 2.3) and its constraints once, laid out again on the same outline.
+(2.2 and 2.3) and its constraints once, laid out again on the same outline
+with its clock trees built to the insertion budget.
 Release 2.1 added the clock gates to release 2.0, which has the planned eight
 streams and eight SRAMs on an L-shaped outline of its own; releases 1.0 to
 1.3 are the six-stream block. Releases 1.0 to 2.1 were built from an earlier
-RTL: they, their ECO stages and their trials build at commit 495bee5, and
-release 2.2 builds at commit 3a3ce98.
+RTL: they, their ECO stages and their trials build at commit 495bee5,
+release 2.2 builds at commit 3a3ce98 and release 2.3 at commit 4b5be3e.
 [doc/release.rst](doc/release.rst) describes every release.
 
-![release 2.3, routed](runs/2026-12-27_release_2.3/routed.png)
+![release 2.4, routed](runs/2026-12-27_release_2.4/routed.png)
+
+## Release 2.4: the repaired clock-gated block with its clock trees within budget
+
+Release 2.4 is 2.3's netlist and placement on the same frozen outline, SRAM
+places and pins, with three settings of the clock-gated build changed
+(physical plan, Clock tree (release 2.4)):
+
+- The tree builder's skew limit is 0.3 ns, half of the 0.6 ns that a domain
+  may spread. It then builds the plain balanced tree, and `clk_core`'s last
+  sink arrives 2.181 ns after its pin at the slow corner, within the 2.7 ns
+  insertion budget.
+- In shift, `clk_core`'s scan branch may lead the deepest domain by 0.2 ns
+  (0.6 ns on 2.3), which keeps the spread over all four domains within
+  0.6 ns and a window for the scan inputs of the `clk_core` chains (physical
+  plan, Clock gating (release 2.1), Scan inputs).
+- The route stage lets the global router end four gcell edges a track over
+  the adjusted Metal2 capacity at the TopMetal1 straps' via columns (two on
+  2.3), and still holds detailed routing to no violation.
+
+The ECO stage's crosstalk hold cells sit in front of the two parser
+registers that the crosstalk bound finds short of hold on this layout,
+listed in `flow/crosstalk_hold_repairs_2.4.txt`. To the chip 2.4 is 2.3 with
+new timing models: function, register map, pins and outline are 2.3's.
+`make signoff` builds 2.4 in `build/s8_gated` and signs it off as
+`ingoda_tae_s8_gated`, whose limits are 2.1's, and no row of
+`signoff/pending` names that design.
+
+The figures are from the release run `2026-12-27_release_2.4`: `make signoff`
+from a clean checkout with an empty `build/` and `HOME` on commit 6017b71,
+which built 2.4 from synthesis to its GDS (DEF SHA-256 268c195d..., now
+2.4's rows of `flow/release_records.txt`), ran its whole sign-off with
+`--record` and its own checks, in 87 minutes. Later commits change
+documents, run records, the tool notes and the rebuild record only. The 2.3
+column is release 2.3's run `2026-12-27_release_2.3` (commit 4ddbbcf).
+
+| target | specification | 2.4 | 2.3 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS with the power and cell-area goals | `SIGNOFF PASS ingoda_tae_s8_gated: 29 passed`, goals 5 of 5 | `SIGNOFF PASS ingoda_tae_s8_gated: 29 passed`, goals 5 of 5 | sign-off |
+| power on the workload (func, typical) | at most 55 mW | 47.27 mW | 47.69 mW | sign-off |
+| cell area | at most 1,511,700 um2 | 1,474,590 um2 | 1,482,205 um2 | sign-off |
+| die area | at most 5,865,000 um2 (frozen outline) | 5,864,253 um2 | 5,864,253 um2 | sign-off |
+| aggregate rate, release latency | 90 MS/s, at most 14 cycles | 90.0 MS/s, 13 | 90.0 MS/s, 13 | sign-off |
+| setup, func, slow / typical / fast | >= 0 | +0.036 / +1.551 / +2.402 ns | +0.109 / +1.610 / +2.444 ns | sign-off |
+| hold, func, slow / typical / fast | >= 0 | +0.232 / +0.152 / +0.089 ns | +0.100 / +0.145 / +0.089 ns | sign-off |
+| setup, shift and capture, slow / typical / fast | >= 0 | +12.046 / +14.665 / +16.096 ns | +11.806 / +14.452 / +15.949 ns | sign-off |
+| hold, shift and capture, slow / typical / fast | >= 0 | shift +0.295 / +0.122 / +0.026 ns, capture +0.232 / +0.122 / +0.026 ns | +0.158 / +0.104 / +0.080 ns | sign-off |
+| `scan_en` in capture, setup / hold, slow / typical / fast | >= 0 | +15.565 / +16.729 / +17.389 and +0.302 / +0.171 / +0.080 ns | +14.295 / +15.880 / +16.776 and +0.235 / +0.143 / +0.084 ns | own report |
+| static IR drop | 3% per rail | 0.10% (1.18 mV) | 0.08% (0.98 mV) | sign-off |
+| size | 62,000 cells setting, 1.5 times allowed | 57,150 after synthesis, 74,522 placed, 12,518 registers | 57,150 after synthesis, 74,875 placed, 12,518 registers | sign-off |
+| router markers, DRC | none | 0 and 0 | 0 and 0 | flow, sign-off |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 98.9% and 98.5%; 28 of 30 and 19 of 20, survivors proved | 12 runs pass; 98.9% and 98.5%; 28 of 30 and 19 of 20, survivors proved | sign-off |
+| clock gates | at least eight registers each | 799 inferred gates of eight, 389 registers on a hold select, the RTL's 64 | the same | flow |
+| functional paths only, setup / hold, slow | >= 0 | +0.721 / +0.232 ns | +0.328 / +0.100 ns | own check |
+| hand-off views against sign-off | within 5 ps, every mode and corner | 0.00 ps, from the mode SDCs and from the nine per-corner SDCs | 0.00 ps | own check |
+| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.010 ns, setup 0.007 ns | hold 0.002 ns, setup 0.018 ns | own check |
+| crosstalk under the corrected bound | no miss, factor 1 within 5 ps | none; worst setup +0.012 ns, worst hold +0.024 ns; factor 1 within 0.05 ps | none; worst setup +0.092 ns, worst hold +0.014 ns; factor 1 within 0.05 ps | own run |
+| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.936 at worst (a tied reset net); test nets 0.728, synchronizer inputs 0.604, clock nets 0.369 | 0.926 at worst (a test net); synchronizer inputs 0.731, clock nets 0.456 | own run |
+| skew per domain, func, slow | 0.6 ns | clk_core 0.283, clk_pkt 0.388, clk_ref 0.043, clk_ring 0.083 ns | clk_core 0.254, clk_pkt 0.302, clk_ref 0.044, clk_ring 0.085 ns | own check |
+| spread over all domains, shift, slow | 0.6 ns | 0.388 ns | 0.302 ns | own check |
+| insertion delay, slow | 2.7 ns clk_core, clk_pkt | 2.181 and 1.840 ns (2.189 and 1.844 ns in the clock report) | 2.760 and 1.802 ns | own check |
+| utilization of the L | at most 53% at the floorplan | 49.74% (51.03% with the spares), 58.64% routed | 49.74% (51.03% with the spares), 58.80% routed | own check |
+| hold-repair cells | at most 8% of cell area | 1.75% | 1.64% | own check |
+| spare cells | every logic cell within 100 um of a cluster, every spare flop clocked through a gate | 236 clusters with a spare gate each, 87.9 um at worst | 233 clusters with a spare gate each, 87.6 um at worst | own check |
+| scan chains | eight, each within one domain | the flush passes through all eight (12,518 flops) | the same | own check |
+| floorplan | the frozen outline, SRAM places and pins | equal to `flow/frozen_floorplan_s8.txt` | the same | own check |
+
+Every own check ran in the same `make signoff` (`make s8-checks
+VARIANT=s8_gated`) and passed, and the run ended `OWN CHECKS PASS: all 19 own checks of ingoda_tae_s8_gated passed` (run record
+`runs/2026-12-27_release_2.4`). The `scan_en` figures come from `make
+scan-enable-paths` on the release run's layout and hand-off extraction.
+
+## What is closed and what is open in 2.4
+
+Closed: `clk_core`'s insertion within 2.7 ns at the slow corner in the clock
+tree check and in the clock report, with no pending row, and every other
+target met with it (`runs/2026-12-27_clock_tree_2.4` for the tree's cause
+and trials); the spread over all domains in shift within 0.6 ns; the
+crosstalk and noise bounds on this layout; the hand-off into
+`build/handoff_s8_gated` (`make handoff VARIANT=s8_gated`) with the
+integration notes' 2.4 tables written from the release run's views; 2.4's
+rebuild record. The two RTL repairs of 2.3 and their tests
+(`runs/2026-12-27_cut_rearm_bench`) and the mutant proofs of its draw
+(`runs/2026-12-27_mutant_proofs_2.3`) hold for 2.4, whose RTL is 2.3's.
+
+Open and known for 2.4:
+
+- The thinnest figures of the layout: the scan inputs of the `clk_core`
+  chains meet func setup by +0.036 ns at the slow corner (`scan_in[1]`;
+  +0.012 ns under the crosstalk bound) and shift hold by +0.026 ns at the
+  fast corner (`scan_in[2]`), since their window between the two is narrow
+  (physical plan, Clock gating (release 2.1), Scan inputs); a tied reset net
+  reaches 0.936 of its noise threshold in capture at the fast corner; and
+  the flow's extraction reads 0.00997 ns more hold slack than the sign-off in
+  capture at the slow corner, against the margin of 0.010 ns. Each passes.
+- The tree builder's insertion does not follow its skew limit smoothly: at
+  0.25 and 0.35 ns it built trees of 2.49 and 2.50 ns on this placement at
+  the clock tree stage, against 2.15 ns at 0.3 ns, so a new placement may
+  need the limit judged again.
+- The own-check summary takes a failed check as listed when the figure of its
+  pending row is within the row's bound, whatever else the check missed.
+  No row names this design now, so it cannot hide a miss of 2.4's checks.
+- An arm written 0 and then 1 again within a few hundred ns can still see
+  the first arm applied (Where requests meet, in the interface description),
+  and its applied level then clears the new arm as well. Found by reading the
+  RTL, not simulated.
+- Mutants 15 and 99 of the eight-stream draw are proved in their units only;
+  at the chip's ports the equivalence checker gave no answer on 2.2's RTL
+  (exit 2), and mutant 15 in scan mode is left unproved because the
+  specification gives no outcome for `test_mode` rising during a core reset.
+- Some multi-line rows of the simple tables (the MALFORMED row, the enable
+  and packet row) render as several rows in HTML.
+- The tree builder still puts one buffer between each gate and its eight
+  registers, and the gated build is synthesized against one period for all
+  clocks, as in 2.1.
+- Releases 1.0 to 2.1 are laid out from the RTL of commit 495bee5, 2.2
+  from that of 3a3ce98, and 2.3 with its own clock tree settings and
+  crosstalk hold list (`flow/crosstalk_hold_repairs_s8_gated.txt`, which
+  this build no longer reads) at 4b5be3e. Their ECO stages, trials, release
+  compare and whole runs give their released figures only at those commits.
 
 ## Release 2.3: second repairs of the clock-gated block
 
-Release 2.3 mends two faults of 2.2's RTL that were seen at the ports in
-simulation:
+Release 2.3 is built at commit 4b5be3e. It mends two faults of 2.2's RTL that
+were seen at the ports in simulation:
 
 - A signal data packet cut by `tlast` on word 7 or 8 with another packet
   right behind it is judged under its own stream. The timestamp mapper copies
@@ -38,108 +158,13 @@ simulation:
 Each fault has a test in the bench that fails on 2.2's RTL and passes on
 2.3's (`runs/2026-12-27_cut_rearm_bench`). Four passages of the
 specification, interface description and integration notes now agree with
-the reset rows and the arm's withdrawal. `make signoff` builds 2.3 in
-`build/s8_gated` and signs it off as `ingoda_tae_s8_gated`, whose limits are
-2.1's. The layout of the repaired RTL needed two changes to the flow's ECO
-stage, both scripted in `flow/eco.tcl` and run by every build of 2.3:
-
-- a delay cell in front of each of seven parser registers behind
-  `s_axis_tdata` whose hold the crosstalk bound found short on the first
-  layout (by up to 0.059 ns at the slow corner), listed in
-  `flow/crosstalk_hold_repairs_s8_gated.txt`;
-- strong drivers over the whole `scan_en` tree, since a hold delay cell near
-  its root had hidden the tree from the noise drivers and six leaf nets on
-  size-1 buffers were over their noise threshold (up to 1.44 times).
-
-The figures are from the release run `2026-12-27_release_2.3`: `make signoff`
-from a clean checkout with an empty `build/` and `HOME` on commit 4ddbbcf,
-which built 2.3 from synthesis to its GDS (DEF SHA-256 0ff68c23...,
-now 2.3's rows of `flow/release_records.txt`), ran its whole sign-off with
-`--record` and its own checks, in 87 minutes. Later commits change
-documents, run records, the tool notes, the rebuild record and the pending rows' text only.
-
-| target | specification | 2.3 | 2.2 | source |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS with the power and cell-area goals | `SIGNOFF PASS ingoda_tae_s8_gated: 29 passed`, goals 5 of 5 | the same | sign-off |
-| power on the workload (func, typical) | at most 55 mW | 47.69 mW | 46.26 mW | sign-off |
-| cell area | at most 1,511,700 um2 | 1,482,205 um2 | 1,468,193 um2 | sign-off |
-| die area | at most 5,865,000 um2 (frozen outline) | 5,864,253 um2 | 5,864,253 um2 | sign-off |
-| aggregate rate, release latency | 90 MS/s, at most 14 cycles | 90.0 MS/s, 13 | 90.0 MS/s, 13 | sign-off |
-| setup, func, slow / typical / fast | >= 0 | +0.109 / +1.610 / +2.444 ns | +0.160 / +1.668 / +2.487 ns | sign-off |
-| hold, func, slow / typical / fast | >= 0 | +0.100 / +0.145 / +0.089 ns | +0.188 / +0.141 / +0.098 ns | sign-off |
-| setup, shift and capture, slow / typical / fast | >= 0 | +11.806 / +14.452 / +15.949 ns | +11.853 / +14.577 / +16.027 ns | sign-off |
-| hold, shift and capture, slow / typical / fast | >= 0 | +0.158 / +0.104 / +0.080 ns | shift +0.330 / +0.199 / +0.114 ns, capture +0.188 / +0.141 / +0.098 ns | sign-off |
-| `scan_en` in capture, setup / hold, slow / typical / fast | >= 0 | +14.295 / +15.880 / +16.776 and +0.235 / +0.143 / +0.084 ns | +14.238 / +15.961 / +16.845 and +0.894 / +0.502 / +0.318 ns | own report |
-| static IR drop | 3% per rail | 0.08% (0.98 mV) | 0.07% (0.86 mV) | sign-off |
-| size | 62,000 cells setting, 1.5 times allowed | 57,150 after synthesis, 74,875 placed, 12,518 registers | 57,456, 74,157, 12,492 | sign-off |
-| router markers, DRC | none | 0 and 0 | 0 and 0 | flow, sign-off |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 98.9% and 98.5%; 28 of 30 and 19 of 20, survivors proved | 12 runs pass; 98.9% and 98.5%; 28 of 30 and 19 of 20 | sign-off |
-| clock gates | at least eight registers each | 799 inferred gates of eight, 389 registers on a hold select, the RTL's 64 | 796 inferred gates of eight, 388 registers on a hold select, the RTL's 64 | flow |
-| functional paths only, setup / hold, slow | >= 0 | +0.328 / +0.100 ns | +0.493 / +0.188 ns | own check |
-| hand-off views against sign-off | within 5 ps, every mode and corner | 0.00 ps, from the mode SDCs and from the nine per-corner SDCs | 0.00 ps | own check |
-| flow against sign-off | within 0.01 ns hold, 0.05 ns setup | hold 0.002 ns, setup 0.018 ns | hold 0.005 ns, setup 0.014 ns | own check |
-| crosstalk under the corrected bound | no miss, factor 1 within 5 ps | none; worst setup +0.092 ns, worst hold +0.014 ns; factor 1 within 0.05 ps | none; worst setup +0.154 ns, worst hold +0.007 ns; factor 1 within 0.05 ps | own run |
-| noise on clock, reset, scan and synchronizer nets | below the receivers' threshold | 0.926 at worst (a test net); synchronizer inputs 0.731, clock nets 0.456 | 0.685 at worst (a test net) | own run |
-| skew per domain, func, slow | 0.6 ns | clk_core 0.254, clk_pkt 0.302, clk_ref 0.044, clk_ring 0.085 ns | clk_core 0.377, clk_pkt 0.313, clk_ref 0.044, clk_ring 0.078 ns | own check |
-| spread over all domains, shift, slow | 0.6 ns | 0.302 ns | 0.825 ns (miss, listed) | own check |
-| insertion delay, slow | 2.7 ns clk_core, clk_pkt | 2.760 (miss, listed) and 1.802 ns | 2.161 and 1.828 ns | own check |
-| utilization of the L | at most 53% at the floorplan | 49.74% (51.03% with the spares), 58.80% routed | 49.79% (51.08% with the spares), 58.50% routed | own check |
-| hold-repair cells | at most 8% of cell area | 1.64% | 1.71% | own check |
-| spare cells | every logic cell within 100 um of a cluster, every spare flop clocked through a gate | 233 clusters with a spare gate each, 87.6 um at worst | 233 clusters with a spare gate each, 87.9 um at worst | own check |
-| scan chains | eight, each within one domain | the flush passes through all eight (12,518 flops) | the same (12,492) | own check |
-| floorplan | the frozen outline, SRAM places and pins | equal to `flow/frozen_floorplan_s8.txt` | the same | own check |
-
-Every own check ran in the same `make signoff` (`make s8-checks
-VARIANT=s8_gated`). All passed but the two that measure `clk_core`'s
-insertion, which stand in `signoff/pending` with their figure, and the run
-ended `OWN CHECKS OPEN: all that failed is listed in signoff/pending:
-ingoda_tae_s8_gated/clock-tree, ingoda_tae_s8_gated/clock-report` (run
-record `runs/2026-12-27_release_2.3`). The `scan_en` figures come from `make
-scan-enable-paths` on the release run's layout and hand-off extraction.
-
-## What is closed and what is open in 2.3
-
-Closed: the two faults above, each with a test that fails on 2.2's RTL
-(`runs/2026-12-27_cut_rearm_bench`); the four document passages; the spread
-of the clock arrivals over all domains in shift, which was 2.2's listed miss
-and is 0.302 ns on this layout; the crosstalk bound and the noise bound,
-met after the ECO stage's two changes; the surviving mutants of the new draw,
-proved equal at the ports or in their units
-(`runs/2026-12-27_mutant_proofs_2.3`); the hand-off into
-`build/handoff_s8_gated` (`make handoff VARIANT=s8_gated`) with the
-integration notes' 2.3 tables written from the release run's views; 2.3's
-rebuild record.
-
-Open and known for 2.3:
-
-- `clk_core`'s insertion delay at the slow corner is 2.760 ns (2.777 ns in the clock report), over the
-  physical plan's 2.7 ns. The tree builder balanced the repaired RTL's layout
-  with chains of single-fanout buffers, three levels deeper than on 2.2, so
-  every `clk_core` tree arrives about 0.65 ns later. The output paths that
-  the budget serves keep +0.328 ns of setup at the slow corner in the
-  sign-off. Listed as `ingoda_tae_s8_gated/clock-tree` and
-  `ingoda_tae_s8_gated/clock-report`; the tree was not built again.
-- The own-check summary takes a failed check as listed when the figure of its
-  pending row is within the row's bound, whatever else the check missed. On
-  the first 2.3 layout the shift-spread rows of 2.2 were met while the same
-  checks failed on the insertion, and the summary called them listed; the
-  rows now name the insertion.
-- An arm written 0 and then 1 again within a few hundred ns can still see
-  the first arm applied (Where requests meet, in the interface description),
-  and its applied level then clears the new arm as well. Found by reading the
-  RTL, not simulated.
-- Mutants 15 and 99 of the eight-stream draw are proved in their units only;
-  at the chip's ports the equivalence checker gave no answer on 2.2's RTL
-  (exit 2), and mutant 15 in scan mode is left unproved because the
-  specification gives no outcome for `test_mode` rising during a core reset.
-- Some multi-line rows of the simple tables (the MALFORMED row, the enable
-  and packet row) render as several rows in HTML.
-- The tree builder still puts one buffer between each gate and its eight
-  registers, and the gated build is synthesized against one period for all
-  clocks, as in 2.1.
-- Releases 1.0 to 2.1 are laid out from the RTL of commit 495bee5 and 2.2
-  from that of 3a3ce98. Their ECO stages, trials, release compare and whole
-  runs give their released figures only at those commits.
+the reset rows and the arm's withdrawal. Its layout added two things to the
+ECO stage, which 2.4 keeps: delay cells in front of the parser registers
+that the crosstalk bound finds short of hold, from a list, and strong
+drivers over the whole `scan_en` tree for the noise bound. Its figures stand
+in the 2.3 column above, from the release run `2026-12-27_release_2.3`
+(`make signoff` from a clean checkout of commit 4ddbbcf, DEF SHA-256
+0ff68c23..., 2.3's rows of `flow/release_records.txt`).
 
 ## Release 2.2: repairs of the clock-gated block
 
@@ -618,18 +643,19 @@ only for `make model`, and SymbiYosys only for `make mutant-proofs`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference model tests; the check of the eight-stream package; bench, coverage and mutants at six and eight streams; the PPS tolerance run; the clock-gated build through placement with its checks, equivalence and the early sign-off |
-| `make signoff` | builds release 2.3, the clock-gated eight-stream block, from synthesis to its GDS in `build/s8_gated`, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the design's rows of `signoff/pending` |
+| `make signoff` | builds release 2.4, the clock-gated eight-stream block, from synthesis to its GDS in `build/s8_gated`, and runs its whole sign-off and every own check on it. It ends with the sign-off's `SIGNOFF` line and an `OWN CHECKS` line judged against the design's rows of `signoff/pending` |
 | `make VARIANT=s8_gated gds` | the block from synthesis to its GDS (every flow target takes `VARIANT=s8_gated`) |
-| `make handoff VARIANT=s8_gated` | release 2.3's GDS, LEF, Liberty for every mode at every corner, netlist, SPEF per corner, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff_s8_gated/`; `make handoff-tables-2.3` rewrites the integration notes' generated 2.3 tables from them |
+| `make handoff VARIANT=s8_gated` | release 2.4's GDS, LEF, Liberty for every mode at every corner, netlist, SPEF per corner, the SDC of each mode and of each mode and corner, the hold-repair report and the spare list into `build/handoff_s8_gated/`; `make handoff-tables-2.4` rewrites the integration notes' generated 2.4 tables from them |
 | `make s8-checks VARIANT=s8_gated` | every own check on the layout, with its hand-off views |
 | `make scan-enable-paths VARIANT=s8_gated` | `scan_en`'s worst setup and hold in capture at each corner, by kind of endpoint |
 | `make power-breakdown VARIANT=s8_gated` | the sign-off's power split by kind of cell, by unit and by enable group |
-| `make release-compare RELEASES=2.3` | rebuilds 2.3's DEF and GDS and compares them with their records |
+| `make release-compare RELEASES=2.4` | rebuilds 2.4's DEF and GDS and compares them with their records |
 | `make mutant-proofs` | proofs of the eight-stream draw's surviving mutants: 24 at the ports, 15 (with `test_mode` low) and 99 at their units |
 | `make model` | the Murphi models of the sequence rules and the buffer protocol |
 | `make function-s8`, `bench-s8`, `function`, `bench` | the bench, coverage and mutants at eight or six streams |
 | at commit 495bee5 | `make signoff` (2.1, after rebuilding 1.0 to 2.0 to their records), `signoff-2.0`, `signoff-1.3` to `signoff-1.0`, `make handoff` with or without `VARIANT`, `eco1` to `eco3`, `eco2-trial`, the spare gate trial, `crosstalk`, `noise` and the other targets of the earlier releases, with the RTL they were built from |
 | at commit 3a3ce98 | `make signoff` and `make release-compare RELEASES=2.2` (release 2.2, from the RTL it was built from) |
+| at commit 4b5be3e | `make signoff` and `make release-compare RELEASES=2.3` (release 2.3, with its clock tree settings and its crosstalk hold list `flow/crosstalk_hold_repairs_s8_gated.txt`) |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [units](doc/units.rst),
