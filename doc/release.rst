@@ -99,8 +99,8 @@ What is open
 ~~~~~~~~~~~~
 
 - ``clk_core``'s insertion at the slow corner is 2.760 ns, over the physical
-  plan's 2.7 ns. Listed as ``ingoda_tae_s8_gated/clock-tree`` and
-  ``ingoda_tae_s8_gated/clock-report``.
+  plan's 2.7 ns, listed in 2.3's pending rows. Release 2.4 builds the tree
+  again and has no such row.
 - Mutants 15 and 99 are proved in their units only, and mutant 15 not in scan
   mode.
 - Everything open on 2.2 that is not closed above.
